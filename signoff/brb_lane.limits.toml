@@ -1,0 +1,26 @@
+# Incarnadine-BRB lane partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 48000                      # twice the lane's estimate of 24,000
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 1.0
+uncertainty_ns = [0.008, 0.030]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift", "capture"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.030]
+
+[limits]
+ir_drop_pct = 1.0                  # the partition's share of 2.5%; the top has 1.5%
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[power]
+macro_mw = { fakeram_256x128 = 1.2 }
