@@ -1,0 +1,420 @@
+..
+   ----------------------------------------------------------------------------
+   specification.rst  Incarnadine-BRB design specification
+   ----------------------------------------------------------------------------
+
+=======================================
+Incarnadine-BRB Design Specification
+=======================================
+
+1 Design
+========
+
+Incarnadine-BRB is the background fill-and-blur unit of the camera ISP. In
+cinematic video it rebuilds the background behind the edges of an in-focus
+subject and then blurs it, so the subject never bleeds into the out-of-focus
+background. It takes 64 x 64 tiles of RGB and depth from the ISP read agent,
+gives every pixel a validity weight and a blur radius from its depth, fills the
+pixels of low weight from the background with a pull-push pyramid, blends two
+pyramid levels by the blur radius and returns the 48 x 48 core of each tile to
+the compositor.
+
+The unit is built on ASAP7 for 1.0 GHz and is signed off at three levels of
+hierarchy.
+
+=================  ==============================  =========  ===================
+Level              Module                          Copies     Macros
+=================  ==============================  =========  ===================
+Top                ``brb_top``                     1          none of its own
+Front end          ``brb_frontend``                1          4 x ``fakeregfile_128x64``
+Lane               ``brb_lane``                    4          11 x ``fakeram_256x128``
+=================  ==============================  =========  ===================
+
+The pyramid depth is ``PYRAMID_LEVELS`` (written *L* below), set in the
+package ``brb_pkg``. The architecture allows 3 to 5 levels, and the value is
+chosen from the first synthesis (section 10). No instance overrides it.
+
+The ports, registers and the behaviour at the ports are given in the interface
+description. This document gives the function and the architecture.
+
+2 Data Flow
+===========
+
+The read stream enters on the west edge. The front end registers it at the
+west edge, splits it by ``s_axis_tdest`` into four lane streams, and computes a
+weight and a radius for every pixel. Each lane stream sends one pixel per clock
+to its lane over a credit-controlled dispatch bus. A lane lands the tile,
+builds the pyramid, fills it, blends it and returns the core at one pixel per
+clock over a credit-controlled return bus. The gather, which is top-level
+logic at the east edge, packs four pixels of one lane into each beat of the
+output stream.
+
+The gather is placed at the top level in the east channel, and not in the
+front end, so that the 128-bit output stream never crosses the die and the
+return buses run with the data flow.
+
+3 Function
+==========
+
+This section defines the output of the unit for every input, bit for bit. The
+reference model follows it exactly. All values are unsigned integers unless
+stated otherwise. ``>>`` is an arithmetic shift right, which rounds towards
+minus infinity, and ``min`` and ``max`` have their usual meaning.
+
+3.1 Rounded Division
+--------------------
+
+Every normalisation uses the rounded quotient
+
+    rdiv(N, D) = floor((2N + D) / (2D)) for D > 0, and rdiv(N, 0) = 0.
+
+It rounds halves up. Where N is a weighted sum of values no larger than *V*
+and D is the sum of the weights, the result is never larger than *V*.
+
+3.2 Weight and Radius
+---------------------
+
+For a pixel at column *x* and row *y* of a tile with depth D(*x*, *y*), the
+dilated depth is the minimum of D over the 3 x 3 window around the pixel, taken
+only over positions inside the tile:
+
+    Dd(x, y) = min D(x', y') over |x' - x| <= 1, |y' - y| <= 1, 0 <= x', y' <= 63.
+
+Depth grows with distance, so the minimum grows the near (foreground) region by
+one pixel. With the tile's copies of ``FOCUS`` (F), ``WEIGHT_GAIN``,
+``RADIUS_GAIN`` and ``RADIUS_MAX``:
+
+    W = 0 if Dd <= F, else min(4095, ((Dd - F) * WEIGHT_GAIN) >> 8)
+
+    RADIUS = min(RADIUS_MAX, (|D - F| * RADIUS_GAIN) >> 8)
+
+The weight ramps up behind the focal plane. A pixel at or in front of the
+focal plane, and every pixel next to one, has weight 0 and is a hole to fill.
+The radius uses the pixel's own depth. It is in units of pyramid levels, with 8
+fraction bits.
+
+3.3 Pyramid
+-----------
+
+Level 0 of the pyramid is the tile itself. Level *k* has (64 >> *k*) x
+(64 >> *k*) pixels, and levels 0 to *L* - 1 are built. Every pixel of every
+level holds a color C (three channels of 12 bits, not multiplied by the
+weight), a weight W (12 bits) and a radius R (16 bits). A level-0 pixel has
+C = 4 x the received color, and the W and RADIUS of section 3.2.
+
+**Pull.** Pixel (*i*, *j*) of level *k* + 1 is made from the four pixels
+(2\ *i* + *a*, 2\ *j* + *b*), *a*, *b* in {0, 1}, of level *k*:
+
+    S_W = sum of W;  S_c = sum of W * C_c for each color channel c;  S_R = sum of W * R
+
+    C_c = rdiv(S_c, S_W);  R = rdiv(S_R, S_W);  W = (S_W + 3) >> 2
+
+A parent of four pixels of weight 0 has weight 0 and color and radius 0. A
+parent of any pixel of non-zero weight has a non-zero weight.
+
+**Tile mean.** Over all pixels of the coarsest level *L* - 1, with
+T_W = sum of W:
+
+    M_c = rdiv(sum of W * C_c, T_W);  M_R = rdiv(sum of W * R, T_W)
+
+If T_W is 0 (a tile with no valid pixel, or whose valid pixels all fell
+below the rounding of the pull), M_c is 4 x the tile's copy of the
+``FILL_COLOR`` channel and M_R is 0.
+
+**Push.** The fill of a value *v* of weight *w* towards a parent value *P* is
+
+    fill(v, w, P) = P + (((v - P) * w + 2048) >> 12)
+
+where the product is signed. It is applied to each color channel and to the
+radius. The filled level *L* - 1 is fill(C, W, M) for every pixel. For *k*
+from *L* - 2 down to 1, the filled level *k* is fill(C, W, P) with *P* from
+pixel (*i* >> 1, *j* >> 1) of the filled level *k* + 1. The result lies
+between *v* and *P*, so it needs no clamp.
+
+**Blend.** For each core pixel (*x*, *y*), 8 <= *x*, *y* <= 55, in raster
+order:
+
+1. The filled level-0 pixel F0 is fill(C, W, P) of the level-0 pixel, with
+   *P* from pixel (*x* >> 1, *y* >> 1) of the filled level 1, for the three
+   color channels and the radius.
+2. The blend position is p = min(F0_R, 256 (*L* - 1)), the lower level is
+   a = p >> 8 and the fraction is f = p mod 256.
+3. A is the color of the filled level *a* at (*x* >> a, *y* >> a), which is
+   F0 for a = 0. B is the color of the filled level a + 1 at
+   (*x* >> (a + 1), *y* >> (a + 1)), or A where a = *L* - 1.
+4. For each channel, O = A + (((B - A) * f + 128) >> 8), a signed product,
+   and the output is min(1023, (O + 2) >> 2).
+
+The radius that selects the levels is itself filled, so a hole takes the blur
+of the background around it, and filled background behind an in-focus subject
+is blurred as much as the background next to it.
+
+4 Front End
+===========
+
+4.1 Receive Slice
+-----------------
+
+The receive slice is a two-entry register slice with registered
+``s_axis_tready``, placed at the west edge. Its output beat goes to the lane
+stream that ``s_axis_tdest`` names. The slice passes a beat only when that
+lane stream can take it, so one busy lane stream stalls the read stream.
+
+4.2 Lane Streams
+----------------
+
+Each lane stream counts its beats and applies the framing rules of the
+interface description, section 2.3. It holds up to two beats and takes one
+pixel a clock from them in raster order.
+
+The 3 x 3 minimum needs the row below, so a pixel's weight is known one row and
+one pixel after the pixel arrives. The lane stream keeps the row above in its
+``fakeregfile_128x64``, one 64-bit word for each column *x* (address *x*):
+
+========  ===================================================
+Bits      Contents
+========  ===================================================
+29..0     Color of the pixel in the row above
+45..30    Depth of the pixel in the row above
+61..46    Minimum depth of the two rows above, at this column
+63..62    Written 0, not read
+========  ===================================================
+
+When pixel (*x*, *y*) arrives, word *x* is read, and the column minimum of
+rows *y* - 2 to *y* is formed from its two-row minimum and the new depth. The
+word is written back with the new pixel and the minimum of rows *y* - 1 and
+*y*. The minimum of three neighbouring column minima gives Dd(*x* - 1, *y* - 1)
+once pixel (*x*, *y*) has arrived, and the pixel then leaves with the color and
+depth read from word *x* - 1. Edges are handled by leaving out positions
+outside the tile. Row 63 is emitted after the tile's last beat, from the
+register file alone. A lane stream takes the first beat of the next tile only
+when that row has left, because the next tile's first row overwrites the same
+words.
+
+A pixel leaves only once every pixel that its window needs has arrived, and row
+63 leaves only when beat 1,024 carried ``s_axis_tlast``. A cancelled tile
+therefore never completes in its lane.
+
+Each lane stream copies ``FOCUS``, ``WEIGHT_GAIN``, ``RADIUS_GAIN`` and
+``RADIUS_MAX`` when it takes the first pixel of a tile and uses the copy for
+every pixel of that tile.
+
+4.3 Dispatch
+------------
+
+A pixel is sent to its lane with the fields of the interface description,
+section 5.3, when the lane stream holds a credit for that lane. FIRST is set on
+pixel (0, 0) and LAST on pixel (63, 63).
+
+5 Lane
+======
+
+5.1 Phases
+----------
+
+A lane handles one tile at a time in three phases. Each moves one pixel per
+clock.
+
+=====  ======================================================================
+Phase  Work
+=====  ======================================================================
+Land   Store each pixel in level 0 and pull levels 1 to *L* - 1 as the 2 x 2
+       groups complete. Accumulate the tile mean from the coarsest level.
+Fill   Push from the coarsest level down to level 1, writing the filled
+       values in place.
+Blend  For each core pixel, fill level 0 from level 1, blend the two levels
+       that bracket the filled radius, and emit the color.
+=====  ======================================================================
+
+A lane takes pixels from its input buffer only in the land phase. A pixel with
+FIRST starts a new tile and discards everything landed of the previous one,
+including pull results still in flight. The tile is complete when the 4,096th
+pixel from FIRST carries LAST. A pixel that arrives with no tile open, a LAST
+on any other pixel, or a 4,096th pixel without LAST, drops the tile, and the
+lane waits for the next FIRST. The lane copies ``FILL_COLOR`` when it takes a
+pixel with FIRST.
+
+5.2 Level Memory
+----------------
+
+Each word of a ``fakeram_256x128`` holds two horizontally neighbouring pixels
+of one level: the even column in bits 63..0 and the odd column in bits
+127..64. A pixel is stored as follows.
+
+=========  ========
+Bits       Field
+=========  ========
+11..0      C red
+23..12     C green
+35..24     C blue
+47..36     W
+63..48     R
+=========  ========
+
+The levels are placed as below. The bank of level 0 follows the row, so the row
+above can be read from one bank while the current row is written to another.
+
+=======  ==============  ================================  ============================
+Level    Macros          Bank                              Address
+=======  ==============  ================================  ============================
+0        8 (banks 0-7)   *y* mod 8                         32 (*y* / 8) + *x* / 2
+1        2 (banks 0-1)   *j* mod 2                         16 (*j* / 2) + *i* / 2
+2        1 (shared)      \-                                8 *j* + *i* / 2
+3        1 (shared)      \-                                128 + 4 *j* + *i* / 2
+4        1 (shared)      \-                                160 + 2 *j* + *i* / 2
+=======  ==============  ================================  ============================
+
+5.3 Land and Pull
+-----------------
+
+Level-0 pixels are stored in pairs. In an odd row, the pair above is read from
+the other bank while the current pair is written, and the four pixels give the
+sums of a level-1 pixel. The sums of every level go through one pipelined
+divider, which computes the four rounded quotients of a pixel in one pass. The
+level-1 sums use at most every other clock. The sums of levels 2 and up wait in
+a small queue and take the clocks that level 1 leaves free.
+
+Level-1 pixels are written to their bank in pairs, and the pair above for the
+level-2 pull is read from the other level-1 bank. For levels 2 and up the row
+above is kept in flip-flops, because the shared macro has one port, and their
+pairs reach the shared macro through a write queue. After the last pixel,
+the lane waits for the pulls to drain and divides the tile-mean sums.
+
+5.4 Fill Schedule
+-----------------
+
+Each filled word is read, filled and written back, so a word takes two
+cycles on a single-port macro, which is one cycle a pixel. For level 1 the
+parent is read from the shared macro while the level-1 banks are busy. Levels
+2 and up share one macro with their parents, so the parent row is read into
+flip-flops before each pair of rows, and the fill stalls for those reads.
+
+The cycles of the fill at each depth are listed below.
+
+======  ====================================================  ======
+Levels  Cycles by level, coarsest first                       Total
+======  ====================================================  ======
+3       level 2: 256; level 1: 1,024                          1,280
+4       level 3: 64; level 2: 256 + 8 x 4; level 1: 1,024     1,376
+5       level 4: 16; level 3: 64 + 4 x 2; level 2: 288;       1,400
+        level 1: 1,024
+======  ====================================================  ======
+
+5.5 Blend and Output
+--------------------
+
+The core is read in raster order. A level-0 word serves two output pixels, a
+level-1 word four, and a word of level *k* serves 2\ :sup:`k+1` pixels of a
+row, so the shared macro is read at most once in four cycles and the reads are
+made ahead of use. Each pixel is sent on the return bus when the lane holds a
+credit for the gather, and the blend stalls without one. ``out_last`` is set on
+the 2,304th pixel.
+
+5.6 Cycle Budget
+----------------
+
+With all four lanes served in turn, the cycles of one tile are listed below.
+The pipeline overheads are estimates until the bench measures them.
+
+======  =====  =========  =====  =====  ========  ==============
+Levels  Land   Fill       Blend  Sum    Overhead  Pixels a clock
+======  =====  =========  =====  =====  ========  ==============
+3       4,096  1,280      2,304  7,680  about 80  1.19
+4       4,096  1,376      2,304  7,776  about 80  1.17
+5       4,096  1,400      2,304  7,800  about 80  1.17
+======  =====  =========  =====  =====  ========  ==============
+
+The four lanes then deliver 4 x 2,304 output pixels for each tile time. The
+specification's goal is at least 1.15 pixels per clock.
+
+6 Top Level
+===========
+
+6.1 Gather
+----------
+
+For each lane, the gather has an eight-entry pixel buffer, sized to the return
+credit loop, and a four-pixel assembly register that takes one pixel a clock
+from the buffer and returns one credit for each pixel that it takes. A full
+assembly register moves as one beat into a two-beat queue. A round-robin
+arbiter takes one beat a clock from the four queues into the output register
+slice, whose ``m_axis_tready`` handling keeps the interface rules. A buffer
+that returned its credits only when a whole beat left would hold each lane to
+8 pixels in 9 cycles.
+
+6.2 Register Bridge
+-------------------
+
+The register port's request is synchronized into ``clk``, where the access is
+made. The bridge keeps the access state in the ``reg_clk`` domain:
+
+1. An idle bridge that sees ``reg_req`` latches the address, data and
+   direction and raises an internal request, which is synchronized into
+   ``clk``.
+2. The ``clk`` side performs the access once, captures the read data and
+   raises an internal done, which is synchronized into ``reg_clk``.
+3. The bridge then captures the read data into ``reg_rdata`` and raises
+   ``reg_ack``.
+4. When ``reg_req`` falls, the bridge lowers ``reg_ack`` and the internal
+   request, and it waits for the internal done to fall before it starts
+   another access.
+
+The core reset reaches the ``reg_clk`` domain through a reset synchronizer.
+While it is asserted, the bridge lowers the internal request and ``reg_ack``,
+and it remembers whether the current access had been acknowledged. After it,
+an access that had not been acknowledged is made again from step 1, and an
+acknowledged one waits for ``reg_req`` to fall. The ``clk`` side starts an
+access only on an internal request that it has seen low since its own reset
+ended, so no access is made twice.
+
+6.3 Register File
+-----------------
+
+The registers of the interface description, section 3, are in the ``clk``
+domain at the top level. Their outputs drive the partitions' ``cfg_*`` ports
+from registers.
+
+7 Clocks, Resets and Modes
+==========================
+
+The clocks are ``clk`` (1.0 GHz) and ``reg_clk`` (200 MHz, asynchronous to
+``clk``). Only the register bridge at the top level uses ``reg_clk``.
+
+Each domain has a reset synchronizer at the top level, with asynchronous
+assertion and synchronous release. The synchronized core reset reaches each
+partition through registers of equal depth, so the partitions see a synchronous
+reset and have no crossing. All other flip-flops reset synchronously, or not at
+all where only their valid flag matters, so every flip-flop but those of the
+synchronizers can be a scan flip-flop.
+
+Each unit with idle phases has clock gates (``brb_clock_gate``, an ICG with a
+test enable). Every gate's enable is forced on while its domain's reset is
+asserted, because the flip-flops reset synchronously. State machines, valid
+flags and credit counters are on ungated clocks.
+
+The sign-off modes are listed below.
+
+=========  =============  ===========  ================================
+Mode       ``test_mode``  ``scan_en``  Clocks
+=========  =============  ===========  ================================
+func       0              0            ``clk`` 1.0 ns, ``reg_clk`` 5.0 ns
+shift      1              1            both 10 ns
+=========  =============  ===========  ================================
+
+8 Memories
+==========
+
+All SRAMs are behind the wrappers ``brb_sram_256x128`` and
+``brb_regfile_128x64``. Both macros have typical-only Liberty views, so every
+figure that rests on their timing is an estimate, and sign-off derates them by
+10%. The project has its own simulation model of each macro, written from its
+LEF and Liberty views, with a plain overwrite on write. The read data of the
+``fakeram_256x128`` appears 218 ps after the clock in the typical view.
+
+=======================  ==============  =====  ==========  =====================================
+Macro                    Size (um)       Count  Where       Contents
+=======================  ==============  =====  ==========  =====================================
+``fakeram_256x128``      16.72 x 84.00   44     lanes       Level 0 in 8, level 1 in 2, levels 2
+                                                            and up in 1
+``fakeregfile_128x64``   8.36 x 33.60    4      front end   The row above, for one lane stream
+=======================  ==============  =====  ==========  =====================================
