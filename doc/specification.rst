@@ -117,9 +117,9 @@ T_W = sum of W:
 
     M_c = rdiv(sum of W * C_c, T_W);  M_R = rdiv(sum of W * R, T_W)
 
-If T_W is 0 (a tile with no valid pixel, or whose valid pixels all fell
-below the rounding of the pull), M_c is 4 x the tile's copy of the
-``FILL_COLOR`` channel and M_R is 0.
+T_W is 0 only for a tile whose level-0 weights are all 0, because the pull
+rounds a parent's weight up. M_c is then 4 x the tile's copy of the
+``FILL_COLOR`` channel, and M_R is 0.
 
 **Push.** The fill of a value *v* of weight *w* towards a parent value *P* is
 
@@ -143,7 +143,8 @@ order:
    F0 for a = 0. B is the color of the filled level a + 1 at
    (*x* >> (a + 1), *y* >> (a + 1)), or A where a = *L* - 1.
 4. For each channel, O = A + (((B - A) * f + 128) >> 8), a signed product,
-   and the output is min(1023, (O + 2) >> 2).
+   and the output is (O + 2) >> 2. Every color of every level is at most
+   4 x 1,023, so the output needs no clamp.
 
 The radius that selects the levels is itself filled, so a hole takes the blur
 of the background around it, and filled background behind an in-focus subject
