@@ -1,0 +1,308 @@
+..
+   ----------------------------------------------------------------------------
+   design_review.rst  Review findings, fixes and covering tests
+   ----------------------------------------------------------------------------
+
+===============================
+Incarnadine-BRB Design Review
+===============================
+
+1 Method
+========
+
+The plan was reviewed against the requirements before design work began. Each
+finding is a concrete case worked through the plan step by step, and only
+faults that such a case shows are kept. A second review of the specification
+added six cases, and every change that the specification makes to the plan's
+architecture is reviewed the same way. Section references name the
+specification and the interface description.
+
+Severity is high where the unit gives wrong output, loses data or hangs,
+medium where it misses a target or needs a rule the plan lacked, low where
+the output is correct but worse than intended, and none where the case does
+not hold. Tests are named by the testbench case and its options.
+
+2 Review of the Plan
+====================
+
+The findings on the plan are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - The gather releases credits only when a whole beat leaves its
+       8-entry buffer. Lane 0 sends pixels 0 to 7 in cycles 0 to 7, the
+       first beat leaves at 6 and its credits arrive at 9, so the lane idles
+       one cycle in nine. Blend grows from 2,304 to 2,592 cycles and the unit
+       falls to about 1.14 pixels a clock.
+     - high
+     - A four-pixel assembly register takes one pixel a clock and returns a
+       credit for each, with a two-beat queue behind it (specification 6.1).
+     - Case ``workload``: ``pixels_per_cycle`` at least 1.15 and a tile time
+       near 7,800 cycles
+   * - R2
+     - At power-up with ``rst_n`` low the lane's phase machine goes to land
+       by the second edge and the push and blend clock gates close. Their
+       valid, address and write-enable flops keep power-up values for over
+       5,000 cycles, so a stale valid can write a level macro or raise
+       ``out_valid`` with no credit.
+     - high
+     - Every clock-gate enable is forced on while its domain's reset is
+       asserted. State machines, valid flags and credit counters are on
+       ungated clocks (specification 7).
+     - Four-state reset simulation with no control output unknown; netlist
+       simulation from a random start state (neither written yet)
+   * - R3
+     - A status read is acknowledged at 10 ns, ``rst_n`` falls at 11 ns and
+       clears the data, and the host completes at 15 ns with cleared data.
+       If the reset ends while ``reg_req`` is high, the access repeats and
+       its late acknowledge completes the host's next access.
+     - high
+     - Read data is captured in ``reg_clk``, and the core reset, synchronized
+       into ``reg_clk``, clears ``reg_ack`` and that data. The bridge rules of
+       S1 and A6 complete the fix (specification 6.2, interface 4.3).
+     - Case ``workload`` with ``+core_resets=6`` (access pending, acknowledged
+       or raised during the reset), also with ``+both``
+   * - R4
+     - ``rst_n`` pulses while each lane stream is at beat 300 of 1,024 and
+       the agent resumes at beat 301. A front end that only counts stays 300
+       beats off for every later tile. A missing ``s_axis_tlast`` merges two
+       tiles.
+     - high
+     - Beats are counted for each TDEST, ``s_axis_tlast`` is checked at beat
+       1,024 and a sticky framing error bit is set. The discard rules were
+       changed later by S2 and S3 (interface 2.3).
+     - Cases ``core_reset`` and ``framing``, each fault followed by clean
+       tiles checked against the model
+   * - R5
+     - The weight of pixel (5, 10) needs the depth of (6, 11), 65 pixels
+       later, while its color travels with the weight. A row of color for
+       four lane streams is 8,192 bits of flip-flops, and the regfile as
+       first planned had no room or read bandwidth for it.
+     - medium
+     - The lane stream's regfile holds one 64-bit word a column (color,
+       depth, two-row minimum), read and written once a clock
+       (specification 4.2).
+     - Case ``content`` (foreground at edges and corners); back-to-back tiles
+       of one lane in ``workload``
+   * - R6
+     - Levels 2 and 3 share one single-port macro. Level-2 push needs 128
+       reads, 128 writes and 32 to 64 parent reads in its 256 cycles.
+     - medium
+     - The parent row is read into flip-flops, with a 4-cycle stall for each
+       pair of level-2 rows. Fill takes 1,376 cycles at four levels
+       (specification 5.4).
+     - Tile cycle count in case ``workload``; model cycle count at 3, 4 and 5
+       levels
+   * - R7
+     - A tile wholly inside the subject has weight 0 everywhere, so the push
+       divides 0 by 0 at the coarsest level and every finer level fills from
+       the result. Any 8 x 8 foreground block does the same at level 3.
+     - medium
+     - A quotient by 0 is 0, every coarsest pixel is filled towards the tile
+       mean, and a tile with no weight takes ``FILL_COLOR`` (specification
+       3.1 and 3.3, changed by A5).
+     - Case ``content`` (zero weight, 8 x 8 block, extreme gains)
+   * - R8
+     - A focus pull rewrites ``FOCUS`` at cycle 2,000 of a land, so the four
+       tiles in flight mix two focal planes with a seam at row 31.
+     - medium
+     - Each lane stream copies the depth settings, and each lane
+       ``FILL_COLOR``, at a tile's first pixel (interface 3.2).
+     - Case ``config``
+   * - R9
+     - The kit's ``fakeram_256x128`` model writes the new data ORed with the
+       old word, and the array starts unknown, so a second write to a word
+       leaves garbage.
+     - medium
+     - The project has its own model of each macro, with a plain overwrite
+       (specification 8).
+     - A macro model test that writes a word twice and reads it (not yet
+       written); the bench on those models
+   * - R10
+     - M6 and M8 both run horizontally. With the lane's straps at y = 1.5 +
+       4.32 *k* and lanes 1 and 3 mirrored, no single M8 pattern lies over
+       every copy's M6 supply pins, so some pins float and the grid check
+       fails.
+     - medium
+     - Vertical M7 straps at the top cross every partition's M6 pins and
+       every M8 strap.
+     - Sign-off grid and IR checks at the top; via stacks per partition
+       supply pin in the floorplan check (not yet written)
+
+3 Review of the Specification
+=============================
+
+The cases of the second review are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - A register request pending when a core reset came was never
+       acknowledged. After the reset the ``clk`` side waited to see the
+       request low, while the host held ``reg_req`` high until the
+       acknowledge.
+     - high
+     - The bridge keeps the access state in ``reg_clk``. An access not yet
+       acknowledged is made again after the reset, and an acknowledged one
+       waits for ``reg_req`` to fall (specification 6.2, interface 4.3).
+     - Case ``workload`` with ``+core_resets=6``
+   * - S2
+     - Every core reset discarded the first good tile of each lane, because
+       beats after a reset were discarded up to the next ``s_axis_tlast``.
+     - high
+     - The first beat accepted for a lane after a core reset is beat 1
+       (interface 2.3).
+     - Case ``workload`` with ``+core_resets=6``, which sends each cut tile
+       again from its first beat
+   * - S3
+     - A tile of the wrong length left its lane partly landed, and the next
+       tile landed over the rows already stored.
+     - high
+     - A pixel with FIRST restarts the lane and discards everything landed,
+       pulls in flight included. A broken tile emits nothing, and a beat
+       1,024 without ``s_axis_tlast`` cancels the tile (specification 5.1,
+       interface 2.3).
+     - Case ``framing``; case ``core_reset``, resumed in mid-tile
+   * - S4
+     - Filled background behind an in-focus subject was emitted without
+       blur, because the blend used the radius from the hole's own depth,
+       which lies at the focal plane.
+     - medium
+     - The radius is pulled and filled with the color, and the blend uses
+       the filled radius (specification 3.3).
+     - Cases ``workload`` and ``content``, whose scenes put a subject in
+       front of the background, against the model
+   * - S5
+     - Color premultiplied by the weight lost precision in 12 bits. At a
+       weight of 16 out of 4,095 a stored color keeps 16 levels.
+     - medium
+     - Every level holds unmultiplied color, normalized by the divider
+       during land (specification 3.3 and 5.3).
+     - Cases ``workload`` and ``content``, whose weights reach 0 and 4,095,
+       against the model
+   * - S6
+     - The read stream's 650 ps output delay leaves ``s_axis_tready`` 320 ps
+       after the clock edge (1,000 - 650 - 30), which a clock insertion delay
+       of a few hundred picoseconds would use up before the flop switches.
+     - none
+     - The case does not hold. Sign-off counts port budgets from the mean
+       clock arrival at the registers and keeps port registers within 30 ps
+       of it, so insertion delay is outside the budget. The launch side
+       measures 96 ps, or 131 ps with the derate and the spread, against the
+       front end's 270 ps (Budgets and Outline, sections 4.2 and 4.3). The
+       chip must then deliver the read agent's clock edge at the block's
+       mean register arrival (Integration Notes, section 3).
+     - Sign-off port budgets at the top; flat timing of the read stream (not
+       yet written)
+
+4 Review of the Architecture Changes
+====================================
+
+The changes that the specification makes to the plan's architecture are
+listed below with the case that led to each and what the review of the
+change found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - The plan divides by a reciprocal of the weight and three multiplies.
+       With a 12-bit reciprocal rounded up, three children of weight 1 and
+       color 4,092 give 12,276 x 1,366 / 4,096 = 4,093, above the largest
+       color, and no reciprocal short of a full-width one matches a rounded
+       quotient bit for bit.
+     - medium
+     - One pipelined long divider computes the four rounded quotients of a
+       pixel in one pass for every level (specification 3.1 and 5.3). In the
+       busiest row of a land it needs 1/2 + 1/4 + 1/8 + 1/16 = 15/16 pass a
+       clock at five levels, and the queue for levels 2 and up evens out
+       the bursts. No fault found in the change.
+     - Every case against the model at 3, 4 and 5 levels; tile cycle count
+   * - A2
+     - The plan pulls premultiplied color (case S5).
+     - medium
+     - The pull keeps unmultiplied color and normalizes each level by its
+       weight. A fill lies between the value and its parent, so no clamp is
+       needed (specification 3.3). No fault found in the change.
+     - Cases ``workload`` and ``content`` against the model
+   * - A3
+     - The plan blends by the pixel's own radius (case S4).
+     - medium
+     - The radius is pulled by weight and filled like a color channel, as
+       the divider's fourth quotient. The blend position is clamped to the
+       coarsest level (specification 3.3). No fault found in the change.
+     - Cases ``workload`` and ``content`` (extreme radius gain) against the
+       model
+   * - A4
+     - The plan keeps row partial sums in each level's own single-port
+       macro, so the read and the write of a partial sum, and the level's
+       own writes, meet on one port.
+     - medium
+     - The row above is read from the other bank of levels 0 and 1 (rows
+       *y* and *y* - 1 never share a bank) and kept in flip-flops for levels
+       2 and up (specification 5.2 and 5.3). No fault found. The row
+       flip-flops number 1,024 at four levels and 1,536 at five, about 4%
+       and 6% of the lane's cell estimate.
+     - Every case against the model at 3, 4 and 5 levels; tile cycle count
+   * - A5
+     - In the plan only a zero-weight coarsest pixel takes the tile mean. A
+       neighbour of weight 1 keeps its own color at full strength, so two
+       pixels one weight count apart give a step that every finer level
+       fills from.
+     - low
+     - Every coarsest pixel is filled towards the tile mean by its weight,
+       the mean is taken over the coarsest level, and a tile with no weight
+       takes ``FILL_COLOR`` (specification 3.3). Open: the aside in
+       specification 3.3 that T_W can be 0 when valid pixels fall below the
+       pull's rounding cannot occur, because the pull rounds the weight up.
+       T_W is 0 only when every level-0 weight is 0.
+     - Case ``content`` (zero-weight and all-background tiles); a tile with
+       one low-weight pixel is not yet in a case
+   * - A6
+     - The plan's bridge, after a core reset, started an access only once it
+       had seen ``reg_req`` low, and hung on a request pending at the reset
+       (case S1).
+     - high
+     - The rules of specification 6.2 were worked through for a core reset
+       and for a register-port reset at each step of a read and of a write.
+       Every access is acknowledged once, on two conditions that the
+       specification leaves implicit. The bridge never takes an internal
+       done that was raised before its last reset. The ``reg_clk`` side
+       leaves a core reset after the ``clk`` side, so that the ``clk`` side
+       sees the request low first. This holds while the ``clk`` side's
+       release, through its synchronizer and any reset registers, takes
+       less than one ``reg_clk`` period (5 ns). Open: state both in
+       specification 6.2.
+     - Case ``workload`` with ``+core_resets=6``, ``+reg_resets=4`` and
+       ``+both``
+   * - A7
+     - The plan discards a lane's beats through its next ``s_axis_tlast``
+       after a core reset or any framing error (cases S2 and S3).
+     - high
+     - The framing rules of interface 2.3 and specification 5.1. An agent
+       that resumes in mid-tile after a reset has the rest cancelled by its
+       early ``s_axis_tlast``. A missing ``s_axis_tlast`` loses the next tile
+       too, as the interface states. No fault found in the change.
+     - Cases ``framing`` and ``core_reset``; case ``workload`` with
+       ``+core_resets=6``
