@@ -1,0 +1,18 @@
+// -----------------------------------------------------------------------------
+// brb_sync.sv  Two-flop synchronizer for one bit
+// -----------------------------------------------------------------------------
+
+module brb_sync (
+  input  logic clk,
+  input  logic d,
+  output logic q
+);
+
+  logic meta;
+
+  always_ff @(posedge clk) begin
+    meta <= d;
+    q    <= meta;
+  end
+
+endmodule

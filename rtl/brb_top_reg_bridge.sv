@@ -1,0 +1,138 @@
+// -----------------------------------------------------------------------------
+// brb_top_reg_bridge.sv  Register port handshake across reg_clk and clk
+// -----------------------------------------------------------------------------
+
+module brb_top_reg_bridge (
+  // Register port, reg_clk
+  input  logic        reg_clk,
+  input  logic        bridge_port_rst_n,
+  input  logic        bridge_core_rst_n,
+  input  logic        reg_req,
+  input  logic        reg_write,
+  input  logic [7:0]  reg_addr,
+  input  logic [31:0] reg_wdata,
+  output logic        reg_ack,
+  output logic [31:0] reg_rdata,
+
+  // Register file access, clk
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        access_valid,
+  output logic        access_write,
+  output logic [5:0]  access_index,
+  output logic [29:0] access_wdata,
+  input  logic [31:0] access_rdata
+);
+
+  logic        bridge_active;
+  logic        ack_flag;
+  logic [31:0] ack_data;
+  logic        request;
+  logic        acknowledged;
+  logic        command_write;
+  logic [5:0]  command_index;
+  logic [29:0] command_wdata;
+  logic        start;
+  logic        respond;
+  logic        request_sync;
+  logic        done;
+  logic        done_sync;
+  logic [31:0] read_hold;
+  logic        port_unused;
+
+  // ---------------------------------------------------------------------------
+  // reg_clk side
+  // ---------------------------------------------------------------------------
+
+  assign bridge_active = bridge_port_rst_n && bridge_core_rst_n;
+
+  // Byte address bits and the top data bits select or hold nothing
+  assign port_unused = ^{reg_addr[1:0], reg_wdata[31:30]};
+
+  // A new access waits for done to fall, which the clk side holds high from
+  // its own reset until it has seen the request low.
+  assign start   = bridge_active && reg_req && !acknowledged && !request && !done_sync;
+  assign respond = bridge_active && reg_req && request && done_sync && !ack_flag && !acknowledged;
+
+  // Command, held while the request is up
+  always_ff @(posedge reg_clk) begin
+    if (start) begin
+      command_write <= reg_write;
+      command_index <= reg_addr[7:2];
+      command_wdata <= reg_wdata[29:0];
+    end
+  end
+
+  // Request and acknowledge
+  always_ff @(posedge reg_clk) begin
+    if (!bridge_active || !reg_req) begin
+      request  <= 1'b0;
+      ack_flag <= 1'b0;
+      ack_data <= '0;
+    end else if (start) begin
+      request <= 1'b1;
+    end else if (respond) begin
+      ack_flag <= 1'b1;
+      ack_data <= command_write ? '0 : read_hold;
+    end
+  end
+
+  // Both resets assert asynchronously, so they also clear the port at once
+  // rather than at the next reg_clk edge
+  assign reg_ack   = ack_flag && bridge_active;
+  assign reg_rdata = bridge_active ? ack_data : '0;
+
+  // Set only once the host can have sampled reg_ack high, because a reset
+  // can clear the port within the cycle after the response. The core reset
+  // keeps it, so an acknowledged access is never made again while the host
+  // still holds its request.
+  always_ff @(posedge reg_clk) begin
+    if (!bridge_port_rst_n || !reg_req) begin
+      acknowledged <= 1'b0;
+    end else if (reg_ack) begin
+      acknowledged <= 1'b1;
+    end
+  end
+
+  brb_sync u_done_sync (
+    .clk (reg_clk),
+    .d   (done),
+    .q   (done_sync)
+  );
+
+  // ---------------------------------------------------------------------------
+  // clk side
+  // ---------------------------------------------------------------------------
+
+  brb_sync u_request_sync (
+    .clk (clk),
+    .d   (request),
+    .q   (request_sync)
+  );
+
+  // Done follows the synchronized request, so each rising request is taken
+  // exactly once. It resets high so that a request raised before the reset
+  // ended is not taken until it has been seen low.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done <= 1'b1;
+    end else begin
+      done <= request_sync;
+    end
+  end
+
+  assign access_valid = request_sync && !done;
+
+  // Command fields are stable in reg_clk flops while the request is up
+  assign access_write = command_write;
+  assign access_index = command_index;
+  assign access_wdata = command_wdata;
+
+  // Read data, held while done is up
+  always_ff @(posedge clk) begin
+    if (access_valid) begin
+      read_hold <= access_rdata;
+    end
+  end
+
+endmodule
