@@ -205,16 +205,17 @@ completes before a tile's first pixel is taken applies to that tile. A write
 that completes in the same ``clk`` cycle as the copy applies from the next
 tile. A write during a tile applies from the next tile of each lane.
 
-A tile's first pixel is taken by its lane stream within about 70 cycles after
-the previous tile of that lane has been received in full. A write that is
+A tile's first pixel is taken by its lane stream about 80 cycles after the
+previous tile of that lane has been received in full, or later where the lane
+holds back its credits. A write that is
 acknowledged while beats 256 to 768 of a tile are being sent, with no other
 tile of that lane waiting, therefore applies from the next tile of that lane.
 
 3.3 Status Bits
 ---------------
 
-A framing error sets the bit of its lane in the cycle after the offending beat
-is accepted. A write of 1 clears a bit. If a clear and a new error fall in the
+A framing error sets the bit of its lane within four cycles after the
+offending beat is accepted. A write of 1 clears a bit. If a clear and a new error fall in the
 same cycle, the bit stays set. A read returns the value before any update in
 the cycle of the read. The busy bits show the lane's phase as it is, and are
 not sticky.
@@ -262,8 +263,8 @@ State of the access when the core reset comes  Outcome
 Requested, not yet acknowledged                The access is performed after the core
                                                reset ends and acknowledged as usual. A
                                                write then applies to the reset registers.
-Acknowledged (``reg_ack`` seen at 1),          ``reg_ack`` falls, and the block waits for
-``reg_req`` still 1                            ``reg_req`` to fall. The access is not
+Acknowledged (``reg_ack`` 1 at a ``reg_clk``   ``reg_ack`` falls, and the block waits for
+edge), ``reg_req`` still 1                     ``reg_req`` to fall. The access is not
                                                repeated.
 ``reg_req`` raised during the core reset       Performed after the core reset ends
 =============================================  ===========================================

@@ -188,9 +188,9 @@ word is written back with the new pixel and the minimum of rows *y* - 1 and
 once pixel (*x*, *y*) has arrived, and the pixel then leaves with the color and
 depth read from word *x* - 1. Edges are handled by leaving out positions
 outside the tile. Row 63 is emitted after the tile's last beat, from the
-register file alone. A lane stream takes the first beat of the next tile only
-when that row has left, because the next tile's first row overwrites the same
-words.
+register file alone. A lane stream may buffer up to two beats of the next tile meanwhile, but it
+takes their pixels only when row 63 has left, because the next tile's first
+row overwrites the same words.
 
 A pixel leaves only once every pixel that its window needs has arrived, and row
 63 leaves only when beat 1,024 carried ``s_axis_tlast``. A cancelled tile
