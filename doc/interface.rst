@@ -130,14 +130,14 @@ tile, and ``m_axis_tlast`` is set on beat 575. Beats of different lanes are
 interleaved in any order, and the order of a lane's beats is always kept. The
 tiles of one lane leave in the order in which they arrived.
 
-==============  ======  ==========================
-Bits            Field   Description
-==============  ======  ==========================
-32 *i* + 9..0   R       Red of pixel *i*
-32 *i* + 19..10 G       Green of pixel *i*
-32 *i* + 29..20 B       Blue of pixel *i*
-32 *i* + 31..30         Always 0
-==============  ======  ==========================
+================  ======  ==========================
+Bits              Field   Description
+================  ======  ==========================
+32 *i* + 9..0     R       Red of pixel *i*
+32 *i* + 19..10   G       Green of pixel *i*
+32 *i* + 29..20   B       Blue of pixel *i*
+32 *i* + 31..30   \-      Always 0
+================  ======  ==========================
 
 2.5 Register Port
 -----------------
@@ -179,20 +179,19 @@ addresses, and the two lowest address bits are ignored. A read of an address
 that is not listed returns 0, and a write to it has no effect. Bits that are
 not listed read 0 and ignore writes.
 
-=======  ==============  ======  ===========  ===================================================
-Address  Name            Access  Reset        Fields
-=======  ==============  ======  ===========  ===================================================
-0x00     ``ID``          RO      0x42524200   [31:8] 0x425242, [7:0] ``PYRAMID_LEVELS``
-                                 + levels
-0x04     ``FOCUS``       RW      0x00000000   [15:0] focal depth, in depth units
-0x08     ``WEIGHT_GAIN`` RW      0x00000100   [15:0] weight ramp slope, unsigned 8.8
-0x0C     ``RADIUS_GAIN`` RW      0x00000100   [15:0] radius slope, unsigned 8.8
-0x10     ``RADIUS_MAX``  RW      0x0000FFFF   [15:0] largest blur radius, unsigned 8.8 levels
-0x14     ``FILL_COLOR``  RW      0x00000000   [9:0] R, [19:10] G, [29:20] B of an empty tile
-0x18     ``STATUS``      RO/W1C  0x00000000   [3:0] framing error of lanes 0 to 3, sticky,
-                                              write 1 to clear; [7:4] lane 0 to 3 busy
-                                              (filling or blending), read only
-=======  ==============  ======  ===========  ===================================================
+=======  =================  =======  ==========  ============================================================
+Address  Name               Access   Reset       Fields
+=======  =================  =======  ==========  ============================================================
+0x00     ``ID``             RO       0x425242nn  [31:8] 0x425242, [7:0] ``PYRAMID_LEVELS`` (nn)
+0x04     ``FOCUS``          RW       0x00000000  [15:0] focal depth, in depth units
+0x08     ``WEIGHT_GAIN``    RW       0x00000100  [15:0] weight ramp slope, unsigned 8.8
+0x0C     ``RADIUS_GAIN``    RW       0x00000100  [15:0] radius slope, unsigned 8.8
+0x10     ``RADIUS_MAX``     RW       0x0000FFFF  [15:0] largest blur radius, unsigned 8.8 levels
+0x14     ``FILL_COLOR``     RW       0x00000000  [9:0] R, [19:10] G, [29:20] B of an empty tile
+0x18     ``STATUS``         RO, W1C  0x00000000  [3:0] framing error of lanes 0 to 3, sticky, write 1 to
+                                                 clear; [7:4] lanes 0 to 3 busy (filling or blending), read
+                                                 only
+=======  =================  =======  ==========  ============================================================
 
 3.2 When Settings Take Effect
 -----------------------------
@@ -324,7 +323,7 @@ Port                       Dir    Width  Description
 =========================  =====  =====  ====================================================
 ``clk``                    in     1      Core clock
 ``rst_n``                  in     1      Synchronous reset, active low
-``s_axis_*``               (as at the top level)
+``s_axis_*``               \-     \-     The read stream, as at the top level
 ``dispatch_valid``         out    4      One pixel for lane *n* on its slice of the data
 ``dispatch_data``          out    240    Pixel for lane *n* in bits 60 *n* + 59 to 60 *n*
 ``dispatch_credit``        in     4      Credit returned by lane *n*

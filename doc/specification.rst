@@ -78,7 +78,7 @@ For a pixel at column *x* and row *y* of a tile with depth D(*x*, *y*), the
 dilated depth is the minimum of D over the 3 x 3 window around the pixel, taken
 only over positions inside the tile:
 
-    Dd(x, y) = min D(x', y') over |x' - x| <= 1, |y' - y| <= 1, 0 <= x', y' <= 63.
+    Dd(x, y) = min D(x', y') over abs(x' - x) <= 1, abs(y' - y) <= 1, 0 <= x', y' <= 63.
 
 Depth grows with distance, so the minimum grows the near (foreground) region by
 one pixel. With the tile's copies of ``FOCUS`` (F), ``WEIGHT_GAIN``,
@@ -86,7 +86,7 @@ one pixel. With the tile's copies of ``FOCUS`` (F), ``WEIGHT_GAIN``,
 
     W = 0 if Dd <= F, else min(4095, ((Dd - F) * WEIGHT_GAIN) >> 8)
 
-    RADIUS = min(RADIUS_MAX, (|D - F| * RADIUS_GAIN) >> 8)
+    RADIUS = min(RADIUS_MAX, (abs(D - F) * RADIUS_GAIN) >> 8)
 
 The weight ramps up behind the focal plane. A pixel at or in front of the
 focal plane, and every pixel next to one, has weight 0 and is a hole to fill.
