@@ -113,10 +113,10 @@ module brb_frontend_dispatch
   // Assertions
   // ---------------------------------------------------------------------------
 
-  queue_room : assert property (@(posedge clk) disable iff (!reset_n)
+  queue_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(product_valid && (queue_count == 3'(QUEUE_DEPTH)) && !take));
 
-  credit_return : assert property (@(posedge clk) disable iff (!reset_n)
+  credit_return : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(credit && (credits == CREDITS) && !take));
 
 endmodule

@@ -240,7 +240,7 @@ module brb_frontend_stream
   // Assertions
   // ---------------------------------------------------------------------------
 
-  row_store_ports : assert property (@(posedge clk) disable iff (!reset_n)
+  row_store_ports : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
     !(read_enable && write_enable && (read_address == write_address)));
 
 endmodule

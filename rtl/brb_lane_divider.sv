@@ -35,7 +35,7 @@ module brb_lane_divider
   localparam logic [SUM_COLOR_BITS-1:0]  COLOR_MAX  = (1 << LEVEL_COLOR_BITS) - 1;
   localparam logic [SUM_RADIUS_BITS-1:0] RADIUS_MAX = (1 << RADIUS_BITS) - 1;
 
-  assert property (@(posedge clk) disable iff (!rst_n)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     in_valid |-> sum_r <= COLOR_MAX * SUM_COLOR_BITS'(sum_w)
               && sum_g <= COLOR_MAX * SUM_COLOR_BITS'(sum_w)
               && sum_b <= COLOR_MAX * SUM_COLOR_BITS'(sum_w)

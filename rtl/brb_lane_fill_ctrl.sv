@@ -374,11 +374,11 @@ module brb_lane_fill_ctrl
   end
 
   // A read and a write never meet at one macro
-  assert property (@(posedge clk) disable iff (!rst_n) write_level1 |-> (read_level1_ce == '0));
-  assert property (@(posedge clk) disable iff (!rst_n) write_shared |-> !read_shared_ce);
-  assert property (@(posedge clk) disable iff (!rst_n) odd_valid == even_valid);
-  assert property (@(posedge clk) disable iff (!rst_n) even_valid == (write_level1 || write_shared));
-  assert property (@(posedge clk) disable iff (!rst_n) even_valid |-> (write_tag.level1 == write_level1));
-  assert property (@(posedge clk) disable iff (!rst_n) even_valid |-> (odd_tag == even_tag));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_level1 |-> (read_level1_ce == '0));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_shared |-> !read_shared_ce);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) odd_valid == even_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) even_valid == (write_level1 || write_shared));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) even_valid |-> (write_tag.level1 == write_level1));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) even_valid |-> (odd_tag == even_tag));
 
 endmodule

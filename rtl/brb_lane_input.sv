@@ -59,7 +59,7 @@ module brb_lane_input
   end
 
   // Overflow means the front end sent without a credit
-  assert property (@(posedge clk) disable iff (!rst_n) in_valid |-> count < (POINTER_BITS+1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (!rst_n) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> count < (POINTER_BITS+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
 
 endmodule

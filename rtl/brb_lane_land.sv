@@ -214,7 +214,7 @@ module brb_lane_land
 
   assign guard = pull_flush || (guard_count != '0);
 
-  assert property (@(posedge clk) disable iff (!rst_n) (guard_count != '0) |-> !pull_valid);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (guard_count != '0) |-> !pull_valid);
 
   // ---------------------------------------------------------------------------
   // Rounded quotients

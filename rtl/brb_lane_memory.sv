@@ -82,11 +82,11 @@ module brb_lane_memory
   assign shared_wdata   = fill_active ? fill_wdata : land_shared_wdata;
 
   // Requests outside their own phase would take another phase's address
-  assert property (@(posedge clk) disable iff (!rst_n) (fill_active || blend_active) |->
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (fill_active || blend_active) |->
                    (land_level0_ce == '0) && (land_level1_ce == '0) && !land_shared_ce);
-  assert property (@(posedge clk) disable iff (!rst_n) !fill_active |->
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !fill_active |->
                    (fill_level1_ce == '0) && !fill_shared_ce);
-  assert property (@(posedge clk) disable iff (!rst_n) !blend_active |->
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !blend_active |->
                    (blend_level0_ce == '0) && (blend_level1_ce == '0) && !blend_shared_ce);
 
   // ---------------------------------------------------------------------------
@@ -245,7 +245,7 @@ module brb_lane_memory
   end
 
   // One read a cycle per group, so the capture select stays one-hot
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(level0_ce & ~level0_we));
-  assert property (@(posedge clk) disable iff (!rst_n) $onehot0(level1_ce & ~level1_we));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(level0_ce & ~level0_we));
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(level1_ce & ~level1_we));
 
 endmodule

@@ -81,8 +81,8 @@ module brb_lane_output
     end
   end
 
-  assert property (@(posedge clk) disable iff (!rst_n) pixel_valid |-> count < COUNT_BITS'(DEPTH) || send);
-  assert property (@(posedge clk) disable iff (!rst_n) credit_return |-> credits < CREDIT_BITS'(GATHER_CREDITS) || send);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pixel_valid |-> count < COUNT_BITS'(DEPTH) || send);
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_return |-> credits < CREDIT_BITS'(GATHER_CREDITS) || send);
 
   // ---------------------------------------------------------------------------
   // Port registers

@@ -35,7 +35,7 @@ module brb_lane_pull_sum
   if (COLOR_SHIFT > 0) begin : g_narrow
     for (genvar index = 0; index < 4; index++) begin : g_pixel
       for (genvar channel = 0; channel < 3; channel++) begin : g_channel
-        assert property (@(posedge clk) disable iff (!rst_n)
+        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
           in_valid |-> in_pixels[index][channel*LEVEL_COLOR_BITS +: COLOR_SHIFT] == '0);
       end
     end

@@ -255,7 +255,7 @@ module brb_lane_pull_upper
   assign queue_tag   = queue_entry_tag[queue_read];
   assign queue_group = queue_entry[queue_read];
 
-  assert property (@(posedge clk) disable iff (!rst_n || pull_flush)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pull_flush)
                    push |-> (queue_count < (POINTER_BITS+1)'(QUEUE_DEPTH)) || queue_pop);
 
   // ---------------------------------------------------------------------------
