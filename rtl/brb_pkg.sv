@@ -5,7 +5,7 @@
 package brb_pkg;
 
   // Pyramid depth, 3 to 5
-  localparam int PYRAMID_LEVELS = 4;
+  localparam int PYRAMID_LEVELS = 3;
 
   // Tile geometry
   localparam int TILE_SIZE  = 64;
