@@ -79,7 +79,8 @@
       "+case=core_reset +first_access=1 +seed=4",
       "+case=workload +core_resets=6 +seed=6",
       "+case=reg_reset +reg_resets=4 +ready=random +seed=8",
-      "+case=workload +core_resets=6 +both +seed=9 +reg_period_ns=4.97"
+      "+case=workload +core_resets=6 +both +seed=9 +reg_period_ns=4.97",
+      "+case=rounding +ready=random +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

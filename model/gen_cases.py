@@ -231,6 +231,130 @@ def color_extreme_tile(rng, focus):
     return pixels_of(color, depth)
 
 
+# Rounding tiles
+
+def edge_values(base, step, weight_sum, low, high, margin=2):
+    """Every v in low..high for which base + step * v lies just below a rounding step."""
+    modulus = 2 * weight_sum
+    start = (2 * base + weight_sum) % modulus
+    stride = (2 * step) % modulus
+    divisor = math.gcd(stride, modulus)
+    period = modulus // divisor
+    inverse = pow(stride // divisor, -1, period) if period > 1 else 0
+    found = []
+    for target in range(modulus - 2 * margin, modulus):
+        gap = (target - start) % modulus
+        if gap % divisor:
+            continue
+        first = (gap // divisor) * inverse % period
+        if first < low:
+            first += (low - first + period - 1) // period * period
+        found.extend(range(first, high + 1, period))
+    return sorted(found)
+
+
+def rounding_tile(rng, cfg):
+    """Column stripes whose 2 x 2 sums of color and radius lie just below a rounding step."""
+    # At unit weight gain the odd columns set every weight, because each even
+    # pixel lies deeper than both of its odd neighbours. The depth of an even
+    # pixel then sets its radius alone.
+    assert cfg.weight_gain == 0x100 and 256 % cfg.radius_gain == 0
+    unit = 256 // cfg.radius_gain
+    odd = [rng.randrange(2200, 3400) for _ in range(SIZE // 2)]
+
+    # Edge columns outside the core: foreground, then saturated weights
+    odd[0], odd[1], odd[-2], odd[-1] = -60, 4600, 4800, -30
+
+    # Radii stay below 512, so every core pixel blends levels 1 and 2.
+    top = 511
+
+    # Radius sums of each core column pair
+    sums = {}
+    for i in range(model.CORE_FIRST // 2, model.CORE_LAST // 2 + 1):
+        for _ in range(60):
+            left = min(odd[i - 1], odd[i])
+            low = -(-max(odd[i - 1], odd[i]) // unit)
+            base = 2 * odd[i] * ((odd[i] * cfg.radius_gain) >> 8)
+            found = edge_values(base, left, 2 * (left + odd[i]), 2 * low, 2 * top)
+            if found:
+                sums[i] = (low, found)
+                break
+            odd[i] = rng.randrange(2200, 3400)
+
+    depth = [[0] * SIZE for _ in range(SIZE)]
+    for i in range(SIZE // 2):
+        deepest = max(odd[max(i - 1, 0)], odd[i], 0)
+        for j in range(SIZE // 2):
+            depth[2 * j][2 * i + 1] = depth[2 * j + 1][2 * i + 1] = cfg.focus + odd[i]
+            if i in sums:
+                low, found = sums[i]
+                total = rng.choice(found)
+                upper = rng.randrange(max(low, total - top), min(top, total - low) + 1)
+                depth[2 * j][2 * i] = cfg.focus + unit * upper
+                depth[2 * j + 1][2 * i] = cfg.focus + unit * (total - upper)
+            else:
+                depth[2 * j][2 * i] = cfg.focus + deepest + rng.randrange(0, 500)
+                depth[2 * j + 1][2 * i] = cfg.focus + deepest + rng.randrange(0, 500)
+
+    # Red and green alternate between level-1 pixels, so blends of levels 1
+    # and 2 move with the radius. Each channel of a core group is then drawn
+    # just below a rounding step.
+    weight, _ = model.tile_weights(depth, cfg)
+    color = [[None] * SIZE for _ in range(SIZE)]
+    for j in range(SIZE // 2):
+        for i in range(SIZE // 2):
+            bright = (i + j) % 2 == 0
+            ranges = [(900, 1023), (0, 99), (0, 1023)] if bright else [(0, 99), (900, 1023), (0, 1023)]
+            group = [(2 * i + a, 2 * j + b) for b in (0, 1) for a in (0, 1)]
+            weights = [weight[y][x] for x, y in group]
+            values = [[rng.randrange(low, high + 1) for low, high in ranges] for _ in group]
+            core = model.CORE_FIRST // 2 <= min(i, j) and max(i, j) <= model.CORE_LAST // 2
+            if core and weights[3] and sum(weights):
+                for channel, (low, high) in enumerate(ranges):
+                    for _ in range(40):
+                        drawn = [rng.randrange(low, high + 1) for _ in range(3)]
+                        base = sum(w * 4 * v for w, v in zip(weights, drawn))
+                        found = edge_values(base, 4 * weights[3], sum(weights), low, high)
+                        if found:
+                            for place, value in enumerate(drawn + [rng.choice(found)]):
+                                values[place][channel] = value
+                            break
+            for (x, y), value in zip(group, values):
+                color[y][x] = tuple(value)
+    return pixels_of(color, depth)
+
+
+def faint_tile(rng, focus, levels):
+    """Background just behind the focal plane at one small weight, the coarsest summing to 1,024."""
+    color, depth = background(rng, focus, far=False)
+    offset = 1024 // (SIZE >> (levels - 1)) ** 2
+    texture = noise_grid(rng, 4, 1500)
+    # One pixel of each 2 x 2 group holds the minimum of every window.
+    for y in range(SIZE):
+        for x in range(SIZE):
+            rise = 0 if x % 2 == 0 and y % 2 == 0 else abs(texture[y][x]) + rng.randrange(0, 40)
+            depth[y][x] = focus + offset + rise
+    return pixels_of(color, depth)
+
+
+def patch_tile(rng, focus, levels):
+    """Foreground but for one aligned block under one coarsest pixel, of weight 1,024."""
+    color, depth = background(rng, focus, far=False)
+    for y in range(SIZE):
+        for x in range(SIZE):
+            depth[y][x] = focus - rng.randrange(0, 3000)
+    side = 1 << (levels - 1)
+    left = side * rng.randrange(model.CORE_FIRST // side, (model.CORE_LAST + 1) // side)
+    top = side * rng.randrange(model.CORE_FIRST // side, (model.CORE_LAST + 1) // side)
+    shade = [rng.randrange(100, 900) for _ in range(3)]
+    # A ring of one pixel keeps foreground out of the block's windows.
+    for y in range(top - 1, top + side + 1):
+        for x in range(left - 1, left + side + 1):
+            depth[y][x] = focus + 1024
+            color[y][x] = tuple(clamp(shade[c] + grain(rng, 30), 0, 1023) for c in range(3))
+    return pixels_of(color, depth)
+
+
 # -----------------------------------------------------------------------------
 # Streams
 # -----------------------------------------------------------------------------
@@ -441,6 +565,28 @@ def case_reg_reset(levels):
     return round_robin(lanes), events
 
 
+def case_rounding(levels):
+    rng = random.Random(808)
+    focus = 10000
+    values = settings(levels, focus, weight_gain=0x100, fill_color=(0x155, 0x2AA, 0x0F0))
+    # Unit weight gain and a radius gain of 1/8 let the depths set weights and
+    # radii exactly.
+    values[model.ADDRESS_RADIUS_GAIN] = 0x20
+    cfg = model.Config(focus=focus, weight_gain=0x100, radius_gain=0x20,
+                       radius_max=values[model.ADDRESS_RADIUS_MAX],
+                       fill_color=values[model.ADDRESS_FILL_COLOR])
+    kinds = (
+        lambda: rounding_tile(rng, cfg),
+        lambda: faint_tile(rng, focus, levels),
+        lambda: patch_tile(rng, focus, levels),
+    )
+    lanes = [[] for _ in range(model.LANES)]
+    for turn in range(len(kinds)):
+        for lane in range(model.LANES):
+            lanes[lane] += clean(kinds[(lane + turn) % len(kinds)]())
+    return round_robin(lanes), opening(values)
+
+
 CASE_LIST = [
     ("workload",   case_workload,   "three clean tiles a lane in round-robin order, for throughput and power"),
     ("order",      case_order,      "a whole lane 2 tile, then lanes 0, 1 and 3 shuffled, with junk in bits 191:184"),
@@ -449,6 +595,7 @@ CASE_LIST = [
     ("config",     case_config,     "mid-tile writes of every setting, taking effect from each lane's next tile"),
     ("core_reset", case_core_reset, "core reset at beat 400 of each lane, resumed mid-tile, settings written again"),
     ("reg_reset",  case_reg_reset,  "register-port reset in mid-tile, settings kept, accesses right after it"),
+    ("rounding",   case_rounding,   "pull sums just below a rounding step, and coarsest weights summing to 1,024"),
 ]
 
 

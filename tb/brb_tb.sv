@@ -23,6 +23,13 @@ module brb_tb;
   localparam int MAX_MESSAGES  = 40;
   localparam int ACK_LIMIT     = 200;
 
+  // Each lane stream takes one pixel a clock, so with the lanes served in
+  // turn the beats of a landing tile are accepted four cycles apart. The
+  // first rows are left out, because a tile's first beats wait while its lane
+  // finishes the tile before. The figures run checks this rate.
+  localparam int RATE_FIRST_BEAT = 64;
+  localparam int RATE_CYCLES     = 4 * (TILE_BEATS - 1 - RATE_FIRST_BEAT);
+
   // A lane still holds at least 60 pixels of its tile when output beat 559
   // appears, more than the gather can buffer, so it must still be blending.
   localparam int LATE_BEAT     = 559;
@@ -401,6 +408,11 @@ module brb_tb;
   int frame_errors [4] = '{default: 0};
   int tile_last_beat [4][MAX_TILES];
 
+  // Landing rate, from the acceptance of beat RATE_FIRST_BEAT of a tile to
+  // that of its last beat
+  longint rate_start [4];
+  longint tile_rate_span [4][MAX_TILES];
+
   // One record for each landing of a tile, kept for the busy-bit checks
   typedef struct packed {
     int     lane;
@@ -425,6 +437,8 @@ module brb_tb;
       return;
     end
     frame_beats[lane]++;
+    if (frame_beats[lane] == RATE_FIRST_BEAT + 1)
+      rate_start[lane] = accepted;
     if (last && frame_beats[lane] == TILE_BEATS) begin
       if (tile_cursor[lane] >= MAX_TILES) begin
         report_error($sformatf("lane %0d receives more tiles than the bench holds", lane));
@@ -438,6 +452,7 @@ module brb_tb;
       record.first_out = -1;
       record.late_out  = -1;
       record.ended     = -1;
+      tile_rate_span[lane][tile_cursor[lane]] = repeated ? -1 : accepted - rate_start[lane];
       tile_records.push_back(record);
       tile_record_of[lane][tile_cursor[lane]] = tile_records.size() - 1;
       tile_cursor[lane]++;
@@ -1562,6 +1577,23 @@ module brb_tb;
   // Summary
   // ---------------------------------------------------------------------------
 
+  function automatic void check_landing_rate();
+    longint longest;
+    if (opt_gaps || opt_ready_random) begin
+      $display("INFO landing rate not checked, because the stream or the output stalls at random");
+      return;
+    end
+    longest = 0;
+    for (int lane = 0; lane < 4; lane++)
+      for (int tile = 0; tile < tile_cursor[lane]; tile++)
+        if (tile_rate_span[lane][tile] > longest)
+          longest = tile_rate_span[lane][tile];
+    $display("INFO beats %0d to %0d of a tile accepted in at most %0.1f clk cycles, %0d allowed",
+             RATE_FIRST_BEAT, TILE_BEATS - 1, real'(longest) / (1000.0 * clk_period_ns), RATE_CYCLES);
+    if (real'(longest) > real'(RATE_CYCLES) * 1000.0 * clk_period_ns)
+      report_error("a lane stream took its beats at less than one pixel a clock");
+  endfunction
+
   task automatic print_figures();
     real cycles_sum;
     real pixels_per_cycle;
@@ -1584,6 +1616,7 @@ module brb_tb;
       cycles_sum       = cycles_sum + cycles;
       pixels_per_cycle = pixels_per_cycle + real'(CORE_PIXELS) / cycles;
     end
+    check_landing_rate();
     $display("FIGURE pixels_per_cycle %0.4f", pixels_per_cycle);
     $display("FIGURE cycles %0d", int'(cycles_sum / 4.0));
   endtask
