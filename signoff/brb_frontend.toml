@@ -13,3 +13,52 @@ gds   = "build/brb_frontend/results/asap7/brb_frontend/base/6_final.gds"
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
+
+# The rest of the design, simulated around this level by the top's bench
+[[macro]]
+name  = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/brb_frontend.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/brb_frontend.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/brb_frontend.sdc"]
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+
+# Test ports and anything not named below: 40% of the period in every mode
+[[timing.port]]
+name       = ["*"]
+modes      = ["func", "shift", "capture"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+# Read stream: the top's 650 ps plus 50 ps for its port buffers and wire
+[[timing.port]]
+name      = ["s_axis_*"]
+modes     = ["func"]
+input_ns  = [0.0, 0.70]
+output_ns = [0.0, 0.70]
+
+# Partition ports: 150 ps kept inside on each side of a hop, less the setup
+# uncertainty (budgets, section 4)
+[[timing.port]]
+name      = ["dispatch_*", "cfg_*", "status_*", "rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.82]
+output_ns = [0.0, 0.82]

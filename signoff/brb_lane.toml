@@ -13,3 +13,45 @@ gds   = "build/brb_lane/results/asap7/brb_lane/base/6_final.gds"
 [[macro]]
 name  = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
+
+# The rest of the design, simulated around this level by the top's bench
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.v"]
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/brb_lane.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/brb_lane.sdc"]
+
+[[mode]]
+name = "capture"
+sdc  = ["constraints/brb_lane.sdc"]
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+
+# Test ports and anything not named below: 40% of the period in every mode
+[[timing.port]]
+name       = ["*"]
+modes      = ["func", "shift", "capture"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+driver     = "BUFx4_ASAP7_75t_R"
+load_ff    = 5
+
+# Partition ports: 150 ps kept inside on each side of a hop, less the setup
+# uncertainty (budgets, section 4)
+[[timing.port]]
+name      = ["in_*", "out_*", "cfg_*", "status_*", "rst_n"]
+modes     = ["func"]
+input_ns  = [0.0, 0.82]
+output_ns = [0.0, 0.82]

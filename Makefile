@@ -1,0 +1,209 @@
+# -----------------------------------------------------------------------------
+# Makefile  Synthesis, layout and checks of Incarnadine-BRB
+# -----------------------------------------------------------------------------
+
+THREADS ?= 4
+BUILD   := build
+LEVELS  := brb_lane brb_frontend
+
+include tools/tools.mk
+include flow/brb_top/top.mk
+include scripts/checks.mk
+
+.PHONY: all synth floorplan place early ci-lane
+all: place
+
+# =============================================================================
+# Stage inputs
+# =============================================================================
+
+WRAPPERS := $(addprefix rtl/, brb_sram_256x128.sv brb_regfile_128x64.sv \
+              brb_clock_gate.sv brb_sync.sv brb_reset_sync.sv)
+
+rtl_of     = rtl/brb_pkg.sv $(wildcard rtl/$1*.sv) $(WRAPPERS)
+config_of  = flow/$1/config.mk flow/common/kit.mk
+
+synth_inputs     = $(call rtl_of,$1) constraints/$1.sdc $(call config_of,$1) \
+                   tools/tools.mk tools/synth.tcl
+floorplan_inputs = $(call config_of,$1) constraints/$1.sdc \
+                   $(wildcard $(addprefix flow/$1/, floorplan.tcl macros.tcl pins.tcl geometry.tcl)) \
+                   $(addprefix flow/common/, scan_swap.tcl pdn.tcl util.tcl)
+place_inputs     = $(call config_of,$1) flow/common/scan_stitch.tcl \
+                   flow/common/port_registers.tcl
+
+# Each stage waits on a file that holds the hashes of its inputs. The file is
+# rewritten only when a hash changes, so a fresh checkout with new dates
+# rebuilds nothing, and an edit restarts the flow at the first stage that
+# reads the edited file.
+FORCE:
+hash_inputs = mkdir -p $(dir $@) && sha256sum $1 > $@.new && \
+              if cmp -s $@.new $@; then rm $@.new; \
+              else mv $@.new $@; echo "inputs changed: $@"; fi
+
+# =============================================================================
+# Stages of one level
+# =============================================================================
+
+define level_rules
+$1_results := $(BUILD)/$1/results/asap7/$1/base
+$1_reports := $(BUILD)/$1/reports/asap7/$1/base
+$1_logs    := $(BUILD)/$1/logs/asap7/$1/base
+
+$(BUILD)/$1/hashes/synth.sha: FORCE
+	@$$(call hash_inputs,$(call synth_inputs,$1))
+$(BUILD)/$1/hashes/floorplan.sha: FORCE
+	@$$(call hash_inputs,$(call floorplan_inputs,$1))
+$(BUILD)/$1/hashes/place.sha: FORCE
+	@$$(call hash_inputs,$(call place_inputs,$1))
+
+$(BUILD)/$1/synth/netlist.v: $(BUILD)/$1/hashes/synth.sha
+	@mkdir -p $(BUILD)/$1/synth
+	$$(call synthesize,$1) > $(BUILD)/$1/synth/synth.log 2>&1 || \
+	  { tail -30 $(BUILD)/$1/synth/synth.log; exit 1; }
+	@grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(BUILD)/$1/synth/synth.log
+
+$$($1_results)/1_synth.odb: $(BUILD)/$1/synth/netlist.v
+	$$(call flow_make,$1) do-yosys do-1_synth
+
+$$($1_results)/2_floorplan.odb: $$($1_results)/1_synth.odb $(BUILD)/$1/hashes/floorplan.sha
+	$$(call flow_make,$1) do-floorplan
+
+$$($1_results)/3_3_place_gp.odb: $$($1_results)/2_floorplan.odb $(BUILD)/$1/hashes/place.sha
+	$$(call flow_make,$1) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$$($1_results)/3_place.odb: $$($1_results)/3_3_place_gp.odb
+	$$(call flow_make,$1) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+$$($1_results)/3_3_place_gp.def: $$($1_results)/3_3_place_gp.odb
+	$$(call flow_run,$1,flow/common/export.tcl,EXPORT_DB=$$< EXPORT_DEF=$$@)
+
+$$($1_results)/3_place.def: $$($1_results)/3_place.odb
+	$$(call flow_run,$1,flow/common/export.tcl,EXPORT_DB=$$< EXPORT_DEF=$$@)
+
+.PHONY: synth-$1 floorplan-$1 global-place-$1 place-$1 \
+        check-$1 floorplan-check-$1 timing-$1 equivalence-$1 early-$1
+synth-$1: $$($1_results)/1_synth.odb
+floorplan-$1: $$($1_results)/2_floorplan.odb
+global-place-$1: $$($1_results)/3_3_place_gp.odb
+place-$1: $$($1_results)/3_place.odb
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+synth:     $(addprefix synth-,$(LEVELS))
+floorplan: $(addprefix floorplan-,$(LEVELS))
+place:     $(addprefix place-,$(LEVELS))
+
+# =============================================================================
+# Checks
+# =============================================================================
+
+# Names that a constraint file gives and the design lacks, and constraints that
+# synthesis could not apply
+UNMATCHED := \[WARNING STA-[0-9]+\].*(not found|does nothing)|\[SDC-002\]
+
+CHECK_MODES := flow func shift capture
+
+define check_rules
+check-$1: $$($1_results)/3_place.odb
+	@for mode in $(CHECK_MODES); do \
+	  $(call flow_run,$1,flow/common/check_flow.tcl,CHECK_DB=$(CURDIR)/$$< CHECK_MODE=$$$$mode \
+	    RUN_LOG_NAME_STEM=check_flow_$$$$mode) > /dev/null || \
+	  { grep "check_flow" $$($1_logs)/check_flow_$$$$mode.log; exit 1; }; \
+	  grep "check_flow: mode" $$($1_logs)/check_flow_$$$$mode.log; \
+	done
+	@if grep -E "$(UNMATCHED)" $(BUILD)/$1/synth/synth.log $$($1_logs)/1_synth.log \
+	    $(foreach mode,$(CHECK_MODES),$$($1_logs)/check_flow_$(mode).log); then \
+	  echo "check-$1: constraints name objects that the design lacks"; exit 1; fi
+
+floorplan-check-$1: $$($1_results)/3_place.odb
+	@$(call flow_run,$1,scripts/check_floorplan.tcl,CHECK_DB=$(CURDIR)/$$< \
+	  CHECK_TARGETS=$(CURDIR)/flow/$1/targets.tcl) > /dev/null; status=$$$$?; \
+	grep "check_floorplan" $$($1_logs)/check_floorplan.log; exit $$$$status
+
+timing-$1: $$($1_results)/3_place.odb
+	@$(call flow_run,$1,flow/common/report_timing.tcl,REPORT_DB=$(CURDIR)/$$< \
+	  REPORT_SDC=$(CURDIR)/$$($1_results)/3_place.sdc) > /dev/null
+	@grep -A14 "^worst slack" $$($1_logs)/report_timing.log
+
+equivalence-$1: $$($1_results)/3_place.odb
+	@mkdir -p $(call equivalence_dir,$1)
+	$(call equivalence_reference,$1) > $(call equivalence_dir,$1)/reference.log 2>&1 || \
+	  { tail -20 $(call equivalence_dir,$1)/reference.log; exit 1; }
+	$(call equivalence_netlist,$1,$(CURDIR)/$$($1_results)/1_synth.odb,synthesized.v) > /dev/null
+	$(call equivalence_netlist,$1,$(CURDIR)/$$<,placed.v) > /dev/null
+	@$$(call equivalence_run,$1)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call check_rules,$(level))))
+
+# =============================================================================
+# Sign-off, early
+# =============================================================================
+
+# Levels whose early run reads their placed DEF; the others are judged on their
+# synthesized netlist, without taps
+EARLY_PLACED ?= brb_lane
+
+early_input = $(if $(filter $1,$(EARLY_PLACED)),$($1_results)/3_place.def,$($1_results)/1_2_yosys.v)
+
+define early_rules
+$$($1_results)/1_2_yosys.v: $$($1_results)/1_synth.odb
+
+early-$1: $$(call early_input,$1)
+	signoff run signoff/$1.toml --early $$<
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call early_rules,$(level))))
+
+early: $(addprefix early-,$(LEVELS))
+
+# =============================================================================
+# Sign-off of the function
+# =============================================================================
+
+# The specification's limits, the design's description and the bench at every
+# level; the mutants over the whole design at the top
+FUNCTION_CHECKS     := lock,design,bench
+FUNCTION_CHECKS_TOP := lock,design,bench,mutants
+
+.PHONY: function $(addprefix function-,$(LEVELS) brb_top)
+function: $(addprefix function-,brb_top $(LEVELS))
+
+function-brb_top:
+	signoff run signoff/brb_top.toml --only $(FUNCTION_CHECKS_TOP) --out $(BUILD)/signoff/brb_top.function
+
+$(addprefix function-,$(LEVELS)): function-%:
+	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function
+
+early-brb_top: $(TOP_RESULTS)/3_place.def
+	signoff run signoff/brb_top.toml --early $<
+
+# =============================================================================
+# Continuous integration
+# =============================================================================
+
+# The test command of the README
+.PHONY: ci
+ci:
+	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory xcheck sram-model
+	$(MAKE) --no-print-directory ci-lane
+	$(MAKE) --no-print-directory early early-brb_top
+
+
+# The lane through placement, its flow and floorplan checks and the proof of
+# its placed netlist against the RTL
+ci-lane: place-brb_lane
+	$(MAKE) --no-print-directory check-brb_lane
+	$(MAKE) --no-print-directory floorplan-check-brb_lane
+	$(MAKE) --no-print-directory equivalence-brb_lane
+
+# =============================================================================
+# Cleaning
+# =============================================================================
+
+.PHONY: clean $(addprefix clean-,$(LEVELS))
+clean: $(addprefix clean-,$(LEVELS))
+$(addprefix clean-,$(LEVELS)): clean-%:
+	rm -rf $(BUILD)/$*

@@ -1,0 +1,118 @@
+# -----------------------------------------------------------------------------
+# brb_lane.sdc  Lane partition constraints
+# -----------------------------------------------------------------------------
+
+source /opt/signoff/sdc.tcl
+
+# Sign-off sets SIGNOFF_MODE to func, shift or capture. The layout flow runs
+# without it and gets the func clock with test_mode and scan_en left free, so
+# that the shift paths are repaired for hold together with the functional ones.
+set mode flow
+if {[info exists ::env(SIGNOFF_MODE)]} {
+    set mode $::env(SIGNOFF_MODE)
+}
+
+# =============================================================================
+# Clock
+# =============================================================================
+
+if {$mode in {shift capture}} {
+    set period 10000.0
+} else {
+    set period 1000.0
+}
+set setup_uncertainty 30.0
+set hold_uncertainty  8.0
+
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
+set_clock_uncertainty -hold  $hold_uncertainty  [get_clocks clk]
+
+# =============================================================================
+# Modes
+# =============================================================================
+
+if {$mode eq "func"} {
+    # Functional operation, test logic off
+    set_case_analysis 0 [get_ports test_mode]
+    # Functional operation, clock gates under their own enables
+    set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+    # Scan test, test logic on
+    set_case_analysis 1 [get_ports test_mode]
+    # Scan shift, every clock gate open and every chain shifting
+    set_case_analysis 1 [get_ports scan_en]
+} elseif {$mode eq "capture"} {
+    # Scan test, test logic on
+    set_case_analysis 1 [get_ports test_mode]
+    # Scan capture, flip-flops load their functional data
+    set_case_analysis 0 [get_ports scan_en]
+}
+
+# =============================================================================
+# Derates
+# =============================================================================
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The level memories have only a typical view
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# =============================================================================
+# Port drivers and loads
+# =============================================================================
+
+# A top-level repeater drives each input, and each output sees about 20 um of
+# wire (4 fF) and the input of the first top-level repeater (1 fF)
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5.0 [all_outputs]
+
+# =============================================================================
+# Port budgets
+# =============================================================================
+
+# A cycle between two partitions is the launch side in the sender (150 ps),
+# the top-level hop and the capture side in the receiver (150 ps), less the
+# setup uncertainty. Each partition therefore sees the other side and the hop
+# as an external delay of period - 150 - 30 ps, from the mean clock arrival at
+# its registers. The minimum delay is 0, so each side covers its own hold.
+set outside_max [expr {$period - 150.0 - $setup_uncertainty}]
+set outside_min 0.0
+set outside     [at_mean_arrival clk]
+
+# Dispatch bus and its credit
+set dispatch_in  [get_ports {in_valid in_data[*]}]
+set dispatch_out [get_ports in_credit]
+set_input_delay  {*}$outside -max $outside_max $dispatch_in
+set_input_delay  {*}$outside -min $outside_min $dispatch_in
+set_output_delay {*}$outside -max $outside_max $dispatch_out
+set_output_delay {*}$outside -min $outside_min $dispatch_out
+
+# Return bus and its credit
+set return_out [get_ports {out_valid out_data[*] out_last}]
+set return_in  [get_ports out_credit]
+set_output_delay {*}$outside -max $outside_max $return_out
+set_output_delay {*}$outside -min $outside_min $return_out
+set_input_delay  {*}$outside -max $outside_max $return_in
+set_input_delay  {*}$outside -min $outside_min $return_in
+
+# Reset, configuration and status
+set control_in  [get_ports {rst_n cfg_fill_color[*]}]
+set control_out [get_ports status_busy]
+set_input_delay  {*}$outside -max $outside_max $control_in
+set_input_delay  {*}$outside -min $outside_min $control_in
+set_output_delay {*}$outside -max $outside_max $control_out
+set_output_delay {*}$outside -min $outside_min $control_out
+
+# Test ports take 40% of the period, as the chip's own test pins do
+set test_max [expr {0.4 * $period}]
+set test_in  [get_ports {test_mode scan_en scan_in[*]}]
+set test_out [get_ports {scan_out[*]}]
+set_input_delay  {*}$outside -max $test_max    $test_in
+set_input_delay  {*}$outside -min $outside_min $test_in
+set_output_delay {*}$outside -max $test_max    $test_out
+set_output_delay {*}$outside -min $outside_min $test_out

@@ -1,0 +1,5 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl  Front-end steps after the floorplan is initialized
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/../common/scan_swap.tcl

@@ -1,0 +1,62 @@
+# -----------------------------------------------------------------------------
+# config.mk  Layout flow settings of the lane partition
+# -----------------------------------------------------------------------------
+
+LANE_FLOW   := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(LANE_FLOW)/../..)
+
+include $(PROJECT_DIR)/flow/common/kit.mk
+
+# =============================================================================
+# Design
+# =============================================================================
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = brb_lane
+export DESIGN_NICKNAME = brb_lane
+
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, \
+                         brb_pkg.sv brb_lane_pkg.sv brb_lane_layout_pkg.sv) \
+                       $(filter-out %_pkg.sv, $(wildcard $(PROJECT_DIR)/rtl/brb_lane*.sv)) \
+                       $(addprefix $(PROJECT_DIR)/rtl/, \
+                         brb_sram_256x128.sv brb_clock_gate.sv)
+export SDC_FILE      = $(PROJECT_DIR)/constraints/brb_lane.sdc
+
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/netlist.v
+
+export ADDITIONAL_LEFS += $(KIT_DIR)/lef/fakeram_256x128.lef
+export ADDITIONAL_LIBS += $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# Core of 149.15 x 264.60 um, which the synthesis at three pyramid levels fills
+# to 52% with its cells and the eleven macros (20,520 um2). Its height is the
+# row height of all partitions, and its top lies within one row of the macro
+# columns' top.
+export DIE_AREA  = 0 0 150.228 265.68
+export CORE_AREA = 0.54 0.54 149.688 265.14
+
+export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
+export POST_FLOORPLAN_TCL  = $(LANE_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS      = $(LANE_FLOW)/pins.tcl
+export PDN_TCL             = $(PROJECT_DIR)/flow/common/pdn.tcl
+
+# Rows stop 2.16 um beside and 1.08 um below each macro column, which keeps
+# cells clear of the M4 pin access and the macros' edges
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 1.08
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M6
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PLACE_DENSITY                 = 0.55
+export GPL_TIMING_DRIVEN             = 1
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/common/port_registers.tcl

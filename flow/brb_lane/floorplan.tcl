@@ -1,0 +1,5 @@
+# -----------------------------------------------------------------------------
+# floorplan.tcl  Lane steps after the floorplan is initialized
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/../common/scan_swap.tcl

@@ -1,0 +1,86 @@
+# -----------------------------------------------------------------------------
+# config.mk  Layout flow settings of the top level
+# -----------------------------------------------------------------------------
+
+TOP_FLOW    := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PROJECT_DIR := $(abspath $(TOP_FLOW)/../..)
+
+include $(PROJECT_DIR)/flow/common/kit.mk
+
+# The reset synchronizers and the stream enables clear asynchronously, so the
+# top may use the flip-flop with asynchronous set and reset. It has no scan
+# twin, and those flip-flops stay out of the chains.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* \
+                                 DFFHQx4* DFFL* DHL* DLL*
+
+# =============================================================================
+# Design
+# =============================================================================
+
+export PLATFORM        = asap7
+export DESIGN_NAME     = brb_top
+export DESIGN_NICKNAME = brb_top
+
+# The top's own logic. The partitions are hardened blocks, known here only by
+# their views.
+export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, brb_pkg.sv) \
+                       $(wildcard $(PROJECT_DIR)/rtl/brb_top*.sv) \
+                       $(addprefix $(PROJECT_DIR)/rtl/, \
+                         brb_sync.sv brb_reset_sync.sv brb_clock_gate.sv)
+export SDC_FILE      = $(PROJECT_DIR)/constraints/brb_top.sdc
+
+export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/netlist.v
+
+# Views of the front end and the lane. Until the partition flows write them,
+# the stand-ins in the top's build folder take their place.
+PARTITION_VIEWS ?= $(WORK_HOME)/standin
+
+export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/brb_frontend.lef $(PARTITION_VIEWS)/brb_lane.lef
+export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/brb_frontend.lib $(PARTITION_VIEWS)/brb_lane.lib
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+# A 2:1 die of 581.04 x 290.52 um. The partitions, 267.84 um tall, leave a
+# south channel of 10.80 um and a north channel of 11.88 um. Across, a west
+# channel of 6.048 um, the front end of 25.92 um, four lanes of 132.192 um,
+# four gaps of 2.16 um and an east channel of 11.664 um fill the width.
+export DIE_AREA  = 0 0 581.04 290.52
+export CORE_AREA = 0 0 581.04 290.52
+
+export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
+export IO_CONSTRAINTS     = $(TOP_FLOW)/pins.tcl
+export PDN_TCL            = $(TOP_FLOW)/pdn.tcl
+
+# Rows keep 1.08 um from every partition, so no cell stands in the gaps
+# between them. The macro placer's own halo would reserve most of each
+# channel beside the fixed partitions, so it has none.
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export MACRO_PLACE_HALO  = 0 0
+
+# Both stages of each synchronizer stay plain flip-flops
+export SCAN_EXCLUDE = u_reg_bridge.u_done_sync.* u_reg_bridge.u_request_sync.*
+
+export MIN_ROUTING_LAYER     = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER     = M7
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+export PLACE_DENSITY     = 0.60
+export GPL_TIMING_DRIVEN = 1
+
+export POST_GLOBAL_PLACE_SKIP_IO_TCL     = $(TOP_FLOW)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL              = $(TOP_FLOW)/wire_rc.tcl
+export PRE_RESIZE_TCL                    = $(TOP_FLOW)/wire_rc.tcl
+export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(TOP_FLOW)/wire_rc.tcl
+
+# =============================================================================
+# Final report
+# =============================================================================
+
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/supply_rc.tcl
