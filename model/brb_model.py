@@ -735,6 +735,15 @@ def selftest(levels=DEFAULT_LEVELS, seed=1):
         pixels = uniform_tile(lambda x, y: color, lambda x, y: rng.randrange(16, DEPTH_MAX + 1))
         assert tile_output(pixels, full, levels) == [pack_color(*color)] * CORE_PIXELS, color
 
+    # Constant color at a low weight also comes out unchanged, because the
+    # pyramid keeps color apart from its weight
+    for weight_gain in (0x0001, 0x0040):
+        faint = Config(focus=1000, weight_gain=weight_gain, radius_gain=rng.randrange(0x10000),
+                       radius_max=rng.randrange(0x10000))
+        for color in ((600, 600, 600), (1, 1022, 333)):
+            pixels = uniform_tile(lambda x, y: color, lambda x, y: 1000 + 256 + rng.randrange(64))
+            assert tile_output(pixels, faint, levels) == [pack_color(*color)] * CORE_PIXELS, color
+
     # Unit gains give W = Dd - F and RADIUS = |D - F| from the pixel's own depth
     unit = Config(focus=20000, weight_gain=0x100, radius_gain=0x100, radius_max=0xFFFF)
     weight, radius = tile_weights(depth, unit)
