@@ -88,7 +88,9 @@
   "model": "model/brb_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "brb_frontend",
+    "brb_lane"
   ],
   "platform": "asap7",
   "flow": {
