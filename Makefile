@@ -180,6 +180,24 @@ early-brb_top: $(TOP_RESULTS)/3_place.def
 	signoff run signoff/brb_top.toml --early $<
 
 # =============================================================================
+# Layout pictures
+# =============================================================================
+
+# The pictures in doc/images are made by this target from the placed DEFs
+KIT_LEF    := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_LEFS := $(addprefix --lef $(KIT_LEF)/, asap7_tech_1x_201209.lef \
+                asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
+                asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
+
+.PHONY: images
+images: $(brb_lane_results)/3_place.def $(TOP_RESULTS)/3_place.def
+	$(PYTHON_EXE) scripts/layout_image.py $(IMAGE_LEFS) --def $(brb_lane_results)/3_place.def \
+	  --png doc/images/brb_lane_placed.png --width 500
+	$(PYTHON_EXE) scripts/layout_image.py $(IMAGE_LEFS) \
+	  --lef $(TOP_STANDIN)/brb_lane.lef --lef $(TOP_STANDIN)/brb_frontend.lef \
+	  --def $(TOP_RESULTS)/3_place.def --png doc/images/brb_top_placed.png
+
+# =============================================================================
 # Continuous integration
 # =============================================================================
 
