@@ -28,7 +28,7 @@ synth_inputs     = $(call rtl_of,$1) constraints/$1.sdc $(call config_of,$1) \
 floorplan_inputs = $(call config_of,$1) constraints/$1.sdc \
                    $(wildcard $(addprefix flow/$1/, floorplan.tcl macros.tcl pins.tcl geometry.tcl)) \
                    $(addprefix flow/common/, scan_swap.tcl pdn.tcl util.tcl)
-place_inputs     = $(call config_of,$1) flow/common/scan_stitch.tcl \
+place_inputs     = $(call config_of,$1) flow/common/scan_stitch.tcl flow/common/util.tcl \
                    flow/common/port_registers.tcl
 
 # Each stage waits on a file that holds the hashes of its inputs. The file is

@@ -185,16 +185,18 @@ The cases of the second review are listed below.
      - medium
      - The radius is pulled and filled with the color, and the blend uses
        the filled radius (specification 3.3).
-     - Cases ``workload`` and ``content``, whose scenes put a subject in
-       front of the background, against the model
+     - Model self-test: holes in a plain background take the background's
+       radius at every filled level; cases ``workload``, ``content`` and
+       ``rounding`` against the model
    * - S5
      - Color premultiplied by the weight lost precision in 12 bits. At a
        weight of 16 out of 4,095 a stored color keeps 16 levels.
      - medium
      - Every level holds unmultiplied color, normalized by the divider
        during land (specification 3.3 and 5.3).
-     - Cases ``workload`` and ``content``, whose weights reach 0 and 4,095,
-       against the model
+     - Model self-test: a constant-color tile at weight gains of 1 and 64
+       comes out unchanged (a model that keeps premultiplied sums in 12 bits
+       fails it); cases ``workload``, ``content`` and ``rounding``
    * - S6
      - The read stream's 650 ps output delay leaves ``s_axis_tready`` 320 ps
        after the clock edge (1,000 - 650 - 30), which a clock insertion delay
@@ -207,8 +209,9 @@ The cases of the second review are listed below.
        front end's 270 ps (Budgets and Outline, sections 4.2 and 4.3). The
        chip must then deliver the read agent's clock edge at the block's
        mean register arrival (Integration Notes, section 3).
-     - Sign-off port budgets at the top; flat timing of the read stream (not
-       yet written)
+     - Placement of the top (run P3): ``s_axis_tready`` at 307.7 ps of
+       320 ps with budget views; port registers against the mean arrival
+       and flat timing once the clock trees are built (not yet run)
 
 4 Review of the Architecture Changes
 ====================================

@@ -14,6 +14,8 @@
 # so a quick one without timing gives the locations, and the timing-driven
 # placement that follows starts anew.
 
+source [file dirname [info script]]/../common/util.tcl
+
 set block [ord::get_db_block]
 
 global_placement -density $::env(PLACE_DENSITY)
@@ -104,33 +106,5 @@ dict set orders 23 [ring_order $register_flops]
 # =============================================================================
 
 dict for {chain order} $orders {
-    set port     [$block findBTerm "scan_in\[$chain\]"]
-    set previous [$port getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
-        $port connect $previous
-    }
-    foreach inst $order {
-        [$inst findITerm SI] connect $previous
-        set output   [$inst findITerm QN]
-        set previous [$output getNet]
-        if {$previous eq "NULL"} {
-            set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getId]"]
-            $output connect $previous
-        }
-    }
-
-    # The RTL ties the scan output low; the chain's last flip-flop takes over
-    set port [$block findBTerm "scan_out\[$chain\]"]
-    set tied [$port getNet]
-    $port disconnect
-    $port connect $previous
-    if {$tied ne "NULL"} {
-        foreach iterm [$tied getITerms] {
-            odb::dbInst_destroy [$iterm getInst]
-        }
-        odb::dbNet_destroy $tied
-    }
-
-    puts "scan_stitch: chain $chain of [llength $order] flip-flops"
+    stitch_chain $block $chain $order
 }

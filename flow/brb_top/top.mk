@@ -72,7 +72,7 @@ top_floorplan_inputs = flow/brb_top/config.mk flow/common/kit.mk constraints/brb
                        $(addprefix flow/brb_top/, floorplan.tcl pins.tcl pdn.tcl) \
                        flow/common/scan_swap.tcl flow/common/util.tcl
 top_place_inputs     = flow/brb_top/config.mk flow/common/kit.mk flow/brb_top/wire_rc.tcl \
-                       flow/brb_top/scan_stitch.tcl
+                       flow/brb_top/scan_stitch.tcl flow/common/util.tcl
 
 $(TOP_BUILD)/hashes/synth.sha: FORCE
 	@$(call hash_inputs,$(top_synth_inputs))

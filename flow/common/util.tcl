@@ -55,3 +55,37 @@ proc place_pins_along {pins edge from to layer} {
         set along [expr {$along + $step}]
     }
 }
+
+# Connects one scan chain through the flip-flops of $order, from
+# scan_in[$chain] to scan_out[$chain], and removes the RTL's tie-off of the
+# scan output
+proc stitch_chain {block chain order} {
+    set port     [$block findBTerm "scan_in\[$chain\]"]
+    set previous [$port getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $port connect $previous
+    }
+    foreach inst $order {
+        [$inst findITerm SI] connect $previous
+        set output   [$inst findITerm QN]
+        set previous [$output getNet]
+        if {$previous eq "NULL"} {
+            set previous [odb::dbNet_create $block "scan_chain${chain}_[$inst getId]"]
+            $output connect $previous
+        }
+    }
+
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    set tied [$port getNet]
+    $port disconnect
+    $port connect $previous
+    if {$tied ne "NULL"} {
+        foreach iterm [$tied getITerms] {
+            odb::dbInst_destroy [$iterm getInst]
+        }
+        odb::dbNet_destroy $tied
+    }
+
+    puts "scan_stitch: chain $chain of [llength $order] flip-flops"
+}
