@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# checks.mk  Reset and macro model simulation checks
+# checks.mk  Simulation checks of reset, macro models and scan
 # -----------------------------------------------------------------------------
 
 include tools/sim.mk
@@ -29,3 +29,47 @@ sram-model:
 
 sram-model-selftest:
 	@$(CHECK_RUN) scripts/sram_model.sh --selftest $(CHECKS_DIR)/sram-model-selftest
+
+# =============================================================================
+# Scan shift
+# =============================================================================
+
+SCAN_DIR    := $(BUILD)/scan
+SCAN_LEVELS := brb_lane brb_frontend brb_top
+SCAN_RUN    := SIMULATE_GATES=$(SIMULATE_GATES)
+
+# The newest stitched layout of level $1, routed or placed
+scan_layouts = $(wildcard $(addprefix $(BUILD)/$1/results/asap7/$1/base/, \
+                 6_final.odb 3_6_place_repair_timing.odb 3_place.odb))
+scan_layout  = $(if $(call scan_layouts,$1),$(firstword $(shell ls -t $(call scan_layouts,$1))))
+
+# The netlist and the traced chains of level $1, in $(SCAN_DIR)/$1. The second
+# WORK_HOME keeps the flow's log of this step out of the level's own folder.
+define scan_rules
+.PHONY: scan-chains-$1 scan-shift-$1
+scan-chains-$1:
+	@layout="$$(call scan_layout,$1)"; \
+	if [ -z "$$$$layout" ]; then \
+	  echo "SCAN SHIFT FAIL: $1 has no placed layout, make place-$1 first"; exit 1; fi; \
+	echo "scan-chains-$1: $$$$layout"; \
+	rm -f $(addprefix $(SCAN_DIR)/$1/, netlist.v chains.txt order.txt); \
+	$(call flow_run,$1,scripts/scan_chains.tcl,WORK_HOME=$(CURDIR)/$(SCAN_DIR)/$1 \
+	  SCAN_DB=$(CURDIR)/$$$$layout SCAN_NETLIST=$(CURDIR)/$(SCAN_DIR)/$1/netlist.v \
+	  SCAN_REPORT=$(CURDIR)/$(SCAN_DIR)/$1/chains.txt \
+	  SCAN_ORDER=$(CURDIR)/$(SCAN_DIR)/$1/order.txt) > /dev/null; status=$$$$?; \
+	grep "^scan_chains" $(SCAN_DIR)/$1/logs/asap7/$1/base/scan_chains.log; exit $$$$status
+
+scan-shift-$1: scan-chains-$1
+	@$(SCAN_RUN) scripts/scan_shift.sh $1 $(SCAN_DIR)
+endef
+
+$(foreach level,$(SCAN_LEVELS),$(eval $(call scan_rules,$(level))))
+
+# The top's chains 0 to 19 run through the partitions' netlists
+scan-shift-brb_top: scan-chains-brb_lane scan-chains-brb_frontend
+
+.PHONY: scan-shift scan-shift-selftest
+scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
+
+scan-shift-selftest: scan-chains-brb_lane
+	@$(SCAN_RUN) scripts/scan_shift.sh --selftest brb_lane $(SCAN_DIR)
