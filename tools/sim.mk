@@ -4,3 +4,6 @@
 
 # Called as $(SIMULATE) FILE_LIST TOP, with the log on standard output
 SIMULATE := $(CURDIR)/tools/poppy_run.sh
+
+# The same for gate netlists, with the cells' timing off
+SIMULATE_GATES := $(CURDIR)/tools/poppy_gates.sh
