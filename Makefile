@@ -207,6 +207,7 @@ ci:
 	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory xcheck sram-model
 	$(MAKE) --no-print-directory ci-lane
+	$(MAKE) --no-print-directory scan-shift-brb_lane scan-shift-selftest
 	$(MAKE) --no-print-directory early early-brb_top
 
 
