@@ -233,16 +233,17 @@ def color_extreme_tile(rng, focus):
 
 # Rounding tiles
 
-def edge_values(base, step, weight_sum, low, high, margin=2):
-    """Every v in low..high for which base + step * v lies just below a rounding step."""
+def edge_values(base, step, weight_sum, low, high, margin=2, above=False):
+    """Every v in low..high for which base + step * v lies just below (or above) a rounding step."""
     modulus = 2 * weight_sum
     start = (2 * base + weight_sum) % modulus
     stride = (2 * step) % modulus
     divisor = math.gcd(stride, modulus)
     period = modulus // divisor
     inverse = pow(stride // divisor, -1, period) if period > 1 else 0
+    targets = range(0, 2 * margin) if above else range(modulus - 2 * margin, modulus)
     found = []
-    for target in range(modulus - 2 * margin, modulus):
+    for target in targets:
         gap = (target - start) % modulus
         if gap % divisor:
             continue
@@ -322,6 +323,45 @@ def rounding_tile(rng, cfg):
             for (x, y), value in zip(group, values):
                 color[y][x] = tuple(value)
     return pixels_of(color, depth)
+
+
+def odd_sum_tile(rng, cfg):
+    """Groups of odd weight sum whose color sums lie just above a rounding step."""
+    # Every pixel sits at a radius of about one level, where the blend takes
+    # level 1 nearly as it is, so a level-1 color one step off shows.
+    assert cfg.weight_gain == 0x100 and 256 % cfg.radius_gain == 0
+    unit = 256 // cfg.radius_gain
+    depth = [[cfg.focus + 256 * unit + rng.randrange(0, 16) for _ in range(SIZE)] for _ in range(SIZE)]
+    weight, _ = model.tile_weights(depth, cfg)
+
+    # A nearer pixel at (4a + 2, 4b + 2) lowers the weight of just one pixel of
+    # the group at (4a, 4b). Its depth makes that group's weight sum odd.
+    targets = []
+    for j in range(0, SIZE // 2 - 1, 2):
+        for i in range(0, SIZE // 2 - 1, 2):
+            others = weight[2 * j][2 * i] + weight[2 * j][2 * i + 1] + weight[2 * j + 1][2 * i]
+            offset = rng.randrange(unit * 128, unit * 256 - 2)
+            offset += (1 + others + offset) % 2
+            depth[2 * j + 2][2 * i + 2] = cfg.focus + offset
+            targets.append((i, j))
+    weight, _ = model.tile_weights(depth, cfg)
+
+    # The color of the lowered pixel puts each channel just above a step.
+    color = [[[rng.randrange(0, 1024) for _ in range(3)] for _ in range(SIZE)] for _ in range(SIZE)]
+    for i, j in targets:
+        group = [(2 * i + a, 2 * j + b) for b in (0, 1) for a in (0, 1)]
+        weights = [weight[y][x] for x, y in group]
+        assert sum(weights) % 2 == 1
+        for channel in range(3):
+            for _ in range(40):
+                drawn = [rng.randrange(0, 1024) for _ in range(3)]
+                base = sum(w * 4 * v for w, v in zip(weights, drawn))
+                found = edge_values(base, 4 * weights[3], sum(weights), 0, 1023, margin=1, above=True)
+                if found:
+                    for (x, y), value in zip(group, drawn + [rng.choice(found)]):
+                        color[y][x][channel] = value
+                    break
+    return pixels_of([[tuple(value) for value in row] for row in color], depth)
 
 
 def faint_tile(rng, focus, levels):
@@ -584,6 +624,8 @@ def case_rounding(levels):
     for turn in range(len(kinds)):
         for lane in range(model.LANES):
             lanes[lane] += clean(kinds[(lane + turn) % len(kinds)]())
+    for lane in range(model.LANES):
+        lanes[lane] += clean(odd_sum_tile(rng, cfg))
     return round_robin(lanes), opening(values)
 
 
@@ -595,7 +637,7 @@ CASE_LIST = [
     ("config",     case_config,     "mid-tile writes of every setting, taking effect from each lane's next tile"),
     ("core_reset", case_core_reset, "core reset at beat 400 of each lane, resumed mid-tile, settings written again"),
     ("reg_reset",  case_reg_reset,  "register-port reset in mid-tile, settings kept, accesses right after it"),
-    ("rounding",   case_rounding,   "pull sums just below a rounding step, and coarsest weights summing to 1,024"),
+    ("rounding",   case_rounding,   "pull sums just below a rounding step, coarsest weights summing to 1,024, odd weight sums"),
 ]
 
 
