@@ -27,9 +27,9 @@ with the run of `runs/` that measured each.
 |---|---|---|---|
 | Core clock at SS, placed | 1.0 GHz, WNS no worse than -50 ps | lane -18.6 ps, front end -13.9 ps, top +12.3 ps | P1, P2, P3 |
 | Output rate, sustained workload | at least 1.15 pixels a clock | 1.189 (7,751 cycles a tile) | B2 |
-| Bench on the RTL | every run passes | 11 of 11 runs pass | B2 |
-| Mutants caught, all modules | at least 26 of 30 | top 27, front end 27, lane 25 | M1, M2 |
-| Mutants caught, control logic | at least 14 of 20 | top 17, front end and lane pass | M1, M2 |
+| Bench on the RTL | every run passes | 11 of 11 runs pass, 13 s of simulation | B2 |
+| Mutants caught, all modules | at least 26 of 30 | top 27, front end 27, lane 26 | M1b, M2b, M2c |
+| Mutants caught, control logic | at least 14 of 20 | top 17, front end 19, lane 15 | M1b, M2b, M2c |
 | Cells, synthesized | estimates 24,000 / 20,000 / 10,000 | lane 35,336, front end 17,068, top 9,270 | S2 |
 | SLVT share | at most 35% of cells | lane 10.3%, front end 11.7% (placed) | P1, P2 |
 | Clocks, I/O budgets, outline, IR drop, DRC, LVS | see the specification | not yet measured | - |
