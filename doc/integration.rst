@@ -139,23 +139,23 @@ The block has 24 scan chains, each with its own ``scan_in`` and ``scan_out``
 bit. In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and both
 clocks run at 100 MHz. The scan ports have 40% of the 10 ns period as input
 and output delay. ``test_mode`` is static, and ``scan_en`` opens every clock
-gate. The planned assignment of the chains is listed below.
+gate. The chains are listed below, with the lengths that the scan shift
+simulation measured on the placed levels (``make scan-shift``).
 
-============  =========================================  ===========  =======
-Bits          Chains                                     Clock        Length
-============  =========================================  ===========  =======
-3 to 0        Front end                                  ``clk``      not yet
-7 to 4        Lane 0                                     ``clk``      not yet
-11 to 8       Lane 1                                     ``clk``      not yet
-15 to 12      Lane 2                                     ``clk``      not yet
-19 to 16      Lane 3                                     ``clk``      not yet
-22 to 20      Top level                                  ``clk``      not yet
-23            Top level, the ``reg_clk`` flip-flops      ``reg_clk``  not yet
-============  =========================================  ===========  =======
+============  =========================================  ===========  =====================
+Bits          Chains                                     Clock        Length (flip-flops)
+============  =========================================  ===========  =====================
+3 to 0        Front end                                  ``clk``      1,468, 1,469 x 3
+7 to 4        Lane 0                                     ``clk``      1,618 x 3, 1,619
+11 to 8       Lane 1                                     ``clk``      1,618 x 3, 1,619
+15 to 12      Lane 2                                     ``clk``      1,618 x 3, 1,619
+19 to 16      Lane 3                                     ``clk``      1,618 x 3, 1,619
+22 to 20      Top level                                  ``clk``      1,013, 1,013, 1,014
+23            Top level, the ``reg_clk`` flip-flops      ``reg_clk``  72
+============  =========================================  ===========  =====================
 
 No chain changes clock, so no chain has a lock-up latch. Chains are stitched
-by location after placement, and their lengths are filled in from the
-stitched layout. The kit's scan flip-flop has only an inverted output, so
+by location after placement, so the lengths change with each layout. The kit's scan flip-flop has only an inverted output, so
 data can invert from cell to cell along a chain.
 
 8 Power and IR Drop

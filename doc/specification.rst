@@ -419,3 +419,75 @@ Macro                    Size (um)       Count  Where       Contents
                                                             and up in 1
 ``fakeregfile_128x64``   8.36 x 33.60    4      front end   The row above, for one lane stream
 =======================  ==============  =====  ==========  =====================================
+
+9 Floorplan
+===========
+
+The partitions sit in one row in data-flow order, between a north and a south
+channel, with the front end at the west edge and the gather in an east
+channel. The outline follows from 52% starting utilization in each partition
+(synthesized cell area plus macro area over core area) and a 2:1 die with
+channels of at most 12 um. The method and the sizes are derived in the Budgets
+and Outline document, section 5. The outline is fixed at RTL freeze from the
+synthesized areas. The first placement (run P3 of the run records) uses the
+die below.
+
+=============  ==============================  ===========================================
+Region         Place (um)                      Contents
+=============  ==============================  ===========================================
+Die            581.04 x 290.52                 Whole unit
+West channel   x 0 to 6.0                      Read-stream port buffers
+Front end      x 6.0 to 32.0                   Receive flops at its west edge, lane
+                                               streams, register files along its east side
+Lanes 0 to 3   132.2 x 267.8 each, 2.2 apart   Lanes 0 and 2 in R0, lanes 1 and 3 mirrored
+                                               (MX)
+North channel  top 11.9                        Register bridge and register file, buses of
+                                               lanes 1 and 3
+South channel  bottom 10.8                     Buses of lanes 0 and 2, test ports
+East channel   right 11.7                      Gather, output slice, output port buffers
+=============  ==============================  ===========================================
+
+Top-level signals run horizontally only in the channels, on M2, M4 and M6.
+M7 is vertical and carries top-level signals across the partitions only from
+north to south. The partitions route up to M6.
+
+One lane pin map serves all four placements. Its pins are on the south edge,
+the input pins in the west half and the output pins in the east half, so the
+mirrored copies keep the same order from west to east with their pins on the
+north edge. No lane has a feedthrough.
+
+Inside a lane the eleven macros stand in four columns of three, three, three
+and two, with their pins on the left edge on M4. Columns A and C are mirrored
+(MY) and columns B and D are not, so two logic channels of about 30 um are
+each faced by two columns of pins. Level 0 uses columns A to C, and the read
+capture flops sit in the middle of the logic channels. The front end is a strip
+as tall as the lanes, with its four register files along its east side and
+the read-stream pins and receive flops along its west edge.
+
+10 Power
+========
+
+Each partition has its own grid up to M6, with its supply pins on M6 straps.
+M6 and M8 are both horizontal, so one M8 pattern cannot reach the M6 pins of
+both the plain and the mirrored lanes. The top's grid therefore has vertical M7
+straps, in pairs about every 10 um, over the partitions and the channels. They
+cross every partition's M6 supply straps and the M8 straps above them. M8 and
+M9 carry the top's mesh, and the M7 tracks between the straps are left to
+north-south signals. Supply bumps are modelled at a 50 um pitch for each rail,
+as feed points on the M9 straps.
+
+The static IR-drop limit of 2.5% of each rail is shared out as 1.5% for the
+top level and 1.0% for each partition, because the drops of the levels add.
+Each ``fakeram_256x128`` counts 1.2 mW and each ``fakeregfile_128x64`` 0.5 mW.
+
+11 Test
+=======
+
+Every flip-flop but those of the synchronizers and the two stream-enable
+flip-flops, which clear with ``rst_n`` itself, is a scan flip-flop. The flops
+are swapped to scan flops after the floorplan and stitched by location after
+the first global placement. Each partition copy has four chains and the top has
+four, which make the 24 chains of ``scan_in[23:0]`` and ``scan_out[23:0]``. The
+``reg_clk`` flip-flops form chain 23 alone, so no chain changes clock. In test
+mode the reset synchronizers are bypassed and ``scan_en`` opens every clock
+gate. The chain lengths are given in the integration notes.
