@@ -29,7 +29,13 @@ floorplan_inputs = $(call config_of,$1) constraints/$1.sdc \
                    $(wildcard $(addprefix flow/$1/, floorplan.tcl macros.tcl pins.tcl geometry.tcl)) \
                    $(addprefix flow/common/, scan_swap.tcl pdn.tcl util.tcl)
 place_inputs     = $(call config_of,$1) flow/common/scan_stitch.tcl flow/common/util.tcl \
-                   flow/common/port_registers.tcl
+                   flow/common/port_registers.tcl $(back_end_settings)
+cts_inputs       = $(call config_of,$1) constraints/$1.sdc $(back_end_settings) \
+                   $(addprefix flow/common/, clock_tree_pre.tcl clock_tree_post.tcl)
+route_inputs     = $(call config_of,$1) $(back_end_settings)
+views_inputs     = constraints/$1.sdc flow/common/views.tcl
+
+back_end_settings = flow/common/back_end.mk flow/common/wire_rc.tcl
 
 # Each stage waits on a file that holds the hashes of its inputs. The file is
 # rewritten only when a hash changes, so a fresh checkout with new dates
@@ -55,6 +61,12 @@ $(BUILD)/$1/hashes/floorplan.sha: FORCE
 	@$$(call hash_inputs,$(call floorplan_inputs,$1))
 $(BUILD)/$1/hashes/place.sha: FORCE
 	@$$(call hash_inputs,$(call place_inputs,$1))
+$(BUILD)/$1/hashes/cts.sha: FORCE
+	@$$(call hash_inputs,$(call cts_inputs,$1))
+$(BUILD)/$1/hashes/route.sha: FORCE
+	@$$(call hash_inputs,$(call route_inputs,$1))
+$(BUILD)/$1/hashes/views.sha: FORCE
+	@$$(call hash_inputs,$(call views_inputs,$1))
 
 $(BUILD)/$1/synth/netlist.v: $(BUILD)/$1/hashes/synth.sha
 	@mkdir -p $(BUILD)/$1/synth
@@ -80,12 +92,53 @@ $$($1_results)/3_3_place_gp.def: $$($1_results)/3_3_place_gp.odb
 $$($1_results)/3_place.def: $$($1_results)/3_place.odb
 	$$(call flow_run,$1,flow/common/export.tcl,EXPORT_DB=$$< EXPORT_DEF=$$@)
 
-.PHONY: synth-$1 floorplan-$1 global-place-$1 place-$1 \
+$$($1_results)/4_cts.odb: $$($1_results)/3_place.odb $(BUILD)/$1/hashes/cts.sha
+	$$(call flow_make,$1) do-4_1_cts do-4_cts
+
+$$($1_results)/5_1_grt.odb: $$($1_results)/4_cts.odb $(BUILD)/$1/hashes/route.sha
+	$$(call flow_make,$1) do-5_1_grt
+
+$$($1_results)/5_route.odb: $$($1_results)/5_1_grt.odb
+	$$(call flow_make,$1) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final stage writes the database, the DEF, the netlist and the
+# extracted parasitics
+$$($1_results)/6_final.odb: $$($1_results)/5_route.odb
+	$$(call flow_make,$1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@test -s $$($1_results)/6_final.def && test -s $$($1_results)/6_final.spef
+
+$$($1_results)/6_final.gds: $$($1_results)/6_final.odb
+	$$(call flow_make,$1) do-gds
+
+$(BUILD)/$1/views/$1.lef: $$($1_results)/6_final.odb $(BUILD)/$1/hashes/views.sha
+	@for corner in slow typical fast; do \
+	  $(call flow_run,$1,flow/common/views.tcl,VIEW_CORNER=$$$$corner VIEW_DIR=$(CURDIR)/$(BUILD)/$1/views \
+	    RUN_LOG_NAME_STEM=views_$$$$corner) > /dev/null; \
+	  test -s $(BUILD)/$1/views/$1_$$$$corner.lib || \
+	    { tail -20 $$($1_logs)/views_$$$$corner.log; exit 1; }; \
+	done
+	@test -s $$@
+
+.PHONY: synth-$1 floorplan-$1 global-place-$1 place-$1 cts-$1 global-route-$1 \
+        route-$1 gds-$1 views-$1 route-timing-$1 \
         check-$1 floorplan-check-$1 timing-$1 equivalence-$1 early-$1
 synth-$1: $$($1_results)/1_synth.odb
 floorplan-$1: $$($1_results)/2_floorplan.odb
 global-place-$1: $$($1_results)/3_3_place_gp.odb
 place-$1: $$($1_results)/3_place.odb
+cts-$1: $$($1_results)/4_cts.odb
+global-route-$1: $$($1_results)/5_1_grt.odb
+route-$1: $$($1_results)/5_route.odb
+gds-$1: $$($1_results)/6_final.gds
+views-$1: $(BUILD)/$1/views/$1.lef
+
+# Setup and hold of the routed partition at SS and FF, a session each
+route-timing-$1: $$($1_results)/6_final.odb
+	@for corner in slow fast; do \
+	  $(call flow_run,$1,flow/common/report_corner.tcl,REPORT_CORNER=$$$$corner \
+	    RUN_LOG_NAME_STEM=report_$$$$corner) > /dev/null; \
+	  grep -A1 -E "^report_corner|^worst slack|^tns" $$($1_logs)/report_$$$$corner.log; \
+	done
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))

@@ -20,6 +20,18 @@ name  = "fakeram_256x128"
 model = ["sim/fakeram_256x128.v"]
 
 # =============================================================================
+# Scan
+# =============================================================================
+
+# Compared with scan_en low. The RTL ties the scan outputs low, and the chains
+# drive them in the layout.
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flip-flops are swapped to scan flip-flops after the floorplan and stitched into four chains after a first global placement"
+
+# =============================================================================
 # Modes
 # =============================================================================
 

@@ -59,3 +59,9 @@ export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/common/port_registers.tcl
+
+# =============================================================================
+# Clock tree, routing and GDS
+# =============================================================================
+
+include $(PROJECT_DIR)/flow/common/back_end.mk

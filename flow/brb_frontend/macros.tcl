@@ -18,17 +18,26 @@ set macro_width  8.36
 set macro_height 33.60
 set end_strip    12.0
 
-# Macro pins sit on M4 tracks when the macro's y is a multiple of 0.048 um
+# The two register files of a corner stand 2.16 um apart. Abutted, the lowest
+# pin of the upper one lies too near the obstruction of the lower one for the
+# router.
+set macro_gap   2.16
+set slot_height [expr {$macro_height + $macro_gap}]
+
+# Macro pins sit on M4 tracks when the macro's y is a multiple of 0.048 um.
+# The west edge lies half a pitch off the M5 tracks (0.012 um plus multiples
+# of 0.048 um), so that no via can land on a pin. A via there reaches past the
+# pin into the macro's own M4 supply rails, which stop 0.024 um beside it.
 set track  0.048
-set x      [expr {$core_right - $macro_width}]
+set x      [expr {floor(($core_right - $macro_width - $track / 2) / $track) * $track + $track / 2}]
 set south  [expr {ceil(($core_lower + $end_strip) / $track) * $track}]
-set north  [expr {floor(($core_upper - $end_strip - 2 * $macro_height) / $track) * $track}]
+set north  [expr {floor(($core_upper - $end_strip - $slot_height - $macro_height) / $track) * $track}]
 
 set slots [list \
     0 $south \
-    2 [expr {$south + $macro_height}] \
+    2 [expr {$south + $slot_height}] \
     3 $north \
-    1 [expr {$north + $macro_height}]]
+    1 [expr {$north + $slot_height}]]
 
 foreach {stream y} $slots {
     set inst [find_macro "g_stream\\\[$stream\\\].*"]

@@ -13,10 +13,17 @@ set core_top   [to_microns [$core yMax]]
 set macro_width  16.72
 set macro_height 84.00
 
-# Macro pins sit on M4 tracks when the macro's y is a multiple of 2.16 um,
-# which is also a whole number of rows from the core's origin
-set macro_pitch   2.16
-set column_bottom [expr {floor(($core_top - 3 * $macro_height) / $macro_pitch) * $macro_pitch}]
+# The column's foot is a multiple of 2.16 um, which puts the macro pins on M4
+# tracks and is a whole number of rows from the core's origin. The macro
+# height and the gap are whole M4 pitches, so the macros above stay on tracks.
+set macro_pitch 2.16
+
+# Stacked macros stand one pitch apart. Abutted, the lowest pin of the upper
+# macro lies too near the obstruction of the lower one, and the router cannot
+# reach it without a spacing violation.
+set macro_gap     2.16
+set slot_height   [expr {$macro_height + $macro_gap}]
+set column_bottom [expr {floor(($core_top - 3 * $macro_height - 2 * $macro_gap) / $macro_pitch) * $macro_pitch}]
 
 set channel_width [expr {($core_right - $core_left - 4 * $macro_width) / 2.0}]
 

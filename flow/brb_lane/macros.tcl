@@ -33,7 +33,7 @@ set slots {
 foreach {memory column slot} $slots {
     set inst [find_macro "*.$memory.*"]
     set x    [dict get $column_x $column]
-    set y    [expr {$column_bottom + $slot * $macro_height}]
+    set y    [expr {$column_bottom + $slot * $slot_height}]
     place_macro -macro_name [$inst getName] -location [list $x $y] \
         -orientation [dict get $column_orientation $column]
     $inst setPlacementStatus FIRM

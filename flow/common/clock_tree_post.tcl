@@ -1,0 +1,107 @@
+# -----------------------------------------------------------------------------
+# clock_tree_post.tcl  Macro clocks, constraints and repair after the tree
+# -----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+
+# The driver of a net, or NULL where a port drives it
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    return NULL
+}
+
+# =============================================================================
+# Macro clock pins
+# =============================================================================
+
+# Leaf nets of the free-running tree: driven by a buffer, loading flip-flop
+# clock pins, and reached from the port through buffers alone, not through a
+# clock gate
+set leaves {}
+foreach net [$block getNets] {
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+            incr flops
+        }
+    }
+    if {!$flops} {
+        continue
+    }
+    set driver [net_driver $net]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set free 1
+    set upper $driver
+    while {$upper ne "NULL"} {
+        set master [[[$upper getInst] getMaster] getName]
+        if {![string match BUF* $master] && ![string match INV* $master]} {
+            set free 0
+            break
+        }
+        set upper [net_driver [[[$upper getInst] findITerm A] getNet]]
+    }
+    if {$free} {
+        lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+    }
+}
+
+if {[llength $::macro_clock_pins] && ![llength $leaves]} {
+    error "clock_tree_post: the tree has no free-running leaf net for the macros"
+}
+
+foreach pin $::macro_clock_pins {
+    lassign $pin inst term
+    set box [[$inst findITerm $term] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest ""
+    set distance inf
+    foreach leaf $leaves {
+        lassign $leaf net leaf_x leaf_y
+        set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$length < $distance} {
+            set distance $length
+            set nearest $net
+        }
+    }
+    [$inst findITerm $term] connect $nearest
+    puts "clock_tree_post: [$inst getName]/$term on [$nearest getName]"
+}
+
+# =============================================================================
+# Constraints
+# =============================================================================
+
+# The port delays now count from the mean arrival at the registers
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+repair_timing_helper
+
+# Hold at the input ports is bought with delay at FF that setup pays at SS.
+# An SLVT buffer costs 1.65 times its FF delay at SS, an RVT one twice, so a
+# second hold pass has the SLVT buffers alone.
+set slower_buffers [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
+set_dont_use $slower_buffers
+repair_timing -hold -hold_margin 0 -verbose
+unset_dont_use $slower_buffers
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns
