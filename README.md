@@ -15,8 +15,10 @@ front end at the west edge, the four lanes and the top-level logic in the
 channels. The partitions are drawn as their budget views. `make images`
 redraws it and the lane's own picture, `doc/images/brb_lane_placed.png`.
 
-The design is **not signed off**. It has been placed at every level; clock
-trees, routing, GDS and the full sign-off are still to come.
+The design is **not signed off**. Every level has been placed, and the lane has
+been routed to GDS and run through the whole sign-off once (run R1), with the
+misses listed in `signoff/pending`. The front end's and the top's back end
+are still to come.
 
 ## Targets and Results
 
@@ -32,7 +34,11 @@ with the run of `runs/` that measured each.
 | Mutants caught, control logic | at least 14 of 20 | top 17, front end 19, lane 15 | M1b, M2b, M2c |
 | Cells, synthesized | estimates 24,000 / 20,000 / 10,000 | lane 35,336, front end 17,068, top 9,270 | S2 |
 | SLVT share | at most 35% of cells | lane 10.3%, front end 11.7% (placed) | P1, P2 |
-| Clocks, I/O budgets, outline, IR drop, DRC, LVS | see the specification | not yet measured | - |
+| Lane, routed: setup at SS, hold at FF | 0 ps or better | +16.1 ps, -17.3 ps (93 input ports) | R1 |
+| Lane, routed: router violations, DRC, LVS | none | 0, 0, pass | R1 |
+| Lane, static IR drop | at most 1.0% | 0.47% | R1 |
+| Lane, clock-pin slew at TT | at most 60 ps | 81.8 ps on 29 of 6,473 pins | R1 |
+| Front end and top: routing, IR drop, DRC, LVS; outline; flat timing | see the specification | not yet measured | - |
 
 ## Using the Repository
 
