@@ -5,7 +5,7 @@
 source /opt/signoff/sdc.tcl
 
 # Sign-off sets SIGNOFF_MODE to func, shift or capture. The layout flow runs
-# without it and gets the func clock with test_mode and scan_en left free, so
+# without it and gets the func clock with scan_en left free, so
 # that the shift paths are repaired for hold together with the functional ones.
 set mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
@@ -33,18 +33,12 @@ set_clock_uncertainty -hold  $hold_uncertainty  [get_clocks clk]
 # =============================================================================
 
 if {$mode eq "func"} {
-    # Functional operation, test logic off
-    set_case_analysis 0 [get_ports test_mode]
     # Functional operation, clock gates under their own enables
     set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
-    # Scan test, test logic on
-    set_case_analysis 1 [get_ports test_mode]
     # Scan shift, every clock gate open and every chain shifting
     set_case_analysis 1 [get_ports scan_en]
 } elseif {$mode eq "capture"} {
-    # Scan test, test logic on
-    set_case_analysis 1 [get_ports test_mode]
     # Scan capture, flip-flops load their functional data
     set_case_analysis 0 [get_ports scan_en]
 }
@@ -110,7 +104,7 @@ set_output_delay {*}$outside -min $outside_min $control_out
 
 # Test ports take 40% of the period, as the chip's own test pins do
 set test_max [expr {0.4 * $period}]
-set test_in  [get_ports {test_mode scan_en scan_in[*]}]
+set test_in  [get_ports {scan_en scan_in[*]}]
 set test_out [get_ports {scan_out[*]}]
 set_input_delay  {*}$outside -max $test_max    $test_in
 set_input_delay  {*}$outside -min $outside_min $test_in

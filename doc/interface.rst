@@ -309,7 +309,6 @@ Port                   Dir    Width  Description
 ``out_credit``         in     1      One gather buffer entry freed (a pulse per entry)
 ``cfg_fill_color``     in     30     ``FILL_COLOR``
 ``status_busy``        out    1      The lane is filling or blending
-``test_mode``          in     1      Scan test mode
 ``scan_en``            in     1      Scan shift enable
 ``scan_in``            in     4      Scan chain inputs
 ``scan_out``           out    4      Scan chain outputs
@@ -332,7 +331,6 @@ Port                       Dir    Width  Description
 ``cfg_radius_gain``        in     16     ``RADIUS_GAIN``
 ``cfg_radius_max``         in     16     ``RADIUS_MAX``
 ``status_frame_error``     out    4      Pulse: framing error on lane *n*
-``test_mode``              in     1      Scan test mode
 ``scan_en``                in     1      Scan shift enable
 ``scan_in``                in     4      Scan chain inputs
 ``scan_out``               out    4      Scan chain outputs

@@ -29,8 +29,7 @@ module brb_frontend
 
   input  logic                        scan_en,
   /* verilator lint_off UNUSEDSIGNAL */
-  // Scan chains are stitched after placement, and test_mode has no use here
-  input  logic                        test_mode,
+  // Scan chains are stitched after placement
   input  logic [3:0]                  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]                  scan_out

@@ -18,7 +18,6 @@ module brb_lane
   input  logic                  out_credit,
   input  logic [COLOR_BITS-1:0] cfg_fill_color,
   output logic                  status_busy,
-  input  logic                  test_mode,
   input  logic                  scan_en,
   input  logic [3:0]            scan_in,
   output logic [3:0]            scan_out

@@ -157,7 +157,6 @@ module brb_top
     .cfg_radius_gain    (cfg_radius_gain),
     .cfg_radius_max     (cfg_radius_max),
     .status_frame_error (status_frame_error),
-    .test_mode          (test_mode),
     .scan_en            (scan_en),
     .scan_in            (scan_in[3:0]),
     .scan_out           (scan_out[3:0])
@@ -179,7 +178,6 @@ module brb_top
     .out_credit     (return_credit[0]),
     .cfg_fill_color (cfg_fill_color),
     .status_busy    (status_busy[0]),
-    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[7:4]),
     .scan_out       (scan_out[7:4])
@@ -197,7 +195,6 @@ module brb_top
     .out_credit     (return_credit[1]),
     .cfg_fill_color (cfg_fill_color),
     .status_busy    (status_busy[1]),
-    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[11:8]),
     .scan_out       (scan_out[11:8])
@@ -215,7 +212,6 @@ module brb_top
     .out_credit     (return_credit[2]),
     .cfg_fill_color (cfg_fill_color),
     .status_busy    (status_busy[2]),
-    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[15:12]),
     .scan_out       (scan_out[15:12])
@@ -233,7 +229,6 @@ module brb_top
     .out_credit     (return_credit[3]),
     .cfg_fill_color (cfg_fill_color),
     .status_busy    (status_busy[3]),
-    .test_mode      (test_mode),
     .scan_en        (scan_en),
     .scan_in        (scan_in[19:16]),
     .scan_out       (scan_out[19:16])

@@ -39,7 +39,7 @@ place_pins_along $control top 0.0 [expr {0.4 * $width}] M5
 place_pins_along [concat [dispatch_pins 3] [dispatch_pins 1]] top \
     [expr {0.4 * $width}] $width M5
 
-set test [concat test_mode scan_en [bus_bits scan_in 4] [bus_bits scan_out 4]]
+set test [concat scan_en [bus_bits scan_in 4] [bus_bits scan_out 4]]
 place_pins_along $test bottom 0.0 [expr {0.2 * $width}] M5
 
 place_pins_along [concat [dispatch_pins 2] [dispatch_pins 0]] bottom \

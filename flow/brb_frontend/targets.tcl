@@ -33,7 +33,7 @@ set pin_rules [list \
     {s_axis_* any left 0.0 1.0} \
     [list [lane_pins {0 2}] any bottom 0.2 1.0] \
     [list [lane_pins {1 3}] any top 0.4 1.0] \
-    {{test_mode scan_*} any bottom 0.0 0.2} \
+    {scan_* any bottom 0.0 0.2} \
     {{clk rst_n cfg_* status_*} any top 0.0 0.4}]
 
 set scan_chains       4

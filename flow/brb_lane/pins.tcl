@@ -10,7 +10,7 @@
 source [file dirname [info script]]/geometry.tcl
 
 set inputs [concat \
-    test_mode scan_en [bus_bits scan_in 4] \
+    scan_en [bus_bits scan_in 4] \
     rst_n [bus_bits cfg_fill_color 30] \
     in_valid [bus_bits in_data 60] \
     out_credit \
