@@ -18,8 +18,8 @@ proc net_driver {net} {
 # Macro clock pins
 # =============================================================================
 
-# Leaf nets of the free-running tree: driven by a buffer, loading flip-flop
-# clock pins, and reached from the port through buffers alone, not through a
+# Leaf buffers of the free-running tree: buffers that drive flip-flop clock
+# pins and are reached from the port through buffers alone, not through a
 # clock gate
 set leaves {}
 foreach net [$block getNets] {
@@ -47,14 +47,18 @@ foreach net [$block getNets] {
         set upper [net_driver [[[$upper getInst] findITerm A] getNet]]
     }
     if {$free} {
-        lappend leaves [list $net {*}[[$driver getInst] getLocation]]
+        lappend leaves [list [$driver getInst] {*}[[$driver getInst] getLocation]]
     }
 }
 
 if {[llength $::macro_clock_pins] && ![llength $leaves]} {
-    error "clock_tree_post: the tree has no free-running leaf net for the macros"
+    error "clock_tree_post: the tree has no free-running leaf buffer for the macros"
 }
 
+# Each macro gets a buffer of its own, a copy of the nearest leaf buffer on
+# the same input net. On the leaf net itself, a macro pin's 25 fF pushed the
+# flip-flops' clock slew there to 82 ps at TT.
+set count 0
 foreach pin $::macro_clock_pins {
     lassign $pin inst term
     set box [[$inst findITerm $term] getBBox]
@@ -63,16 +67,26 @@ foreach pin $::macro_clock_pins {
     set nearest ""
     set distance inf
     foreach leaf $leaves {
-        lassign $leaf net leaf_x leaf_y
+        lassign $leaf buffer leaf_x leaf_y
         set length [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
         if {$length < $distance} {
             set distance $length
-            set nearest $net
+            set nearest $buffer
         }
     }
-    [$inst findITerm $term] connect $nearest
-    puts "clock_tree_post: [$inst getName]/$term on [$nearest getName]"
+
+    set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_macro_$count"]
+    set net    [odb::dbNet_create $block "clknet_macro_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    [$inst findITerm $term] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "clock_tree_post: [$inst getName]/$term on [$buffer getName], beside [$nearest getName]"
+    incr count
 }
+global_connect
 
 # =============================================================================
 # Constraints
