@@ -73,10 +73,17 @@ set_load 5.0 [all_outputs]
 # the top-level hop and the capture side in the receiver (150 ps), less the
 # setup uncertainty. Each partition therefore sees the other side and the hop
 # as an external delay of period - 150 - 30 ps, from the mean clock arrival at
-# its registers. The minimum delay is 0, so each side covers its own hold.
+# its registers.
 set outside_max [expr {$period - 150.0 - $setup_uncertainty}]
 set outside_min 0.0
 set outside     [at_mean_arrival clk]
+
+# Inputs from another partition change at least 50 ps after the mean arrival,
+# which the top provides with the sender's clock-to-output and delay cells on
+# short hops. The 5% derates on about 200 ps of insertion delay open a 40 ps
+# gap at FF between the mean and a port register, which the receiver cannot
+# cover with delay inside its 150 ps at SS.
+set hop_min 50.0
 
 # Read stream. The agent's 650 ps at the chip pins, the top's port buffer and
 # the 6 um west channel (50 ps) and the setup uncertainty leave the front end
@@ -95,13 +102,13 @@ set dispatch_in  [get_ports {dispatch_credit[*]}]
 set_output_delay {*}$outside -max $outside_max $dispatch_out
 set_output_delay {*}$outside -min $outside_min $dispatch_out
 set_input_delay  {*}$outside -max $outside_max $dispatch_in
-set_input_delay  {*}$outside -min $outside_min $dispatch_in
+set_input_delay  {*}$outside -min $hop_min     $dispatch_in
 
 # Reset, configuration and status
 set control_in  [get_ports {rst_n cfg_focus[*] cfg_weight_gain[*] cfg_radius_gain[*] cfg_radius_max[*]}]
 set control_out [get_ports {status_frame_error[*]}]
 set_input_delay  {*}$outside -max $outside_max $control_in
-set_input_delay  {*}$outside -min $outside_min $control_in
+set_input_delay  {*}$outside -min $hop_min     $control_in
 set_output_delay {*}$outside -max $outside_max $control_out
 set_output_delay {*}$outside -min $outside_min $control_out
 

@@ -73,16 +73,23 @@ set_load 5.0 [all_outputs]
 # the top-level hop and the capture side in the receiver (150 ps), less the
 # setup uncertainty. Each partition therefore sees the other side and the hop
 # as an external delay of period - 150 - 30 ps, from the mean clock arrival at
-# its registers. The minimum delay is 0, so each side covers its own hold.
+# its registers.
 set outside_max [expr {$period - 150.0 - $setup_uncertainty}]
 set outside_min 0.0
 set outside     [at_mean_arrival clk]
+
+# Inputs from another partition change at least 50 ps after the mean arrival,
+# which the top provides with the sender's clock-to-output and delay cells on
+# short hops. The 5% derates on about 200 ps of insertion delay open a 40 ps
+# gap at FF between the mean and a port register, which the receiver cannot
+# cover with delay inside its 150 ps at SS.
+set hop_min 50.0
 
 # Dispatch bus and its credit
 set dispatch_in  [get_ports {in_valid in_data[*]}]
 set dispatch_out [get_ports in_credit]
 set_input_delay  {*}$outside -max $outside_max $dispatch_in
-set_input_delay  {*}$outside -min $outside_min $dispatch_in
+set_input_delay  {*}$outside -min $hop_min     $dispatch_in
 set_output_delay {*}$outside -max $outside_max $dispatch_out
 set_output_delay {*}$outside -min $outside_min $dispatch_out
 
@@ -92,13 +99,13 @@ set return_in  [get_ports out_credit]
 set_output_delay {*}$outside -max $outside_max $return_out
 set_output_delay {*}$outside -min $outside_min $return_out
 set_input_delay  {*}$outside -max $outside_max $return_in
-set_input_delay  {*}$outside -min $outside_min $return_in
+set_input_delay  {*}$outside -min $hop_min     $return_in
 
 # Reset, configuration and status
 set control_in  [get_ports {rst_n cfg_fill_color[*]}]
 set control_out [get_ports status_busy]
 set_input_delay  {*}$outside -max $outside_max $control_in
-set_input_delay  {*}$outside -min $outside_min $control_in
+set_input_delay  {*}$outside -min $hop_min     $control_in
 set_output_delay {*}$outside -max $outside_max $control_out
 set_output_delay {*}$outside -min $outside_min $control_out
 

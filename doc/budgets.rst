@@ -315,13 +315,18 @@ every mode.
 4.4 Hold
 --------
 
-Every partition input and output has a minimum external delay of 0. The
-receiver then covers its own hold time from its port, and the top covers the
-rest. At the fast corner the minimum delay of a hop must cover the spread of
-the two port registers' clocks about their means (up to 30 ps each) and any
-difference between the two partitions' mean arrivals, less the clock-to-output
-of the launching flop. Short hops, such as the dispatch to lane 0 (about 35
-um), may need delay cells at the top.
+Every partition output has a minimum external delay of 0. Every input that
+comes from another partition has a minimum external delay of 50 ps, and the
+read stream and the test inputs have 0. With 5% derates on both sides, the
+clock of a port register and the mean arrival that the budget counts from are
+up to about 40 ps apart at FF in the lane (200 ps of insertion delay), and a
+receiver that covered this with delay cells would lose more than twice as much
+at SS out of its 150 ps. The top therefore delivers each hop at least 50 ps
+after the receiver's mean arrival at FF. The sender's clock-to-output and the
+repeaters of a long hop give most of it, and short hops, such as the dispatch
+to lane 0 (about 35 um), take delay cells at the top, where the hop has several
+hundred picoseconds of setup slack to spare. Flat timing at FF checks the
+whole hop.
 
 5 Outline
 =========

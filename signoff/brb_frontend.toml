@@ -51,11 +51,12 @@ sdc  = ["constraints/brb_frontend.sdc"]
 # Port budgets
 # =============================================================================
 
-# Test ports and anything not named below: 40% of the period in every mode
+# Test ports and anything not named below: 40% of the period in every mode,
+# and inputs may change from 5% of it
 [[timing.port]]
 name       = ["*"]
 modes      = ["func", "shift", "capture"]
-input_pct  = [0.0, 40.0]
+input_pct  = [5.0, 40.0]
 output_pct = [0.0, 40.0]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
@@ -68,9 +69,9 @@ input_ns  = [0.0, 0.70]
 output_ns = [0.0, 0.70]
 
 # Partition ports: 150 ps kept inside on each side of a hop, less the setup
-# uncertainty (budgets, section 4)
+# uncertainty, and inputs that change from 50 ps (budgets, section 4)
 [[timing.port]]
 name      = ["dispatch_*", "cfg_*", "status_*", "rst_n"]
 modes     = ["func"]
-input_ns  = [0.0, 0.82]
+input_ns  = [0.05, 0.82]
 output_ns = [0.0, 0.82]
