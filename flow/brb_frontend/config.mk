@@ -33,10 +33,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # =============================================================================
 
-# Core of 29.43 x 264.60 um, which the synthesis fills to 52% with its cells
-# and the four register files (4,070 um2), at the lanes' height
-export DIE_AREA  = 0 0 30.51 265.68
-export CORE_AREA = 0.54 0.54 29.97 265.14
+# Core of 27.648 x 281.88 um, which the frozen RTL's synthesis fills to 52%
+# with its cells and the four register files (4,047 um2), at the lanes' height
+export DIE_AREA  = 0 0 28.728 282.96
+export CORE_AREA = 0.54 0.54 28.188 282.42
 
 export MACRO_PLACEMENT_TCL = $(FRONTEND_FLOW)/macros.tcl
 export POST_FLOORPLAN_TCL  = $(FRONTEND_FLOW)/floorplan.tcl

@@ -31,12 +31,12 @@ export ADDITIONAL_LIBS += $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib
 # Floorplan
 # =============================================================================
 
-# Core of 149.15 x 264.60 um, which the synthesis at three pyramid levels fills
-# to 52% with its cells and the eleven macros (20,520 um2). Its height is the
-# row height of all partitions, and its top lies within one row of the macro
-# columns' top.
-export DIE_AREA  = 0 0 150.228 265.68
-export CORE_AREA = 0.54 0.54 149.688 265.14
+# Core of 137.43 x 281.88 um, which the frozen RTL's synthesis fills to 52%
+# with its cells and the eleven macros (20,140 um2). Every partition has this
+# height, a multiple of 2.16 um with the margins, so that the pins of the
+# mirrored lanes stay on the top's tracks.
+export DIE_AREA  = 0 0 138.51 282.96
+export CORE_AREA = 0.54 0.54 137.97 282.42
 
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export POST_FLOORPLAN_TCL  = $(LANE_FLOW)/floorplan.tcl

@@ -15,10 +15,10 @@ file mkdir $out_dir
 # Geometry
 # =============================================================================
 
-# Sizes in um from the plan's first outline, on the 0.432 um grid that both the
-# M5 tracks and the placement sites repeat on
-set size(brb_lane)     {132.192 267.84}
-set size(brb_frontend) {25.920  267.84}
+# Sizes in um of the outline set at RTL freeze. Partitions start on the 0.432
+# um grid that both the M5 tracks and the placement sites repeat on.
+set size(brb_lane)     {138.510 282.96}
+set size(brb_frontend) {28.728  282.96}
 
 set m4_pitch   0.048
 set m4_offset  0.012
@@ -54,9 +54,9 @@ proc bits {name width {first 0}} {
 # east one, between the macro columns of the plan. Lanes 1 and 3 are mirrored
 # about the x axis, which keeps this order from west to east.
 set groups(brb_lane) [list \
-    [list south 16.72 49.38 test_mode scan_en {*}[bits scan_in 4] rst_n \
+    [list south 17.26 52.53 scan_en {*}[bits scan_in 4] rst_n \
          {*}[bits cfg_fill_color 30] in_valid {*}[bits in_data 60] out_credit clk] \
-    [list south 82.82 115.47 in_credit out_valid {*}[bits out_data 30] out_last \
+    [list south 85.98 121.25 in_credit out_valid {*}[bits out_data 30] out_last \
          status_busy {*}[bits scan_out 4]]]
 
 # The read stream enters on the west edge. Lanes 0 and 2 are served at the
@@ -65,7 +65,7 @@ set groups(brb_lane) [list \
 set groups(brb_frontend) [list \
     [list west 11.0 257.0 {*}[bits s_axis_tdata 96] s_axis_tvalid s_axis_tready \
          {*}[bits s_axis_tdest 2] s_axis_tlast {*}[bits s_axis_tdata 96 96]] \
-    [list south 1.0 5.0 test_mode scan_en {*}[bits scan_in 4] {*}[bits scan_out 4]] \
+    [list south 1.0 5.0 scan_en {*}[bits scan_in 4] {*}[bits scan_out 4]] \
     [list south 13.0 25.5 \
          {dispatch_valid[0]} {*}[bits dispatch_data 60 0]   {dispatch_credit[0]} \
          {dispatch_valid[2]} {*}[bits dispatch_data 60 120] {dispatch_credit[2]}] \
@@ -83,11 +83,12 @@ set groups(brb_frontend) [list \
 # Every port keeps 150 ps inside its partition, counted from the clock pin.
 # The read stream keeps 270 ps, because the top's port delay of 650 ps leaves
 # only 50 ps for the top's port buffer and the west channel. scan_en has half
-# the period, as in the partitions' constraints, and test_mode is static. The
-# launch side is timed into 5.76 fF and grows like a BUFx4 at the slow corner.
-# Its delays are written 5% short, because the top's late derate applies to
-# them again and the budget already holds it.
+# the period, as in the partitions' constraints. The launch side is timed into
+# 5.76 fF and grows like a BUFx4 at the slow corner. Its delays are written 5%
+# short, because the top's late derate applies to them again and the budget
+# already holds it.
 set side_ps        150.0
+set hop_min_ps     50.0
 set read_stream_ps 270.0
 set scan_en_ps     500.0
 set late_derate    1.05
@@ -264,6 +265,15 @@ proc port_side {name} {
     return $side_ps
 }
 
+# Inputs from another partition must hold until 50 ps after the clock
+proc port_hold {name} {
+    global hop_min_ps
+    if {[string match s_axis_* $name] || [string match scan_* $name]} {
+        return 0.0
+    }
+    return $hop_min_ps
+}
+
 proc write_lib {module ports file} {
     global size load_index load_nominal ps_per_ff slew_base slew_per_ff pin_cap late_derate
     lassign $size($module) width height
@@ -344,15 +354,13 @@ proc write_lib {module ports file} {
             puts $out "      capacitance : [fmt $pin_cap];"
         } elseif {$direction eq "input"} {
             puts $out "      capacitance : [fmt $pin_cap];"
-            if {$name ne "test_mode"} {
-                foreach {type value} [list setup_rising [port_side $name] hold_rising 0.0] {
-                    puts $out "      timing () {"
-                    puts $out "        related_pin : \"clk\";"
-                    puts $out "        timing_type : $type;"
-                    puts $out "        rise_constraint (scalar) { values (\"[format %.2f $value]\"); }"
-                    puts $out "        fall_constraint (scalar) { values (\"[format %.2f $value]\"); }"
-                    puts $out "      }"
-                }
+            foreach {type value} [list setup_rising [port_side $name] hold_rising [port_hold $name]] {
+                puts $out "      timing () {"
+                puts $out "        related_pin : \"clk\";"
+                puts $out "        timing_type : $type;"
+                puts $out "        rise_constraint (scalar) { values (\"[format %.2f $value]\"); }"
+                puts $out "        fall_constraint (scalar) { values (\"[format %.2f $value]\"); }"
+                puts $out "      }"
             }
         } else {
             set side [port_side $name]
