@@ -342,79 +342,68 @@ a south channel of 12 um. A west channel of 6 um holds the read-stream port
 buffers, an east channel of 12 um holds the gather, and neighbouring
 partitions are 2 um apart. All five partitions have the same height *h*.
 
-The estimate below rests on the cell estimates of the requirements and an
-assumed cell mix. It will be replaced by the synthesized areas at RTL freeze,
-when the outline is set.
+The outline was set at RTL freeze from the synthesis of the frozen RTL (run
+S3 of the run records), and every partition flow and the top take it from
+there. The plan's first estimate, from the cell estimates and an assumed cell
+mix, was a die of 582 x 291 um.
 
-5.2 Assumed Cell Mix
---------------------
-
-No RTL has been synthesized for this estimate. The average cell area is taken
-from the mix below, with the cell areas of the ASAP7 RVT standard-cell LEF
-(cell height 0.27 um). Flip-flops are counted as DFFHQNx1, as synthesized.
-The later swap to SDFHx1 (0.3645 um\ :sup:`2`) adds about 12% to the cell area.
-
-==============================  =====  =========================
-Cells                           Share  Area (um\ :sup:`2`)
-==============================  =====  =========================
-DFFHQNx1                        20%    0.2916
-INVx1                           10%    0.0437
-BUFx2                           10%    0.0729
-NAND2xp5, NOR2xp33              20%    0.0583
-AOI21xp5, OAI21xp5              15%    0.0729
-AOI22xp5                        10%    0.0875
-XOR2xp5, XNOR2xp5               8%     0.1312
-FAx1                            4%     0.2041
-HAxp5                           3%     0.1312
-Weighted average                       0.1239
-==============================  =====  =========================
-
-5.3 Partition Areas
+5.2 Partition Areas
 -------------------
 
-The areas that follow from the cell estimates and the macro sizes
-(``fakeram_256x128`` 16.72 x 84.00 um, ``fakeregfile_128x64`` 8.36 x 33.60
-um) are listed below. Areas are in um\ :sup:`2`.
+The synthesized areas below are taken before the swap to scan flip-flops. The
+swap, the clock tree and repair come out of the other 48%. The
+macros are ``fakeram_256x128`` (16.72 x 84.00 um) and ``fakeregfile_128x64``
+(8.36 x 33.60 um). Areas are in um\ :sup:`2`.
 
 =============  ======  ==========  ==========================  ==========  ============
 Level          Cells   Cell area   Macros                      Macro area  Area at 52%
 =============  ======  ==========  ==========================  ==========  ============
-Lane (each)    24,000  2,974       11 x ``fakeram_256x128``    15,449      35,430
-Front end      20,000  2,479       4 x ``fakeregfile_128x64``  1,124       6,927
-Top logic      10,000  1,239       none                        0           2,383
+Lane (each)    34,520  4,690       11 x ``fakeram_256x128``    15,449      38,730
+Front end      17,076  2,924       4 x ``fakeregfile_128x64``  1,124       7,783
+Top logic      9,290   1,563       none                        0           3,006
 =============  ======  ==========  ==========================  ==========  ============
 
-5.4 Die
+5.3 Die
 -------
 
-The fixed widths are 26 um (6 west, 12 east and four gaps of 2) and the fixed
-height is 24 um (two channels). With *A* the sum of the front end's and the
-four lanes' areas (148,647 um\ :sup:`2`), the width is W = 26 + *A* / *h* and
-the height H = *h* + 24. Setting W = 2 H gives
-2 *h*\ :sup:`2` + 22 *h* - *A* = 0, so *h* = 267.2 um. The resulting first estimate is listed below.
+Each partition has a margin of 0.54 um round its core. With *A* the sum of the
+front end's and the four lanes' core areas (162,703 um\ :sup:`2`), a core
+height *h*, the fixed widths of 26 um and the five margins, the width is
+W = 31.4 + *A* / *h* and the height H = *h* + 25.08. Setting W = 2 H gives
+2 *h*\ :sup:`2` + 18.76 *h* - *A* = 0, so *h* = 280.6 um. The partition height
+is then rounded up to 282.96 um, a multiple of 2.16 um, so that the pins of
+the mirrored lanes fall on the top's M4 and M5 tracks. Core widths are whole
+placement sites (0.054 um), and partitions start on the 0.432 um grid of the
+top's M5 tracks. The outline that follows is listed below.
 
-==============  ==========  ==========
-Region          Width (um)  Height (um)
-==============  ==========  ==========
-Die             582.4       291.2
-Lane (each)     132.6       267.2
-Front end       25.9        267.2
-North channel   582.4       12.0
-South channel   582.4       12.0
-East channel    12.0        267.2
-West channel    6.0         267.2
-==============  ==========  ==========
+==============  ==================  ==========  ==========  ===========
+Region          x (um)              Width (um)  Height      Utilization
+==============  ==================  ==========  ==========  ===========
+Die             0 to 609.120        609.120     304.560     \-
+West channel    0 to 6.048          6.048       282.960     \-
+Front end       6.048 to 34.776     28.728      282.960     51.9%
+Lane 0          37.152 to 175.662   138.510     282.960     52.0%
+Lane 1          177.984 to 316.494  138.510     282.960     52.0%
+Lane 2          318.816 to 457.326  138.510     282.960     52.0%
+Lane 3          459.648 to 598.158  138.510     282.960     52.0%
+East channel    598.158 to 609.120  10.962      282.960     \-
+South channel   0 to 609.120        609.120     10.800      \-
+North channel   0 to 609.120        609.120     10.800      \-
+==============  ==================  ==========  ==========  ===========
 
-The architecture plan's 590 x 295 um (section 7) is within 2% of this. Three
-``fakeram_256x128`` in a column (252 um) fit the lane's height with 15 um to
-spare. Four macro columns (66.9 um) and two logic channels of about 30 um fit
-its width with about 6 um to spare. The four regfiles of the front end, stacked
-(134.4 um), fit along its east side. The top logic needs 2,383 um\ :sup:`2` at
-52%, against about 18,800 um\ :sup:`2` of channels, and the hop repeaters add
-roughly 1,400 INVx13 (about 300 um\ :sup:`2`).
+The utilization is the synthesized area over the core area (lane core
+137.43 x 281.88 um, front end 27.648 x 281.88 um). The gaps between the
+partitions are 2.322 to 2.376 um. Every channel is at most 12 um wide, and the
+die is 2:1.
 
-A 12 um channel has 250 M4 and 187 M6 tracks. The north channel carries the
+Three ``fakeram_256x128`` in a column (256.3 um with their gaps) fit the
+lane's core height with 25 um to spare. Four macro columns (66.9 um) leave two
+logic channels of 35.3 um. The four regfiles of the front end, stacked (134.4
+um), fit along its east side. The top logic needs 3,006 um\ :sup:`2` at 52%,
+against about 18,000 um\ :sup:`2` of channels.
+
+A 10.8 um channel has 225 M4 and 168 M6 tracks. The north channel carries the
 dispatch (62 wires) and return (33 wires) buses of lanes 1 and 3, one
 fill-color bus of 30 wires shared by both, and their reset and status wires,
-about 230 wires against 437 tracks. The south channel carries the same for
+about 230 wires against 393 tracks. The south channel carries the same for
 lanes 0 and 2, and the scan wires.

@@ -15,9 +15,8 @@ for a 1.0 GHz core clock at the slow corner of the kit's Liberty (SS, 0.63 V,
 100 C), with hold also closed at its fast corner (FF, 0.77 V, 0 C). It holds
 about 126,000 cells and 48 SRAM macros in two hardened partitions, the front
 end and four copies of the lane, joined by top-level logic in the channels
-between them. The chip sees only the ports of ``brb_top``. The first
-estimate of the outline is 582 x 291 um (Budgets and Outline, section 5.4),
-and the outline is set at RTL freeze.
+between them. The chip sees only the ports of ``brb_top``. Its outline,
+set at RTL freeze, is 609.12 x 304.56 um (Budgets and Outline, section 5.3).
 
 Ports, registers and the behaviour at the ports are defined in the interface
 description. These notes give what the chip needs to place, clock, reset,

@@ -428,23 +428,22 @@ channel, with the front end at the west edge and the gather in an east
 channel. The outline follows from 52% starting utilization in each partition
 (synthesized cell area plus macro area over core area) and a 2:1 die with
 channels of at most 12 um. The method and the sizes are derived in the Budgets
-and Outline document, section 5. The outline is fixed at RTL freeze from the
-synthesized areas. The first placement (run P3 of the run records) uses the
-die below.
+and Outline document, section 5. The outline was fixed at RTL freeze from the
+synthesized areas of the frozen RTL and is listed below.
 
 =============  ==============================  ===========================================
 Region         Place (um)                      Contents
 =============  ==============================  ===========================================
-Die            581.04 x 290.52                 Whole unit
-West channel   x 0 to 6.0                      Read-stream port buffers
-Front end      x 6.0 to 32.0                   Receive flops at its west edge, lane
+Die            609.12 x 304.56                 Whole unit
+West channel   x 0 to 6.048                    Read-stream port buffers
+Front end      x 6.048 to 34.776               Receive flops at its west edge, lane
                                                streams, register files along its east side
-Lanes 0 to 3   132.2 x 267.8 each, 2.2 apart   Lanes 0 and 2 in R0, lanes 1 and 3 mirrored
-                                               (MX)
-North channel  top 11.9                        Register bridge and register file, buses of
+Lanes 0 to 3   138.51 x 282.96 each, about     Lanes 0 and 2 in R0, lanes 1 and 3 mirrored
+               2.3 apart                       (MX)
+North channel  top 10.8                        Register bridge and register file, buses of
                                                lanes 1 and 3
 South channel  bottom 10.8                     Buses of lanes 0 and 2, test ports
-East channel   right 11.7                      Gather, output slice, output port buffers
+East channel   right 10.962                    Gather, output slice, output port buffers
 =============  ==============================  ===========================================
 
 Top-level signals run horizontally only in the channels, on M2, M4 and M6.
@@ -458,7 +457,7 @@ north edge. No lane has a feedthrough.
 
 Inside a lane the eleven macros stand in four columns of three, three, three
 and two, with their pins on the left edge on M4. Columns A and C are mirrored
-(MY) and columns B and D are not, so two logic channels of about 30 um are
+(MY) and columns B and D are not, so two logic channels of 35.3 um are
 each faced by two columns of pins. Level 0 uses columns A to C, and the read
 capture flops sit in the middle of the logic channels. The front end is a strip
 as tall as the lanes, with its four register files along its east side and
