@@ -9,6 +9,7 @@ LEVELS  := brb_lane brb_frontend
 include tools/tools.mk
 include flow/brb_top/top.mk
 include scripts/checks.mk
+include scripts/metrics.mk
 
 .PHONY: all synth floorplan place early ci-lane
 all: place
@@ -215,10 +216,11 @@ early: $(addprefix early-,$(LEVELS))
 # Sign-off of the function
 # =============================================================================
 
-# The specification's limits, the design's description and the bench at every
-# level; the mutants over the whole design at the top
-FUNCTION_CHECKS     := lock,design,bench
-FUNCTION_CHECKS_TOP := lock,design,bench,mutants
+# The specification's limits, the design's description, the bench and its
+# line and branch coverage at every level; the mutants over the whole design
+# at the top
+FUNCTION_CHECKS     := lock,design,bench,coverage
+FUNCTION_CHECKS_TOP := lock,design,bench,coverage,mutants
 
 .PHONY: function $(addprefix function-,$(LEVELS) brb_top)
 function: $(addprefix function-,brb_top $(LEVELS))
