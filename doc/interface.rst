@@ -322,7 +322,7 @@ Port                       Dir    Width  Description
 =========================  =====  =====  ====================================================
 ``clk``                    in     1      Core clock
 ``rst_n``                  in     1      Synchronous reset, active low
-``s_axis_*``               \-     \-     The read stream, as at the top level
+``s_axis_*``               \-     \-     The read stream as at the top level, ``s_axis_tdata`` [183:0] only
 ``dispatch_valid``         out    4      One pixel for lane *n* on its slice of the data
 ``dispatch_data``          out    240    Pixel for lane *n* in bits 60 *n* + 59 to 60 *n*
 ``dispatch_credit``        in     4      Credit returned by lane *n*

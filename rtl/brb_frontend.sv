@@ -10,10 +10,7 @@ module brb_frontend
 
   input  logic                        s_axis_tvalid,
   output logic                        s_axis_tready,
-  /* verilator lint_off UNUSEDSIGNAL */
-  // Bits 191 to 184 carry no pixel and are left unconnected
-  input  logic [191:0]                s_axis_tdata,
-  /* verilator lint_on UNUSEDSIGNAL */
+  input  logic [READ_BEAT_BITS-1:0]   s_axis_tdata,
   input  logic [1:0]                  s_axis_tdest,
   input  logic                        s_axis_tlast,
 
@@ -34,8 +31,6 @@ module brb_frontend
   /* verilator lint_on UNUSEDSIGNAL */
   output logic [3:0]                  scan_out
 );
-
-  localparam int BEAT_BITS = 4 * (COLOR_BITS + DEPTH_BITS);
 
   // ---------------------------------------------------------------------------
   // Port registers
@@ -69,7 +64,7 @@ module brb_frontend
 
   logic [LANES-1:0]     stream_ready;
   logic [LANES-1:0]     beat_accept;
-  logic [BEAT_BITS-1:0] beat_data;
+  logic [READ_BEAT_BITS-1:0] beat_data;
   logic                 beat_last;
 
   brb_frontend_receive u_receive (
@@ -78,7 +73,7 @@ module brb_frontend
     .test_enable   (scan_en),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
-    .s_axis_tdata  (s_axis_tdata[BEAT_BITS-1:0]),
+    .s_axis_tdata  (s_axis_tdata),
     .s_axis_tdest  (s_axis_tdest),
     .s_axis_tlast  (s_axis_tlast),
     .stream_ready  (stream_ready),

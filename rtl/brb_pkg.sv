@@ -28,6 +28,9 @@ package brb_pkg;
   localparam int PIXEL_FIRST      = 58;
   localparam int PIXEL_LAST       = 59;
 
+  // Read-stream beat of four pixels, below the padding of TDATA
+  localparam int READ_BEAT_BITS = 4 * (COLOR_BITS + DEPTH_BITS);
+
   // Pyramid word, two pixels of 64 bits
   localparam int LEVEL_COLOR_BITS = 12;
   localparam int LEVEL_PIXEL_BITS = 64;

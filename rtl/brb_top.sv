@@ -12,7 +12,10 @@ module brb_top
   // Read stream
   input  logic         s_axis_tvalid,
   output logic         s_axis_tready,
+  /* verilator lint_off UNUSEDSIGNAL */
+  // Bits 191 to 184 carry no pixel
   input  logic [191:0] s_axis_tdata,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [1:0]   s_axis_tdest,
   input  logic         s_axis_tlast,
 
@@ -146,7 +149,7 @@ module brb_top
     .rst_n              (frontend_rst_n),
     .s_axis_tvalid      (s_axis_tvalid),
     .s_axis_tready      (frontend_ready),
-    .s_axis_tdata       (s_axis_tdata),
+    .s_axis_tdata       (s_axis_tdata[READ_BEAT_BITS-1:0]),
     .s_axis_tdest       (s_axis_tdest),
     .s_axis_tlast       (s_axis_tlast),
     .dispatch_valid     (dispatch_valid),

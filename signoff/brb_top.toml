@@ -37,6 +37,16 @@ model = ["sim/fakeregfile_128x64.v"]
 workload = "case=workload,figures"
 
 # =============================================================================
+# Structure
+# =============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axis_tdata[184]", "s_axis_tdata[185]", "s_axis_tdata[186]", "s_axis_tdata[187]",
+          "s_axis_tdata[188]", "s_axis_tdata[189]", "s_axis_tdata[190]", "s_axis_tdata[191]"]
+reason = "four pixels of 46 bits fill bits 183 to 0 of the 192-bit read-stream beat, and the interface leaves bits 191 to 184 unused"
+
+# =============================================================================
 # Modes
 # =============================================================================
 

@@ -26,7 +26,7 @@ set height [to_microns [$die dy]]
 
 set stream [concat \
     s_axis_tvalid s_axis_tready [bus_bits s_axis_tdest 2] s_axis_tlast \
-    [bus_bits s_axis_tdata 192]]
+    [bus_bits s_axis_tdata 184]]
 place_pins_along $stream left [expr {0.02 * $height}] [expr {0.98 * $height}] M4
 
 set control [concat \

@@ -64,7 +64,7 @@ set groups(brb_lane) [list \
 # configuration comes from the register file in the north channel.
 set groups(brb_frontend) [list \
     [list west 11.0 257.0 {*}[bits s_axis_tdata 96] s_axis_tvalid s_axis_tready \
-         {*}[bits s_axis_tdest 2] s_axis_tlast {*}[bits s_axis_tdata 96 96]] \
+         {*}[bits s_axis_tdest 2] s_axis_tlast {*}[bits s_axis_tdata 88 96]] \
     [list south 1.0 5.0 scan_en {*}[bits scan_in 4] {*}[bits scan_out 4]] \
     [list south 13.0 25.5 \
          {dispatch_valid[0]} {*}[bits dispatch_data 60 0]   {dispatch_credit[0]} \
