@@ -113,10 +113,19 @@ module brb_frontend_dispatch
   // Assertions
   // ---------------------------------------------------------------------------
 
-  queue_room : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  queue_room : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     !(product_valid && (queue_count == 3'(QUEUE_DEPTH)) && !take));
 
-  credit_return : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  credit_return : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     !(credit && (credits == CREDITS) && !take));
 
 endmodule

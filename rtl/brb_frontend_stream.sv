@@ -240,7 +240,16 @@ module brb_frontend_stream
   // Assertions
   // ---------------------------------------------------------------------------
 
-  row_store_ports : assert property (@(posedge clk) disable iff (reset_n !== 1'b1)
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  row_store_ports : assert property (@(posedge clk) disable iff (!reset_seen || reset_n !== 1'b1)
     !(read_enable && write_enable && (read_address == write_address)));
 
 endmodule

@@ -35,7 +35,16 @@ module brb_lane_divider
   localparam logic [SUM_COLOR_BITS-1:0]  COLOR_MAX  = (1 << LEVEL_COLOR_BITS) - 1;
   localparam logic [SUM_RADIUS_BITS-1:0] RADIUS_MAX = (1 << RADIUS_BITS) - 1;
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
     in_valid |-> sum_r <= COLOR_MAX * SUM_COLOR_BITS'(sum_w)
               && sum_g <= COLOR_MAX * SUM_COLOR_BITS'(sum_w)
               && sum_b <= COLOR_MAX * SUM_COLOR_BITS'(sum_w)

@@ -373,12 +373,21 @@ module brb_lane_fill_ctrl
     shared_address = write_shared ? write_tag.address : read_shared_address;
   end
 
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A read and a write never meet at one macro
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_level1 |-> (read_level1_ce == '0));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) write_shared |-> !read_shared_ce);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) odd_valid == even_valid);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) even_valid == (write_level1 || write_shared));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) even_valid |-> (write_tag.level1 == write_level1));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) even_valid |-> (odd_tag == even_tag));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) write_level1 |-> (read_level1_ce == '0));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) write_shared |-> !read_shared_ce);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) odd_valid == even_valid);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) even_valid == (write_level1 || write_shared));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) even_valid |-> (write_tag.level1 == write_level1));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) even_valid |-> (odd_tag == even_tag));
 
 endmodule

@@ -58,8 +58,17 @@ module brb_lane_input
     end
   end
 
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Overflow means the front end sent without a credit
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) in_valid |-> count < (POINTER_BITS+1)'(DEPTH));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pop |-> head_valid);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) in_valid |-> count < (POINTER_BITS+1)'(DEPTH));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) pop |-> head_valid);
 
 endmodule

@@ -214,7 +214,16 @@ module brb_lane_land
 
   assign guard = pull_flush || (guard_count != '0);
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (guard_count != '0) |-> !pull_valid);
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (guard_count != '0) |-> !pull_valid);
 
   // ---------------------------------------------------------------------------
   // Rounded quotients

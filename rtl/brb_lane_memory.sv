@@ -81,12 +81,21 @@ module brb_lane_memory
                           blend_active ? blend_shared_address : land_shared_address;
   assign shared_wdata   = fill_active ? fill_wdata : land_shared_wdata;
 
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Requests outside their own phase would take another phase's address
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) (fill_active || blend_active) |->
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) (fill_active || blend_active) |->
                    (land_level0_ce == '0) && (land_level1_ce == '0) && !land_shared_ce);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !fill_active |->
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !fill_active |->
                    (fill_level1_ce == '0) && !fill_shared_ce);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) !blend_active |->
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) !blend_active |->
                    (blend_level0_ce == '0) && (blend_level1_ce == '0) && !blend_shared_ce);
 
   // ---------------------------------------------------------------------------
@@ -245,7 +254,7 @@ module brb_lane_memory
   end
 
   // One read a cycle per group, so the capture select stays one-hot
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(level0_ce & ~level0_we));
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) $onehot0(level1_ce & ~level1_we));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0(level0_ce & ~level0_we));
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) $onehot0(level1_ce & ~level1_we));
 
 endmodule

@@ -81,8 +81,17 @@ module brb_lane_output
     end
   end
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) pixel_valid |-> count < COUNT_BITS'(DEPTH) || send);
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) credit_return |-> credits < CREDIT_BITS'(GATHER_CREDITS) || send);
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) pixel_valid |-> count < COUNT_BITS'(DEPTH) || send);
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1) credit_return |-> credits < CREDIT_BITS'(GATHER_CREDITS) || send);
 
   // ---------------------------------------------------------------------------
   // Port registers

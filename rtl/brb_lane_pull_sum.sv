@@ -32,10 +32,19 @@ module brb_lane_pull_sum
   localparam int SLICE_BITS = 6;
   localparam int SLICES     = WEIGHT_BITS / SLICE_BITS;
 
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   if (COLOR_SHIFT > 0) begin : g_narrow
     for (genvar index = 0; index < 4; index++) begin : g_pixel
       for (genvar channel = 0; channel < 3; channel++) begin : g_channel
-        assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+        assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1)
           in_valid |-> in_pixels[index][channel*LEVEL_COLOR_BITS +: COLOR_SHIFT] == '0);
       end
     end

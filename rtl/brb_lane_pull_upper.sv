@@ -255,7 +255,16 @@ module brb_lane_pull_upper
   assign queue_tag   = queue_entry_tag[queue_read];
   assign queue_group = queue_entry[queue_read];
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || pull_flush)
+  // Checks start at the first reset, since the state before it is arbitrary
+  logic reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!reset_seen || rst_n !== 1'b1 || pull_flush)
                    push |-> (queue_count < (POINTER_BITS+1)'(QUEUE_DEPTH)) || queue_pop);
 
   // ---------------------------------------------------------------------------
