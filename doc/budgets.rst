@@ -350,16 +350,17 @@ mix, was a die of 582 x 291 um.
 5.2 Partition Areas
 -------------------
 
-The synthesized areas below are taken before the swap to scan flip-flops. The
-swap, the clock tree and repair come out of the other 48%. The
-macros are ``fakeram_256x128`` (16.72 x 84.00 um) and ``fakeregfile_128x64``
-(8.36 x 33.60 um). Areas are in um\ :sup:`2`.
+The synthesized cell areas below are taken before the swap to scan
+flip-flops. The swap, the clock tree and repair come out of the other 48%.
+The macro areas are the outlines of ``fakeram_256x128`` (16.72 x 84.00 um) and
+``fakeregfile_128x64`` (8.36 x 33.60 um), a little larger than the areas that
+their Liberty views give to synthesis. Areas are in um\ :sup:`2`.
 
 =============  ======  ==========  ==========================  ==========  ============
 Level          Cells   Cell area   Macros                      Macro area  Area at 52%
 =============  ======  ==========  ==========================  ==========  ============
-Lane (each)    34,520  4,690       11 x ``fakeram_256x128``    15,449      38,730
-Front end      17,076  2,924       4 x ``fakeregfile_128x64``  1,124       7,783
+Lane (each)    34,520  5,004       11 x ``fakeram_256x128``    15,449      39,334
+Front end      17,076  2,946       4 x ``fakeregfile_128x64``  1,124       7,827
 Top logic      9,290   1,563       none                        0           3,006
 =============  ======  ==========  ==========================  ==========  ============
 
@@ -367,11 +368,11 @@ Top logic      9,290   1,563       none                        0           3,006
 -------
 
 Each partition has a margin of 0.54 um round its core. With *A* the sum of the
-front end's and the four lanes' core areas (162,703 um\ :sup:`2`), a core
+front end's and the four lanes' core areas (165,162 um\ :sup:`2`), a core
 height *h*, the fixed widths of 26 um and the five margins, the width is
 W = 31.4 + *A* / *h* and the height H = *h* + 25.08. Setting W = 2 H gives
-2 *h*\ :sup:`2` + 18.76 *h* - *A* = 0, so *h* = 280.6 um. The partition height
-is then rounded up to 282.96 um, a multiple of 2.16 um, so that the pins of
+2 *h*\ :sup:`2` + 18.76 *h* - *A* = 0, so *h* = 282.7 um. The partition height
+is then rounded up to 285.12 um, a multiple of 2.16 um, so that the pins of
 the mirrored lanes fall on the top's M4 and M5 tracks. Core widths are whole
 placement sites (0.054 um), and partitions start on the 0.432 um grid of the
 top's M5 tracks. The outline that follows is listed below.
@@ -379,28 +380,28 @@ top's M5 tracks. The outline that follows is listed below.
 ==============  ==================  ==========  ==========  ===========
 Region          x (um)              Width (um)  Height      Utilization
 ==============  ==================  ==========  ==========  ===========
-Die             0 to 609.120        609.120     304.560     \-
-West channel    0 to 6.048          6.048       282.960     \-
-Front end       6.048 to 34.776     28.728      282.960     51.9%
-Lane 0          37.152 to 175.662   138.510     282.960     52.0%
-Lane 1          177.984 to 316.494  138.510     282.960     52.0%
-Lane 2          318.816 to 457.326  138.510     282.960     52.0%
-Lane 3          459.648 to 598.158  138.510     282.960     52.0%
-East channel    598.158 to 609.120  10.962      282.960     \-
-South channel   0 to 609.120        609.120     10.800      \-
-North channel   0 to 609.120        609.120     10.800      \-
+Die             0 to 613.440        613.440     306.720     \-
+West channel    0 to 6.048          6.048       285.120     \-
+Front end       6.048 to 34.722     28.674      285.120     51.9%
+Lane 0          37.152 to 176.742   139.590     285.120     52.0%
+Lane 1          179.280 to 318.870  139.590     285.120     52.0%
+Lane 2          321.408 to 460.998  139.590     285.120     52.0%
+Lane 3          463.536 to 603.126  139.590     285.120     52.0%
+East channel    603.126 to 613.440  10.314      285.120     \-
+South channel   0 to 613.440        613.440     10.800      \-
+North channel   0 to 613.440        613.440     10.800      \-
 ==============  ==================  ==========  ==========  ===========
 
-The utilization is the synthesized area over the core area (lane core
-137.43 x 281.88 um, front end 27.648 x 281.88 um). The gaps between the
-partitions are 2.322 to 2.376 um. Every channel is at most 12 um wide, and the
-die is 2:1.
+The utilization is the synthesized cell area and the macro outlines over the
+core area (lane core 138.51 x 284.04 um, front end 27.594 x 284.04 um). The
+gaps between the partitions are 2.430 to 2.538 um. Every channel is at most
+12 um wide, and the die is 2:1.
 
 Three ``fakeram_256x128`` in a column (256.3 um with their gaps) fit the
-lane's core height with 25 um to spare. Four macro columns (66.9 um) leave two
-logic channels of 35.3 um. The four regfiles of the front end, stacked (134.4
+lane's core height with 27 um to spare. Four macro columns (66.9 um) leave two
+logic channels of 35.8 um. The four regfiles of the front end, stacked (134.4
 um), fit along its east side. The top logic needs 3,006 um\ :sup:`2` at 52%,
-against about 18,000 um\ :sup:`2` of channels.
+against about 17,900 um\ :sup:`2` of channels.
 
 A 10.8 um channel has 225 M4 and 168 M6 tracks. The north channel carries the
 dispatch (62 wires) and return (33 wires) buses of lanes 1 and 3, one

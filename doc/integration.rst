@@ -16,7 +16,7 @@ for a 1.0 GHz core clock at the slow corner of the kit's Liberty (SS, 0.63 V,
 about 126,000 cells and 48 SRAM macros in two hardened partitions, the front
 end and four copies of the lane, joined by top-level logic in the channels
 between them. The chip sees only the ports of ``brb_top``. Its outline,
-set at RTL freeze, is 609.12 x 304.56 um (Budgets and Outline, section 5.3).
+set at RTL freeze, is 613.44 x 306.72 um (Budgets and Outline, section 5.3).
 
 Ports, registers and the behaviour at the ports are defined in the interface
 description. These notes give what the chip needs to place, clock, reset,

@@ -434,16 +434,16 @@ synthesized areas of the frozen RTL and is listed below.
 =============  ==============================  ===========================================
 Region         Place (um)                      Contents
 =============  ==============================  ===========================================
-Die            609.12 x 304.56                 Whole unit
+Die            613.44 x 306.72                 Whole unit
 West channel   x 0 to 6.048                    Read-stream port buffers
-Front end      x 6.048 to 34.776               Receive flops at its west edge, lane
+Front end      x 6.048 to 34.722               Receive flops at its west edge, lane
                                                streams, register files along its east side
-Lanes 0 to 3   138.51 x 282.96 each, about     Lanes 0 and 2 in R0, lanes 1 and 3 mirrored
-               2.3 apart                       (MX)
+Lanes 0 to 3   139.59 x 285.12 each, about     Lanes 0 and 2 in R0, lanes 1 and 3 mirrored
+               2.5 apart                       (MX)
 North channel  top 10.8                        Register bridge and register file, buses of
                                                lanes 1 and 3
 South channel  bottom 10.8                     Buses of lanes 0 and 2, test ports
-East channel   right 10.962                    Gather, output slice, output port buffers
+East channel   right 10.314                    Gather, output slice, output port buffers
 =============  ==============================  ===========================================
 
 Top-level signals run horizontally only in the channels, on M2, M4 and M6.
@@ -457,7 +457,7 @@ north edge. No lane has a feedthrough.
 
 Inside a lane the eleven macros stand in four columns of three, three, three
 and two, with their pins on the left edge on M4. Columns A and C are mirrored
-(MY) and columns B and D are not, so two logic channels of 35.3 um are
+(MY) and columns B and D are not, so two logic channels of 35.8 um are
 each faced by two columns of pins. Level 0 uses columns A to C, and the read
 capture flops sit in the middle of the logic channels. The front end is a strip
 as tall as the lanes, with its four register files along its east side and

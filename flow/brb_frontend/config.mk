@@ -33,10 +33,10 @@ export GDS_ALLOW_EMPTY = fake.*
 # Floorplan
 # =============================================================================
 
-# Core of 27.648 x 281.88 um, which the frozen RTL's synthesis fills to 52%
-# with its cells and the four register files (4,047 um2), at the lanes' height
-export DIE_AREA  = 0 0 28.728 282.96
-export CORE_AREA = 0.54 0.54 28.188 282.42
+# Core of 27.594 x 284.04 um, which the frozen RTL's synthesized cells and the
+# four register files' outlines (4,070 um2) fill to 52%, at the lanes' height
+export DIE_AREA  = 0 0 28.674 285.12
+export CORE_AREA = 0.54 0.54 28.134 284.58
 
 export MACRO_PLACEMENT_TCL = $(FRONTEND_FLOW)/macros.tcl
 export POST_FLOORPLAN_TCL  = $(FRONTEND_FLOW)/floorplan.tcl

@@ -31,12 +31,12 @@ export ADDITIONAL_LIBS += $(KIT_DIR)/lib/NLDM/fakeram_256x128.lib
 # Floorplan
 # =============================================================================
 
-# Core of 137.43 x 281.88 um, which the frozen RTL's synthesis fills to 52%
-# with its cells and the eleven macros (20,140 um2). Every partition has this
+# Core of 138.51 x 284.04 um, which the frozen RTL's synthesized cells and the
+# eleven macros' outlines (20,453 um2) fill to 52%. Every partition has this
 # height, a multiple of 2.16 um with the margins, so that the pins of the
 # mirrored lanes stay on the top's tracks.
-export DIE_AREA  = 0 0 138.51 282.96
-export CORE_AREA = 0.54 0.54 137.97 282.42
+export DIE_AREA  = 0 0 139.59 285.12
+export CORE_AREA = 0.54 0.54 139.05 284.58
 
 export MACRO_PLACEMENT_TCL = $(LANE_FLOW)/macros.tcl
 export POST_FLOORPLAN_TCL  = $(LANE_FLOW)/floorplan.tcl

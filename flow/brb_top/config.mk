@@ -42,13 +42,13 @@ export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/brb_frontend.lib $(PARTITION_VIEWS)/
 # Floorplan
 # =============================================================================
 
-# A 2:1 die of 609.12 x 304.56 um. The partitions, 282.96 um tall, leave south
+# A 2:1 die of 613.44 x 306.72 um. The partitions, 285.12 um tall, leave south
 # and north channels of 10.80 um. Across, a west channel of 6.048 um, the front
-# end of 28.728 um, four lanes of 138.51 um, gaps of 2.16 um or a little more
-# (partitions start on the 0.432 um grid) and an east channel of 10.962 um fill
+# end of 28.674 um, four lanes of 139.59 um, gaps of 2.43 to 2.54 um
+# (partitions start on the 0.432 um grid) and an east channel of 10.314 um fill
 # the width.
-export DIE_AREA  = 0 0 609.12 304.56
-export CORE_AREA = 0 0 609.12 304.56
+export DIE_AREA  = 0 0 613.44 306.72
+export CORE_AREA = 0 0 613.44 306.72
 
 export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS     = $(TOP_FLOW)/pins.tcl

@@ -17,8 +17,8 @@ file mkdir $out_dir
 
 # Sizes in um of the outline set at RTL freeze. Partitions start on the 0.432
 # um grid that both the M5 tracks and the placement sites repeat on.
-set size(brb_lane)     {138.510 282.96}
-set size(brb_frontend) {28.728  282.96}
+set size(brb_lane)     {139.590 285.12}
+set size(brb_frontend) {28.674  285.12}
 
 set m4_pitch   0.048
 set m4_offset  0.012
@@ -54,9 +54,9 @@ proc bits {name width {first 0}} {
 # east one, between the macro columns of the plan. Lanes 1 and 3 are mirrored
 # about the x axis, which keeps this order from west to east.
 set groups(brb_lane) [list \
-    [list south 17.26 52.53 scan_en {*}[bits scan_in 4] rst_n \
+    [list south 17.26 53.07 scan_en {*}[bits scan_in 4] rst_n \
          {*}[bits cfg_fill_color 30] in_valid {*}[bits in_data 60] out_credit clk] \
-    [list south 85.98 121.25 in_credit out_valid {*}[bits out_data 30] out_last \
+    [list south 86.52 122.33 in_credit out_valid {*}[bits out_data 30] out_last \
          status_busy {*}[bits scan_out 4]]]
 
 # The read stream enters on the west edge. Lanes 0 and 2 are served at the
