@@ -78,12 +78,14 @@ set outside_max [expr {$period - 150.0 - $setup_uncertainty}]
 set outside_min 0.0
 set outside     [at_mean_arrival clk]
 
-# Inputs from another partition change at least 50 ps after the mean arrival,
-# which the top provides with the sender's clock-to-output and delay cells on
-# short hops. The 5% derates on about 200 ps of insertion delay open a 40 ps
-# gap at FF between the mean and a port register, which the receiver cannot
-# cover with delay inside its 150 ps at SS.
-set hop_min 50.0
+# The 5% derates on about 200 ps of insertion delay open a gap of up to 40 ps
+# at FF between the mean arrival and a port register, which neither side can
+# cover with delay inside its 150 ps at SS. Inputs from another partition
+# therefore change no earlier than 50 ps after the mean arrival, and outputs
+# to another partition may change as early as 30 ps before it. The top
+# provides the sum on every hop.
+set hop_min     50.0
+set hop_min_out 30.0
 
 # Read stream. The agent's 650 ps at the chip pins, the top's port buffer and
 # the 6 um west channel (50 ps) and the setup uncertainty leave the front end
@@ -100,7 +102,7 @@ set_output_delay {*}$outside -min $outside_min $stream_out
 set dispatch_out [get_ports {dispatch_valid[*] dispatch_data[*]}]
 set dispatch_in  [get_ports {dispatch_credit[*]}]
 set_output_delay {*}$outside -max $outside_max $dispatch_out
-set_output_delay {*}$outside -min $outside_min $dispatch_out
+set_output_delay {*}$outside -min $hop_min_out $dispatch_out
 set_input_delay  {*}$outside -max $outside_max $dispatch_in
 set_input_delay  {*}$outside -min $hop_min     $dispatch_in
 
@@ -110,7 +112,7 @@ set control_out [get_ports {status_frame_error[*]}]
 set_input_delay  {*}$outside -max $outside_max $control_in
 set_input_delay  {*}$outside -min $hop_min     $control_in
 set_output_delay {*}$outside -max $outside_max $control_out
-set_output_delay {*}$outside -min $outside_min $control_out
+set_output_delay {*}$outside -min $hop_min_out $control_out
 
 # Test ports take 40% of the period, as the chip's own test pins do
 set test_max [expr {0.4 * $period}]

@@ -78,12 +78,14 @@ set outside_max [expr {$period - 150.0 - $setup_uncertainty}]
 set outside_min 0.0
 set outside     [at_mean_arrival clk]
 
-# Inputs from another partition change at least 50 ps after the mean arrival,
-# which the top provides with the sender's clock-to-output and delay cells on
-# short hops. The 5% derates on about 200 ps of insertion delay open a 40 ps
-# gap at FF between the mean and a port register, which the receiver cannot
-# cover with delay inside its 150 ps at SS.
-set hop_min 50.0
+# The 5% derates on about 200 ps of insertion delay open a gap of up to 40 ps
+# at FF between the mean arrival and a port register, which neither side can
+# cover with delay inside its 150 ps at SS. Inputs from another partition
+# therefore change no earlier than 50 ps after the mean arrival, and outputs
+# to another partition may change as early as 30 ps before it. The top
+# provides the sum on every hop.
+set hop_min     50.0
+set hop_min_out 30.0
 
 # Dispatch bus and its credit
 set dispatch_in  [get_ports {in_valid in_data[*]}]
@@ -91,13 +93,13 @@ set dispatch_out [get_ports in_credit]
 set_input_delay  {*}$outside -max $outside_max $dispatch_in
 set_input_delay  {*}$outside -min $hop_min     $dispatch_in
 set_output_delay {*}$outside -max $outside_max $dispatch_out
-set_output_delay {*}$outside -min $outside_min $dispatch_out
+set_output_delay {*}$outside -min $hop_min_out $dispatch_out
 
 # Return bus and its credit
 set return_out [get_ports {out_valid out_data[*] out_last}]
 set return_in  [get_ports out_credit]
 set_output_delay {*}$outside -max $outside_max $return_out
-set_output_delay {*}$outside -min $outside_min $return_out
+set_output_delay {*}$outside -min $hop_min_out $return_out
 set_input_delay  {*}$outside -max $outside_max $return_in
 set_input_delay  {*}$outside -min $hop_min     $return_in
 
@@ -107,7 +109,7 @@ set control_out [get_ports status_busy]
 set_input_delay  {*}$outside -max $outside_max $control_in
 set_input_delay  {*}$outside -min $hop_min     $control_in
 set_output_delay {*}$outside -max $outside_max $control_out
-set_output_delay {*}$outside -min $outside_min $control_out
+set_output_delay {*}$outside -min $hop_min_out $control_out
 
 # Test ports take 40% of the period, as the chip's own test pins do
 set test_max [expr {0.4 * $period}]

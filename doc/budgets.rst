@@ -315,14 +315,16 @@ every mode.
 4.4 Hold
 --------
 
-Every partition output has a minimum external delay of 0. Every input that
-comes from another partition has a minimum external delay of 50 ps, and the
-read stream and the test inputs have 0. With 5% derates on both sides, the
-clock of a port register and the mean arrival that the budget counts from are
-up to about 40 ps apart at FF in the lane (200 ps of insertion delay), and a
-receiver that covered this with delay cells would lose more than twice as much
-at SS out of its 150 ps. The top therefore delivers each hop at least 50 ps
-after the receiver's mean arrival at FF. The sender's clock-to-output and the
+Every input that comes from another partition has a minimum external delay of
+50 ps, and every output to another partition one of 30 ps. The read stream
+and the test ports have 0. With 5% derates on both sides, the clock of a port
+register and the mean arrival that the budget counts from are up to about 40
+ps apart at FF in the lane (200 ps of insertion delay), and a partition that
+covered this with delay cells would lose more than twice as much at SS out of
+its 150 ps. A sender's output may therefore change 30 ps before its mean
+arrival, and a receiver takes an input from 50 ps after its own, so the top
+delivers each hop at least 80 ps after the sender's mean arrival at FF, plus
+any difference between the two partitions' mean arrivals. The sender's clock-to-output and the
 repeaters of a long hop give most of it, and short hops, such as the dispatch
 to lane 0 (about 35 um), take delay cells at the top, where the hop has several
 hundred picoseconds of setup slack to spare. Flat timing at FF checks the
@@ -360,7 +362,7 @@ their Liberty views give to synthesis. Areas are in um\ :sup:`2`.
 Level          Cells   Cell area   Macros                      Macro area  Area at 52%
 =============  ======  ==========  ==========================  ==========  ============
 Lane (each)    34,520  5,004       11 x ``fakeram_256x128``    15,449      39,334
-Front end      17,076  2,946       4 x ``fakeregfile_128x64``  1,124       7,827
+Front end      17,084  2,950       4 x ``fakeregfile_128x64``  1,124       7,833
 Top logic      9,290   1,563       none                        0           3,006
 =============  ======  ==========  ==========================  ==========  ============
 
@@ -368,7 +370,7 @@ Top logic      9,290   1,563       none                        0           3,006
 -------
 
 Each partition has a margin of 0.54 um round its core. With *A* the sum of the
-front end's and the four lanes' core areas (165,162 um\ :sup:`2`), a core
+front end's and the four lanes' core areas (165,168 um\ :sup:`2`), a core
 height *h*, the fixed widths of 26 um and the five margins, the width is
 W = 31.4 + *A* / *h* and the height H = *h* + 25.08. Setting W = 2 H gives
 2 *h*\ :sup:`2` + 18.76 *h* - *A* = 0, so *h* = 282.7 um. The partition height
@@ -382,7 +384,7 @@ Region          x (um)              Width (um)  Height      Utilization
 ==============  ==================  ==========  ==========  ===========
 Die             0 to 613.440        613.440     306.720     \-
 West channel    0 to 6.048          6.048       285.120     \-
-Front end       6.048 to 34.722     28.674      285.120     51.9%
+Front end       6.048 to 34.722     28.674      285.120     52.0%
 Lane 0          37.152 to 176.742   139.590     285.120     52.0%
 Lane 1          179.280 to 318.870  139.590     285.120     52.0%
 Lane 2          321.408 to 460.998  139.590     285.120     52.0%

@@ -31,8 +31,13 @@ Lane               ``brb_lane``                    4          11 x ``fakeram_256
 =================  ==============================  =========  ===================
 
 The pyramid depth is ``PYRAMID_LEVELS`` (written *L* below), set in the
-package ``brb_pkg``. The architecture allows 3 to 5 levels, and the value is
-chosen from the first synthesis (section 10). No instance overrides it.
+package ``brb_pkg``. The architecture allows 3 to 5 levels, and the first
+synthesis chose 3, which brings the unit nearest its cell estimate. No
+instance overrides it.
+
+The RTL is frozen. The outline of section 9 was set from the synthesis of the
+frozen RTL, and an RTL change after the freeze needs a reason from a report,
+a review or a failing test, which its commit names.
 
 The ports, registers and the behaviour at the ports are given in the interface
 description. This document gives the function and the architecture.

@@ -52,12 +52,12 @@ sdc  = ["constraints/brb_frontend.sdc"]
 # =============================================================================
 
 # Test ports and anything not named below: 40% of the period in every mode,
-# and inputs may change from 5% of it
+# inputs changing from 5% of it and outputs holding for 3% less
 [[timing.port]]
 name       = ["*"]
 modes      = ["func", "shift", "capture"]
 input_pct  = [5.0, 40.0]
-output_pct = [0.0, 40.0]
+output_pct = [3.0, 40.0]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 
@@ -69,9 +69,10 @@ input_ns  = [0.0, 0.70]
 output_ns = [0.0, 0.70]
 
 # Partition ports: 150 ps kept inside on each side of a hop, less the setup
-# uncertainty, and inputs that change from 50 ps (budgets, section 4)
+# uncertainty, inputs that change from 50 ps and outputs that may change 30 ps
+# early (budgets, section 4)
 [[timing.port]]
 name      = ["dispatch_*", "cfg_*", "status_*", "rst_n"]
 modes     = ["func"]
 input_ns  = [0.05, 0.82]
-output_ns = [0.0, 0.82]
+output_ns = [0.03, 0.82]

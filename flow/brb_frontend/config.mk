@@ -34,7 +34,7 @@ export GDS_ALLOW_EMPTY = fake.*
 # =============================================================================
 
 # Core of 27.594 x 284.04 um, which the frozen RTL's synthesized cells and the
-# four register files' outlines (4,070 um2) fill to 52%, at the lanes' height
+# four register files' outlines (4,073 um2) fill to 52%, at the lanes' height
 export DIE_AREA  = 0 0 28.674 285.12
 export CORE_AREA = 0.54 0.54 28.134 284.58
 

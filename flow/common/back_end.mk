@@ -40,9 +40,11 @@ export POST_CTS_TCL           = $(BACK_END_DIR)/clock_tree_post.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 20
 
-# Hold inside a partition reads up to 6 ps worse in flat timing than alone
-export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 5
+# Hold inside a partition reads up to 6 ps worse in flat timing than alone.
+# Routing took up to 17 ps of setup from the estimates after global routing
+# in the front end, and 9 ps of hold in the lane.
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 15
 
 # =============================================================================
 # Routing
