@@ -11,19 +11,25 @@ def   = "build/brb_top/results/asap7/brb_top/base/6_final.def"
 gds   = "build/brb_top/results/asap7/brb_top/base/6_final.gds"
 
 [vars]
-views = "build/brb_top/standin"
+lane_views     = "build/brb_lane/views"
+frontend_views = "build/brb_frontend/views"
+lane_gds       = "build/brb_lane/results/asap7/brb_lane/base/6_final.gds"
+frontend_gds   = "build/brb_frontend/results/asap7/brb_frontend/base/6_final.gds"
 
-# Hardened partitions; their views are the flow's budget stand-ins until the
-# partitions are routed
+# Hardened partitions, by the views and GDS of their own routed builds. The
+# early run on the top placed with the stand-ins takes
+# -D lane_views=build/brb_top/standin -D frontend_views=build/brb_top/standin.
 [[macro]]
 name = "brb_lane"
-lef  = "$views/brb_lane.lef"
-lib  = { slow = "$views/brb_lane.lib", fast = "$views/brb_lane.lib", typical = "$views/brb_lane.lib" }
+lef  = "$lane_views/brb_lane.lef"
+gds  = "$lane_gds"
+lib  = { slow = "$lane_views/brb_lane_slow.lib", fast = "$lane_views/brb_lane_fast.lib", typical = "$lane_views/brb_lane_typical.lib" }
 
 [[macro]]
 name = "brb_frontend"
-lef  = "$views/brb_frontend.lef"
-lib  = { slow = "$views/brb_frontend.lib", fast = "$views/brb_frontend.lib", typical = "$views/brb_frontend.lib" }
+lef  = "$frontend_views/brb_frontend.lef"
+gds  = "$frontend_gds"
+lib  = { slow = "$frontend_views/brb_frontend_slow.lib", fast = "$frontend_views/brb_frontend_fast.lib", typical = "$frontend_views/brb_frontend_typical.lib" }
 
 [[macro]]
 name  = "fakeram_256x128"

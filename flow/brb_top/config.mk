@@ -31,12 +31,43 @@ export SDC_FILE      = $(PROJECT_DIR)/constraints/brb_top.sdc
 
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/netlist.v
 
-# Views of the front end and the lane. Until the partition flows write them,
-# the stand-ins in the top's build folder take their place.
+# Views of the front end and the lane, a LEF and a Liberty file a corner. A %
+# in the folder stands for the partition's name, so that the routed
+# partitions' views come from their own build folders (BUILD/%/views). Until
+# the partition flows write them, the stand-ins in the top's build folder take
+# their place.
 PARTITION_VIEWS ?= $(WORK_HOME)/standin
 
-export ADDITIONAL_LEFS = $(PARTITION_VIEWS)/brb_frontend.lef $(PARTITION_VIEWS)/brb_lane.lef
-export ADDITIONAL_LIBS = $(PARTITION_VIEWS)/brb_frontend.lib $(PARTITION_VIEWS)/brb_lane.lib
+partition_view = $(subst %,$1,$(PARTITION_VIEWS))/$1$2
+
+export ADDITIONAL_LEFS = $(call partition_view,brb_frontend,.lef) \
+                         $(call partition_view,brb_lane,.lef)
+export ADDITIONAL_LIBS = $(call partition_view,brb_frontend,_slow.lib) \
+                         $(call partition_view,brb_lane,_slow.lib)
+
+# Final results of the routed partitions, whose GDS is merged into the top's
+# at the end; % as above
+PARTITION_RESULTS ?= $(PROJECT_DIR)/build/%/results/asap7/%/base
+
+export ADDITIONAL_GDS = $(subst %,brb_frontend,$(PARTITION_RESULTS))/6_final.gds \
+                        $(subst %,brb_lane,$(PARTITION_RESULTS))/6_final.gds
+
+# The kit's memories inside the partitions have no layout
+export GDS_ALLOW_EMPTY = fake.*
+
+# =============================================================================
+# Corners
+# =============================================================================
+
+# Repair sees SS and FF together, each with the partitions' views of that
+# corner, so that hold at FF is mended with the setup at SS in view
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(call partition_view,brb_frontend,_slow.lib) \
+                           $(call partition_view,brb_lane,_slow.lib)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(call partition_view,brb_frontend,_fast.lib) \
+                           $(call partition_view,brb_lane,_fast.lib)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(call partition_view,brb_frontend,_typical.lib) \
+                           $(call partition_view,brb_lane,_typical.lib)
 
 # =============================================================================
 # Floorplan
@@ -79,6 +110,37 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL     = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_GLOBAL_PLACE_TCL              = $(TOP_FLOW)/wire_rc.tcl
 export PRE_RESIZE_TCL                    = $(TOP_FLOW)/wire_rc.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(TOP_FLOW)/wire_rc.tcl
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+export LAYER_PARASITICS_FILE = $(TOP_FLOW)/layer_rc.tcl
+
+# The port budgets count from the mean clock arrival, which exists only once
+# the tree is built, so the flow's own repair after the tree is skipped. The
+# tree is built for the top's flip-flops alone, and the hook after it gives the
+# partitions their own branches, reads the constraints again and repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export LEVEL_SDC_FILE         = $(SDC_FILE)
+export PRE_CTS_TCL            = $(TOP_FLOW)/clock_tree_pre.tcl
+export POST_CTS_TCL           = $(TOP_FLOW)/clock_tree.tcl
+
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
+                  -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 40
+
+export HOLD_SLACK_MARGIN  = 10
+export SETUP_SLACK_MARGIN = 5
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+export DETAILED_ROUTE_END_ITERATION = 64
+
+# ASAP7 has no antenna rules
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
 
 # =============================================================================
 # Final report

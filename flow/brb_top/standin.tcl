@@ -274,14 +274,14 @@ proc port_hold {name} {
     return $hop_min_ps
 }
 
-proc write_lib {module ports file} {
+proc write_lib {module corner ports file} {
     global size load_index load_nominal ps_per_ff slew_base slew_per_ff pin_cap late_derate
     lassign $size($module) width height
 
     set slews [lmap load $load_index {expr {$slew_base + $slew_per_ff * $load}}]
 
     set out [open $file w]
-    puts $out "library (${module}_budget) {"
+    puts $out "library (${module}_budget_$corner) {"
     puts $out "  delay_model : table_lookup;"
     puts $out "  time_unit : \"1ps\";"
     puts $out "  voltage_unit : \"1V\";"
@@ -390,6 +390,10 @@ proc write_lib {module ports file} {
 foreach module {brb_lane brb_frontend} {
     set ports [read_ports $ports_dir/$module.json $module]
     write_lef $module $ports $out_dir/$module.lef
-    write_lib $module $ports $out_dir/$module.lib
+    # The budgets hold at every corner, so each corner's file is the same but
+    # for its name, and the stand-ins take the routed views' file names
+    foreach corner {slow fast typical} {
+        write_lib $module $corner $ports $out_dir/${module}_$corner.lib
+    }
     puts "$module: [expr {[llength $ports] / 3}] ports, views in $out_dir"
 }

@@ -1,13 +1,61 @@
 # -----------------------------------------------------------------------------
-# top.mk  Top-level stages, from partition views to placement
+# top.mk  Top-level stages, from partition views to GDS
 # -----------------------------------------------------------------------------
 
 TOP_BUILD   := $(BUILD)/brb_top
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/brb_top/base
-TOP_STANDIN := $(TOP_BUILD)/standin
+TOP_LOGS    := $(TOP_BUILD)/logs/asap7/brb_top/base
+# Absolute, as the default partition views that the flow is given
+TOP_STANDIN := $(CURDIR)/$(TOP_BUILD)/standin
 
 .PHONY: standin-brb_top synth-brb_top floorplan-brb_top global-place-brb_top \
-        place-brb_top repair-brb_top timing-brb_top
+        place-brb_top repair-brb_top timing-brb_top cts-brb_top global-route-brb_top \
+        route-brb_top gds-brb_top route-timing-brb_top
+
+# =============================================================================
+# Partition views
+# =============================================================================
+
+# The partitions' LEF and Liberty views, and their GDS. A % stands for the
+# partition's name. The stand-ins serve until the partitions are routed; the
+# routed partitions' own views and GDS are taken with
+#   make route-brb_top PARTITION_VIEWS=$PWD/build/%/views
+export PARTITION_VIEWS   ?= $(TOP_STANDIN)
+export PARTITION_RESULTS ?= $(CURDIR)/$(BUILD)/%/results/asap7/%/base
+
+PARTITIONS := brb_lane brb_frontend
+
+partition_files = $(foreach partition,$(PARTITIONS),$(subst %,$(partition),$1))
+
+top_view_lefs = $(call partition_files,$(PARTITION_VIEWS)/%.lef)
+top_view_libs = $(foreach corner,slow fast typical,\
+                  $(call partition_files,$(PARTITION_VIEWS)/%_$(corner).lib))
+top_view_gds  = $(call partition_files,$(PARTITION_RESULTS)/6_final.gds)
+
+# Mean clock arrival at the registers of each routed partition at SS and FF,
+# which the tree balances the partitions by. Views in one folder (stand-ins or
+# abstracts) have no clock tree, and the tree takes their pins as registers.
+ifneq ($(findstring %,$(PARTITION_VIEWS)),)
+top_latency := $(TOP_BUILD)/partitions/latency.tcl
+export PARTITION_LATENCY := $(CURDIR)/$(top_latency)
+endif
+
+latency_run = $(call flow_run,$1,flow/brb_top/partition_latency.tcl, \
+                WORK_HOME=$(CURDIR)/$(TOP_BUILD)/partitions/$1 LATENCY_CORNER=$2 \
+                LATENCY_DB=$(subst %,$1,$(PARTITION_RESULTS))/6_final.odb \
+                LATENCY_SPEF=$(subst %,$1,$(PARTITION_RESULTS))/6_final.spef \
+                LATENCY_SDC=$(subst %,$1,$(PARTITION_VIEWS))/$1_views.sdc \
+                LATENCY_FILE=$@.new)
+
+$(TOP_BUILD)/partitions/latency.tcl: flow/brb_top/partition_latency.tcl $(top_view_libs) \
+                                     $(call partition_files,$(PARTITION_RESULTS)/6_final.odb \
+                                       $(PARTITION_RESULTS)/6_final.spef $(PARTITION_VIEWS)/%_views.sdc)
+	@mkdir -p $(dir $@)
+	@rm -f $@.new
+	@$(foreach partition,$(PARTITIONS),$(foreach corner,slow fast,\
+	  $(call latency_run,$(partition),$(corner)) > /dev/null || exit 1;))
+	@mv $@.new $@
+	@cat $@
 
 # =============================================================================
 # Stand-in partition views
@@ -32,13 +80,16 @@ $(TOP_STANDIN)/ports/brb_frontend.json: $(frontend_sources)
 	yosys -q -l $(basename $@).log -p "read_slang --ignore-assertions $^ --top brb_frontend; \
 	  blackbox brb_frontend; write_json $@"
 
-$(TOP_STANDIN)/brb_lane.lib: flow/brb_top/standin.tcl \
+standin_views := $(foreach partition,$(PARTITIONS),$(addprefix $(TOP_STANDIN)/$(partition), \
+                   .lef _slow.lib _fast.lib _typical.lib))
+
+$(TOP_STANDIN)/brb_lane.lef: flow/brb_top/standin.tcl \
                              $(TOP_STANDIN)/ports/brb_lane.json $(TOP_STANDIN)/ports/brb_frontend.json
 	tclsh flow/brb_top/standin.tcl $(TOP_STANDIN)/ports $(TOP_STANDIN)
 
-$(TOP_STANDIN)/brb_frontend.lib: $(TOP_STANDIN)/brb_lane.lib
+$(filter-out $(TOP_STANDIN)/brb_lane.lef,$(standin_views)): $(TOP_STANDIN)/brb_lane.lef
 
-standin-brb_top: $(TOP_STANDIN)/brb_lane.lib
+standin-brb_top: $(standin_views)
 
 # Abstracts of the partitions' own floorplans, with the budget timing of the
 # stand-ins. The top takes them with PARTITION_VIEWS=$(TOP_ABSTRACTS) and a
@@ -50,38 +101,51 @@ $(TOP_ABSTRACTS)/$1.lef: $(BUILD)/$1/results/asap7/$1/base/2_floorplan.odb flow/
 	@mkdir -p $$(dir $$@)
 	$$(call flow_run,brb_top,flow/brb_top/abstract.tcl,ABSTRACT_DB=$$(abspath $$<) ABSTRACT_LEF=$$(abspath $$@))
 endef
-$(foreach partition,brb_lane brb_frontend,$(eval $(call abstract_rule,$(partition))))
+$(foreach partition,$(PARTITIONS),$(eval $(call abstract_rule,$(partition))))
 
 $(TOP_ABSTRACTS)/%.lib: $(TOP_STANDIN)/%.lib
 	@mkdir -p $(dir $@)
 	cp $< $@
 
 .PHONY: abstracts-brb_top
-abstracts-brb_top: $(addprefix $(TOP_ABSTRACTS)/, brb_lane.lef brb_lane.lib \
-                                                  brb_frontend.lef brb_frontend.lib)
+abstracts-brb_top: $(foreach partition,$(PARTITIONS),$(addprefix $(TOP_ABSTRACTS)/$(partition), \
+                     .lef _slow.lib _fast.lib _typical.lib))
 
 # =============================================================================
-# Stages
+# Stage inputs
 # =============================================================================
 
+# The partitions' views are inputs like any other file, so new views restart
+# the top at the first stage that reads them. Only stand-ins have a rule; a
+# routed partition's view that is missing stops make.
+top_config           = flow/brb_top/config.mk flow/common/kit.mk
 top_synth_inputs     = $(wildcard rtl/brb_top*.sv) rtl/brb_pkg.sv rtl/brb_sync.sv \
                        rtl/brb_reset_sync.sv rtl/brb_clock_gate.sv constraints/brb_top.sdc \
-                       flow/brb_top/config.mk flow/common/kit.mk tools/tools.mk tools/synth.tcl \
-                       flow/brb_top/standin.tcl
-top_floorplan_inputs = flow/brb_top/config.mk flow/common/kit.mk constraints/brb_top.sdc \
+                       $(top_config) tools/tools.mk tools/synth.tcl \
+                       $(call partition_files,$(PARTITION_VIEWS)/%_slow.lib)
+top_floorplan_inputs = $(top_config) constraints/brb_top.sdc \
                        $(addprefix flow/brb_top/, floorplan.tcl pins.tcl pdn.tcl) \
-                       flow/common/scan_swap.tcl flow/common/util.tcl
-top_place_inputs     = flow/brb_top/config.mk flow/common/kit.mk flow/brb_top/wire_rc.tcl \
-                       flow/brb_top/scan_stitch.tcl flow/common/util.tcl
+                       flow/common/scan_swap.tcl flow/common/util.tcl $(top_view_lefs)
+top_place_inputs     = $(top_config) flow/brb_top/wire_rc.tcl \
+                       flow/brb_top/scan_stitch.tcl flow/common/util.tcl $(top_view_libs)
+top_cts_inputs       = $(top_config) constraints/brb_top.sdc \
+                       $(addprefix flow/brb_top/, wire_rc.tcl layer_rc.tcl clock_tree_pre.tcl clock_tree.tcl \
+                         clock_balance.tcl) flow/common/util.tcl $(top_view_libs) \
+                       $(top_latency)
+top_route_inputs     = $(top_config) $(addprefix flow/brb_top/, wire_rc.tcl layer_rc.tcl)
+top_gds_inputs       = $(top_config) $(top_view_gds)
 
-$(TOP_BUILD)/hashes/synth.sha: FORCE
-	@$(call hash_inputs,$(top_synth_inputs))
-$(TOP_BUILD)/hashes/floorplan.sha: FORCE
-	@$(call hash_inputs,$(top_floorplan_inputs))
-$(TOP_BUILD)/hashes/place.sha: FORCE
-	@$(call hash_inputs,$(top_place_inputs))
+define top_hash_rule
+$(TOP_BUILD)/hashes/$1.sha: FORCE $$(top_$1_inputs)
+	@$$(call hash_inputs,$$(top_$1_inputs))
+endef
+$(foreach stage,synth floorplan place cts route gds,$(eval $(call top_hash_rule,$(stage))))
 
-$(TOP_BUILD)/synth/netlist.v: $(TOP_BUILD)/hashes/synth.sha $(TOP_STANDIN)/brb_lane.lib
+# =============================================================================
+# Stages to placement
+# =============================================================================
+
+$(TOP_BUILD)/synth/netlist.v: $(TOP_BUILD)/hashes/synth.sha
 	@mkdir -p $(TOP_BUILD)/synth
 	$(call synthesize,brb_top) > $(TOP_BUILD)/synth/synth.log 2>&1 || \
 	  { tail -30 $(TOP_BUILD)/synth/synth.log; exit 1; }
@@ -115,9 +179,48 @@ $(TOP_BUILD)/reports/timing_repaired.txt: $(TOP_RESULTS)/3_6_place_repair_timing
 $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 	$(call flow_run,brb_top,flow/common/export.tcl,EXPORT_DB=$< EXPORT_DEF=$@)
 
+# =============================================================================
+# Clock tree, routing and GDS
+# =============================================================================
+
+$(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/hashes/cts.sha
+	$(call flow_make,brb_top) do-4_1_cts do-4_cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/hashes/route.sha
+	$(call flow_make,brb_top) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
+	$(call flow_make,brb_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# The final stage writes the database, the DEF, the netlist and the
+# extracted parasitics
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+	$(call flow_make,brb_top) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	@test -s $(TOP_RESULTS)/6_final.def && test -s $(TOP_RESULTS)/6_final.v && \
+	  test -s $(TOP_RESULTS)/6_final.spef
+
+# The partitions' GDS are merged with the top's own layout
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/hashes/gds.sha
+	$(call flow_make,brb_top) do-gds
+	@grep -E "ERROR|All LEF cells|orphan" $(TOP_LOGS)/6_1_merge.log
+
 synth-brb_top:        $(TOP_RESULTS)/1_synth.odb
 floorplan-brb_top:    $(TOP_RESULTS)/2_floorplan.odb
 global-place-brb_top: $(TOP_RESULTS)/3_3_place_gp.odb
 place-brb_top:        $(TOP_RESULTS)/3_place.odb
 repair-brb_top:       $(TOP_RESULTS)/3_6_place_repair_timing.odb $(TOP_RESULTS)/3_place.def
 timing-brb_top:       $(TOP_BUILD)/reports/timing_place.txt $(TOP_BUILD)/reports/timing_repaired.txt
+cts-brb_top:          $(TOP_RESULTS)/4_cts.odb
+global-route-brb_top: $(TOP_RESULTS)/5_1_grt.odb
+route-brb_top:        $(TOP_RESULTS)/6_final.odb
+gds-brb_top:          $(TOP_RESULTS)/6_final.gds
+
+# Setup and hold of the routed top at SS and FF, a session each, with the
+# clock arrivals at the top's flip-flops and the partitions' clock pins
+route-timing-brb_top: $(TOP_RESULTS)/6_final.odb
+	@for corner in slow fast; do \
+	  $(call flow_run,brb_top,flow/brb_top/report_corner.tcl,REPORT_CORNER=$$corner \
+	    RUN_LOG_NAME_STEM=report_$$corner) > /dev/null || \
+	    { tail -20 $(TOP_LOGS)/report_$$corner.log; exit 1; }; \
+	  grep -A1 -E "^report_corner|^worst slack|^tns|^clock_balance" $(TOP_LOGS)/report_$$corner.log; \
+	done

@@ -1,0 +1,186 @@
+# -----------------------------------------------------------------------------
+# clock_tree.tcl  Constraints, hop minimum and repair after the tree
+# -----------------------------------------------------------------------------
+
+source [file dirname [info script]]/../common/util.tcl
+source [file dirname [info script]]/clock_balance.tcl
+
+set db    [ord::get_db]
+set block [ord::get_db_block]
+
+# =============================================================================
+# Partition branches
+# =============================================================================
+
+# The partitions' branches start at a buffer of their own beside the clock
+# port. Each runs as a chain of SLVT buffers through the north channel to above
+# its clk pin, at most 120 um a stage. The lanes with their pins on the south
+# edge take one M7 crossing over themselves to a buffer in the south channel,
+# because no rows lie over a partition.
+set port_net     [[$block findBTerm clk] getNet]
+set port_box     [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x       [to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set branch_cell  BUFx16f_ASAP7_75t_SL
+set stage_length 120.0
+
+set partition_bottom {}
+set partition_top    {}
+foreach name $::partition_clock_pins {
+    set box [[$block findInst $name] getBBox]
+    lappend partition_bottom [to_microns [$box yMin]]
+    lappend partition_top    [to_microns [$box yMax]]
+}
+set die_height    [to_microns [[$block getDieArea] yMax]]
+set north_channel [expr {([tcl::mathfunc::max {*}$partition_top] + $die_height) / 2.0}]
+set south_channel [expr {[tcl::mathfunc::min {*}$partition_bottom] / 2.0}]
+
+proc add_clock_buffer {master name input x y} {
+    set block  [ord::get_db_block]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+    set net    [odb::dbNet_create $block "${name}_net"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [to_dbu $x] [to_dbu $y]
+    $buffer setPlacementStatus PLACED
+    return $net
+}
+
+set root_net [add_clock_buffer $branch_cell clkbuf_partitions $port_net $port_x $north_channel]
+
+foreach name $::partition_clock_pins {
+    set pin [[$block findInst $name] findITerm clk]
+    set box [$pin getBBox]
+    set pin_x [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pin_y [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+
+    set stops {}
+    set count [expr {max(1, int(ceil(abs($pin_x - $port_x) / $stage_length)))}]
+    for {set stop 1} {$stop <= $count} {incr stop} {
+        lappend stops [list [expr {$port_x + ($pin_x - $port_x) * $stop / $count}] $north_channel]
+    }
+    if {$pin_y < $die_height / 2.0} {
+        lappend stops [list $pin_x $south_channel]
+    }
+
+    set net $root_net
+    set stage 0
+    foreach stop $stops {
+        lassign $stop x y
+        set net [add_clock_buffer $branch_cell "clkbuf_${name}_$stage" $net $x $y]
+        incr stage
+    }
+    $pin connect $net
+    puts [format "clock_tree: %-10s branch of %d stages from the port" $name $stage]
+}
+global_connect
+
+# =============================================================================
+# Constraints
+# =============================================================================
+
+# The port delays now count from the mean arrival at the top's flip-flops
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# =============================================================================
+# Partition balance
+# =============================================================================
+
+# Buffers beside each clk pin hold the partition back until the middle of its
+# view's clock tree paths meets the mean of the top's flip-flops, taken as the
+# average over SS and FF. The M7 crossing is as slow at FF as at SS, so the
+# lanes that take one cannot meet both corners at once.
+proc partition_early {name} {
+    set early 0.0
+    foreach corner {slow fast} {
+        lassign [partition_arrival $name $corner] arrival inside
+        set early [expr {$early + ([mean_clock_arrival clk $corner] - $arrival - $inside) / 2.0}]
+    }
+    return $early
+}
+
+set pad_cell BUFx12_ASAP7_75t_SL
+set pads 0
+foreach name $::partition_clock_pins {
+    set box   [[[$block findInst $name] findITerm clk] getBBox]
+    set pad_x [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+    set pad_y [expr {[to_microns [$box yMin]] < $die_height / 2.0 ? $south_channel : $north_channel}]
+
+    set early [partition_early $name]
+    set step 0.0
+    while {$early > $step / 2.0} {
+        insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $name/clk] \
+            -buffer_name clkpad_${name}_$pads -net_name clkpad_${name}_${pads}_net \
+            -location [list $pad_x $pad_y]
+        estimate_parasitics -placement
+        set later [partition_early $name]
+        set step  [expr {$early - $later}]
+        if {$step <= 0.0} {
+            error "clock_tree: a buffer before $name/clk adds no delay"
+        }
+        set early $later
+        incr pads
+    }
+}
+detailed_placement
+estimate_parasitics -placement
+puts "clock_tree: $pads buffers hold the partitions back"
+
+report_clock_balance
+
+# =============================================================================
+# Hop minimum
+# =============================================================================
+
+# A partition input that another partition or the top drives must change no
+# earlier than 50 ps after the receiver's mean clock arrival at FF, which is
+# the budget that the partition closed its hold to. The view's own hold check
+# asks less, so each such pin gets a minimum delay that raises its check to the
+# budget. The read stream and the scan pins come from ports and keep the
+# view's check.
+set hop_minimum 50.0
+set raised 0
+set largest 0.0
+foreach inst [partition_instances] {
+    lassign [partition_arrival $inst fast] arrival inside
+    set budget [expr {$arrival + $inside + $hop_minimum}]
+    foreach pin [hop_pins $inst] {
+        set path [lindex [find_timing_paths -to $pin -path_delay min -scene fast] 0]
+        if {$path eq ""} {
+            continue
+        }
+        set extra [expr {$budget - [get_property $path required]}]
+        if {$extra > 0.0} {
+            set_min_delay [format %.1f $extra] -to $pin
+            incr raised
+            set largest [expr {max($largest, $extra)}]
+        }
+    }
+}
+puts [format "clock_tree: %d partition inputs raised to the hop minimum, by up to %.1f ps" \
+          $raised $largest]
+
+# =============================================================================
+# Repair
+# =============================================================================
+
+repair_timing_helper
+
+# Hold on the hops is bought with delay at FF that setup pays at SS. An SLVT
+# buffer costs 1.65 times its FF delay at SS, an RVT one twice, so a second
+# hold pass has the SLVT buffers alone.
+set slower_buffers [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
+set_dont_use $slower_buffers
+repair_timing -hold -hold_margin 0 -verbose
+unset_dont_use $slower_buffers
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,9 @@
+# -----------------------------------------------------------------------------
+# layer_rc.tcl  Layer and wire estimates of the top level
+# -----------------------------------------------------------------------------
+
+source $::env(PLATFORM_DIR)/setRC.tcl
+source [file dirname [info script]]/wire_rc.tcl
+
+# Clock nets are estimated as M5 wires, as in the partitions
+set_wire_rc -clock -layer M5
