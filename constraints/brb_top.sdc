@@ -182,33 +182,28 @@ if {$mode eq "flow"} {
 
 set reset_inputs [list [get_ports rst_n] [get_ports reg_rst_n]]
 
-if {$test_clocks} {
-    # The tester drives both resets as ordinary inputs in the test modes
-    set_input_delay {*}$core_clock     -max $test_delay [get_ports rst_n]
-    set_input_delay {*}$core_clock     -min 0.0         [get_ports rst_n]
-    set_input_delay {*}$register_clock -max $register_test_delay [get_ports reg_rst_n]
-    set_input_delay {*}$register_clock -min 0.0                  [get_ports reg_rst_n]
-} else {
-    # rst_n and reg_rst_n are asynchronous. Each clears its synchronizers, and
-    # rst_n the two stream enables, at once, and their release is resynchronized,
-    # so their paths are only bounded.
-    set_max_delay 1000.0 -ignore_clock_latency -from $reset_inputs
-    # Asynchronous inputs, no hold relation to any clock
-    set_false_path -hold -from $reset_inputs
+# rst_n and reg_rst_n are asynchronous. Each clears its synchronizers, and
+# rst_n the two stream enables, at once, and their release is resynchronized,
+# so their paths are only bounded. In the test modes the synchronizers are
+# bypassed and the resets reach the flip-flops' synchronous resets, and the
+# tester holds them steady around each capture edge, so the same bound holds
+# there too.
+set_max_delay 1000.0 -ignore_clock_latency -from $reset_inputs
+# Asynchronous inputs, no hold relation to any clock
+set_false_path -hold -from $reset_inputs
 
-    # An asserted reset drops these handshake ports at once, without a clock,
-    # and the host or agent sees the fall as asynchronous. A budget against
-    # the port's clock does not apply to it.
-    set_false_path -setup -from [get_ports rst_n] -to [list \
-        [get_ports s_axis_tready] \
-        [get_ports m_axis_tvalid] \
-        [get_ports reg_ack] \
-        [get_ports {reg_rdata[*]}]]
-    # The register-port reset drops reg_ack and clears reg_rdata in the same way
-    set_false_path -setup -from [get_ports reg_rst_n] -to [list \
-        [get_ports reg_ack] \
-        [get_ports {reg_rdata[*]}]]
-}
+# An asserted reset drops these handshake ports at once, without a clock,
+# and the host or agent sees the fall as asynchronous. A budget against the
+# port's clock does not apply to it.
+set_false_path -setup -from [get_ports rst_n] -to [list \
+    [get_ports s_axis_tready] \
+    [get_ports m_axis_tvalid] \
+    [get_ports reg_ack] \
+    [get_ports {reg_rdata[*]}]]
+# The register-port reset drops reg_ack and clears reg_rdata in the same way
+set_false_path -setup -from [get_ports reg_rst_n] -to [list \
+    [get_ports reg_ack] \
+    [get_ports {reg_rdata[*]}]]
 
 # =============================================================================
 # Register port crossings
