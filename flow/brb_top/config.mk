@@ -49,11 +49,10 @@ export ADDITIONAL_LIBS = $(call partition_view,brb_frontend,_slow.lib) \
 # at the end; % as above
 PARTITION_RESULTS ?= $(PROJECT_DIR)/build/%/results/asap7/%/base
 
-export ADDITIONAL_GDS = $(subst %,brb_frontend,$(PARTITION_RESULTS))/6_final.gds \
-                        $(subst %,brb_lane,$(PARTITION_RESULTS))/6_final.gds
-
-# The kit's memories inside the partitions have no layout
-export GDS_ALLOW_EMPTY = fake.*
+# The flow's own merge adds the shapes of a cell that several files hold, and
+# every partition's GDS repeats the kit's cells, so the partitions join the
+# top's GDS afterwards (merge_gds.py). The kit's memories have no layout.
+export GDS_ALLOW_EMPTY = (fake.*|brb_lane|brb_frontend)
 
 # =============================================================================
 # Corners

@@ -199,10 +199,13 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	@test -s $(TOP_RESULTS)/6_final.def && test -s $(TOP_RESULTS)/6_final.v && \
 	  test -s $(TOP_RESULTS)/6_final.spef
 
-# The partitions' GDS are merged with the top's own layout
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/hashes/gds.sha
+# The partitions' GDS are merged with the top's own layout, each cell once
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/hashes/gds.sha \
+                            flow/brb_top/merge_gds.py
 	$(call flow_make,brb_top) do-gds
-	@grep -E "ERROR|All LEF cells|orphan" $(TOP_LOGS)/6_1_merge.log
+	@grep -E "ERROR|All LEF cells|orphan" $(TOP_LOGS)/6_1_merge.log || true
+	$(PYTHON_EXE) flow/brb_top/merge_gds.py --top $(TOP_RESULTS)/6_1_merged.gds \
+	  $(addprefix --partition ,$(top_view_gds)) --out $@
 
 synth-brb_top:        $(TOP_RESULTS)/1_synth.odb
 floorplan-brb_top:    $(TOP_RESULTS)/2_floorplan.odb
