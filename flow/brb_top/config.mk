@@ -84,10 +84,11 @@ export POST_FLOORPLAN_TCL = $(TOP_FLOW)/floorplan.tcl
 export IO_CONSTRAINTS     = $(TOP_FLOW)/pins.tcl
 export PDN_TCL            = $(TOP_FLOW)/pdn.tcl
 
-# Rows keep 1.08 um from every partition, so no cell stands in the gaps
-# between them. The macro placer's own halo would reserve most of each
-# channel beside the fixed partitions, so it has none.
-export MACRO_ROWS_HALO_X = 1.08
+# Rows keep 1.08 um above and below every partition and 1.35 um beside it, so
+# that no row is left in the gaps between partitions, which are up to 2.54 um
+# wide. The macro placer's own halo would reserve most of each channel beside
+# the fixed partitions, so it has none.
+export MACRO_ROWS_HALO_X = 1.35
 export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO  = 0 0
 

@@ -106,12 +106,20 @@ proc partition_pin_along {port edge} {
 
 # Each bit faces the front end's pin of the same name. s_axis_tready comes
 # from the front end through the top's enable gate, and faces its pin too.
+# The unused bits 191 to 184 follow above the highest pin.
 set frontend [find_macro u_frontend]
-set read_pins [concat s_axis_tvalid s_axis_tready [bus_bits s_axis_tdata 192] \
+set read_pins [concat s_axis_tvalid s_axis_tready [bus_bits s_axis_tdata 184] \
                    [bus_bits s_axis_tdest 2] s_axis_tlast]
+set highest 0.0
 foreach pin $read_pins {
     set box [[$frontend findITerm $pin] getBBox]
-    place_on_edge $pin west [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    set y   [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
+    place_on_edge $pin west $y
+    set highest [expr {max($highest, $y)}]
+}
+foreach pin [lrange [bus_bits s_axis_tdata 192] 184 end] {
+    set highest [expr {$highest + 1.44}]
+    place_on_edge $pin west $highest
 }
 
 # =============================================================================
