@@ -4,6 +4,7 @@
 
 source [file dirname [info script]]/../common/util.tcl
 source [file dirname [info script]]/clock_balance.tcl
+source [file dirname [info script]]/port_hold.tcl
 
 set db    [ord::get_db]
 set block [ord::get_db_block]
@@ -92,12 +93,19 @@ estimate_parasitics -placement
 # Buffers beside each clk pin hold the partition back until the middle of its
 # view's clock tree paths meets the mean of the top's flip-flops, taken as the
 # average over SS and FF. The M7 crossing is as slow at FF as at SS, so the
-# lanes that take one cannot meet both corners at once.
+# lanes that take one cannot meet both corners at once. The placement
+# estimates of the top's tree and branches came out 8% longer than the
+# extracted routes at both corners (top mean 509 and 348 ps estimated, 471 and
+# 319 ps routed), while a partition's own tree does not change, so the top's
+# part of each arrival is taken at 0.92 of its estimate.
+set ::routed_share 0.92
+
 proc partition_early {name} {
     set early 0.0
     foreach corner {slow fast} {
         lassign [partition_arrival $name $corner] arrival inside
-        set early [expr {$early + ([mean_clock_arrival clk $corner] - $arrival - $inside) / 2.0}]
+        set top_part [expr {$::routed_share * ([mean_clock_arrival clk $corner] - $arrival)}]
+        set early [expr {$early + ($top_part - $inside) / 2.0}]
     }
     return $early
 }
@@ -167,6 +175,10 @@ puts [format "clock_tree: %d partition inputs raised to the hop minimum, by up t
 # Repair
 # =============================================================================
 
+# Setup repair took the buffers off 13 register-port inputs, which sign-off
+# requires between every port and its logic
+set_dont_touch [get_cells -quiet {input* output*}]
+
 repair_timing_helper
 
 # Hold on the hops is bought with delay at FF that setup pays at SS. An SLVT
@@ -176,6 +188,15 @@ set slower_buffers [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
 set_dont_use $slower_buffers
 repair_timing -hold -hold_margin 0 -verbose
 unset_dont_use $slower_buffers
+
+# =============================================================================
+# Hold from the ports
+# =============================================================================
+
+# The repair above leaves hold misses on paths that start at a port, such as
+# the read stream into the front end, where it read +1.2 ps against its margin
+# of 15 ps
+repair_port_hold clock_tree
 
 detailed_placement
 check_placement -verbose

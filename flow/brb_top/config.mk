@@ -107,6 +107,7 @@ export PLACE_DENSITY     = 0.60
 export GPL_TIMING_DRIVEN = 1
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL     = $(TOP_FLOW)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL             = $(TOP_FLOW)/port_buffers.tcl
 export PRE_GLOBAL_PLACE_TCL              = $(TOP_FLOW)/wire_rc.tcl
 export PRE_RESIZE_TCL                    = $(TOP_FLOW)/wire_rc.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(TOP_FLOW)/wire_rc.tcl
@@ -129,14 +130,19 @@ export POST_CTS_TCL           = $(TOP_FLOW)/clock_tree.tcl
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 40
 
-export HOLD_SLACK_MARGIN  = 10
-export SETUP_SLACK_MARGIN = 5
+# Routing left 0.7 ps of hold at FF and -3.9 ps of setup at SS with margins
+# of 10 and 5 ps, and a scan output's long wire 321.6 ps of slew against 320
+export HOLD_SLACK_MARGIN  = 15
+export SETUP_SLACK_MARGIN = 15
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
 
 # =============================================================================
 # Routing
 # =============================================================================
 
 export DETAILED_ROUTE_END_ITERATION = 64
+export POST_GLOBAL_ROUTE_TCL        = $(TOP_FLOW)/global_route_post.tcl
 
 # ASAP7 has no antenna rules
 export SKIP_ANTENNA_REPAIR          = 1

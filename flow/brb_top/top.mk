@@ -126,13 +126,14 @@ top_synth_inputs     = $(wildcard rtl/brb_top*.sv) rtl/brb_pkg.sv rtl/brb_sync.s
 top_floorplan_inputs = $(top_config) constraints/brb_top.sdc \
                        $(addprefix flow/brb_top/, floorplan.tcl pins.tcl pdn.tcl) \
                        flow/common/scan_swap.tcl flow/common/util.tcl $(top_view_lefs)
-top_place_inputs     = $(top_config) flow/brb_top/wire_rc.tcl \
+top_place_inputs     = $(top_config) flow/brb_top/wire_rc.tcl flow/brb_top/port_buffers.tcl \
                        flow/brb_top/scan_stitch.tcl flow/common/util.tcl $(top_view_libs)
 top_cts_inputs       = $(top_config) constraints/brb_top.sdc \
                        $(addprefix flow/brb_top/, wire_rc.tcl layer_rc.tcl clock_tree_pre.tcl clock_tree.tcl \
-                         clock_balance.tcl) flow/common/util.tcl $(top_view_libs) \
+                         clock_balance.tcl port_hold.tcl) flow/common/util.tcl $(top_view_libs) \
                        $(top_latency)
-top_route_inputs     = $(top_config) $(addprefix flow/brb_top/, wire_rc.tcl layer_rc.tcl)
+top_route_inputs     = $(top_config) $(addprefix flow/brb_top/, wire_rc.tcl layer_rc.tcl port_hold.tcl \
+                         global_route_post.tcl)
 top_gds_inputs       = $(top_config) $(top_view_gds)
 
 define top_hash_rule

@@ -1,0 +1,18 @@
+# -----------------------------------------------------------------------------
+# global_route_post.tcl  Port hold again with the global routes
+# -----------------------------------------------------------------------------
+
+# The partitions' clock branches come out about 20 ps later at FF once routed
+# than the placement estimate by which they were balanced, which took 12 ps
+# of hold from the read stream into the front end. Its hold buffers are
+# therefore checked again with the global routes, and the guides written anew.
+source [file dirname [info script]]/port_hold.tcl
+
+global_route -start_incremental
+estimate_parasitics -global_routing
+repair_port_hold global_route
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+write_guides $::env(RESULTS_DIR)/route.guide
