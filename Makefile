@@ -231,26 +231,55 @@ function-brb_top:
 $(addprefix function-,$(LEVELS)): function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function
 
+# The placed top of CI has the stand-in views
 early-brb_top: $(TOP_RESULTS)/3_place.def
-	signoff run signoff/brb_top.toml --early $<
+	signoff run signoff/brb_top.toml --early $< \
+	  -D lane_views=$(TOP_BUILD)/standin -D frontend_views=$(TOP_BUILD)/standin
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# Every level from its sources to GDS, the partitions' views, a whole sign-off
+# run of each level (partitions first, then the top) and the project's own
+# checks. Each run and check goes on when another fails, and the target fails
+# at the end if any did. RECORD=--record renews runs/signoff.csv.
+SIGNOFF_LEVELS := brb_lane brb_frontend brb_top
+SIGNOFF_CHECKS := xcheck sram-model scan-shift flat-timing metrics pin-map
+SIGNOFF_VIEWS  := $(CURDIR)/$(BUILD)/%/views
+RECORD         ?=
+
+.PHONY: signoff signoff-layouts
+signoff-layouts: gds-brb_lane gds-brb_frontend views-brb_lane views-brb_frontend
+	$(MAKE) --no-print-directory gds-brb_top route-timing-brb_top PARTITION_VIEWS=$(SIGNOFF_VIEWS)
+
+signoff: signoff-layouts
+	@status=0; \
+	for level in $(SIGNOFF_LEVELS); do \
+	  signoff run signoff/$$level.toml $(RECORD) || status=1; \
+	done; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check PARTITION_VIEWS=$(SIGNOFF_VIEWS) METRICS_VIEWS=$(SIGNOFF_VIEWS) || \
+	    { echo "signoff: $$check failed"; status=1; }; \
+	done; \
+	exit $$status
 
 # =============================================================================
 # Layout pictures
 # =============================================================================
 
-# The pictures in doc/images are made by this target from the placed DEFs
-KIT_LEF    := $(FLOW_HOME)/platforms/asap7/lef
-IMAGE_LEFS := $(addprefix --lef $(KIT_LEF)/, asap7_tech_1x_201209.lef \
-                asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef \
-                asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeregfile_128x64.lef)
+# The pictures in doc/images are drawn from each level's final GDS, with the
+# M2 and M3 routes and the cell outlines
+IMAGE_LAYERS := 20,30,235
 
 .PHONY: images
-images: $(brb_lane_results)/3_place.def $(TOP_RESULTS)/3_place.def
-	$(PYTHON_EXE) scripts/layout_image.py $(IMAGE_LEFS) --def $(brb_lane_results)/3_place.def \
-	  --png doc/images/brb_lane_placed.png --width 500
-	$(PYTHON_EXE) scripts/layout_image.py $(IMAGE_LEFS) \
-	  --lef $(TOP_STANDIN)/brb_lane.lef --lef $(TOP_STANDIN)/brb_frontend.lef \
-	  --def $(TOP_RESULTS)/3_place.def --png doc/images/brb_top_placed.png
+images: $(brb_lane_results)/6_final.gds $(brb_frontend_results)/6_final.gds $(TOP_RESULTS)/6_final.gds
+	$(PYTHON_EXE) scripts/layout_image.py --gds $(TOP_RESULTS)/6_final.gds --layers $(IMAGE_LAYERS) \
+	  --png doc/images/brb_top.png --width 1200
+	$(PYTHON_EXE) scripts/layout_image.py --gds $(brb_lane_results)/6_final.gds --layers $(IMAGE_LAYERS) \
+	  --png doc/images/brb_lane.png --width 400
+	$(PYTHON_EXE) scripts/layout_image.py --gds $(brb_frontend_results)/6_final.gds --layers $(IMAGE_LAYERS) \
+	  --png doc/images/brb_frontend.png --width 100
 
 # =============================================================================
 # Continuous integration
