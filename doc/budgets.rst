@@ -363,7 +363,7 @@ Level          Cells   Cell area   Macros                      Macro area  Area 
 =============  ======  ==========  ==========================  ==========  ============
 Lane (each)    34,520  5,004       11 x ``fakeram_256x128``    15,449      39,334
 Front end      17,084  2,950       4 x ``fakeregfile_128x64``  1,124       7,833
-Top logic      9,290   1,563       none                        0           3,006
+Top logic      9,284   1,562       none                        0           3,005
 =============  ======  ==========  ==========================  ==========  ============
 
 5.3 Die
@@ -402,7 +402,7 @@ gaps between the partitions are 2.430 to 2.538 um. Every channel is at most
 Three ``fakeram_256x128`` in a column (256.3 um with their gaps) fit the
 lane's core height with 27 um to spare. Four macro columns (66.9 um) leave two
 logic channels of 35.8 um. The four regfiles of the front end, stacked (134.4
-um), fit along its east side. The top logic needs 3,006 um\ :sup:`2` at 52%,
+um), fit along its east side. The top logic needs 3,005 um\ :sup:`2` at 52%,
 against about 17,900 um\ :sup:`2` of channels.
 
 A 10.8 um channel has 225 M4 and 168 M6 tracks. The north channel carries the

@@ -309,3 +309,30 @@ change found.
        too, as the interface states. No fault found in the change.
      - Cases ``framing`` and ``core_reset``; case ``workload`` with
        ``+core_resets=6``
+   * - A8
+     - Every partition input had a minimum budget of 0 from its receiver's
+       mean clock arrival. With 5% derates on about 250 ps of insertion
+       delay, the mean and a port register's clock are up to 39 ps apart
+       at SS and 25 ps at FF, so hold at an input register needs delay that
+       costs more than twice as much setup at SS, out of 150 ps. The routed
+       lane missed hold by 17 ps on 93 dispatch inputs (run R1).
+     - medium
+     - Inputs from another partition change no earlier than 50 ps after the
+       receiver's mean arrival, and outputs to another partition may change
+       30 ps before the sender's. The top delivers each hop at least 80 ps
+       after the sender's mean at FF, with delay cells on short hops, where
+       the hop has several hundred picoseconds of setup slack (Budgets and
+       Outline, section 4.3). The top's flow holds every partition input to
+       its minimum. No fault found in the change, since the read stream and
+       the test ports keep 0.
+     - Partition sign-off (runs R3, F2); flat timing at FF of every hop
+   * - A9
+     - The outline counted the macros at the area of their Liberty views
+       (1,376 um\ :sup:`2` a ``fakeram_256x128``), so the lane started at
+       52.8% of its core by the macros' outlines.
+     - low
+     - The outline counts the macros' outlines (Budgets and Outline, section
+       5). The partitions are 285.12 um tall and the die 613.44 x 306.72 um,
+       still 2:1 with channels of at most 12 um.
+     - Level metrics (``make metrics``): starting utilization of each
+       partition

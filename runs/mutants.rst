@@ -59,3 +59,32 @@ M2b     the blend clock gate's reset term           Changes only the clocking of
 A mutant's proof of equivalence can run out of time on a loaded machine: a
 front-end run under load caught 26 and not 27, because one proof did not
 finish. The lane's draw passes with no margin.
+
+Run M3: Lane at RTL Freeze
+==========================
+
+M3 is the lane's mutant check at the frozen RTL, in the whole sign-off run R3
+and once more alone while a top-level flow shared the machine, with three
+times the tools' time-outs: both caught 25 of 30 in the draw over all modules
+and 15 of 20 in control logic. The draw at the freeze has one survivor that
+earlier draws did not have, a reset value of the fill's parent word. The five
+survivors are listed below.
+
+======================================  ==================================================
+Mutant                                  Why no output changes at 3 levels
+======================================  ==================================================
+``pull_done`` without its valid and     As in M2b: read only once every level-1 pull has
+level terms                             left, when the stale tag cannot match
+the level-3 shared address              Unreachable at 3 levels
+``level[0]`` stuck in the fill's        ``level`` never exceeds 2, with or without the
+``level > 2`` test                      stuck bit
+reset value of the fill's parent word   ``load_parents`` is never set at 3 levels (the
+                                        coarsest level steps to level 1, which loads no
+                                        parents), so the parent word is never read
+the blend clock gate's reset term       As in M2b: it changes only the clocking of
+inverted                                registers that are read with a valid set in blend
+======================================  ==================================================
+
+The reasons rest on reading the RTL. Sign-off proved none of them
+equivalent within its time-outs, so the lane's mutant check stays open in
+``signoff/pending``.

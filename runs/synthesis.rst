@@ -49,3 +49,25 @@ their limits. No cell was added or removed to approach the estimate.
 With three levels the lane takes 7,751 cycles a tile in the bench (run B2),
 against 7,680 in the specification's budget, and the unit gives 1.189 output
 pixels a clock.
+
+Run S3: Frozen RTL
+==================
+
+S3 is the flow's synthesis of the frozen RTL, from which the outline was set
+(Budgets and Outline, section 5). Cell areas leave the macros out, which are
+counted at their outlines: 15,449 um2 in a lane and 1,124 um2 in the front
+end.
+
+=============  ======  =========  ===============  ================
+Level          Cells   Registers  Cell area (um2)  Area at 52% (um2)
+=============  ======  =========  ===============  ================
+Lane           34,520  6,473      5,004            39,334
+Front end      17,084  5,875      2,950            7,833
+Top logic      9,284   3,124      1,562            3,005
+=============  ======  =========  ===============  ================
+
+The whole unit is 4 x 34,520 + 17,084 + 9,284 = 164,448 cells, 1.31 times the
+estimate. The lane has 816 fewer cells than in S2, although its logic did
+not change in between. The cause was not looked into. The front end lost its
+eight unread read-stream inputs and has 16 more cells.
+
