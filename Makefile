@@ -10,6 +10,7 @@ include tools/tools.mk
 include flow/brb_top/top.mk
 include scripts/checks.mk
 include scripts/metrics.mk
+include scripts/flat_timing.mk
 
 .PHONY: all synth floorplan place early ci-lane
 all: place
