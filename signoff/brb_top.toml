@@ -2,7 +2,7 @@
 # brb_top.toml  Sign-off configuration of the top level
 # -----------------------------------------------------------------------------
 
-include = "signoff/brb_top.limits.toml"
+include = ["signoff/brb_top.limits.toml", "signoff/brb_top.bumps.toml"]
 design  = "design.json"
 
 [files]

@@ -100,8 +100,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # partition's M6 supply straps in both orientations, and the M8 straps above.
 # The M7 tracks between the pairs are left to north-south signals.
 #
-# M8 and M9 form the mesh under the supply bumps, at half the 50 um bump
-# pitch of each rail.
+# M8 and M9 form the mesh under the supply bumps, at a quarter of the 50 um
+# bump pitch of each rail and at the layers' widest straps. They carry no
+# signals, and straps of 1.6 um at half the bump pitch left a static drop of
+# 1.8% at the lanes' centres against the top's share of 1.5%.
 define_pdn_grid -name core -voltage_domains CORE
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
@@ -109,8 +111,8 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M3 -width 0.09  -spacing 0.18  -pitch 5.4   -offset 1.0
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64  -offset 5.82
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.416 -pitch 10.24 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 25.0  -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 25.0  -offset 4.0
+add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 1.6   -pitch 12.5  -offset 4.0
+add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 1.6   -pitch 12.5  -offset 4.0
 
 # The deck wants more room between cuts than the grid's default via arrays
 # leave from M6 to M7 and from M8 to M9, hence the cut pitches.
