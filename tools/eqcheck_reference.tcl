@@ -74,6 +74,6 @@ write_job $dir/rtl.yaml ref.v synthesized.v [list \
     "report_json: 'rtl.json'"]
 
 write_job $dir/layout.yaml synthesized.v placed.v [list \
-    "constants: {scan_en: 0, test_mode: 0}" \
+    "constants: {scan_en: 0}" \
     "control_rule: off" \
     "report_json: 'layout.json'"]
