@@ -25,8 +25,10 @@ power and test the block. Figures that are not yet measured are marked so.
 2 Views
 =======
 
-The views delivered with the block are listed below. None has been built
-yet.
+The views delivered with the block are listed below. ``make signoff`` builds
+the GDS, the netlist, the SPEF and the partitions' LEF and Liberty views (run
+T6 of the run records). The top level's own LEF and Liberty views are not
+built yet.
 
 =========  ====================================================  =========================
 View       Contents                                              Corners
@@ -69,9 +71,10 @@ The chip's clock tree must therefore treat ``clk`` as a sink whose registers
 are reached one mean insertion delay after the pin, and balance that arrival
 with the registers of the read agent (``s_axis_*``, 650 ps) and of the
 compositor (``m_axis_*``, 450 ps). Skew left between them comes out of the
-chip's part of those budgets. The mean insertion delay will be measured on the
-routed block and is not yet known. The same holds for ``reg_clk`` and the
-register host, within the 2.0 ns budget of the register port.
+chip's part of those budgets. On the routed block (run M4) the mean insertion
+delay of the top's ``clk`` flip-flops is 512.8 ps at SS and 356.7 ps at FF,
+and that of the ``reg_clk`` flip-flops 61.3 ps and 40.6 ps, which the host
+must balance within the 2.0 ns budget of the register port.
 
 4 Resets
 ========
@@ -170,7 +173,10 @@ The block's analysis models a supply bump every 50 um on each rail, fed into
 the block's M9 straps under the bump. The chip must feed the M9 straps at
 that pitch or closer. The macro power counted in the analysis is listed
 below. The block's total power comes from the activity of the sustained
-workload and is not yet measured.
+workload, 261.5 mW at TT in run T6, of which 256.1 mW is the partitions'
+(their macros included). The static drop there is 1.29% of the supply at
+the top level (run T6), 0.66% in the lane and 0.44% in the front end (runs
+R3 and F2).
 
 ======================  =====  ============  ==========
 Macro                   Count  Each (mW)     Total (mW)

@@ -17,7 +17,9 @@ ideal clocks and estimated wires, in R1 with the built clock tree and
 extracted parasitics. Hold is the worst hold slack over the corners in ps,
 overflow the global router's and DRC the sign-off markers. Area is in um2 as
 the stage reported it: S2 and P1 include the lane's macros (15,449 um2), R1
-gives the standard cells alone.
+and later runs give the standard cells alone. ``runs/signoff.csv`` holds the
+main figures of R3, F2 and T6, written by ``make signoff RECORD=--record``
+(sign-off's ``--record``), against which later whole runs are compared.
 
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
 Run  Level       Stage reached                Levels  WNS (ps)  TNS (ps)  Hold   Overflow  DRC  Area (um2)
@@ -36,6 +38,21 @@ M1   top         mutants                      3       \-        \-        \-    
 M2   partitions  mutants                      3       \-        \-        \-     \-        \-   \-
 E1   all         early sign-off               3       \-        \-        \-     \-        \-   \-
 R1   lane        routed, GDS, whole sign-off  3       +16.1     \-        -17.3  0         0    6,323
+S3   all         synthesis of the frozen RTL  3       \-        \-        \-     \-        \-   \-
+R2   lane        routed, whole sign-off       3       +21.9     \-        +8.3   0         0    6,159
+F1   front end   routed, whole sign-off       3       +18.9     \-        +8.7   0         0    3,816
+M3   lane        mutants at freeze            3       \-        \-        \-     \-        \-   \-
+T1   top         routed, slack checks         3       +13.4     \-        +2.3   1         \-   \-
+T2   top         routed, slack checks         3       -3.9      \-        +0.7   \-        \-   \-
+T3   top         routed, slack checks         3       -29.2     -1,192    +13.5  \-        \-   \-
+T4   top         routed, whole sign-off       3       +2.2      \-        +6.0   \-        0    \-
+R3   lane        clean build, whole sign-off  3       +29.1     \-        +12.9  0         0    6,165
+F2   front end   clean build, whole sign-off  3       +19.4     \-        +12.0  0         0    3,950
+T5   top         clean build, whole sign-off  3       +3.2      \-        +15.4  0         0    \-
+T6   top         clean build, whole sign-off  3       +1.1      \-        +15.1  0         0    2,692
+L1   all         flat timing of T5            3       +7.5      \-        -6.3   \-        \-   \-
+L2   all         flat timing of T6            3       +3.9      \-        -0.1   \-        \-   \-
+M4   all         metrics, pin map, scan       3       \-        \-        \-     \-        \-   \-
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
 
 2 Records
@@ -43,13 +60,18 @@ R1   lane        routed, GDS, whole sign-off  3       +16.1     \-        -17.3 
 
 A record of each run that decided something is kept beside this table.
 
-==================  =====================================================
-Record              Runs
-==================  =====================================================
-``synthesis.rst``   S1, S2: first syntheses and the pyramid depth
-``placement.rst``   P1 to P3: placement of each level
-``bench.rst``       B1, B2: the bench on the RTL and the output rate
-``mutants.rst``     M1, M2: mutants and the tests added for survivors
-``early.rst``       E1: early sign-off of every level
-``route_lane.rst``  R1: first routed lane and its whole sign-off run
-==================  =====================================================
+==========================  =====================================================
+Record                      Runs
+==========================  =====================================================
+``synthesis.rst``           S1, S2: first syntheses and the pyramid depth
+``placement.rst``           P1 to P3: placement of each level
+``bench.rst``               B1, B2: the bench on the RTL and the output rate
+``mutants.rst``             M1, M2: mutants and the tests added for survivors
+``early.rst``               E1: early sign-off of every level
+``route_lane.rst``          R1: first routed lane and its whole sign-off run
+``synthesis.rst``           S3: synthesis of the frozen RTL and the outline
+``signoff_partitions.rst``  R2, F1: partitions at the first frozen outline
+``mutants.rst``             M3: the lane's mutants at RTL freeze
+``route_top.rst``           T1 to T6, L1: routed tops, their misses and fixes
+``signoff_final.rst``       R3, F2, T6, L2, M4: sign-off from a clean checkout
+==========================  =====================================================
