@@ -23,9 +23,9 @@ utilization. Every level has been routed to GDS from a clean checkout by
 `make signoff` and run through the whole sign-off. The front end is signed
 off (SIGNOFF PASS). The lane is open on one item, its mutant check (25 of 30
 caught against 26), and the top, which passes all of its own checks, is open
-with it, because the levels check takes the lane's verdict. Both stand in
-`signoff/pending`. Flat timing and the partition port budgets have misses that
-are listed below.
+with it, because its levels check takes the lane's verdict. The lane's item
+stands in `signoff/pending`. Flat timing and the partition port budgets have
+misses, which are listed below and in `signoff/pending`.
 
 ## Targets and Results
 
