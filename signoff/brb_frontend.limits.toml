@@ -24,3 +24,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw = { fakeregfile_128x64 = 0.5 }
+
+[[goal]]
+figure = "die_area_um2"            # outline set at RTL freeze: 52% starting utilization with macros at their outlines
+max = 8176

@@ -60,3 +60,7 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_pixels_per_cycle"  # output pixels per core clock in the sustained workload
 min = 1.15
+
+[[goal]]
+figure = "die_area_um2"            # 2:1 die set at RTL freeze around the partitions at 52%, channels of at most 12 um
+max = 188155
