@@ -39,6 +39,9 @@ synthesize = $(call flow_make,$1) \
              SYNTH_EFFORT=medium \
              run-yosys
 
+# Ports of module $1 in the sources $2, written to $3 as JSON in Yosys's layout
+module_ports = $(SYNTH_EXE) ports --top $1 --threads $(THREADS) -o $3 $2
+
 # =============================================================================
 # Equivalence
 # =============================================================================
