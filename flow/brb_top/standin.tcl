@@ -99,6 +99,20 @@ set slew_base      25.0
 set slew_per_ff    3.5
 set pin_cap        0.51
 
+# The sides are spent at SS. At TT and FF a partition that spends them is
+# faster by its cells' speed-up, taken from the port sides of Budgets and
+# Outline, section 4.2, timed in the same way on the kit's TT and FF Liberty.
+# The LVT launch side of 95.9 ps at SS takes 67.5 ps at TT and 52.5 ps at FF,
+# and the RVT capture side of 100.3 ps takes 73.2 and 47.8 ps. The load slope
+# and the slew scale like the rise delay and transition of a BUFx4 per fF
+# (1.63 and 3.54 ps at SS, 1.01 and 2.20 at TT, 0.68 and 1.52 at FF). The 50
+# ps hold minimum is the partitions' own constraint at every corner, so it is
+# not scaled.
+#                     voltage  temperature  launch  capture  buffer
+set corners(slow)    {0.63    100          1.00    1.00     1.00}
+set corners(typical) {0.70    25           0.70    0.73     0.62}
+set corners(fast)    {0.77    0            0.55    0.48     0.42}
+
 # =============================================================================
 # Ports
 # =============================================================================
@@ -275,10 +289,12 @@ proc port_hold {name} {
 }
 
 proc write_lib {module corner ports file} {
-    global size load_index load_nominal ps_per_ff slew_base slew_per_ff pin_cap late_derate
+    global size load_index load_nominal ps_per_ff slew_base slew_per_ff pin_cap late_derate corners
     lassign $size($module) width height
+    lassign $corners($corner) voltage temperature launch capture buffer
+    set conditions PVT_[string map {. P} [format %g $voltage]]V_${temperature}C
 
-    set slews [lmap load $load_index {expr {$slew_base + $slew_per_ff * $load}}]
+    set slews [lmap load $load_index {expr {$buffer * ($slew_base + $slew_per_ff * $load)}}]
 
     set out [open $file w]
     puts $out "library (${module}_budget_$corner) {"
@@ -290,9 +306,9 @@ proc write_lib {module corner ports file} {
     puts $out "  leakage_power_unit : \"1pW\";"
     puts $out "  capacitive_load_unit (1,ff);"
     puts $out "  nom_process : 1;"
-    puts $out "  nom_temperature : 100;"
-    puts $out "  nom_voltage : 0.63;"
-    puts $out "  voltage_map (VDD, 0.63);"
+    puts $out "  nom_temperature : $temperature;"
+    puts $out "  nom_voltage : $voltage;"
+    puts $out "  voltage_map (VDD, $voltage);"
     puts $out "  voltage_map (VSS, 0);"
     puts $out "  default_max_transition : 320;"
     foreach key {input_threshold_pct_rise input_threshold_pct_fall output_threshold_pct_rise output_threshold_pct_fall} {
@@ -304,12 +320,12 @@ proc write_lib {module corner ports file} {
     foreach key {slew_upper_threshold_pct_rise slew_upper_threshold_pct_fall} {
         puts $out "  $key : 90;"
     }
-    puts $out "  operating_conditions (PVT_0P63V_100C) {"
+    puts $out "  operating_conditions ($conditions) {"
     puts $out "    process : 1;"
-    puts $out "    temperature : 100;"
-    puts $out "    voltage : 0.63;"
+    puts $out "    temperature : $temperature;"
+    puts $out "    voltage : $voltage;"
     puts $out "  }"
-    puts $out "  default_operating_conditions : PVT_0P63V_100C;"
+    puts $out "  default_operating_conditions : $conditions;"
     puts $out "  lu_table_template (load_table) {"
     puts $out "    variable_1 : total_output_net_capacitance;"
     puts $out "    index_1 ([table $load_index]);"
@@ -354,7 +370,8 @@ proc write_lib {module corner ports file} {
             puts $out "      capacitance : [fmt $pin_cap];"
         } elseif {$direction eq "input"} {
             puts $out "      capacitance : [fmt $pin_cap];"
-            foreach {type value} [list setup_rising [port_side $name] hold_rising [port_hold $name]] {
+            foreach {type value} [list setup_rising [expr {$capture * [port_side $name]}] \
+                                         hold_rising [port_hold $name]] {
                 puts $out "      timing () {"
                 puts $out "        related_pin : \"clk\";"
                 puts $out "        timing_type : $type;"
@@ -363,9 +380,9 @@ proc write_lib {module corner ports file} {
                 puts $out "      }"
             }
         } else {
-            set side [port_side $name]
+            set side [expr {$launch * [port_side $name]}]
             set delays [lmap load $load_index {
-                expr {($side + $ps_per_ff * ($load - $load_nominal)) / $late_derate}
+                expr {($side + $buffer * $ps_per_ff * ($load - $load_nominal)) / $late_derate}
             }]
             puts $out "      max_capacitance : 92.16;"
             puts $out "      timing () {"
@@ -390,8 +407,6 @@ proc write_lib {module corner ports file} {
 foreach module {brb_lane brb_frontend} {
     set ports [read_ports $ports_dir/$module.json $module]
     write_lef $module $ports $out_dir/$module.lef
-    # The budgets hold at every corner, so each corner's file is the same but
-    # for its name, and the stand-ins take the routed views' file names
     foreach corner {slow fast typical} {
         write_lib $module $corner $ports $out_dir/${module}_$corner.lib
     }

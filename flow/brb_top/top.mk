@@ -70,15 +70,15 @@ frontend_sources = rtl/brb_pkg.sv $(wildcard rtl/brb_frontend*.sv) \
                    rtl/brb_regfile_128x64.sv rtl/brb_clock_gate.sv \
                    sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v
 
-$(TOP_STANDIN)/ports/brb_lane.json: $(lane_sources)
+$(TOP_STANDIN)/ports/brb_lane.json: $(lane_sources) tools/tools.mk
 	@mkdir -p $(dir $@)
-	yosys -q -l $(basename $@).log -p "read_slang --ignore-assertions $^ --top brb_lane; \
-	  blackbox brb_lane; write_json $@"
+	$(call module_ports,brb_lane,$(lane_sources),$@) > $(basename $@).log 2>&1 || \
+	  { cat $(basename $@).log; exit 1; }
 
-$(TOP_STANDIN)/ports/brb_frontend.json: $(frontend_sources)
+$(TOP_STANDIN)/ports/brb_frontend.json: $(frontend_sources) tools/tools.mk
 	@mkdir -p $(dir $@)
-	yosys -q -l $(basename $@).log -p "read_slang --ignore-assertions $^ --top brb_frontend; \
-	  blackbox brb_frontend; write_json $@"
+	$(call module_ports,brb_frontend,$(frontend_sources),$@) > $(basename $@).log 2>&1 || \
+	  { cat $(basename $@).log; exit 1; }
 
 standin_views := $(foreach partition,$(PARTITIONS),$(addprefix $(TOP_STANDIN)/$(partition), \
                    .lef _slow.lib _fast.lib _typical.lib))

@@ -100,6 +100,4 @@ The flow is OpenROAD-flow-scripts with the project's own hooks.
 ## Open Items
 
 Items that sign-off does not pass yet stand in `signoff/pending` with their
-reasons: the lane's mutant check, and the derate of the stand-in views that
-CI's early run of the placed top takes. The flat timing misses are in the
-flat timing record of `runs/`.
+reasons. The flat timing misses are in the flat timing record of `runs/`.
