@@ -114,11 +114,18 @@ set_input_delay  {*}$outside -min $hop_min     $control_in
 set_output_delay {*}$outside -max $outside_max $control_out
 set_output_delay {*}$outside -min $hop_min_out $control_out
 
-# Test ports take 40% of the period, as the chip's own test pins do
-set test_max [expr {0.4 * $period}]
-set test_in  [get_ports {scan_en scan_in[*]}]
-set test_out [get_ports {scan_out[*]}]
-set_input_delay  {*}$outside -max $test_max    $test_in
-set_input_delay  {*}$outside -min $outside_min $test_in
-set_output_delay {*}$outside -max $test_max    $test_out
-set_output_delay {*}$outside -min $outside_min $test_out
+# The chain ports carry data only in the shift mode. The tester takes 40% of
+# the period at the chip's pins and the top's wires to the farthest lane 30%,
+# so each partition keeps the last 30%. The same shares hold in every mode.
+# scan_en is constant in every mode and keeps the tester's 40%.
+set chain_max  [expr {0.7 * $period}]
+set enable_max [expr {0.4 * $period}]
+set chain_in   [get_ports {scan_in[*]}]
+set chain_out  [get_ports {scan_out[*]}]
+set enable_in  [get_ports scan_en]
+set_input_delay  {*}$outside -max $chain_max   $chain_in
+set_input_delay  {*}$outside -min $outside_min $chain_in
+set_output_delay {*}$outside -max $chain_max   $chain_out
+set_output_delay {*}$outside -min $outside_min $chain_out
+set_input_delay  {*}$outside -max $enable_max  $enable_in
+set_input_delay  {*}$outside -min $outside_min $enable_in

@@ -307,10 +307,9 @@ Front end   reset              ``rst_n``                                        
 The read-stream ports carry the top's 650 ps plus 50 ps for the top's port
 buffer and the 6 um west channel, so the front end keeps 270 ps inside. The
 configuration and reset ports are ordinary one-cycle paths with the same
-budget as the buses, and need no timing exception. In the ``shift`` mode the
-scan ports (``scan_in``, ``scan_en`` and ``scan_out``) take 40% of the 10 ns
-period, 4.0 ns, as at the top. ``test_mode`` is held by case analysis in
-every mode.
+budget as the buses, and need no timing exception. The test ports are split
+between the levels as section 4.5 gives. ``test_mode`` is held by case
+analysis in every mode.
 
 4.4 Hold
 --------
@@ -329,6 +328,42 @@ repeaters of a long hop give most of it, and short hops, such as the dispatch
 to lane 0 (about 35 um), take delay cells at the top, where the hop has several
 hundred picoseconds of setup slack to spare. Flat timing at FF checks the
 whole hop.
+
+4.5 Test Ports
+--------------
+
+The chains carry data only in the ``shift`` mode, at the 10 ns test clock with
+``scan_en`` high, so that every scan flip-flop takes its scan input and every
+clock gate is open. In the ``capture`` mode (10 ns, ``scan_en`` low) and the
+``func`` mode (1 ns, ``scan_en`` low) every flip-flop takes its functional
+input, so ``scan_in`` is read by no flip-flop and ``scan_out`` shows the last
+flip-flop of its chain to nobody. The paths still exist in those modes, and
+they keep the same budgets, so that no port path is untimed in any mode.
+
+A chain port is shared between three parts in every mode, as the table below
+gives in percent of the mode's period. The tester's 40% is the input and
+output delay at the chip's pins. The top's 30% covers its wires from the test
+pins on the south edge over a mirrored lane to its scan pins on the north
+edge, about 300 um, which took up to 263 ps at SS in the ``func`` mode (run
+L2). It also covers the hold delay on these inputs, which the top holds to
+the hops' minimum of section 4.4, because flat timing at FF found a scan
+input 0.1 ps short of hold inside lane 2 with the partition's own 0 ps. The partition keeps the last 30% for
+its input buffer and hold buffers before the chain's first flip-flop, or for
+the path from the chain's last flip-flop to its output. ``scan_en`` is held by
+case analysis in every mode, and keeps the tester's 40% at both levels.
+
+=================  =========  ==========  ============  ====================
+Port               Tester     Top wires   Partition     Partition's budget
+=================  =========  ==========  ============  ====================
+``scan_in``        40%        30%         30%           input, 70%
+``scan_out``       40%        30%         30%           output, 70%
+=================  =========  ==========  ============  ====================
+
+At 1 ns the partition's 30% is 300 ps. The routed lane and front end of runs
+R3 and F2 met it with the new budgets at SS (scan inputs +34.9 and +35.9 ps, scan
+outputs +54.4 and +102.4 ps, before their flows repaired against them).
+Inputs change no earlier than the mean clock arrival (0 ps), because the
+tester holds its pins only to its own clock.
 
 5 Outline
 =========

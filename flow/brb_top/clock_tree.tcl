@@ -147,8 +147,8 @@ report_clock_balance
 # earlier than 50 ps after the receiver's mean clock arrival at FF, which is
 # the budget that the partition closed its hold to. The view's own hold check
 # asks less, so each such pin gets a minimum delay that raises its check to the
-# budget. The read stream and the scan pins come from ports and keep the
-# view's check. The flow holds each hop 15 ps above the budget, because the
+# budget. The read stream comes from ports and keeps the view's check, and
+# the scan inputs are held like the hops (clock_balance.tcl). The flow holds each hop 15 ps above the budget, because the
 # partitions' routed clocks moved by up to 15 ps against each other from the
 # estimates (flat timing at FF, front end to lane 1, -6.3 ps with no margin).
 set hop_minimum 65.0
