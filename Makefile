@@ -269,18 +269,23 @@ signoff: signoff-layouts
 # Layout pictures
 # =============================================================================
 
-# The pictures in doc/images are drawn from each level's final GDS, with the
-# M2 and M3 routes and the cell outlines
-IMAGE_LAYERS := 20,30,235
+# The pictures in doc/images are drawn from each level's final GDS: the die
+# and its pins, the partitions, the macros with their LEF outlines, the
+# level's own logic cells and its signal routes on the layers that --routes
+# names (M6 and M7 at the top, M6 in a partition)
+IMAGE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+IMAGE_OPTIONS := --macro-lef $(IMAGE_LEF_DIR)/fakeram_256x128.lef \
+                 --macro-lef $(IMAGE_LEF_DIR)/fakeregfile_128x64.lef \
+                 --partitions brb_lane,brb_frontend --pins 40,50
 
 .PHONY: images
 images: $(brb_lane_results)/6_final.gds $(brb_frontend_results)/6_final.gds $(TOP_RESULTS)/6_final.gds
-	$(PYTHON_EXE) scripts/layout_image.py --gds $(TOP_RESULTS)/6_final.gds --layers $(IMAGE_LAYERS) \
-	  --png doc/images/brb_top.png --width 1200
-	$(PYTHON_EXE) scripts/layout_image.py --gds $(brb_lane_results)/6_final.gds --layers $(IMAGE_LAYERS) \
-	  --png doc/images/brb_lane.png --width 400
-	$(PYTHON_EXE) scripts/layout_image.py --gds $(brb_frontend_results)/6_final.gds --layers $(IMAGE_LAYERS) \
-	  --png doc/images/brb_frontend.png --width 100
+	$(PYTHON_EXE) scripts/layout_image.py --gds $(TOP_RESULTS)/6_final.gds $(IMAGE_OPTIONS) \
+	  --routes 60,70 --png doc/images/brb_top.png --width 1200
+	$(PYTHON_EXE) scripts/layout_image.py --gds $(brb_lane_results)/6_final.gds $(IMAGE_OPTIONS) \
+	  --routes 60 --png doc/images/brb_lane.png --width 500
+	$(PYTHON_EXE) scripts/layout_image.py --gds $(brb_frontend_results)/6_final.gds $(IMAGE_OPTIONS) \
+	  --routes 60 --png doc/images/brb_frontend.png --width 110
 
 # =============================================================================
 # Continuous integration

@@ -1,63 +1,166 @@
 # -----------------------------------------------------------------------------
-# layout_image.py  Picture of a placed or routed level
+# layout_image.py  Floorplan picture of a routed level
 # -----------------------------------------------------------------------------
 
 import argparse
-import os
+import re
 
 import klayout.db as db
 import klayout.lay as lay
 
 parser = argparse.ArgumentParser()
-parser.add_argument("--lef", action="append", default=[], help="LEF files, technology first")
-parser.add_argument("--def", dest="def_file")
-parser.add_argument("--gds")
+parser.add_argument("--gds", required=True)
 parser.add_argument("--png", required=True)
 parser.add_argument("--width", type=int, default=1200)
-parser.add_argument("--layers", default="", help="GDS layer numbers to show, all by default")
+parser.add_argument("--macro-lef", action="append", default=[],
+                    help="LEF of a macro, whose SIZE gives its box")
+parser.add_argument("--partitions", default="", help="cell names of hardened partitions")
+parser.add_argument("--routes", default="", help="GDS layers of the top cell's signal routes")
+parser.add_argument("--pins", default="", help="GDS layers of the top cell's pins")
+parser.add_argument("--boundary", type=int, default=235)
 args = parser.parse_args()
 
-if bool(args.def_file) == bool(args.gds) or (args.def_file and not args.lef):
-    parser.error("give a DEF with its LEF files, or a GDS")
-
 layout = db.Layout()
-if args.gds:
-    layout.read(args.gds)
-else:
-    # Read the DEF with its LEF views
-    options = db.LoadLayoutOptions()
-    lefdef = options.lefdef_config
-    lefdef.lef_files = [os.path.abspath(path) for path in args.lef]
-    lefdef.read_lef_with_def = False
-    lefdef.produce_cell_outlines = True
+layout.read(args.gds)
+top = layout.top_cell()
+dbu = layout.dbu
 
-    # The power grid would cover the placement
-    lefdef.produce_special_routing = False
-    lefdef.macro_resolution_mode = 1
-    layout.read(args.def_file, options)
 
-# One view of the whole top cell, with every layer shown
+def layer_list(text):
+    return [int(number) for number in text.split(",") if number]
+
+
+def find_layer(number, datatype):
+    index = layout.find_layer(number, datatype)
+    return index if index is not None and index >= 0 else None
+
+
+# Macro outlines
+# The GDS cells of the kit's macros are empty, so each macro's box comes from
+# the SIZE statement of its LEF.
+macro_sizes = {}
+for path in args.macro_lef:
+    text = open(path).read()
+    found = re.findall(r"^MACRO\s+(\S+)\s.*?^\s*SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", text, re.M | re.S)
+    if not found:
+        parser.error(f"{path} has no MACRO with a SIZE")
+    for name, width, height in found:
+        macro_sizes[name] = (float(width), float(height))
+
+marker = layout.layer()
+for name, (width, height) in macro_sizes.items():
+    if layout.has_cell(name):
+        layout.cell(name).shapes(marker).insert(db.DBox(0, 0, width, height))
+macros = db.Region(top.begin_shapes_rec(marker))
+
+# Partitions and die
+partition_names = set(args.partitions.split(",")) - {""}
+partitions = db.Region()
+for instance in top.each_inst():
+    if instance.cell.name in partition_names:
+        partitions.insert(instance.bbox())
+
+die = db.Region()
+boundary = find_layer(args.boundary, 0)
+if boundary is not None:
+    die.insert(top.shapes(boundary))
+if die.is_empty():
+    die.insert(top.bbox())
+
+# Standard cells of the top cell
+# Fill, decap and tap cells are left out, so the picture shows where logic is
+# placed.
+logic = db.Region()
+for instance in top.each_inst():
+    name = instance.cell.name
+    if name in macro_sizes or name in partition_names or name.startswith("VIA"):
+        continue
+    if re.match(r"(FILLER|DECAP|TAPCELL)", name):
+        continue
+    logic.insert(instance.bbox())
+
+# Signal routes of the top cell
+# A layer that the GDS lacks is skipped, as for the pins below.
+# Power straps are far wider than any signal wire and would cover the
+# floorplan, so shapes wider than 0.2 um are dropped.
+strap_width = 0.2 / dbu
+routes = {}
+for number in layer_list(args.routes):
+    index = find_layer(number, 0)
+    if index is None:
+        continue
+    region = db.Region()
+    for shape in top.shapes(index).each():
+        box = shape.bbox()
+        if min(box.width(), box.height()) < strap_width:
+            region.insert(shape.polygon)
+    routes[number] = region
+
+# Pins, drawn as squares of 2 um so that each edge's pins show as a band.
+# The kit's layer map puts pin shapes on datatype 251.
+pins = db.Region()
+pin_size = int(1.0 / dbu)
+for number in layer_list(args.pins):
+    index = find_layer(number, 251)
+    if index is None:
+        continue
+    for shape in top.shapes(index).each():
+        center = shape.bbox().center()
+        pins.insert(db.Box(center.x - pin_size, center.y - pin_size,
+                           center.x + pin_size, center.y + pin_size))
+
+# Picture layout
+picture = db.Layout()
+picture.dbu = dbu
+canvas = picture.create_cell(top.name)
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.set_config("cell-box-visible", "false")
-view.show_layout(layout, False)
+
+
+def add_layer(region, name, fill, frame, pattern, line_width):
+    index = picture.layer(db.LayerInfo(name))
+    canvas.shapes(index).insert(region)
+    node = lay.LayerPropertiesNode()
+    node.source = f"{name}@1"
+    node.name = name
+    node.fill_color = fill
+    node.frame_color = frame
+    node.dither_pattern = pattern
+    node.width = line_width
+    return node
+
+
+# Layers from the bottom of the picture up
+# The partitions' frames are drawn last, so that they stay visible where a
+# macro column meets the partition's edge.
+SOLID = 0
+HOLLOW = 1
+route_colors = [0xb8a3dc, 0x8cc98c, 0x86c5c5, 0xb0b4d0]
+nodes = [add_layer(die, "die", 0xf1dfb8, 0x000000, SOLID, 2),
+         add_layer(partitions, "partitions", 0xe6eef8, 0xe6eef8, SOLID, 0)]
+for number, color in zip(routes, route_colors):
+    nodes.append(add_layer(routes[number], f"routes_{number}", color, color, HOLLOW, 1))
+nodes += [add_layer(logic, "logic", 0xe07b1f, 0xe07b1f, SOLID, 0),
+          add_layer(macros, "macros", 0x8c949c, 0x4a525a, SOLID, 1),
+          add_layer(pins, "pins", 0xc0282d, 0xc0282d, SOLID, 0),
+          add_layer(partitions, "partition_frames", 0x1f3f7a, 0x1f3f7a, HOLLOW, 3)]
+
+view.show_layout(picture, False)
 view.max_hier()
-view.add_missing_layers()
+view.clear_layers()
+for node in nodes:
+    view.insert_layer(view.end_layers(), node)
 
-# Device layers of the cells cover the whole core in a GDS, so a picture of
-# one shows the metals and the cell outlines alone
-if args.layers:
-    shown = {int(number) for number in args.layers.split(",")}
-    entry = view.begin_layers()
-    while not entry.at_end():
-        node = entry.current()
-        node.visible = node.source_layer in shown
-        entry.next()
-view.zoom_fit()
-
-top = layout.top_cell().dbbox()
-height = max(1, int(args.width * top.height() / top.width()))
-view.save_image(args.png, args.width, height)
-print(f"image {args.png}: {args.width} x {height} pixels of {top.width():.1f} x {top.height():.1f} um")
+# A margin of 6 pixels keeps the die's frame and its pins inside the picture
+die_box = die.bbox().to_dtype(dbu)
+margin = 6 * die_box.width() / (args.width - 12)
+box = die_box.enlarged(margin, margin)
+height = max(1, round(args.width * box.height() / box.width()))
+view.zoom_box(box)
+view.save_image_with_options(args.png, args.width, height, 0, 2, 0, box, False)
+print(f"image {args.png}: {args.width} x {height} pixels of {die_box.width():.1f} x {die_box.height():.1f} um, "
+      f"{logic.count()} logic cells, {macros.count()} macros, {partitions.count()} partitions")

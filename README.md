@@ -8,13 +8,13 @@ levels and returns the 48 x 48 core of each tile on a 128-bit AXI4-Stream. It
 is implemented on ASAP7 for 1.0 GHz as a top level, one front-end partition and
 four copies of a lane partition, with 48 SRAM macros.
 
-![Top level, routed](doc/images/brb_top.png)
+<img src="doc/images/brb_top.png" width="600" alt="Top level, routed">
 
-The picture shows the routed top level from its final GDS (run T6 in
-`runs/`), with the partitions merged: the front end at the west edge, the four
-lanes with their macro columns, and the top-level logic in the channels. Only
-the M2 and M3 routes and the cell outlines are drawn. `make images` redraws it
-and the pictures of the lane (`doc/images/brb_lane.png`) and the front end
+The picture shows the routed top level from its final GDS: the front end at
+the west edge and the four lanes (outlined in blue) with their macro columns
+(grey), the top-level cells in the channels (orange), the top's own M6 and M7
+signal routes and the pins (red). `make images` redraws it and the pictures of
+the lane (`doc/images/brb_lane.png`) and the front end
 (`doc/images/brb_frontend.png`).
 
 The RTL is frozen, and the outline was set from its synthesis: a 2:1 die of
