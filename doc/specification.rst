@@ -32,8 +32,8 @@ Lane               ``brb_lane``                    4          11 x ``fakeram_256
 
 The pyramid depth is ``PYRAMID_LEVELS`` (written *L* below), set in the
 package ``brb_pkg``. The architecture allows 3 to 5 levels, and the first
-synthesis chose 3, which brings the unit nearest its cell estimate. No
-instance overrides it.
+synthesis (run S1) chose 3, which brings the unit nearest the 126,000 cells
+that the requirements estimate. No instance overrides it.
 
 The RTL is frozen. The outline of section 9 was set from the synthesis of the
 frozen RTL, and an RTL change after the freeze needs a reason from a report,
@@ -41,6 +41,83 @@ a review or a failing test, which its commit names.
 
 The ports, registers and the behaviour at the ports are given in the interface
 description. This document gives the function and the architecture.
+
+1.1 Size
+--------
+
+The requirements estimate 24,000 cells for a lane, 20,000 for the front end
+and 10,000 for the top-level logic, about 126,000 for the unit, and the plan
+was drawn up for these sizes. The frozen RTL synthesizes to 164,396 cells at
+three pyramid levels, 1.30 times the estimate, so the plan's sizes are
+replaced by the synthesized ones, from which the outline of section 9 was set.
+The lane alone exceeds its estimate, as section 1.2 explains. The
+specification limits each level to twice its estimate (48,000, 40,000 and
+20,000 cells), and every level is within that limit.
+
+The cells of each level at each stage of the flow are listed below. They are
+standard cells without the macros, taps, fill and decap cells, and the
+top-level logic is counted without its five partition instances.
+
+=============  ========  ===========  =======  =======
+Level          Estimate  Synthesized  Placed   Routed
+=============  ========  ===========  =======  =======
+Lane (each)    24,000    34,509       39,445   41,967
+Front end      20,000    17,080       19,864   23,642
+Top logic      10,000    9,280        11,701   18,003
+Unit           126,000   164,396      189,345  209,513
+=============  ========  ===========  =======  =======
+
+The synthesized counts are those of run S3, the synthesis of the frozen RTL,
+as sign-off recorded them for runs R3, F2 and T6. The placed and routed counts
+are those of R3, F2 and T6 after detailed placement and in the final database.
+Placement adds the buffers and resized cells of its timing repair, 14% in the
+lane. The routed count adds the clock trees and the hold buffers of global
+routing (872 in a lane, 670 in the front end and 3,325 at the top level,
+where every hop between partitions is held at FF).
+
+1.2 Lane Size
+-------------
+
+The lane is 1.44 times its estimate. Its synthesized cells are listed below by
+instance. ``u_land`` and ``u_pull_upper`` are given without the units that
+have rows of their own, and every other instance with all the modules below
+it. The cells were counted from a synthesis of the frozen RTL that optimizes
+across module borders as S3 does and then assigns each cell to its module.
+Its flat cell list is identical to that of S3.
+
+=======================  ===========================================  ======  =========
+Instance                 Contents                                     Cells   Registers
+=======================  ===========================================  ======  =========
+``u_land.u_pull_sum``    Pull sum, 16 products of a 2 x 2 group        5,681     332
+``u_land.u_divider``     Four long divisions in nine stages            5,396   1,082
+``u_land``               Level-0 pairs, pull groups and control        2,766     665
+``u_pull_upper.u_mean``  Tile mean                                     3,017     289
+``u_pull_upper``         Pull queue of four groups, rows above         4,255   1,470
+``u_fill_ctrl``          Two fill units and their control              4,027     526
+``u_blend_ctrl``         Level-0 fill, blend and control               4,015     773
+``u_input``              Input buffer of eight pixels                  1,552     491
+``u_memory``             Bank select and read capture registers        1,841     395
+``u_output``             Return buffer of nine pixels                    897     332
+``u_phase``              Phase control                                    89      25
+``brb_lane``             Port registers and three clock gates            973      93
+Total                                                                 34,509   6,473
+=======================  ===========================================  ======  =========
+
+The arithmetic of pull, fill and blend (the pull sum, the divider, the tile
+mean, the three fill units and the blend, 20,672 cells) is 60% of the lane
+and 86% of its whole estimate. The lane also holds 6,473 flip-flops, 19% of
+its cells. The largest groups are the divider's pipeline (1,082), the pull
+queue (1,024, four groups of four pixels), the input and return buffers (480
+and 279) and the capture registers of the level memories (384). The kit's
+flip-flops have only an inverted output, and the registers keep their
+polarity so that the equivalence check can pair them, so 5,125 inverters
+stand directly behind flip-flop outputs, 15% of the cells. The swap to scan
+flip-flops after the floorplan is one for one and adds no cells, but it
+raises the flip-flops' area by a quarter, from 1,888 um\ :sup:`2` after
+synthesis (S3) to 2,370 um\ :sup:`2` in the routed lane (R3). The lane has
+three clock gates, one for each phase.
+
+The front end and the top-level logic are within their estimates.
 
 2 Data Flow
 ===========
