@@ -395,6 +395,36 @@ def patch_tile(rng, focus, levels):
     return pixels_of(color, depth)
 
 
+# Tiles for the reset values
+
+# The bench's host writes RADIUS_MAX values of 0x2468 and more just after a
+# core reset, while a tile may already be landing. Radii below the lowest of
+# them give the same result with any of them.
+RADIUS_MAX_AFTER_RESET = 0x2468
+
+
+def reset_scene(rng):
+    """A scene for the settings' reset values: focal plane at depth 0, unit gains."""
+    # Depths of a few hundred give radii across the three lowest levels, a far
+    # band above the horizon saturates the weight, and the subject sits at 0.
+    # Every radius stays below RADIUS_MAX_AFTER_RESET.
+    color, depth = background(rng, 0, far=False)
+    texture = noise_grid(rng, 4, 220)
+    base = rng.randrange(260, 380)
+    slope = rng.randrange(-3, 4)
+    horizon = rng.randrange(2, 12)
+    far_depth = rng.randrange(5000, 9000)
+    for y in range(SIZE):
+        for x in range(SIZE):
+            if y < horizon:
+                depth[y][x] = far_depth + grain(rng, 50)
+            else:
+                depth[y][x] = clamp(base + slope * (x - SIZE // 2) + texture[y][x] + grain(rng, 10), 1, 0xFFFF)
+    add_subject(rng, color, depth, 0)
+    assert max(max(row) for row in depth) < RADIUS_MAX_AFTER_RESET
+    return pixels_of(color, depth)
+
+
 # -----------------------------------------------------------------------------
 # Streams
 # -----------------------------------------------------------------------------
@@ -629,6 +659,52 @@ def case_rounding(levels):
     return round_robin(lanes), opening(values)
 
 
+# Lane-1 beats sent alone after a whole lane-0 tile, one every four cycles, so
+# that the core reset after them meets lane 0 at the end of land, in drain, in
+# the tile mean, in fill and in blend. The counts were set by runs of the bench
+# with this case's plusargs, reading the lane's phase at each reset. The bench
+# cannot see the phase, so a change of the lane's or the bench's timing can
+# move these resets, drain and the mean above all (31 and 20 cycles).
+PHASE_WAITS = (0, 24, 31, 200, 560)
+
+# Lane-2 beats after 1,023 of lane 1, so that both back-to-back tiles have
+# left through the output stalls before the last reset
+IDLE_WAIT = 600
+
+
+def case_lane_phases(levels):
+    rng = random.Random(909)
+    beats = []
+    events = reads(0, [model.ADDRESS_ID])
+
+    def send(lane, stream):
+        beats.extend((data, lane, last) for data, last in stream)
+
+    def core_reset():
+        events.extend([(len(beats), model.EVENT_OUTPUT_BOUNDARY, 0, 0),
+                       (len(beats), model.EVENT_CORE_RESET, 0, 0)])
+
+    # Every tile after a reset starts at once, with the settings' reset values.
+    # The first reset cuts a tile in mid-pull.
+    send(0, clean(reset_scene(rng))[:600])
+    core_reset()
+    for wait in PHASE_WAITS:
+        send(0, clean(reset_scene(rng)))
+        send(1, clean(reset_scene(rng))[:wait])
+        core_reset()
+
+    # Two tiles back to back, whose output must be complete at the reset that
+    # follows, because a boundary with no tile listed after it comes first
+    send(0, clean(reset_scene(rng)))
+    send(0, clean(reset_scene(rng)))
+    events.append((len(beats), model.EVENT_OUTPUT_BOUNDARY, 0, 0))
+    send(1, clean(reset_scene(rng))[:BEATS - 1])
+    send(2, clean(reset_scene(rng))[:IDLE_WAIT])
+    core_reset()
+    send(0, clean(reset_scene(rng)))
+    return beats, events
+
+
 CASE_LIST = [
     ("workload",   case_workload,   "three clean tiles a lane in round-robin order, for throughput and power"),
     ("order",      case_order,      "a whole lane 2 tile, then lanes 0, 1 and 3 shuffled, with junk in bits 191:184"),
@@ -638,12 +714,17 @@ CASE_LIST = [
     ("core_reset", case_core_reset, "core reset at beat 400 of each lane, resumed mid-tile, settings written again"),
     ("reg_reset",  case_reg_reset,  "register-port reset in mid-tile, settings kept, accesses right after it"),
     ("rounding",   case_rounding,   "pull sums just below a rounding step, coarsest weights summing to 1,024, odd weight sums"),
+    ("lane_phases", case_lane_phases, "core reset in every lane phase, each followed at once by a tile, back-to-back tiles"),
 ]
 
 
 # -----------------------------------------------------------------------------
 # Checks on the generated traffic
 # -----------------------------------------------------------------------------
+
+# Cases whose core resets follow whole tiles, timed to the lane phases
+PHASE_CASES = {"lane_phases"}
+
 
 def check_spans(name, result, levels):
     """Weights reach 0 and 4095 and radii reach every level of the pyramid."""
@@ -663,6 +744,8 @@ def check_spans(name, result, levels):
 
 def check_middles(name, result, events):
     """Writes and resets after index 0 fall in beats 256 to 768 of a tile on every lane."""
+    if name in PHASE_CASES:
+        return
     reset_index = None
     for (index, kind, _, _), positions in zip(events, result.event_positions):
         if index == 0 or kind in (model.EVENT_READ, model.EVENT_OUTPUT_BOUNDARY) or index == reset_index:

@@ -148,6 +148,8 @@ module brb_tb;
   bit    opt_ready_random;
   bit    opt_gaps;
   bit    opt_both;
+  bit    opt_ready_stalls;
+  bit    opt_offer_in_reset;
   int    opt_core_resets;
   int    opt_reg_resets;
 
@@ -511,6 +513,8 @@ module brb_tb;
     opt_ready_random = $test$plusargs("ready=random");
     opt_gaps         = $test$plusargs("gaps=random");
     opt_both         = $test$plusargs("both");
+    opt_ready_stalls   = $test$plusargs("ready=stalls");
+    opt_offer_in_reset = $test$plusargs("offer_in_reset");
     ready_random = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
     gap_random   = 32'h8765_4321 ^ (32'(seed) * 32'h85EB_CA6B);
     host_random  = 32'h0F1E_2D3C ^ (32'(seed) * 32'hC2B2_AE35);
@@ -565,6 +569,7 @@ module brb_tb;
   int           out_beats          = 0;
   longint       last_progress      = 0;
   bit           held_valid         = 0;
+  bit           offer_checked      = 0;
   logic [130:0] held_beat          = '0;
   int           ready_percent      = 0;
 
@@ -607,6 +612,13 @@ module brb_tb;
         report_error("m_axis_tdata, m_axis_tid or m_axis_tlast changed before the beat was taken");
     end
 
+    // A beat is checked in the first cycle that it is offered, because a core
+    // reset may discard it before it is taken.
+    if (m_axis_tvalid === 1'b1 && !offer_checked && !in_reset && initial_reset_done) begin
+      check_beat();
+      offer_checked = 1;
+    end
+
     transfer   = m_axis_tvalid === 1'b1 && m_axis_tready;
     held_valid = m_axis_tvalid === 1'b1 && !m_axis_tready;
     held_beat  = beat;
@@ -614,6 +626,8 @@ module brb_tb;
       report_error("an output beat is transferred during a core reset");
     else if (transfer && initial_reset_done)
       take_beat(now_ps());
+    if (transfer || m_axis_tvalid !== 1'b1 || !rst_n)
+      offer_checked = 0;
 
     // The first edge that sees the reset ends every tile in flight.
     if (!rst_n) begin
@@ -628,8 +642,21 @@ module brb_tb;
     end
   end
 
+  // Long stalls fill the gather and the lanes' output buffers, so blends stop
+  // on their output credits
+  bit stall_open = 0;
+  int stall_left = 0;
+
   always @(negedge clk) begin
-    if (opt_ready_random) begin
+    if (opt_ready_stalls) begin
+      if (stall_left == 0) begin
+        ready_random = xorshift(ready_random);
+        stall_open   = !stall_open;
+        stall_left   = stall_open ? 64 + int'(ready_random % 512) : 40 + int'(ready_random % 256);
+      end
+      stall_left--;
+      m_axis_tready = stall_open;
+    end else if (opt_ready_random) begin
       if (out_beats % 256 == 0 || ready_percent == 0) begin
         ready_random  = xorshift(ready_random);
         ready_percent = (ready_random[1:0] == 2'd0) ? 10 :
@@ -643,25 +670,57 @@ module brb_tb;
     end
   end
 
-  function automatic void take_beat(longint taken);
+  // Content of the offered beat against the next pixels of its lane
+  function automatic void check_beat();
     int          lane;
     int          tile;
-    int          record;
+    int          index;
     int          position;
     logic [31:0] pixel;
     logic [31:0] expected;
-    out_beats++;
-    last_progress = taken;
     if ($isunknown(m_axis_tid) || $isunknown(m_axis_tdata) || $isunknown(m_axis_tlast)) begin
       report_error("an output beat holds unknown bits");
       return;
     end
     lane = int'(m_axis_tid);
-    if (out_pointer[lane] >= expect_count[lane]) begin
-      report_error($sformatf("lane %0d sends an output beat after its %0d expected pixels", lane,
+    if (out_pointer[lane] + 4 > expect_count[lane]) begin
+      report_error($sformatf("lane %0d offers an output beat after its %0d expected pixels", lane,
                              expect_count[lane]));
       return;
     end
+    tile = out_pointer[lane] / CORE_PIXELS;
+    for (int slot = 0; slot < 4; slot++) begin
+      index    = out_pointer[lane] + slot;
+      pixel    = m_axis_tdata[32 * slot +: 32];
+      expected = expect_pixel(lane, index);
+      position = index % CORE_PIXELS;
+      if (pixel[31:30] != 2'b00)
+        report_error($sformatf("lane %0d tile %0d pixel (%0d,%0d): bits 31:30 are %0b", lane, tile,
+                               8 + position % 48, 8 + position / 48, pixel[31:30]));
+      if (pixel[29:0] !== expected[29:0])
+        report_error($sformatf("lane %0d tile %0d pixel (%0d,%0d), index %0d: expected %08h, got %08h",
+                               lane, tile, 8 + position % 48, 8 + position / 48, index,
+                               expected[29:0], pixel[29:0]));
+    end
+    position = out_pointer[lane] % CORE_PIXELS;
+    if (m_axis_tlast !== (position / 4 == CORE_PIXELS / 4 - 1))
+      report_error($sformatf("lane %0d tile %0d beat %0d: m_axis_tlast is %0b", lane, tile,
+                             position / 4, m_axis_tlast));
+  endfunction
+
+  // Bookkeeping of a taken beat, whose content check_beat has judged
+  function automatic void take_beat(longint taken);
+    int lane;
+    int tile;
+    int record;
+    int position;
+    out_beats++;
+    last_progress = taken;
+    if ($isunknown(m_axis_tid))
+      return;
+    lane = int'(m_axis_tid);
+    if (out_pointer[lane] + 4 > expect_count[lane])
+      return;
     tile     = out_pointer[lane] / CORE_PIXELS;
     record   = tile_record_of[lane][tile];
     position = out_pointer[lane] % CORE_PIXELS;
@@ -672,22 +731,7 @@ module brb_tb;
     end
     if (position / 4 == LATE_BEAT && record >= 0)
       tile_records[record].late_out = taken;
-    for (int slot = 0; slot < 4; slot++) begin
-      pixel    = m_axis_tdata[32 * slot +: 32];
-      expected = expect_pixel(lane, out_pointer[lane]);
-      position = out_pointer[lane] % CORE_PIXELS;
-      if (pixel[31:30] != 2'b00)
-        report_error($sformatf("lane %0d tile %0d pixel (%0d,%0d): bits 31:30 are %0b", lane, tile,
-                               8 + position % 48, 8 + position / 48, pixel[31:30]));
-      if (pixel[29:0] !== expected[29:0])
-        report_error($sformatf("lane %0d tile %0d pixel (%0d,%0d), index %0d: expected %08h, got %08h",
-                               lane, tile, 8 + position % 48, 8 + position / 48, out_pointer[lane],
-                               expected[29:0], pixel[29:0]));
-      out_pointer[lane]++;
-    end
-    if (m_axis_tlast !== (out_pointer[lane] % CORE_PIXELS == 0))
-      report_error($sformatf("lane %0d tile %0d beat %0d: m_axis_tlast is %0b", lane, tile,
-                             position / 4, m_axis_tlast));
+    out_pointer[lane] += 4;
     if (out_pointer[lane] % CORE_PIXELS == 0 && record >= 0)
       tile_records[record].ended = taken;
   endfunction
@@ -918,10 +962,13 @@ module brb_tb;
   // Reset sequences
   // ---------------------------------------------------------------------------
 
+  int core_assertions = 0;
+
   task automatic core_assert();
     @(negedge clk);
     #(clk_period_ns * 0.25);
     rst_n           = 1'b0;
+    core_assertions++;
     core_fall_time  = now_ps();
     reset_since_ack = 1;
     reset_shadow();
@@ -1272,6 +1319,16 @@ module brb_tb;
           end
           if (kind == EVENT_REG_RESET && !both) begin
             void'(host_push(reset_item(ITEM_REG_RESET, 0, 0)));
+          end else if (opt_offer_in_reset) begin
+            // The next beat is offered while the reset lasts, so that it is
+            // taken in the first cycle that s_axis_tready allows. The host's
+            // accesses after the reset then overlap the stream, so the tiles
+            // of such a case must not depend on the RADIUS_MAX values written.
+            int assertions;
+            resend_reset = 0;
+            assertions   = core_assertions;
+            void'(host_push(reset_item(ITEM_CORE_RESET, both, 0)));
+            wait (core_assertions > assertions);
           end else begin
             resend_reset = 0;
             id = host_push(reset_item(ITEM_CORE_RESET, both, 0));
@@ -1579,7 +1636,7 @@ module brb_tb;
 
   function automatic void check_landing_rate();
     longint longest;
-    if (opt_gaps || opt_ready_random) begin
+    if (opt_gaps || opt_ready_random || opt_ready_stalls) begin
       $display("INFO landing rate not checked, because the stream or the output stalls at random");
       return;
     end
