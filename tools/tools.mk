@@ -19,7 +19,8 @@ flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk \
             WORK_HOME=$(CURDIR)/$(BUILD)/$1 \
             NUM_CORES=$(THREADS) \
-            OPENROAD_EXE=$(PNR_EXE)
+            OPENROAD_EXE=$(PNR_EXE) \
+            ESTIMATE_TCL=$(TOOLS_DIR)/estimates.tcl
 
 # A script of OpenROAD commands on level $1 with the flow's variables, logged
 # as logs/.../$2.log; further variables follow as $3
