@@ -20,12 +20,16 @@ proc net_driver {net} {
 
 # Leaf buffers of the free-running tree: buffers that drive flip-flop clock
 # pins and are reached from the port through buffers alone, not through a
-# clock gate
+# clock gate. A clock gate is a sequential cell with a CLK pin too, but the
+# tree drives it from its upper levels, so a buffer that drives only gates is
+# no leaf.
 set leaves {}
 foreach net [$block getNets] {
     set flops 0
     foreach iterm [$net getITerms] {
-        if {[[[$iterm getInst] getMaster] isSequential] && [[$iterm getMTerm] getName] eq "CLK"} {
+        set master [[$iterm getInst] getMaster]
+        if {[$master isSequential] && ![string match ICG* [$master getName]] &&
+            [[$iterm getMTerm] getName] eq "CLK"} {
             incr flops
         }
     }
@@ -97,6 +101,27 @@ set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Every macro clock pin within 100 ps of the flip-flops' mean. A macro
+# hangs one buffer below a leaf's input, so it lands up to about 40 ps after
+# the flip-flops; one hung on the upper tree lands 150 ps before them.
+set flop_arrivals {}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+        continue
+    }
+    lappend flop_arrivals [get_property $pin arrival_max_rise]
+}
+set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
+foreach pin $::macro_clock_pins {
+    lassign $pin inst term
+    set arrival [get_property [get_pins [$inst getName]/$term] arrival_max_rise]
+    if {abs($arrival - $flop_mean) > 100.0} {
+        error [format "clock_tree_post: %s/%s at %.1f ps, the flip-flops' mean %.1f ps" \
+                   [$inst getName] $term $arrival $flop_mean]
+    }
+}
 
 # =============================================================================
 # Repair
