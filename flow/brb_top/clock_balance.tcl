@@ -120,18 +120,21 @@ proc report_clock_balance {{corners {slow fast}}} {
     }
 }
 
-# Partition inputs that a hop drives, and the scan inputs. The scan inputs
-# come from ports, but flat timing found them up to 30 ps short of the
-# partitions' own hold margin at FF, so they are held to the same minimum as
-# the hops. The read stream keeps the view's check, and scan_en is constant in
-# every mode.
+# Partition inputs that a hop drives, as opposed to the read stream and the
+# scan pins, which come from ports
 proc hop_pins {inst} {
     set pins {}
     foreach pin [get_pins $inst/* -filter "direction == input"] {
         set name [get_property $pin lib_pin_name]
-        if {$name ne "clk" && ![string match s_axis_* $name] && $name ne "scan_en"} {
+        if {$name ne "clk" && ![string match s_axis_* $name] && ![string match scan_* $name]} {
             lappend pins $pin
         }
     }
     return $pins
+}
+
+# The chain inputs of a partition. scan_en is held by case analysis in every
+# mode and is left out.
+proc scan_pins {inst} {
+    get_pins -quiet $inst/scan_in*
 }

@@ -91,23 +91,28 @@ estimate_parasitics -placement
 # =============================================================================
 
 # Buffers beside each clk pin hold the partition back until the middle of its
-# view's clock tree paths meets the mean of the top's flip-flops, taken as the
-# average over SS and FF. The M7 crossing is as slow at FF as at SS, so the
-# lanes that take one cannot meet both corners at once. The placement
-# estimates of the top's tree and branches came out 8% longer than the
-# extracted routes at both corners (top mean 509 and 348 ps estimated, 471 and
-# 319 ps routed), while a partition's own tree does not change, so the top's
-# part of each arrival is taken at 0.92 of its estimate.
-set ::routed_share 0.92
+# view's clock tree paths meets the mean of the top's flip-flops at SS, where
+# the read stream and the hops take their setup margin from it. A buffer's
+# delay falls to about 0.65 of its SS delay at FF and a wire's hardly at all,
+# so the branches of lanes 0 and 2, which cross their lane on M7 without a
+# buffer, come out up to 25 ps later than the others at FF. Buffers can only
+# delay a partition, so the arrivals cannot agree at both corners. Hold at FF
+# is met by the hop minimum below, measured at FF on these estimates.
+proc partition_offset {name corner} {
+    lassign [partition_arrival $name $corner] arrival inside
+    expr {$arrival + $inside - [mean_clock_arrival clk $corner]}
+}
 
-proc partition_early {name} {
-    set early 0.0
-    foreach corner {slow fast} {
-        lassign [partition_arrival $name $corner] arrival inside
-        set top_part [expr {$::routed_share * ([mean_clock_arrival clk $corner] - $arrival)}]
-        set early [expr {$early + ($top_part - $inside) / 2.0}]
-    }
-    return $early
+proc remove_pad {pad_name partition} {
+    set block  [ord::get_db_block]
+    set pad    [$block findInst $pad_name]
+    set input  [[$pad findITerm A] getNet]
+    set output [[$pad findITerm Y] getNet]
+    set pin    [[$block findInst $partition] findITerm clk]
+    $pin disconnect
+    $pin connect $input
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
 }
 
 set pad_cell BUFx12_ASAP7_75t_SL
@@ -117,17 +122,22 @@ foreach name $::partition_clock_pins {
     set pad_x [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set pad_y [expr {[to_microns [$box yMin]] < $die_height / 2.0 ? $south_channel : $north_channel}]
 
-    set early [partition_early $name]
-    set step 0.0
-    while {$early > $step / 2.0} {
-        insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $name/clk] \
-            -buffer_name clkpad_${name}_$pads -net_name clkpad_${name}_${pads}_net \
-            -location [list $pad_x $pad_y]
+    # A buffer that leaves the partition later than it was early comes out
+    # again, so that each partition ends within half a buffer of the mean
+    set early [expr {-[partition_offset $name slow]}]
+    while {$early > 0.0} {
+        set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $name/clk] \
+                     -buffer_name clkpad_${name}_$pads -net_name clkpad_${name}_${pads}_net \
+                     -location [list $pad_x $pad_y]]
         estimate_parasitics -placement
-        set later [partition_early $name]
-        set step  [expr {$early - $later}]
-        if {$step <= 0.0} {
+        set later [expr {-[partition_offset $name slow]}]
+        if {$later >= $early} {
             error "clock_tree: a buffer before $name/clk adds no delay"
+        }
+        if {-$later > $early} {
+            remove_pad [get_full_name $pad] $name
+            estimate_parasitics -placement
+            break
         }
         set early $later
         incr pads
@@ -147,30 +157,35 @@ report_clock_balance
 # earlier than 50 ps after the receiver's mean clock arrival at FF, which is
 # the budget that the partition closed its hold to. The view's own hold check
 # asks less, so each such pin gets a minimum delay that raises its check to the
-# budget. The read stream comes from ports and keeps the view's check, and
-# the scan inputs are held like the hops (clock_balance.tcl). The flow holds each hop 15 ps above the budget, because the
+# budget. The flow holds each hop 15 ps above the budget, because the
 # partitions' routed clocks moved by up to 15 ps against each other from the
 # estimates (flat timing at FF, front end to lane 1, -6.3 ps with no margin).
-set hop_minimum 65.0
+# The scan inputs come from ports with a budget of 0 ps and get the same 15 ps
+# above it, since flat timing found one 0.1 ps short of hold inside lane 2
+# with the view's check alone. The read stream keeps the view's check.
+set hop_minimum  65.0
+set scan_minimum 15.0
 set raised 0
 set largest 0.0
 foreach inst [partition_instances] {
     lassign [partition_arrival $inst fast] arrival inside
-    set budget [expr {$arrival + $inside + $hop_minimum}]
-    foreach pin [hop_pins $inst] {
-        set path [lindex [find_timing_paths -to $pin -path_delay min -scene fast] 0]
-        if {$path eq ""} {
-            continue
-        }
-        set extra [expr {$budget - [get_property $path required]}]
-        if {$extra > 0.0} {
-            set_min_delay [format %.1f $extra] -to $pin
-            incr raised
-            set largest [expr {max($largest, $extra)}]
+    foreach {pins minimum} [list [hop_pins $inst] $hop_minimum [scan_pins $inst] $scan_minimum] {
+        set budget [expr {$arrival + $inside + $minimum}]
+        foreach pin $pins {
+            set path [lindex [find_timing_paths -to $pin -path_delay min -scene fast] 0]
+            if {$path eq ""} {
+                continue
+            }
+            set extra [expr {$budget - [get_property $path required]}]
+            if {$extra > 0.0} {
+                set_min_delay [format %.1f $extra] -to $pin
+                incr raised
+                set largest [expr {max($largest, $extra)}]
+            }
         }
     }
 }
-puts [format "clock_tree: %d partition inputs raised to the hop minimum, by up to %.1f ps" \
+puts [format "clock_tree: %d partition inputs raised to their minimum, by up to %.1f ps" \
           $raised $largest]
 
 # =============================================================================

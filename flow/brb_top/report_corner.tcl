@@ -39,25 +39,28 @@ report_clock_latency -clock clk
 # Hop minimum
 # =============================================================================
 
-# How far each partition's hop inputs change after 50 ps past its mean arrival
+# How far each partition's hop inputs change after 50 ps past its mean
+# arrival, and its scan inputs after the mean arrival itself
 foreach inst [partition_instances] {
     lassign [partition_arrival $inst $corner] arrival inside
-    set budget [expr {$arrival + $inside + 50.0}]
-    set worst inf
-    set worst_pin ""
-    foreach pin [hop_pins $inst] {
-        set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
-        if {$path eq ""} {
-            continue
+    foreach {kind pins minimum} [list hop [hop_pins $inst] 50.0 scan [scan_pins $inst] 0.0] {
+        set budget [expr {$arrival + $inside + $minimum}]
+        set worst inf
+        set worst_pin ""
+        foreach pin $pins {
+            set path [lindex [find_timing_paths -to $pin -path_delay min] 0]
+            if {$path eq ""} {
+                continue
+            }
+            set margin [expr {[get_property $path arrival] - $budget}]
+            if {$margin < $worst} {
+                set worst $margin
+                set worst_pin [get_full_name $pin]
+            }
         }
-        set margin [expr {[get_property $path arrival] - $budget}]
-        if {$margin < $worst} {
-            set worst $margin
-            set worst_pin [get_full_name $pin]
-        }
+        puts [format "clock_balance: %-4s %-10s %-4s inputs at least %+6.1f ps from the %.0f ps minimum (%s)" \
+                  $corner $inst $kind $worst $minimum $worst_pin]
     }
-    puts [format "clock_balance: %-4s %-10s hop inputs at least %+6.1f ps from the 50 ps minimum (%s)" \
-              $corner $inst $worst $worst_pin]
 }
 
 # =============================================================================

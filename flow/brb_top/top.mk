@@ -118,7 +118,7 @@ abstracts-brb_top: $(foreach partition,$(PARTITIONS),$(addprefix $(TOP_ABSTRACTS
 # The partitions' views are inputs like any other file, so new views restart
 # the top at the first stage that reads them. Only stand-ins have a rule; a
 # routed partition's view that is missing stops make.
-top_config           = flow/brb_top/config.mk flow/common/kit.mk
+top_config           = flow/brb_top/config.mk flow/common/kit.mk tools/estimates.tcl
 top_synth_inputs     = $(wildcard rtl/brb_top*.sv) rtl/brb_pkg.sv rtl/brb_sync.sv \
                        rtl/brb_reset_sync.sv rtl/brb_clock_gate.sv constraints/brb_top.sdc \
                        $(top_config) tools/tools.mk tools/synth.tcl \
