@@ -11,6 +11,7 @@ include flow/brb_top/top.mk
 include scripts/checks.mk
 include scripts/metrics.mk
 include scripts/flat_timing.mk
+include scripts/handoff.mk
 
 .PHONY: all synth floorplan place early ci-lane
 all: place
@@ -246,7 +247,7 @@ early-brb_top: $(TOP_RESULTS)/3_place.def
 # checks. Each run and check goes on when another fails, and the target fails
 # at the end if any did. RECORD=--record renews runs/signoff.csv.
 SIGNOFF_LEVELS := brb_lane brb_frontend brb_top
-SIGNOFF_CHECKS := xcheck sram-model scan-shift flat-timing metrics pin-map
+SIGNOFF_CHECKS := xcheck sram-model scan-shift flat-timing metrics pin-map handoff
 SIGNOFF_VIEWS  := $(CURDIR)/$(BUILD)/%/views
 RECORD         ?=
 
