@@ -89,10 +89,10 @@ The reasons rest on reading the RTL. Sign-off proved none of them
 equivalent within its time-outs, so the lane's mutant check stays open in
 ``signoff/pending``.
 
-Run M4: Lane Phases and Output Stalls
+Run M5: Lane Phases and Output Stalls
 =====================================
 
-M4 is the lane's mutant check with one more bench run, aimed at the
+M5 is the lane's mutant check with one more bench run, aimed at the
 conditions under which the surviving ``pull_done`` terms and the blend clock
 gate's reset term could act. It was run with
 ``signoff run signoff/brb_lane.toml --only bench,mutants --out DIR``, once
@@ -148,7 +148,7 @@ The results are listed below.
 Run    Bench                       All modules      Control logic
 =====  ==========================  ===============  =============
 M3     11 runs                     25 of 30, fail   15 of 20
-M4     12 runs, ``lane_phases``    25 of 30, fail   15 of 20
+M5     12 runs, ``lane_phases``    25 of 30, fail   15 of 20
 =====  ==========================  ===============  =============
 
 No survivor was caught. The reasons below rest on reading the RTL, and none
