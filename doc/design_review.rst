@@ -336,3 +336,16 @@ change found.
        still 2:1 with channels of at most 12 um.
      - Level metrics (``make metrics``): starting utilization of each
        partition
+   * - A10
+     - The chain ports gave the tester, the top's wires and each partition
+       40% of the period apiece, 120% in all, so the partitions' scan inputs
+       arrived up to 264 ps after their budget at SS in the ``func`` mode
+       (run L2).
+     - medium
+     - The chain ports are shared in every mode as 40% for the tester, 30%
+       for the top's wires and 30% for the partition, whose constraints now
+       give ``scan_in`` and ``scan_out`` 70% (Budgets and Outline, section
+       4.5). ``scan_en`` is constant in every mode and keeps 40%. The routed
+       lane and front end met the new budgets before their flows were rerun.
+     - Partition sign-off (sdc and slack items); flat timing of the partition
+       port paths at SS
