@@ -33,9 +33,9 @@ in ``signoff/pending`` until the routed partitions are characterized at each
 corner. The front end is judged on its synthesized netlist, so its taps were
 not judged here; its placed DEF passes the project's floorplan check (run P2).
 
-====================================
+=====================================
 Run E2: Stand-in Views at Each Corner
-====================================
+=====================================
 
 The stand-ins now carry one view a corner, each with its corner's voltage and
 temperature (SS 0.63 V and 100 C, TT 0.70 V and 25 C, FF 0.77 V and 0 C).
