@@ -122,8 +122,11 @@ foreach name $::partition_clock_pins {
     set pad_x [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set pad_y [expr {[to_microns [$box yMin]] < $die_height / 2.0 ? $south_channel : $north_channel}]
 
-    # A buffer that leaves the partition later than it was early comes out
-    # again, so that each partition ends within half a buffer of the mean
+    # A buffer that leaves the partition later than the mean at SS comes out
+    # again, so that each partition ends within one buffer before the mean.
+    # A front end late at SS is also late at FF, where its read-stream inputs
+    # then need hold buffers that cost more setup at SS than the late clock
+    # gives (trial tops: +0.6 ps of setup at +15 ps, +3.9 ps at -12 ps).
     set early [expr {-[partition_offset $name slow]}]
     while {$early > 0.0} {
         set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $name/clk] \
@@ -134,7 +137,7 @@ foreach name $::partition_clock_pins {
         if {$later >= $early} {
             error "clock_tree: a buffer before $name/clk adds no delay"
         }
-        if {-$later > $early} {
+        if {$later < 0.0} {
             remove_pad [get_full_name $pad] $name
             estimate_parasitics -placement
             break
