@@ -10,10 +10,13 @@
 
 # flow takes each level's final netlist and extracted SPEF from the layout
 # flow, signoff takes those that a sign-off run of the level left. The flow
-# extracts one set of parasitics, which both corners read.
+# extracts one set of parasitics, which both corners read. Each corner merges
+# its SPEF files into one of the flat design (flat.spef in the corner's
+# folder), so that a net crossing a partition's edge is one network.
 FLAT_INPUTS ?= flow
 FLAT_DIR    ?= $(BUILD)/flat
 FLAT_STA    ?= sta
+FLAT_PYTHON ?= python3
 FLAT_SDC    := constraints/brb_top.sdc
 
 flat_level_results = $(BUILD)/$1/results/asap7/$1/base
@@ -74,6 +77,7 @@ flat_run = rm -rf $(FLAT_DIR)/$1 && mkdir -p $(FLAT_DIR) && \
            FLAT_PARTS="$(call flat_parts,$1)" \
            FLAT_SDC=$(CURDIR)/$(FLAT_SDC) \
            FLAT_OUT=$(abspath $(FLAT_DIR))/$1 \
+           FLAT_PYTHON=$(FLAT_PYTHON) \
            SIGNOFF_MODE=func \
            $(FLAT_STA) -threads $(THREADS) -no_init -no_splash -exit scripts/flat_timing.tcl \
              > $(FLAT_DIR)/$1.log 2>&1; status=$$?; \

@@ -65,6 +65,26 @@ if {[info exists ::env(FLAT_COMBINE)]} {
     lappend lines "Times in ps. Both checks run at both corners. Sign-off reads setup at SS and"
     lappend lines "hold at FF."
     lappend lines ""
+    lappend lines "Worst slack of each path class in ps, failing endpoints in brackets"
+    lappend lines [format "%-8s %16s %16s %16s %16s" Class "SS setup" "SS hold" "FF setup" "FF hold"]
+    foreach class {inside hop port top} {
+        set cells {}
+        foreach figures [list $slow $fast] {
+            foreach check {setup hold} {
+                if {![dict exists $figures class,$check,$class]} {
+                    puts stderr "flat_timing: the [dict get $figures corner] figures have no path classes: run that corner again"
+                    exit 2
+                }
+                lassign [dict get $figures class,$check,$class] worst failing
+                lappend cells "$worst ($failing)"
+            }
+        }
+        lappend lines [format "%-8s %16s %16s %16s %16s" $class {*}$cells]
+    }
+    lappend lines "inside: both ends in one partition, hop: in two partitions, port: a port and"
+    lappend lines "a partition, top: a top register at either end or port to port."
+
+    lappend lines ""
     lappend lines "Margins in ps: at SS against the maximum budget from the mean late clock"
     lappend lines "arrival, at FF against the minimum budget from the mean early arrival, as"
     lappend lines "each corner's summary defines them. Misses counts both corners."
@@ -170,9 +190,10 @@ set top_spef  $::env(FLAT_TOP_SPEF)
 set sdc       $::env(FLAT_SDC)
 set path_rows [expr {[info exists ::env(FLAT_PATHS)] ? $::env(FLAT_PATHS) : 10}]
 
-# Unannotated nets allowed, as a share of the nets in each SPEF. A routed and
-# extracted level leaves none, so the limit only absorbs a stray net.
-set unannotated_limit [expr {[info exists ::env(FLAT_UNANNOTATED_PCT)] ? $::env(FLAT_UNANNOTATED_PCT) : 0.1}]
+# Unannotated drivers allowed, as a share of the nets in each SPEF. A routed
+# and extracted level leaves none, and a share above zero would hide a net
+# that was not joined at a partition pin.
+set unannotated_limit [expr {[info exists ::env(FLAT_UNANNOTATED_PCT)] ? $::env(FLAT_UNANNOTATED_PCT) : 0}]
 
 if {$corner ni {slow fast}} {
     abort "FLAT_CORNER is $corner, not slow or fast"
@@ -293,27 +314,69 @@ if {[catch {
         }
     }
 
-    # Each SPEF's own nets, the base of its unannotated share
-    proc spef_nets {file} {
-        if {[catch {exec grep -c {^\*D_NET} $file} count] || ![string is integer -strict $count]} {
-            abort "can't count the nets of $file"
-        }
-        return $count
-    }
+    # =============================================================================
+    # Parasitics
+    # =============================================================================
 
-    set spef_net_count {}
+    # OpenSTA finds a driver's parasitics from its highest net, so a net that
+    # crosses a partition's edge must be one network from driver to loads. The
+    # levels' SPEF files are merged into one of the flat design, which joins the
+    # top's and the partitions' portions of each such net at the partition pin.
+    set flat_spef $out/flat.spef
+    set port_spef $out/flat_ports.spef
+    set merge_counts $out/flat_spef.txt
+    set python [expr {[info exists ::env(FLAT_PYTHON)] ? $::env(FLAT_PYTHON) : "python3"}]
+    set merge [list $python [file join [file dirname [file normalize [info script]]] spef_merge.py] \
+                   --out $flat_spef --port-nets $port_spef --counts $merge_counts]
     if {$top_spef ne "none"} {
-        read_spef $top_spef
-        dict set spef_net_count top [spef_nets $top_spef]
-    } else {
-        dict set spef_net_count top 0
+        lappend merge --top $top_spef
     }
     foreach {instance netlist spef} $::env(FLAT_PARTS) {
-        if {[catch {read_spef -path $instance $spef} message]} {
-            abort "SPEF of $instance not read: $message"
-        }
-        dict set spef_net_count $instance [spef_nets $spef]
+        lappend merge --part $instance=$spef
     }
+    if {[catch {exec {*}$merge 2>@1} message]} {
+        abort "the SPEF files were not merged: $message"
+    }
+    puts $message
+
+    set spef_net_count {}
+    set merged {}
+    set channel [open $merge_counts]
+    foreach line [split [string trim [read $channel]] \n] {
+        set fields [split $line \t]
+        if {[lindex $fields 0] eq "nets" && [llength $fields] == 3} {
+            dict set spef_net_count [lindex $fields 1] [lindex $fields 2]
+        } elseif {[llength $fields] == 2} {
+            dict set merged [lindex $fields 0] [lindex $fields 1]
+        } else {
+            close $channel
+            abort "unparsed line in $merge_counts: $line"
+        }
+    }
+    close $channel
+    foreach key {joined_pins joined_nets open_port_nets} {
+        if {![dict exists $merged $key]} {
+            abort "$merge_counts has no $key"
+        }
+    }
+
+    # A SPEF that names what the netlists lack, such as one from another run of
+    # the router, only warns, so its warnings are counted. The output is caught
+    # directly because with_output_to_variable would also swallow an error.
+    proc read_flat_spef {file} {
+        sta::redirect_string_begin
+        set failed [catch {read_spef $file} message]
+        set report [sta::redirect_string_end]
+        if {$failed} {
+            abort "$file not read: $message"
+        }
+        set warnings [regexp -all -line {^Warning} $report]
+        if {$warnings} {
+            puts $report
+        }
+        return $warnings
+    }
+    set spef_warnings [read_flat_spef $flat_spef]
 
     # =============================================================================
     # Constraints
@@ -327,11 +390,9 @@ if {[catch {
     read_sdc $sdc
     set_propagated_clock [all_clocks]
 
-    # The SDC's set_load on the top's outputs is timed only once the top's SPEF is
-    # read again
-    if {$top_spef ne "none"} {
-        read_spef $top_spef
-    }
+    # The SDC's set_load on the top's outputs is timed only once the nets at the
+    # top's ports are read again
+    incr spef_warnings [read_flat_spef $port_spef]
 
     if {![llength [get_clocks -quiet clk]]} {
         abort "the SDC made no clock clk"
@@ -344,17 +405,16 @@ if {[catch {
 
     # OpenSTA lists drivers without parasitics, and drivers whose parasitics miss
     # some loads. Outputs that drive nothing, such as a full adder's unused carry,
-    # are dropped. A driver inside a partition whose net leaves through a port
-    # belongs to the top's SPEF, which carries the part of that net outside.
+    # are dropped. A driver counts against the SPEF of its own level, also where
+    # its net leaves through a port.
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
     set channel [open $out/unannotated.txt w]
     puts $channel $annotation
     close $channel
 
-    # The SPEF that should hold a driver's net, or "dangling" for a driver
-    # without loads, such as a top input port that nothing reads
+    # The SPEF that holds a driver, or "dangling" for a driver without loads,
+    # such as a top input port that nothing reads
     proc driver_owner {pin_name} {
-        global partitions
         set pin [get_pins -quiet $pin_name]
         if {![llength $pin]} {
             if {![llength [get_ports -quiet $pin_name]]} {
@@ -376,11 +436,7 @@ if {[catch {
                 && ![llength [get_ports -quiet -of_objects $net]]} {
             return dangling
         }
-        set instance [lindex [split $pin_name /] 0]
-        if {$crossing || ![dict exists $partitions $instance]} {
-            return top
-        }
-        return $instance
+        return [scope $pin_name]
     }
 
     # The scope of a pin, its partition or the top
@@ -389,13 +445,13 @@ if {[catch {
         expr {[dict exists $::partitions $instance] ? $instance : "top"}
     }
 
-    # A net that crosses a partition's edge has a network in each SPEF, which
-    # OpenSTA joins at the port. Its report still lists the loads beyond the
-    # port as missing from the driver's network, so those are not counted.
-    # A load missing on the driver's own side is.
+    # Unannotated drivers by owner. A driver that misses some loads, such as
+    # one whose net was not joined at a partition pin, is never allowed.
     set unannotated {}
+    set partly {}
     foreach owner [dict keys $spef_net_count] {
         dict set unannotated $owner 0
+        dict set partly $owner 0
     }
     set section ""
     set sections_seen {}
@@ -429,17 +485,11 @@ if {[catch {
         if {$owner eq "dangling"} continue
         dict incr unannotated $owner
     }
-    set boundary_nets 0
     dict for {driver loads} $partial {
         if {![llength $loads]} {
             abort "the annotation report lists no load for $driver"
         }
-        set same_side [lmap load $loads { expr {[scope $load] eq [scope $driver] ? $load : [continue]} }]
-        if {[llength $same_side]} {
-            dict incr unannotated [driver_owner $driver]
-        } else {
-            incr boundary_nets
-        }
+        dict incr partly [scope $driver]
     }
     foreach section {full partial} {
         if {![dict exists $sections_seen $section]} {
@@ -459,10 +509,31 @@ if {[catch {
         } else {
             set share [expr {100.0 * $count / $nets}]
         }
-        lappend annotation_rows [list $owner $nets $count $share]
+        set missing_loads [dict get $partly $owner]
+        lappend annotation_rows [list $owner $nets $count $share $missing_loads]
         if {$share > $unannotated_limit} {
-            lappend annotation_bad $owner
+            lappend annotation_bad "$owner ($count unannotated)"
         }
+        if {$missing_loads} {
+            lappend annotation_bad "$owner ($missing_loads missing loads)"
+        }
+    }
+
+    # Every partition pin that a top net reaches must have been joined
+    set connected_pins 0
+    foreach instance [dict keys $partitions] {
+        foreach pin [get_pins -quiet $instance/*] {
+            set net [get_nets -quiet -of_objects $pin]
+            if {$net ni {{} NULL}} {
+                incr connected_pins
+            }
+        }
+    }
+    if {$connected_pins != [dict get $merged joined_pins]} {
+        lappend annotation_bad "[dict get $merged joined_pins] partition pins joined of $connected_pins connected at the top"
+    }
+    if {$spef_warnings} {
+        lappend annotation_bad "$spef_warnings warnings in reading $flat_spef"
     }
 
     # =============================================================================
@@ -560,6 +631,94 @@ if {[catch {
             $count $unclocked [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
             [expr {[tcl::mathop::+ {*}[dict get $flop_early $instance]] / $count}] \
             [expr {[tcl::mathop::+ {*}[dict get $flop_late $instance]] / $count}]]
+    }
+
+    # =============================================================================
+    # Path classes
+    # =============================================================================
+
+    # A path's class follows from where its startpoint and endpoint lie: in a
+    # partition, at the top's own registers, or at a port.
+    #   inside  both ends in one partition
+    #   hop     the ends in two partitions
+    #   port    a port at one end and a partition at the other
+    #   top     a top register at either end, or port to port
+    # Each group of startpoints is searched in turn for the worst path to every
+    # endpoint that it reaches, so each class's worst path is exact.
+    proc place_of {pin_name} {
+        if {[string first / $pin_name] < 0} {
+            return port
+        }
+        scope $pin_name
+    }
+
+    proc path_class {start end} {
+        set from [place_of $start]
+        set to   [place_of $end]
+        if {$from eq "top" || $to eq "top" || ($from eq "port" && $to eq "port")} {
+            return top
+        } elseif {$from eq "port" || $to eq "port"} {
+            return port
+        } elseif {$from eq $to} {
+            return inside
+        }
+        return hop
+    }
+
+    set start_groups {}
+    foreach cell [all_registers -cells] {
+        dict lappend start_groups [scope [get_full_name $cell]] $cell
+    }
+    foreach cell [get_cells -hierarchical -quiet -filter is_hierarchical==0 *] {
+        if {[get_property $cell liberty_cell] ne "NULL" && [get_name [get_property $cell liberty_cell]] in $memories} {
+            dict lappend start_groups [scope [get_full_name $cell]] $cell
+        }
+    }
+    dict set start_groups port [all_inputs -no_clocks]
+
+    set class_names {inside hop port top}
+    set classes {}
+    foreach side {max min} check {setup hold} {
+        foreach class $class_names {
+            dict set classes $check $class {worst "" failing 0 paths 0 start - end -}
+        }
+        dict for {group starts} $start_groups {
+            set ends [find_timing_paths -path_delay $side -from $starts \
+                          -group_path_count 100000000 -endpoint_path_count 1]
+            foreach end $ends {
+                set slack [get_property $end slack]
+                if {![string is double -strict $slack] || $slack > 1e20} continue
+                set start [get_full_name [get_property $end startpoint]]
+                set endpoint [get_full_name [get_property $end endpoint]]
+                set class [path_class $start $endpoint]
+                set row [dict get $classes $check $class]
+                dict incr row paths
+                if {$slack < 0} {
+                    dict incr row failing
+                }
+                if {[dict get $row worst] eq "" || $slack < [dict get $row worst]} {
+                    dict set row worst $slack
+                    dict set row start $start
+                    dict set row end $endpoint
+                }
+                dict set classes $check $class $row
+            }
+        }
+    }
+
+    # The classes must hold the design's worst path of each check, or some
+    # startpoint lies in no group
+    foreach check {setup hold} {
+        set worst ""
+        foreach class $class_names {
+            set slack [dict get $classes $check $class worst]
+            if {$slack ne "" && ($worst eq "" || $slack < $worst)} {
+                set worst $slack
+            }
+        }
+        if {$worst eq "" || abs($worst - [dict get $timing $check wns]) > 0.1} {
+            abort "the path classes find a worst $check slack of $worst ps, the design [dict get $timing $check wns] ps"
+        }
     }
 
     # =============================================================================
@@ -774,15 +933,20 @@ if {[catch {
         lappend lines [format "  %-11s %s" "" $spef]
     }
     lappend lines [format "  %-11s %s" sdc "$sdc (SIGNOFF_MODE=func, propagated clocks)"]
+    lappend lines [format "  %-11s %s" merged "$flat_spef (read in place of the files above)"]
 
     lappend lines ""
-    lappend lines "Annotation (unannotated drivers with loads; at most $unannotated_limit% of each SPEF's nets)"
-    lappend lines [format "  %-11s %8s %12s %8s" Owner Nets Unannotated Share]
+    lappend lines "Annotation (unannotated drivers with loads, at most $unannotated_limit% of each SPEF's nets,"
+    lappend lines "and drivers that miss some loads, none allowed)"
+    lappend lines [format "  %-11s %8s %12s %8s %14s" Owner Nets Unannotated Share "Missing loads"]
     foreach row $annotation_rows {
-        lassign $row owner nets count share
-        lappend lines [format "  %-11s %8d %12d %7.2f%%" $owner $nets $count $share]
+        lassign $row owner nets count share missing_loads
+        lappend lines [format "  %-11s %8d %12d %7.2f%% %14d" $owner $nets $count $share $missing_loads]
     }
-    lappend lines "  $boundary_nets nets cross a partition's edge, each joined at the port"
+    lappend lines "  [dict get $merged joined_pins] partition pins joined into [dict get $merged joined_nets] top nets,\
+        of $connected_pins pins connected at the top"
+    lappend lines "  [dict get $merged open_port_nets] partition port nets open at the top,\
+        $spef_warnings warnings in reading the merged SPEF"
 
     lappend lines ""
     lappend lines "Timing (ps)"
@@ -798,6 +962,22 @@ if {[catch {
         foreach row [dict get $timing $check paths] {
             lassign $row slack start end
             lappend lines [format "  %9.1f  %-60s %s" $slack $start $end]
+        }
+    }
+
+    lappend lines ""
+    lappend lines "Worst path of each class (ps)"
+    lappend lines "  inside: both ends in one partition, hop: in two partitions, port: a port"
+    lappend lines "  and a partition, top: a top register at either end or port to port."
+    lappend lines "  Paths counts each endpoint once for each group of startpoints that reaches it."
+    lappend lines [format "  %-6s %-6s %9s %8s %8s  %s" Check Class Worst Failing Paths "Startpoint -> endpoint"]
+    foreach check {setup hold} {
+        foreach class $class_names {
+            set row [dict get $classes $check $class]
+            set worst [dict get $row worst]
+            lappend lines [format "  %-6s %-6s %9s %8d %8d  %s -> %s" $check $class \
+                [expr {$worst eq "" ? "n/a" : [format %.1f $worst]}] [dict get $row failing] \
+                [dict get $row paths] [dict get $row start] [dict get $row end]]
         }
     }
 
@@ -841,7 +1021,7 @@ if {[catch {
 
     lappend lines ""
     if {[llength $annotation_bad]} {
-        lappend lines "Unannotated beyond the limit: [join $annotation_bad {, }]"
+        lappend lines "Parasitics incomplete: [join $annotation_bad {, }]"
     }
     foreach item $untimed {
         lappend lines "Port not timed: $item"
@@ -876,6 +1056,27 @@ if {[catch {
     foreach row $group_rows {
         lassign $row instance group direction pins worst misses pin
         puts $channel "port,$instance,$group,$direction\t$pins\t$worst\t$misses\t$pin"
+    }
+    foreach check {setup hold} {
+        foreach class $class_names {
+            set row [dict get $classes $check $class]
+            set worst [dict get $row worst]
+            puts $channel [join [list class,$check,$class [expr {$worst eq "" ? "n/a" : [format %.1f $worst]}] \
+                [dict get $row failing] [dict get $row paths] [dict get $row start] [dict get $row end]] \t]
+        }
+    }
+    close $channel
+
+    set channel [open $out/classes.csv w]
+    puts $channel "corner,check,class,worst_ps,failing,paths,startpoint,endpoint"
+    foreach check {setup hold} {
+        foreach class $class_names {
+            set row [dict get $classes $check $class]
+            set worst [dict get $row worst]
+            puts $channel [join [list $corner_name $check $class \
+                [expr {$worst eq "" ? "n/a" : [format %.1f $worst]}] [dict get $row failing] \
+                [dict get $row paths] [dict get $row start] [dict get $row end]] ,]
+        }
     }
     close $channel
 
