@@ -142,6 +142,7 @@ export CAP_MARGIN         = 20
 # =============================================================================
 
 export DETAILED_ROUTE_END_ITERATION = 64
+export PRE_GLOBAL_ROUTE_TCL         = $(TOP_FLOW)/global_route_pre.tcl
 export POST_GLOBAL_ROUTE_TCL        = $(TOP_FLOW)/global_route_post.tcl
 
 # ASAP7 has no antenna rules
