@@ -11,198 +11,581 @@ Incarnadine-BRB Integration Notes
 ========
 
 Incarnadine-BRB is delivered as one hard block, ``brb_top``, built on ASAP7
-for a 1.0 GHz core clock at the slow corner of the kit's Liberty (SS, 0.63 V,
-100 C), with hold also closed at its fast corner (FF, 0.77 V, 0 C). It holds
-about 126,000 cells and 48 SRAM macros in two hardened partitions, the front
-end and four copies of the lane, joined by top-level logic in the channels
-between them. The chip sees only the ports of ``brb_top``. Its outline,
-set at RTL freeze, is 613.44 x 306.72 um (Budgets and Outline, section 5.3).
+for a 1.0 GHz core clock. Setup is closed at the kit's slow corner (SS,
+0.63 V, 100 C) and hold at its fast corner (FF, 0.77 V, 0 C), with 5% derates,
+30 ps of setup and 8 ps of hold uncertainty. Power and static IR drop are
+analysed at the typical corner (TT, 0.70 V, 25 C). The block holds two
+hardened partitions, the front end and four copies of the lane, with 48 SRAM
+macros between them, and top-level logic in the channels. It has 164,396
+standard cells after synthesis (run S3) and 206,566 after routing (runs
+R5, F4 and T11, the release). The chip sees only the ports of ``brb_top``.
 
-Ports, registers and the behaviour at the ports are defined in the interface
-description. These notes give what the chip needs to place, clock, reset,
-power and test the block. Figures that are not yet measured are marked so.
+Ports, registers and the behaviour at the ports are defined in the Interface
+Description. These notes give what the chip needs to place, clock, reset,
+test and power the block. In the release build the front end passed sign-off
+(run F4), and the lane (R5) and the top (T11) were open on one item, the
+lane's mutant check, which the top's levels check takes over. The miss of
+flat timing is given in section 5.2.
 
-2 Views
-=======
+2 Outline, Pins and Layers
+==========================
 
-The views delivered with the block are listed below. ``make signoff`` builds
-the GDS, the netlist, the SPEF and the partitions' LEF and Liberty views (run
-T6 of the run records). The top level's own LEF and Liberty views are not
-built yet.
+2.1 Outline
+-----------
 
-=========  ====================================================  =========================
-View       Contents                                              Corners
-=========  ====================================================  =========================
-GDS        Merged layout of the top level and both partitions    \-
-LEF        Abstract: outline, pins, obstructions on M1 to M9     \-
-Liberty    Timing model of ``brb_top``, one file for each        SS 0.63 V 100 C,
-           corner                                                FF 0.77 V 0 C
-Netlist    Verilog of the top level with both partitions         \-
-SPEF       Extracted parasitics of each level                    one RC set
-SDC        Constraints of the ``func`` and ``shift`` modes       \-
-=========  ====================================================  =========================
+The die is a 2:1 rectangle of 613.44 x 306.72 um, set at RTL freeze (Budgets
+and Outline, section 5.3). The front end stands behind a west channel of
+6.048 um and the four lanes east of it, between a north and a south channel
+of 10.8 um, and the gather fills an east channel of 10.314 um.
 
-Each Liberty file is written with only its own corner loaded and with no
-driving cell on the clock port, so that the fast view carries the fast
-clock-to-output. Both SRAM macros have typical-only Liberty views, derated by
-10% at sign-off, so every figure that rests on them is an estimate.
+2.2 Pins
+--------
 
-3 Clocks and Latency
-====================
+The signal pins are listed below by edge, with their layer and their span
+along the edge in the routed top (run T11). Each pin is a rectangle of 0.024 x
+0.288 um on the die edge, with its long side across the edge, on a track of
+its layer with a free track on either side.
 
-The block's clocks are listed below. The setup uncertainty is 30 ps and the
-hold uncertainty 8 ps on every clock.
+=====  =====  ============================================  ====  ==================
+Edge   Layer  Ports                                         Pins  Span (um)
+=====  =====  ============================================  ====  ==================
+West   M4     Read stream, ``s_axis_*``                     197   y 17.2 to 301.0
+East   M4     Output stream, ``m_axis_*``                   133   y 13.1 to 293.7
+North  M5     ``clk``, ``rst_n``                            2     x 306.7 and 307.7
+North  M5     Register port, ``reg_*``                      77    x 207.3 to 296.1
+South  M5     ``scan_in``, ``scan_out``                     48    x 7.0 to 608.5
+South  M5     ``test_mode``, ``scan_en``                    2     x 305.7 and 307.7
+=====  =====  ============================================  ====  ==================
 
-===========  ======================  ==============  ==================================
-Clock        ``func`` mode           ``shift`` mode  Use
-===========  ======================  ==============  ==================================
-``clk``      1.0 GHz                 100 MHz         Everything but the register bridge
-``reg_clk``  200 MHz, asynchronous   100 MHz         Register bridge only
-             to ``clk``
-===========  ======================  ==============  ==================================
+Each read-stream bit stands straight across the west channel from the front
+end's pin of the same name, and the unused bits 191 to 184 lie above the
+others. The handshake of the output stream and ``m_axis_tid`` are in the middle
+of the east edge (y 149.1 to 157.6 um). Each chain pin of a partition faces
+that partition's chain pin, and the four chains of the top level start and end
+at the south-east corner (x 594.4 to 608.5 um).
 
-Port budgets are counted from the mean clock arrival at the block's registers,
-not from the clock pin. Inside the block, the top level's clock tree is built to bring
-every register of the top level and of the partitions to the same mean
-arrival, and sign-off holds port registers within 30 ps of it. The block's
-Liberty arcs include its insertion delay from ``clk`` to that mean arrival.
+``VDD`` and ``VSS`` have pins on the M8 straps at the west and east edges. The
+block is meant to be fed from supply bumps over its whole area, as section 9
+gives.
 
-The chip's clock tree must therefore treat ``clk`` as a sink whose registers
-are reached one mean insertion delay after the pin, and balance that arrival
-with the registers of the read agent (``s_axis_*``, 650 ps) and of the
-compositor (``m_axis_*``, 450 ps). Skew left between them comes out of the
-chip's part of those budgets. On the routed block (run M4) the mean insertion
-delay of the top's ``clk`` flip-flops is 512.8 ps at SS and 356.7 ps at FF,
-and that of the ``reg_clk`` flip-flops 61.3 ps and 40.6 ps, which the host
-must balance within the 2.0 ns budget of the register port.
+2.3 Layers
+----------
+
+The partitions route on M1 to M6. The top level routes its signals on M2 to
+M7, horizontally only in the channels and from north to south on M7 across the
+partitions. Its power grid has vertical M7 straps, a VDD and VSS pair every
+10.24 um, and a mesh of M8 and M9 straps 2.0 um wide, one of each rail every
+12.5 um. M8 and M9 carry no signals and cover the whole outline, so the chip
+can route no signal across the block.
+
+3 Clocks and Insertion Delay
+============================
+
+3.1 Clocks
+----------
+
+The block's clocks are listed below. Both run at 10 ns in the test modes of
+section 8.
+
+===========  ===========================  ==========  ==================================
+Clock        ``func`` mode                Test modes  Registers
+===========  ===========================  ==========  ==================================
+``clk``      1.0 GHz                      100 MHz     Everything but the register bridge
+``reg_clk``  200 MHz, asynchronous to     100 MHz     Register bridge
+             ``clk``
+===========  ===========================  ==========  ==================================
+
+3.2 Insertion Delay
+-------------------
+
+The clock trees start at the ``clk`` and ``reg_clk`` pins. The core tree
+balances the registers of the top level and of the partitions to a common
+mean arrival, within the spread listed below, and the port budgets of section
+5 count from that arrival, not from the pin. The chip must therefore clock the registers of the read agent and of
+the compositor that face the block one insertion delay after the block's
+``clk`` pin, and the register-port host one insertion delay after the
+``reg_clk`` pin.
+
+The arrivals after each pin are listed below. The reference is the arrival
+that the block's constraints take as the clock of every port delay, that of
+the register nearest the mean as the timer computes it. The level metrics
+count each flip-flop midway between its early and its late arrival, which puts
+the mean some 7 to 8 ps earlier at both corners.
+
+================================================  ===================  ===================  ===
+Arrival after the pin (ps)                        SS                   FF                   Run
+================================================  ===================  ===================  ===
+``clk``, reference of the port budgets            421.7                288.0                T11
+``clk``, mean of the top level's flip-flops       413.7                281.1                M7
+``clk``, mean of each partition's flip-flops      399.6 to 425.3       269.1 to 305.7       L4
+``reg_clk``, reference of the port budgets        69.1                 44.4                 T11
+``reg_clk``, mean of the flip-flops               68.1                 43.6                 M7
+================================================  ===================  ===================  ===
+
+3.3 Skew
+--------
+
+The port budgets assume that the block's port registers are clocked within 30
+ps of the reference (Budgets and Outline, section 4.2), and sign-off bounds
+them to 5% of the period, 50 ps on ``clk`` and 250 ps on ``reg_clk``. In run
+T11 they lie within 10.4 ps of the reference, the worst over the clocks and
+corners. The spread of all the top level's flip-flops is 34.1 ps at SS and
+27.5 ps at FF (run M7).
+
+The budgets assume no skew between the reference and the chip's clock at the
+agent's and the compositor's registers. Any such skew comes out of the chip's
+part of each budget, since the block's part already holds the 30 ps of setup
+and 8 ps of hold uncertainty.
 
 4 Resets
 ========
 
-The two resets are listed below. Their effects are defined in the interface
-description, sections 4.1 to 4.5.
+4.1 Ports
+---------
 
-=============  ===============  ============  =======================================
+The two resets are listed below. Their effects are defined in the Interface
+Description, sections 4.1 to 4.5.
+
+=============  ===============  ============  =========================================
 Reset          Port             Assertion     Release
-=============  ===============  ============  =======================================
-Core           ``rst_n``        asynchronous  synchronous to ``clk``, two stages
+=============  ===============  ============  =========================================
+Core           ``rst_n``        asynchronous  synchronous to ``clk``, two stages, then
+                                              one register stage to each partition
 Register port  ``reg_rst_n``    asynchronous  synchronous to ``reg_clk``, two stages
-=============  ===============  ============  =======================================
+=============  ===============  ============  =========================================
+
+The reset inputs are bounded to 1.0 ns from the pin and have no hold relation
+to either clock, so the chip may drive them from any clock or none. The core
+reset also reaches the register bridge in the ``reg_clk`` domain through a
+synchronizer of its own.
+
+4.2 Each Reset Alone
+--------------------
+
+What each reset does on its own is listed below.
+
+=====================  ==================================================================
+Reset                  Effect
+=====================  ==================================================================
+Core reset alone       Drops every tile in flight in the front end, the lanes and the
+                       gather. Pulls ``s_axis_tready`` and ``m_axis_tvalid`` to 0 at
+                       once, without a clock, and discards an output beat that was
+                       offered but not taken. Returns the registers of the register
+                       map to their reset values. Holds ``reg_ack`` at 0, and completes
+                       a pending register access after it ends (Interface
+                       Description, section 4.3).
+Register-port reset    Clears the handshake, with ``reg_ack`` and ``reg_rdata`` at 0
+alone                  while it lasts. Keeps the configuration and status registers and
+                       does not disturb the streams. An access that was requested but
+                       not acknowledged may or may not have been made, so the host
+                       repeats it.
+Both                   Nothing of a pending access survives, and the first access after
+                       both is made normally.
+=====================  ==================================================================
+
+4.3 Order and Pulse Width
+-------------------------
 
 Both clocks must run while either reset is asserted, because every flip-flop
-but those of the synchronizers resets synchronously, and the core reset also
-resets the register bridge in the ``reg_clk`` domain. At power-up both resets
+but those of the synchronizers resets synchronously. At power-up both resets
 are asserted, and they may be released in either order. ``s_axis_tready``
-rises within 16 ``clk`` cycles after ``rst_n`` rises. Each reset can also be
+rises within 16 ``clk`` cycles after ``rst_n`` rises. Each reset may also be
 asserted alone in operation.
 
-The specification gives no minimum assertion time yet. The testbench holds
-``rst_n`` low for 20 ``clk`` cycles and ``reg_rst_n`` for 4 ``reg_clk``
-cycles, and the chip should use no shorter pulses. With ``test_mode`` at 1 the
-reset synchronizers are bypassed, and the reset ports act directly.
+The chip must hold ``rst_n`` low for at least 20 ``clk`` cycles and at least
+4 ``reg_clk`` cycles, and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles.
+These are the widths that the testbench applies, and no shorter pulse has been
+verified. The crossing of the core reset into the register bridge relies on
+the four ``reg_clk`` cycles. With ``test_mode`` at 1 the synchronizers are
+bypassed, and the reset ports reach the flip-flops' synchronous resets
+directly.
 
-5 Streams
-=========
+5 Port Budgets
+==============
 
-Each lane accepts a new tile only after it has filled and blended the one
-before, and the read stream has one ``s_axis_tready`` for all four lanes, so
-a beat for a lane that is not ready stalls the whole stream. The effect of the
-order in which the read agent sends beats is listed below.
+5.1 Budgets
+-----------
 
-=============================================  ==========================================
-Order of ``s_axis_tdest``                      Result
-=============================================  ==========================================
-0, 1, 2, 3, 0, 1, ... one beat to each lane    Full rate, about 1.17 output pixels a
-                                               clock at four levels (specification 5.6,
-                                               an estimate until the bench measures it)
-Any other order                                Processed correctly, at a lower rate
-=============================================  ==========================================
+The port budgets of the ``func`` mode are listed below. Each is an external
+delay in the block's constraints, counted from the reference arrival of the
+port's clock (section 3.2). A maximum input delay is the time that the chip
+may take from that edge to the pin, and a maximum output delay the time that
+the chip needs from the pin to its capturing edge. The minimum delays are 0,
+so inputs may change from the reference edge on, and the block's outputs
+change no earlier. The last column is what the block keeps inside after the
+setup uncertainty.
 
-A tile cut by a core reset is lost, and the agent sends it again from its
-first beat (interface 2.3). On the output stream, beats of different lanes
-interleave, and ``m_axis_tid`` names the lane of each beat. The compositor
-must separate the lanes by ``m_axis_tid``.
+=============  =====================================  ===========  ======  ======  =======
+Interface      Ports                                  Clock        Input   Output  Block
+=============  =====================================  ===========  ======  ======  =======
+Read stream    ``s_axis_*``                           ``clk``      650 ps  650 ps  320 ps
+Output stream  ``m_axis_*``                           ``clk``      450 ps  450 ps  520 ps
+Register port  ``reg_*``                              ``reg_clk``  2.0 ns  2.0 ns  2.97 ns
+Test           ``test_mode``, ``scan_en``,            ``clk``      400 ps  400 ps  570 ps
+               ``scan_in[22:0]``, ``scan_out[22:0]``
+Chain 23       ``scan_in[23]``, ``scan_out[23]``      ``reg_clk``  2.0 ns  2.0 ns  2.97 ns
+=============  =====================================  ===========  ======  ======  =======
+
+In the ``shift`` and ``capture`` modes both clocks run at 10 ns and every
+port has 40% of the period, 4.0 ns, in both directions. ``test_mode`` is
+static in every mode, and ``scan_en`` is held by case analysis in each mode
+and changes only between shift and capture. The constraints drive every input
+with a ``BUFx4_ASAP7_75t_R`` and load every output with 10 fF, so the chip
+must drive the pins no weaker and load them no more. Every port that switches
+has a buffer inside the block.
+
+5.2 Margins
+-----------
+
+The worst slack that sign-off found on each group of ports in the ``func``
+mode is listed below, setup at SS and hold at FF (run T11), taken from the worst path to each
+endpoint that sign-off listed. Sign-off times the
+partitions here by their Liberty views.
+
+=========================================  ===============  ===============
+Ports                                      Setup, SS (ps)   Hold, FF (ps)
+=========================================  ===============  ===============
+``s_axis_*`` inputs                        +0.6             +14.3
+``s_axis_tready``                          +90.8            +89.4
+``m_axis_tready``                          +63.0            +23.1
+``m_axis_*`` outputs                       +288.3           +58.4
+``reg_*`` inputs                           over +2,500      +14.1
+``reg_ack``, ``reg_rdata``                 over +2,500      +78.6
+``scan_in``                                +43.7            +10.9
+``scan_out``                               +154.5           +102.5
+=========================================  ===============  ===============
+
+Flat timing of the whole unit (run L4), with every netlist and one SPEF of
+the flat design joined from the levels' extractions, met setup at SS by
++2.7 ps, on the same read-stream inputs, and hold at FF by +12.4 ps. Every
+partition port path met the budget that its partition closed to, but 19
+read-stream inputs of the front end, which arrive up to 8.0 ps after its
+700 ps budget at SS. That miss lies inside the block, between the top's
+share of the cycle and the front end's, and stands in the block's list of
+open items. The chain ports' budgets are split between the tester, the top
+level and the partitions as the Budgets and Outline document gives in its
+section 4.5.
 
 6 Register Port
 ===============
 
-The register port is a four-phase handshake in the ``reg_clk`` domain
-(interface 2.5), with 2.0 ns input and output delays. The host drives
-``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` from ``reg_clk``
-registers and samples ``reg_ack`` and ``reg_rdata`` on rising edges. An
-access takes about six ``reg_clk`` cycles. Every request is acknowledged
-once, also across a core reset (interface 4.3). After a register-port reset
-the host repeats any access that was not acknowledged (interface 4.2).
+The register port is a four-phase handshake synchronous to ``reg_clk``
+(Interface Description, section 2.5). The host drives ``reg_req``,
+``reg_write``, ``reg_addr`` and ``reg_wdata`` from ``reg_clk`` registers,
+within 2.0 ns after the reference edge, and keeps the last three stable while
+``reg_req`` is 1. The block drives ``reg_ack`` and ``reg_rdata`` from
+``reg_clk`` registers and leaves the host 2.0 ns before its next edge. The
+host samples them on rising edges. ``reg_rdata`` is valid from the edge on
+which ``reg_ack`` rises and is 0 whenever ``reg_ack`` is 0.
 
-7 Scan
+Inside the block, the bridge latches the command on the first edge at which it
+sees ``reg_req``, and its request crosses into ``clk`` through a two-flop
+synchronizer. The access is made in the ``clk`` domain, and its done flag
+crosses back through a two-flop synchronizer before ``reg_ack`` rises. An
+access takes about six ``reg_clk`` cycles from request to acknowledge at the
+nominal clock rates. After ``reg_req`` falls, ``reg_ack`` falls, and the
+host may raise ``reg_req`` again from the next edge on. A write has taken
+effect in the ``clk`` domain before ``reg_ack`` rises, and a register access
+never stalls or disturbs the streams. Every request is acknowledged once,
+also across a core reset.
+
+7 Streams
+=========
+
+Each lane accepts a new tile only after it has filled and blended the one
+before, and the read stream has one ``s_axis_tready`` for all four lanes, so a
+beat for a lane that is not ready stalls the whole stream. With the lanes
+served in turn, one beat each (``s_axis_tdest`` 0, 1, 2, 3, 0, ...), the unit
+delivers 1.189 output pixels a clock and takes 7,751 cycles a tile (runs B2
+and T11). Any other order is processed correctly, at a lower rate.
+
+A tile cut by a core reset is lost, and the agent sends it again from its
+first beat (Interface Description, section 2.3). On the output stream, beats
+of different lanes interleave, and the compositor separates them by
+``m_axis_tid``.
+
+8 Scan
 ======
 
+8.1 Modes
+---------
+
+The modes and their settings are listed below. In both test modes the reset
+synchronizers are bypassed, ``scan_en`` drives the test enable of every clock
+gate, and the tester holds ``rst_n`` and ``reg_rst_n`` steady around each
+capture edge.
+
+=========  =============  ===========  ========================================
+Mode       ``test_mode``  ``scan_en``  Clocks
+=========  =============  ===========  ========================================
+func       0              0            ``clk`` 1.0 ns, ``reg_clk`` 5.0 ns
+shift      1              1            both 10 ns, every chain shifting
+capture    1              0            both 10 ns, flip-flops take their
+                                       functional inputs
+=========  =============  ===========  ========================================
+
+8.2 Chains
+----------
+
 The block has 24 scan chains, each with its own ``scan_in`` and ``scan_out``
-bit. In the ``shift`` mode ``test_mode`` and ``scan_en`` are 1 and both
-clocks run at 100 MHz. The scan ports have 40% of the 10 ns period as input
-and output delay. ``test_mode`` is static, and ``scan_en`` opens every clock
-gate. The chains are listed below, with the lengths that the scan shift
-simulation measured on the placed levels (``make scan-shift``).
+bit. Every flip-flop is on a chain but the twelve at the top level that belong
+to the synchronizers and the two stream enables. The chains are listed
+below with the lengths that the scan shift simulation measured on the routed
+netlists (run M7). A chain marked inverted delivers the complement of its
+input at ``scan_out``, because the kit's scan flip-flop has only an inverted
+output.
 
-============  =========================================  ===========  =====================
-Bits          Chains                                     Clock        Length (flip-flops)
-============  =========================================  ===========  =====================
-3 to 0        Front end                                  ``clk``      1,468, 1,469 x 3
-7 to 4        Lane 0                                     ``clk``      1,618 x 3, 1,619
-11 to 8       Lane 1                                     ``clk``      1,618 x 3, 1,619
-15 to 12      Lane 2                                     ``clk``      1,618 x 3, 1,619
-19 to 16      Lane 3                                     ``clk``      1,618 x 3, 1,619
-22 to 20      Top level                                  ``clk``      1,013, 1,013, 1,014
-23            Top level, the ``reg_clk`` flip-flops      ``reg_clk``  72
-============  =========================================  ===========  =====================
+==========  =================================  ===========  ==========================  ==================
+Bits        Level                              Clock        Length (flip-flops)         Inverted chains
+==========  =================================  ===========  ==========================  ==================
+3 to 0      Front end                          ``clk``      1,469 x 3, 1,468            3, 2 and 1
+7 to 4      Lane 0                             ``clk``      1,619, 1,618 x 3            7
+11 to 8     Lane 1                             ``clk``      1,619, 1,618 x 3            11
+15 to 12    Lane 2                             ``clk``      1,619, 1,618 x 3            15
+19 to 16    Lane 3                             ``clk``      1,619, 1,618 x 3            19
+22 to 20    Top level                          ``clk``      1,014, 1,013 x 2            21 and 20
+23          Top level, ``reg_clk`` flip-flops  ``reg_clk``  72                          none
+==========  =================================  ===========  ==========================  ==================
 
-No chain changes clock, so no chain has a lock-up latch. Chains are stitched
-by location after placement, so the lengths change with each layout. The kit's scan flip-flop has only an inverted output, so
-data can invert from cell to cell along a chain.
+No chain changes clock, so no chain needs a lock-up latch. The chains are
+stitched by location after placement, so their lengths and inversions change
+with each layout.
 
-8 Power and IR Drop
-===================
+9 Supplies and IR Drop
+======================
 
-The supplies are ``VDD`` and ``VSS``. The static IR-drop limit is 2.5% of the
-supply on each rail, counted from the block's supply feed points. Because the
-drops of the levels add, it is shared as 1.5% for the top level and 1.0% for
-each partition. The drop in the chip's grid, bumps and package up to those
-feed points is outside this limit.
+9.1 Supplies and Bumps
+----------------------
 
-The block's analysis models a supply bump every 50 um on each rail, fed into
-the block's M9 straps under the bump. The chip must feed the M9 straps at
-that pitch or closer. The macro power counted in the analysis is listed
-below. The block's total power comes from the activity of the sustained
-workload, 261.5 mW at TT in run T6, of which 256.1 mW is the partitions'
-(their macros included). The static drop there is 1.29% of the supply at
-the top level (run T6), 0.66% in the lane and 0.44% in the front end (runs
-R3 and F2).
+The block has one supply domain, ``VDD`` and ``VSS``, at 0.70 V nominal, with
+no power switches and no other rail. Sign-off feeds it from a supply bump
+every 50 um on each rail, the two rails offset by half a pitch. Each bump is
+a pad of 16 um that feeds the M9 strap of its rail at its centre and 8 um to
+either side, and the M8 straps 8 um to either side of its centre. The pads
+are listed below, in um from the die's lower left corner
+(``signoff/brb_top.bumps.toml``, written by ``scripts/bumps.py``).
 
-======================  =====  ============  ==========
-Macro                   Count  Each (mW)     Total (mW)
-======================  =====  ============  ==========
-``fakeram_256x128``     44     1.2           52.8
-``fakeregfile_128x64``  4      0.5           2.0
-======================  =====  ============  ==========
+====  ====  ================================  ===================  ===========
+Rail  Pads  Centres                           Range                Feed points
+====  ====  ================================  ===================  ===========
+VDD   78    x = 7.6 + 50 i, y = 32.6 + 50 j   i 0 to 12, j 0 to 5  378
+VSS   72    x = 29.0 + 50 i, y = 54.0 + 50 j  i 0 to 11, j 0 to 5  348
+====  ====  ================================  ===================  ===========
 
-9 Pins and Layers
+The chip must place its bumps there, or feed the M9 straps at least as densely,
+since the top level's share of the IR-drop limit was met with these feed
+points.
+
+9.2 IR Drop
+-----------
+
+The static IR-drop limit is 2.5% of the supply on each rail, counted from the
+bump feed points. The drops of the levels add, so it is shared as 1.5% for the
+top level and 1.0% for each partition. The drop in the chip's grid, bumps and
+package up to the feed points is outside this limit. The shares and the drops
+measured at TT in the sustained workload are listed below.
+
+=========  =====  ====================  ====================  ===
+Level      Share  VDD                   VSS                   Run
+=========  =====  ====================  ====================  ===
+Top        1.5%   1.21%, 8.48 mV        1.29%, 9.05 mV        T11
+Lane       1.0%   0.68%, 4.77 mV        0.62%, 4.37 mV        R5
+Front end  1.0%   0.44%, 3.09 mV        0.41%, 2.84 mV        F4
+=========  =====  ====================  ====================  ===
+
+The drop from a bump to a lane's cells is therefore at most 1.21% + 0.68% =
+1.89% of the supply on VDD and 1.29% + 0.62% = 1.91% on VSS.
+
+9.3 Power
+---------
+
+The block draws 260.7 mW at TT in the sustained workload (run T11), of
+which 225.4 mW are the four lanes (56.4 mW each, run R5), 30.7 mW
+the front end (run F4) and 4.6 mW the top level's own logic. The macros'
+share is listed below. Sign-off counts each macro with the power that its
+Liberty view gives in the workload, plus the power that the specification adds
+for it.
+
+======================  =====  ================  ==========  ================
+Macro                   Count  Workload, each    Added each  Total (mW)
+                               (mW)              (mW)
+======================  =====  ================  ==========  ================
+``fakeram_256x128``     44     2.83              1.2         177.1
+``fakeregfile_128x64``  4      5.52              0.5         24.1
+======================  =====  ================  ==========  ================
+
+10 Estimates
+============
+
+Both SRAM macros have typical-only Liberty views. Sign-off derates their
+delays by 10% in both directions at SS and FF, and the figures below rest on
+them and are estimates:
+
+- the timing of every path that starts or ends at a macro, such as the lane's
+  level-0 read, whose clock-to-output is 218 ps in the typical view, and with
+  it the partitions' worst setup and hold slacks where such a path sets them,
+- the macros' power in the workload, 201.2 mW of the block's 260.7 mW
+  (section 9.3), and so the block's power,
+- the static IR drop of every level (section 9.2), which rests on that power.
+
+No path from or to a port of the block reaches a macro, so the port budgets
+and margins of section 5 do not rest on these views.
+
+11 Hand-off Views
 =================
 
-The pin sides are listed below. They face the block's neighbours: the read
-agent, which sits across the die, on the west, and the compositor on the east.
+``make handoff`` gathers the views of one finished build into
+``build/handoff``, and ``make signoff`` runs it after flat timing. It reads
+the build (``BUILD``) and the flat timing results (``FLAT_DIR``) and makes
+nothing in either. Another folder can be given with ``HANDOFF_DIR``, and the
+run's logs and intermediate files stay in its ``work`` folder.
 
-===================  ================================================  ============
-Interface            Ports                                             Edge
-===================  ================================================  ============
-Core clock, reset    ``clk``, ``rst_n``                                north, centre
-Read stream          ``s_axis_*``                                      west
-Output stream        ``m_axis_*``                                      east
-Register port        ``reg_*``                                         north
-Test                 ``test_mode``, ``scan_en``, ``scan_in``,           south
-                     ``scan_out``
-Supplies             ``VDD``, ``VSS``                                  M9 straps
-===================  ================================================  ============
+The hand-off stops before any step when an input is missing or empty, and
+it names every missing file. It also stops, before any file is copied, when a
+file that sign-off lists among the files it read differs from the copy whose
+hash sign-off recorded, such as a constraint file changed in the checkout
+after the build was signed off. Sign-off lists the GDS, the partitions' views
+and the constraints. The netlists, the parasitics and the flat timing results
+are tied to the run by their dates alone.
 
-The partitions route up to M6. The top level routes signals up to M7 and uses
-M8 and M9 for its power mesh, which covers the whole outline, so the chip
-routes no signal across the block.
+11.1 Contents
+-------------
+
+The files of the folder are listed below. Corner names are those of the
+flow: ``slow`` (SS), ``fast`` (FF) and ``typical`` (TT).
+
+==================================  =================================================  =====================
+File                                Contents                                           Make target
+==================================  =================================================  =====================
+``brb_top.gds``                     Top level with both partitions merged, each cell   ``gds-brb_top``
+                                    once
+``lef/brb_top.lef``                 Abstract of the block: outline, signal and supply  ``views-brb_top``
+                                    pins, obstructions on every occupied layer
+``lib/brb_top_<corner>.lib``        Timing model of the block, one corner a file       ``views-brb_top``
+``lef/<partition>.lef``             Abstract of a partition                            ``views-<partition>``
+``lib/<partition>_<corner>.lib``    Timing model of a partition, one corner a file     ``views-<partition>``
+``netlist/<level>.v``               Final netlist of the level, scan chains included   ``route-brb_top``,
+                                                                                       ``gds-<partition>``
+``spef/<level>_<SS|FF>.spef``       Sign-off's extracted parasitics of the level       ``signoff``
+``sdc/<level>.sdc``                 The level's constraints as committed               none
+``sdc/<level>_<mode>.sdc``          The level's constraints in one sign-off mode       ``handoff``
+``sdc/<level>_views.sdc``           The constraints that the level's timing model was  ``views-<level>``
+                                    written from
+``budgets/<partition>_ports.csv``   Port budget tables of the partition's sign-off     ``handoff``
+                                    configuration
+``budgets/<partition>_delays.txt``  External delay of every partition port in the      ``flat-timing``
+                                    ``func`` mode, as its constraints set it
+``pins/<partition>.csv``            Pin map of the partition and its placements        ``pin-tables``
+``timing/summary.txt``              Flat timing at both corners                        ``flat-timing``
+``timing/<SS|FF>_summary.txt``      Flat timing at one corner                          ``flat-timing``
+``timing/<SS|FF>_classes.csv``      Worst path of each path class                      ``flat-timing``
+``timing/<SS|FF>_ports.txt``        Every partition port path against its budget       ``flat-timing``
+==================================  =================================================  =====================
+
+11.2 Manifest
+-------------
+
+``manifest.csv`` lists every file of the folder, one line a file, under a
+header line. Its columns are listed below.
+
+============  =================================================================
+Column        Contents
+============  =================================================================
+``file``      Path in the hand-off folder
+``target``    Make target that wrote the file, or ``none`` for a committed file
+``commit``    Commit of the checkout that ran the hand-off, followed by
+              ``+modified`` when tracked files differed from it
+``date``      Time at which the source file was written, in UTC
+``sha256``    Hash of the file
+``source``    Path that the file was copied from, with links resolved
+============  =================================================================
+
+Nothing else names a run, so the commit and the dates together identify it.
+The build records no commit of its own. A file's date tells whether it
+was written in the build or by the hand-off, and the check against
+sign-off's report ties the build's files to the signed-off run.
+
+11.3 Views
+----------
+
+The partition views are written by the partition flow, one corner a session,
+from the routed partition's database, its extracted parasitics and its
+constraints without the ``set_driving_cell`` lines. The model would
+otherwise count the driving cell of the clock port into every arc.
+
+The block's own views are written in the same way by
+``flow/brb_top/views.tcl``. Each corner is a session of its own, in which the
+top's final database, the partitions' Liberty views of that corner alone, the
+top's extracted parasitics from the layout flow and ``constraints/brb_top.sdc``
+without its ``set_driving_cell`` line are read. The constraints are read in
+the layout flow's mode, as for the partitions, so the arcs hold both the
+functional and the shift paths at the 1 ns clock. The arcs are timed against
+``clk`` and ``reg_clk`` at their ports, and their clock paths include the
+insertion delay up to the registers. The LEF is written once, at the typical
+corner, with its obstructions enlarged to cover each occupied layer.
+
+The timing model leaves out path exceptions that name ``-through`` or
+``-to``, and the tool warns that the model may then be too tight. It holds,
+for example, arcs from ``rst_n`` and ``reg_rst_n`` to ``reg_rdata`` and
+``reg_ack``, which the constraints exclude from setup because an asserted
+reset drops those ports at once.
+
+Each mode's constraint file sets ``SIGNOFF_MODE`` to the mode and then holds
+the level's committed constraints, which select the mode from it, as sign-off
+does. The modes are those of the level's sign-off configuration (``func``,
+``shift`` and ``capture``). The constraints source the sign-off
+installation's SDC helper, which places the port budgets at the mean clock
+arrival of the registers, so the tool that reads them needs that helper.
+
+Sign-off extracts one set of parasitics for both corners, so the SS and FF
+files of a level are the same extraction, as their hashes show. The flow's
+own extraction, which the timing models and flat timing read, is not handed
+over.
+
+11.4 Budgets and Pin Maps
+-------------------------
+
+A partition's budgets are its constraints in each mode and the port budget
+tables of its sign-off configuration. The tables are given in file order.
+Each row names its ports and modes, the earliest and latest input and output
+times with their unit (ns, or % of the period of the port's clock), and the
+driving cell and load where given. The SDC's ``-min`` delay must be at most the
+first value and its ``-max`` delay at least the second. A later row can only
+tighten an earlier one.
+
+The pin maps are generated by ``scripts/pin_table.tcl`` from the routed
+top's database, whose partition masters carry the pins of the partitions'
+own abstracts. Each row gives a pin's direction, edge, layer and centre
+(``x_um``, ``y_um``) in the partition's frame, and its order along its edge,
+counted from 1 from west to east on the south and north edges and from south
+to north on the west and east edges. Four columns follow for each placement
+of the partition (``u_lane0`` to ``u_lane3``, ``u_frontend``): its
+orientation, the edge on which the pin lies once placed, and the pin's
+centre in the block's frame.
+
+11.5 Flat Timing Summary
+------------------------
+
+Flat timing reads every level's final netlist, and one SPEF of the flat
+design that ``scripts/spef_merge.py`` joins from the levels' extracted
+parasitics, so that each net that crosses a partition's edge is one network.
+It runs in the ``func`` mode with the top's constraints, each corner in a
+session of its own. Every path is put in one class by where its startpoint
+and endpoint lie, as listed below.
+
+==========  ==========================================================
+Class       Paths
+==========  ==========================================================
+``inside``  Both ends in one partition
+``hop``     The ends in two partitions
+``port``    A block port at one end and a partition at the other
+``top``     A top-level register at either end, or port to port
+==========  ==========================================================
+
+For each class and check, the summary gives the worst slack, the failing
+endpoints and the worst path. The worst path of each class is exact, since
+every group of startpoints is searched for its worst path to each endpoint
+that it reaches. The run fails as incomplete when the classes miss the
+design's worst path. Every partition port is also timed against the budget
+of the constraints that its partition closed to, at SS against the maximum
+and at FF against the minimum delay.
