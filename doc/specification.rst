@@ -482,7 +482,53 @@ Mode       ``test_mode``  ``scan_en``  Clocks
 =========  =============  ===========  ================================
 func       0              0            ``clk`` 1.0 ns, ``reg_clk`` 5.0 ns
 shift      1              1            both 10 ns
+capture    1              0            both 10 ns
 =========  =============  ===========  ================================
+
+7.1 Clock Tree
+--------------
+
+Each partition has its own tree from its ``clk`` pin. At the top level a tree
+is built for the top's own flip-flops alone, and each partition gets a branch
+of its own from a buffer beside the ``clk`` port: a chain of SLVT buffers at
+most 120 um apart through the north channel to above the partition's pin, and
+for lanes 0 and 2, whose pins are on the south edge, one M7 wire of about 296
+um over the lane to a buffer in the south channel, since no rows lie over a
+partition. Buffers beside each partition's pin then hold the partition back
+until its flip-flops' mean arrival, its pin arrival plus the mean of its own
+tree measured on its routed database, comes within one buffer before the
+top's mean at SS. The arrivals are estimated from the platform's extraction
+rules. A buffer's delay at FF is about 0.65 of its SS delay and a wire's
+0.92 to 0.96, so a branch with a long wire is relatively later at FF, and
+the arrivals agree at SS only. Every partition input that another partition
+drives is held at least 65 ps after the receiver's mean arrival at FF, 15 ps
+over its budget, and every scan input 15 ps after it.
+
+A macro's clock pin is taken off the tree while the tree is built and then
+hung on a copy of the leaf buffer nearest to it, beside the flip-flops' leaf
+nets. The flow stops if a macro pin lands more than 100 ps from the
+flip-flops' mean.
+
+The arrivals after routing, with the flow's extraction, are listed below
+(run T11). The top part runs from the ``clk`` port to the partition's pin,
+and the partition part from its pin to the mean of its flip-flops.
+
+===================  ======  =========  =======  ========  ======  =========  =======  ========
+Arrival (ps)         SS top  SS inside  SS mean  SS diff.  FF top  FF inside  FF mean  FF diff.
+===================  ======  =========  =======  ========  ======  =========  =======  ========
+Top's flip-flops     413.7   \-         413.7    \-        281.1   \-         281.1    \-
+``u_frontend``       181.0   221.3      402.3    -11.3     126.8   150.3      277.1    -4.0
+``u_lane0``          196.0   224.8      420.8    +7.1      150.1   152.9      303.0    +21.9
+``u_lane1``          172.0   224.8      396.8    -16.9     114.6   152.9      267.5    -13.6
+``u_lane2``          177.0   224.8      401.8    -11.9     132.3   152.9      285.2    +4.1
+``u_lane3``          184.1   224.8      408.9    -4.8      124.7   152.9      277.6    -3.5
+===================  ======  =========  =======  ========  ======  =========  =======  ========
+
+The insertion delay that sign-off reports for the top, 421.7 ps at SS
+and 288.0 ps at FF with its own extraction (run T11), is the arrival at the top's own flip-flops
+through the top's tree alone. A partition's flip-flops reach about the same
+arrival through their branch, 43 to 47% of it at SS, and their own tree, the
+rest.
 
 8 Memories
 ==========
