@@ -18,7 +18,7 @@ extracted parasitics. Hold is the worst hold slack over the corners in ps,
 overflow the global router's and DRC the sign-off markers. Area is in um2 as
 the stage reported it: S2 and P1 include the lane's macros (15,449 um2), R1
 and later runs give the standard cells alone. ``runs/signoff.csv`` holds the
-main figures of R3, F2 and T6, written by ``make signoff RECORD=--record``
+main figures of the release, R5, F4 and T11, written by ``make signoff RECORD=--record``
 (sign-off's ``--record``), against which later whole runs are compared.
 
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
@@ -53,6 +53,22 @@ T6   top         clean build, whole sign-off  3       +1.1      \-        +15.1 
 L1   all         flat timing of T5            3       +7.5      \-        -6.3   \-        \-   \-
 L2   all         flat timing of T6            3       +3.9      \-        -0.1   \-        \-   \-
 M4   all         metrics, pin map, scan       3       \-        \-        \-     \-        \-   \-
+E2   top         early sign-off, stand-ins    3       \-        \-        \-     \-        \-   \-
+M5   lane        mutants, lane phases         3       \-        \-        \-     \-        \-   \-
+K1   top         clock estimate against T6    3       \-        \-        \-     \-        \-   \-
+T7   top         routed, slack checks         3       +3.1      \-        +12.4  0         \-   \-
+T8   top         routed, slack checks         3       +4.7      \-        +5.2   0         \-   \-
+T9   top         routed, slack checks         3       +4.9      \-        +13.8  0         \-   \-
+R4   lane        clean build, whole sign-off  3       +49.7     \-        +11.6  0         0    6,158
+F3   front end   clean build, whole sign-off  3       +3.8      \-        +12.1  0         0    3,949
+T10  top         clean build, whole sign-off  3       +2.9      \-        +9.9   0         0    2,302
+L3   all         flat timing of T10           3       +2.6      \-        +12.4  \-        \-   \-
+M6   all         metrics, pin map, scan       3       \-        \-        \-     \-        \-   \-
+R5   lane        release, whole sign-off      3       +49.7     \-        +11.6  0         0    6,158
+F4   front end   release, whole sign-off      3       +3.8      \-        +12.1  0         0    3,949
+T11  top         release, whole sign-off      3       +0.6      \-        +7.5   0         0    2,305
+L4   all         flat timing of T11           3       +2.7      \-        +12.4  \-        \-   \-
+M7   all         metrics, pin map, scan       3       \-        \-        \-     \-        \-   \-
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
 
 2 Records
@@ -74,4 +90,8 @@ Record                      Runs
 ``mutants.rst``             M3: the lane's mutants at RTL freeze
 ``route_top.rst``           T1 to T6, L1: routed tops, their misses and fixes
 ``signoff_final.rst``       R3, F2, T6, L2, M4: sign-off from a clean checkout
+``early.rst``               E2: stand-in views at each corner
+``mutants.rst``             M5: lane phases and output stalls
+``closure.rst``             K1, T7 to T11, L3, L4: closure class by class
+``release.rst``             R5, F4, T11, L4, M7: release 1.0
 ==========================  =====================================================
