@@ -513,22 +513,53 @@ from the routed partition's database, its extracted parasitics and its
 constraints without the ``set_driving_cell`` lines. The model would
 otherwise count the driving cell of the clock port into every arc.
 
-The block's own views are written in the same way by
-``flow/brb_top/views.tcl``. Each corner is a session of its own, in which the
-top's final database, the partitions' Liberty views of that corner alone, the
-top's extracted parasitics from the layout flow and ``constraints/brb_top.sdc``
-without its ``set_driving_cell`` line are read. The constraints are read in
-the layout flow's mode, as for the partitions, so the arcs hold both the
-functional and the shift paths at the 1 ns clock. The arcs are timed against
-``clk`` and ``reg_clk`` at their ports, and their clock paths include the
-insertion delay up to the registers. The LEF is written once, at the typical
-corner, with its obstructions enlarged to cover each occupied layer.
+The block's own views are written by ``flow/brb_top/views.tcl``, each corner
+in a session of its own. It reads the top's final database, the partitions'
+Liberty views of that corner alone, sign-off's extracted parasitics of the
+top (``SS``, ``FF`` and ``TT``) and ``constraints/brb_top.sdc`` without its
+``set_driving_cell`` line, in the ``func`` mode. The parasitics are read
+before the constraints, so the port budgets count from the same reference
+register as in sign-off. The arcs are timed against ``clk`` and ``reg_clk``
+at their pins, and their clock paths include the insertion delay up to the
+registers. The LEF is written once, at the typical corner, with its
+obstructions enlarged to cover each occupied layer. The copy of the
+constraints, ``sdc/brb_top_views.sdc``, begins by setting the mode.
 
-The timing model leaves out path exceptions that name ``-through`` or
-``-to``, and the tool warns that the model may then be too tight. It holds,
-for example, arcs from ``rst_n`` and ``reg_rst_n`` to ``reg_rdata`` and
-``reg_ack``, which the constraints exclude from setup because an asserted
-reset drops those ports at once.
+The views hold the chip's functional mode only. ``scan_en`` and
+``test_mode`` have no arcs, because both are constant in that mode. Chip-level
+timing of the ``shift`` and ``capture`` modes must use the block's netlist,
+parasitics and constraints of those modes (section 11.1).
+
+The timing model keeps path exceptions that name ``-from`` alone and leaves
+out those that name ``-to`` or ``-through``. The exceptions of the block's
+constraints and what the views make of them are listed below.
+
+======================================================  ======================================
+Exception of the block                                  In the views
+======================================================  ======================================
+``set_false_path -hold -from`` both resets              Kept, so the resets have no hold arcs
+``set_max_delay 1000 -ignore_clock_latency -from``      Written as setup arcs of ``rst_n`` to
+both resets                                             ``clk`` and ``reg_clk`` and of
+                                                        ``reg_rst_n`` to ``reg_clk``, counted
+                                                        from the clock pin
+``set_false_path -setup -from rst_n -to``               Lost by the model. The arcs from
+``s_axis_tready``, ``m_axis_tvalid``, ``reg_ack``,      ``rst_n`` to ``reg_ack`` and
+``reg_rdata``                                           ``reg_rdata`` are removed after it.
+                                                        No arc to the stream ports exists
+``set_false_path -setup -from reg_rst_n -to``           Lost by the model. The arcs are
+``reg_ack``, ``reg_rdata``                              removed after it
+``set_max_delay 1000 -ignore_clock_latency`` and        Lost by the model. No port path
+``set_false_path -hold`` between ``clk`` and            crosses between the clocks in the
+``reg_clk``                                             ``func`` mode, so no arc is affected
+======================================================  ======================================
+
+Every path of an arc from a reset to ``reg_ack`` or ``reg_rdata`` is false,
+for setup by the exceptions above and for hold by the first. The view
+script therefore deletes these combinational arcs, late and early, from the
+written model (132 of them at each corner in the release build) and prints
+their count. Without that step the views of release 1.0 gave the chip a
+path from ``rst_n`` to ``reg_rdata`` that fails by 1,378 ps at SS against the
+2.0 ns output budget under the reset bound of section 11.4.
 
 Each mode's constraint file sets ``SIGNOFF_MODE`` to the mode and then holds
 the level's committed constraints, which select the mode from it, as sign-off
@@ -539,10 +570,101 @@ arrival of the registers, so the tool that reads them needs that helper.
 
 Sign-off extracts one set of parasitics for both corners, so the SS and FF
 files of a level are the same extraction, as their hashes show. The flow's
-own extraction, which the timing models and flat timing read, is not handed
-over.
+own extraction, which flat timing reads, is not handed over.
 
-11.4 Budgets and Pin Maps
+11.4 Views at Chip Level
+------------------------
+
+The constraints that chip integration adds around the block's views are
+listed below. ``u_brb`` stands for the block's instance.
+
+==========================  ===========================================================
+Item                        Constraint
+==========================  ===========================================================
+Derates                     ``set_timing_derate -early 0.95 -cell_delay`` and
+                            ``-late 1.05``, on the block's instance as on the chip's
+                            own cells, and no ``-cell_check`` derate. The views'
+                            clock-to-output arcs are nominal and their setup and hold
+                            arcs already hold the block's derates.
+Port budgets                Each maximum input delay of section 5.1 plus the late
+                            reference arrival, each minimum input delay plus the early
+                            one, each maximum output delay less the early arrival and
+                            each minimum output delay less the late one
+Resets                      The block's bound restated at the reset sources,
+                            ``set_max_delay 1000 -ignore_clock_latency -from`` and
+                            ``set_false_path -hold -from`` them. Through the views it
+                            counts from the clock pin and is looser than the block's
+                            own bound by the insertion delay of the capturing register,
+                            which the block meets inside itself.
+Test modes                  ``set_case_analysis 0`` on ``u_brb/scan_en`` and
+                            ``u_brb/test_mode`` in the functional mode
+==========================  ===========================================================
+
+The reference arrivals after the clock pins, as timed on the routed top
+with sign-off's parasitics in the release build, are listed below.
+
+===========  ==============  ==============  ==============  ==============
+Clock        SS early (ps)   SS late (ps)    FF early (ps)   FF late (ps)
+===========  ==============  ==============  ==============  ==============
+``clk``      391.3           451.9           268.8           307.3
+``reg_clk``  64.1            74.1            41.6            47.6
+===========  ==============  ==============  ==============  ==============
+
+11.5 View Check
+---------------
+
+``make view-check`` times a chip-level wrapper (``tests/cases/brb_chip.v``,
+the block as a macro from its LEF and one corner's view) with the constraints
+of section 11.4 (``tests/cases/brb_chip.sdc``), setup at SS with the slow view
+and hold at FF with the fast view. It times the routed top with sign-off's
+parasitics in the ``func`` mode the same way, and compares the worst slack of
+every port (``scripts/view_check.tcl``, ``scripts/view_compare.tcl``). It
+fails on a missing or unfinished report, an unparsed line, a port that one
+side times and the other does not, or a difference beyond the allowance.
+
+A view cannot hold the common clock path that a port register shares with
+the reference register, so the wrapper is compared with the top's slack
+without that credit, and the credit is shown apart. The allowance is 2 ps
+for the view's table interpolation, and at an input also the delay of the
+driving cell into the view's pin capacitance, because the view lumps the
+block's wire behind a pin into that capacitance, which the wire's resistance
+shields in part in the top. The resets are compared for presence only,
+because the view holds their bound as setup arcs from the clock pin. The
+target reads the build in ``BUILD`` and remakes nothing.
+``make view-check-selftest`` runs it on a copy of the slow view with one arc
+scaled (``tests/damage_view.tcl``) and fails unless the check fails.
+
+The check on the release build (commit a23d1c7, the views rewritten as above)
+passed. Its figures are listed below, each the worst of its group.
+
+=====================  ============  ============  ============  ============
+Ports                  Setup SS,     Setup SS,     Hold FF,      Hold FF,
+                       top (ps)      wrapper (ps)  top (ps)      wrapper (ps)
+=====================  ============  ============  ============  ============
+``s_axis_*`` inputs    +0.8          +0.9          +15.1         +14.9
+``s_axis_tready``      +30.1         +29.2         +53.3         +49.9
+``m_axis_tready``      +62.7         +62.8         +23.8         +23.6
+``m_axis_*`` outputs   +251.5        +226.6        +36.3         +19.1
+``reg_*`` inputs       +2,607.3      +2,607.3      +13.8         +13.8
+``reg_ack``,           +2,503.4      +2,498.9      +76.2         +72.6
+``reg_rdata``
+``scan_in[22:0]``      +43.8         +41.5         +11.7         +12.3
+``scan_out[22:0]``     +93.3         +92.8         +63.3         +63.3
+``scan_in[23]``        +2,361.0      +2,359.4      +268.1        +269.3
+``scan_out[23]``       +1,991.3      +1,982.7      +475.1        +472.7
+``rst_n``,             +346.3        +563.5        none          none
+``reg_rst_n``
+=====================  ============  ============  ============  ============
+
+The ``m_axis`` outputs lose up to 39.1 ps at SS and 21.9 ps at FF in the
+wrapper, which is the top's credit for the clock path that the output
+registers share with the reference register. The views of release 1.0
+failed the same check at 728 port checks. Besides the reset arcs, they were
+written from the layout flow's extraction and in its mode, and the read
+stream's inputs came out 11 ps too pessimistic for setup at SS and 11 ps too
+optimistic for hold at FF against sign-off.
+
+11.6 Budgets and Pin Maps
 -------------------------
 
 A partition's budgets are its constraints in each mode and the port budget
@@ -563,7 +685,7 @@ of the partition (``u_lane0`` to ``u_lane3``, ``u_frontend``): its
 orientation, the edge on which the pin lies once placed, and the pin's
 centre in the block's frame.
 
-11.5 Flat Timing Summary
+11.7 Flat Timing Summary
 ------------------------
 
 Flat timing reads every level's final netlist, and one SPEF of the flat

@@ -25,11 +25,12 @@ handoff_rows    = $(handoff_work)/rows.txt
 # Top-level views
 # =============================================================================
 
-# One session a corner, on the top's final database and parasitics, with the
-# routed partitions' views of the same corner
+# One session a corner, on the top's final database and sign-off's parasitics
+# of the corner, with the routed partitions' views of the same corner, so that
+# the arcs agree with the top's sign-off figures
 top_view_dir    = $(handoff_work)/views
 top_view_db     = $(call handoff_results,brb_top)/6_final.odb
-top_view_spef   = $(call handoff_results,brb_top)/6_final.spef
+top_view_spef   = $(foreach name,SS FF TT,$(call handoff_spef,brb_top,$(name)))
 top_view_log    = $(handoff_work)/brb_top/logs/asap7/brb_top/base/views_$1.log
 top_view_inputs = $(top_view_db) $(top_view_spef) constraints/brb_top.sdc flow/brb_top/views.tcl \
                   $(foreach partition,$(HANDOFF_PARTITIONS),$(call handoff_views,$(partition))/$(partition).lef \
@@ -39,18 +40,72 @@ $(top_view_dir)/brb_top.lef: $(top_view_inputs)
 	@mkdir -p $(top_view_dir)
 	@rm -f $@
 	@for corner in $(HANDOFF_CORNERS); do \
+	  case $$corner in slow) name=SS;; fast) name=FF;; *) name=TT;; esac; \
 	  rm -f $(top_view_dir)/brb_top_$$corner.lib; \
 	  $(call flow_run,brb_top,flow/brb_top/views.tcl,WORK_HOME=$(handoff_work)/brb_top \
 	    PARTITION_VIEWS=$(handoff_build)/%/views VIEW_CORNER=$$corner VIEW_DIR=$(top_view_dir) \
-	    VIEW_DB=$(top_view_db) VIEW_SPEF=$(top_view_spef) VIEW_SDC=$(CURDIR)/constraints/brb_top.sdc \
-	    RUN_LOG_NAME_STEM=views_$$corner) > /dev/null; \
+	    VIEW_DB=$(top_view_db) VIEW_SPEF=$(call handoff_spef,brb_top,$$name) \
+	    VIEW_SDC=$(CURDIR)/constraints/brb_top.sdc RUN_LOG_NAME_STEM=views_$$corner) > /dev/null; \
 	  test -s $(top_view_dir)/brb_top_$$corner.lib || \
 	    { tail -20 $(call top_view_log,$$corner); echo "views-brb_top: no $$corner view"; exit 1; }; \
+	  grep "^views:" $(call top_view_log,$$corner); \
 	  echo "views-brb_top: $(top_view_dir)/brb_top_$$corner.lib"; \
 	done
 	@test -s $@ || { echo "views-brb_top: no LEF written"; exit 1; }
 
 views-brb_top: $(top_view_dir)/brb_top.lef
+
+# =============================================================================
+# Top-level views at chip level
+# =============================================================================
+
+# The views are checked in a chip-level wrapper against the routed top. Each
+# corner times the top with sign-off's parasitics in the func mode, then the
+# wrapper with that corner's view. view_compare.tcl then holds setup at SS and
+# hold at FF of every port to the top's figure. The target reads only files
+# that exist and remakes none, so that it can run on a finished build.
+VIEW_CHECK_DIR     ?= $(handoff_work)/view_check
+VIEW_CHECK_VIEWS   ?= $(top_view_dir)
+VIEW_CHECK_SLOW    ?= $(VIEW_CHECK_VIEWS)/brb_top_slow.lib
+VIEW_CHECK_FAST    ?= $(VIEW_CHECK_VIEWS)/brb_top_fast.lib
+VIEW_CHECK_LEF     ?= $(VIEW_CHECK_VIEWS)/brb_top.lef
+
+view_check_dir     = $(abspath $(VIEW_CHECK_DIR))
+view_check_report  = $(view_check_dir)/$1_$2.txt
+view_check_run     = $(call flow_run,brb_top,scripts/view_check.tcl,WORK_HOME=$(view_check_dir)/work \
+                       PARTITION_VIEWS=$(handoff_build)/%/views SIGNOFF_MODE=func \
+                       VIEW_CHECK_SIDE=$1 VIEW_CHECK_CORNER=$2 VIEW_CHECK_REPORT=$(call view_check_report,$1,$2) \
+                       VIEW_CHECK_DB=$(top_view_db) VIEW_CHECK_SPEF=$(call handoff_spef,brb_top,$3) \
+                       VIEW_CHECK_LEF=$(abspath $(VIEW_CHECK_LEF)) VIEW_CHECK_LIB=$(abspath $4) \
+                       VIEW_CHECK_VERILOG=$(CURDIR)/tests/cases/brb_chip.v \
+                       VIEW_CHECK_SDC=$(CURDIR)/$(if $(filter top,$1),constraints/brb_top.sdc,tests/cases/brb_chip.sdc) \
+                       VIEW_CHECK_ARRIVALS=$(call view_check_report,top,$2) \
+                       RUN_LOG_NAME_STEM=view_check_$1_$2) > /dev/null; \
+                     grep "^view_check:" $(view_check_dir)/work/logs/asap7/brb_top/base/view_check_$1_$2.log
+
+.PHONY: view-check view-check-selftest
+view-check:
+	@rm -rf $(view_check_dir) && mkdir -p $(view_check_dir)
+	@$(call view_check_run,top,slow,SS,$(VIEW_CHECK_SLOW))
+	@$(call view_check_run,chip,slow,SS,$(VIEW_CHECK_SLOW))
+	@$(call view_check_run,top,fast,FF,$(VIEW_CHECK_FAST))
+	@$(call view_check_run,chip,fast,FF,$(VIEW_CHECK_FAST))
+	@tclsh scripts/view_compare.tcl $(foreach side,top chip,$(foreach corner,slow fast, \
+	  $(call view_check_report,$(side),$(corner)))) > $(view_check_dir)/compare.txt; status=$$?; \
+	cat $(view_check_dir)/compare.txt; exit $$status
+
+# The same check on a copy of the slow view with one arc damaged must fail
+VIEW_CHECK_DAMAGE ?= scale s_axis_tvalid setup_rising 1.2
+
+view-check-selftest:
+	@mkdir -p $(view_check_dir)-selftest
+	@tclsh tests/damage_view.tcl $(VIEW_CHECK_SLOW) $(view_check_dir)-selftest/brb_top_slow.lib \
+	  $(VIEW_CHECK_DAMAGE)
+	@if $(MAKE) --no-print-directory view-check VIEW_CHECK_DIR=$(view_check_dir)-selftest/run \
+	    VIEW_CHECK_SLOW=$(view_check_dir)-selftest/brb_top_slow.lib; then \
+	  echo "view-check-selftest: FAIL, the damaged view passed"; exit 1; \
+	else \
+	  echo "view-check-selftest: pass, the damaged view failed"; fi
 
 # =============================================================================
 # Pin maps
