@@ -187,3 +187,9 @@ handoff: handoff-inputs views-brb_top pin-tables
 handoff-inputs:
 	@mkdir -p $(handoff_work)
 	@tclsh scripts/handoff.tcl check $(handoff_inputs)
+
+# Once the record that a run with --record renewed is committed, the manifest
+# names the commit that holds it
+.PHONY: handoff-record
+handoff-record:
+	@tclsh scripts/handoff.tcl record $(handoff_out)/manifest.csv $(CURDIR)

@@ -75,12 +75,54 @@ proc toml_tables {file header} {
     return $tables
 }
 
+# The last row of a manifest names the record of figures, by its content and
+# by the newest commit whose record has that content, or 'uncommitted' while
+# none has. Once the renewed record is committed, 'handoff.tcl record'
+# writes the row again.
+proc write_record_row {checkout manifest record} {
+    set path $checkout/$record
+    if {![file readable $path]} {
+        fail "no record of figures at $path"
+    }
+    set blob [exec git -C $checkout hash-object $path]
+    set holder uncommitted
+    foreach candidate [exec git -C $checkout log --format=%H -- $record] {
+        if {![catch {exec git -C $checkout rev-parse $candidate:$record} found] && $found eq $blob} {
+            set holder $candidate
+            break
+        }
+    }
+    set rows {}
+    foreach line [split [string trimright [read_file $manifest] \n] \n] {
+        if {![string match "$record,record,*" $line]} {
+            lappend rows $line
+        }
+    }
+    set sum  [lindex [exec sha256sum $path] 0]
+    set date [clock format [file mtime $path] -format %Y-%m-%dT%H:%M:%SZ -gmt 1]
+    lappend rows [join [list $record record $holder $date $sum [file normalize $path]] ,]
+    set channel [open $manifest.new w]
+    puts $channel [join $rows \n]
+    close $channel
+    file rename -force $manifest.new $manifest
+    puts "handoff: record of figures $record in [expr {$holder eq {uncommitted} ? {no commit yet} : "commit $holder"}]"
+}
+
 set command [lindex $argv 0]
 set args    [lrange $argv 1 end]
 
 # =============================================================================
 # Inputs
 # =============================================================================
+
+if {$command eq "record"} {
+    lassign $args manifest checkout
+    if {![file readable $manifest]} {
+        fail "no manifest at $manifest"
+    }
+    write_record_row $checkout $manifest runs/signoff.csv
+    exit 0
+}
 
 if {$command eq "check"} {
     set missing {}
@@ -216,14 +258,24 @@ if {[llength $missing]} {
 }
 
 # The run is named by the commit of this checkout, marked when the checkout
-# has changes that are not committed, and by each file's own date
+# has changes that are not committed, and by each file's own date. A sign-off
+# run with --record renews the record of figures in the checkout before the
+# hand-off, so that file alone does not mark the commit. The manifest names
+# the record's content and the commit that holds it.
+set record runs/signoff.csv
 if {[catch {exec git -C $checkout rev-parse HEAD} commit]} {
     fail "the checkout has no commit to name the run by: $commit"
 }
 if {[catch {exec git -C $checkout status --porcelain --untracked-files=no} changes]} {
     fail "git status failed: $changes"
 }
-if {$changes ne ""} {
+set others {}
+foreach change [split $changes \n] {
+    if {[string range $change 3 end] ne $record} {
+        lappend others $change
+    }
+}
+if {[llength $others]} {
     append commit +modified
 }
 
@@ -292,4 +344,5 @@ foreach entry $entries {
 }
 close $manifest
 file rename -force $dir/manifest.csv.new $dir/manifest.csv
+write_record_row $checkout $dir/manifest.csv $record
 puts "handoff: [llength $entries] files in $dir, $compared of them as sign-off read them, run $commit"
