@@ -133,6 +133,11 @@ proc hop_pins {inst} {
     return $pins
 }
 
+# The read-stream inputs of a partition, which come from the top's ports
+proc stream_pins {inst} {
+    get_pins -quiet $inst/s_axis_* -filter "direction == input"
+}
+
 # The chain inputs of a partition. scan_en is held by case analysis in every
 # mode and is left out.
 proc scan_pins {inst} {

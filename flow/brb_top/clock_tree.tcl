@@ -199,6 +199,19 @@ puts [format "clock_tree: %d partition inputs raised to their minimum, by up to 
 # requires between every port and its logic
 set_dont_touch [get_cells -quiet {input* output*}]
 
+# The repair pads hold on every path that meets its margin narrowly. On the
+# read stream into the front end, each such buffer costs 30 ps of the setup
+# at SS, and release 1.0 placed 19 of them where sign-off found 23 ps of hold
+# without them. The read stream's hold is therefore left out of the repair
+# here and after global routing, and is mended to 5 ps at FF by the port hold
+# step below, which times it again. This exception lives only in the layout
+# flow. Sign-off reads the committed constraints, which time these paths.
+set stream_pins {}
+foreach inst [partition_instances] {
+    lappend stream_pins {*}[stream_pins $inst]
+}
+set_false_path -hold -to $stream_pins
+
 repair_timing_helper
 
 # Hold on the hops is bought with delay at FF that setup pays at SS. An SLVT
@@ -216,7 +229,12 @@ unset_dont_use $slower_buffers
 # The repair above leaves hold misses on paths that start at a port, such as
 # the read stream into the front end, where it read +1.2 ps against its margin
 # of 15 ps
+unset_path_exceptions -hold -to $stream_pins
 repair_port_hold clock_tree
+
+# Kept out of the repair after global routing too, where the hook puts it
+# back before it mends the read stream's hold
+set_false_path -hold -to $stream_pins
 
 detailed_placement
 check_placement -verbose

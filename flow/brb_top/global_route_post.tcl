@@ -7,6 +7,16 @@
 # of hold from the read stream into the front end. Its hold buffers are
 # therefore checked again with the global routes, and the guides written anew.
 source [file dirname [info script]]/port_hold.tcl
+source [file dirname [info script]]/clock_balance.tcl
+
+# The read stream's hold, which the tree's hook kept out of the flow's repair,
+# is timed again here
+foreach inst [partition_instances] {
+    set pins [stream_pins $inst]
+    if {[llength $pins]} {
+        unset_path_exceptions -hold -to $pins
+    }
+}
 
 global_route -start_incremental
 estimate_parasitics -global_routing
