@@ -113,14 +113,18 @@ $$($1_results)/6_final.odb: $$($1_results)/5_route.odb
 $$($1_results)/6_final.gds: $$($1_results)/6_final.odb
 	$$(call flow_make,$1) do-gds
 
-$(BUILD)/$1/views/$1.lef: $$($1_results)/6_final.odb $(BUILD)/$1/hashes/views.sha
+# The views are made together, and the top's stages wait on each of them
+$1_views := $(addprefix $(BUILD)/$1/views/$1, .lef _slow.lib _typical.lib _fast.lib _views.sdc)
+
+$$($1_views) &: $$($1_results)/6_final.odb $(BUILD)/$1/hashes/views.sha
 	@for corner in slow typical fast; do \
+	  rm -f $(BUILD)/$1/views/$1_$$$$corner.lib; \
 	  $(call flow_run,$1,flow/common/views.tcl,VIEW_CORNER=$$$$corner VIEW_DIR=$(CURDIR)/$(BUILD)/$1/views \
 	    RUN_LOG_NAME_STEM=views_$$$$corner) > /dev/null; \
 	  test -s $(BUILD)/$1/views/$1_$$$$corner.lib || \
 	    { tail -20 $$($1_logs)/views_$$$$corner.log; exit 1; }; \
 	done
-	@test -s $$@
+	@for view in $$($1_views); do test -s $$$$view || { echo "views-$1: no $$$$view"; exit 1; }; done
 
 .PHONY: synth-$1 floorplan-$1 global-place-$1 place-$1 cts-$1 global-route-$1 \
         route-$1 gds-$1 views-$1 route-timing-$1 \

@@ -32,6 +32,32 @@ top_view_libs = $(foreach corner,slow fast typical,\
                   $(call partition_files,$(PARTITION_VIEWS)/%_$(corner).lib))
 top_view_gds  = $(call partition_files,$(PARTITION_RESULTS)/6_final.gds)
 
+# The routed partitions' views and layouts in this build are named by their
+# full paths here. Each waits on the partition's own rule, so that the top
+# reads views written from the partition's latest layout, and the hashes of
+# the top's stages then tell whether their content changed.
+routed_views   := $(CURDIR)/$(BUILD)/%/views
+routed_results := $(CURDIR)/$(BUILD)/%/results/asap7/%/base
+
+ifeq ($(PARTITION_VIEWS),$(routed_views))
+routed_view_files = $(foreach partition,$(PARTITIONS),$(addprefix $(CURDIR)/$(BUILD)/$(partition)/views/$(partition), \
+                      .lef _slow.lib _typical.lib _fast.lib _views.sdc))
+$(routed_view_files): $(CURDIR)/%: %
+	@test -s $@
+endif
+
+define routed_result_rule
+$(CURDIR)/$(BUILD)/$1/results/asap7/$1/base/6_final.odb \
+$(CURDIR)/$(BUILD)/$1/results/asap7/$1/base/6_final.spef: $(BUILD)/$1/results/asap7/$1/base/6_final.odb
+	@test -s $$@
+$(CURDIR)/$(BUILD)/$1/results/asap7/$1/base/6_final.gds: $(BUILD)/$1/results/asap7/$1/base/6_final.gds
+	@test -s $$@
+endef
+
+ifeq ($(PARTITION_RESULTS),$(routed_results))
+$(foreach partition,$(PARTITIONS),$(eval $(call routed_result_rule,$(partition))))
+endif
+
 # Mean clock arrival at the registers of each routed partition at SS and FF,
 # which the tree balances the partitions by. Views in one folder (stand-ins or
 # abstracts) have no clock tree, and the tree takes their pins as registers.
