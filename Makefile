@@ -12,6 +12,7 @@ include scripts/checks.mk
 include scripts/metrics.mk
 include scripts/flat_timing.mk
 include scripts/handoff.mk
+include scripts/sdc_export.mk
 
 .PHONY: all synth floorplan place early ci-lane
 all: place

@@ -454,9 +454,9 @@ are tied to the run by their dates alone.
 The files of the folder are listed below. Corner names are those of the
 flow: ``slow`` (SS), ``fast`` (FF) and ``typical`` (TT).
 
-==================================  =================================================  =====================
+==================================  =================================================  ======================
 File                                Contents                                           Make target
-==================================  =================================================  =====================
+==================================  =================================================  ======================
 ``brb_top.gds``                     Top level with both partitions merged, each cell   ``gds-brb_top``
                                     once
 ``lef/brb_top.lef``                 Abstract of the block: outline, signal and supply  ``views-brb_top``
@@ -468,7 +468,10 @@ File                                Contents                                    
                                                                                        ``gds-<partition>``
 ``spef/<level>_<SS|FF>.spef``       Sign-off's extracted parasitics of the level       ``signoff``
 ``sdc/<level>.sdc``                 The level's constraints as committed               none
-``sdc/<level>_<mode>.sdc``          The level's constraints in one sign-off mode       ``handoff``
+``sdc/<level>_<mode>.sdc``          The level's constraints in one sign-off mode,      ``sdc-export-<level>``
+                                    written as plain SDC at SS
+``sdc/<level>_check.txt``           Port slacks of each written file against those of  ``sdc-export-<level>``
+                                    the committed constraints
 ``sdc/<level>_views.sdc``           The constraints that the level's timing model was  ``views-<level>``
                                     written from
 ``budgets/<partition>_ports.csv``   Port budget tables of the partition's sign-off     ``handoff``
@@ -480,7 +483,7 @@ File                                Contents                                    
 ``timing/<SS|FF>_summary.txt``      Flat timing at one corner                          ``flat-timing``
 ``timing/<SS|FF>_classes.csv``      Worst path of each path class                      ``flat-timing``
 ``timing/<SS|FF>_ports.txt``        Every partition port path against its budget       ``flat-timing``
-==================================  =================================================  =====================
+==================================  =================================================  ======================
 
 11.2 Manifest
 -------------
@@ -561,12 +564,33 @@ their count. Without that step the views of release 1.0 gave the chip a
 path from ``rst_n`` to ``reg_rdata`` that fails by 1,378 ps at SS against the
 2.0 ns output budget under the reset bound of section 11.4.
 
-Each mode's constraint file sets ``SIGNOFF_MODE`` to the mode and then holds
-the level's committed constraints, which select the mode from it, as sign-off
-does. The modes are those of the level's sign-off configuration (``func``,
-``shift`` and ``capture``). The constraints source the sign-off
-installation's SDC helper, which places the port budgets at the mean clock
-arrival of the registers, so the tool that reads them needs that helper.
+Each mode's constraint file is written by the timer from the level's
+committed constraints (``scripts/sdc_export.tcl``), one session a mode. The
+session reads the level's routed database, its SS libraries and sign-off's SS
+parasitics, sets the mode as sign-off does, takes the clock tree as built and
+propagates the clocks. Each port budget then counts from the clock pin of the
+register nearest the mean clock arrival, which the file names with
+``-reference_pin``, so the file needs neither the sign-off installation's SDC
+helper nor an environment variable. The layout tool's timer may pick another
+register than sign-off's, one of nearly the same arrival. The modes are those
+of the level's sign-off configuration (``func``, ``shift`` and ``capture``).
+The layout flow's own mode is not handed off.
+
+The written file keeps no comments, so the reasons for its exceptions stand
+only in the committed file (``sdc/<level>.sdc``). Port lists are written port
+by port, the global derates as one early and one late factor for cells and
+nets, and each driving cell with input transitions of 0. The top's file also
+derates the two memories by their library cells. Times are in ps and loads in
+fF, the units of the kit's libraries, since the file sets no units.
+
+A second session reads each written file alone, on the same database,
+libraries and parasitics, and checks that the helper was not loaded. The
+worst setup and hold slack at SS of every port, and the design's worst and
+total slacks, must equal those of the committed constraints within 0.01 ps.
+A message while the file is read, a line that is not SDC and a port delay
+without a reference pin also fail the check. ``sdc/<level>_check.txt``
+holds its result, and ``make sdc-export-selftest`` shows it failing on five
+damaged copies of the lane's ``func`` file.
 
 Sign-off extracts one set of parasitics for both corners, so the SS and FF
 files of a level are the same extraction, as their hashes show. The flow's

@@ -150,7 +150,10 @@ handoff_copies = \
     netlist/$(partition).v gds-$(partition) $(call handoff_results,$(partition))/6_final.v) \
   $(foreach level,$(HANDOFF_LEVELS), \
     $(foreach corner,SS FF,spef/$(level)_$(corner).spef signoff $(call handoff_spef,$(level),$(corner))) \
-    sdc/$(level).sdc none $(CURDIR)/constraints/$(level).sdc) \
+    sdc/$(level).sdc none $(CURDIR)/constraints/$(level).sdc \
+    $(foreach mode,$(SDC_EXPORT_MODES), \
+      sdc/$(level)_$(mode).sdc sdc-export-$(level) $(call sdc_export_file,$(level),$(mode))) \
+    sdc/$(level)_check.txt sdc-export-$(level) $(call sdc_export_stamp,$(level))) \
   timing/summary.txt flat-timing $(handoff_flat)/summary.txt \
   $(foreach corner,slow fast,$(foreach file,summary.txt ports.txt classes.csv, \
     timing/$(if $(filter slow,$(corner)),SS,FF)_$(file) flat-timing $(handoff_flat)/$(corner)/$(file)))

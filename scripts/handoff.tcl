@@ -146,35 +146,45 @@ if {$command eq "check"} {
 # Constraints of each mode
 # =============================================================================
 
-# Each mode's file selects the mode as sign-off does and then holds the
-# level's SDC files that the mode lists
+# The written constraints of each mode (sdc_export.mk) stand in the table of
+# files. Every mode of the level's sign-off configuration must have exactly
+# one row there, taken from the export's folder, and no other mode may have
+# one.
 if {$command eq "modes"} {
     lassign $args level toml dir rows
     set modes [toml_tables $toml mode]
     if {![llength $modes]} {
         fail "$toml names no mode"
     }
-    file mkdir $dir
+    set names {}
     foreach mode $modes {
-        if {![dict exists $mode name] || ![dict exists $mode sdc]} {
-            fail "a mode of $toml has no name or no sdc"
+        if {![dict exists $mode name]} {
+            fail "a mode of $toml has no name"
         }
-        set name [dict get $mode name]
-        set file $dir/${level}_$name.sdc
-        set channel [open $file w]
-        puts $channel "# $level, mode $name, from [join [dict get $mode sdc] {, }]"
-        puts $channel "set ::env(SIGNOFF_MODE) $name"
-        foreach sdc [dict get $mode sdc] {
-            if {![file readable $sdc]} {
-                fail "$toml lists $sdc for mode $name, which is missing"
-            }
-            puts $channel ""
-            puts -nonewline $channel [read_file $sdc]
-        }
-        close $channel
-        add_row $rows sdc/[file tail $file] handoff $file
+        lappend names [dict get $mode name]
     }
-    puts "handoff: $level modes [join [lmap mode $modes { dict get $mode name }] {, }]"
+    set listed {}
+    foreach line [split [string trim [read_file $rows]] \n] {
+        lassign $line name target source
+        if {[regexp "^sdc/${level}_(.+)\\.sdc\$" $name -> mode] && $mode ne "views"} {
+            dict lappend listed $mode $source
+        }
+    }
+    foreach name $names {
+        if {![dict exists $listed $name]} {
+            fail "the table of files has no written constraints of $level in mode $name"
+        }
+        set wanted [file normalize $dir/${level}_$name.sdc]
+        if {[dict get $listed $name] ne [list $wanted]} {
+            fail "sdc/${level}_$name.sdc is listed from [join [dict get $listed $name] {, }], not from $wanted"
+        }
+    }
+    foreach name [dict keys $listed] {
+        if {$name ni $names} {
+            fail "sdc/${level}_$name.sdc is listed, but $toml has no mode $name"
+        }
+    }
+    puts "handoff: $level modes [join $names {, }] listed from $dir"
     exit 0
 }
 
