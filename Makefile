@@ -252,7 +252,7 @@ early-brb_top: $(TOP_RESULTS)/3_place.def
 # checks. Each run and check goes on when another fails, and the target fails
 # at the end if any did. RECORD=--record renews runs/signoff.csv.
 SIGNOFF_LEVELS := brb_lane brb_frontend brb_top
-SIGNOFF_CHECKS := xcheck sram-model scan-shift flat-timing metrics pin-map handoff
+SIGNOFF_CHECKS := xcheck sram-model scan-shift flat-timing metrics pin-map handoff view-check
 SIGNOFF_VIEWS  := $(CURDIR)/$(BUILD)/%/views
 RECORD         ?=
 

@@ -96,8 +96,17 @@ against the RTL, and the early sign-off of every level. Other targets:
 | `make metrics`, `make pin-map` | Utilization, clock arrival and SLVT share of each level; the lane pin map |
 | `make scan-shift` | Shift simulation through every scan chain of the final netlists |
 | `make xcheck`, `make sram-model` | The project's own simulation checks |
-| `make handoff` | The views, netlists, parasitics, constraints, budgets, pin tables and flat timing summary for chip integration, with a manifest |
+| `make handoff` | The views, netlists, parasitics, constraints per mode as plain SDC, budgets, pin tables and flat timing summary for chip integration, with a manifest |
+| `make view-check`, `make sdc-export` | The top's Liberty views timed in a chip wrapper against the routed top; each level's written constraints read alone against the committed ones (each with a `-selftest` target that shows it failing on a damaged input) |
+| `make handoff-record` | Names in the hand-off manifest the commit that holds the record renewed by `RECORD=--record` |
 | `make images` | The layout pictures in `doc/images` |
+
+`make signoff` runs every step even when one fails, and exits with status 0
+only when every level's sign-off ends in SIGNOFF PASS or SIGNOFF OPEN and
+every project check passes. It exits with 1 when a level's sign-off fails or
+a project check fails, and a project check's miss that stands in
+`signoff/pending` still fails it, since only the sign-off command reads that
+list. The output names each failed step (`signoff: NAME failed`).
 
 Python's `model/gen_cases.py` writes the bench's vectors into `tests/cases`
 from the reference model, `model/brb_model.py`.
