@@ -36,9 +36,13 @@ export POST_CTS_TCL           = $(BACK_END_DIR)/clock_tree_post.tcl
 # Skew is bounded to keep the port registers within 30 ps of the mean. SLVT
 # buffers cut the insertion delay at SS from 385 ps (RVT) and 310 ps (LVT) to
 # 250 ps in the lane, and with it the derated clock paths that the input port
-# registers lose to hold at FF.
+# registers lose to hold at FF. A lane's leaf cluster once took in a
+# flip-flop 47 um from its buffer, whose clock pin then read 61.5 ps of slew
+# at TT against sign-off's 60 ps while the tree's own estimate was 37 ps, so
+# no leaf cluster spans more than 30 um.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 20
+                  -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 20 \
+                  -sink_clustering_max_diameter 30
 
 # Hold inside a partition reads up to 6 ps worse in flat timing than alone.
 # Routing took up to 17 ps of setup from the estimates after global routing
