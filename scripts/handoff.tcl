@@ -174,8 +174,10 @@ if {$command eq "modes"} {
         if {![dict exists $listed $name]} {
             fail "the table of files has no written constraints of $level in mode $name"
         }
+        # The build folder may be a link, so both sides are compared by their
+        # resolved paths
         set wanted [file normalize $dir/${level}_$name.sdc]
-        if {[dict get $listed $name] ne [list $wanted]} {
+        if {[lmap source [dict get $listed $name] { file normalize $source }] ne [list $wanted]} {
             fail "sdc/${level}_$name.sdc is listed from [join [dict get $listed $name] {, }], not from $wanted"
         }
     }
