@@ -18,7 +18,7 @@ extracted parasitics. Hold is the worst hold slack over the corners in ps,
 overflow the global router's and DRC the sign-off markers. Area is in um2 as
 the stage reported it: S2 and P1 include the lane's macros (15,449 um2), R1
 and later runs give the standard cells alone. ``runs/signoff.csv`` holds the
-main figures of the release, R5, F4 and T11, written by ``make signoff RECORD=--record``
+main figures of the release, R9, F8 and T15, written by ``make signoff RECORD=--record``
 (sign-off's ``--record``), against which later whole runs are compared.
 
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
@@ -69,6 +69,28 @@ F4   front end   release, whole sign-off      3       +3.8      \-        +12.1 
 T11  top         release, whole sign-off      3       +0.6      \-        +7.5   0         0    2,305
 L4   all         flat timing of T11           3       +2.7      \-        +12.4  \-        \-   \-
 M7   all         metrics, pin map, scan       3       \-        \-        \-     \-        \-   \-
+H1   all         readings of release 1.0      3       \-        \-        \-     \-        \-   \-
+F5   front end   routed, slack checks         3       +25.0     \-        +12.5  0         \-   \-
+R6   lane        routed, slack checks         3       +31.3     \-        +6.2   0         \-   \-
+T12  top         routed, slack and clocks     3       +22.6     \-        +10.0  0         \-   \-
+L5   all         flat timing of T12           3       +25.3     \-        +11.3  \-        \-   \-
+D1   top         incremental build, views     3       \-        \-        \-     \-        \-   \-
+V1   top         view check of release 1.0    3       \-        \-        \-     \-        \-   \-
+C1   all         constraints of release 1.0   3       \-        \-        \-     \-        \-   \-
+R7   lane        clean build, whole sign-off  3       +31.3     \-        +6.2   0         0    6,055
+F6   front end   clean build, whole sign-off  3       +25.0     \-        +12.5  0         0    3,945
+T13  top         clean build, whole sign-off  3       +22.6     \-        +10.0  0         0    2,335
+L6   all         flat timing of T13           3       +25.3     \-        +11.3  \-        \-   \-
+M8   all         metrics, pin map, scan       3       \-        \-        \-     \-        \-   \-
+R8   lane        routed, slack and clocks     3       +34.2     \-        +14.1  0         \-   \-
+F7   front end   routed, slack and clocks     3       +20.2     \-        +11.7  0         \-   \-
+T14  top         routed, slack and clocks     3       +23.0     \-        +9.4   0         \-   \-
+L7   all         flat timing of T14           3       +27.9     \-        +12.1  \-        \-   \-
+R9   lane        release, whole sign-off      3       +34.2     \-        +14.1  0         0    6,124
+F8   front end   release, whole sign-off      3       +20.2     \-        +11.7  0         0    3,924
+T15  top         release, whole sign-off      3       +23.0     \-        +9.4   0         0    2,376
+L8   all         flat timing of T15           3       +27.9     \-        +12.1  \-        \-   \-
+M9   all         metrics, pin map, scan       3       \-        \-        \-     \-        \-   \-
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
 
 2 Records
@@ -94,4 +116,9 @@ Record                      Runs
 ``mutants.rst``             M5: lane phases and output stalls
 ``closure.rst``             K1, T7 to T11, L3, L4: closure class by class
 ``release.rst``             R5, F4, T11, L4, M7: release 1.0
+``read_stream.rst``         H1, F5, R6, T12, L5: the read stream's margin
+``handoff.rst``             D1, V1, C1: hand-off views, constraints and stage order
+``release.rst``             R7, F6, T13, L6, M8: first build of release 1.1;
+                            R8, F7, T14, L7: trials; R9, F8, T15, L8, M9:
+                            release 1.1
 ==========================  =====================================================
