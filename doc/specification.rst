@@ -61,19 +61,22 @@ top-level logic is counted without its five partition instances.
 =============  ========  ===========  =======  =======
 Level          Estimate  Synthesized  Placed   Routed
 =============  ========  ===========  =======  =======
-Lane (each)    24,000    34,509       39,445   41,967
-Front end      20,000    17,080       19,864   23,642
-Top logic      10,000    9,280        11,701   18,003
-Unit           126,000   164,396      189,345  209,513
+Lane (each)    24,000    34,509       39,612   41,957
+Front end      20,000    17,080       19,861   23,302
+Top logic      10,000    9,284        12,225   15,522
+Unit           126,000   164,400      190,534  206,652
 =============  ========  ===========  =======  =======
 
-The synthesized counts are those of run S3, the synthesis of the frozen RTL,
-as sign-off recorded them for runs R3, F2 and T6. The placed and routed counts
-are those of R3, F2 and T6 after detailed placement and in the final database.
-Placement adds the buffers and resized cells of its timing repair, 14% in the
-lane. The routed count adds the clock trees and the hold buffers of global
-routing (872 in a lane, 670 in the front end and 3,325 at the top level,
-where every hop between partitions is held at FF).
+The synthesized counts are those that sign-off recorded for release 1.1
+(runs R9, F8 and T15), from the synthesis of the frozen RTL. The top's
+synthesis reads the partitions' timing views, so its count moves a little
+with each new pair of views, from 9,280 in run S3. The placed and routed
+counts are those of the same runs after detailed placement and in the final
+database. Placement adds the buffers and resized cells of its timing repair,
+15% in the lane. The routed count adds the clock trees and the hold buffers
+of the repairs after the tree and after global routing (2,296 in a lane,
+3,222 in the front end and 3,164 at the top level, where every hop between
+partitions is held at FF).
 
 1.2 Lane Size
 -------------
@@ -495,14 +498,52 @@ most 120 um apart through the north channel to above the partition's pin, and
 for lanes 0 and 2, whose pins are on the south edge, one M7 wire of about 296
 um over the lane to a buffer in the south channel, since no rows lie over a
 partition. Buffers beside each partition's pin then hold the partition back
-until its flip-flops' mean arrival, its pin arrival plus the mean of its own
-tree measured on its routed database, comes within one buffer before the
-top's mean at SS. The arrivals are estimated from the platform's extraction
-rules. A buffer's delay at FF is about 0.65 of its SS delay and a wire's
-0.92 to 0.96, so a branch with a long wire is relatively later at FF, and
-the arrivals agree at SS only. Every partition input that another partition
+while its flip-flops' mean arrival, its pin arrival plus the mean of its own
+tree measured on its routed database, lies before the top's mean at SS, and
+the buffer that makes it late comes out again. An early partition therefore
+ends within one buffer, about 20 ps at SS, before the top's mean. The
+arrivals are estimated from the platform's extraction rules. Buffers can
+only delay a partition, so one whose branch alone reaches its flip-flops
+after the top's mean stays late by that much. That is lane 0, whose branch
+runs three stages west through the north channel and then crosses the lane
+on M7: in release 1.0 (run T11) it came
+to +11.6 ps at SS on the estimates and +7.1 ps after routing, and in release
+1.1 (run T15), where the lane's own tree is 24 ps longer at SS, to
++18.9 and +15.1 ps. The balance thus holds every other partition within one
+buffer before the top's mean at SS on the estimates, and lane 0 after it.
+
+A buffer's delay at FF is about 0.65 of its SS delay and a wire's 0.92 to
+0.96, so a branch with a long wire is relatively later at FF, and the
+arrivals agree at SS only. Every partition input that another partition
 drives is held at least 65 ps after the receiver's mean arrival at FF, 15 ps
 over its budget, and every scan input 15 ps after it.
+
+The arrivals against the top's mean in release 1.1 are listed below, as the
+balance estimated them after the tree and as the routed layout gives them
+with the flow's extraction (run T15). Routed, lane 0 came out 3.8 ps earlier
+against the mean than estimated at SS, which is the estimate's error on its
+branch, and the others moved by 1.6 to 6.5 ps.
+
+==============  =========  ========  =========  ========
+Partition       SS         SS        FF         FF
+                estimate   routed    estimate   routed
+==============  =========  ========  =========  ========
+``u_frontend``  -8.0       -3.3      -1.9       +0.6
+``u_lane0``     +18.9      +15.1     +32.2      +28.3
+``u_lane1``     -7.4       -9.2      -4.9       -7.4
+``u_lane2``     -19.8      -26.3     +1.5       -4.5
+``u_lane3``     -16.8      -18.4     -9.3       -11.7
+==============  =========  ========  =========  ========
+
+A partition early at SS gives the paths into it that much less setup time and
+the paths out of it that much more, and a late one the reverse. Lane 0's
+15.1 ps at SS come out of its return bus to the gather, the longest hop,
+which flat timing still meets by 43.5 ps against its budget (run L8). At FF a
+late partition needs its hop inputs held that much longer, since the hop
+minimum counts from the receiver's mean, and the top buys the 28.3 ps of
+lane 0 with hold buffers on its hop inputs, which keep over 250 ps of setup
+margin at SS. The front end, 3.3 ps early at SS, takes that from the
+read stream's budget, which flat timing meets by 27.7 ps.
 
 A macro's clock pin is taken off the tree while the tree is built and then
 hung on a copy of the leaf buffer nearest to it, beside the flip-flops' leaf
@@ -510,25 +551,25 @@ nets. The flow stops if a macro pin lands more than 100 ps from the
 flip-flops' mean.
 
 The arrivals after routing, with the flow's extraction, are listed below
-(run T11). The top part runs from the ``clk`` port to the partition's pin,
+(run T15). The top part runs from the ``clk`` port to the partition's pin,
 and the partition part from its pin to the mean of its flip-flops.
 
 ===================  ======  =========  =======  ========  ======  =========  =======  ========
 Arrival (ps)         SS top  SS inside  SS mean  SS diff.  FF top  FF inside  FF mean  FF diff.
 ===================  ======  =========  =======  ========  ======  =========  =======  ========
-Top's flip-flops     413.7   \-         413.7    \-        281.1   \-         281.1    \-
-``u_frontend``       181.0   221.3      402.3    -11.3     126.8   150.3      277.1    -4.0
-``u_lane0``          196.0   224.8      420.8    +7.1      150.1   152.9      303.0    +21.9
-``u_lane1``          172.0   224.8      396.8    -16.9     114.6   152.9      267.5    -13.6
-``u_lane2``          177.0   224.8      401.8    -11.9     132.3   152.9      285.2    +4.1
-``u_lane3``          184.1   224.8      408.9    -4.8      124.7   152.9      277.6    -3.5
+Top's flip-flops     429.8   \-         429.8    \-        292.6   \-         292.6    \-
+``u_frontend``       163.2   263.3      426.5    -3.3      115.2   178.1      293.3    +0.6
+``u_lane0``          195.7   249.2      444.9    +15.1     150.0   170.9      320.9    +28.3
+``u_lane1``          171.4   249.2      420.6    -9.2      114.3   170.9      285.2    -7.4
+``u_lane2``          154.3   249.2      403.5    -26.3     117.2   170.9      288.1    -4.5
+``u_lane3``          162.2   249.2      411.4    -18.4     110.1   170.9      281.0    -11.7
 ===================  ======  =========  =======  ========  ======  =========  =======  ========
 
-The insertion delay that sign-off reports for the top, 421.7 ps at SS
-and 288.0 ps at FF with its own extraction (run T11), is the arrival at the top's own flip-flops
-through the top's tree alone. A partition's flip-flops reach about the same
-arrival through their branch, 43 to 47% of it at SS, and their own tree, the
-rest.
+The insertion delay that sign-off reports for the top, 442.5 ps at SS and
+303.9 ps at FF with its own extraction (run T15), is the arrival at the top's
+own flip-flops through the top's tree alone. A partition's flip-flops reach
+about the same arrival through their branch, 38 to 44% of it at SS, and
+their own tree, the rest.
 
 8 Memories
 ==========
