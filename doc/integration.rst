@@ -16,16 +16,16 @@ for a 1.0 GHz core clock. Setup is closed at the kit's slow corner (SS,
 30 ps of setup and 8 ps of hold uncertainty. Power and static IR drop are
 analysed at the typical corner (TT, 0.70 V, 25 C). The block holds two
 hardened partitions, the front end and four copies of the lane, with 48 SRAM
-macros between them, and top-level logic in the channels. It has 164,396
-standard cells after synthesis (run S3) and 206,566 after routing (runs
-R5, F4 and T11, the release). The chip sees only the ports of ``brb_top``.
+macros between them, and top-level logic in the channels. It has 164,400
+standard cells after synthesis and 206,652 after routing (runs R9, F8 and
+T15, release 1.1). The chip sees only the ports of ``brb_top``.
 
 Ports, registers and the behaviour at the ports are defined in the Interface
 Description. These notes give what the chip needs to place, clock, reset,
 test and power the block. In the release build the front end passed sign-off
-(run F4), and the lane (R5) and the top (T11) were open on one item, the
-lane's mutant check, which the top's levels check takes over. The miss of
-flat timing is given in section 5.2.
+(run F8), and the lane (R9) and the top (T15) were open on one item, the
+lane's mutant check, which the top's levels check takes over. Flat timing met
+every check (section 5.2).
 
 2 Outline, Pins and Layers
 ==========================
@@ -101,8 +101,9 @@ Clock        ``func`` mode                Test modes  Registers
 The clock trees start at the ``clk`` and ``reg_clk`` pins. The core tree
 balances the registers of the top level and of the partitions to a common
 mean arrival, within the spread listed below, and the port budgets of section
-5 count from that arrival, not from the pin. The chip must therefore clock the registers of the read agent and of
-the compositor that face the block one insertion delay after the block's
+5 count from that arrival, not from the pin. The chip must therefore clock
+the registers of the read agent and of the compositor that face the block
+one insertion delay after the block's
 ``clk`` pin, and the register-port host one insertion delay after the
 ``reg_clk`` pin.
 
@@ -110,16 +111,16 @@ The arrivals after each pin are listed below. The reference is the arrival
 that the block's constraints take as the clock of every port delay, that of
 the register nearest the mean as the timer computes it. The level metrics
 count each flip-flop midway between its early and its late arrival, which puts
-the mean some 7 to 8 ps earlier at both corners.
+the mean some 11 to 13 ps earlier at both corners.
 
 ================================================  ===================  ===================  ===
 Arrival after the pin (ps)                        SS                   FF                   Run
 ================================================  ===================  ===================  ===
-``clk``, reference of the port budgets            421.7                288.0                T11
-``clk``, mean of the top level's flip-flops       413.7                281.1                M7
-``clk``, mean of each partition's flip-flops      399.6 to 425.3       269.1 to 305.7       L4
-``reg_clk``, reference of the port budgets        69.1                 44.4                 T11
-``reg_clk``, mean of the flip-flops               68.1                 43.6                 M7
+``clk``, reference of the port budgets            442.5                303.9                T15
+``clk``, mean of the top level's flip-flops       429.8                292.6                M9
+``clk``, mean of each partition's flip-flops      403.5 to 444.9       281.0 to 320.9       T15
+``reg_clk``, reference of the port budgets        68.5                 45.0                 T15
+``reg_clk``, mean of the flip-flops               66.7                 43.5                 M9
 ================================================  ===================  ===================  ===
 
 3.3 Skew
@@ -128,9 +129,9 @@ Arrival after the pin (ps)                        SS                   FF       
 The port budgets assume that the block's port registers are clocked within 30
 ps of the reference (Budgets and Outline, section 4.2), and sign-off bounds
 them to 5% of the period, 50 ps on ``clk`` and 250 ps on ``reg_clk``. In run
-T11 they lie within 10.4 ps of the reference, the worst over the clocks and
-corners. The spread of all the top level's flip-flops is 34.1 ps at SS and
-27.5 ps at FF (run M7).
+T15 they lie within 16.5 ps of the reference, the worst over the clocks and
+corners. The spread of all the top level's flip-flops is 41.3 ps at SS and
+41.7 ps at FF (run M9).
 
 The budgets assume no skew between the reference and the chip's clock at the
 agent's and the compositor's registers. Any such skew comes out of the chip's
@@ -237,34 +238,31 @@ has a buffer inside the block.
 5.2 Margins
 -----------
 
-The worst slack that sign-off found on each group of ports in the ``func``
-mode is listed below, setup at SS and hold at FF (run T11), taken from the worst path to each
-endpoint that sign-off listed. Sign-off times the
-partitions here by their Liberty views.
+The worst slack of each group of ports in the ``func`` mode is listed below,
+setup at SS and hold at FF. It is the view check's timing of the routed top
+with sign-off's parasitics, every port timed (run T15, section 11.5), which
+times the partitions by their Liberty views as sign-off does.
 
 =========================================  ===============  ===============
 Ports                                      Setup, SS (ps)   Hold, FF (ps)
 =========================================  ===============  ===============
-``s_axis_*`` inputs                        +0.6             +14.3
-``s_axis_tready``                          +90.8            +89.4
-``m_axis_tready``                          +63.0            +23.1
-``m_axis_*`` outputs                       +288.3           +58.4
-``reg_*`` inputs                           over +2,500      +14.1
-``reg_ack``, ``reg_rdata``                 over +2,500      +78.6
-``scan_in``                                +43.7            +10.9
-``scan_out``                               +154.5           +102.5
+``s_axis_*`` inputs                        +22.8            +9.3
+``s_axis_tready``                          +68.9            +42.8
+``m_axis_tready``                          +81.0            +18.1
+``m_axis_*`` outputs                       +263.8           +30.4
+``reg_*`` inputs                           over +2,500      +16.0
+``reg_ack``, ``reg_rdata``                 over +2,500      +75.5
+``scan_in[22:0]``                          +40.0            +39.7
+``scan_out[22:0]``                         +77.6            +56.4
 =========================================  ===============  ===============
 
-Flat timing of the whole unit (run L4), with every netlist and one SPEF of
+Flat timing of the whole unit (run L8), with every netlist and one SPEF of
 the flat design joined from the levels' extractions, met setup at SS by
-+2.7 ps, on the same read-stream inputs, and hold at FF by +12.4 ps. Every
-partition port path met the budget that its partition closed to, but 19
-read-stream inputs of the front end, which arrive up to 8.0 ps after its
-700 ps budget at SS. That miss lies inside the block, between the top's
-share of the cycle and the front end's, and stands in the block's list of
-open items. The chain ports' budgets are split between the tester, the top
-level and the partitions as the Budgets and Outline document gives in its
-section 4.5.
++27.9 ps and hold at FF by +12.1 ps. Every partition port path met the
+budget that its partition closed to, at both corners. The read stream reaches
+the front end 27.7 ps or more before its 700 ps budget at SS. The chain
+ports' budgets are split between the tester, the top level and the
+partitions as the Budgets and Outline document gives in its section 4.5.
 
 6 Register Port
 ===============
@@ -297,7 +295,7 @@ before, and the read stream has one ``s_axis_tready`` for all four lanes, so a
 beat for a lane that is not ready stalls the whole stream. With the lanes
 served in turn, one beat each (``s_axis_tdest`` 0, 1, 2, 3, 0, ...), the unit
 delivers 1.189 output pixels a clock and takes 7,751 cycles a tile (runs B2
-and T11). Any other order is processed correctly, at a lower rate.
+and T15). Any other order is processed correctly, at a lower rate.
 
 A tile cut by a core reset is lost, and the agent sends it again from its
 first beat (Interface Description, section 2.3). On the output stream, beats
@@ -331,7 +329,7 @@ The block has 24 scan chains, each with its own ``scan_in`` and ``scan_out``
 bit. Every flip-flop is on a chain but the twelve at the top level that belong
 to the synchronizers and the two stream enables. The chains are listed
 below with the lengths that the scan shift simulation measured on the routed
-netlists (run M7). A chain marked inverted delivers the complement of its
+netlists (run M9). A chain marked inverted delivers the complement of its
 input at ``scan_out``, because the kit's scan flip-flop has only an inverted
 output.
 
@@ -388,20 +386,20 @@ measured at TT in the sustained workload are listed below.
 =========  =====  ====================  ====================  ===
 Level      Share  VDD                   VSS                   Run
 =========  =====  ====================  ====================  ===
-Top        1.5%   1.21%, 8.48 mV        1.29%, 9.05 mV        T11
-Lane       1.0%   0.68%, 4.77 mV        0.62%, 4.37 mV        R5
-Front end  1.0%   0.44%, 3.09 mV        0.41%, 2.84 mV        F4
+Top        1.5%   1.22%, 8.52 mV        1.30%, 9.08 mV        T15
+Lane       1.0%   0.69%, 4.85 mV        0.62%, 4.32 mV        R9
+Front end  1.0%   0.44%, 3.09 mV        0.41%, 2.84 mV        F8
 =========  =====  ====================  ====================  ===
 
-The drop from a bump to a lane's cells is therefore at most 1.21% + 0.68% =
-1.89% of the supply on VDD and 1.29% + 0.62% = 1.91% on VSS.
+The drop from a bump to a lane's cells is therefore at most 1.22% + 0.69% =
+1.91% of the supply on VDD and 1.30% + 0.62% = 1.92% on VSS.
 
 9.3 Power
 ---------
 
-The block draws 260.7 mW at TT in the sustained workload (run T11), of
-which 225.4 mW are the four lanes (56.4 mW each, run R5), 30.7 mW
-the front end (run F4) and 4.6 mW the top level's own logic. The macros'
+The block draws 262.0 mW at TT in the sustained workload (run T15), of
+which 226.3 mW are the four lanes (56.6 mW each, run R9), 30.9 mW
+the front end (run F8) and 4.7 mW the top level's own logic. The macros'
 share is listed below. Sign-off counts each macro with the power that its
 Liberty view gives in the workload, plus the power that the specification adds
 for it.
@@ -497,14 +495,20 @@ Column        Contents
 ``file``      Path in the hand-off folder
 ``target``    Make target that wrote the file, or ``none`` for a committed file
 ``commit``    Commit of the checkout that ran the hand-off, followed by
-              ``+modified`` when tracked files differed from it
+              ``+modified`` when tracked files other than the record of
+              figures differed from it
 ``date``      Time at which the source file was written, in UTC
 ``sha256``    Hash of the file
 ``source``    Path that the file was copied from, with links resolved
 ============  =================================================================
 
-Nothing else names a run, so the commit and the dates together identify it.
-The build records no commit of its own. A file's date tells whether it
+The last line names the record of figures, ``runs/signoff.csv``, with the
+target ``record``: its hash, and in the commit column the commit that holds
+that content, or ``uncommitted``. A build run with ``RECORD=--record`` renews
+the record in the checkout before the hand-off, so the record of a release is
+committed after it, and ``make handoff-record`` then writes that line again
+with the commit. Nothing else names a run, so the commit and the dates
+together identify it. The build records no commit of its own. A file's date tells whether it
 was written in the build or by the hand-off, and the check against
 sign-off's report ties the build's files to the signed-off run.
 
@@ -630,8 +634,8 @@ with sign-off's parasitics in the release build, are listed below.
 ===========  ==============  ==============  ==============  ==============
 Clock        SS early (ps)   SS late (ps)    FF early (ps)   FF late (ps)
 ===========  ==============  ==============  ==============  ==============
-``clk``      391.3           451.9           268.8           307.3
-``reg_clk``  64.1            74.1            41.6            47.6
+``clk``      411.3           473.8           283.4           324.5
+``reg_clk``  63.2            74.4            41.2            47.9
 ===========  ==============  ==============  ==============  ==============
 
 11.5 View Check
@@ -658,35 +662,36 @@ target reads the build in ``BUILD`` and remakes nothing.
 ``make view-check-selftest`` runs it on a copy of the slow view with one arc
 scaled (``tests/damage_view.tcl``) and fails unless the check fails.
 
-The check on the release build (commit a23d1c7, the views rewritten as above)
-passed. Its figures are listed below, each the worst of its group.
+The check on the build of release 1.1 (commit bb28074, run T15) passed at
+457 ports at both corners. Its figures are listed below, each the worst of
+its group.
 
 =====================  ============  ============  ============  ============
 Ports                  Setup SS,     Setup SS,     Hold FF,      Hold FF,
                        top (ps)      wrapper (ps)  top (ps)      wrapper (ps)
 =====================  ============  ============  ============  ============
-``s_axis_*`` inputs    +0.8          +0.9          +15.1         +14.9
-``s_axis_tready``      +30.1         +29.2         +53.3         +49.9
-``m_axis_tready``      +62.7         +62.8         +23.8         +23.6
-``m_axis_*`` outputs   +251.5        +226.6        +36.3         +19.1
-``reg_*`` inputs       +2,607.3      +2,607.3      +13.8         +13.8
-``reg_ack``,           +2,503.4      +2,498.9      +76.2         +72.6
+``s_axis_*`` inputs    +22.8         +22.8         +9.3          +9.2
+``s_axis_tready``      +68.9         +68.2         +42.8         +41.0
+``m_axis_tready``      +81.0         +81.1         +18.1         +18.0
+``m_axis_*`` outputs   +263.8        +240.4        +30.4         +13.9
+``reg_*`` inputs       +2,552.9      +2,552.9      +16.0         +15.8
+``reg_ack``,           +2,518.1      +2,512.6      +75.5         +73.1
 ``reg_rdata``
-``scan_in[22:0]``      +43.8         +41.5         +11.7         +12.3
-``scan_out[22:0]``     +93.3         +92.8         +63.3         +63.3
-``scan_in[23]``        +2,361.0      +2,359.4      +268.1        +269.3
-``scan_out[23]``       +1,991.3      +1,982.7      +475.1        +472.7
-``rst_n``,             +346.3        +563.5        none          none
+``scan_in[22:0]``      +40.0         +39.7         +39.7         +39.7
+``scan_out[22:0]``     +77.6         +77.4         +56.4         +56.2
+``scan_in[23]``        +2,281.2      +2,273.3      +297.7        +303.2
+``scan_out[23]``       +1,879.5      +1,874.3      +498.2        +492.8
+``rst_n``,             +338.2        +450.0        none          none
 ``reg_rst_n``
 =====================  ============  ============  ============  ============
 
-The ``m_axis`` outputs lose up to 39.1 ps at SS and 21.9 ps at FF in the
+The ``m_axis`` outputs lose up to 25.4 ps at SS and 16.5 ps at FF in the
 wrapper, which is the top's credit for the clock path that the output
 registers share with the reference register. The views of release 1.0
-failed the same check at 728 port checks. Besides the reset arcs, they were
-written from the layout flow's extraction and in its mode, and the read
-stream's inputs came out 11 ps too pessimistic for setup at SS and 11 ps too
-optimistic for hold at FF against sign-off.
+failed the same check on release 1.0's build at 728 port checks (run V1).
+Besides the reset arcs, they were written from the layout flow's extraction
+and in its mode, and the read stream's inputs came out 11 ps too pessimistic
+for setup at SS and 11 ps too optimistic for hold at FF against sign-off.
 
 11.6 Budgets and Pin Maps
 -------------------------
