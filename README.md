@@ -6,13 +6,14 @@ validity weight and a blur radius from its depth, fills the background behind
 an in-focus subject with a pull-push pyramid, blurs it by blending two pyramid
 levels and returns the 48 x 48 core of each tile on a 128-bit AXI4-Stream. It
 is implemented on ASAP7 for 1.0 GHz as a top level, one front-end partition and
-four copies of a lane partition, with 48 SRAM macros. Release 1.0 was built
-from commit a23d1c7 by one `make signoff` from a clean checkout. The front end
+four copies of a lane partition, with 48 SRAM macros. Release 1.1 was built
+from commit bb28074 by one `make signoff` from a clean checkout. The front end
 is signed off (SIGNOFF PASS). The lane is not signed off on one item alone,
 its mutant check (25 of 30 caught against 26), and the top is not signed off
 on that item alone, through its levels check, which takes the lane's verdict.
-Flat timing misses the front end's read-stream budget by up to 8.0 ps at
-SS. Both items stand in `signoff/pending` and in the release section below.
+That item stands in `signoff/pending` and in the release section below. Flat
+timing meets setup and hold at both corners, and every partition port path
+meets the budget that its partition closed to.
 
 <img src="doc/images/brb_top.png" width="600" alt="Top level, routed">
 
@@ -30,47 +31,56 @@ utilization.
 ## Targets and Results
 
 The targets of the specification are listed below against what the release
-build measured (commit a23d1c7; runs R5, F4, T11, L4 and M7 of `runs/`).
+build measured (commit bb28074; runs R9, F8, T15, L8 and M9 of `runs/`).
 Slack is the worst over the `func`, `shift` and `capture` modes.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0 ps or better | lane +49.7 ps, front end +3.8 ps, top +0.6 ps | R5, F4, T11 |
-| Hold at FF | 0 ps or better | lane +11.6 ps, front end +12.1 ps, top +7.5 ps | R5, F4, T11 |
-| Flat timing, every netlist and joined SPEF | setup at SS and hold at FF met | setup +2.7 ps at SS, hold +12.4 ps at FF | L4 |
-| Partition port paths, flat | within the partitions' budgets | every path met at FF; at SS all but 19 read-stream inputs of the front end, up to 8.0 ps over its 700 ps budget | L4 |
-| Outline | 2:1, 52% starting utilization, channels at most 12 um | 613.44 x 306.72 um; lane 52.0%, front end 52.0%; channels 6.0 to 10.8 um | S3, M7 |
-| Static IR drop | top 1.5%, each partition 1.0% | top 1.29%, lane 0.68%, front end 0.44% | T11, R5, F4 |
-| SLVT share | at most 35% of cells | unit 16.4% of 206,566 cells (lane 18.0%, front end 11.7%, top 5.3%) | M7 |
-| Lane pin map | one map for four placements, no feedthrough | 548 pins traced, 0 faults, 0 feedthroughs | M7 |
-| Output rate, sustained workload | at least 1.15 pixels a clock | 1.189 (7,751 cycles a tile) | R5 |
-| Bench on RTL and netlists | every run passes | every bench item at every level; gate-level 24 of 24 at every level | R5, F4, T11 |
-| Coverage of the RTL | 90% of lines and branches | top 99.0% and 97.6%, lane 98.4% and 96.5%, front end 100% and 100% | T11, R5, F4 |
-| Mutants, all and control | 26 of 30 and 14 of 20 | top 27 and 17, front end 27 and 19, lane 25 and 15 | T11, F4, R5 |
-| Router violations, DRC, LVS | none | 0, 0 and pass at every level | R5, F4, T11 |
-| Scan shift through every chain | all 24 chains | 24 of 24 at the top, 4 of 4 in each partition | M7 |
-| Cells, synthesized | planned from the frozen RTL | lane 34,509, front end 17,080, top 9,278 | R5, F4, T11 |
+| Core clock, setup at SS | 0 ps or better | lane +34.2 ps, front end +20.2 ps, top +23.0 ps | R9, F8, T15 |
+| Hold at FF | 0 ps or better | lane +14.1 ps, front end +11.7 ps, top +9.4 ps | R9, F8, T15 |
+| Flat timing, every netlist and joined SPEF | setup at SS and hold at FF met | setup +27.9 ps at SS, hold +12.1 ps at FF | L8 |
+| Partition port paths, flat | within the partitions' budgets | every path met at both corners; the read stream 27.7 ps or more within the front end's 700 ps budget at SS | L8 |
+| Outline | 2:1, 52% starting utilization, channels at most 12 um | 613.44 x 306.72 um; lane 52.0%, front end 52.0%; channels 6.0 to 10.8 um | S3, M9 |
+| Static IR drop | top 1.5%, each partition 1.0% | top 1.30%, lane 0.69%, front end 0.44% | T15, R9, F8 |
+| SLVT share | at most 35% of cells | unit 15.1% of 206,652 cells (lane 16.3%, front end 12.2%, top 6.3%) | M9 |
+| Lane pin map | one map for four placements, no feedthrough | 548 pins traced, 0 faults, 0 feedthroughs | M9 |
+| Output rate, sustained workload | at least 1.15 pixels a clock | 1.189 (7,751 cycles a tile) | R9 |
+| Bench on RTL and netlists | every run passes | every bench item at every level; gate-level 24 of 24 at every level | R9, F8, T15 |
+| Coverage of the RTL | 90% of lines and branches | top 99.0% and 97.6%, lane 98.4% and 96.5%, front end 100% and 100% | T15, R9, F8 |
+| Mutants, all and control | 26 of 30 and 14 of 20 | top 27 and 17, front end 27 and 19, lane 25 and 15 | T15, F8, R9 |
+| Router violations, DRC, LVS | none | 0, 0 and pass at every level | R9, F8, T15 |
+| Scan shift through every chain | all 24 chains | 24 of 24 at the top, 4 of 4 in each partition | M9 |
+| Cells, synthesized | planned from the frozen RTL | lane 34,509, front end 17,080, top 9,284 | R9, F8, T15 |
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the build of commit a23d1c7, run by `make signoff RECORD=--record`
-from a fresh clone with an empty build folder. Its record is
-`runs/release.rst`, its sign-off figures are in `runs/signoff.csv`, and
-`make handoff` collected the views that chip integration receives from it
-(`doc/integration.rst`, section 11).
+Release 1.1 is the build of commit bb28074, run by `make signoff RECORD=--record`
+from a fresh clone with an empty build folder, which exited with status 0. Its
+record is `runs/release.rst`, its sign-off figures are in `runs/signoff.csv`,
+and `make handoff` collected the views that chip integration receives from it
+(`doc/integration.rst`, section 11), with a manifest that names commit
+bb28074.
+
+Against release 1.0, the read stream's margin was recovered at its causes
+(`runs/read_stream.rst`): the front end's setup went from +3.8 to +20.2 ps,
+the top's from +0.6 to +23.0 ps and flat setup from +2.7 to +27.9 ps, and no
+read-stream input of the front end misses its budget. The top's own Liberty
+views carry the constraints' exceptions and are checked in a chip-level
+wrapper, the constraints of every level and mode are handed over as plain SDC,
+and an incremental build rebuilds the top on new partition views
+(`runs/handoff.rst`).
 
 Signed off: the front end (SIGNOFF PASS, 28 checks). The lane passes 27 of
 its 28 checks and the top 28 of its checks. The project's own checks
 passed: the scan shift through all 24 chains, the four-state check, the
-macro model check, the level metrics, the lane pin map and the hand-off,
-while flat timing found the misses below.
+macro model check, flat timing, the level metrics, the lane pin map, the
+hand-off and the view check.
 
-Open, each in `signoff/pending` with its figure and cause:
+Open, in `signoff/pending` with its figure and cause:
 
 | Item | Figure | Cause |
 |---|---|---|
 | Lane mutants (and the top's levels check through it) | 25 of 30 caught, against 26 | Five survivors that change no output at three pyramid levels by the analysis of the mutants record, after three attempts (runs M2b, M3, M5); not proved |
-| Flat read-stream budget of the front end | 19 inputs up to 8.0 ps over the 700 ps budget at SS | The top's 50 ps share of the cycle holds its port buffer and the front end's clock, which the balance leaves up to one pad before the top's mean; the flat path itself meets setup (+2.7 ps) |
 
 ## Using the Repository
 
@@ -103,10 +113,11 @@ against the RTL, and the early sign-off of every level. Other targets:
 
 `make signoff` runs every step even when one fails, and exits with status 0
 only when every level's sign-off ends in SIGNOFF PASS or SIGNOFF OPEN and
-every project check passes. It exits with 1 when a level's sign-off fails or
-a project check fails, and a project check's miss that stands in
-`signoff/pending` still fails it, since only the sign-off command reads that
-list. The output names each failed step (`signoff: NAME failed`).
+every project check passes. When a level's sign-off fails or a project check
+fails, make reports `Error 1` for the target and exits with status 2. A
+project check's miss that stands in `signoff/pending` still fails it, since
+only the sign-off command reads that list. The output names each failed step
+(`signoff: NAME failed`).
 
 Python's `model/gen_cases.py` writes the bench's vectors into `tests/cases`
 from the reference model, `model/brb_model.py`.
