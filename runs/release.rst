@@ -235,7 +235,11 @@ against 277.9 ps. The nine written constraint files matched the committed
 constraints at every port (``sdc/<level>_check.txt``), and each of the top's
 three views had 132 reset arcs to the register port removed. The manifest's
 record line read ``uncommitted`` at the end of the build, since the renewed
-record is committed after it.
+record is committed after it. Once it was committed (520784c),
+``make handoff-record`` wrote the line again with that commit and the same
+hash of the record::
+
+   runs/signoff.csv,record,520784c5332d3bfda56136f34aa24132ecbb28e9,...,e7e250916b2918da8cb32cee7be698f4cebe2cab666c76fc31aa052edae36bd8,...
 
 Not run in this build: the self-tests of the view check and of the
 constraint export (``make view-check-selftest``, ``make sdc-export-selftest``),
