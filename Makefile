@@ -8,6 +8,7 @@ LEVELS  := brb_lane brb_frontend
 
 include tools/tools.mk
 include flow/brb_top/top.mk
+include flow/brb_top_eco/eco.mk
 include scripts/checks.mk
 include scripts/metrics.mk
 include scripts/flat_timing.mk
@@ -238,6 +239,13 @@ function-brb_top:
 $(addprefix function-,$(LEVELS)): function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function
 
+# The ECO's patched copy with the bench of release 1.2
+FUNCTION_CHECKS_ECO := lock,design,bench
+
+.PHONY: function-eco
+function-eco: eco-sources
+	signoff run signoff/brb_top_eco.toml --only $(FUNCTION_CHECKS_ECO) --out $(BUILD)/signoff/brb_top_eco.function
+
 # The placed top of CI has the stand-in views
 early-brb_top: $(TOP_RESULTS)/3_place.def
 	signoff run signoff/brb_top.toml --early $< \
@@ -247,18 +255,21 @@ early-brb_top: $(TOP_RESULTS)/3_place.def
 # Sign-off
 # =============================================================================
 
-# Every level from its sources to GDS, the partitions' views, a whole sign-off
-# run of each level (partitions first, then the top) and the project's own
-# checks. Each run and check goes on when another fails, and the target fails
+# Every level from its sources to GDS, the partitions' views, the top's ECO
+# on the routed top, a whole sign-off run of each level (partitions first,
+# then the top and its ECO) and the project's own checks. Each run and check goes on when another fails, and the target fails
 # at the end if any did. RECORD=--record renews runs/signoff.csv.
-SIGNOFF_LEVELS := brb_lane brb_frontend brb_top
-SIGNOFF_CHECKS := xcheck sram-model scan-shift flat-timing metrics pin-map handoff view-check
+SIGNOFF_LEVELS := brb_lane brb_frontend brb_top brb_top_eco
+SIGNOFF_CHECKS := xcheck sram-model scan-shift scan-shift-eco flat-timing flat-timing-eco metrics pin-map \
+                  eco-assembly handoff view-check
 SIGNOFF_VIEWS  := $(CURDIR)/$(BUILD)/%/views
 RECORD         ?=
 
 .PHONY: signoff signoff-layouts
 signoff-layouts: gds-brb_lane gds-brb_frontend views-brb_lane views-brb_frontend
 	$(MAKE) --no-print-directory gds-brb_top route-timing-brb_top PARTITION_VIEWS=$(SIGNOFF_VIEWS)
+	$(MAKE) --no-print-directory eco-sources
+	$(MAKE) --no-print-directory gds-eco route-timing-eco PARTITION_VIEWS=$(SIGNOFF_VIEWS)
 
 signoff: signoff-layouts
 	@status=0; \
@@ -300,7 +311,7 @@ images: $(brb_lane_results)/6_final.gds $(brb_frontend_results)/6_final.gds $(TO
 # The test command of the README
 .PHONY: ci
 ci:
-	$(MAKE) --no-print-directory function
+	$(MAKE) --no-print-directory function function-eco
 	$(MAKE) --no-print-directory xcheck sram-model
 	$(MAKE) --no-print-directory ci-lane
 	$(MAKE) --no-print-directory scan-shift-brb_lane scan-shift-selftest

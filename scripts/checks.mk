@@ -38,10 +38,12 @@ SCAN_DIR    := $(BUILD)/scan
 SCAN_LEVELS := brb_lane brb_frontend brb_top
 SCAN_RUN    := SIMULATE_GATES=$(SIMULATE_GATES)
 
-# The newest stitched layout of level $1, routed or placed
+# The newest stitched layout of level $1, routed or placed, unless
+# SCAN_LAYOUT_$1 names another, such as an ECO's
 scan_layouts = $(wildcard $(addprefix $(BUILD)/$1/results/asap7/$1/base/, \
                  6_final.odb 3_6_place_repair_timing.odb 3_place.odb))
-scan_layout  = $(if $(call scan_layouts,$1),$(firstword $(shell ls -t $(call scan_layouts,$1))))
+scan_layout  = $(strip $(if $(SCAN_LAYOUT_$1),$(SCAN_LAYOUT_$1),\
+                 $(if $(call scan_layouts,$1),$(firstword $(shell ls -t $(call scan_layouts,$1))))))
 
 # The netlist and the traced chains of level $1, in $(SCAN_DIR)/$1. The second
 # WORK_HOME keeps the flow's log of this step out of the level's own folder.

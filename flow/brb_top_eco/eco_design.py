@@ -1,0 +1,55 @@
+#!/usr/bin/env python3
+# -----------------------------------------------------------------------------
+# eco_design.py  Design description of the patched copy
+# -----------------------------------------------------------------------------
+"""Write the design description of the ECO from the released one.
+
+Each file that the patched copy holds replaces the released file of the same
+path, and the bench runs that the patch adds follow the released runs.
+"""
+
+import argparse
+import json
+import os
+import sys
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument("--design", required=True, help="released design description")
+    parser.add_argument("--sources", required=True, help="folder of the patched copy")
+    parser.add_argument("--runs", required=True, help="bench runs that the patch adds, one a line")
+    parser.add_argument("--flow-config", required=True, help="flow settings of the ECO")
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    design = json.load(open(arguments.design))
+
+    def patched(path):
+        copy = os.path.join(arguments.sources, path)
+        return copy if os.path.exists(copy) else path
+
+    replaced = 0
+    for section in (design, design["bench"]):
+        for index, path in enumerate(section["files"]):
+            section["files"][index] = patched(path)
+            replaced += section["files"][index] != path
+    if replaced == 0:
+        sys.exit("eco_design: the patched copy replaces no file of the design")
+
+    design["flow"]["config"] = arguments.flow_config
+
+    runs = [line.strip() for line in open(arguments.runs)
+            if line.strip() and not line.startswith("#")]
+    if not runs:
+        sys.exit(f"eco_design: {arguments.runs} lists no bench run")
+    design["bench"]["plusargs"].extend(runs)
+
+    with open(arguments.out, "w") as out:
+        json.dump(design, out, indent=2)
+        out.write("\n")
+    print(f"eco_design: {replaced} files from {arguments.sources}, {len(runs)} bench runs added")
+
+
+if __name__ == "__main__":
+    main()
