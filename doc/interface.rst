@@ -155,8 +155,11 @@ host samples ``reg_ack`` and ``reg_rdata`` on rising edges of ``reg_clk``.
 
 ``reg_rdata`` is 0 whenever ``reg_ack`` is 0. An access takes about six
 ``reg_clk`` cycles from request to acknowledge at the nominal clock rates. A
-write has taken effect in the ``clk`` domain before ``reg_ack`` rises. A
-register access never stalls or disturbs the streams.
+write has taken effect in the ``clk`` domain before ``reg_ack`` rises. Reads
+and writes take the same path, so two requests raised at the same point of
+the ``reg_clk`` cycle, with the same phase of ``clk``, are performed in the
+same ``clk`` cycle after the request, whether they read or write. A register
+access never stalls or disturbs the streams.
 
 2.6 Test Port
 -------------
@@ -191,7 +194,12 @@ Address  Name               Access   Reset       Fields
 0x18     ``STATUS``         RO, W1C  0x00000000  [3:0] framing error of lanes 0 to 3, sticky, write 1 to
                                                  clear; [7:4] lanes 0 to 3 busy (filling or blending), read
                                                  only
+0x1C     ``FRAME_ERRORS``   RO, W1C  0x00000000  From release 1.2. [8k+7:8k] framing errors of lane k (k = 0
+                                                 to 3) since the count was cleared, stopping at 255; a write
+                                                 of 1 to bit k clears lane k's count
 =======  =================  =======  ==========  ============================================================
+
+In releases 1.0 and 1.1, 0x1C is not listed and reads 0.
 
 3.2 When Settings Take Effect
 -----------------------------
@@ -219,6 +227,19 @@ same cycle, the bit stays set. A read returns the value before any update in
 the cycle of the read. The busy bits show the lane's phase as it is, and are
 not sticky.
 
+3.4 Framing Error Counts
+------------------------
+
+From release 1.2, ``FRAME_ERRORS`` counts the framing errors of each lane,
+the same events that set the lane's bit of ``STATUS``. Each framing error adds
+1 to its lane's count in the cycle in which it sets the status bit. A count
+stops at 255 and stays there until it is cleared. A write with bit k of
+``reg_wdata`` at 1 clears the count of lane k, and the other bits of the write
+are ignored. If a clear and a new error of that lane fall in the same cycle,
+the count is 1. A read returns the value before any update in the cycle of the
+read. ``STATUS`` and ``FRAME_ERRORS`` are cleared apart: a write to one leaves
+the other as it is.
+
 4 Resets
 ========
 
@@ -235,7 +256,8 @@ A core reset alone:
 - drops every tile in flight, in the front end, the lanes and the gather,
 - holds ``s_axis_tready`` and ``m_axis_tvalid`` at 0 while it lasts, and
   discards a beat that was offered on the output stream but not taken,
-- sets every register of section 3 to its reset value,
+- sets every register of section 3 to its reset value, the framing error
+  counts of ``FRAME_ERRORS`` too,
 - holds ``reg_ack`` at 0 while it lasts, as seen in the ``reg_clk`` domain.
 
 A register access that was pending when the core reset came is handled by
@@ -247,7 +269,8 @@ the rules of section 4.3.
 ``reg_rst_n`` is asserted asynchronously and released synchronously to
 ``reg_clk``. A register-port reset alone clears the handshake: ``reg_ack`` and
 ``reg_rdata`` go to 0 and stay there while it lasts. It keeps the
-configuration and status registers and does not disturb the streams. An access
+configuration and status registers and, from release 1.2, the framing error
+counts, and does not disturb the streams. An access
 that had been requested but not acknowledged when the reset came may or may
 not have been performed, so the host must repeat it. After the reset ends, the
 host raises ``reg_req`` only when ``reg_ack`` is 0.
