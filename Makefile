@@ -289,20 +289,25 @@ signoff: signoff-layouts
 # The pictures in doc/images are drawn from each level's final GDS: the die
 # and its pins, the partitions, the macros with their LEF outlines, the
 # level's own logic cells and its signal routes on the layers that --routes
-# names (M6 and M7 at the top, M6 in a partition)
+# names (M6 and M7 at the top, M6 in a partition). The ECO's picture shows the
+# north channel of its top, with the cells that the ECO added in green.
 IMAGE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_OPTIONS := --macro-lef $(IMAGE_LEF_DIR)/fakeram_256x128.lef \
                  --macro-lef $(IMAGE_LEF_DIR)/fakeregfile_128x64.lef \
                  --partitions brb_lane,brb_frontend --pins 40,50
 
 .PHONY: images
-images: $(brb_lane_results)/6_final.gds $(brb_frontend_results)/6_final.gds $(TOP_RESULTS)/6_final.gds
+images: $(brb_lane_results)/6_final.gds $(brb_frontend_results)/6_final.gds $(TOP_RESULTS)/6_final.gds \
+        $(ECO_RESULTS)/6_final.gds
 	$(PYTHON_EXE) scripts/layout_image.py --gds $(TOP_RESULTS)/6_final.gds $(IMAGE_OPTIONS) \
 	  --routes 60,70 --png doc/images/brb_top.png --width 1200
 	$(PYTHON_EXE) scripts/layout_image.py --gds $(brb_lane_results)/6_final.gds $(IMAGE_OPTIONS) \
 	  --routes 60 --png doc/images/brb_lane.png --width 500
 	$(PYTHON_EXE) scripts/layout_image.py --gds $(brb_frontend_results)/6_final.gds $(IMAGE_OPTIONS) \
 	  --routes 60 --png doc/images/brb_frontend.png --width 110
+	$(PYTHON_EXE) scripts/layout_image.py --gds $(ECO_RESULTS)/6_final.gds $(IMAGE_OPTIONS) \
+	  --new-cells $(TOP_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def --window 30,284,300,306.72 \
+	  --png doc/images/brb_top_eco.png --width 1400
 
 # =============================================================================
 # Continuous integration

@@ -460,6 +460,15 @@ The registers of the interface description, section 3, are in the ``clk``
 domain at the top level. Their outputs drive the partitions' ``cfg_*`` ports
 from registers.
 
+From release 1.2 the register file also holds the four framing error counts
+of ``FRAME_ERRORS`` (interface description, section 3.4). Each count is an
+8-bit register of the lane's status source. In a cycle with the lane's
+framing error it adds 1 unless it holds 255, a write of 1 to the lane's bit
+at index 7 loads the lane's framing error of that cycle (so a clear and an
+error leave 1), and the core reset clears it. The read multiplexer gives the
+four counts at index 7. The counts were added to the released top by the ECO
+of section 12, and their flip-flops are not on a scan chain.
+
 7 Clocks, Resets and Modes
 ==========================
 
@@ -651,11 +660,58 @@ Each ``fakeram_256x128`` counts 1.2 mW and each ``fakeregfile_128x64`` 0.5 mW.
 11 Test
 =======
 
-Every flip-flop but those of the synchronizers and the two stream-enable
-flip-flops, which clear with ``rst_n`` itself, is a scan flip-flop. The flops
+Every flip-flop but those of the synchronizers, the two stream-enable
+flip-flops, which clear with ``rst_n`` itself, and from release 1.2 the 32
+flip-flops of the framing error counts is a scan flip-flop. The flops
 are swapped to scan flops after the floorplan and stitched by location after
 the first global placement. Each partition copy has four chains and the top has
 four, which make the 24 chains of ``scan_in[23:0]`` and ``scan_out[23:0]``. The
 ``reg_clk`` flip-flops form chain 23 alone, so no chain changes clock. In test
 mode the reset synchronizers are bypassed and ``scan_en`` opens every clock
 gate. The chain lengths are given in the integration notes.
+
+12 Release 1.2 ECO
+==================
+
+Release 1.2 adds the framing error counts of section 6.3 to the released top
+as a functional ECO. The partitions, their views and their GDS are those of
+release 1.1, and the RTL, bench and flow of release 1.1 are frozen. The
+change is a patch of the register file and of the bench in ``eco/``, which
+make applies to a copy in the build folder.
+
+12.1 Method
+-----------
+
+The patched top is synthesized as the released top was. Every input of a
+flip-flop, clock gate or partition and every output port of the two
+synthesized netlists is compared by the structure of its fan-in cone down to
+flip-flop, partition and port pins. A cone that only the new netlist has, or
+whose structure, leaves or values on 4,096 random vectors differ, is changed.
+The cones of 2,196 inputs were restructured by synthesis with equal leaves
+and values and are kept as routed. 64 inputs changed: the 32 new count
+flip-flops and the 32 bits of the bridge's read register, whose multiplexer
+gains the counts. Their cones, 319 gates and 32 flip-flops, are copied into
+the released routed database and join its nets by the names of their drivers.
+The read register's old cone stays in place, unread.
+
+The new cells are placed at the mean of the pins they are wired to and
+legalized into the free sites of the north channel beside the register file,
+with every cell of the start locked. Each counter's eight flip-flops join one
+leaf of the released clock tree, the leaf of the nearest flip-flop of
+``clk`` that has taken no counter yet, and sit among that leaf's flip-flops.
+Repair works on the new nets and cells alone, with the flow's margins, and
+changes no cell of the start. The nets whose pins changed lose their wires
+and are routed incrementally. The fill cells that no new cell covers are put
+back by name and place, and the flow's final report, extraction and GDS
+merge follow as for the released top.
+
+12.2 Targets
+------------
+
+The ECO's own targets are goals of its sign-off run. The 351 cells of the
+patch may grow by the 1.67 times that repair and the clock tree took the
+released top's synthesized cells to (9,284 to 15,522), to 587 cells. No cell
+of the start may move. The patch touches 539 nets (the 351 its cells drive,
+the 152 they read, the 32 that the read register's inputs leave and up to 4
+clock leaves), and twice that, 1,078, allows for the nets of repair's
+buffers and the neighbours that the router moves aside.

@@ -16,7 +16,7 @@ ECO_START_NETLIST := $(TOP_BUILD)/synth/netlist.v
 
 # The start is the top built on the routed partitions, so an ECO target with
 # the stand-in views would first build another top
-ifneq ($(filter eco synth-eco plan-eco route-eco gds-eco route-timing-eco flat-timing-eco scan-shift-eco \
+ifneq ($(filter eco synth-eco plan-eco route-eco gds-eco route-timing-eco flat-timing-eco scan-shift-eco images \
                 %/brb_top_eco/results/% %/brb_top_eco/synth/% %/brb_top_eco/plan.tcl,$(MAKECMDGOALS)),)
 ifneq ($(PARTITION_VIEWS),$(routed_views))
 $(error the ECO starts from the top on the routed partitions: give PARTITION_VIEWS=$(routed_views))
