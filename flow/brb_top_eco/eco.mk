@@ -59,7 +59,7 @@ eco-sources: $(ECO_SOURCES)/design.json
 # Synthesis of the patched top
 # =============================================================================
 
-eco_synth_inputs = $(top_synth_inputs) flow/brb_top_eco/config.mk $(ECO_SOURCES)/design.json \
+eco_synth_inputs = $(top_synth_inputs) flow/brb_top_eco/config.mk \
                    $(addprefix $(ECO_SOURCES)/,$(filter rtl/%,$(eco_patched_files)))
 
 $(ECO_BUILD)/hashes/synth.sha: FORCE $(ECO_SOURCES)/design.json

@@ -5,7 +5,7 @@
 """Write the design description of the ECO from the released one.
 
 Each file that the patched copy holds replaces the released file of the same
-path, and the bench runs that the patch adds follow the released runs.
+path, and each bench run that the patch changes replaces its released run.
 """
 
 import argparse
@@ -18,7 +18,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--design", required=True, help="released design description")
     parser.add_argument("--sources", required=True, help="folder of the patched copy")
-    parser.add_argument("--runs", required=True, help="bench runs that the patch adds, one a line")
+    parser.add_argument("--runs", required=True, help="released and patched bench runs, 'OLD -> NEW' a line")
     parser.add_argument("--flow-config", required=True, help="flow settings of the ECO")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -39,16 +39,23 @@ def main():
 
     design["flow"]["config"] = arguments.flow_config
 
-    runs = [line.strip() for line in open(arguments.runs)
-            if line.strip() and not line.startswith("#")]
-    if not runs:
+    changes = [line.strip() for line in open(arguments.runs)
+               if line.strip() and not line.startswith("#")]
+    if not changes:
         sys.exit(f"eco_design: {arguments.runs} lists no bench run")
-    design["bench"]["plusargs"].extend(runs)
+    plusargs = design["bench"]["plusargs"]
+    for change in changes:
+        if " -> " not in change:
+            sys.exit(f"eco_design: unparsed line in {arguments.runs}: {change}")
+        released, patched_run = (part.strip() for part in change.split(" -> "))
+        if released not in plusargs:
+            sys.exit(f"eco_design: the released bench has no run '{released}'")
+        plusargs[plusargs.index(released)] = patched_run
 
     with open(arguments.out, "w") as out:
         json.dump(design, out, indent=2)
         out.write("\n")
-    print(f"eco_design: {replaced} files from {arguments.sources}, {len(runs)} bench runs added")
+    print(f"eco_design: {replaced} files from {arguments.sources}, {len(changes)} bench runs changed")
 
 
 if __name__ == "__main__":
