@@ -47,8 +47,10 @@ ADDRESS_RADIUS_GAIN = 0x0C
 ADDRESS_RADIUS_MAX = 0x10
 ADDRESS_FILL_COLOR = 0x14
 ADDRESS_STATUS = 0x18
+ADDRESS_FRAME_ERRORS = 0x1C
 
 ID_BASE = 0x42524200
+COUNT_MAX = 0xFF
 
 SETTING_MASKS = {
     ADDRESS_FOCUS:       0x0000FFFF,
@@ -86,14 +88,30 @@ class RegisterFile:
         self.reset()
 
     def reset(self):
-        """Core reset: every setting back to its reset value."""
+        """Core reset: every setting and framing error count back to its reset value."""
         self.values = dict(SETTING_RESETS)
+        self.counts = [0] * LANES
+
+    def cycle(self, errors=0, clears=0):
+        """One clk cycle of the framing error counts, lane k in bit k of each mask."""
+        for lane in range(LANES):
+            error = (errors >> lane) & 1
+            if (clears >> lane) & 1:
+                self.counts[lane] = error
+            elif error:
+                self.counts[lane] = min(COUNT_MAX, self.counts[lane] + 1)
+
+    def frame_error(self, lane):
+        """A framing error of one lane, the event that sets its STATUS bit."""
+        self.cycle(errors=1 << lane)
 
     def write(self, address, data):
         """Register write; read-only and unlisted addresses ignore it."""
         address &= 0xFC
         if address in SETTING_MASKS:
             self.values[address] = data & SETTING_MASKS[address]
+        elif address == ADDRESS_FRAME_ERRORS:
+            self.cycle(clears=data & ((1 << LANES) - 1))
 
     def read(self, address):
         """Register read; STATUS depends on timing and is refused."""
@@ -102,6 +120,8 @@ class RegisterFile:
             return ID_BASE | self.levels
         if address == ADDRESS_STATUS:
             raise ValueError("STATUS depends on timing and has no model value")
+        if address == ADDRESS_FRAME_ERRORS:
+            return sum(count << (8 * lane) for lane, count in enumerate(self.counts))
         return self.values.get(address, 0)
 
     def config(self):
@@ -396,7 +416,8 @@ EVENT_KINDS = (EVENT_WRITE, EVENT_READ, EVENT_CORE_RESET, EVENT_REGISTER_RESET,
 # stream is only known to within some tens of cycles. Each access is taken to
 # end at most ACCESS_BEATS beats after the one queued ahead of it, and the
 # model refuses an access within ACCESS_GUARD beats of a processed tile's first
-# beat or of a later reset, where the outcome would depend on the bench timing.
+# beat or of a later reset, and a read or clear of FRAME_ERRORS within as many
+# beats of a framing error, where the outcome would depend on the bench timing.
 ACCESS_GUARD = 256
 ACCESS_BEATS = 64
 
@@ -455,6 +476,8 @@ def run_stream(beats, events, levels=DEFAULT_LEVELS):
     event_data = []
     event_positions = []
     accesses = []
+    count_accesses = []
+    frame_errors = []
     resets = []
     access_end = 0
 
@@ -484,6 +507,8 @@ def run_stream(beats, events, levels=DEFAULT_LEVELS):
             if kind in (EVENT_WRITE, EVENT_READ) and index:
                 access_end = max(index, access_end) + ACCESS_BEATS
                 accesses.append((next_event, index, access_end))
+                if address & 0xFC == ADDRESS_FRAME_ERRORS and (kind == EVENT_READ or data & ((1 << LANES) - 1)):
+                    count_accesses.append((index, access_end))
             if kind == EVENT_WRITE:
                 registers.write(address, data)
                 event_data.append(data)
@@ -529,9 +554,13 @@ def run_stream(beats, events, levels=DEFAULT_LEVELS):
             state.restart()
         elif last:
             tiles.append(TileRecord(dest, state.first_beat, index, TILE_EARLY, state.cfg))
+            registers.frame_error(dest)
+            frame_errors.append(index)
             state.restart()
         elif state.count == BEATS_PER_TILE:
             tiles.append(TileRecord(dest, state.first_beat, index, TILE_LATE, state.cfg))
+            registers.frame_error(dest)
+            frame_errors.append(index)
             state.restart()
             state.discarding = True
 
@@ -548,6 +577,11 @@ def run_stream(beats, events, levels=DEFAULT_LEVELS):
             if access_order < reset_order and reset <= end + ACCESS_GUARD:
                 raise ValueError(f"register access at beat {access} may still be open at the "
                                  f"reset at beat {reset}")
+    for access, end in count_accesses:
+        for error in frame_errors:
+            if access - ACCESS_GUARD < error <= end + ACCESS_GUARD:
+                raise ValueError(f"FRAME_ERRORS access at beat {access} too close to the framing "
+                                 f"error at beat {error}")
 
     return StreamResult(lanes, tiles, event_data, event_positions)
 
@@ -803,6 +837,69 @@ def selftest(levels=DEFAULT_LEVELS, seed=1):
                                                       TILE_PROCESSED, TILE_LATE, TILE_PROCESSED]
     assert result.lanes[1] == core_colors(pixels) * 3
     assert result.lanes[0] == result.lanes[2] == result.lanes[3] == []
+
+    # Framing error counts: every lane, the stop at 255, clears and resets
+    registers = RegisterFile(levels)
+    assert registers.read(ADDRESS_FRAME_ERRORS) == 0
+    for lane, errors in enumerate((3, 7, 1, 300)):
+        for _ in range(errors):
+            registers.frame_error(lane)
+    assert registers.read(ADDRESS_FRAME_ERRORS) == 0xFF010703
+    assert registers.read(ADDRESS_FRAME_ERRORS | 3) == 0xFF010703
+    registers.write(ADDRESS_FRAME_ERRORS, 0xFFFFFFF0)
+    registers.write(ADDRESS_STATUS, 0xF)
+    assert registers.read(ADDRESS_FRAME_ERRORS) == 0xFF010703
+    registers.write(ADDRESS_FRAME_ERRORS | 1, 0xFFFFFF02)
+    assert registers.read(ADDRESS_FRAME_ERRORS) == 0xFF010003
+    registers.cycle(errors=0b1001, clears=0b0001)
+    assert registers.read(ADDRESS_FRAME_ERRORS) == 0xFF010001
+    registers.cycle(errors=0b0100, clears=0b1000)
+    assert registers.read(ADDRESS_FRAME_ERRORS) == 0x00020001
+    registers.reset()
+    assert registers.read(ADDRESS_FRAME_ERRORS) == 0
+
+    # Framing error counts from a stream: single-beat tiles, an early TLAST,
+    # beat 1,024 without TLAST, a register-port reset that keeps the counts,
+    # a clear and a core reset that clears them. Beats of unfinished lane 1
+    # and lane 3 tiles keep the accesses clear of the errors.
+    def single(lane, count):
+        return [(0, lane, True)] * count
+
+    def filler(lane, count):
+        return [(0, lane, False)] * count
+
+    stream = single(0, 300) + single(1, 2)
+    stream += filler(2, BEATS_PER_TILE) + single(2, 1)
+    stream += filler(1, 699) + single(1, 1)
+    stream += filler(3, 300)
+    first = len(stream)
+    stream += filler(1, 500) + single(2, 4) + filler(3, 300)
+    second = len(stream)
+    stream += filler(1, 400)
+    third = len(stream)
+    stream += filler(3, 10)
+    events = [(first, EVENT_REGISTER_RESET, 0, 0),
+              (first, EVENT_READ, ADDRESS_FRAME_ERRORS, 0),
+              (first, EVENT_WRITE, ADDRESS_FRAME_ERRORS, 0xABCDEF01),
+              (first, EVENT_READ, ADDRESS_FRAME_ERRORS, 0),
+              (second, EVENT_READ, ADDRESS_FRAME_ERRORS, 0),
+              (third, EVENT_CORE_RESET, 0, 0),
+              (third, EVENT_READ, ADDRESS_FRAME_ERRORS, 0)]
+    result = run_stream(stream, events, levels)
+    results = [tile.result for tile in result.tiles]
+    assert results.count(TILE_EARLY) == 307 and results.count(TILE_LATE) == 1
+    assert results.count(TILE_CUT) == 2 and TILE_PROCESSED not in results
+    assert result.event_data == [0, 0x000103FF, 0xABCDEF01, 0x00010300, 0x00050300, 0, 0]
+
+    # A read or clear of FRAME_ERRORS near a framing error is refused
+    for place, kind, data in ((-200, EVENT_READ, 0), (300, EVENT_READ, 0), (300, EVENT_WRITE, 0x4)):
+        try:
+            run_stream(stream, [(first + place, kind, ADDRESS_FRAME_ERRORS, data)], levels)
+        except ValueError:
+            continue
+        raise AssertionError(f"a FRAME_ERRORS access at beat {first + place} was not refused")
+    run_stream(stream, [(first + 300, EVENT_WRITE, ADDRESS_FRAME_ERRORS, 0x30),
+                        (first + 300, EVENT_READ, ADDRESS_ID, 0)], levels)
 
     # Fill schedule against the cycle table
     totals = {3: 1280, 4: 1376, 5: 1400}

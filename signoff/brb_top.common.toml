@@ -41,7 +41,7 @@ reason = "four pixels of 46 bits fill bits 183 to 0 of the 192-bit read-stream b
 [[allow]]
 what   = "unread_input"
 names  = ["reg_addr[0]", "reg_addr[1]", "reg_wdata[30]", "reg_wdata[31]"]
-reason = "the register map has byte addresses of 32-bit registers whose two lowest bits are ignored, and no register has a field above bit 29"
+reason = "the register map has byte addresses of 32-bit registers whose two lowest bits are ignored, and no register has a writable field above bit 29"
 
 [[allow]]
 what   = "constant_output"
