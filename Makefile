@@ -261,7 +261,7 @@ early-brb_top: $(TOP_RESULTS)/3_place.def
 # at the end if any did. RECORD=--record renews runs/signoff.csv.
 SIGNOFF_LEVELS := brb_lane brb_frontend brb_top brb_top_eco
 SIGNOFF_CHECKS := xcheck sram-model scan-shift scan-shift-eco flat-timing flat-timing-eco metrics pin-map \
-                  eco-assembly handoff view-check
+                  eco-assembly handoff view-check view-check-eco
 SIGNOFF_VIEWS  := $(CURDIR)/$(BUILD)/%/views
 RECORD         ?=
 

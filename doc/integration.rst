@@ -436,7 +436,9 @@ and margins of section 5 do not rest on these views.
 ``build/handoff``, and ``make signoff`` runs it after flat timing. It reads
 the build (``BUILD``) and the flat timing results (``FLAT_DIR``) and makes
 nothing in either. Another folder can be given with ``HANDOFF_DIR``, and the
-run's logs and intermediate files stay in its ``work`` folder.
+run's logs and intermediate files stay in its ``work`` folder. The same
+target gathers the top level of the functional ECO into the folder ``eco``
+inside it (section 11.8).
 
 The hand-off stops before any step when an input is missing or empty, and
 it names every missing file. It also stops, before any file is copied, when a
@@ -740,3 +742,62 @@ that it reaches. The run fails as incomplete when the classes miss the
 design's worst path. Every partition port is also timed against the budget
 of the constraints that its partition closed to, at SS against the maximum
 and at FF against the minimum delay.
+
+11.8 ECO Hand-off
+-----------------
+
+Release 1.2 adds the ``FRAME_ERRORS`` register to the top level by a
+functional ECO on the routed top of release 1.1, and leaves the partitions as
+they were. Its sign-off configuration (``signoff/brb_top_eco.toml``) holds the
+top's ports, pins, pin order and outline frozen. ``make handoff`` gathers the
+ECO's top level into ``eco`` inside the hand-off folder, and ``make
+handoff-eco`` gathers that folder alone. The partitions' views, netlists,
+parasitics, budgets and pin maps in the folder above serve the ECO's top
+unchanged.
+
+The files are listed below. Each is made by the same rule and script as the
+released top's file of the same name (section 11.1), with the ECO's final
+database, netlist and GDS (``build/brb_top_eco``), the parasitics of the
+ECO's sign-off run and the flat timing of the ECO's top (``build/flat_eco``)
+in place of the released top's.
+
+===================================  ==============================================  ====================
+File                                 Contents                                        Make target
+===================================  ==============================================  ====================
+``brb_top.gds``                      The ECO's top level with both partitions        ``gds-eco``
+                                     merged, each cell once
+``lef/brb_top.lef``                  Abstract of the block                           ``views-eco``
+``lib/brb_top_<corner>.lib``         Timing model of the block, one corner a file    ``views-eco``
+``sdc/brb_top_views.sdc``            The constraints that the models were written    ``views-eco``
+                                     from
+``netlist/brb_top.v``                Final netlist of the ECO's top level            ``route-eco``
+``spef/brb_top_<SS|FF>.spef``        Parasitics of the ECO's sign-off run            ``signoff``
+``sdc/brb_top.sdc``                  The top's constraints as committed              none
+``sdc/brb_top_<mode>.sdc``           The constraints in one sign-off mode, written   ``sdc-export-eco``
+                                     as plain SDC at SS
+``sdc/brb_top_check.txt``            Port slacks of each written file against those  ``sdc-export-eco``
+                                     of the committed constraints
+``timing/summary.txt``               Flat timing of the ECO's top with the           ``flat-timing-eco``
+                                     partitions, at both corners
+``timing/<SS|FF>_<file>``            Summary, port paths and path classes at one     ``flat-timing-eco``
+                                     corner, as in section 11.1
+``signoff/brb_top_eco_report.json``  Report of the ECO's sign-off run: verdict,       ``signoff``
+                                     figures and the files read, with their hashes
+===================================  ==============================================  ====================
+
+The folder has its own ``manifest.csv``, with the columns and the record row
+of section 11.2. Its files are checked against the ECO's sign-off report, and
+the hand-off prints the verdict of every report that it reads. The ECO keeps
+the top's ports, so the chip-level constraints of section 11.4 apply to its
+views. Its reference arrivals are not those of section 11.4, because its
+new flip-flops are on leaf nets of the released clock tree and its
+parasitics are extracted anew. The chip takes the arrivals that the top side
+of the ECO's view check measures.
+
+``make view-check-eco`` runs the view check of section 11.5 on the ECO's
+views, with the ECO's database and sign-off parasitics on the top side, and
+``make view-check-eco-selftest`` runs it on a copy of the ECO's slow view
+with the same damaged arc. ``make views-eco`` and ``make sdc-export-eco``
+write the views and the written constraints alone, in the ``work`` folder of
+``eco``.
+

@@ -10,12 +10,20 @@ HANDOFF_LEVELS     := brb_top brb_lane brb_frontend
 HANDOFF_PARTITIONS := brb_lane brb_frontend
 HANDOFF_CORNERS    := slow fast typical
 
+# The top's build folder and sign-off run. The ECO's hand-off gives its own,
+# and takes its list of files from HANDOFF_SET.
+HANDOFF_SET         ?= release
+HANDOFF_TOP_BUILD   ?= brb_top
+HANDOFF_TOP_SIGNOFF ?= brb_top
+
 handoff_out     = $(abspath $(HANDOFF_DIR))
 handoff_work    = $(handoff_out)/work
 handoff_build   = $(abspath $(BUILD))
-handoff_results = $(handoff_build)/$1/results/asap7/$1/base
+handoff_folder  = $(if $(filter brb_top,$1),$(HANDOFF_TOP_BUILD),$1)
+handoff_run     = $(if $(filter brb_top,$1),$(HANDOFF_TOP_SIGNOFF),$1)
+handoff_results = $(handoff_build)/$(call handoff_folder,$1)/results/asap7/$1/base
 handoff_views   = $(handoff_build)/$1/views
-handoff_spef    = $(handoff_build)/signoff/$1/parasitics/$2.spef
+handoff_spef    = $(handoff_build)/signoff/$(call handoff_run,$1)/parasitics/$2.spef
 handoff_flat    = $(abspath $(FLAT_DIR))
 handoff_rows    = $(handoff_work)/rows.txt
 
@@ -133,7 +141,9 @@ pin-tables: $(pin_table_files)
 
 # Three words a file: its name in the hand-off folder, the make target that
 # made it and its source. Committed sources have the target none.
-handoff_copies = \
+handoff_copies = $(handoff_copies_$(HANDOFF_SET))
+
+handoff_copies_release = \
   brb_top.gds gds-brb_top $(call handoff_results,brb_top)/6_final.gds \
   lef/brb_top.lef views-brb_top $(top_view_dir)/brb_top.lef \
   $(foreach corner,$(HANDOFF_CORNERS),lib/brb_top_$(corner).lib views-brb_top $(top_view_dir)/brb_top_$(corner).lib) \
@@ -162,11 +172,11 @@ handoff_copies = \
 handoff_sources = $(foreach index,$(shell seq 3 3 $(words $(handoff_copies))),$(word $(index),$(handoff_copies)))
 handoff_inputs  = $(filter-out $(handoff_work)/%,$(handoff_sources)) \
                   $(top_view_db) $(top_view_spef) $(handoff_reports) \
-                  $(foreach level,$(HANDOFF_LEVELS),$(CURDIR)/signoff/$(level).toml)
+                  $(foreach level,$(HANDOFF_LEVELS),$(CURDIR)/signoff/$(call handoff_run,$(level)).toml)
 
 # Sign-off's reports list the files that it read with their hashes. Every
 # handed-off file among them must be unchanged since.
-handoff_reports = $(foreach level,$(HANDOFF_LEVELS),$(handoff_build)/signoff/$(level)/report.json)
+handoff_reports = $(foreach level,$(HANDOFF_LEVELS),$(handoff_build)/signoff/$(call handoff_run,$(level))/report.json)
 
 # =============================================================================
 # Hand-off
@@ -175,7 +185,7 @@ handoff_reports = $(foreach level,$(HANDOFF_LEVELS),$(handoff_build)/signoff/$(l
 # The inputs are checked before any step, so that a missing one stops the
 # hand-off at once with every missing file named
 .NOTPARALLEL: handoff
-handoff: handoff-inputs views-brb_top pin-tables
+handoff: handoff-inputs handoff-eco-inputs views-brb_top pin-tables handoff-eco
 	@printf '%s %s %s\n' $(handoff_copies) > $(handoff_rows)
 	@for level in $(HANDOFF_LEVELS); do \
 	  tclsh scripts/handoff.tcl modes $$level signoff/$$level.toml $(handoff_work)/sdc $(handoff_rows) || exit 1; \
@@ -196,3 +206,66 @@ handoff-inputs:
 .PHONY: handoff-record
 handoff-record:
 	@tclsh scripts/handoff.tcl record $(handoff_out)/manifest.csv $(CURDIR)
+	@tclsh scripts/handoff.tcl record $(abspath $(ECO_HANDOFF_DIR))/manifest.csv $(CURDIR)
+
+# =============================================================================
+# ECO hand-off
+# =============================================================================
+
+# The ECO changes the top alone, so its hand-off holds the top's files, with
+# a manifest of its own, in a folder inside the released one. A make of its
+# own runs the rules above with the ECO's layout, sign-off run and flat
+# timing in place of the released top's. The partitions' files are those of
+# the release.
+ECO_HANDOFF_DIR ?= $(HANDOFF_DIR)/eco
+
+eco_handoff = --no-print-directory HANDOFF_SET=eco HANDOFF_DIR=$(abspath $(ECO_HANDOFF_DIR)) \
+              HANDOFF_LEVELS=brb_top HANDOFF_TOP_BUILD=brb_top_eco HANDOFF_TOP_SIGNOFF=brb_top_eco \
+              FLAT_DIR=$(ECO_FLAT_DIR)
+
+handoff_copies_eco = \
+  brb_top.gds gds-eco $(call handoff_results,brb_top)/6_final.gds \
+  lef/brb_top.lef views-eco $(top_view_dir)/brb_top.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),lib/brb_top_$(corner).lib views-eco $(top_view_dir)/brb_top_$(corner).lib) \
+  sdc/brb_top_views.sdc views-eco $(top_view_dir)/brb_top_views.sdc \
+  netlist/brb_top.v route-eco $(call handoff_results,brb_top)/6_final.v \
+  $(foreach corner,SS FF,spef/brb_top_$(corner).spef signoff $(call handoff_spef,brb_top,$(corner))) \
+  sdc/brb_top.sdc none $(CURDIR)/constraints/brb_top.sdc \
+  $(foreach mode,$(SDC_EXPORT_MODES), \
+    sdc/brb_top_$(mode).sdc sdc-export-eco $(call sdc_export_file,brb_top,$(mode))) \
+  sdc/brb_top_check.txt sdc-export-eco $(call sdc_export_stamp,brb_top) \
+  timing/summary.txt flat-timing-eco $(handoff_flat)/summary.txt \
+  $(foreach corner,slow fast,$(foreach file,summary.txt ports.txt classes.csv, \
+    timing/$(if $(filter slow,$(corner)),SS,FF)_$(file) flat-timing-eco $(handoff_flat)/$(corner)/$(file))) \
+  signoff/$(HANDOFF_TOP_SIGNOFF)_report.json signoff $(handoff_reports)
+
+.PHONY: handoff-eco handoff-eco-inputs views-eco sdc-export-eco view-check-eco view-check-eco-selftest
+handoff-eco-inputs:
+	@$(MAKE) $(eco_handoff) handoff-inputs
+
+handoff-eco:
+	@$(MAKE) $(eco_handoff) handoff-eco-collect
+
+views-eco:
+	@$(MAKE) $(eco_handoff) views-brb_top
+
+sdc-export-eco:
+	@$(MAKE) $(eco_handoff) sdc-export-brb_top
+
+view-check-eco:
+	@$(MAKE) $(eco_handoff) view-check
+
+view-check-eco-selftest:
+	@$(MAKE) $(eco_handoff) view-check-selftest
+
+# Inside the ECO's make only
+ifeq ($(HANDOFF_SET),eco)
+.PHONY: handoff-eco-collect
+.NOTPARALLEL: handoff-eco-collect
+handoff-eco-collect: handoff-inputs views-brb_top sdc-export-brb_top
+	@printf '%s %s %s\n' $(handoff_copies) > $(handoff_rows)
+	@tclsh scripts/handoff.tcl modes brb_top signoff/$(HANDOFF_TOP_SIGNOFF).toml $(handoff_work)/sdc \
+	  $(handoff_rows)
+	@tclsh scripts/handoff.tcl collect $(handoff_rows) $(handoff_out) $(CURDIR) $(handoff_build) \
+	  $(handoff_reports)
+endif

@@ -25,10 +25,16 @@ proc add_row {rows name target source} {
 
 # Tables of a TOML file with the given header, each as a dict of its keys in
 # file order. Only the forms that the sign-off files use are read: strings,
-# numbers, booleans and one-line arrays of them.
+# numbers, booleans and one-line arrays of them. The files that its include
+# key names add their tables first, as sign-off adds them up. Their paths are
+# taken from the project's root, the working folder of the hand-off.
 proc toml_tables {file header} {
+    if {![file readable $file]} {
+        fail "no sign-off configuration $file"
+    }
     set tables {}
     set inside 0
+    set started 0
     set number 0
     foreach line [split [read_file $file] \n] {
         incr number
@@ -36,7 +42,23 @@ proc toml_tables {file header} {
         if {$line eq "" || [string index $line 0] eq "#"} {
             continue
         }
+        if {!$started && [regexp {^include\s*=\s*(.+)$} $line -> value]} {
+            if {![regexp {^\[(.*)\]$} $value -> value]} {
+                set value [list $value]
+            } else {
+                set value [split $value ,]
+            }
+            foreach item $value {
+                if {[string trim $item] eq ""} continue
+                if {![regexp {^"([^"]+)"$} [string trim $item] -> included]} {
+                    fail "$file:$number: unparsed include: $item"
+                }
+                lappend tables {*}[toml_tables $included $header]
+            }
+            continue
+        }
         if {[string index $line 0] eq "\["} {
+            set started 1
             if {$inside} {
                 lappend tables $current
             }
@@ -296,9 +318,14 @@ if {[llength $others]} {
 package require json
 set recorded {}
 foreach report $reports {
-    if {[catch {dict get [json::json2dict [read_file $report]] inputs} inputs]} {
+    set content [json::json2dict [read_file $report]]
+    if {[catch {dict get $content inputs} inputs]} {
         fail "$report lists no inputs: $inputs"
     }
+    if {[catch {dict get $content verdict} verdict]} {
+        fail "$report gives no verdict"
+    }
+    puts "handoff: sign-off ended $verdict in $report"
     dict for {path sum} $inputs {
         if {[string match build/* $path]} {
             set path $build/[string range $path 6 end]

@@ -106,8 +106,9 @@ against the RTL, and the early sign-off of every level. Other targets:
 | `make metrics`, `make pin-map` | Utilization, clock arrival and SLVT share of each level; the lane pin map |
 | `make scan-shift` | Shift simulation through every scan chain of the final netlists |
 | `make xcheck`, `make sram-model` | The project's own simulation checks |
-| `make handoff` | The views, netlists, parasitics, constraints per mode as plain SDC, budgets, pin tables and flat timing summary for chip integration, with a manifest |
+| `make handoff` | The views, netlists, parasitics, constraints per mode as plain SDC, budgets, pin tables and flat timing summary for chip integration, with a manifest, and the ECO's top level in `eco` with a manifest of its own (`make handoff-eco` for that folder alone) |
 | `make view-check`, `make sdc-export` | The top's Liberty views timed in a chip wrapper against the routed top; each level's written constraints read alone against the committed ones (each with a `-selftest` target that shows it failing on a damaged input) |
+| `make view-check-eco`, `make sdc-export-eco` | The same checks on the ECO's top level and its views (`make view-check-eco-selftest` on a damaged view) |
 | `make handoff-record` | Names in the hand-off manifest the commit that holds the record renewed by `RECORD=--record` |
 | `make images` | The layout pictures in `doc/images` |
 
