@@ -84,8 +84,13 @@ eco_lefs    = $(foreach vt,R L SL,$(ECO_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a
               $(top_view_lefs)
 eco_libs    = $(wildcard $(foreach vt,RVT LVT SLVT,$(ECO_LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_*.lib*))
 
-$(ECO_BUILD)/plan.tcl: $(ECO_START_NETLIST) $(ECO_BUILD)/synth/netlist.v flow/brb_top_eco/cone_plan.py \
-                       $(top_view_lefs)
+# Like the top's stages, each ECO stage waits on the hashes of its committed
+# inputs, so that a fresh checkout over a kept build folder redoes only what
+# changed
+$(ECO_BUILD)/hashes/plan.sha: FORCE
+	@$(call hash_inputs,flow/brb_top_eco/cone_plan.py $(top_view_lefs))
+
+$(ECO_BUILD)/plan.tcl: $(ECO_START_NETLIST) $(ECO_BUILD)/synth/netlist.v $(ECO_BUILD)/hashes/plan.sha
 	python3 flow/brb_top_eco/cone_plan.py --start $(ECO_START_NETLIST) --patched $(ECO_BUILD)/synth/netlist.v \
 	  $(addprefix --lef ,$(eco_lefs)) $(addprefix --liberty ,$(eco_libs)) \
 	  --plan $@ --report $(ECO_BUILD)/plan.txt
@@ -98,8 +103,12 @@ plan-eco: $(ECO_BUILD)/plan.tcl
 
 # The stage reads copies of the start's database and constraints, and writes
 # the routed and filled database in place of the flow's routing stage
-$(ECO_RESULTS)/5_route.odb: $(ECO_START_RESULTS)/6_final.odb $(ECO_BUILD)/plan.tcl flow/brb_top_eco/eco.tcl \
-                            flow/brb_top_eco/config.mk $(top_route_inputs)
+eco_stage_inputs = flow/brb_top_eco/eco.tcl flow/brb_top_eco/config.mk $(top_route_inputs)
+
+$(ECO_BUILD)/hashes/eco.sha: FORCE
+	@$(call hash_inputs,$(eco_stage_inputs))
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_START_RESULTS)/6_final.odb $(ECO_BUILD)/plan.tcl $(ECO_BUILD)/hashes/eco.sha
 	@mkdir -p $(ECO_RESULTS)
 	cp $(ECO_START_RESULTS)/6_final.odb $(ECO_RESULTS)/eco_start.odb
 	cp $(ECO_START_RESULTS)/6_final.sdc $(ECO_RESULTS)/eco_start.sdc
@@ -115,7 +124,10 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_RESULTS)/5_route.odb
 	@test -s $(ECO_RESULTS)/6_final.def && test -s $(ECO_RESULTS)/6_final.v && \
 	  test -s $(ECO_RESULTS)/6_final.spef
 
-$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(TOP_BUILD)/hashes/gds.sha flow/brb_top/merge_gds.py
+$(ECO_BUILD)/hashes/gds.sha: FORCE
+	@$(call hash_inputs,$(top_gds_inputs) flow/brb_top/merge_gds.py)
+
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb $(ECO_BUILD)/hashes/gds.sha
 	$(eco_make) do-gds
 	$(PYTHON_EXE) flow/brb_top/merge_gds.py --top $(ECO_RESULTS)/6_1_merged.gds \
 	  $(addprefix --partition ,$(top_view_gds)) --out $@
