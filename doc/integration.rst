@@ -20,6 +20,13 @@ macros between them, and top-level logic in the channels. It has 164,400
 standard cells after synthesis and 206,652 after routing (runs R9, F8 and
 T15, release 1.1). The chip sees only the ports of ``brb_top``.
 
+Release 1.2 changes the top level alone: a functional ECO on the routed top
+of release 1.1 adds the ``FRAME_ERRORS`` register (Interface Description,
+section 3.4). Its ports, pins, outline and placement are those of release
+1.1, and so are the partitions. The chip takes the ECO's views of section
+11.8 in place of the released top's, and the partitions' views as before.
+Where a figure of these notes is release 1.1's, section 11.8 gives the ECO's.
+
 Ports, registers and the behaviour at the ports are defined in the Interface
 Description. These notes give what the chip needs to place, clock, reset,
 test and power the block. In the release build the front end passed sign-off
@@ -789,10 +796,34 @@ The folder has its own ``manifest.csv``, with the columns and the record row
 of section 11.2. Its files are checked against the ECO's sign-off report, and
 the hand-off prints the verdict of every report that it reads. The ECO keeps
 the top's ports, so the chip-level constraints of section 11.4 apply to its
-views. Its reference arrivals are not those of section 11.4, because its
-new flip-flops are on leaf nets of the released clock tree and its
-parasitics are extracted anew. The chip takes the arrivals that the top side
-of the ECO's view check measures.
+views. Its reference arrivals are not those of section 11.4, because its 32
+new flip-flops hang on leaf nets of the released clock tree and move the mean
+arrival, and its parasitics are extracted anew. The chip takes the arrivals
+below, which the top side of the ECO's view check measured in the release
+build (run X3).
+
+===========  ==============  ==============  ==============  ==============
+Clock        SS early (ps)   SS late (ps)    FF early (ps)   FF late (ps)
+===========  ==============  ==============  ==============  ==============
+``clk``      413.0           475.5           284.4           325.6
+``reg_clk``  64.5            75.5            42.4            49.4
+===========  ==============  ==============  ==============  ==============
+
+The ECO's view check passed on all 457 ports at both corners. Its worst port
+slacks on the top side and in the wrapper are listed below.
+
+==================  ======================  ======================
+Ports               Setup at SS (ps)        Hold at FF (ps)
+==================  ======================  ======================
+``s_axis_*`` in     +25.12 / +25.16         +6.96 / +6.84
+``m_axis_*`` out    +257.18 / +240.69       +29.95 / +13.38
+``reg_*`` in        +2551.24 / +2551.30     +16.04 / +15.81
+``scan_in`` in      +38.61 / +38.25         +39.97 / +40.02
+==================  ======================  ======================
+
+The read-stream inputs have 2.5 ps less hold margin at FF than in release
+1.1 (``runs/eco.rst``, section 3). Their minimum input delay of section 5.1
+is unchanged, and they meet it with the margin above.
 
 ``make view-check-eco`` runs the view check of section 11.5 on the ECO's
 views, with the ECO's database and sign-off parasitics on the top side, and

@@ -18,7 +18,7 @@ extracted parasitics. Hold is the worst hold slack over the corners in ps,
 overflow the global router's and DRC the sign-off markers. Area is in um2 as
 the stage reported it: S2 and P1 include the lane's macros (15,449 um2), R1
 and later runs give the standard cells alone. ``runs/signoff.csv`` holds the
-main figures of the release, R9, F8 and T15, written by ``make signoff RECORD=--record``
+main figures of the release, R10, F9, T16 and X3, written by ``make signoff RECORD=--record``
 (sign-off's ``--record``), against which later whole runs are compared.
 
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
@@ -91,6 +91,15 @@ F8   front end   release, whole sign-off      3       +20.2     \-        +11.7 
 T15  top         release, whole sign-off      3       +23.0     \-        +9.4   0         0    2,376
 L8   all         flat timing of T15           3       +27.9     \-        +12.1  \-        \-   \-
 M9   all         metrics, pin map, scan       3       \-        \-        \-     \-        \-   \-
+X1   top         ECO trials, timing, layout   3       \-        \-        \-     0         \-   \-
+X2   top         ECO, timing, layout, decks   3       +25.2     \-        +6.9   0         0    2,419
+R10  lane        release, whole sign-off      3       +34.2     \-        +14.1  0         0    6,124
+F9   front end   release, whole sign-off      3       +20.2     \-        +11.7  0         0    3,924
+T16  top         release, whole sign-off      3       +23.0     \-        +9.4   0         0    2,376
+X3   top         release ECO, whole sign-off  3       +25.2     \-        +6.9   0         0    2,419
+L9   all         flat timing of T16           3       +27.9     \-        +12.1  \-        \-   \-
+L10  all         flat timing of X3            3       +27.9     \-        +11.3  \-        \-   \-
+M10  all         metrics, pin map, scan       3       \-        \-        \-     \-        \-   \-
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
 
 2 Records
@@ -121,4 +130,6 @@ Record                      Runs
 ``release.rst``             R7, F6, T13, L6, M8: first build of release 1.1;
                             R8, F7, T14, L7: trials; R9, F8, T15, L8, M9:
                             release 1.1
+``eco.rst``                 X1 to X3, L10: the top's ECO of release 1.2
+``release.rst``             R10, F9, T16, X3, L9, L10, M10: release 1.2
 ==========================  =====================================================

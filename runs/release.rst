@@ -3,9 +3,9 @@
    release.rst  Release builds and their verdicts
    ----------------------------------------------------------------------------
 
-=============================
-Release Builds 1.0 and 1.1
-=============================
+==========================
+Release Builds 1.0 to 1.2
+==========================
 
 1 Release 1.0
 =============
@@ -246,3 +246,54 @@ constraint export (``make view-check-selftest``, ``make sdc-export-selftest``),
 which were seen to fail on damaged inputs on release 1.0's build (runs V1
 and C1), and the typical corner's own checks beyond sign-off's ``corners``
 item.
+
+3 Release 1.2
+=============
+
+3.1 Build
+---------
+
+Release 1.2 is the build of commit ea2c507, run as
+``make signoff RECORD=--record`` (four threads) in a fresh clone with an
+empty build folder. It took 4,500 s and exited with status 0. Every
+level was built from its sources to GDS as for release 1.1, then the ECO of
+the top on the routed top (``runs/eco.rst``), the whole sign-off of the lane,
+the front end, the top and the ECO, the project's own checks, ``make
+handoff`` with the ECO's folder, and both view checks. The partitions' and the
+released top's DEF files have the hashes of release 1.1's (the top's is the
+file that release 1.1's sign-off read), so runs R10, F9 and T16 repeat R9, F8
+and T15 figure for figure.
+
+3.2 Sign-off
+------------
+
+The verdict lines are listed below.
+
+::
+
+   SIGNOFF OPEN brb_lane (not signed off): 27 passed; open: mutants
+   SIGNOFF PASS brb_frontend: 28 passed
+   SIGNOFF OPEN brb_top (not signed off): 28 passed; open: levels
+   SIGNOFF OPEN brb_top_eco (not signed off): 29 passed; open: levels
+
+The lane's only open item is its mutant check (``signoff/pending``), and the
+top's and the ECO's only open item is their levels check, which takes the
+lane's verdict. The ECO's figures against the released top's are in
+``runs/eco.rst``, section 3, and stand in ``runs/signoff.csv`` with those of
+the other levels.
+
+3.3 Own Checks
+--------------
+
+Every own check passed. The four-state check (19 control outputs known in
+each of 6,000 cycles after reset) and the macro model check (16 checks) ran
+on the released design. The scan shift passed through all 24 chains of the
+released top and of the ECO, and 4 of 4 in each partition. Flat timing met
+at both corners with either top (runs L9 and L10, no port miss; L9 repeats
+L8: setup +27.9 ps at SS, hold +12.1 ps at FF). The level metrics (SLVT 15.1%
+of 206,652 cells) and the lane pin map (548 pins, 0 faults) were taken on
+release 1.1's design. ``make eco-assembly`` found both partitions equal cell
+for cell in both assemblies. Every written SDC file of the released top, the
+ECO's top and the partitions matched the committed constraints. The hand-off
+gathered 53 files and the ECO's 22, and both view checks passed on 457 ports
+at both corners.

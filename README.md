@@ -6,12 +6,15 @@ validity weight and a blur radius from its depth, fills the background behind
 an in-focus subject with a pull-push pyramid, blurs it by blending two pyramid
 levels and returns the 48 x 48 core of each tile on a 128-bit AXI4-Stream. It
 is implemented on ASAP7 for 1.0 GHz as a top level, one front-end partition and
-four copies of a lane partition, with 48 SRAM macros. Release 1.1 was built
-from commit bb28074 by one `make signoff` from a clean checkout. The front end
-is signed off (SIGNOFF PASS). The lane is not signed off on one item alone,
-its mutant check (25 of 30 caught against 26), and the top is not signed off
-on that item alone, through its levels check, which takes the lane's verdict.
-That item stands in `signoff/pending` and in the release section below. Flat
+four copies of a lane partition, with 48 SRAM macros. Release 1.2, built from
+commit ea2c507 by one `make signoff` from a clean checkout, adds a per-lane
+count of framing errors as a functional ECO of release 1.1's routed top, and
+builds release 1.1's design unchanged beside it. The front end is signed off
+(SIGNOFF PASS). The lane is not signed off on one item alone, its mutant
+check (25 of 30 caught against 26), and the top and its ECO are not signed
+off on that item alone, through their levels check, which takes the lane's
+verdict.
+That item stands in `signoff/pending` and in the release sections below. Flat
 timing meets setup and hold at both corners, and every partition port path
 meets the budget that its partition closed to.
 
@@ -31,26 +34,67 @@ utilization.
 ## Targets and Results
 
 The targets of the specification are listed below against what the release
-build measured (commit bb28074; runs R9, F8, T15, L8 and M9 of `runs/`).
-Slack is the worst over the `func`, `shift` and `capture` modes.
+build measured (commit ea2c507; runs R10, F9, T16, L9 and M10 of `runs/` for
+release 1.1's design, X3 and L10 for the ECO of release 1.2). Slack is the
+worst over the `func`, `shift` and `capture` modes.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0 ps or better | lane +34.2 ps, front end +20.2 ps, top +23.0 ps | R9, F8, T15 |
-| Hold at FF | 0 ps or better | lane +14.1 ps, front end +11.7 ps, top +9.4 ps | R9, F8, T15 |
-| Flat timing, every netlist and joined SPEF | setup at SS and hold at FF met | setup +27.9 ps at SS, hold +12.1 ps at FF | L8 |
-| Partition port paths, flat | within the partitions' budgets | every path met at both corners; the read stream 27.7 ps or more within the front end's 700 ps budget at SS | L8 |
-| Outline | 2:1, 52% starting utilization, channels at most 12 um | 613.44 x 306.72 um; lane 52.0%, front end 52.0%; channels 6.0 to 10.8 um | S3, M9 |
-| Static IR drop | top 1.5%, each partition 1.0% | top 1.30%, lane 0.69%, front end 0.44% | T15, R9, F8 |
-| SLVT share | at most 35% of cells | unit 15.1% of 206,652 cells (lane 16.3%, front end 12.2%, top 6.3%) | M9 |
-| Lane pin map | one map for four placements, no feedthrough | 548 pins traced, 0 faults, 0 feedthroughs | M9 |
-| Output rate, sustained workload | at least 1.15 pixels a clock | 1.189 (7,751 cycles a tile) | R9 |
-| Bench on RTL and netlists | every run passes | every bench item at every level; gate-level 24 of 24 at every level | R9, F8, T15 |
-| Coverage of the RTL | 90% of lines and branches | top 99.0% and 97.6%, lane 98.4% and 96.5%, front end 100% and 100% | T15, R9, F8 |
-| Mutants, all and control | 26 of 30 and 14 of 20 | top 27 and 17, front end 27 and 19, lane 25 and 15 | T15, F8, R9 |
-| Router violations, DRC, LVS | none | 0, 0 and pass at every level | R9, F8, T15 |
-| Scan shift through every chain | all 24 chains | 24 of 24 at the top, 4 of 4 in each partition | M9 |
-| Cells, synthesized | planned from the frozen RTL | lane 34,509, front end 17,080, top 9,284 | R9, F8, T15 |
+| Core clock, setup at SS | 0 ps or better | lane +34.2 ps, front end +20.2 ps, top +23.0 ps, ECO +25.2 ps | R10, F9, T16, X3 |
+| Hold at FF | 0 ps or better | lane +14.1 ps, front end +11.7 ps, top +9.4 ps, ECO +6.9 ps | R10, F9, T16, X3 |
+| Flat timing, every netlist and joined SPEF | setup at SS and hold at FF met | setup +27.9 ps at SS, hold +12.1 ps at FF; with the ECO's top +27.9 ps and +11.3 ps | L9, L10 |
+| Partition port paths, flat | within the partitions' budgets | every path met at both corners, with either top; the read stream 27.7 ps or more within the front end's 700 ps budget at SS | L9, L10 |
+| Outline | 2:1, 52% starting utilization, channels at most 12 um | 613.44 x 306.72 um; lane 52.0%, front end 52.0%; channels 6.0 to 10.8 um; the ECO keeps it | S3, M10, X3 |
+| Static IR drop | top 1.5%, each partition 1.0% | top 1.30%, ECO 1.30%, lane 0.69%, front end 0.44% | T16, X3, R10, F9 |
+| SLVT share | at most 35% of cells | unit 15.1% of 206,652 cells (lane 16.3%, front end 12.2%, top 6.3%), release 1.1's design; not taken on the ECO | M10 |
+| Lane pin map | one map for four placements, no feedthrough | 548 pins traced, 0 faults, 0 feedthroughs | M10 |
+| Output rate, sustained workload | at least 1.15 pixels a clock | 1.189 (7,751 cycles a tile) | R10, X3 |
+| Bench on RTL and netlists | every run passes | every bench item at every level and of the ECO; gate-level 24 of 24 at every level and the ECO | R10, F9, T16, X3 |
+| Coverage of the RTL | 90% of lines and branches | top 99.0% and 97.6%, ECO 99.0% and 97.6%, lane 98.4% and 96.5%, front end 100% and 100% | T16, X3, R10, F9 |
+| Mutants, all and control | 26 of 30 and 14 of 20 | top 27 and 17, ECO 27 and 17, front end 27 and 19, lane 25 and 15 | T16, X3, F9, R10 |
+| Router violations, DRC, LVS | none | 0, 0 and pass at every level and the ECO | R10, F9, T16, X3 |
+| Scan shift through every chain | all 24 chains | 24 of 24 at the top and in the ECO's netlist, 4 of 4 in each partition | M10 |
+| Cells, synthesized | planned from the frozen RTL | lane 34,509, front end 17,080, top 9,284, ECO's patched top 9,478 | R10, F9, T16, X3 |
+
+## Release 1.2
+
+Release 1.2 adds the register `FRAME_ERRORS` at 0x1C, a count of the framing
+errors of each lane that stops at 255 and is cleared by a write of 1 to the
+lane's bit (interface description, section 3.4). It is a functional ECO of
+the top level alone, made on release 1.1's routed top: the partitions, their
+views and their GDS are those of release 1.1, and the frozen RTL, bench and
+flow stay as released. The RTL and bench patches in `eco/` are applied by
+make to a copy in `build/brb_top_eco/src`, and `flow/brb_top_eco/` copies the
+changed fan-in cones of the synthesized patched top into the released
+database (specification, section 12). `signoff/brb_top_eco.toml` signs the
+ECO off with the top's limits and a `[frozen]` table that keeps the ports,
+pins, outline, placement and clock tree of release 1.1.
+
+Release 1.2 is the build of commit ea2c507, run by `make signoff RECORD=--record`
+from a fresh clone with an empty build folder (runs R10, F9, T16, X3, L9, L10
+and M10; `runs/release.rst`, section 3, and `runs/eco.rst`). Its partitions
+and its released top are byte-identical to release 1.1's (the same DEF hashes),
+and the ECO ends SIGNOFF OPEN on the levels check alone, as the released top
+does, through the lane's mutant check. The ECO added 401 cells, moved,
+resized and removed none, and rerouted 852 nets, against its goals of 587, 0
+and 1,078. Setup at SS is +25.2 ps (+23.0 in release 1.1) and hold at FF
++6.9 ps (+9.4), where the router's changes near the front end's clock branch
+cost the read-stream inputs 2.5 ps. IR drop is 1.30% and power 262.0 mW, both
+as before, with DRC and LVS clean. Flat timing with the ECO's top meets both
+corners (setup +27.9 ps at SS, hold +11.3 ps at FF) and every partition port
+path meets its budget, the scan shift passes through all 24 chains, and both
+partitions in the ECO's assembly equal their released GDS cell for cell.
+
+<img src="doc/images/brb_top_eco.png" width="700" alt="North channel of the ECO's top">
+
+The picture shows the north channel of the ECO's top from its final GDS, with
+the cells that the ECO added in green beside the released top's cells
+(orange). The 32 count flip-flops are not on a scan chain.
+
+Chip integration takes from release 1.2 the views in `build/handoff/eco`
+(integration notes, section 11.8): the assembled GDS, the top's netlist,
+SPEF, LEF and Liberty, and the constraints. The partitions' views and the
+block's ports, pins and outline are those of release 1.1.
 
 ## Release 1.1
 
@@ -89,7 +133,8 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's function checks on every level (limits, design
-description, bench and coverage, with the mutants at the top), the four-state
+description, bench and coverage, with the mutants at the top), the limits,
+design description and bench of the ECO's patched copy, the four-state
 reset check and the macro model check, the lane's flow through placement with
 its flow and floorplan checks and the equivalence proof of its placed netlist
 against the RTL, and the early sign-off of every level. Other targets:
@@ -100,8 +145,11 @@ against the RTL, and the early sign-off of every level. Other targets:
 | `make timing-LEVEL` | Timing report of the placed level |
 | `make function` | Sign-off function checks of every level |
 | `make early` | Early sign-off of the partitions |
-| `make signoff` | Every level to GDS, the partitions' views, the whole sign-off of every level, the project's own checks and the hand-off; `RECORD=--record` renews `runs/signoff.csv` |
+| `make signoff` | Every level to GDS, the partitions' views, the top's ECO, the whole sign-off of every level and of the ECO, the project's own checks and the hand-off; `RECORD=--record` renews `runs/signoff.csv` |
 | `make gds-LEVEL`, `make views-LEVEL` | One level to GDS; a partition's LEF and its Liberty view at each corner |
+| `make eco-sources`, `make function-eco` | The ECO's patched copy and design description; its function checks |
+| `make gds-eco`, `make route-timing-eco` | The ECO on the released routed top, to GDS; its routed timing at SS and FF (with `PARTITION_VIEWS=$PWD/build/%/views`, as for the top) |
+| `make flat-timing-eco`, `make scan-shift-eco`, `make eco-assembly` | Flat timing and the scan shift with the ECO's top; both partitions cell for cell in the ECO's and the released assembly (`make eco-assembly-selftest` on a damaged partition) |
 | `make flat-timing` | Flat timing of the whole unit at SS and FF, with the partition port budgets |
 | `make metrics`, `make pin-map` | Utilization, clock arrival and SLVT share of each level; the lane pin map |
 | `make scan-shift` | Shift simulation through every scan chain of the final netlists |
