@@ -262,7 +262,9 @@ the front end, the top and the ECO, the project's own checks, ``make
 handoff`` with the ECO's folder, and both view checks. The partitions' and the
 released top's DEF files have the hashes of release 1.1's (the top's is the
 file that release 1.1's sign-off read), so runs R10, F9 and T16 repeat R9, F8
-and T15 figure for figure.
+and T15 figure for figure. Both hand-off manifests name commit ea2c507, and
+after the record's commit ``make handoff-record`` wrote 4ff0007, which holds
+the renewed ``runs/signoff.csv``, into their record lines.
 
 3.2 Sign-off
 ------------
