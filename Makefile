@@ -8,12 +8,12 @@ LEVELS  := brb_lane brb_frontend
 
 include tools/tools.mk
 include flow/brb_top/top.mk
-include flow/brb_top_eco/eco.mk
 include scripts/checks.mk
 include scripts/metrics.mk
 include scripts/flat_timing.mk
 include scripts/handoff.mk
 include scripts/sdc_export.mk
+include scripts/spare.mk
 
 .PHONY: all synth floorplan place early ci-lane
 all: place
@@ -34,7 +34,9 @@ floorplan_inputs = $(call config_of,$1) constraints/$1.sdc \
                    $(wildcard $(addprefix flow/$1/, floorplan.tcl macros.tcl pins.tcl geometry.tcl)) \
                    $(addprefix flow/common/, scan_swap.tcl pdn.tcl util.tcl)
 place_inputs     = $(call config_of,$1) flow/common/scan_stitch.tcl flow/common/util.tcl \
-                   flow/common/port_registers.tcl $(back_end_settings)
+                   flow/common/port_registers.tcl $(back_end_settings) \
+                   flow/common/global_place_post.tcl flow/common/spare_cells.tcl \
+                   flow/common/detail_place_post.tcl
 cts_inputs       = $(call config_of,$1) constraints/$1.sdc $(back_end_settings) \
                    $(addprefix flow/common/, clock_tree_pre.tcl clock_tree_post.tcl)
 route_inputs     = $(call config_of,$1) $(back_end_settings)
@@ -45,9 +47,11 @@ back_end_settings = flow/common/back_end.mk flow/common/wire_rc.tcl
 # Each stage waits on a file that holds the hashes of its inputs. The file is
 # rewritten only when a hash changes, so a fresh checkout with new dates
 # rebuilds nothing, and an edit restarts the flow at the first stage that
-# reads the edited file.
+# reads the edited file. Files are named by their path in the checkout, so
+# that a checkout at another path rebuilds nothing either.
 FORCE:
-hash_inputs = mkdir -p $(dir $@) && sha256sum $1 > $@.new && \
+hash_inputs = mkdir -p $(dir $@) && sha256sum $1 > $@.sums && \
+              sed 's|  $(CURDIR)/|  |' $@.sums > $@.new && rm $@.sums && \
               if cmp -s $@.new $@; then rm $@.new; \
               else mv $@.new $@; echo "inputs changed: $@"; fi
 
@@ -112,8 +116,14 @@ $$($1_results)/6_final.odb: $$($1_results)/5_route.odb
 	$$(call flow_make,$1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	@test -s $$($1_results)/6_final.def && test -s $$($1_results)/6_final.spef
 
-$$($1_results)/6_final.gds: $$($1_results)/6_final.odb
+# GDS files carry no write time, so that two builds of one commit give equal
+# bytes
+$(BUILD)/$1/hashes/gds.sha: FORCE
+	@$$(call hash_inputs,scripts/gds_time.py)
+
+$$($1_results)/6_final.gds: $$($1_results)/6_final.odb $(BUILD)/$1/hashes/gds.sha
 	$$(call flow_make,$1) do-gds
+	python3 scripts/gds_time.py $$@
 
 # The views are made together, and the top's stages wait on each of them
 $1_views := $(addprefix $(BUILD)/$1/views/$1, .lef _slow.lib _typical.lib _fast.lib _views.sdc)
@@ -233,18 +243,11 @@ FUNCTION_CHECKS_TOP := lock,design,bench,coverage,mutants
 .PHONY: function $(addprefix function-,$(LEVELS) brb_top)
 function: $(addprefix function-,brb_top $(LEVELS))
 
-function-brb_top:
+function-brb_top: top-sources
 	signoff run signoff/brb_top.toml --only $(FUNCTION_CHECKS_TOP) --out $(BUILD)/signoff/brb_top.function
 
 $(addprefix function-,$(LEVELS)): function-%:
 	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function
-
-# The ECO's patched copy with the bench of release 1.2
-FUNCTION_CHECKS_ECO := lock,design,bench
-
-.PHONY: function-eco
-function-eco: eco-sources
-	signoff run signoff/brb_top_eco.toml --only $(FUNCTION_CHECKS_ECO) --out $(BUILD)/signoff/brb_top_eco.function
 
 # The placed top of CI has the stand-in views
 early-brb_top: $(TOP_RESULTS)/3_place.def
@@ -255,21 +258,20 @@ early-brb_top: $(TOP_RESULTS)/3_place.def
 # Sign-off
 # =============================================================================
 
-# Every level from its sources to GDS, the partitions' views, the top's ECO
-# on the routed top, a whole sign-off run of each level (partitions first,
-# then the top and its ECO) and the project's own checks. Each run and check goes on when another fails, and the target fails
-# at the end if any did. RECORD=--record renews runs/signoff.csv.
-SIGNOFF_LEVELS := brb_lane brb_frontend brb_top brb_top_eco
-SIGNOFF_CHECKS := xcheck sram-model scan-shift scan-shift-eco flat-timing flat-timing-eco metrics pin-map \
-                  eco-assembly handoff view-check view-check-eco
+# Every level from its sources to GDS, the partitions' views, a whole
+# sign-off run of each level (partitions first, then the top) and the
+# project's own checks. Each run and check goes on when another fails, and
+# the target fails at the end if any did. RECORD=--record renews
+# runs/signoff.csv.
+SIGNOFF_LEVELS := brb_lane brb_frontend brb_top
+SIGNOFF_CHECKS := xcheck sram-model scan-shift flat-timing metrics pin-map spare-report spare-report-selftest \
+                  handoff view-check
 SIGNOFF_VIEWS  := $(CURDIR)/$(BUILD)/%/views
 RECORD         ?=
 
 .PHONY: signoff signoff-layouts
 signoff-layouts: gds-brb_lane gds-brb_frontend views-brb_lane views-brb_frontend
 	$(MAKE) --no-print-directory gds-brb_top route-timing-brb_top PARTITION_VIEWS=$(SIGNOFF_VIEWS)
-	$(MAKE) --no-print-directory eco-sources
-	$(MAKE) --no-print-directory gds-eco route-timing-eco PARTITION_VIEWS=$(SIGNOFF_VIEWS)
 
 signoff: signoff-layouts
 	@status=0; \
@@ -289,25 +291,21 @@ signoff: signoff-layouts
 # The pictures in doc/images are drawn from each level's final GDS: the die
 # and its pins, the partitions, the macros with their LEF outlines, the
 # level's own logic cells and its signal routes on the layers that --routes
-# names (M6 and M7 at the top, M6 in a partition). The ECO's picture shows the
-# north channel of its top, with the cells that the ECO added in green.
+# names (M6 and M7 at the top, M6 in a partition). The level's spare-cell
+# clusters are marked in green.
 IMAGE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_OPTIONS := --macro-lef $(IMAGE_LEF_DIR)/fakeram_256x128.lef \
                  --macro-lef $(IMAGE_LEF_DIR)/fakeregfile_128x64.lef \
                  --partitions brb_lane,brb_frontend --pins 40,50
 
 .PHONY: images
-images: $(brb_lane_results)/6_final.gds $(brb_frontend_results)/6_final.gds $(TOP_RESULTS)/6_final.gds \
-        $(ECO_RESULTS)/6_final.gds
+images: $(brb_lane_results)/6_final.gds $(brb_frontend_results)/6_final.gds $(TOP_RESULTS)/6_final.gds
 	$(PYTHON_EXE) scripts/layout_image.py --gds $(TOP_RESULTS)/6_final.gds $(IMAGE_OPTIONS) \
-	  --routes 60,70 --png doc/images/brb_top.png --width 1200
+	  --spare-cells $(TOP_RESULTS)/6_final.def --routes 60,70 --png doc/images/brb_top.png --width 1200
 	$(PYTHON_EXE) scripts/layout_image.py --gds $(brb_lane_results)/6_final.gds $(IMAGE_OPTIONS) \
-	  --routes 60 --png doc/images/brb_lane.png --width 500
+	  --spare-cells $(brb_lane_results)/6_final.def --routes 60 --png doc/images/brb_lane.png --width 500
 	$(PYTHON_EXE) scripts/layout_image.py --gds $(brb_frontend_results)/6_final.gds $(IMAGE_OPTIONS) \
-	  --routes 60 --png doc/images/brb_frontend.png --width 110
-	$(PYTHON_EXE) scripts/layout_image.py --gds $(ECO_RESULTS)/6_final.gds $(IMAGE_OPTIONS) \
-	  --new-cells $(TOP_RESULTS)/6_final.def $(ECO_RESULTS)/6_final.def --window 30,284,300,306.72 \
-	  --png doc/images/brb_top_eco.png --width 1400
+	  --spare-cells $(brb_frontend_results)/6_final.def --routes 60 --png doc/images/brb_frontend.png --width 110
 
 # =============================================================================
 # Continuous integration
@@ -316,7 +314,7 @@ images: $(brb_lane_results)/6_final.gds $(brb_frontend_results)/6_final.gds $(TO
 # The test command of the README
 .PHONY: ci
 ci:
-	$(MAKE) --no-print-directory function function-eco
+	$(MAKE) --no-print-directory function
 	$(MAKE) --no-print-directory xcheck sram-model
 	$(MAKE) --no-print-directory ci-lane
 	$(MAKE) --no-print-directory scan-shift-brb_lane scan-shift-selftest

@@ -38,8 +38,16 @@ SCAN_DIR    := $(BUILD)/scan
 SCAN_LEVELS := brb_lane brb_frontend brb_top
 SCAN_RUN    := SIMULATE_GATES=$(SIMULATE_GATES)
 
+# Flip-flops that stay off the chains, by instance name: the spare
+# flip-flops of every level, and at the top both stages of each register
+# synchronizer and the flip-flops with an asynchronous clear
+SCAN_OFF_CHAIN_brb_lane     := spare_*_flop
+SCAN_OFF_CHAIN_brb_frontend := spare_*_flop
+SCAN_OFF_CHAIN_brb_top      := spare_*_flop u_reg_bridge.u_done_sync.* u_reg_bridge.u_request_sync.* \
+                               u_reset.u_*_sync.* u_reset.*_stream_enable*
+
 # The newest stitched layout of level $1, routed or placed, unless
-# SCAN_LAYOUT_$1 names another, such as an ECO's
+# SCAN_LAYOUT_$1 names another
 scan_layouts = $(wildcard $(addprefix $(BUILD)/$1/results/asap7/$1/base/, \
                  6_final.odb 3_6_place_repair_timing.odb 3_place.odb))
 scan_layout  = $(strip $(if $(SCAN_LAYOUT_$1),$(SCAN_LAYOUT_$1),\
@@ -58,7 +66,8 @@ scan-chains-$1:
 	$(call flow_run,$1,scripts/scan_chains.tcl,WORK_HOME=$(CURDIR)/$(SCAN_DIR)/$1 \
 	  SCAN_DB=$(CURDIR)/$$$$layout SCAN_NETLIST=$(CURDIR)/$(SCAN_DIR)/$1/netlist.v \
 	  SCAN_REPORT=$(CURDIR)/$(SCAN_DIR)/$1/chains.txt \
-	  SCAN_ORDER=$(CURDIR)/$(SCAN_DIR)/$1/order.txt) > /dev/null; status=$$$$?; \
+	  SCAN_ORDER=$(CURDIR)/$(SCAN_DIR)/$1/order.txt SCAN_OFF_CHAIN="$(SCAN_OFF_CHAIN_$1)") > /dev/null; \
+	  status=$$$$?; \
 	grep "^scan_chains" $(SCAN_DIR)/$1/logs/asap7/$1/base/scan_chains.log; exit $$$$status
 
 scan-shift-$1: scan-chains-$1

@@ -10,9 +10,7 @@ HANDOFF_LEVELS     := brb_top brb_lane brb_frontend
 HANDOFF_PARTITIONS := brb_lane brb_frontend
 HANDOFF_CORNERS    := slow fast typical
 
-# The top's build folder and sign-off run. The ECO's hand-off gives its own,
-# and takes its list of files from HANDOFF_SET.
-HANDOFF_SET         ?= release
+# The top's build folder and sign-off run
 HANDOFF_TOP_BUILD   ?= brb_top
 HANDOFF_TOP_SIGNOFF ?= brb_top
 
@@ -40,9 +38,12 @@ top_view_dir    = $(handoff_work)/views
 top_view_db     = $(call handoff_results,brb_top)/6_final.odb
 top_view_spef   = $(foreach name,SS FF TT,$(call handoff_spef,brb_top,$(name)))
 top_view_log    = $(handoff_work)/brb_top/logs/asap7/brb_top/base/views_$1.log
-top_view_inputs = $(top_view_db) $(top_view_spef) constraints/brb_top.sdc flow/brb_top/views.tcl \
+top_view_inputs = $(top_view_db) $(top_view_spef) $(handoff_work)/hashes/views.sha \
                   $(foreach partition,$(HANDOFF_PARTITIONS),$(call handoff_views,$(partition))/$(partition).lef \
                     $(foreach corner,$(HANDOFF_CORNERS),$(call handoff_views,$(partition))/$(partition)_$(corner).lib))
+
+$(handoff_work)/hashes/views.sha: FORCE
+	@$(call hash_inputs,constraints/brb_top.sdc flow/brb_top/views.tcl)
 
 $(top_view_dir)/brb_top.lef: $(top_view_inputs)
 	@mkdir -p $(top_view_dir)
@@ -121,7 +122,10 @@ view-check-selftest:
 
 pin_table_files = $(foreach partition,$(HANDOFF_PARTITIONS),$(handoff_work)/pins/$(partition).csv)
 
-$(firstword $(pin_table_files)): $(top_view_db) scripts/pin_table.tcl
+$(handoff_work)/hashes/pins.sha: FORCE
+	@$(call hash_inputs,scripts/pin_table.tcl)
+
+$(firstword $(pin_table_files)): $(top_view_db) $(handoff_work)/hashes/pins.sha
 	@mkdir -p $(dir $@)
 	@rm -f $(pin_table_files)
 	@$(call flow_run,brb_top,scripts/pin_table.tcl,WORK_HOME=$(handoff_work)/brb_top \
@@ -141,7 +145,7 @@ pin-tables: $(pin_table_files)
 
 # Three words a file: its name in the hand-off folder, the make target that
 # made it and its source. Committed sources have the target none.
-handoff_copies = $(handoff_copies_$(HANDOFF_SET))
+handoff_copies = $(handoff_copies_release)
 
 handoff_copies_release = \
   brb_top.gds gds-brb_top $(call handoff_results,brb_top)/6_final.gds \
@@ -185,7 +189,7 @@ handoff_reports = $(foreach level,$(HANDOFF_LEVELS),$(handoff_build)/signoff/$(c
 # The inputs are checked before any step, so that a missing one stops the
 # hand-off at once with every missing file named
 .NOTPARALLEL: handoff
-handoff: handoff-inputs handoff-eco-inputs views-brb_top pin-tables handoff-eco
+handoff: handoff-inputs views-brb_top pin-tables
 	@printf '%s %s %s\n' $(handoff_copies) > $(handoff_rows)
 	@for level in $(HANDOFF_LEVELS); do \
 	  tclsh scripts/handoff.tcl modes $$level signoff/$$level.toml $(handoff_work)/sdc $(handoff_rows) || exit 1; \
@@ -206,66 +210,3 @@ handoff-inputs:
 .PHONY: handoff-record
 handoff-record:
 	@tclsh scripts/handoff.tcl record $(handoff_out)/manifest.csv $(CURDIR)
-	@tclsh scripts/handoff.tcl record $(abspath $(ECO_HANDOFF_DIR))/manifest.csv $(CURDIR)
-
-# =============================================================================
-# ECO hand-off
-# =============================================================================
-
-# The ECO changes the top alone, so its hand-off holds the top's files, with
-# a manifest of its own, in a folder inside the released one. A make of its
-# own runs the rules above with the ECO's layout, sign-off run and flat
-# timing in place of the released top's. The partitions' files are those of
-# the release.
-ECO_HANDOFF_DIR ?= $(HANDOFF_DIR)/eco
-
-eco_handoff = --no-print-directory HANDOFF_SET=eco HANDOFF_DIR=$(abspath $(ECO_HANDOFF_DIR)) \
-              HANDOFF_LEVELS=brb_top HANDOFF_TOP_BUILD=brb_top_eco HANDOFF_TOP_SIGNOFF=brb_top_eco \
-              FLAT_DIR=$(ECO_FLAT_DIR)
-
-handoff_copies_eco = \
-  brb_top.gds gds-eco $(call handoff_results,brb_top)/6_final.gds \
-  lef/brb_top.lef views-eco $(top_view_dir)/brb_top.lef \
-  $(foreach corner,$(HANDOFF_CORNERS),lib/brb_top_$(corner).lib views-eco $(top_view_dir)/brb_top_$(corner).lib) \
-  sdc/brb_top_views.sdc views-eco $(top_view_dir)/brb_top_views.sdc \
-  netlist/brb_top.v route-eco $(call handoff_results,brb_top)/6_final.v \
-  $(foreach corner,SS FF,spef/brb_top_$(corner).spef signoff $(call handoff_spef,brb_top,$(corner))) \
-  sdc/brb_top.sdc none $(CURDIR)/constraints/brb_top.sdc \
-  $(foreach mode,$(SDC_EXPORT_MODES), \
-    sdc/brb_top_$(mode).sdc sdc-export-eco $(call sdc_export_file,brb_top,$(mode))) \
-  sdc/brb_top_check.txt sdc-export-eco $(call sdc_export_stamp,brb_top) \
-  timing/summary.txt flat-timing-eco $(handoff_flat)/summary.txt \
-  $(foreach corner,slow fast,$(foreach file,summary.txt ports.txt classes.csv, \
-    timing/$(if $(filter slow,$(corner)),SS,FF)_$(file) flat-timing-eco $(handoff_flat)/$(corner)/$(file))) \
-  signoff/$(HANDOFF_TOP_SIGNOFF)_report.json signoff $(handoff_reports)
-
-.PHONY: handoff-eco handoff-eco-inputs views-eco sdc-export-eco view-check-eco view-check-eco-selftest
-handoff-eco-inputs:
-	@$(MAKE) $(eco_handoff) handoff-inputs
-
-handoff-eco:
-	@$(MAKE) $(eco_handoff) handoff-eco-collect
-
-views-eco:
-	@$(MAKE) $(eco_handoff) views-brb_top
-
-sdc-export-eco:
-	@$(MAKE) $(eco_handoff) sdc-export-brb_top
-
-view-check-eco:
-	@$(MAKE) $(eco_handoff) view-check
-
-view-check-eco-selftest:
-	@$(MAKE) $(eco_handoff) view-check-selftest
-
-# Inside the ECO's make only
-ifeq ($(HANDOFF_SET),eco)
-.PHONY: handoff-eco-collect
-.NOTPARALLEL: handoff-eco-collect
-handoff-eco-collect: handoff-inputs views-brb_top sdc-export-brb_top
-	@printf '%s %s %s\n' $(handoff_copies) > $(handoff_rows)
-	@tclsh scripts/handoff.tcl modes brb_top signoff/$(HANDOFF_TOP_SIGNOFF).toml $(handoff_work)/sdc \
-	  $(handoff_rows)
-	@tclsh scripts/handoff.tcl collect $(handoff_rows) $(handoff_out) $(CURDIR) $(handoff_build) \
-	  $(handoff_reports)
-endif

@@ -18,8 +18,8 @@ parser.add_argument("--partitions", default="", help="cell names of hardened par
 parser.add_argument("--routes", default="", help="GDS layers of the top cell's signal routes")
 parser.add_argument("--pins", default="", help="GDS layers of the top cell's pins")
 parser.add_argument("--boundary", type=int, default=235)
-parser.add_argument("--new-cells", nargs=2, metavar=("START_DEF", "DEF"),
-                    help="draw the cells that DEF has and START_DEF lacks, fill aside, in their own colour")
+parser.add_argument("--spare-cells", metavar="DEF",
+                    help="mark the spare-cell clusters that the level's DEF places")
 parser.add_argument("--window", help="part of the die to draw, x0,y0,x1,y1 in um")
 args = parser.parse_args()
 
@@ -82,32 +82,27 @@ for instance in top.each_inst():
         continue
     logic.insert(instance.bbox())
 
-# Cells new against a start, from the two DEF files: the GDS keeps no
-# instance names
-new_cells = db.Region()
-if args.new_cells:
-    def components(path):
-        found = {}
-        units = 1000.0
-        for line in open(path):
-            match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
-            if match:
-                units = float(match.group(1))
-            match = re.match(r"\s*- (\S+) (\S+) .*(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+)", line)
-            if match:
-                name, master, x, y, orient = match.groups()
-                found[name] = (master, float(x) / units, float(y) / units)
-        return found
-    start_cells = components(args.new_cells[0])
-    for name, (master, x, y) in components(args.new_cells[1]).items():
-        if name in start_cells or re.match(r"(FILLER|DECAP|TAPCELL)", master):
-            continue
-        cell = layout.cell(master)
-        if cell is None:
-            parser.error(f"no cell {master} of {name} in {args.gds}")
-        size = cell.dbbox()
-        new_cells.insert(db.DBox(x, y, x + size.width(), y + size.height()).to_itype(dbu))
-    logic -= new_cells
+# Spare-cell clusters, from the DEF: the GDS keeps no instance names. Each
+# cluster is marked by a square of 4 um around its cells, so that it shows at
+# the scale of the whole level.
+spare_cells = db.Region()
+if args.spare_cells:
+    units = 1000.0
+    clusters = {}
+    for line in open(args.spare_cells):
+        match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
+        if match:
+            units = float(match.group(1))
+        match = re.match(r"\s*- spare_(\d+)_\S+ \S+ .*(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+        if match:
+            number, x, y = match.groups()
+            clusters.setdefault(number, []).append((float(x) / units, float(y) / units))
+    if not clusters:
+        parser.error(f"no spare cell in {args.spare_cells}")
+    for points in clusters.values():
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        spare_cells.insert(db.DBox(x - 2.0, y - 2.0, x + 2.0, y + 2.0).to_itype(dbu))
 
 # Signal routes of the top cell
 # A layer that the GDS lacks is skipped, as for the pins below.
@@ -175,7 +170,7 @@ nodes = [add_layer(die, "die", 0xf1dfb8, 0x000000, SOLID, 2),
 for number, color in zip(routes, route_colors):
     nodes.append(add_layer(routes[number], f"routes_{number}", color, color, HOLLOW, 1))
 nodes += [add_layer(logic, "logic", 0xe07b1f, 0xe07b1f, SOLID, 0),
-          add_layer(new_cells, "new_cells", 0x1a9e3c, 0x0d5c22, SOLID, 1),
+          add_layer(spare_cells, "spare_cells", 0x1a9e3c, 0x0d5c22, SOLID, 1),
           add_layer(macros, "macros", 0x8c949c, 0x4a525a, SOLID, 1),
           add_layer(pins, "pins", 0xc0282d, 0xc0282d, SOLID, 0),
           add_layer(partitions, "partition_frames", 0x1f3f7a, 0x1f3f7a, HOLLOW, 3)]
@@ -197,5 +192,5 @@ height = max(1, round(args.width * box.height() / box.width()))
 view.zoom_box(box)
 view.save_image_with_options(args.png, args.width, height, 0, 2, 0, box, False)
 print(f"image {args.png}: {args.width} x {height} pixels of {die_box.width():.1f} x {die_box.height():.1f} um, "
-      f"{logic.count()} logic cells, {new_cells.count()} new cells, {macros.count()} macros, "
+      f"{logic.count()} logic cells, {spare_cells.count()} spare-cell clusters, {macros.count()} macros, "
       f"{partitions.count()} partitions")

@@ -139,18 +139,46 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     puts $order "chain $chain [join $flops { }]"
 }
 
-# Scan flip-flops that no chain reaches
+# Flip-flops that no chain reaches. Only those that SCAN_OFF_CHAIN names (glob
+# patterns of instance names) may stay off the chains, and a spare flip-flop
+# may never be on one.
+set allowed [expr {[info exists ::env(SCAN_OFF_CHAIN)] ? $::env(SCAN_OFF_CHAIN) : {}}]
 set stranded 0
+set off_chain 0
 foreach inst [$block getInsts] {
-    if {[string match {SDFH*} [[$inst getMaster] getName]] && ![dict exists $chained [$inst getId]]} {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match {ICG*} [$master getName]]} {
+        continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $chained [$inst getId]]} {
+        if {[string match {spare_*} $name]} {
+            puts "scan_chains: spare flip-flop $name is on chain [dict get $chained [$inst getId]]"
+            incr errors
+        }
+        continue
+    }
+    set listed 0
+    foreach pattern $allowed {
+        if {[string match $pattern $name]} {
+            set listed 1
+            break
+        }
+    }
+    if {$listed} {
+        incr off_chain
+    } else {
+        puts "scan_chains: $name ([$master getName]) is on no chain and not listed"
         incr stranded
     }
 }
+puts $report "off_chain $off_chain"
 puts $report "stranded $stranded"
 close $report
 close $order
 
-puts "scan_chains: $chains chains, [dict size $chained] scan flip-flops on them, $stranded on none"
+puts "scan_chains: $chains chains, [dict size $chained] scan flip-flops on them,\
+      $off_chain listed flip-flops on none, $stranded others on none"
 if {$errors > 0 || $stranded > 0} {
-    error "scan_chains: $errors broken chains, $stranded scan flip-flops on no chain"
+    error "scan_chains: $errors broken chains, $stranded flip-flops on no chain and not listed"
 }

@@ -41,19 +41,21 @@ mkdir -p "$work_dir"
 # Chain lengths
 # =============================================================================
 
-# A level's report has a header, one line per chain in order and the count of
-# scan flip-flops on no chain. Anything else is an error.
+# A level's report has a header, one line per chain in order, the count of
+# listed flip-flops on no chain and of others on no chain. Anything else is an
+# error.
 read_report() {
   local report=$scan_dir/$1/chains.txt
   [ -f "$report" ] || fail "no chain report of $1 at $report"
   awk -v level="$1" '
     NR == 1 { if ($1 != "chain" || $2 != "flops") { bad = 1 }; next }
+    $1 == "off_chain" && NF == 2 { next }
     $1 == "stranded" && NF == 2 { stranded = $2; seen = 1; next }
     NF == 5 && $1 == chains && $4 == "scan_out[" $1 "]" { print level, $1, $2, $3, $5; chains++; next }
     { bad = 1 }
     END {
       if (bad || !seen || chains == 0) { print "the chain report of", level, "is not understood"; exit 1 }
-      if (stranded != 0) { print level, "has", stranded, "scan flip-flops on no chain"; exit 1 }
+      if (stranded != 0) { print level, "has", stranded, "flip-flops on no chain that are not listed"; exit 1 }
     }' "$report" > "$2" || fail "$(tail -1 "$2")"
 }
 

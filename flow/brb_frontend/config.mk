@@ -58,7 +58,13 @@ export MAX_ROUTING_LAYER     = M6
 export PLACE_DENSITY                 = 0.60
 export GPL_TIMING_DRIVEN             = 1
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/common/port_registers.tcl
+export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/common/global_place_post.tcl
+export PORT_PLACEMENT_TCL            = $(PROJECT_DIR)/flow/common/port_registers.tcl
+export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/common/detail_place_post.tcl
+
+# Spare-cell clusters over every part of the rows, within 18.5 um
+export SPARE_RADIUS = 18.5
+export SPARE_MARGIN = rows
 
 # =============================================================================
 # Clock tree, routing and GDS

@@ -27,6 +27,15 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, brb_pkg.sv) \
                        $(wildcard $(PROJECT_DIR)/rtl/brb_top*.sv) \
                        $(addprefix $(PROJECT_DIR)/rtl/, \
                          brb_sync.sv brb_reset_sync.sv brb_clock_gate.sv)
+
+# The framing error counts of release 1.2 are patched into a copy of the
+# register file (eco/frame_errors_rtl.patch), which takes the place of the
+# frozen file
+TOP_SOURCES   ?= $(PROJECT_DIR)/build/brb_top/src
+top_patched   := $(notdir $(wildcard $(TOP_SOURCES)/rtl/*.sv))
+export VERILOG_FILES := $(foreach file,$(VERILOG_FILES),\
+                          $(if $(filter $(notdir $(file)),$(top_patched)),$(TOP_SOURCES)/rtl/$(notdir $(file)),$(file)))
+
 export SDC_FILE      = $(PROJECT_DIR)/constraints/brb_top.sdc
 
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/netlist.v
@@ -107,7 +116,16 @@ export PLACE_DENSITY     = 0.60
 export GPL_TIMING_DRIVEN = 1
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL     = $(TOP_FLOW)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL             = $(TOP_FLOW)/port_buffers.tcl
+export POST_GLOBAL_PLACE_TCL             = $(PROJECT_DIR)/flow/common/global_place_post.tcl
+export PORT_PLACEMENT_TCL                = $(TOP_FLOW)/port_buffers.tcl
+export POST_DETAIL_PLACE_TCL             = $(PROJECT_DIR)/flow/common/detail_place_post.tcl
+
+# Spare-cell clusters within 18.5 um of the rows that placement uses, with a
+# margin of 1 um, since clusters along the whole length of the channels would
+# take far more area than the top's logic needs
+export SPARE_RADIUS = 18.5
+export SPARE_MARGIN = 1
+
 export PRE_GLOBAL_PLACE_TCL              = $(TOP_FLOW)/wire_rc.tcl
 export PRE_RESIZE_TCL                    = $(TOP_FLOW)/wire_rc.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL  = $(TOP_FLOW)/wire_rc.tcl

@@ -73,7 +73,10 @@ latency_run = $(call flow_run,$1,flow/brb_top/partition_latency.tcl, \
                 LATENCY_SDC=$(subst %,$1,$(PARTITION_VIEWS))/$1_views.sdc \
                 LATENCY_FILE=$@.new)
 
-$(TOP_BUILD)/partitions/latency.tcl: flow/brb_top/partition_latency.tcl $(top_view_libs) \
+$(TOP_BUILD)/hashes/latency.sha: FORCE
+	@$(call hash_inputs,flow/brb_top/partition_latency.tcl)
+
+$(TOP_BUILD)/partitions/latency.tcl: $(TOP_BUILD)/hashes/latency.sha $(top_view_libs) \
                                      $(call partition_files,$(PARTITION_RESULTS)/6_final.odb \
                                        $(PARTITION_RESULTS)/6_final.spef $(PARTITION_VIEWS)/%_views.sdc)
 	@mkdir -p $(dir $@)
@@ -96,12 +99,15 @@ frontend_sources = rtl/brb_pkg.sv $(wildcard rtl/brb_frontend*.sv) \
                    rtl/brb_regfile_128x64.sv rtl/brb_clock_gate.sv \
                    sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v
 
-$(TOP_STANDIN)/ports/brb_lane.json: $(lane_sources) tools/tools.mk
+$(TOP_BUILD)/hashes/standin.sha: FORCE
+	@$(call hash_inputs,$(lane_sources) $(frontend_sources) tools/tools.mk flow/brb_top/standin.tcl)
+
+$(TOP_STANDIN)/ports/brb_lane.json: $(TOP_BUILD)/hashes/standin.sha
 	@mkdir -p $(dir $@)
 	$(call module_ports,brb_lane,$(lane_sources),$@) > $(basename $@).log 2>&1 || \
 	  { cat $(basename $@).log; exit 1; }
 
-$(TOP_STANDIN)/ports/brb_frontend.json: $(frontend_sources) tools/tools.mk
+$(TOP_STANDIN)/ports/brb_frontend.json: $(TOP_BUILD)/hashes/standin.sha
 	@mkdir -p $(dir $@)
 	$(call module_ports,brb_frontend,$(frontend_sources),$@) > $(basename $@).log 2>&1 || \
 	  { cat $(basename $@).log; exit 1; }
@@ -109,8 +115,7 @@ $(TOP_STANDIN)/ports/brb_frontend.json: $(frontend_sources) tools/tools.mk
 standin_views := $(foreach partition,$(PARTITIONS),$(addprefix $(TOP_STANDIN)/$(partition), \
                    .lef _slow.lib _fast.lib _typical.lib))
 
-$(TOP_STANDIN)/brb_lane.lef: flow/brb_top/standin.tcl \
-                             $(TOP_STANDIN)/ports/brb_lane.json $(TOP_STANDIN)/ports/brb_frontend.json
+$(TOP_STANDIN)/brb_lane.lef: $(TOP_STANDIN)/ports/brb_lane.json $(TOP_STANDIN)/ports/brb_frontend.json
 	tclsh flow/brb_top/standin.tcl $(TOP_STANDIN)/ports $(TOP_STANDIN)
 
 $(filter-out $(TOP_STANDIN)/brb_lane.lef,$(standin_views)): $(TOP_STANDIN)/brb_lane.lef
@@ -123,7 +128,7 @@ standin-brb_top: $(standin_views)
 TOP_ABSTRACTS := $(TOP_BUILD)/abstracts
 
 define abstract_rule
-$(TOP_ABSTRACTS)/$1.lef: $(BUILD)/$1/results/asap7/$1/base/2_floorplan.odb flow/brb_top/abstract.tcl
+$(TOP_ABSTRACTS)/$1.lef: $(BUILD)/$1/results/asap7/$1/base/2_floorplan.odb $(TOP_BUILD)/hashes/abstract.sha
 	@mkdir -p $$(dir $$@)
 	$$(call flow_run,brb_top,flow/brb_top/abstract.tcl,ABSTRACT_DB=$$(abspath $$<) ABSTRACT_LEF=$$(abspath $$@))
 endef
@@ -133,9 +138,44 @@ $(TOP_ABSTRACTS)/%.lib: $(TOP_STANDIN)/%.lib
 	@mkdir -p $(dir $@)
 	cp $< $@
 
+$(TOP_BUILD)/hashes/abstract.sha: FORCE
+	@$(call hash_inputs,flow/brb_top/abstract.tcl)
+
 .PHONY: abstracts-brb_top
 abstracts-brb_top: $(foreach partition,$(PARTITIONS),$(addprefix $(TOP_ABSTRACTS)/$(partition), \
                      .lef _slow.lib _fast.lib _typical.lib))
+
+# =============================================================================
+# Patched sources
+# =============================================================================
+
+# Each file that a patch in eco/ names is copied from the checkout and patched
+# in the top's build folder. The copy also holds the design description of the
+# patched design, whose bench replaces the runs that eco/bench_runs.txt names.
+TOP_SOURCES     := $(TOP_BUILD)/src
+TOP_PATCHES     := $(sort $(wildcard eco/*.patch))
+TOP_BENCH_RUNS  := eco/bench_runs.txt
+top_patched_files = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(TOP_PATCHES) | sort -u)
+
+$(TOP_BUILD)/hashes/sources.sha: FORCE
+	@$(call hash_inputs,$(TOP_PATCHES) $(TOP_BENCH_RUNS) design.json scripts/patched_design.py \
+	  $(top_patched_files))
+
+$(TOP_SOURCES)/design.json: $(TOP_BUILD)/hashes/sources.sha
+	@rm -rf $(TOP_SOURCES) && mkdir -p $(TOP_SOURCES)
+	@for file in $(top_patched_files); do \
+	  mkdir -p $(TOP_SOURCES)/$$(dirname $$file) && cp $$file $(TOP_SOURCES)/$$file || exit 1; done
+	@for patch in $(TOP_PATCHES); do \
+	  patch -p1 -s -d $(TOP_SOURCES) < $$patch || { echo "top-sources: $$patch does not apply"; exit 1; }; \
+	done
+	python3 scripts/patched_design.py --design design.json --sources $(TOP_SOURCES) \
+	  --runs $(TOP_BENCH_RUNS) --out $@
+
+.PHONY: top-sources
+top-sources: $(TOP_SOURCES)/design.json
+
+$(addprefix $(TOP_SOURCES)/,$(top_patched_files)): $(TOP_SOURCES)/design.json
+	@test -s $@
 
 # =============================================================================
 # Stage inputs
@@ -145,7 +185,8 @@ abstracts-brb_top: $(foreach partition,$(PARTITIONS),$(addprefix $(TOP_ABSTRACTS
 # the top at the first stage that reads them. Only stand-ins have a rule; a
 # routed partition's view that is missing stops make.
 top_config           = flow/brb_top/config.mk flow/common/kit.mk tools/estimates.tcl
-top_synth_inputs     = $(wildcard rtl/brb_top*.sv) rtl/brb_pkg.sv rtl/brb_sync.sv \
+top_synth_inputs     = $(wildcard rtl/brb_top*.sv) $(addprefix $(TOP_SOURCES)/,$(filter rtl/%,$(top_patched_files))) \
+                       rtl/brb_pkg.sv rtl/brb_sync.sv \
                        rtl/brb_reset_sync.sv rtl/brb_clock_gate.sv constraints/brb_top.sdc \
                        $(top_config) tools/tools.mk tools/synth.tcl \
                        $(call partition_files,$(PARTITION_VIEWS)/%_slow.lib)
@@ -153,20 +194,24 @@ top_floorplan_inputs = $(top_config) constraints/brb_top.sdc \
                        $(addprefix flow/brb_top/, floorplan.tcl pins.tcl pdn.tcl) \
                        flow/common/scan_swap.tcl flow/common/util.tcl $(top_view_lefs)
 top_place_inputs     = $(top_config) flow/brb_top/wire_rc.tcl flow/brb_top/port_buffers.tcl \
-                       flow/brb_top/scan_stitch.tcl flow/common/util.tcl $(top_view_libs)
+                       flow/brb_top/scan_stitch.tcl flow/common/util.tcl $(top_view_libs) \
+                       flow/common/global_place_post.tcl flow/common/spare_cells.tcl \
+                       flow/common/detail_place_post.tcl
 top_cts_inputs       = $(top_config) constraints/brb_top.sdc \
                        $(addprefix flow/brb_top/, wire_rc.tcl layer_rc.tcl clock_tree_pre.tcl clock_tree.tcl \
                          clock_balance.tcl port_hold.tcl) flow/common/util.tcl $(top_view_libs) \
                        $(top_latency)
 top_route_inputs     = $(top_config) $(addprefix flow/brb_top/, wire_rc.tcl layer_rc.tcl port_hold.tcl clock_balance.tcl \
                          global_route_pre.tcl global_route_post.tcl)
-top_gds_inputs       = $(top_config) $(top_view_gds)
+top_gds_inputs       = $(top_config) $(top_view_gds) flow/brb_top/merge_gds.py scripts/gds_time.py
 
 define top_hash_rule
 $(TOP_BUILD)/hashes/$1.sha: FORCE $$(top_$1_inputs)
 	@$$(call hash_inputs,$$(top_$1_inputs))
 endef
 $(foreach stage,synth floorplan place cts route gds,$(eval $(call top_hash_rule,$(stage))))
+
+$(TOP_BUILD)/hashes/synth.sha: $(TOP_SOURCES)/design.json
 
 # =============================================================================
 # Stages to placement
@@ -194,12 +239,14 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
 $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/3_place.odb
 	$(call flow_make,brb_top) do-3_6_place_repair_timing
 
-$(TOP_BUILD)/reports/timing_place.txt: $(TOP_RESULTS)/3_place.odb flow/brb_top/timing.tcl \
-                                       flow/brb_top/wire_rc.tcl
+$(TOP_BUILD)/hashes/timing.sha: FORCE
+	@$(call hash_inputs,flow/brb_top/timing.tcl flow/brb_top/wire_rc.tcl)
+
+$(TOP_BUILD)/reports/timing_place.txt: $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/hashes/timing.sha
 	$(call flow_run,brb_top,flow/brb_top/timing.tcl,TIMING_DB=$< TIMING_REPORT=$@)
 
 $(TOP_BUILD)/reports/timing_repaired.txt: $(TOP_RESULTS)/3_6_place_repair_timing.odb \
-                                          flow/brb_top/timing.tcl flow/brb_top/wire_rc.tcl
+                                          $(TOP_BUILD)/hashes/timing.sha
 	$(call flow_run,brb_top,flow/brb_top/timing.tcl,TIMING_DB=$< TIMING_REPORT=$@)
 
 # DEF of the placed top, for the early sign-off run
@@ -227,12 +274,12 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	  test -s $(TOP_RESULTS)/6_final.spef
 
 # The partitions' GDS are merged with the top's own layout, each cell once
-$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/hashes/gds.sha \
-                            flow/brb_top/merge_gds.py
+$(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/hashes/gds.sha
 	$(call flow_make,brb_top) do-gds
 	@grep -E "ERROR|All LEF cells|orphan" $(TOP_LOGS)/6_1_merge.log || true
 	$(PYTHON_EXE) flow/brb_top/merge_gds.py --top $(TOP_RESULTS)/6_1_merged.gds \
 	  $(addprefix --partition ,$(top_view_gds)) --out $@
+	python3 scripts/gds_time.py $@
 
 synth-brb_top:        $(TOP_RESULTS)/1_synth.odb
 floorplan-brb_top:    $(TOP_RESULTS)/2_floorplan.odb

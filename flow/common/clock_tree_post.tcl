@@ -4,6 +4,13 @@
 
 set block [ord::get_db_block]
 
+# Spare flip-flops and clock gates, left free for the tree builder
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # The driver of a net, or NULL where a port drives it
 proc net_driver {net} {
     foreach iterm [$net getITerms] {

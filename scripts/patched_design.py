@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# eco_design.py  Design description of the patched copy
+# patched_design.py  Design description of the patched top
 # -----------------------------------------------------------------------------
-"""Write the design description of the ECO from the released one.
+"""Write the design description of the patched top from the frozen one.
 
 Each file that the patched copy holds replaces the released file of the same
 path, and each bench run that the patch changes replaces its released run.
@@ -19,7 +19,6 @@ def main():
     parser.add_argument("--design", required=True, help="released design description")
     parser.add_argument("--sources", required=True, help="folder of the patched copy")
     parser.add_argument("--runs", required=True, help="released and patched bench runs, 'OLD -> NEW' a line")
-    parser.add_argument("--flow-config", required=True, help="flow settings of the ECO")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -35,27 +34,25 @@ def main():
             section["files"][index] = patched(path)
             replaced += section["files"][index] != path
     if replaced == 0:
-        sys.exit("eco_design: the patched copy replaces no file of the design")
-
-    design["flow"]["config"] = arguments.flow_config
+        sys.exit("patched_design: the patched copy replaces no file of the design")
 
     changes = [line.strip() for line in open(arguments.runs)
                if line.strip() and not line.startswith("#")]
     if not changes:
-        sys.exit(f"eco_design: {arguments.runs} lists no bench run")
+        sys.exit(f"patched_design: {arguments.runs} lists no bench run")
     plusargs = design["bench"]["plusargs"]
     for change in changes:
         if " -> " not in change:
-            sys.exit(f"eco_design: unparsed line in {arguments.runs}: {change}")
+            sys.exit(f"patched_design: unparsed line in {arguments.runs}: {change}")
         released, patched_run = (part.strip() for part in change.split(" -> "))
         if released not in plusargs:
-            sys.exit(f"eco_design: the released bench has no run '{released}'")
+            sys.exit(f"patched_design: the released bench has no run '{released}'")
         plusargs[plusargs.index(released)] = patched_run
 
     with open(arguments.out, "w") as out:
         json.dump(design, out, indent=2)
         out.write("\n")
-    print(f"eco_design: {replaced} files from {arguments.sources}, {len(changes)} bench runs changed")
+    print(f"patched_design: {replaced} files from {arguments.sources}, {len(changes)} bench runs changed")
 
 
 if __name__ == "__main__":

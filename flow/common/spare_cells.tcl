@@ -1,0 +1,436 @@
+# -----------------------------------------------------------------------------
+# spare_cells.tcl  Spare-cell clusters over the standard-cell rows
+# -----------------------------------------------------------------------------
+
+# Clusters of unused gates, a flip-flop and a clock gate, so that a later
+# change of function can be made on the metal layers alone. Each cluster sits
+# on three neighbouring rows. Its inputs are tied low by its own tie cell and
+# its outputs stay open. Every part of the rows that the level's cells use
+# lies within SPARE_RADIUS (Manhattan) of a cluster's centre. With the 1.1 um
+# that a cluster's cells lie from its centre, that keeps every cell within the
+# 20 um that a metal-only change may reach.
+
+global spare_radius spare_rows spare_block spare_db spare_row_list spare_row_height \
+       spare_taken spare_open spare_span spare_gain spare_row_bin spare_bin \
+       spare_width spare_stacks spare_count spare_reach
+
+set spare_radius [expr {[info exists ::env(SPARE_RADIUS)] ? $::env(SPARE_RADIUS) : 18.5}]
+
+# Cluster content, one row each, from the bottom. The smallest sizes keep a
+# cluster within 1.73 x 0.81 um, so that each function lies within 1.1 um of
+# the cluster's centre.
+set spare_rows {
+    {SDFHx1_ASAP7_75t_R flop INVx1_ASAP7_75t_R inverter_0 TIELOx1_ASAP7_75t_R tie}
+    {ICGx1_ASAP7_75t_R clock_gate XOR2xp5_ASAP7_75t_R xor NAND2xp33_ASAP7_75t_R nand_0}
+    {NAND2xp33_ASAP7_75t_R nand_1 NOR2xp33_ASAP7_75t_R nor_0 NOR2xp33_ASAP7_75t_R nor_1
+     INVx1_ASAP7_75t_R inverter_1 AOI22xp33_ASAP7_75t_R aoi OAI22xp33_ASAP7_75t_R oai
+     BUFx2_ASAP7_75t_R buffer}
+}
+
+# =============================================================================
+# Rows and what is fixed on them
+# =============================================================================
+
+set spare_block [ord::get_db_block]
+set spare_db    [ord::get_db]
+
+# Each row as {y x_min x_max site_width orientation row}
+set spare_row_list {}
+foreach row [$spare_block getRows] {
+    set box [$row getBBox]
+    lappend spare_row_list [list [$box yMin] [$box xMin] [$box xMax] \
+                                [[$row getSite] getWidth] [$row getOrient] $row]
+}
+set spare_row_list [lsort -integer -index 0 $spare_row_list]
+set spare_row_height [[[lindex [$spare_block getRows] 0] getSite] getHeight]
+
+# Occupied spans per row y: taps and other fixed cells, and the spares as they
+# are placed
+array unset spare_taken
+foreach inst [$spare_block getInsts] {
+    if {![$inst isFixed] || [[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    for {set y [$box yMin]} {$y < [$box yMax]} {incr y $spare_row_height} {
+        lappend spare_taken($y) [list [$box xMin] [$box xMax]]
+    }
+}
+
+proc spare_span_free {y x_min x_max} {
+    global spare_taken
+    if {![info exists spare_taken($y)]} {
+        return 1
+    }
+    foreach span $spare_taken($y) {
+        if {$x_min < [lindex $span 1] && [lindex $span 0] < $x_max} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# =============================================================================
+# Placing one cluster
+# =============================================================================
+
+# Width of one row of a cluster, in database units
+proc spare_row_width {cells} {
+    global spare_db
+    set width 0
+    foreach {master_name role} $cells {
+        incr width [[$spare_db findMaster $master_name] getWidth]
+    }
+    return $width
+}
+
+# Stacks of touching rows, one for each row of a cluster, that share at least
+# the cluster's width, as {x_min x_max row ...} lists
+proc spare_stacks {} {
+    global spare_row_list spare_row_height spare_rows spare_width
+    set stacks {}
+    foreach row $spare_row_list {
+        lassign $row y x_min x_max
+        lappend stacks [list $x_min $x_max $row]
+    }
+    for {set level 1} {$level < [llength $spare_rows]} {incr level} {
+        set taller {}
+        foreach stack $stacks {
+            lassign $stack x_min x_max
+            set top_y [lindex [lindex $stack end] 0]
+            foreach row $spare_row_list {
+                lassign $row y row_min row_max
+                if {$y != $top_y + $spare_row_height} {
+                    continue
+                }
+                set low  [expr {max($x_min, $row_min)}]
+                set high [expr {min($x_max, $row_max)}]
+                if {$high - $low >= $spare_width} {
+                    lappend taller [concat [list $low $high] [lrange $stack 2 end] [list $row]]
+                }
+            }
+        }
+        set stacks $taller
+    }
+    return $stacks
+}
+
+# The free place for a cluster nearest to (x, y), within search of it, as
+# {x_min row ...}, or an empty list
+proc spare_find_place {x y search} {
+    global spare_stacks spare_row_height spare_width spare_rows
+    set best {}
+    set best_distance [expr {2 * $search}]
+    set half [expr {[llength $spare_rows] * $spare_row_height / 2}]
+    foreach stack $spare_stacks {
+        set rows [lrange $stack 2 end]
+        set dy [expr {abs([lindex [lindex $rows 0] 0] + $half - $y)}]
+        if {$dy >= $best_distance} {
+            continue
+        }
+        lassign $stack x_min x_max
+        set site [lindex [lindex $rows 0] 3]
+
+        # Sites outwards from the one nearest to x - width / 2
+        set start [expr {max($x_min, min($x - $spare_width / 2, $x_max - $spare_width))}]
+        set start [expr {$x_min + (($start - $x_min) / $site) * $site}]
+        for {set step 0} {$step * $site <= $search} {incr step} {
+            foreach candidate [list [expr {$start + $step * $site}] [expr {$start - $step * $site}]] {
+                if {$candidate < $x_min || $candidate + $spare_width > $x_max} {
+                    continue
+                }
+                set distance [expr {$dy + abs($candidate + $spare_width / 2 - $x)}]
+                if {$distance >= $best_distance} {
+                    continue
+                }
+                set free 1
+                foreach row $rows {
+                    if {![spare_span_free [lindex $row 0] $candidate [expr {$candidate + $spare_width}]]} {
+                        set free 0
+                        break
+                    }
+                }
+                if {$free} {
+                    set best [concat [list $candidate] $rows]
+                    set best_distance $distance
+                }
+            }
+        }
+    }
+    return $best
+}
+
+# Reserves the sites of a cluster at {x_min row ...}, returns its centre
+proc spare_reserve {place} {
+    global spare_taken spare_width spare_row_height
+    set rows [lassign $place x_start]
+    foreach row $rows {
+        lappend spare_taken([lindex $row 0]) [list $x_start [expr {$x_start + $spare_width}]]
+    }
+    set y_centre [expr {[lindex [lindex $rows 0] 0] + [llength $rows] * $spare_row_height / 2}]
+    return [list [expr {$x_start + $spare_width / 2}] $y_centre]
+}
+
+# Creates cluster number $number at {x_min row ...}. Detailed placement
+# legalizes its cells with the others, and they are fixed after it.
+proc spare_create {number place} {
+    global spare_block spare_db spare_rows
+    set rows [lassign $place x_start]
+    set tie_net [odb::dbNet_create $spare_block "spare_${number}_low"]
+    foreach cells $spare_rows row $rows {
+        lassign $row y - - - orient
+        set x $x_start
+        foreach {master_name role} $cells {
+            set master [$spare_db findMaster $master_name]
+            set inst [odb::dbInst_create $spare_block $master "spare_${number}_$role"]
+            $inst setOrient $orient
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] || [[$iterm getMTerm] getName] eq "L"} {
+                    $iterm connect $tie_net
+                }
+            }
+            incr x [$master getWidth]
+        }
+    }
+}
+
+set spare_width 0
+foreach cells $spare_rows {
+    set spare_width [expr {max($spare_width, [spare_row_width $cells])}]
+}
+set spare_stacks [spare_stacks]
+
+# =============================================================================
+# Cover of the standard cells
+# =============================================================================
+
+# The rows are cut into square bins of 1 um. The bins to cover are those
+# within SPARE_MARGIN of a cell that global placement has placed, so that
+# legalization and the buffers of later repairs stay covered too. A cell that
+# global placement left over a macro counts at the nearest bin of the rows,
+# where legalization will put it. With SPARE_MARGIN set to "rows", every bin
+# of the rows is covered, which a partition needs: its clock and hold buffers
+# go beside macro pins where global placement left no cell. A cluster is put where it covers the most
+# bins that no cluster covers yet, until every bin is covered. A bin counts as
+# covered when its centre lies within SPARE_RADIUS less one bin of the
+# cluster's centre, so that the whole bin lies within SPARE_RADIUS.
+set spare_margin [expr {[info exists ::env(SPARE_MARGIN)] ? $::env(SPARE_MARGIN) : 2}]
+set spare_dbu    [$spare_block getDbUnitsPerMicron]
+set spare_reach  [expr {round($spare_radius * $spare_dbu)}]
+set spare_bin    $spare_dbu
+set spare_span   [expr {($spare_reach - $spare_bin) / $spare_bin}]
+
+array unset spare_row_bin
+foreach row $spare_row_list {
+    lassign $row y x_min x_max
+    for {set x $x_min} {$x < $x_max} {incr x [expr {$spare_bin / 2}]} {
+        set spare_row_bin([expr {$x / $spare_bin}],[expr {$y / $spare_bin}]) 1
+    }
+}
+
+# The bin of the rows nearest to the point (x, y)
+proc spare_nearest_row_bin {x y} {
+    global spare_row_list spare_row_height spare_bin
+    set best {}
+    set best_distance {}
+    foreach row $spare_row_list {
+        lassign $row y_row x_min x_max
+        set near_x [expr {max($x_min, min($x, $x_max - 1))}]
+        set near_y [expr {$y_row + $spare_row_height / 2}]
+        set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
+        if {$best_distance eq {} || $distance < $best_distance} {
+            set best "[expr {$near_x / $spare_bin}],[expr {$near_y / $spare_bin}]"
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
+array unset spare_cell_bin
+foreach inst [$spare_block getInsts] {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set key "[expr {$x / $spare_bin}],[expr {$y / $spare_bin}]"
+    if {![info exists spare_row_bin($key)]} {
+        set key [spare_nearest_row_bin $x $y]
+    }
+    set spare_cell_bin($key) 1
+}
+
+array unset spare_open
+if {$spare_margin eq "rows"} {
+    array set spare_open [array get spare_row_bin]
+    array unset spare_cell_bin
+}
+foreach key [array names spare_cell_bin] {
+    lassign [split $key ,] column line
+    for {set i -$spare_margin} {$i <= $spare_margin} {incr i} {
+        for {set j -$spare_margin} {$j <= $spare_margin} {incr j} {
+            set near "[expr {$column + $i}],[expr {$line + $j}]"
+            if {[info exists spare_row_bin($near)]} {
+                set spare_open($near) 1
+            }
+        }
+    }
+}
+set spare_bins [array size spare_open]
+set spare_candidates [lsort -dictionary [array names spare_open]]
+
+# Bins within the span (and extra bins more) of bin (column, line) that no
+# cluster covers yet
+proc spare_open_bins {column line {extra 0}} {
+    global spare_open spare_span
+    set found {}
+    set span [expr {$spare_span + $extra}]
+    for {set i -$span} {$i <= $span} {incr i} {
+        set reach [expr {$span - abs($i)}]
+        for {set j -$reach} {$j <= $reach} {incr j} {
+            set key "[expr {$column + $i}],[expr {$line + $j}]"
+            if {[info exists spare_open($key)]} {
+                lappend found $key
+            }
+        }
+    }
+    return $found
+}
+
+array unset spare_gain
+foreach key $spare_candidates {
+    lassign [split $key ,] column line
+    set spare_gain($key) [llength [spare_open_bins $column $line]]
+}
+
+# Bins that a cluster centred at (x, y) covers, among those to cover
+proc spare_covered {x y} {
+    global spare_bin spare_reach
+    set found {}
+    foreach key [spare_open_bins [expr {$x / $spare_bin}] [expr {$y / $spare_bin}] 1] {
+        lassign [split $key ,] column line
+        set bx [expr {$column * $spare_bin + $spare_bin / 2}]
+        set by [expr {$line * $spare_bin + $spare_bin / 2}]
+        if {abs($bx - $x) + abs($by - $y) <= $spare_reach - $spare_bin} {
+            lappend found $key
+        }
+    }
+    return $found
+}
+
+# Lazy greedy choice: a stored gain can only fall, so the best stored gain
+# that is still true after recounting is the best gain
+set spare_chosen {}
+while {[array size spare_open] > 0} {
+    set best {}
+    set best_gain 0
+    foreach key $spare_candidates {
+        if {$spare_gain($key) > $best_gain} {
+            set best $key
+            set best_gain $spare_gain($key)
+        }
+    }
+    if {$best eq {}} {
+        break
+    }
+    lassign [split $best ,] column line
+    set gain [llength [spare_open_bins $column $line]]
+    if {$gain < $best_gain} {
+        set spare_gain($best) $gain
+        continue
+    }
+    set spare_gain($best) 0
+
+    set x [expr {$column * $spare_bin + $spare_bin / 2}]
+    set y [expr {$line * $spare_bin + $spare_bin / 2}]
+    set place [spare_find_place $x $y [expr {$spare_reach / 2}]]
+    if {$place eq {}} {
+        continue
+    }
+    lassign [spare_reserve $place] cx cy
+    set covered [spare_covered $cx $cy]
+    lappend spare_chosen [list $place $covered]
+    foreach key $covered {
+        unset -nocomplain spare_open($key)
+    }
+}
+if {[array size spare_open] > 0} {
+    set key [lindex [lsort -dictionary [array names spare_open]] 0]
+    lassign [split $key ,] column line
+    error "spare_cells: [array size spare_open] bins of the rows have no cluster within\
+           $spare_radius um, the first at ($column, $line) um"
+}
+
+# Clusters whose every bin another cluster also covers are dropped, the one
+# that covers fewest bins first
+array unset spare_count
+foreach choice $spare_chosen {
+    foreach key [lindex $choice 1] {
+        incr spare_count($key)
+    }
+}
+set spare_kept {}
+foreach choice [lsort -command {apply {{a b} {
+        expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $spare_chosen] {
+    set needed 0
+    foreach key [lindex $choice 1] {
+        if {$spare_count($key) < 2} {
+            set needed 1
+            break
+        }
+    }
+    if {$needed} {
+        lappend spare_kept [lindex $choice 0]
+    } else {
+        foreach key [lindex $choice 1] {
+            incr spare_count($key) -1
+        }
+    }
+}
+
+# Numbered from south-west to north-east
+set spare_number 0
+foreach place [lsort -command {apply {{a b} {
+        set ya [lindex [lindex $a 1] 0]
+        set yb [lindex [lindex $b 1] 0]
+        expr {$ya != $yb ? $ya - $yb : [lindex $a 0] - [lindex $b 0]}}}} $spare_kept] {
+    spare_create $spare_number $place
+    incr spare_number
+}
+set spare_dropped [expr {[llength $spare_chosen] - $spare_number}]
+
+# =============================================================================
+# Protection
+# =============================================================================
+
+# No repair may size, buffer or remove a spare cell or its tie net. The
+# flip-flops and clock gates take the same mark after the clock tree, since
+# the tree builder stops on a marked flip-flop.
+foreach inst [$spare_block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    if {![regexp {_(flop|clock_gate)$} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+foreach net [$spare_block getNets] {
+    if {[string match spare_*_low [$net getName]]} {
+        $net setDoNotTouch 1
+    }
+}
+global_connect
+
+set spare_area 0
+foreach inst [$spare_block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        set master [$inst getMaster]
+        set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight])}]
+    }
+}
+puts [format "spare_cells: %d clusters (%d more dropped) over %d bins of 1 um, radius %.1f um, %.1f um2" \
+          $spare_number $spare_dropped $spare_bins $spare_radius \
+          [expr {$spare_area / $spare_dbu / $spare_dbu}]]

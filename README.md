@@ -133,9 +133,9 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's function checks on every level (limits, design
-description, bench and coverage, with the mutants at the top), the limits,
-design description and bench of the ECO's patched copy, the four-state
-reset check and the macro model check, the lane's flow through placement with
+description, bench and coverage, with the mutants at the top, whose sources
+carry the patch in `eco/`), the four-state reset check and the macro model
+check, the lane's flow through placement with
 its flow and floorplan checks and the equivalence proof of its placed netlist
 against the RTL, and the early sign-off of every level. Other targets:
 
@@ -145,18 +145,16 @@ against the RTL, and the early sign-off of every level. Other targets:
 | `make timing-LEVEL` | Timing report of the placed level |
 | `make function` | Sign-off function checks of every level |
 | `make early` | Early sign-off of the partitions |
-| `make signoff` | Every level to GDS, the partitions' views, the top's ECO, the whole sign-off of every level and of the ECO, the project's own checks and the hand-off; `RECORD=--record` renews `runs/signoff.csv` |
+| `make signoff` | Every level to GDS, the partitions' views, the whole sign-off of every level, the project's own checks, the spare-cell report and the hand-off; `RECORD=--record` renews `runs/signoff.csv` |
 | `make gds-LEVEL`, `make views-LEVEL` | One level to GDS; a partition's LEF and its Liberty view at each corner |
-| `make eco-sources`, `make function-eco` | The ECO's patched copy and design description; its function checks |
-| `make gds-eco`, `make route-timing-eco` | The ECO on the released routed top, to GDS; its routed timing at SS and FF (with `PARTITION_VIEWS=$PWD/build/%/views`, as for the top) |
-| `make flat-timing-eco`, `make scan-shift-eco`, `make eco-assembly` | Flat timing and the scan shift with the ECO's top; both partitions cell for cell in the ECO's and the released assembly (`make eco-assembly-selftest` on a damaged partition) |
+| `make top-sources` | The top's patched copy of the register file and the design description with its bench |
 | `make flat-timing` | Flat timing of the whole unit at SS and FF, with the partition port budgets |
 | `make metrics`, `make pin-map` | Utilization, clock arrival and SLVT share of each level; the lane pin map |
+| `make spare-report` | The spare-cell clusters in each level's final DEF, their area share and the farthest standard cell from each spare function (`make spare-report-selftest` on damaged copies of the lane's DEF) |
 | `make scan-shift` | Shift simulation through every scan chain of the final netlists |
 | `make xcheck`, `make sram-model` | The project's own simulation checks |
-| `make handoff` | The views, netlists, parasitics, constraints per mode as plain SDC, budgets, pin tables and flat timing summary for chip integration, with a manifest, and the ECO's top level in `eco` with a manifest of its own (`make handoff-eco` for that folder alone) |
+| `make handoff` | The views, netlists, parasitics, constraints per mode as plain SDC, budgets, pin tables and flat timing summary for chip integration, with a manifest |
 | `make view-check`, `make sdc-export` | The top's Liberty views timed in a chip wrapper against the routed top; each level's written constraints read alone against the committed ones (each with a `-selftest` target that shows it failing on a damaged input) |
-| `make view-check-eco`, `make sdc-export-eco` | The same checks on the ECO's top level and its views (`make view-check-eco-selftest` on a damaged view) |
 | `make handoff-record` | Names in the hand-off manifest the commit that holds the record renewed by `RECORD=--record` |
 | `make images` | The layout pictures in `doc/images` |
 
