@@ -506,53 +506,55 @@ of its own from a buffer beside the ``clk`` port: a chain of SLVT buffers at
 most 120 um apart through the north channel to above the partition's pin, and
 for lanes 0 and 2, whose pins are on the south edge, one M7 wire of about 296
 um over the lane to a buffer in the south channel, since no rows lie over a
-partition. Buffers beside each partition's pin then hold the partition back
-while its flip-flops' mean arrival, its pin arrival plus the mean of its own
-tree measured on its routed database, lies before the top's mean at SS, and
-the buffer that makes it late comes out again. An early partition therefore
-ends within one buffer, about 20 ps at SS, before the top's mean. The
-arrivals are estimated from the platform's extraction rules. Buffers can
-only delay a partition, so one whose branch alone reaches its flip-flops
-after the top's mean stays late by that much. That is lane 0, whose branch
-runs three stages west through the north channel and then crosses the lane
-on M7: in release 1.0 (run T11) it came
-to +11.6 ps at SS on the estimates and +7.1 ps after routing, and in release
-1.1 (run T15), where the lane's own tree is 24 ps longer at SS, to
-+18.9 and +15.1 ps. The balance thus holds every other partition within one
-buffer before the top's mean at SS on the estimates, and lane 0 after it.
+partition. The crossing is drawn 0.16 um wide, the next width that M7 allows
+after its least, because at the least width its 3.9 kohm took 52 ps at SS and
+FF alike and left lane 0 after the top's mean at both corners. At 0.16 um it
+has 0.94 kohm and 56 fF, and takes about 22 ps.
+
+Buffers beside each partition's pin then hold the partition back while its
+flip-flops' mean arrival, its pin arrival plus the mean of its own tree
+measured on its routed database, lies before the top's mean at SS, and the
+buffer that makes it late comes out again. An early partition therefore ends
+within one buffer before the top's mean. One such buffer (SLVT ``BUFx12``
+with its wire) takes 19.4 ps at SS and 12.8 ps at FF. The arrivals are
+estimated from the platform's extraction rules on global routes of the top,
+made for the balance once the tree is built, and the branch buffers and pads
+then stay in place. The placement estimate is not used for the balance,
+because it prices the wide crossing at the capacitance of the least width.
+Flat timing puts each partition's flip-flops 2 to 3 ps later than the sum of
+pin arrival and partition mean, since that mean is measured from an ideal
+edge at the pin.
 
 A buffer's delay at FF is about 0.65 of its SS delay and a wire's 0.92 to
 0.96, so a branch with a long wire is relatively later at FF, and the
-arrivals agree at SS only. Every partition input that another partition
-drives is held at least 65 ps after the receiver's mean arrival at FF, 15 ps
-over its budget, and every scan input 15 ps after it.
+arrivals agree exactly at SS only. Lanes 0 and 2 come out 7 to 11 ps later
+against the mean at FF than at SS. Every partition input that another
+partition drives is held at least 65 ps after the receiver's mean arrival at
+FF, 15 ps over its budget, and every scan input 15 ps after it.
 
-The arrivals against the top's mean in release 1.1 are listed below, as the
-balance estimated them after the tree and as the routed layout gives them
-with the flow's extraction (run T15). Routed, lane 0 came out 3.8 ps earlier
-against the mean than estimated at SS, which is the estimate's error on its
-branch, and the others moved by 1.6 to 6.5 ps.
+The arrivals against the top's mean are listed below, as the balance
+estimated them after the tree and as the routed layout gives them with the
+flow's extraction (run T20). Every partition lies within one buffer of the
+mean at both corners, and the routed arrivals are within 2.5 ps of the
+estimates.
 
 ==============  =========  ========  =========  ========
 Partition       SS         SS        FF         FF
                 estimate   routed    estimate   routed
 ==============  =========  ========  =========  ========
-``u_frontend``  -8.0       -3.3      -1.9       +0.6
-``u_lane0``     +18.9      +15.1     +32.2      +28.3
-``u_lane1``     -7.4       -9.2      -4.9       -7.4
-``u_lane2``     -19.8      -26.3     +1.5       -4.5
-``u_lane3``     -16.8      -18.4     -9.3       -11.7
+``u_frontend``  -7.3       -5.5      -2.4       -1.2
+``u_lane0``     -14.7      -15.7     -3.6       -4.3
+``u_lane1``     -13.1      -12.2     -10.2      -9.9
+``u_lane2``     -15.7      -17.7     -9.2       -11.1
+``u_lane3``     -2.4       -0.7      -1.1       -0.2
 ==============  =========  ========  =========  ========
 
 A partition early at SS gives the paths into it that much less setup time and
-the paths out of it that much more, and a late one the reverse. Lane 0's
-15.1 ps at SS come out of its return bus to the gather, the longest hop,
-which flat timing still meets by 43.5 ps against its budget (run L8). At FF a
-late partition needs its hop inputs held that much longer, since the hop
-minimum counts from the receiver's mean, and the top buys the 28.3 ps of
-lane 0 with hold buffers on its hop inputs, which keep over 250 ps of setup
-margin at SS. The front end, 3.3 ps early at SS, takes that from the
-read stream's budget, which flat timing meets by 27.7 ps.
+the paths out of it that much more, and a late one the reverse. The front
+end, 5.5 ps early at SS, takes that from the read stream's budget, which
+flat timing meets by 27.9 ps (run L13). At FF a late partition needs its hop
+inputs held that much longer, since the hop minimum counts from the
+receiver's mean.
 
 A macro's clock pin is taken off the tree while the tree is built and then
 hung on a copy of the leaf buffer nearest to it, beside the flip-flops' leaf
@@ -560,18 +562,18 @@ nets. The flow stops if a macro pin lands more than 100 ps from the
 flip-flops' mean.
 
 The arrivals after routing, with the flow's extraction, are listed below
-(run T15). The top part runs from the ``clk`` port to the partition's pin,
+(run T20). The top part runs from the ``clk`` port to the partition's pin,
 and the partition part from its pin to the mean of its flip-flops.
 
 ===================  ======  =========  =======  ========  ======  =========  =======  ========
 Arrival (ps)         SS top  SS inside  SS mean  SS diff.  FF top  FF inside  FF mean  FF diff.
 ===================  ======  =========  =======  ========  ======  =========  =======  ========
-Top's flip-flops     429.8   \-         429.8    \-        292.6   \-         292.6    \-
-``u_frontend``       163.2   263.3      426.5    -3.3      115.2   178.1      293.3    +0.6
-``u_lane0``          195.7   249.2      444.9    +15.1     150.0   170.9      320.9    +28.3
-``u_lane1``          171.4   249.2      420.6    -9.2      114.3   170.9      285.2    -7.4
-``u_lane2``          154.3   249.2      403.5    -26.3     117.2   170.9      288.1    -4.5
-``u_lane3``          162.2   249.2      411.4    -18.4     110.1   170.9      281.0    -11.7
+Top's flip-flops     432.3   \-         432.3    \-        294.6   \-         294.6    \-
+``u_frontend``       163.5   263.3      426.7    -5.5      115.3   178.1      293.4    -1.2
+``u_lane0``          167.3   249.2      416.5    -15.7     119.4   170.9      290.3    -4.3
+``u_lane1``          170.8   249.2      420.0    -12.2     113.8   170.9      284.7    -9.9
+``u_lane2``          165.4   249.2      414.6    -17.7     112.6   170.9      283.4    -11.1
+``u_lane3``          182.3   249.2      431.6    -0.7      123.5   170.9      294.4    -0.2
 ===================  ======  =========  =======  ========  ======  =========  =======  ========
 
 The insertion delay that sign-off reports for the top, 442.5 ps at SS and

@@ -100,6 +100,14 @@ X3   top         release ECO, whole sign-off  3       +25.2     \-        +6.9  
 L9   all         flat timing of T16           3       +27.9     \-        +12.1  \-        \-   \-
 L10  all         flat timing of X3            3       +27.9     \-        +11.3  \-        \-   \-
 M10  all         metrics, pin map, scan       3       \-        \-        \-     \-        \-   \-
+T17  top         rebuilt release 1.2 top      3       \-        \-        \-     \-        \-   \-
+K2   top         branches, estimate to route  3       \-        \-        \-     \-        \-   \-
+T18  top         wide M7 crossings, routed    3       \-        \-        \-     \-        \-   \-
+T19  top         balance on global routes     3       \-        \-        \-     \-        \-   \-
+T20  top         branches fixed in place      3       \-        \-        \-     \-        \-   \-
+L11  all         flat timing of T17           3       +27.9     \-        +12.1  \-        \-   \-
+L12  all         flat timing of T19           3       +27.9     \-        +11.5  \-        \-   \-
+L13  all         flat timing of T20           3       +27.9     \-        +8.8   \-        \-   \-
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
 
 2 Records
@@ -132,4 +140,5 @@ Record                      Runs
                             release 1.1
 ``eco.rst``                 X1 to X3, L10: the top's ECO of release 1.2
 ``release.rst``             R10, F9, T16, X3, L9, L10, M10: release 1.2
+``clock_balance.rst``       T17 to T20, K2, L11 to L13: lane 0's clock branch
 ==========================  =====================================================

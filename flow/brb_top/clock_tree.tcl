@@ -9,6 +9,13 @@ source [file dirname [info script]]/port_hold.tcl
 set db    [ord::get_db]
 set block [ord::get_db_block]
 
+# Spare flip-flops and clock gates, left free for the tree builder
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
 # =============================================================================
 # Partition branches
 # =============================================================================
@@ -49,6 +56,7 @@ proc add_clock_buffer {master name input x y} {
 
 set root_net [add_clock_buffer $branch_cell clkbuf_partitions $port_net $port_x $north_channel]
 
+set crossings {}
 foreach name $::partition_clock_pins {
     set pin [[$block findInst $name] findITerm clk]
     set box [$pin getBBox]
@@ -68,6 +76,9 @@ foreach name $::partition_clock_pins {
     set stage 0
     foreach stop $stops {
         lassign $stop x y
+        if {$y == $south_channel} {
+            lappend crossings [$net getName]
+        }
         set net [add_clock_buffer $branch_cell "clkbuf_${name}_$stage" $net $x $y]
         incr stage
     }
@@ -75,6 +86,16 @@ foreach name $::partition_clock_pins {
     puts [format "clock_tree: %-10s branch of %d stages from the port" $name $stage]
 }
 global_connect
+
+# Wide M7 crossings
+# A crossing of about 296 um at the least M7 width took 52 ps at SS and FF
+# alike, which left lane 0 late at both corners. The next width that the
+# layer allows, 0.16 um, has a fifth of the resistance.
+create_ndr -name clock_crossing -width {M7 0.16} -spacing {M7 0.072}
+foreach net $crossings {
+    assign_ndr -ndr clock_crossing -net $net
+}
+puts "clock_tree: [llength $crossings] crossings at 0.16 um on M7"
 
 # =============================================================================
 # Constraints
@@ -84,7 +105,21 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# Global routes for the balance
+# The placement estimate takes the resistance of a wide wire but the
+# capacitance of the least width, and put the crossings at 14 ps against 24 ps
+# once routed. The balance and the hop minimum are therefore measured on
+# global routes, which came within 2.5 ps of extraction on every branch. Pads
+# and moved cells are routed again before each measurement.
+proc estimate_routed {} {
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+}
+global_route
+global_route -start_incremental
+estimate_parasitics -global_routing
 
 # =============================================================================
 # Partition balance
@@ -95,9 +130,10 @@ estimate_parasitics -placement
 # the read stream and the hops take their setup margin from it. A buffer's
 # delay falls to about 0.65 of its SS delay at FF and a wire's hardly at all,
 # so the branches of lanes 0 and 2, which cross their lane on M7 without a
-# buffer, come out up to 25 ps later than the others at FF. Buffers can only
-# delay a partition, so the arrivals cannot agree at both corners. Hold at FF
-# is met by the hop minimum below, measured at FF on these estimates.
+# buffer, come out up to 12 ps later against the others at FF than at SS.
+# Buffers can only delay a partition, so the arrivals cannot agree exactly at
+# both corners. Hold at FF is met by the hop minimum below, measured at FF on
+# these estimates.
 proc partition_offset {name corner} {
     lassign [partition_arrival $name $corner] arrival inside
     expr {$arrival + $inside - [mean_clock_arrival clk $corner]}
@@ -132,14 +168,14 @@ foreach name $::partition_clock_pins {
         set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $name/clk] \
                      -buffer_name clkpad_${name}_$pads -net_name clkpad_${name}_${pads}_net \
                      -location [list $pad_x $pad_y]]
-        estimate_parasitics -placement
+        estimate_routed
         set later [expr {-[partition_offset $name slow]}]
         if {$later >= $early} {
             error "clock_tree: a buffer before $name/clk adds no delay"
         }
         if {$later < 0.0} {
             remove_pad [get_full_name $pad] $name
-            estimate_parasitics -placement
+            estimate_routed
             break
         }
         set early $later
@@ -147,7 +183,20 @@ foreach name $::partition_clock_pins {
     }
 }
 detailed_placement
-estimate_parasitics -placement
+
+# Branches fixed in place
+# The repairs below legalize their own buffers around the branches. In a trial
+# top they moved the root buffer 4 um off the port, which put lane 3 4 ps
+# later than balanced, so the branch buffers and pads keep their places.
+foreach name $::partition_clock_pins {
+    set net [[[$block findInst $name] findITerm clk] getNet]
+    while {[$net getName] ne [$port_net getName]} {
+        set driver [[$net getFirstOutput] getInst]
+        $driver setPlacementStatus FIRM
+        set net [[$driver findITerm A] getNet]
+    }
+}
+estimate_routed
 puts "clock_tree: $pads buffers hold the partitions back"
 
 report_clock_balance
@@ -190,6 +239,10 @@ foreach inst [partition_instances] {
 }
 puts [format "clock_tree: %d partition inputs raised to their minimum, by up to %.1f ps" \
           $raised $largest]
+
+# The repair below keeps to the placement estimate, as the flow's own does
+global_route -end_incremental
+estimate_parasitics -placement
 
 # =============================================================================
 # Repair

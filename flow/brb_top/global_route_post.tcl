@@ -2,10 +2,11 @@
 # global_route_post.tcl  Port hold again with the global routes
 # -----------------------------------------------------------------------------
 
-# The partitions' clock branches come out about 20 ps later at FF once routed
-# than the placement estimate by which they were balanced, which took 12 ps
-# of hold from the read stream into the front end. Its hold buffers are
-# therefore checked again with the global routes, and the guides written anew.
+# The partitions' clock branches were balanced on the tree's own global
+# routes, before the repairs after the tree moved cells, and a branch 20 ps
+# late at FF once took 12 ps of hold from the read stream into the front end.
+# Its hold buffers are therefore checked again with these global routes, and
+# the guides written anew.
 source [file dirname [info script]]/port_hold.tcl
 source [file dirname [info script]]/clock_balance.tcl
 
