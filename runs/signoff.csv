@@ -42,18 +42,3 @@ brb_top,setup_slack_ns,0.023029
 brb_top,synth_cells,9284
 brb_top,timed_endpoints,21246
 brb_top,wire_length_um,258468
-brb_top_eco,bench_cycles,7751
-brb_top_eco,bench_pixels_per_cycle,1.189
-brb_top_eco,cell_area_um2,2418.98
-brb_top_eco,core_area_um2,188154
-brb_top_eco,die_area_um2,188154
-brb_top_eco,excepted_endpoints,2124
-brb_top_eco,exceptions,14
-brb_top_eco,hold_slack_ns,0.0069
-brb_top_eco,max_delays_ns,1
-brb_top_eco,period_ns,1
-brb_top_eco,power_mw,262.029
-brb_top_eco,setup_slack_ns,0.02516
-brb_top_eco,synth_cells,9478
-brb_top_eco,timed_endpoints,21342
-brb_top_eco,wire_length_um,277070

@@ -62,9 +62,8 @@ export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/common/global_place_p
 export PORT_PLACEMENT_TCL            = $(PROJECT_DIR)/flow/common/port_registers.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/common/detail_place_post.tcl
 
-# Spare-cell clusters over every part of the rows, within 18.5 um
+# Spare-cell clusters within 18.5 um of every part of the rows
 export SPARE_RADIUS = 18.5
-export SPARE_MARGIN = rows
 
 # =============================================================================
 # Clock tree, routing and GDS

@@ -120,11 +120,8 @@ export POST_GLOBAL_PLACE_TCL             = $(PROJECT_DIR)/flow/common/global_pla
 export PORT_PLACEMENT_TCL                = $(TOP_FLOW)/port_buffers.tcl
 export POST_DETAIL_PLACE_TCL             = $(PROJECT_DIR)/flow/common/detail_place_post.tcl
 
-# Spare-cell clusters within 18.5 um of the rows that placement uses, with a
-# margin of 1 um, since clusters along the whole length of the channels would
-# take far more area than the top's logic needs
+# Spare-cell clusters within 18.5 um of every part of the channels' rows
 export SPARE_RADIUS = 18.5
-export SPARE_MARGIN = 1
 
 export PRE_GLOBAL_PLACE_TCL              = $(TOP_FLOW)/wire_rc.tcl
 export PRE_RESIZE_TCL                    = $(TOP_FLOW)/wire_rc.tcl

@@ -5,14 +5,14 @@
 # Clusters of unused gates, a flip-flop and a clock gate, so that a later
 # change of function can be made on the metal layers alone. Each cluster sits
 # on three neighbouring rows. Its inputs are tied low by its own tie cell and
-# its outputs stay open. Every part of the rows that the level's cells use
-# lies within SPARE_RADIUS (Manhattan) of a cluster's centre. With the 1.1 um
+# its outputs stay open. Every part of the level's rows lies within
+# SPARE_RADIUS (Manhattan) of a cluster's centre. With the 1.1 um
 # that a cluster's cells lie from its centre, that keeps every cell within the
 # 20 um that a metal-only change may reach.
 
 global spare_radius spare_rows spare_block spare_db spare_row_list spare_row_height \
-       spare_taken spare_open spare_span spare_gain spare_row_bin spare_bin \
-       spare_width spare_stacks spare_count spare_reach
+       spare_taken spare_open spare_span spare_row_bin spare_bin \
+       spare_width spare_stacks spare_reach
 
 set spare_radius [expr {[info exists ::env(SPARE_RADIUS)] ? $::env(SPARE_RADIUS) : 18.5}]
 
@@ -160,15 +160,21 @@ proc spare_find_place {x y search} {
     return $best
 }
 
-# Reserves the sites of a cluster at {x_min row ...}, returns its centre
+# The centre of a cluster at {x_min row ...}
+proc spare_centre {place} {
+    global spare_width spare_row_height
+    set rows [lassign $place x_start]
+    set y_centre [expr {[lindex [lindex $rows 0] 0] + [llength $rows] * $spare_row_height / 2}]
+    return [list [expr {$x_start + $spare_width / 2}] $y_centre]
+}
+
+# Reserves the sites of a cluster at {x_min row ...}
 proc spare_reserve {place} {
-    global spare_taken spare_width spare_row_height
+    global spare_taken spare_width
     set rows [lassign $place x_start]
     foreach row $rows {
         lappend spare_taken([lindex $row 0]) [list $x_start [expr {$x_start + $spare_width}]]
     }
-    set y_centre [expr {[lindex [lindex $rows 0] 0] + [llength $rows] * $spare_row_height / 2}]
-    return [list [expr {$x_start + $spare_width / 2}] $y_centre]
 }
 
 # Creates cluster number $number at {x_min row ...}. Detailed placement
@@ -206,21 +212,15 @@ set spare_stacks [spare_stacks]
 # Cover of the standard cells
 # =============================================================================
 
-# The rows are cut into square bins of 1 um. The bins to cover are those
-# within SPARE_MARGIN of a cell that global placement has placed, so that
-# legalization and the buffers of later repairs stay covered too. A cell that
-# global placement left over a macro counts at the nearest bin of the rows,
-# where legalization will put it. With SPARE_MARGIN set to "rows", every bin
-# of the rows is covered, which a partition needs: its clock and hold buffers
-# go beside macro pins where global placement left no cell. A cluster is put where it covers the most
-# bins that no cluster covers yet, until every bin is covered. A bin counts as
-# covered when its centre lies within SPARE_RADIUS less one bin of the
-# cluster's centre, so that the whole bin lies within SPARE_RADIUS.
-set spare_margin [expr {[info exists ::env(SPARE_MARGIN)] ? $::env(SPARE_MARGIN) : 2}]
-set spare_dbu    [$spare_block getDbUnitsPerMicron]
-set spare_reach  [expr {round($spare_radius * $spare_dbu)}]
-set spare_bin    $spare_dbu
-set spare_span   [expr {($spare_reach - $spare_bin) / $spare_bin}]
+# The rows are cut into square bins of 1 um, and every bin is covered: clock
+# and hold buffers go beside macro and partition pins, where global placement
+# may have left no cell. A bin counts as covered when its centre lies within
+# SPARE_RADIUS less one bin of a cluster's centre, so that the whole bin lies
+# within SPARE_RADIUS.
+set spare_dbu   [$spare_block getDbUnitsPerMicron]
+set spare_reach [expr {round($spare_radius * $spare_dbu)}]
+set spare_bin   $spare_dbu
+set spare_span  [expr {($spare_reach - $spare_bin) / $spare_bin}]
 
 array unset spare_row_bin
 foreach row $spare_row_list {
@@ -229,58 +229,9 @@ foreach row $spare_row_list {
         set spare_row_bin([expr {$x / $spare_bin}],[expr {$y / $spare_bin}]) 1
     }
 }
-
-# The bin of the rows nearest to the point (x, y)
-proc spare_nearest_row_bin {x y} {
-    global spare_row_list spare_row_height spare_bin
-    set best {}
-    set best_distance {}
-    foreach row $spare_row_list {
-        lassign $row y_row x_min x_max
-        set near_x [expr {max($x_min, min($x, $x_max - 1))}]
-        set near_y [expr {$y_row + $spare_row_height / 2}]
-        set distance [expr {abs($near_x - $x) + abs($near_y - $y)}]
-        if {$best_distance eq {} || $distance < $best_distance} {
-            set best "[expr {$near_x / $spare_bin}],[expr {$near_y / $spare_bin}]"
-            set best_distance $distance
-        }
-    }
-    return $best
-}
-
-array unset spare_cell_bin
-foreach inst [$spare_block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
-        continue
-    }
-    set box [$inst getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set key "[expr {$x / $spare_bin}],[expr {$y / $spare_bin}]"
-    if {![info exists spare_row_bin($key)]} {
-        set key [spare_nearest_row_bin $x $y]
-    }
-    set spare_cell_bin($key) 1
-}
-
 array unset spare_open
-if {$spare_margin eq "rows"} {
-    array set spare_open [array get spare_row_bin]
-    array unset spare_cell_bin
-}
-foreach key [array names spare_cell_bin] {
-    lassign [split $key ,] column line
-    for {set i -$spare_margin} {$i <= $spare_margin} {incr i} {
-        for {set j -$spare_margin} {$j <= $spare_margin} {incr j} {
-            set near "[expr {$column + $i}],[expr {$line + $j}]"
-            if {[info exists spare_row_bin($near)]} {
-                set spare_open($near) 1
-            }
-        }
-    }
-}
+array set spare_open [array get spare_row_bin]
 set spare_bins [array size spare_open]
-set spare_candidates [lsort -dictionary [array names spare_open]]
 
 # Bins within the span (and extra bins more) of bin (column, line) that no
 # cluster covers yet
@@ -300,12 +251,6 @@ proc spare_open_bins {column line {extra 0}} {
     return $found
 }
 
-array unset spare_gain
-foreach key $spare_candidates {
-    lassign [split $key ,] column line
-    set spare_gain($key) [llength [spare_open_bins $column $line]]
-}
-
 # Bins that a cluster centred at (x, y) covers, among those to cover
 proc spare_covered {x y} {
     global spare_bin spare_reach
@@ -321,73 +266,61 @@ proc spare_covered {x y} {
     return $found
 }
 
-# Lazy greedy choice: a stored gain can only fall, so the best stored gain
-# that is still true after recounting is the best gain
+# A sweep from west to east: the first bin not yet covered gets a cluster
+# within reach of it, at the place among every second bin of the rows there
+# that covers the most bins not yet covered. Along a channel this puts each
+# cluster as far ahead as the last one's cover allows.
 set spare_chosen {}
-while {[array size spare_open] > 0} {
+set spare_order [lsort -command {apply {{a b} {
+        lassign [split $a ,] ax ay
+        lassign [split $b ,] bx by
+        expr {$ax != $bx ? $ax - $bx : $ay - $by}}}} [array names spare_open]]
+foreach first $spare_order {
+    if {![info exists spare_open($first)]} {
+        continue
+    }
+    lassign [split $first ,] column line
     set best {}
     set best_gain 0
-    foreach key $spare_candidates {
-        if {$spare_gain($key) > $best_gain} {
-            set best $key
-            set best_gain $spare_gain($key)
+    for {set i -$spare_span} {$i <= $spare_span} {incr i 2} {
+        set reach [expr {$spare_span - abs($i)}]
+        for {set j -$reach} {$j <= $reach} {incr j 2} {
+            set key "[expr {$column + $i}],[expr {$line + $j}]"
+            if {![info exists spare_row_bin($key)]} {
+                continue
+            }
+            set gain [llength [spare_open_bins [expr {$column + $i}] [expr {$line + $j}]]]
+            if {$gain > $best_gain} {
+                set best $key
+                set best_gain $gain
+            }
         }
     }
-    if {$best eq {}} {
-        break
-    }
-    lassign [split $best ,] column line
-    set gain [llength [spare_open_bins $column $line]]
-    if {$gain < $best_gain} {
-        set spare_gain($best) $gain
-        continue
-    }
-    set spare_gain($best) 0
 
-    set x [expr {$column * $spare_bin + $spare_bin / 2}]
-    set y [expr {$line * $spare_bin + $spare_bin / 2}]
-    set place [spare_find_place $x $y [expr {$spare_reach / 2}]]
-    if {$place eq {}} {
-        continue
+    # The first bin itself, should no other place take a cluster
+    set place {}
+    foreach key [list $best $first] {
+        if {$key eq {}} {
+            continue
+        }
+        lassign [split $key ,] x y
+        set place [spare_find_place [expr {$x * $spare_bin + $spare_bin / 2}] \
+                       [expr {$y * $spare_bin + $spare_bin / 2}] [expr {$spare_reach / 2}]]
+        if {$place ne {}} {
+            set covered [spare_covered {*}[spare_centre $place]]
+            if {$first in $covered} {
+                break
+            }
+            set place {}
+        }
     }
-    lassign [spare_reserve $place] cx cy
-    set covered [spare_covered $cx $cy]
+    if {$place eq {}} {
+        error "spare_cells: no place for a cluster within reach of ($column, $line) um"
+    }
+    spare_reserve $place
     lappend spare_chosen [list $place $covered]
     foreach key $covered {
         unset -nocomplain spare_open($key)
-    }
-}
-if {[array size spare_open] > 0} {
-    set key [lindex [lsort -dictionary [array names spare_open]] 0]
-    lassign [split $key ,] column line
-    error "spare_cells: [array size spare_open] bins of the rows have no cluster within\
-           $spare_radius um, the first at ($column, $line) um"
-}
-
-# Clusters whose every bin another cluster also covers are dropped, the one
-# that covers fewest bins first
-array unset spare_count
-foreach choice $spare_chosen {
-    foreach key [lindex $choice 1] {
-        incr spare_count($key)
-    }
-}
-set spare_kept {}
-foreach choice [lsort -command {apply {{a b} {
-        expr {[llength [lindex $a 1]] - [llength [lindex $b 1]]}}}} $spare_chosen] {
-    set needed 0
-    foreach key [lindex $choice 1] {
-        if {$spare_count($key) < 2} {
-            set needed 1
-            break
-        }
-    }
-    if {$needed} {
-        lappend spare_kept [lindex $choice 0]
-    } else {
-        foreach key [lindex $choice 1] {
-            incr spare_count($key) -1
-        }
     }
 }
 
@@ -396,11 +329,11 @@ set spare_number 0
 foreach place [lsort -command {apply {{a b} {
         set ya [lindex [lindex $a 1] 0]
         set yb [lindex [lindex $b 1] 0]
-        expr {$ya != $yb ? $ya - $yb : [lindex $a 0] - [lindex $b 0]}}}} $spare_kept] {
+        expr {$ya != $yb ? $ya - $yb : [lindex $a 0] - [lindex $b 0]}}}} \
+        [lmap choice $spare_chosen {lindex $choice 0}]] {
     spare_create $spare_number $place
     incr spare_number
 }
-set spare_dropped [expr {[llength $spare_chosen] - $spare_number}]
 
 # =============================================================================
 # Protection
@@ -431,6 +364,6 @@ foreach inst [$spare_block getInsts] {
         set spare_area [expr {$spare_area + [$master getWidth] * double([$master getHeight])}]
     }
 }
-puts [format "spare_cells: %d clusters (%d more dropped) over %d bins of 1 um, radius %.1f um, %.1f um2" \
-          $spare_number $spare_dropped $spare_bins $spare_radius \
+puts [format "spare_cells: %d clusters over %d bins of 1 um, radius %.1f um, %.1f um2" \
+          $spare_number $spare_bins $spare_radius \
           [expr {$spare_area / $spare_dbu / $spare_dbu}]]
