@@ -5,7 +5,8 @@
 # Reads the level's own SDC afresh in CHECK_MODE (flow, func, shift or
 # capture). The log is searched for names that match nothing by the make
 # target; this script fails on unconstrained endpoints and the other faults
-# of check_setup, on a macro that is not legal and on an unconnected supply.
+# of check_setup, on an unclocked register pin other than a spare
+# flip-flop's, on a macro that is not legal and on an unconnected supply.
 
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
@@ -31,8 +32,27 @@ proc fail {message} {
 # Constraints
 # =============================================================================
 
-if {![check_setup -verbose]} {
+if {![check_setup -verbose -no_input_delay -no_output_delay -multiple_clock \
+         -unconstrained_endpoints -loops -generated_clocks]} {
     fail "check_setup found unconstrained endpoints or other faults in mode $mode"
+}
+
+# The spare flip-flops' clock pins are tied low until an ECO uses them, so
+# they are the only register pins that may have no clock
+sta::redirect_string_begin
+check_setup -verbose -no_clock
+set unclocked_report [sta::redirect_string_end]
+set unclocked 0
+foreach line [split $unclocked_report "\n"] {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match {Warning:*} $pin] || [string match {spare_*_flop/CLK} $pin]} {
+        continue
+    }
+    puts "check_flow: unclocked register pin $pin"
+    incr unclocked
+}
+if {$unclocked > 0} {
+    fail "$unclocked register pins other than the spare flip-flops' have no clock in mode $mode"
 }
 
 # =============================================================================
