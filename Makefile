@@ -298,8 +298,13 @@ IMAGE_OPTIONS := --macro-lef $(IMAGE_LEF_DIR)/fakeram_256x128.lef \
                  --macro-lef $(IMAGE_LEF_DIR)/fakeregfile_128x64.lef \
                  --partitions brb_lane,brb_frontend --pins 40,50
 
+# The pictures read the finished build and make nothing: the top's own rule
+# would rebuild it on the stand-in views
 .PHONY: images
-images: $(brb_lane_results)/6_final.gds $(brb_frontend_results)/6_final.gds $(TOP_RESULTS)/6_final.gds
+images:
+	@for layout in $(foreach level,$(brb_lane_results) $(brb_frontend_results) $(TOP_RESULTS), \
+	    $(level)/6_final.gds $(level)/6_final.def); do \
+	  test -s $$layout || { echo "images: no $$layout"; exit 1; }; done
 	$(PYTHON_EXE) scripts/layout_image.py --gds $(TOP_RESULTS)/6_final.gds $(IMAGE_OPTIONS) \
 	  --spare-cells $(TOP_RESULTS)/6_final.def --routes 60,70 --png doc/images/brb_top.png --width 1200
 	$(PYTHON_EXE) scripts/layout_image.py --gds $(brb_lane_results)/6_final.gds $(IMAGE_OPTIONS) \

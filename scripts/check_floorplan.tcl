@@ -235,6 +235,11 @@ proc is_scan_flop {inst} {
     string match {SDFH*} [[$inst getMaster] getName]
 }
 
+# Spare cells stay off the chains and scan_en, with their inputs tied low
+proc is_spare {inst} {
+    string match {spare_*} [$inst getName]
+}
+
 proc is_repeater {inst} {
     regexp {^(BUF|INV|HB|CKINV)} [[$inst getMaster] getName]
 }
@@ -277,7 +282,7 @@ proc reached_from {net} {
 
 set scan_flops {}
 foreach inst $cells {
-    if {[is_scan_flop $inst]} {
+    if {[is_scan_flop $inst] && ![is_spare $inst]} {
         lappend scan_flops $inst
     }
 }
@@ -360,7 +365,8 @@ if {$plain} {
     fail "$plain flip-flops are not scan flip-flops"
 }
 
-# Every scan enable, of flip-flops and clock gates alike, hangs on scan_en
+# Every scan enable, of flip-flops and clock gates alike, hangs on scan_en,
+# but those of the spare cells
 set enabled [lmap reached [reached_from [[$block findBTerm scan_en] getNet]] {
     lassign $reached kind object
     expr {$kind eq "pin" ? $object : [continue]}
@@ -368,7 +374,7 @@ set enabled [lmap reached [reached_from [[$block findBTerm scan_en] getNet]] {
 set off_enable 0
 foreach inst $cells {
     set pin [$inst findITerm SE]
-    if {$pin ne "NULL" && $pin ni $enabled} {
+    if {$pin ne "NULL" && $pin ni $enabled && ![is_spare $inst]} {
         incr off_enable
     }
 }
