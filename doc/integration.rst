@@ -16,23 +16,38 @@ for a 1.0 GHz core clock. Setup is closed at the kit's slow corner (SS,
 30 ps of setup and 8 ps of hold uncertainty. Power and static IR drop are
 analysed at the typical corner (TT, 0.70 V, 25 C). The block holds two
 hardened partitions, the front end and four copies of the lane, with 48 SRAM
-macros between them, and top-level logic in the channels. It has 164,400
-standard cells after synthesis and 206,652 after routing (runs R9, F8 and
-T15, release 1.1). The chip sees only the ports of ``brb_top``.
+macros between them, and top-level logic in the channels. It has 164,595
+standard cells after synthesis and 212,147 after routing, 5,278 of them
+spare cells (runs R11, F10 and T21). The chip sees only the ports of
+``brb_top``.
 
-Release 1.2 changes the top level alone: a functional ECO on the routed top
-of release 1.1 adds the ``FRAME_ERRORS`` register (Interface Description,
-section 3.4). Its ports, pins, outline and placement are those of release
-1.1, and so are the partitions. The chip takes the ECO's views of section
-11.8 in place of the released top's, and the partitions' views as before.
-Where a figure of these notes is release 1.1's, section 11.8 gives the ECO's.
+These notes describe release 1.3 (commit a9bd198). It keeps the function of
+release 1.2, with the ``FRAME_ERRORS`` register (Interface Description,
+section 3.4). Release 1.2 added that register by a functional ECO on the
+routed top of release 1.1, and release 1.3 builds every level from
+synthesis. Each level also holds spare cells for later changes on the metal
+layers (section 12). The ports, pins, pin order and outline of the block
+and of the partitions are those of releases 1.1 and 1.2. Against release
+1.2, chip integration takes the following anew from release 1.3:
+
+- every layer of every level in the GDS, and every level's netlist and
+  parasitics,
+- the LEF abstracts, whose obstructions may change while their pins and
+  outlines do not,
+- the Liberty views of every level, whose timing and power figures are
+  renewed,
+- the scan chain lengths (section 8.2).
+
+One hand-off folder holds the files of every level (section 11).
 
 Ports, registers and the behaviour at the ports are defined in the Interface
 Description. These notes give what the chip needs to place, clock, reset,
 test and power the block. In the release build the front end passed sign-off
-(run F8), and the lane (R9) and the top (T15) were open on one item, the
+(run F10), and the lane (R11) and the top (T21) were open on one item, the
 lane's mutant check, which the top's levels check takes over. Flat timing met
-every check (section 5.2).
+every check (section 5.2). The spare-cell report failed on the top level,
+whose spare cells take 4.79% of its standard-cell area against a limit of
+3% (section 12), and the release build therefore ended with status 2.
 
 2 Outline, Pins and Layers
 ==========================
@@ -116,18 +131,19 @@ one insertion delay after the block's
 
 The arrivals after each pin are listed below. The reference is the arrival
 that the block's constraints take as the clock of every port delay, that of
-the register nearest the mean as the timer computes it. The level metrics
-count each flip-flop midway between its early and its late arrival, which puts
-the mean some 11 to 13 ps earlier at both corners.
+the register nearest the mean as the timer computes it. The level metrics,
+which count each flip-flop midway between its early and its late arrival with
+the flow's extraction, put the mean of the ``clk`` flip-flops some 15 to 17 ps
+earlier at both corners.
 
 ================================================  ===================  ===================  ===
 Arrival after the pin (ps)                        SS                   FF                   Run
 ================================================  ===================  ===================  ===
-``clk``, reference of the port budgets            442.5                303.9                T15
-``clk``, mean of the top level's flip-flops       429.8                292.6                M9
-``clk``, mean of each partition's flip-flops      403.5 to 444.9       281.0 to 320.9       T15
-``reg_clk``, reference of the port budgets        68.5                 45.0                 T15
-``reg_clk``, mean of the flip-flops               66.7                 43.5                 M9
+``clk``, reference of the port budgets            412.4                281.2                T21
+``clk``, mean of the top level's flip-flops       395.1                266.1                M11
+``clk``, mean of each partition's flip-flops      382.3 to 404.3       262.2 to 282.7       T21
+``reg_clk``, reference of the port budgets        53.5                 30.8                 T21
+``reg_clk``, mean of the flip-flops               51.6                 29.9                 M11
 ================================================  ===================  ===================  ===
 
 3.3 Skew
@@ -136,9 +152,9 @@ Arrival after the pin (ps)                        SS                   FF       
 The port budgets assume that the block's port registers are clocked within 30
 ps of the reference (Budgets and Outline, section 4.2), and sign-off bounds
 them to 5% of the period, 50 ps on ``clk`` and 250 ps on ``reg_clk``. In run
-T15 they lie within 16.5 ps of the reference, the worst over the clocks and
-corners. The spread of all the top level's flip-flops is 41.3 ps at SS and
-41.7 ps at FF (run M9).
+T21 they lie within 10.8 ps of the reference, the worst over the clocks and
+corners. The spread of all the top level's ``clk`` flip-flops is 28.2 ps at
+SS and 31.8 ps at FF (run M11).
 
 The budgets assume no skew between the reference and the chip's clock at the
 agent's and the compositor's registers. Any such skew comes out of the chip's
@@ -247,27 +263,27 @@ has a buffer inside the block.
 
 The worst slack of each group of ports in the ``func`` mode is listed below,
 setup at SS and hold at FF. It is the view check's timing of the routed top
-with sign-off's parasitics, every port timed (run T15, section 11.5), which
+with sign-off's parasitics, every port timed (run T21, section 11.5), which
 times the partitions by their Liberty views as sign-off does.
 
 =========================================  ===============  ===============
 Ports                                      Setup, SS (ps)   Hold, FF (ps)
 =========================================  ===============  ===============
-``s_axis_*`` inputs                        +22.8            +9.3
-``s_axis_tready``                          +68.9            +42.8
-``m_axis_tready``                          +81.0            +18.1
-``m_axis_*`` outputs                       +263.8           +30.4
-``reg_*`` inputs                           over +2,500      +16.0
-``reg_ack``, ``reg_rdata``                 over +2,500      +75.5
-``scan_in[22:0]``                          +40.0            +39.7
-``scan_out[22:0]``                         +77.6            +56.4
+``s_axis_*`` inputs                        +28.1            +8.4
+``s_axis_tready``                          +42.2            +46.7
+``m_axis_tready``                          +99.7            +21.1
+``m_axis_*`` outputs                       +257.5           +46.4
+``reg_*`` inputs                           +2,607.6         +12.0
+``reg_ack``, ``reg_rdata``                 +2,450.0         +75.8
+``scan_in[22:0]``                          +52.4            +18.6
+``scan_out[22:0]``                         +59.0            +72.0
 =========================================  ===============  ===============
 
-Flat timing of the whole unit (run L8), with every netlist and one SPEF of
+Flat timing of the whole unit (run L14), with every netlist and one SPEF of
 the flat design joined from the levels' extractions, met setup at SS by
-+27.9 ps and hold at FF by +12.1 ps. Every partition port path met the
++24.7 ps and hold at FF by +10.5 ps. Every partition port path met the
 budget that its partition closed to, at both corners. The read stream reaches
-the front end 27.7 ps or more before its 700 ps budget at SS. The chain
+the front end 21.4 ps or more before its 700 ps budget at SS. The chain
 ports' budgets are split between the tester, the top level and the
 partitions as the Budgets and Outline document gives in its section 4.5.
 
@@ -302,7 +318,7 @@ before, and the read stream has one ``s_axis_tready`` for all four lanes, so a
 beat for a lane that is not ready stalls the whole stream. With the lanes
 served in turn, one beat each (``s_axis_tdest`` 0, 1, 2, 3, 0, ...), the unit
 delivers 1.189 output pixels a clock and takes 7,751 cycles a tile (runs B2
-and T15). Any other order is processed correctly, at a lower rate.
+and T21). Any other order is processed correctly, at a lower rate.
 
 A tile cut by a core reset is lost, and the agent sends it again from its
 first beat (Interface Description, section 2.3). On the output stream, beats
@@ -333,12 +349,11 @@ capture    1              0            both 10 ns, flip-flops take their
 ----------
 
 The block has 24 scan chains, each with its own ``scan_in`` and ``scan_out``
-bit. Every flip-flop is on a chain but the twelve at the top level that belong
-to the synchronizers and the two stream enables. The chains are listed
-below with the lengths that the scan shift simulation measured on the routed
-netlists (run M9). A chain marked inverted delivers the complement of its
-input at ``scan_out``, because the kit's scan flip-flop has only an inverted
-output.
+bit. The chains are listed below with the lengths that scan tracing found in
+the routed layouts (run M11), and the scan shift simulation shifted through
+every chain with these lengths. A chain marked inverted delivers the
+complement of its input at ``scan_out``, because the kit's scan flip-flop has
+only an inverted output.
 
 ==========  =================================  ===========  ==========================  ==================
 Bits        Level                              Clock        Length (flip-flops)         Inverted chains
@@ -348,9 +363,28 @@ Bits        Level                              Clock        Length (flip-flops) 
 11 to 8     Lane 1                             ``clk``      1,619, 1,618 x 3            11
 15 to 12    Lane 2                             ``clk``      1,619, 1,618 x 3            15
 19 to 16    Lane 3                             ``clk``      1,619, 1,618 x 3            19
-22 to 20    Top level                          ``clk``      1,014, 1,013 x 2            21 and 20
+22 to 20    Top level                          ``clk``      1,024 x 3                   none
 23          Top level, ``reg_clk`` flip-flops  ``reg_clk``  72                          none
 ==========  =================================  ===========  ==========================  ==================
+
+Every flip-flop is on a chain except those listed below, 73 in each lane, 28
+in the front end and 98 at the top level, 418 in the block. Scan tracing
+counts them by name, and it fails on any other flip-flop off the chains and
+on a spare flip-flop on one. The 32 flip-flops of the framing error counts,
+which release 1.2 left off the chains, are on the top's chains.
+
+=========================================  ===========  =====  ==========================================
+Flip-flops off the chains                  Level        Count  Reason
+=========================================  ===========  =====  ==========================================
+Spare flip-flops, one in each spare        Lane         73     Unused, with their inputs tied low
+cluster (section 12)                       Front end    28
+                                           Top level    86
+Both stages of the register bridge's two   Top level    4      A synchronizer's stages keep their
+synchronizers                                                  sampling behaviour
+The three reset synchronizers, two stages  Top level    8      They clear asynchronously with ``rst_n``
+each, and the two stream enables                               or ``reg_rst_n``, and the kit's scan
+(``u_reset``)                                                  flip-flop has no clear
+=========================================  ===========  =====  ==========================================
 
 No chain changes clock, so no chain needs a lock-up latch. The chains are
 stitched by location after placement, so their lengths and inversions change
@@ -393,20 +427,20 @@ measured at TT in the sustained workload are listed below.
 =========  =====  ====================  ====================  ===
 Level      Share  VDD                   VSS                   Run
 =========  =====  ====================  ====================  ===
-Top        1.5%   1.22%, 8.52 mV        1.30%, 9.08 mV        T15
-Lane       1.0%   0.69%, 4.85 mV        0.62%, 4.32 mV        R9
-Front end  1.0%   0.44%, 3.09 mV        0.41%, 2.84 mV        F8
+Top        1.5%   1.21%, 8.48 mV        1.29%, 9.04 mV        T21
+Lane       1.0%   0.69%, 4.84 mV        0.68%, 4.75 mV        R11
+Front end  1.0%   0.44%, 3.09 mV        0.41%, 2.84 mV        F10
 =========  =====  ====================  ====================  ===
 
-The drop from a bump to a lane's cells is therefore at most 1.22% + 0.69% =
-1.91% of the supply on VDD and 1.30% + 0.62% = 1.92% on VSS.
+The drop from a bump to a lane's cells is therefore at most 1.21% + 0.69% =
+1.90% of the supply on VDD and 1.29% + 0.68% = 1.97% on VSS.
 
 9.3 Power
 ---------
 
-The block draws 262.0 mW at TT in the sustained workload (run T15), of
-which 226.3 mW are the four lanes (56.6 mW each, run R9), 30.9 mW
-the front end (run F8) and 4.7 mW the top level's own logic. The macros'
+The block draws 260.8 mW at TT in the sustained workload (run T21), of
+which 225.3 mW are the four lanes (56.3 mW each, run R11), 30.9 mW
+the front end (run F10) and 4.6 mW the top level's own logic. The macros'
 share is listed below. Sign-off counts each macro with the power that its
 Liberty view gives in the workload, plus the power that the specification adds
 for it.
@@ -429,7 +463,7 @@ them and are estimates:
 - the timing of every path that starts or ends at a macro, such as the lane's
   level-0 read, whose clock-to-output is 218 ps in the typical view, and with
   it the partitions' worst setup and hold slacks where such a path sets them,
-- the macros' power in the workload, 201.2 mW of the block's 260.7 mW
+- the macros' power in the workload, 201.2 mW of the block's 260.8 mW
   (section 9.3), and so the block's power,
 - the static IR drop of every level (section 9.2), which rests on that power.
 
@@ -443,9 +477,8 @@ and margins of section 5 do not rest on these views.
 ``build/handoff``, and ``make signoff`` runs it after flat timing. It reads
 the build (``BUILD``) and the flat timing results (``FLAT_DIR``) and makes
 nothing in either. Another folder can be given with ``HANDOFF_DIR``, and the
-run's logs and intermediate files stay in its ``work`` folder. The same
-target gathers the top level of the functional ECO into the folder ``eco``
-inside it (section 11.8).
+run's logs and intermediate files stay in its ``work`` folder. One set of
+files serves every level, with no separate folder for any of them.
 
 The hand-off stops before any step when an input is missing or empty, and
 it names every missing file. It also stops, before any file is copied, when a
@@ -454,6 +487,10 @@ hash sign-off recorded, such as a constraint file changed in the checkout
 after the build was signed off. Sign-off lists the GDS, the partitions' views
 and the constraints. The netlists, the parasitics and the flat timing results
 are tied to the run by their dates alone.
+
+The hand-off of release 1.2, which kept the top level of its functional ECO
+in a folder of its own, is not built from release 1.3. It can be rebuilt by
+``make signoff`` in a clean checkout of release 1.2's commit, ea2c507.
 
 11.1 Contents
 -------------
@@ -638,13 +675,13 @@ Test modes                  ``set_case_analysis 0`` on ``u_brb/scan_en`` and
 ==========================  ===========================================================
 
 The reference arrivals after the clock pins, as timed on the routed top
-with sign-off's parasitics in the release build, are listed below.
+with sign-off's parasitics in the release build (run T21), are listed below.
 
 ===========  ==============  ==============  ==============  ==============
 Clock        SS early (ps)   SS late (ps)    FF early (ps)   FF late (ps)
 ===========  ==============  ==============  ==============  ==============
-``clk``      411.3           473.8           283.4           324.5
-``reg_clk``  63.2            74.4            41.2            47.9
+``clk``      382.8           441.9           261.5           300.9
+``reg_clk``  48.4            58.6            28.1            33.5
 ===========  ==============  ==============  ==============  ==============
 
 11.5 View Check
@@ -671,7 +708,7 @@ target reads the build in ``BUILD`` and remakes nothing.
 ``make view-check-selftest`` runs it on a copy of the slow view with one arc
 scaled (``tests/damage_view.tcl``) and fails unless the check fails.
 
-The check on the build of release 1.1 (commit bb28074, run T15) passed at
+The check on the build of release 1.3 (commit a9bd198, run T21) passed at
 457 ports at both corners. Its figures are listed below, each the worst of
 its group.
 
@@ -679,25 +716,26 @@ its group.
 Ports                  Setup SS,     Setup SS,     Hold FF,      Hold FF,
                        top (ps)      wrapper (ps)  top (ps)      wrapper (ps)
 =====================  ============  ============  ============  ============
-``s_axis_*`` inputs    +22.8         +22.8         +9.3          +9.2
-``s_axis_tready``      +68.9         +68.2         +42.8         +41.0
-``m_axis_tready``      +81.0         +81.1         +18.1         +18.0
-``m_axis_*`` outputs   +263.8        +240.4        +30.4         +13.9
-``reg_*`` inputs       +2,552.9      +2,552.9      +16.0         +15.8
-``reg_ack``,           +2,518.1      +2,512.6      +75.5         +73.1
+``s_axis_*`` inputs    +28.1         +28.2         +8.4          +8.1
+``s_axis_tready``      +42.2         +41.5         +46.7         +43.5
+``m_axis_tready``      +99.7         +99.9         +21.1         +20.8
+``m_axis_*`` outputs   +257.5        +230.9        +46.4         +25.9
+``reg_*`` inputs       +2,607.6      +2,608.1      +12.0         +12.0
+``reg_ack``,           +2,450.0      +2,439.5      +75.8         +76.4
 ``reg_rdata``
-``scan_in[22:0]``      +40.0         +39.7         +39.7         +39.7
-``scan_out[22:0]``     +77.6         +77.4         +56.4         +56.2
-``scan_in[23]``        +2,281.2      +2,273.3      +297.7        +303.2
-``scan_out[23]``       +1,879.5      +1,874.3      +498.2        +492.8
-``rst_n``,             +338.2        +450.0        none          none
+``scan_in[22:0]``      +52.4         +50.0         +18.6         +18.6
+``scan_out[22:0]``     +59.0         +58.7         +72.0         +71.9
+``scan_in[23]``        +2,106.7      +2,106.4      +354.3        +354.0
+``scan_out[23]``       +2,172.5      +2,171.3      +365.4        +365.9
+``rst_n``,             +249.3        +500.2        none          none
 ``reg_rst_n``
 =====================  ============  ============  ============  ============
 
-The ``m_axis`` outputs lose up to 25.4 ps at SS and 16.5 ps at FF in the
-wrapper, which is the top's credit for the clock path that the output
-registers share with the reference register. The views of release 1.0
-failed the same check on release 1.0's build at 728 port checks (run V1).
+The ``m_axis`` outputs lose up to 35.0 ps at SS and 24.7 ps at FF in the
+wrapper, and ``scan_out[22:0]`` up to 35.0 ps and 33.8 ps, which is the top's
+credit for the clock path that the output registers share with the reference
+register. The views of release 1.0 failed the same check on release 1.0's
+build at 728 port checks (run V1).
 Besides the reset arcs, they were written from the layout flow's extraction
 and in its mode, and the read stream's inputs came out 11 ps too pessimistic
 for setup at SS and 11 ps too optimistic for hold at FF against sign-off.
@@ -750,85 +788,42 @@ design's worst path. Every partition port is also timed against the budget
 of the constraints that its partition closed to, at SS against the maximum
 and at FF against the minimum delay.
 
-11.8 ECO Hand-off
------------------
+12 Spare Cells
+==============
 
-Release 1.2 adds the ``FRAME_ERRORS`` register to the top level by a
-functional ECO on the routed top of release 1.1, and leaves the partitions as
-they were. Its sign-off configuration (``signoff/brb_top_eco.toml``) holds the
-top's ports, pins, pin order and outline frozen. ``make handoff`` gathers the
-ECO's top level into ``eco`` inside the hand-off folder, and ``make
-handoff-eco`` gathers that folder alone. The partitions' views, netlists,
-parasitics, budgets and pin maps in the folder above serve the ECO's top
-unchanged.
+Every level holds clusters of spare cells, so that a later change of function
+can be made on the metal and via layers alone. A cluster holds two each of
+2-input NAND, 2-input NOR and inverter, one each of AOI22, OAI22, 2-input
+XOR, buffer, scan flip-flop and clock gate, and a tie-low cell, 13 cells in
+all. Every input in the cluster is tied low by the cluster's tie cell, and
+every output is open. The clusters are placed with the level's logic before
+the clock tree and then fixed, and they sit on no scan chain and no clock
+net. Every other standard cell of a level lies within 20 um of a spare cell
+of each function. The cells, their spacing and the way a spare is connected
+in a change are given in the Specification, section 12.
 
-The files are listed below. Each is made by the same rule and script as the
-released top's file of the same name (section 11.1), with the ECO's final
-database, netlist and GDS (``build/brb_top_eco``), the parasitics of the
-ECO's sign-off run and the flat timing of the ECO's top (``build/flat_eco``)
-in place of the released top's.
+The clusters of each level are listed below, from the spare-cell report of
+the level's final layout in the release build (run M11). The area share is
+that of the level's standard-cell area, and the last column is the largest
+distance from a standard cell to the farthest cell of its nearest whole
+cluster.
 
-===================================  ==============================================  ====================
-File                                 Contents                                        Make target
-===================================  ==============================================  ====================
-``brb_top.gds``                      The ECO's top level with both partitions        ``gds-eco``
-                                     merged, each cell once
-``lef/brb_top.lef``                  Abstract of the block                           ``views-eco``
-``lib/brb_top_<corner>.lib``         Timing model of the block, one corner a file    ``views-eco``
-``sdc/brb_top_views.sdc``            The constraints that the models were written    ``views-eco``
-                                     from
-``netlist/brb_top.v``                Final netlist of the ECO's top level            ``route-eco``
-``spef/brb_top_<SS|FF>.spef``        Parasitics of the ECO's sign-off run            ``signoff``
-``sdc/brb_top.sdc``                  The top's constraints as committed              none
-``sdc/brb_top_<mode>.sdc``           The constraints in one sign-off mode, written   ``sdc-export-eco``
-                                     as plain SDC at SS
-``sdc/brb_top_check.txt``            Port slacks of each written file against those  ``sdc-export-eco``
-                                     of the committed constraints
-``timing/summary.txt``               Flat timing of the ECO's top with the           ``flat-timing-eco``
-                                     partitions, at both corners
-``timing/<SS|FF>_<file>``            Summary, port paths and path classes at one     ``flat-timing-eco``
-                                     corner, as in section 11.1
-``signoff/brb_top_eco_report.json``  Report of the ECO's sign-off run: verdict,       ``signoff``
-                                     figures and the files read, with their hashes
-===================================  ==============================================  ====================
+=========  ======  ========  ===========  ==========  ============
+Level      Copies  Clusters  Spare cells  Area share  Farthest
+                                                      (um)
+=========  ======  ========  ===========  ==========  ============
+Lane       4       73        949          1.61%       18.90
+Front end  1       28        364          0.97%       19.20
+Top        1       86        1,118        4.79%       19.14
+=========  ======  ========  ===========  ==========  ============
 
-The folder has its own ``manifest.csv``, with the columns and the record row
-of section 11.2. Its files are checked against the ECO's sign-off report, and
-the hand-off prints the verdict of every report that it reads. The ECO keeps
-the top's ports, so the chip-level constraints of section 11.4 apply to its
-views. Its reference arrivals are not those of section 11.4, because its 32
-new flip-flops hang on leaf nets of the released clock tree and move the mean
-arrival, and its parasitics are extracted anew. The chip takes the arrivals
-below, which the top side of the ECO's view check measured in the release
-build (run X3).
+The block holds 406 clusters and 5,278 spare cells. The report allows spare
+cells at most 3% of a level's standard-cell area, and the top level exceeds
+that limit, since its channels need clusters along their whole length while
+they hold little logic (Specification, section 12.2).
 
-===========  ==============  ==============  ==============  ==============
-Clock        SS early (ps)   SS late (ps)    FF early (ps)   FF late (ps)
-===========  ==============  ==============  ==============  ==============
-``clk``      413.0           475.5           284.4           325.6
-``reg_clk``  64.5            75.5            42.4            49.4
-===========  ==============  ==============  ==============  ==============
-
-The ECO's view check passed on all 457 ports at both corners. Its worst port
-slacks on the top side and in the wrapper are listed below.
-
-==================  ======================  ======================
-Ports               Setup at SS (ps)        Hold at FF (ps)
-==================  ======================  ======================
-``s_axis_*`` in     +25.12 / +25.16         +6.96 / +6.84
-``m_axis_*`` out    +257.18 / +240.69       +29.95 / +13.38
-``reg_*`` in        +2551.24 / +2551.30     +16.04 / +15.81
-``scan_in`` in      +38.61 / +38.25         +39.97 / +40.02
-==================  ======================  ======================
-
-The read-stream inputs have 2.5 ps less hold margin at FF than in release
-1.1 (``runs/eco.rst``, section 3). Their minimum input delay of section 5.1
-is unchanged, and they meet it with the margin above.
-
-``make view-check-eco`` runs the view check of section 11.5 on the ECO's
-views, with the ECO's database and sign-off parasitics on the top side, and
-``make view-check-eco-selftest`` runs it on a copy of the ECO's slow view
-with the same damaged arc. ``make views-eco`` and ``make sdc-export-eco``
-write the views and the written constraints alone, in the ``work`` folder of
-``eco``.
-
+A metal-only change at chip level may use these cells. It takes the spares
+nearest to the logic that it changes and leaves every cell in its place. A
+change inside the lane changes all four copies, because they are placements
+of one layout. A spare flip-flop that a change uses stays off the scan
+chains.

@@ -56,27 +56,28 @@ specification limits each level to twice its estimate (48,000, 40,000 and
 
 The cells of each level at each stage of the flow are listed below. They are
 standard cells without the macros, taps, fill and decap cells, and the
-top-level logic is counted without its five partition instances.
+top-level logic is counted without its five partition instances. The placed
+and routed counts include the spare cells of section 12 (949 in a lane, 364
+in the front end and 1,118 at the top level).
 
 =============  ========  ===========  =======  =======
 Level          Estimate  Synthesized  Placed   Routed
 =============  ========  ===========  =======  =======
-Lane (each)    24,000    34,509       39,612   41,957
-Front end      20,000    17,080       19,861   23,302
-Top logic      10,000    9,284        12,225   15,522
-Unit           126,000   164,400      190,534  206,652
+Lane (each)    24,000    34,509       40,563   43,050
+Front end      20,000    17,080       20,225   23,692
+Top logic      10,000    9,479        13,700   16,255
+Unit           126,000   164,595      196,177  212,147
 =============  ========  ===========  =======  =======
 
-The synthesized counts are those that sign-off recorded for release 1.1
-(runs R9, F8 and T15), from the synthesis of the frozen RTL. The top's
-synthesis reads the partitions' timing views, so its count moves a little
-with each new pair of views, from 9,280 in run S3. The placed and routed
-counts are those of the same runs after detailed placement and in the final
-database. Placement adds the buffers and resized cells of its timing repair,
-15% in the lane. The routed count adds the clock trees and the hold buffers
-of the repairs after the tree and after global routing (2,296 in a lane,
-3,222 in the front end and 3,164 at the top level, where every hop between
-partitions is held at FF).
+The counts are those of release 1.3 (runs R11, F10 and T21), from the
+synthesis of the frozen RTL, with the framing error counts patched into the
+top's register file, and from the same runs' databases after detailed
+placement and in the final database. The top's synthesis reads the
+partitions' timing views, so its count moves a little with each new pair of
+views. Placement adds the buffers and resized cells of its timing repair and
+the spare cells. The routed count adds the clock trees and the hold buffers
+of the repairs after the tree and after global routing, where every hop
+between partitions is held at FF at the top level.
 
 1.2 Lane Size
 -------------
@@ -466,8 +467,8 @@ of ``FRAME_ERRORS`` (interface description, section 3.4). Each count is an
 framing error it adds 1 unless it holds 255, a write of 1 to the lane's bit
 at index 7 loads the lane's framing error of that cycle (so a clear and an
 error leave 1), and the core reset clears it. The read multiplexer gives the
-four counts at index 7. The counts were added to the released top by the ECO
-of section 12, and their flip-flops are not on a scan chain.
+four counts at index 7. Release 1.2 added the counts to the released top as
+an ECO, and from release 1.3 the top is synthesized with them (section 13).
 
 7 Clocks, Resets and Modes
 ==========================
@@ -532,29 +533,32 @@ against the mean at FF than at SS. Every partition input that another
 partition drives is held at least 65 ps after the receiver's mean arrival at
 FF, 15 ps over its budget, and every scan input 15 ps after it.
 
-The arrivals against the top's mean are listed below, as the balance
-estimated them after the tree and as the routed layout gives them with the
-flow's extraction (run T20). Every partition lies within one buffer of the
-mean at both corners, and the routed arrivals are within 2.5 ps of the
-estimates.
+The arrivals against the top's mean in release 1.3 are listed below, as the
+balance estimated them after the tree and as the routed layout gives them
+with the flow's extraction (run T21). Every partition lies within one buffer
+of the mean at SS. At FF lane 0 is 16.5 ps late, 3.7 ps over one buffer:
+the top's own tree came out 37 ps shorter at SS than in run T20, where every
+partition was within one buffer at both corners, while the lane's tree came
+out 12.7 ps shorter, so lane 0's branch without any pad again reaches its
+flip-flops after the top's mean, and pads can only delay a partition.
 
 ==============  =========  ========  =========  ========
 Partition       SS         SS        FF         FF
                 estimate   routed    estimate   routed
 ==============  =========  ========  =========  ========
-``u_frontend``  -7.3       -5.5      -2.4       -1.2
-``u_lane0``     -14.7      -15.7     -3.6       -4.3
-``u_lane1``     -13.1      -12.2     -10.2      -9.9
-``u_lane2``     -15.7      -17.7     -9.2       -11.1
-``u_lane3``     -2.4       -0.7      -1.1       -0.2
+``u_frontend``  -1.2       +2.8      +2.9       +6.4
+``u_lane0``     +6.6       +9.2      +13.7      +16.5
+``u_lane1``     -13.2      -7.1      -7.5       -2.4
+``u_lane2``     -16.5      -12.8     -7.2       -4.0
+``u_lane3``     -3.0       +3.5      +1.0       +6.4
 ==============  =========  ========  =========  ========
 
 A partition early at SS gives the paths into it that much less setup time and
-the paths out of it that much more, and a late one the reverse. The front
-end, 5.5 ps early at SS, takes that from the read stream's budget, which
-flat timing meets by 27.9 ps (run L13). At FF a late partition needs its hop
-inputs held that much longer, since the hop minimum counts from the
-receiver's mean.
+the paths out of it that much more, and a late one the reverse. At FF a late
+partition needs its hop inputs held that much longer, since the hop minimum
+counts from the receiver's mean. Flat timing of release 1.3 meets setup at
+SS by 24.7 ps and hold at FF by 10.5 ps with every partition port path
+within its budget (run L14).
 
 A macro's clock pin is taken off the tree while the tree is built and then
 hung on a copy of the leaf buffer nearest to it, beside the flip-flops' leaf
@@ -562,24 +566,24 @@ nets. The flow stops if a macro pin lands more than 100 ps from the
 flip-flops' mean.
 
 The arrivals after routing, with the flow's extraction, are listed below
-(run T20). The top part runs from the ``clk`` port to the partition's pin,
+(run T21). The top part runs from the ``clk`` port to the partition's pin,
 and the partition part from its pin to the mean of its flip-flops.
 
 ===================  ======  =========  =======  ========  ======  =========  =======  ========
 Arrival (ps)         SS top  SS inside  SS mean  SS diff.  FF top  FF inside  FF mean  FF diff.
 ===================  ======  =========  =======  ========  ======  =========  =======  ========
-Top's flip-flops     432.3   \-         432.3    \-        294.6   \-         294.6    \-
-``u_frontend``       163.5   263.3      426.7    -5.5      115.3   178.1      293.4    -1.2
-``u_lane0``          167.3   249.2      416.5    -15.7     119.4   170.9      290.3    -4.3
-``u_lane1``          170.8   249.2      420.0    -12.2     113.8   170.9      284.7    -9.9
-``u_lane2``          165.4   249.2      414.6    -17.7     112.6   170.9      283.4    -11.1
-``u_lane3``          182.3   249.2      431.6    -0.7      123.5   170.9      294.4    -0.2
+Top's flip-flops     395.1   \-         395.1    \-        266.1   \-         266.1    \-
+``u_frontend``       141.8   256.1      397.8    +2.8      101.1   171.5      272.6    +6.4
+``u_lane0``          167.8   236.5      404.3    +9.2      120.1   162.6      282.7    +16.5
+``u_lane1``          151.4   236.5      387.9    -7.1      101.1   162.6      263.7    -2.4
+``u_lane2``          145.8   236.5      382.3    -12.8     99.5    162.6      262.2    -4.0
+``u_lane3``          162.0   236.5      398.5    +3.5      110.0   162.6      272.6    +6.4
 ===================  ======  =========  =======  ========  ======  =========  =======  ========
 
-The insertion delay that sign-off reports for the top, 442.5 ps at SS and
-303.9 ps at FF with its own extraction (run T15), is the arrival at the top's
+The clock arrival that sign-off reports for the top, 412.4 ps at SS and
+281.2 ps at FF with its own extraction (run T21), is the arrival at the top's
 own flip-flops through the top's tree alone. A partition's flip-flops reach
-about the same arrival through their branch, 38 to 44% of it at SS, and
+about the same arrival through their branch, 36 to 42% of it at SS, and
 their own tree, the rest.
 
 8 Memories
@@ -662,58 +666,142 @@ Each ``fakeram_256x128`` counts 1.2 mW and each ``fakeregfile_128x64`` 0.5 mW.
 11 Test
 =======
 
-Every flip-flop but those of the synchronizers, the two stream-enable
-flip-flops, which clear with ``rst_n`` itself, and from release 1.2 the 32
-flip-flops of the framing error counts is a scan flip-flop. The flops
-are swapped to scan flops after the floorplan and stitched by location after
-the first global placement. Each partition copy has four chains and the top has
-four, which make the 24 chains of ``scan_in[23:0]`` and ``scan_out[23:0]``. The
-``reg_clk`` flip-flops form chain 23 alone, so no chain changes clock. In test
-mode the reset synchronizers are bypassed and ``scan_en`` opens every clock
-gate. The chain lengths are given in the integration notes.
+Every flip-flop is a scan flip-flop, except the flip-flops listed below. The
+flops are swapped to scan flops after the floorplan and stitched by location
+after the first global placement. Each partition copy has four chains and the
+top has four, which make the 24 chains of ``scan_in[23:0]`` and
+``scan_out[23:0]``. The ``reg_clk`` flip-flops form chain 23 alone, so no
+chain changes clock. In test mode the reset synchronizers are bypassed and
+``scan_en`` opens every clock gate. The chain lengths are given in the
+integration notes, section 8.2.
 
-12 Release 1.2 ECO
-==================
+==============================  ===========  ==============================================
+Flip-flops off the chains       Level        Reason
+==============================  ===========  ==============================================
+Both stages of the register     top          A synchronizer's stages must keep their
+bridge's two synchronizers                   sampling behaviour
+Reset synchronizers and the     top          They clear asynchronously with ``rst_n`` or
+two stream enables (u_reset)                 ``reg_rst_n``, and no scan flip-flop has a clear
+Spare flip-flops                every level  Unused until an ECO, inputs tied low (section 12)
+==============================  ===========  ==============================================
 
-Release 1.2 adds the framing error counts of section 6.3 to the released top
-as a functional ECO. The partitions, their views and their GDS are those of
-release 1.1, and the RTL, bench and flow of release 1.1 are frozen. The
-change is a patch of the register file and of the bench in ``eco/``, which
-make applies to a copy in the build folder.
+Scan tracing fails on any other flip-flop off the chains, and on a spare
+flip-flop on one.
 
-12.1 Method
------------
+12 Spare Cells
+==============
 
-The patched top is synthesized as the released top was. Every input of a
-flip-flop, clock gate or partition and every output port of the two
-synthesized netlists is compared by the structure of its fan-in cone down to
-flip-flop, partition and port pins. A cone that only the new netlist has, or
-whose structure, leaves or values on 4,096 random vectors differ, is changed.
-The cones of 2,196 inputs were restructured by synthesis with equal leaves
-and values and are kept as routed. 64 inputs changed: the 32 new count
-flip-flops and the 32 bits of the bridge's read register, whose multiplexer
-gains the counts. Their cones, 319 gates and 32 flip-flops, are copied into
-the released routed database and join its nets by the names of their drivers.
-The read register's old cone stays in place, unread.
+Every level holds clusters of spare cells, so that a later change of function
+can be made on the metal layers alone. The flow places them after global
+placement and before the clock tree, legalizes them with the other cells and
+then fixes them. They carry dont_touch, so no repair sizes, moves, uses or
+removes them, and they are on no scan chain and no clock net.
 
-The new cells are placed at the mean of the pins they are wired to and
-legalized into the free sites of the north channel beside the register file,
-with every cell of the start locked. Each counter's eight flip-flops join one
-leaf of the released clock tree, the leaf of the nearest flip-flop of
-``clk`` that has taken no counter yet, and sit among that leaf's flip-flops.
-Repair works on the new nets and cells alone, with the flow's margins, and
-changes no cell of the start. The nets whose pins changed lose their wires
-and are routed incrementally. The fill cells that no new cell covers are put
-back by name and place, and the flow's final report, extraction and GDS
-merge follow as for the released top.
-
-12.2 Targets
+12.1 Cluster
 ------------
 
-The ECO's own targets are goals of its sign-off run. The 351 cells of the
-patch may grow by the 1.67 times that repair and the clock tree took the
-released top's synthesized cells to (9,284 to 15,522), to 587 cells. No cell
-of the start may move. The patch touches 539 nets (the 351 its cells drive,
-the 152 they read, the 32 that the read register's inputs leave and up to 4
-clock leaves), and twice that, 1,078, allows for the nets of repair's
-buffers and the neighbours that the router moves aside.
+Each cluster stands on three neighbouring rows in 1.728 x 0.81 um and holds
+the cells listed below. Every input is tied to the net of the cluster's
+``TIELOx1`` and every output is open. The smallest size of each function
+keeps the cluster small, and each cell's centre lies within 1.03 um of the
+cluster's centre.
+
+==================  ===========================  =====
+Function            Cell                         Count
+==================  ===========================  =====
+2-input NAND        ``NAND2xp33_ASAP7_75t_R``    2
+2-input NOR         ``NOR2xp33_ASAP7_75t_R``     2
+Inverter            ``INVx1_ASAP7_75t_R``        2
+AOI22               ``AOI22xp33_ASAP7_75t_R``    1
+OAI22               ``OAI22xp33_ASAP7_75t_R``    1
+2-input XOR         ``XOR2xp5_ASAP7_75t_R``      1
+Buffer              ``BUFx2_ASAP7_75t_R``        1
+Scan flip-flop      ``SDFHx1_ASAP7_75t_R``       1
+Clock gate          ``ICGx1_ASAP7_75t_R``        1
+Tie low             ``TIELOx1_ASAP7_75t_R``      1
+==================  ===========================  =====
+
+The instances are named ``spare_N_role`` (for example ``spare_12_nand_0``)
+and the tie net ``spare_N_low``.
+
+12.2 Spacing
+------------
+
+Every placed standard cell must lie within 20 um (Manhattan) of a cell of
+each function. The placement script cuts the level's rows into bins of 1 um
+and covers every bin, not only those that global placement uses, because the
+clock and hold buffers of later steps go beside macro and partition pins
+where it may have left no cell. A bin is covered when its centre lies within
+17.5 um of a cluster's centre, so the whole bin lies within 18.5 um. With
+the 1.03 um from a cluster's centre to its farthest cell, every cell then
+lies within 19.53 um of each function. The clusters are put by a sweep from
+west to east: the first bin not yet covered gets a cluster within reach of
+it, where it covers the most bins not yet covered.
+
+In a channel 9.7 um wide, a cluster at its middle covers the whole width
+over only 2 x (17.5 - 4.9) = 25 um of its length, so the top's channels,
+about 1,800 um long in all, need about 70 clusters, 96 um2, whatever their
+logic. The spare-cell report (``make spare-report``) reads
+each level's final DEF and checks the content of every cluster, its ties,
+the area share and the distance from every placed standard cell to each
+function.
+
+The clusters of release 1.3 (runs R11, F10 and T21, ``runs/release.rst``,
+section 4.5) are listed below, with the farthest distance from a placed
+standard cell to a function of the nearest complete cluster.
+
+============  ========  =====  ==========  =====  =============
+Level         Clusters  Cells  Area (um2)  Share  Farthest (um)
+============  ========  =====  ==========  =====  =============
+Lane (each)   73        949    100.1       1.61%  18.90
+Front end     28        364    38.4        0.97%  19.20
+Top           86        1,118  117.9       4.79%  19.14
+============  ========  =====  ==========  =====  =============
+
+At the top the spare cells take 4.79% of the cell area, over the 3% that
+they may take. Both limits cannot hold there with this cluster, and the
+20 um reach was kept. The pictures of each level in ``doc/images`` mark the
+clusters in green.
+
+.. image:: images/brb_lane.png
+   :width: 300
+   :alt: Lane with its spare-cell clusters
+
+12.3 Use in an ECO
+------------------
+
+A metal-only change takes spare cells from the clusters nearest to the logic
+that it changes. A used gate's inputs leave the tie net for the new nets and
+its output is routed, while its unused neighbours stay tied. A spare
+flip-flop's ``CLK`` joins the nearest leaf net of its clock domain, its ``D``
+the new logic, and its ``SE`` and ``SI`` stay tied low, so it stays off the
+chains and joins the list of section 11. A spare clock gate's ``CLK`` joins
+the net that drives the nearest leaf buffers of its domain, its ``SE`` joins
+``scan_en`` so that test mode opens it, and its ``GCLK`` drives the new
+flip-flops. A used spare keeps its place, and only the metal and via layers
+of the level change.
+
+13 Releases
+===========
+
+Release 1.2 (commit ea2c507) added the framing error counts of section 6.3
+to release 1.1's routed top as a functional ECO, with the partitions, their
+views and their GDS of release 1.1. Its flow, which copied the changed
+fan-in cones of the patched top's netlist into the released database, stays
+in that commit.
+
+Release 1.3 implements release 1.2's function from synthesis at every level.
+Against release 1.2 it changes the following.
+
+* The top is synthesized from the frozen RTL with ``eco/frame_errors_rtl.patch``
+  applied by make to a copy in ``build/brb_top/src``, and its bench with
+  ``eco/frame_errors_tb.patch``. The read register's old multiplexer of the
+  ECO is gone.
+* Every level holds spare-cell clusters (section 12).
+* The 32 flip-flops of the framing error counts are on the top's scan chains.
+* Lane 0's clock branch and that of lane 2 cross their lanes on M7 at a
+  width of 0.16 um, and the balance measures the branches on global routes
+  (section 7.1).
+* The outline, the partition placements, the macro places, the power grid,
+  the budgets, the pin maps and the ports, pins and pin order of every level
+  are those of release 1.2.

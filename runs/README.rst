@@ -18,7 +18,7 @@ extracted parasitics. Hold is the worst hold slack over the corners in ps,
 overflow the global router's and DRC the sign-off markers. Area is in um2 as
 the stage reported it: S2 and P1 include the lane's macros (15,449 um2), R1
 and later runs give the standard cells alone. ``runs/signoff.csv`` holds the
-main figures of the release, R10, F9, T16 and X3, written by ``make signoff RECORD=--record``
+main figures of the release, R11, F10 and T21, written by ``make signoff RECORD=--record``
 (sign-off's ``--record``), against which later whole runs are compared.
 
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
@@ -108,6 +108,14 @@ T20  top         branches fixed in place      3       \-        \-        \-    
 L11  all         flat timing of T17           3       +27.9     \-        +12.1  \-        \-   \-
 L12  all         flat timing of T19           3       +27.9     \-        +11.5  \-        \-   \-
 L13  all         flat timing of T20           3       +27.9     \-        +8.8   \-        \-   \-
+C1   all         spare clusters, placement    3       \-        \-        \-     \-        \-   \-
+C2   all         spare clusters, routed       3       \-        \-        \-     \-        \-   \-
+R11  lane        release, whole sign-off      3       +31.4     \-        +13.4  0         0    6,219
+F10  front end   release, whole sign-off      3       +23.1     \-        +13.5  0         0    3,972
+T21  top         release, whole sign-off      3       +28.7     \-        +8.3   0         0    2,459
+L14  all         flat timing of T21           3       +24.7     \-        +10.5  \-        \-   \-
+M11  all         metrics, pin map, scan,      3       \-        \-        \-     \-        \-   \-
+                 spare cells
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
 
 2 Records
@@ -141,4 +149,6 @@ Record                      Runs
 ``eco.rst``                 X1 to X3, L10: the top's ECO of release 1.2
 ``release.rst``             R10, F9, T16, X3, L9, L10, M10: release 1.2
 ``clock_balance.rst``       T17 to T20, K2, L11 to L13: lane 0's clock branch
+``release.rst``             C1, C2: spare-cell trials; R11, F10, T21, L14, M11:
+                            release 1.3
 ==========================  =====================================================

@@ -299,3 +299,212 @@ for cell in both assemblies. Every written SDC file of the released top, the
 ECO's top and the partitions matched the committed constraints. The hand-off
 gathered 53 files and the ECO's 22, and both view checks passed on 457 ports
 at both corners.
+
+4 Release 1.3
+=============
+
+4.1 Trials
+----------
+
+The spare clusters were placed in trials on each level's globally placed
+database (C1) and in development builds to GDS (C2), before the release. A
+diamond lattice with clusters added for uncovered cells took 171 clusters
+and 4.41% of the lane's cell area, and left 200 of the lane's hold and clock
+buffers over 20 um from a cluster, since they were placed after the clusters
+beside the macros' pins where global placement had left no cell. Covering
+only the rows near the globally placed cells failed the same way (52 um at a
+macro clock buffer). Covering every part of the rows fixed the reach. At the
+top, clusters fixed at once failed the detailed placer's check of the sites
+under the M2 and M3 power straps, so the clusters are now legalized with the
+other cells and fixed after. A greedy choice of the place that covers most
+took 95, 38 and 103 clusters in the lane, front end and top, and the west to
+east sweep of the release 73, 28 and 86. On a development build with
+clusters, the lane's whole sign-off ended OPEN on its mutant check alone and
+the top's passed every check that it reached before it was stopped to free
+the machine for the release.
+
+4.2 Build
+---------
+
+Release 1.3 is the build of commit a9bd198, run as
+``make signoff RECORD=--record THREADS=8`` in a fresh clone with an empty
+build folder. It took 3,860 s and exited with status 2, because one project
+check failed: the spare-cell report, on the top's area share (section 4.5).
+Every level was built from its sources to GDS, the top from the frozen RTL
+with the framing error counts patched in, then the whole sign-off of the lane,
+the front end and the top, the project's own checks, the spare-cell report
+and its self-test, ``make handoff`` and the view check. The runs are R11 (lane),
+F10 (front end), T21 (top), L14 (flat timing of T21) and M11 (metrics, pin
+map, scan shift and spare cells).
+
+4.3 Sign-off
+------------
+
+The verdict lines are listed below.
+
+::
+
+   SIGNOFF OPEN brb_lane (not signed off): 27 passed; open: mutants
+   SIGNOFF PASS brb_frontend: 28 passed
+   SIGNOFF OPEN brb_top (not signed off): 28 passed; open: levels
+
+Each level has release 1.2's verdict. The lane's only open item is its mutant
+check (``signoff/pending``, 25 of 30 caught against 26), and the top's only
+open item is its levels check, which takes the lane's verdict. The figures
+against release 1.2 are listed below (release 1.2's top is the ECO of run
+X3, its partitions those of R10 and F9).
+
+=========================  ================  ================  ================
+Figure                     Lane (R10, R11)   Front end (F9,    Top (X3, T21)
+                                             F10)
+=========================  ================  ================  ================
+Setup at SS (ps)           +34.2, +31.4      +20.2, +23.1      +25.2, +28.7
+Hold at FF (ps)            +14.1, +13.4      +11.7, +13.5      +6.9, +8.3
+IR drop, worst rail        0.69%, 0.69%      0.44%, 0.44%      1.30%, 1.29%
+Power at TT (mW)           56.6, 56.3        30.9, 30.9        262.0, 260.8
+Cell area (um2)            6,124, 6,219      3,924, 3,972      2,419, 2,459
+Coverage, lines/branches   98.4/96.5%,       100/100%,         99.0/97.6%,
+                           98.4/96.5%        100/100%          99.0/97.6%
+Mutants, all and control   25 and 15,        27 and 19,        27 and 17,
+                           25 and 15         27 and 19         27 and 17
+Router, DRC, LVS           0, 0, pass        0, 0, pass        0, 0, pass
+=========================  ================  ================  ================
+
+The cell areas include the spare cells (100.1 um2 in a lane, 38.4 um2 in the
+front end, 117.9 um2 at the top).
+
+4.4 Own Checks
+--------------
+
+Flat timing of T21 (L14) met both corners: setup +24.7 ps at SS and hold
++10.5 ps at FF, with no partition port path over its budget (release 1.2's
+ECO, L10: +27.9 and +11.3 ps). By class, the worst setup at SS was +24.7 ps
+inside a partition, +228.6 ps on hops, +34.1 ps on ports and +104.2 ps at
+the top, and the worst hold at FF +13.7, +84.6, +10.5 and +13.6 ps. The
+scan shift passed through all 24 chains of the top and 4 of 4 in each
+partition, with the chain lengths below; scan tracing found no flip-flop off
+the chains but the listed ones (73 spare flip-flops in a lane, 28 in the
+front end, 98 at the top: 86 spares and the 12 flip-flops of the
+synchronizers and stream enables).
+
+========  =========================  ===================
+Chains    Source                     Length
+========  =========================  ===================
+0 to 3    Front end                  1,468, 1,469 x 3
+4 to 19   Lanes 0 to 3, four each    1,618 x 3, 1,619
+20 to 22  Top level, ``clk``         1,024 x 3
+23        Top level, ``reg_clk``     72
+========  =========================  ===================
+
+The top's ``clk`` chains hold 3,072 flip-flops, 32 more than in release 1.1,
+which are the framing error counts. The level metrics (M11) give an SLVT
+share of 13.3% of 212,147 cells (lane 14.3%, front end 12.1%, top 5.5%;
+release 1.1's design 15.1% of 206,652). The lane pin map traced 548 pins
+with 0 faults and 0 feedthroughs. Every written SDC file matched the
+committed constraints at every port. The hand-off gathered 53 files, 12 of
+them as sign-off read them, and the view check passed on 457 ports at both
+corners.
+
+The top's ports, pins and pin order and each partition's pins were compared
+with release 1.2's, once, by hand: the PINS section of the top's final DEF
+(461 pins) is byte-identical to that of release 1.2's released top (DEF hash
+c262f65a, which the ECO kept), the PIN sections of the lane's and front end's
+LEF views (139 and 518 pins) equal those of release 1.2's partitions, their
+DEF PINS sections are equal, the outlines and the five partition placements
+are equal, and the pin tables that ``make handoff`` wrote equal
+``doc/pins/``. A copy with one changed field differs, so the comparison can
+fail.
+
+4.5 Spare Cells
+---------------
+
+The spare-cell report read each level's final DEF. Every cluster is
+complete, every spare input is on its cluster's tie net and every output is
+open, and every spare cell is fixed with its own master.
+
+============  ========  =====  ===========  =====  =============
+Level         Clusters  Cells  Area (um2)   Share  Farthest (um)
+============  ========  =====  ===========  =====  =============
+Lane (each)   73        949    100.1        1.61%  18.90
+Front end     28        364    38.4         0.97%  19.20
+Top           86        1,118  117.9        4.79%  19.14
+============  ========  =====  ===========  =====  =============
+
+The farthest distance is from a placed standard cell to the farthest
+function of the nearest complete cluster, against 20 um. The top's share is
+over the 3% allowed, and the report fails it. The top's cells line all of
+its channels, about 1,800 um of rows 4.7 to 9.7 um wide, and a cluster
+covers at most about 25 um of a 9.7 um channel within the reach, so the
+channels need about 70 clusters (96 um2, 3.9% of the top's cell area)
+however they are placed. The sweep placed 86. Both rules cannot hold at the
+top with this cluster, and the reach was kept. The self-test passed: the
+lane's DEF passed, and copies without its most isolated cluster (a cell then
+32.3 um from a scan flip-flop), with a spare input on a functional net, with
+a resized spare buffer and with a cut line each failed.
+
+4.6 Clock Balance
+-----------------
+
+The partitions' arrivals against the top's mean, as the balance estimated
+them after the tree and as the routed layout gives them (T21), are listed
+below in ps. One clock buffer of the branches is 19.4 ps at SS and 12.8 ps
+at FF.
+
+==============  =========  ========  =========  ========
+Partition       SS         SS        FF         FF
+                estimate   routed    estimate   routed
+==============  =========  ========  =========  ========
+``u_frontend``  -1.2       +2.8      +2.9       +6.4
+``u_lane0``     +6.6       +9.2      +13.7      +16.5
+``u_lane1``     -13.2      -7.1      -7.5       -2.4
+``u_lane2``     -16.5      -12.8     -7.2       -4.0
+``u_lane3``     -3.0       +3.5      +1.0       +6.4
+==============  =========  ========  =========  ========
+
+Every partition lands within one buffer of the top's mean at SS, but lane 0
+is 16.5 ps late at FF, 3.7 ps over one buffer. The wide M7 crossing of
+``runs/clock_balance.rst`` cut lane 0's branch, but the spare cells and the
+new top gave a top tree 37 ps shorter than in run T20 (mean 395.1 ps at SS
+against 432.3 ps), while the lane's own tree became 12.7 ps shorter, so lane
+0's branch without any pad again reaches its flip-flops
+after the mean, and the balance can only delay a partition. A buffer ahead
+of the top's own tree would move the mean, and was not tried.
+
+4.7 Build Checks
+----------------
+
+Every stage hash names its files by their path in the checkout, and the
+top's GDS merge is keyed on the content of ``merge_gds.py`` and
+``gds_time.py``. GDS files are written with their times cleared. A second
+build of commit a9bd198 in another fresh clone (``make signoff-layouts
+THREADS=8``, 337 s) gave the same GDS at every level, byte for byte:
+
+==========  ==========================  ==========================
+Level       Release build (sha256)      Second build (sha256)
+==========  ==========================  ==========================
+Lane        efd93356e26c90c0...         efd93356e26c90c0...
+Front end   938538299273259f...         938538299273259f...
+Top         efa7f1edb5fe4b91...         efa7f1edb5fe4b91...
+==========  ==========================  ==========================
+
+The release's top is compared as the hand-off holds it
+(``build/handoff/brb_top.gds``, the file that sign-off read). After the
+release build, ``make images`` in its checkout rebuilt the top on the
+stand-in views, because the pictures' target waited on the top's own rule
+without the routed partitions' views; that replaced the top's results in
+the build folder, but not the hand-off or the sign-off reports. The
+pictures' target now only reads the finished build, and the pictures were
+drawn from the second build. A clone of commit a9bd198 at a third path,
+over the second build's folder, ran ``make signoff-layouts`` in 4 s and
+rebuilt nothing.
+
+4.8 Not Run or Open
+-------------------
+
+* The lane's mutant check (``signoff/pending``), and through it the top's
+  levels check.
+* The top's spare-cell share, 4.79% against 3% (section 4.5).
+* Lane 0's clock at FF, 3.7 ps over one buffer (section 4.6).
+* The self-tests of the view check and of the constraint export, which were
+  seen to fail on damaged inputs on release 1.0's build (runs V1 and C1), were
+  not run in this build.

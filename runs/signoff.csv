@@ -1,44 +1,44 @@
 name,figure,value
 brb_frontend,bench_cycles,7751
 brb_frontend,bench_pixels_per_cycle,1.189
-brb_frontend,cell_area_um2,3924.06
+brb_frontend,cell_area_um2,3971.84
 brb_frontend,core_area_um2,7837.8
 brb_frontend,die_area_um2,8175.53
 brb_frontend,excepted_endpoints,0
 brb_frontend,exceptions,3
-brb_frontend,hold_slack_ns,0.01172
+brb_frontend,hold_slack_ns,0.013495
 brb_frontend,period_ns,1
-brb_frontend,power_mw,30.9392
-brb_frontend,setup_slack_ns,0.020191
+brb_frontend,power_mw,30.9355
+brb_frontend,setup_slack_ns,0.02305
 brb_frontend,synth_cells,17080
 brb_frontend,timed_endpoints,37095
-brb_frontend,wire_length_um,174758
+brb_frontend,wire_length_um,176007
 brb_lane,bench_cycles,7751
 brb_lane,bench_pixels_per_cycle,1.189
-brb_lane,cell_area_um2,6123.7
+brb_lane,cell_area_um2,6219.42
 brb_lane,core_area_um2,39342.4
 brb_lane,die_area_um2,39799.9
 brb_lane,excepted_endpoints,0
 brb_lane,exceptions,3
-brb_lane,hold_slack_ns,0.014148
+brb_lane,hold_slack_ns,0.013363
 brb_lane,period_ns,1
-brb_lane,power_mw,56.5775
-brb_lane,setup_slack_ns,0.03417
+brb_lane,power_mw,56.3179
+brb_lane,setup_slack_ns,0.031395
 brb_lane,synth_cells,34509
 brb_lane,timed_endpoints,43455
-brb_lane,wire_length_um,541868
+brb_lane,wire_length_um,555883
 brb_top,bench_cycles,7751
 brb_top,bench_pixels_per_cycle,1.189
-brb_top,cell_area_um2,2376.48
+brb_top,cell_area_um2,2459.22
 brb_top,core_area_um2,188154
 brb_top,die_area_um2,188154
-brb_top,excepted_endpoints,1926
+brb_top,excepted_endpoints,2124
 brb_top,exceptions,14
-brb_top,hold_slack_ns,0.009426
+brb_top,hold_slack_ns,0.008322
 brb_top,max_delays_ns,1
 brb_top,period_ns,1
-brb_top,power_mw,261.966
-brb_top,setup_slack_ns,0.023029
-brb_top,synth_cells,9284
-brb_top,timed_endpoints,21246
-brb_top,wire_length_um,258468
+brb_top,power_mw,260.804
+brb_top,setup_slack_ns,0.028731
+brb_top,synth_cells,9479
+brb_top,timed_endpoints,21438
+brb_top,wire_length_um,265730

@@ -6,26 +6,29 @@ validity weight and a blur radius from its depth, fills the background behind
 an in-focus subject with a pull-push pyramid, blurs it by blending two pyramid
 levels and returns the 48 x 48 core of each tile on a 128-bit AXI4-Stream. It
 is implemented on ASAP7 for 1.0 GHz as a top level, one front-end partition and
-four copies of a lane partition, with 48 SRAM macros. Release 1.2, built from
-commit ea2c507 by one `make signoff` from a clean checkout, adds a per-lane
-count of framing errors as a functional ECO of release 1.1's routed top, and
-builds release 1.1's design unchanged beside it. The front end is signed off
-(SIGNOFF PASS). The lane is not signed off on one item alone, its mutant
-check (25 of 30 caught against 26), and the top and its ECO are not signed
-off on that item alone, through their levels check, which takes the lane's
-verdict.
-That item stands in `signoff/pending` and in the release sections below. Flat
-timing meets setup and hold at both corners, and every partition port path
-meets the budget that its partition closed to.
+four copies of a lane partition, with 48 SRAM macros. Release 1.3, built
+from commit a9bd198 by one `make signoff` from a clean checkout, implements
+release 1.2's function, with the per-lane framing error counts, from
+synthesis at every level, and holds clusters of spare cells at every level
+for later metal-only changes. The front end is signed off (SIGNOFF PASS).
+The lane is not signed off on one item alone, its mutant check (25 of 30
+caught against 26), and the top is not signed off on that item alone,
+through its levels check, which takes the lane's verdict. That item stands
+in `signoff/pending`. The project's spare-cell report fails the top, whose
+spare cells take 4.79% of its cell area against 3%, and lane 0's clock lands
+3.7 ps more than one buffer after the top's mean at FF. Flat timing meets
+setup and hold at both corners, and every partition port path meets the
+budget that its partition closed to.
 
 <img src="doc/images/brb_top.png" width="600" alt="Top level, routed">
 
 The picture shows the routed top level from the release's final GDS: the
 front end at the west edge and the four lanes (outlined in blue) with their
 macro columns (grey), the top-level cells in the channels (orange), the top's
-own M6 and M7 signal routes and the pins (red). `make images` redraws it and
-the pictures of the lane (`doc/images/brb_lane.png`) and the front end
-(`doc/images/brb_frontend.png`).
+spare-cell clusters (green), the top's own M6 and M7 signal routes and the
+pins (red). `make images` redraws it and the pictures of the lane
+(`doc/images/brb_lane.png`) and the front end (`doc/images/brb_frontend.png`),
+which mark their own clusters.
 
 The RTL is frozen, and the outline was set from its synthesis: a 2:1 die of
 613.44 x 306.72 um, with partitions of 285.12 um height that start at 52%
@@ -34,97 +37,83 @@ utilization.
 ## Targets and Results
 
 The targets of the specification are listed below against what the release
-build measured (commit ea2c507; runs R10, F9, T16, L9 and M10 of `runs/` for
-release 1.1's design, X3 and L10 for the ECO of release 1.2). Slack is the
-worst over the `func`, `shift` and `capture` modes.
+build measured (commit a9bd198; runs R11, F10, T21, L14 and M11 of `runs/`).
+Slack is the worst over the `func`, `shift` and `capture` modes.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 0 ps or better | lane +34.2 ps, front end +20.2 ps, top +23.0 ps, ECO +25.2 ps | R10, F9, T16, X3 |
-| Hold at FF | 0 ps or better | lane +14.1 ps, front end +11.7 ps, top +9.4 ps, ECO +6.9 ps | R10, F9, T16, X3 |
-| Flat timing, every netlist and joined SPEF | setup at SS and hold at FF met | setup +27.9 ps at SS, hold +12.1 ps at FF; with the ECO's top +27.9 ps and +11.3 ps | L9, L10 |
-| Partition port paths, flat | within the partitions' budgets | every path met at both corners, with either top; the read stream 27.7 ps or more within the front end's 700 ps budget at SS | L9, L10 |
-| Outline | 2:1, 52% starting utilization, channels at most 12 um | 613.44 x 306.72 um; lane 52.0%, front end 52.0%; channels 6.0 to 10.8 um; the ECO keeps it | S3, M10, X3 |
-| Static IR drop | top 1.5%, each partition 1.0% | top 1.30%, ECO 1.30%, lane 0.69%, front end 0.44% | T16, X3, R10, F9 |
-| SLVT share | at most 35% of cells | unit 15.1% of 206,652 cells (lane 16.3%, front end 12.2%, top 6.3%), release 1.1's design; not taken on the ECO | M10 |
-| Lane pin map | one map for four placements, no feedthrough | 548 pins traced, 0 faults, 0 feedthroughs | M10 |
-| Output rate, sustained workload | at least 1.15 pixels a clock | 1.189 (7,751 cycles a tile) | R10, X3 |
-| Bench on RTL and netlists | every run passes | every bench item at every level and of the ECO; gate-level 24 of 24 at every level and the ECO | R10, F9, T16, X3 |
-| Coverage of the RTL | 90% of lines and branches | top 99.0% and 97.6%, ECO 99.0% and 97.6%, lane 98.4% and 96.5%, front end 100% and 100% | T16, X3, R10, F9 |
-| Mutants, all and control | 26 of 30 and 14 of 20 | top 27 and 17, ECO 27 and 17, front end 27 and 19, lane 25 and 15 | T16, X3, F9, R10 |
-| Router violations, DRC, LVS | none | 0, 0 and pass at every level and the ECO | R10, F9, T16, X3 |
-| Scan shift through every chain | all 24 chains | 24 of 24 at the top and in the ECO's netlist, 4 of 4 in each partition | M10 |
-| Cells, synthesized | planned from the frozen RTL | lane 34,509, front end 17,080, top 9,284, ECO's patched top 9,478 | R10, F9, T16, X3 |
+| Core clock, setup at SS | 0 ps or better | lane +31.4 ps, front end +23.1 ps, top +28.7 ps | R11, F10, T21 |
+| Hold at FF | 0 ps or better | lane +13.4 ps, front end +13.5 ps, top +8.3 ps | R11, F10, T21 |
+| Flat timing, every netlist and joined SPEF | setup at SS and hold at FF met | setup +24.7 ps at SS, hold +10.5 ps at FF | L14 |
+| Partition port paths, flat | within the partitions' budgets | every path met at both corners; worst port path +34.1 ps at SS, +10.5 ps at FF | L14 |
+| Outline | 2:1, 52% starting utilization, channels at most 12 um | 613.44 x 306.72 um, unchanged since the RTL freeze; channels 6.0 to 10.8 um | S3, T21 |
+| Static IR drop | top 1.5%, each partition 1.0% | top 1.29%, lane 0.69%, front end 0.44% | T21, R11, F10 |
+| SLVT share | at most 35% of cells | unit 13.3% of 212,147 cells (lane 14.3%, front end 12.1%, top 5.5%) | M11 |
+| Lane pin map | one map for four placements, no feedthrough | 548 pins traced, 0 faults, 0 feedthroughs | M11 |
+| Output rate, sustained workload | at least 1.15 pixels a clock | 1.189 (7,751 cycles a tile) | R11, T21 |
+| Bench on RTL and netlists | every run passes | every bench item at every level; gate-level 24 of 24 at every level | R11, F10, T21 |
+| Coverage of the RTL | 90% of lines and branches | top 99.0% and 97.6%, lane 98.4% and 96.5%, front end 100% and 100% | T21, R11, F10 |
+| Mutants, all and control | 26 of 30 and 14 of 20 | top 27 and 17, front end 27 and 19, lane 25 and 15 | T21, F10, R11 |
+| Router violations, DRC, LVS | none | 0, 0 and pass at every level | R11, F10, T21 |
+| Scan shift through every chain | all 24 chains | 24 of 24 at the top, 4 of 4 in each partition; the framing error counts on the top's chains | M11 |
+| Spare cells | each function within 20 um of every cell, at most 3% of the cell area | farthest 18.90, 19.20 and 19.14 um; lane 1.61%, front end 0.97%, top 4.79% (over) | M11 |
+| Cells, synthesized | planned from the frozen RTL | lane 34,509, front end 17,080, top 9,479 | R11, F10, T21 |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 adds the register `FRAME_ERRORS` at 0x1C, a count of the framing
-errors of each lane that stops at 255 and is cleared by a write of 1 to the
-lane's bit (interface description, section 3.4). It is a functional ECO of
-the top level alone, made on release 1.1's routed top: the partitions, their
-views and their GDS are those of release 1.1, and the frozen RTL, bench and
-flow stay as released. The RTL and bench patches in `eco/` are applied by
-make to a copy in `build/brb_top_eco/src`, and `flow/brb_top_eco/` copies the
-changed fan-in cones of the synthesized patched top into the released
-database (specification, section 12). `signoff/brb_top_eco.toml` signs the
-ECO off with the top's limits and a `[frozen]` table that keeps the ports,
-pins, outline, placement and clock tree of release 1.1.
+Release 1.3 is the build of commit a9bd198, run by
+`make signoff RECORD=--record THREADS=8` from a fresh clone with an empty
+build folder (3,860 s; `runs/release.rst`, section 4). It is the next base
+after release 1.2: release 1.2's function implemented from synthesis at every
+level, with the register file's framing error counts patched in by make
+(`eco/`), its 32 count flip-flops on the top's scan chains, and no unread
+logic of the ECO left. The outline, partition placements, macro places,
+power grid, budgets and pin maps are release 1.2's, and the top's ports, pins
+and pin order and each partition's pins equal release 1.2's (compared with
+its DEF, LEF views and `doc/pins/`).
 
-Release 1.2 is the build of commit ea2c507, run by `make signoff RECORD=--record`
-from a fresh clone with an empty build folder (runs R10, F9, T16, X3, L9, L10
-and M10; `runs/release.rst`, section 3, and `runs/eco.rst`). Its partitions
-and its released top are byte-identical to release 1.1's (the same DEF hashes),
-and the ECO ends SIGNOFF OPEN on the levels check alone, as the released top
-does, through the lane's mutant check. The ECO added 401 cells, moved,
-resized and removed none, and rerouted 852 nets, against its goals of 587, 0
-and 1,078. Setup at SS is +25.2 ps (+23.0 in release 1.1) and hold at FF
-+6.9 ps (+9.4), where the router's changes near the front end's clock branch
-cost the read-stream inputs 2.5 ps. IR drop is 1.30% and power 262.0 mW, both
-as before, with DRC and LVS clean. Flat timing with the ECO's top meets both
-corners (setup +27.9 ps at SS, hold +11.3 ps at FF) and every partition port
-path meets its budget, the scan shift passes through all 24 chains, and both
-partitions in the ECO's assembly equal their released GDS cell for cell.
+Every level holds spare-cell clusters (two NAND2, two NOR2, two inverters,
+AOI22, OAI22, XOR2, buffer, scan flip-flop, clock gate and a tie cell),
+placed after global placement by `flow/common/spare_cells.tcl` over every
+part of the rows and fixed after legalization: 73 clusters in a lane, 28 in
+the front end and 86 at the top (specification, section 12). `make
+spare-report` checks them in each level's final DEF. The lanes' clock
+crossings are drawn wide and the balance measures on global routes
+(`runs/clock_balance.rst`).
 
-<img src="doc/images/brb_top_eco.png" width="700" alt="North channel of the ECO's top">
+Against release 1.2, setup at SS is +31.4, +23.1 and +28.7 ps in the lane,
+front end and top (+34.2, +20.2 and +25.2 ps), hold at FF +13.4, +13.5 and
++8.3 ps (+14.1, +11.7 and +6.9 ps), flat timing +24.7 ps at SS and +10.5 ps
+at FF (+27.9 and +11.3 ps), IR drop 1.29% and power 260.8 mW at the top
+(1.30% and 262.0 mW). The scan shift
+passes through all 24 chains, and the hand-off's view check on 457 ports at
+both corners. The build's `make signoff` exited with status 2 on one project
+check, the spare-cell report.
 
-The picture shows the north channel of the ECO's top from its final GDS, with
-the cells that the ECO added in green beside the released top's cells
-(orange). The 32 count flip-flops are not on a scan chain.
-
-Chip integration takes from release 1.2 the views in `build/handoff/eco`
-(integration notes, section 11.8): the assembled GDS, the top's netlist,
-SPEF, LEF and Liberty, and the constraints. The partitions' views and the
-block's ports, pins and outline are those of release 1.1.
-
-## Release 1.1
-
-Release 1.1 is the build of commit bb28074, run by `make signoff RECORD=--record`
-from a fresh clone with an empty build folder, which exited with status 0. Its
-record is `runs/release.rst`, its sign-off figures are in `runs/signoff.csv`,
-and `make handoff` collected the views that chip integration receives from it
-(`doc/integration.rst`, section 11), with a manifest that names commit
-bb28074.
-
-Against release 1.0, the read stream's margin was recovered at its causes
-(`runs/read_stream.rst`): the front end's setup went from +3.8 to +20.2 ps,
-the top's from +0.6 to +23.0 ps and flat setup from +2.7 to +27.9 ps, and no
-read-stream input of the front end misses its budget. The top's own Liberty
-views carry the constraints' exceptions and are checked in a chip-level
-wrapper, the constraints of every level and mode are handed over as plain SDC,
-and an incremental build rebuilds the top on new partition views
-(`runs/handoff.rst`).
-
-Signed off: the front end (SIGNOFF PASS, 28 checks). The lane passes 27 of
-its 28 checks and the top 28 of its checks. The project's own checks
-passed: the scan shift through all 24 chains, the four-state check, the
-macro model check, flat timing, the level metrics, the lane pin map, the
-hand-off and the view check.
-
-Open, in `signoff/pending` with its figure and cause:
+Open, with their figures and causes:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Lane mutants (and the top's levels check through it) | 25 of 30 caught, against 26 | Five survivors that change no output at three pyramid levels by the analysis of the mutants record, after three attempts (runs M2b, M3, M5); not proved |
+| Lane mutants (and the top's levels check through it) | 25 of 30 caught, against 26 | Five survivors that change no output at three pyramid levels by the analysis of the mutants record, after three attempts (runs M2b, M3, M5); not proved; in `signoff/pending` |
+| Top's spare-cell share | 4.79% of the top's cell area, against 3% | The top's cells line about 1,800 um of channels, so the 20 um reach needs about 70 clusters (3.9%) however they are placed; the reach was kept (`runs/release.rst`, section 4.5) |
+| Lane 0's clock at FF | 16.5 ps after the top's mean, one buffer being 12.8 ps | The top's own tree came out 37 ps shorter than in run T20, and the balance can only delay a partition (`runs/release.rst`, section 4.6) |
+
+Chip integration takes every layer of every level anew from release 1.3,
+with renewed Liberty views and scan chain lengths; the pins and outline do
+not change (`doc/integration.rst`).
+
+## Earlier Releases
+
+Each release is rebuilt from its own commit, in a fresh clone with an empty
+build folder, by `git checkout COMMIT` and `make signoff`, and its views by
+`make handoff`. The flows of the earlier releases stay in their commits.
+
+| Release | Commit | Content | Record |
+|---|---|---|---|
+| 1.0 | a23d1c7 | First release of the frozen RTL | `runs/release.rst`, section 1 |
+| 1.1 | bb28074 | Read stream's margin recovered, top's own views, per-mode SDC | `runs/release.rst`, section 2 |
+| 1.2 | ea2c507 | `FRAME_ERRORS` as a functional ECO of release 1.1's routed top, handed off in `build/handoff/eco` | `runs/release.rst`, section 3, and `runs/eco.rst` |
+| 1.3 | a9bd198 | Release 1.2's function from synthesis, spare cells at every level | `runs/release.rst`, section 4 |
 
 ## Using the Repository
 
