@@ -403,7 +403,9 @@ release 1.1's design 15.1% of 206,652). The lane pin map traced 548 pins
 with 0 faults and 0 feedthroughs. Every written SDC file matched the
 committed constraints at every port. The hand-off gathered 53 files, 12 of
 them as sign-off read them, and the view check passed on 457 ports at both
-corners.
+corners. The manifest names commit a9bd198, and once the renewed record was
+committed (2efdab6), ``make handoff-record`` wrote that commit into its
+record line.
 
 The top's ports, pins and pin order and each partition's pins were compared
 with release 1.2's, once, by hand: the PINS section of the top's final DEF
