@@ -8,6 +8,7 @@ LEVELS  := brb_lane brb_frontend
 
 include tools/tools.mk
 include flow/brb_top/top.mk
+include flow/brb_top_eco/eco.mk
 include scripts/checks.mk
 include scripts/metrics.mk
 include scripts/flat_timing.mk

@@ -18,7 +18,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--design", required=True, help="released design description")
     parser.add_argument("--sources", required=True, help="folder of the patched copy")
-    parser.add_argument("--runs", required=True, help="released and patched bench runs, 'OLD -> NEW' a line")
+    parser.add_argument("--runs", required=True, action="append",
+                        help="released and patched bench runs, 'OLD -> NEW' a line; files apply in order")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -36,18 +37,20 @@ def main():
     if replaced == 0:
         sys.exit("patched_design: the patched copy replaces no file of the design")
 
-    changes = [line.strip() for line in open(arguments.runs)
-               if line.strip() and not line.startswith("#")]
-    if not changes:
-        sys.exit(f"patched_design: {arguments.runs} lists no bench run")
     plusargs = design["bench"]["plusargs"]
-    for change in changes:
-        if " -> " not in change:
-            sys.exit(f"patched_design: unparsed line in {arguments.runs}: {change}")
-        released, patched_run = (part.strip() for part in change.split(" -> "))
-        if released not in plusargs:
-            sys.exit(f"patched_design: the released bench has no run '{released}'")
-        plusargs[plusargs.index(released)] = patched_run
+    changes = []
+    for runs in arguments.runs:
+        lines = [line.strip() for line in open(runs) if line.strip() and not line.startswith("#")]
+        if not lines:
+            sys.exit(f"patched_design: {runs} lists no bench run")
+        for change in lines:
+            if " -> " not in change:
+                sys.exit(f"patched_design: unparsed line in {runs}: {change}")
+            released, patched_run = (part.strip() for part in change.split(" -> "))
+            if released not in plusargs:
+                sys.exit(f"patched_design: the bench has no run '{released}' to replace")
+            plusargs[plusargs.index(released)] = patched_run
+        changes += lines
 
     with open(arguments.out, "w") as out:
         json.dump(design, out, indent=2)

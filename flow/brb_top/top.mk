@@ -149,11 +149,12 @@ abstracts-brb_top: $(foreach partition,$(PARTITIONS),$(addprefix $(TOP_ABSTRACTS
 # Patched sources
 # =============================================================================
 
-# Each file that a patch in eco/ names is copied from the checkout and patched
-# in the top's build folder. The copy also holds the design description of the
-# patched design, whose bench replaces the runs that eco/bench_runs.txt names.
+# Each file that release 1.2's patches name is copied from the checkout and
+# patched in the top's build folder. The copy also holds the design
+# description of the patched design, whose bench replaces the runs that
+# eco/bench_runs.txt names. Later patches in eco/ are the ECOs' own.
 TOP_SOURCES     := $(TOP_BUILD)/src
-TOP_PATCHES     := $(sort $(wildcard eco/*.patch))
+TOP_PATCHES     := eco/frame_errors_rtl.patch eco/frame_errors_tb.patch
 TOP_BENCH_RUNS  := eco/bench_runs.txt
 top_patched_files = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(TOP_PATCHES) | sort -u)
 
