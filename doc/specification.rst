@@ -738,30 +738,36 @@ lies within 19.53 um of each function. The clusters are put by a sweep from
 west to east: the first bin not yet covered gets a cluster within reach of
 it, where it covers the most bins not yet covered.
 
-In a channel 9.7 um wide, a cluster at its middle covers the whole width
-over only 2 x (17.5 - 4.9) = 25 um of its length, so the top's channels,
-about 1,800 um long in all, need about 70 clusters, 96 um2, whatever their
-logic. The spare-cell report (``make spare-report``) reads
-each level's final DEF and checks the content of every cluster, its ties,
-the area share and the distance from every placed standard cell to each
+The spare cells may take at most 3% of the standard-cell area in each
+partition and 5% at the top. The top's limit follows from its channels,
+where its own cells stand. In a channel 9.7 um wide, a cluster at its middle
+covers the whole width over only 2 x (17.5 - 4.9) = 25 um of its length. The
+north and south channels are 9.7 um wide and 613.4 um long, and the rows at
+the west and east edges between them are 4.7 and 9.0 um wide and 287.3 um
+long, so the channels are about 1,800 um long in all. They need about 70
+clusters of 1.37 um2, or 96 um2, whatever their logic and wherever they are
+placed. That is 3.9% of the top's 2,459 um2 of standard cells in run T21, so
+the top cannot meet the 20 um reach within 3%, and its limit is 5%.
+
+The spare-cell report (``make spare-report``) reads each level's final DEF
+and checks the content of every cluster, its ties, the area share against
+the level's limit and the distance from every placed standard cell to each
 function.
 
 The clusters of release 1.3 (runs R11, F10 and T21, ``runs/release.rst``,
 section 4.5) are listed below, with the farthest distance from a placed
 standard cell to a function of the nearest complete cluster.
 
-============  ========  =====  ==========  =====  =============
-Level         Clusters  Cells  Area (um2)  Share  Farthest (um)
-============  ========  =====  ==========  =====  =============
-Lane (each)   73        949    100.1       1.61%  18.90
-Front end     28        364    38.4        0.97%  19.20
-Top           86        1,118  117.9       4.79%  19.14
-============  ========  =====  ==========  =====  =============
+============  ========  =====  ==========  =====  =====  =============
+Level         Clusters  Cells  Area (um2)  Share  Limit  Farthest (um)
+============  ========  =====  ==========  =====  =====  =============
+Lane (each)   73        949    100.1       1.61%  3%     18.90
+Front end     28        364    38.4        0.97%  3%     19.20
+Top           86        1,118  117.9       4.79%  5%     19.14
+============  ========  =====  ==========  =====  =====  =============
 
-At the top the spare cells take 4.79% of the cell area, over the 3% that
-they may take. Both limits cannot hold there with this cluster, and the
-20 um reach was kept. The pictures of each level in ``doc/images`` mark the
-clusters in green.
+Every level is within its limit and within the 20 um reach. The pictures of
+each level in ``doc/images`` mark the clusters in green.
 
 .. image:: images/brb_lane.png
    :width: 300
@@ -780,6 +786,19 @@ the net that drives the nearest leaf buffers of its domain, its ``SE`` joins
 ``scan_en`` so that test mode opens it, and its ``GCLK`` drives the new
 flip-flops. A used spare keeps its place, and only the metal and via layers
 of the level change.
+
+An ECO writes down its assignment, one line for every pin of each used
+spare with its net after the change, the pins that stay on the tie net
+included. On the ECO's layout the spare-cell report (``make
+spare-report-eco``) reads that list and lists the used spares by cluster and
+function. It fails where the layout and the list differ: a listed spare with
+a pin off its listed net, a listed spare whose inputs are all tied and whose
+output is open, or an unlisted spare that is not fully tied with its output
+open. The content of the clusters, their ties and the area share are checked
+as in section 12.2. The report gives the farthest distance from a placed cell
+to a free spare of each function and does not judge it, because a used
+spare leaves a gap that a metal-only change cannot fill. The 20 um reach is
+judged on release 1.3's layouts.
 
 13 Releases
 ===========

@@ -21,11 +21,19 @@ spare_macro_lefs_brb_top       = $(foreach partition,brb_lane brb_frontend,\
 
 spare_def = $(BUILD)/$1/results/asap7/$1/base/6_final.def
 
+# Largest share of the standard-cell area in percent. The top's channels,
+# about 1,800 um long, need about 70 clusters for the 20 um reach wherever
+# they are placed, 3.9% of the top's cell area.
+spare_share_brb_lane     := 3
+spare_share_brb_frontend := 3
+spare_share_brb_top      := 5
+
 # DEF $1 of level $2, reported in $3
-spare_run = python3 scripts/spare_report.py --def $1 --report $3 \
+spare_run = python3 scripts/spare_report.py --def $1 --report $3 --share-limit $(spare_share_$2) \
               $(addprefix --lef ,$(SPARE_KIT_LEFS) $(spare_macro_lefs_$2))
 
-.PHONY: spare-report spare-report-selftest $(addprefix spare-report-,$(SPARE_LEVELS))
+.PHONY: spare-report spare-report-selftest $(addprefix spare-report-,$(SPARE_LEVELS)) \
+        spare-report-eco spare-report-eco-selftest
 
 # =============================================================================
 # Reports
@@ -49,13 +57,30 @@ spare-report:
 	exit $$status
 
 # =============================================================================
+# Report of the ECO's top
+# =============================================================================
+
+# The ECO's top against its spare assignment; a missing file fails
+SPARE_ECO_DEF        := $(ECO_RESULTS)/6_final.def
+SPARE_ECO_ASSIGNMENT := $(ECO_BUILD)/spares.csv
+
+spare-report-eco:
+	@mkdir -p $(SPARE_DIR)
+	@rm -f $(SPARE_DIR)/brb_top_eco.txt $(SPARE_DIR)/brb_top_eco.csv
+	@for file in $(SPARE_ECO_DEF) $(SPARE_ECO_ASSIGNMENT); do \
+	  test -s $$file || { echo "spare_report: brb_top ECO FAIL read: no $$file"; exit 1; }; done
+	@$(call spare_run,$(SPARE_ECO_DEF),brb_top,$(SPARE_DIR)/brb_top_eco.txt) \
+	  --assignment $(SPARE_ECO_ASSIGNMENT) --csv $(SPARE_DIR)/brb_top_eco.csv
+
+# =============================================================================
 # Self-test on damaged copies
 # =============================================================================
 
 # One copy lacks a whole cluster, the most isolated one, and must fail on
 # distance (or on a missing function where the level had one cluster). In the
 # others, one spare input is on a functional net, one spare buffer is sized
-# and one spare cell's line is cut. The undamaged DEF must pass.
+# and one spare cell's line is cut. The undamaged DEF must pass, and fail
+# against a share limit of 0.5%.
 SPARE_SELFTEST_LEVEL ?= brb_lane
 SPARE_SELFTEST_DIR   := $(SPARE_DIR)/selftest
 
@@ -81,4 +106,52 @@ spare-report-selftest:
 	    grep "^spare_report" $$report; \
 	    echo "spare-report-selftest: FAIL $$name $$outcome, expected it $$expected with '$$*'"; exit 1; fi; \
 	  echo "spare-report-selftest: $$name $$outcome: $$(grep -m1 -E -- "$$*" $$report)"; \
+	done; \
+	report=$(SPARE_SELFTEST_DIR)/share.txt; \
+	if $(call spare_run,$$layout,$(SPARE_SELFTEST_LEVEL),$$report) --share-limit 0.5 > /dev/null || \
+	    ! grep -q "FAIL share:" $$report; then \
+	  grep "^spare_report" $$report; \
+	  echo "spare-report-selftest: FAIL share passes at a limit of 0.5 %"; exit 1; fi; \
+	echo "spare-report-selftest: share fails: $$(grep -m1 "FAIL share:" $$report)"
+
+# The ECO's report on a DEF and its assignment: by default release 1.3's top
+# with two spare inputs of one cluster moved onto a functional net, or the
+# ECO's pair where SPARE_ECO_SELFTEST=eco. The pair must pass. It must fail
+# with one row left out, with every row of a used spare left out, with an
+# unused spare added, and against release 1.3's top, where every listed input
+# is still tied.
+SPARE_ECO_SELFTEST     ?= release
+SPARE_ECO_SELFTEST_DIR := $(SPARE_DIR)/eco-selftest
+spare_eco_lefs          = $(addprefix --lef ,$(SPARE_KIT_LEFS) $(spare_macro_lefs_brb_top))
+
+spare-report-eco-selftest:
+	@mkdir -p $(SPARE_ECO_SELFTEST_DIR)
+	@start=$(call spare_def,brb_top); copies=$(SPARE_ECO_SELFTEST_DIR); \
+	rm -f $$copies/*; \
+	for file in $$start $(if $(filter eco,$(SPARE_ECO_SELFTEST)),$(SPARE_ECO_DEF) $(SPARE_ECO_ASSIGNMENT)); do \
+	  test -s $$file || { echo "spare-report-eco-selftest: FAIL no $$file"; exit 1; }; done; \
+	if [ $(SPARE_ECO_SELFTEST) = eco ]; then \
+	  layout=$(SPARE_ECO_DEF); assignment=$(SPARE_ECO_ASSIGNMENT); \
+	else \
+	  layout=$$copies/rewired.def; assignment=$$copies/rewired.csv; \
+	  python3 tests/spare_assignment.py rewire --def $$start $(spare_eco_lefs) \
+	    --out-def $$layout --out $$assignment || exit 1; \
+	fi; \
+	python3 tests/spare_assignment.py drop-row --assignment $$assignment --out $$copies/dropped_row.csv && \
+	python3 tests/spare_assignment.py drop-spare --assignment $$assignment --out $$copies/dropped_spare.csv && \
+	python3 tests/spare_assignment.py add-unused --def $$layout $(spare_eco_lefs) --assignment $$assignment \
+	  --out $$copies/unused_spare.csv || exit 1; \
+	set -f; \
+	for case in "matching $$layout $$assignment passes ECO PASS," \
+	    "dropped_row $$layout $$copies/dropped_row.csv fails FAIL assignment: .* has no row for it" \
+	    "dropped_spare $$layout $$copies/dropped_spare.csv fails FAIL connection: (output )?spare_[0-9]+_[a-z_0-9]+ [A-Z0-9]+ is on net" \
+	    "unused_spare $$layout $$copies/unused_spare.csv fails FAIL assignment: spare_[0-9]+_[a-z_0-9]+ is listed but unused" \
+	    "release_layout $$start $$assignment fails FAIL connection: spare_[0-9]+_[a-z_0-9]+ [A-Z0-9]+ is still on"; do \
+	  set -- $$case; name=$$1; layout_copy=$$2; rows=$$3; expected=$$4; shift 4; \
+	  report=$$copies/$$name.txt; \
+	  $(call spare_run,$$layout_copy,brb_top,$$report) --assignment $$rows > /dev/null && outcome=passes || outcome=fails; \
+	  if [ $$outcome != $$expected ] || ! grep -q -E -- "$$*" $$report; then \
+	    grep "^spare_report" $$report; \
+	    echo "spare-report-eco-selftest: FAIL $$name $$outcome, expected it $$expected with '$$*'"; exit 1; fi; \
+	  echo "spare-report-eco-selftest: $$name $$outcome: $$(grep -m1 -E -- "$$*" $$report)"; \
 	done

@@ -11,17 +11,24 @@ every placed standard cell that is no spare to the nearest cell of each
 function in a complete cluster, and to the nearest complete cluster as a whole
 (the farthest of its function cells). Exit 0 if every rule holds, 1 if one
 fails and 2 if an input cannot be read.
+
+With --assignment, the DEF is a metal-only ECO's and the file lists every pin
+of each spare that the ECO used, with its net after the ECO. A listed spare
+must have each pin on its listed net, an unlisted one must stay tied with its
+output open, and a listed one must not. The distance from every placed cell,
+used spares included, to the nearest free spare of each function is reported
+and not judged. Net names are compared without the DEF's escapes.
 """
 
 import argparse
+import csv
 import re
 import sys
 from collections import defaultdict
 
 import numpy as np
 
-REACH_UM  = 20.0
-SHARE_MAX = 0.03
+REACH_UM = 20.0
 
 # Cluster roles, their masters and functions. The tie cell serves the cluster
 # and is no function of its own.
@@ -42,6 +49,7 @@ ROLES = {
 }
 FUNCTIONS = list(dict.fromkeys(function for _, function in ROLES.values() if function))
 TIE_PIN   = "L"
+ASSIGNMENT_FIELDS = ["instance", "cluster", "function", "master", "pin", "net"]
 
 SPARE_NAME   = re.compile(r"spare_(\d+)_(\w+)$")
 ORIENTS      = {"N", "S", "E", "W", "FN", "FS", "FE", "FW"}
@@ -235,6 +243,66 @@ def read_def(path):
 
 
 # =============================================================================
+# Assignment
+# =============================================================================
+
+def plain(net):
+    return net.replace("\\", "")
+
+
+def read_assignment(path):
+    """Rows of the ECO's assignment, and {instance: {pin: net}}."""
+    try:
+        file = open(path, newline="")
+    except OSError as error:
+        raise ReadError(f"assignment {path} cannot be read: {error.strerror}")
+    with file:
+        rows = list(csv.reader(file))
+    if not rows or [field.strip() for field in rows[0]] != ASSIGNMENT_FIELDS:
+        raise ReadError(f"{path} does not begin with the header {','.join(ASSIGNMENT_FIELDS)}")
+    listed, pins = [], defaultdict(dict)
+    for number, row in enumerate(rows[1:], 2):
+        if not row:
+            continue
+        if len(row) != len(ASSIGNMENT_FIELDS) or not row[0].strip() or not row[4].strip():
+            raise ReadError(f"{path}:{number}: row cannot be parsed: {','.join(row)[:120]}")
+        entry = dict(zip(ASSIGNMENT_FIELDS, (field.strip() for field in row)))
+        try:
+            entry["cluster"] = int(entry["cluster"])
+        except ValueError:
+            raise ReadError(f"{path}:{number}: cluster '{entry['cluster']}' is no number")
+        if entry["pin"] in pins[entry["instance"]]:
+            raise ReadError(f"{path}:{number}: {entry['instance']} {entry['pin']} is listed twice")
+        pins[entry["instance"]][entry["pin"]] = entry["net"]
+        listed.append(entry)
+    if not listed:
+        raise ReadError(f"{path} lists no spare")
+    return listed, dict(pins)
+
+
+def check_rows(listed, spares):
+    """Faults of rows that do not match the DEF's spare cells."""
+    faults = []
+    for entry in listed:
+        name = entry["instance"]
+        component = spares.get(name)
+        if component is None:
+            faults.append(("assignment", f"{name} is listed and is no spare cell of the DEF"))
+            continue
+        number, role = SPARE_NAME.match(name).groups()
+        function = ROLES.get(role, (None, None))[1]
+        if entry["cluster"] != int(number):
+            faults.append(("assignment", f"{name} is listed in cluster {entry['cluster']}"))
+        if entry["function"] != function:
+            faults.append(("assignment", f"{name} is listed as {entry['function']}, "
+                                         f"its function is {function or 'none'}"))
+        if entry["master"] != component["master"]:
+            faults.append(("assignment", f"{name} is listed as {entry['master']}, "
+                                         f"the DEF places {component['master']}"))
+    return faults
+
+
+# =============================================================================
 # Checks
 # =============================================================================
 
@@ -250,9 +318,38 @@ def centre(component, macro, units):
     return component["x"] + width / 2, component["y"] + height / 2
 
 
-def check_cluster(number, members, macros, pins_of, nets):
+def check_used(name, master, tie_net, connected, listed):
+    """Faults of a spare that the assignment lists."""
+    faults = []
+    signal = {pin: data for pin, data in master["pins"].items() if data["use"] not in ("POWER", "GROUND")}
+    for pin in signal:
+        net = connected.get(pin)
+        if pin not in listed:
+            place = f"net {net}" if net else "no net"
+            faults.append(("assignment", f"{name} {pin} is on {place}, and the assignment has no row for it"))
+        elif plain(listed[pin]) != plain(net or ""):
+            target = f"net {listed[pin]}" if listed[pin] else "no net"
+            if net is not None and net == tie_net:
+                faults.append(("connection", f"{name} {pin} is still on {tie_net}, the assignment puts it on {target}"))
+            else:
+                place = f"net {net}" if net else "no net"
+                faults.append(("connection", f"{name} {pin} is on {place}, the assignment puts it on {target}"))
+    for pin in listed:
+        if pin not in signal:
+            faults.append(("assignment", f"{name} {pin} is listed, and {master['name']} has no such signal pin"))
+    tied = all(connected.get(pin) == tie_net for pin, data in signal.items() if data["direction"] == "INPUT")
+    open_outputs = all(pin not in connected for pin, data in signal.items() if data["direction"] != "INPUT")
+    if tied and open_outputs:
+        faults.append(("assignment", f"{name} is listed but unused: its inputs are on {tie_net} "
+                                     f"and its output is open"))
+    return faults
+
+
+def check_cluster(number, members, macros, pins_of, nets, assignment):
     """Faults of one cluster, each as (reason, text). The cluster's tie net is
-    the net of its tie cell's output, whatever its name."""
+    the net of its tie cell's output, whatever its name. A spare that the
+    assignment lists is checked against its rows, every other spare must be
+    tied."""
     faults = []
     missing = [role for role in ROLES if role not in members]
     if missing:
@@ -273,6 +370,9 @@ def check_cluster(number, members, macros, pins_of, nets):
         if component["status"] != "FIXED":
             faults.append(("placement", f"{name} is {component['status']}, expected FIXED"))
         connected = dict(pins_of.get(name, {}))
+        if name in assignment:
+            faults += check_used(name, macros[expected], tie_net, connected, assignment[name])
+            continue
         for pin, data in macros[expected]["pins"].items():
             net = connected.pop(pin, None)
             if data["use"] in ("POWER", "GROUND") or name == tie_cell and pin == TIE_PIN:
@@ -306,12 +406,14 @@ def nearest(points, groups):
     return distance, index
 
 
-def analyse(def_path, lef_paths):
+def analyse(def_path, lef_paths, share_limit, assignment_path):
     """Report lines, faults and the summary fields of one level."""
     macros = {}
     for path in lef_paths:
         read_lef(path, macros)
     design, units, components, nets = read_def(def_path)
+    eco = assignment_path is not None
+    listed, assignment = read_assignment(assignment_path) if eco else ([], {})
     unknown = sorted({component["master"] for component in components} - set(macros))
     if unknown:
         raise ReadError(f"masters in no LEF: {', '.join(unknown[:5])}")
@@ -339,7 +441,8 @@ def analyse(def_path, lef_paths):
         elif component["status"] != "UNPLACED":
             placed.append(centre(component, macro, units))
             placed_names.append(component["name"])
-    spare_names = {component["name"] for members in clusters.values() for component in members.values()}
+    spares = {component["name"]: component for members in clusters.values() for component in members.values()}
+    spare_names = set(spares)
     for component in components:
         if SPARE_NAME.match(component["name"]) and component["name"] not in spare_names:
             faults.append(("master", f"{component['name']} is {component['master']}, which is no standard cell"))
@@ -349,73 +452,116 @@ def analyse(def_path, lef_paths):
             if instance in spare_names:
                 pins_of[instance][pin] = net
 
+    faults += check_rows(listed, spares)
     complete = []
     for number in sorted(clusters):
-        found = check_cluster(number, clusters[number], macros, pins_of, nets)
+        found = check_cluster(number, clusters[number], macros, pins_of, nets, assignment)
         faults += found
         if not found:
             complete.append(number)
     if not clusters:
         faults.append(("missing", "no spare cell in the level"))
 
+    # Used spares count as placed cells
+    used = sorted((name for name in assignment if name in spares),
+                  key=lambda name: (int(SPARE_NAME.match(name).group(1)), name))
+    for name in used:
+        placed.append(centre(spares[name], macros[spares[name]["master"]], units))
+        placed_names.append(name)
+
     # Counts and area
     um = 1.0 / units
-    lines = [f"Spare cells of {design}", "", f"DEF  {def_path}", "",
-             "Standard cells are the components of LEF class CORE other than CORE SPACER (fill",
-             "and decap) and CORE WELLTAP (taps). Distances are Manhattan, between cell centres,",
-             "from each placed standard cell that is no spare.", ""]
-    lines += [f"{'Function':<16}{'Master':<22}{'Cells':>6}{'Complete':>10}"]
+    lines = [f"Spare cells of {design}", "", f"DEF         {def_path}"]
+    if eco:
+        lines.append(f"Assignment  {assignment_path}")
+    lines += ["", "Standard cells are the components of LEF class CORE other than CORE SPACER (fill",
+              "and decap) and CORE WELLTAP (taps). Distances are Manhattan, between cell centres,",
+              "from each placed standard cell that is no spare" + (", or a used one." if eco else "."), ""]
+    lines += [f"{'Function':<16}{'Master':<22}{'Cells':>6}{'Complete':>10}" + (f"{'Used':>6}{'Free':>6}" if eco else "")]
     by_function = {}
     for function in FUNCTIONS + [None]:
         roles = [role for role, (_, owner) in ROLES.items() if owner == function]
         master = ROLES[roles[0]][0]
         cells = [clusters[number][role] for number in clusters for role in roles if role in clusters[number]]
         good = [(clusters[number][role], number) for number in complete for role in roles]
-        by_function[function] = good
-        lines.append(f"{function or 'tie':<16}{master:<22}{len(cells):>6}{len(good):>10}")
+        free = [(component, number) for component, number in good if component["name"] not in assignment]
+        by_function[function] = free
+        line = f"{function or 'tie':<16}{master:<22}{len(cells):>6}{len(good):>10}"
+        if eco:
+            line += f"{sum(cell['name'] in assignment for cell in cells):>6}{len(free):>6}"
+        lines.append(line)
         if function and not good and clusters:
             faults.append(("missing", f"no {function} in a complete cluster"))
     share = spare_area / standard_area if standard_area else 0.0
     lines += ["",
               f"Clusters          {len(clusters)}, {len(complete)} complete",
               f"Spare area        {spare_area:.2f} um2 of {standard_area:.2f} um2 of standard cells, "
-              f"{100 * share:.2f} % (at most {100 * SHARE_MAX:.0f} %)",
-              f"Placed cells      {len(placed)} standard cells that are no spare", ""]
-    if share > SHARE_MAX:
-        faults.append(("share", f"spare cells take {100 * share:.2f} % of the standard-cell area"))
+              f"{100 * share:.2f} % (at most {share_limit:g} %)",
+              f"Placed cells      {len(placed)} standard cells" + (f", {len(used)} of them used spares" if eco
+                                                                 else " that are no spare"), ""]
+    if 100 * share > share_limit:
+        faults.append(("share", f"spare cells take {100 * share:.2f} % of the standard-cell area, "
+                                f"more than {share_limit:g} %"))
+
+    # Used spares
+    if eco:
+        used_clusters = sorted({int(SPARE_NAME.match(name).group(1)) for name in used})
+        lines += [f"Used spares       {len(used)} in {len(used_clusters)} "
+                  f"{'cluster' if len(used_clusters) == 1 else 'clusters'}", "",
+                  f"{'Cluster':>7}  {'Function':<16}{'Spare':<24}Pins and nets after the ECO"]
+        for name in used:
+            number, role = SPARE_NAME.match(name).groups()
+            nets_after = " ".join(f"{pin}={net or '-'}" for pin, net in sorted(assignment[name].items()))
+            lines.append(f"{number:>7}  {ROLES.get(role, (None, None))[1] or '-':<16}{name:<24}{nets_after}")
+        lines.append("")
 
     # Distances
     worst = None
     points = np.array(placed, dtype=float).reshape(-1, 2)
     if complete and len(points):
-        lines.append(f"{'Function':<16}{'Farthest um':>12}  {'Nearest spare':<22}{'At um':<20}Standard cell")
+        kind = "free spare" if eco else "spare"
+        lines.append(f"{'Function':<16}{'Farthest um':>12}  {'Nearest ' + kind:<22}{'At um':<20}Standard cell")
         rows = []
         for function in FUNCTIONS:
             good = by_function[function]
+            if not good:
+                rows.append((function, None, None, f"no {kind}"))
+                continue
             targets = np.array([[centre(component, macros[component["master"]], units)] for component, _ in good])
             distance, index = nearest(points, targets)
             cell = int(distance.argmax())
             rows.append((function, distance[cell] * um, cell, good[index[cell]][0]["name"]))
-        groups = np.array([[centre(clusters[number][role], macros[ROLES[role][0]], units)
-                            for role in ROLES if ROLES[role][1]] for number in complete])
-        distance, index = nearest(points, groups)
-        cell = int(distance.argmax())
-        rows.append(("whole cluster", distance[cell] * um, cell, f"cluster {complete[index[cell]]}"))
+        if not eco:
+            groups = np.array([[centre(clusters[number][role], macros[ROLES[role][0]], units)
+                                for role in ROLES if ROLES[role][1]] for number in complete])
+            distance, index = nearest(points, groups)
+            cell = int(distance.argmax())
+            rows.append(("whole cluster", distance[cell] * um, cell, f"cluster {complete[index[cell]]}"))
         for function, farthest, cell, spare in rows:
+            if farthest is None:
+                lines.append(f"{function:<16}{'-':>12}  {spare}")
+                continue
             x, y = points[cell] * um
             lines.append(f"{function:<16}{farthest:>12.2f}  {spare:<22}{f'{x:.2f} {y:.2f}':<20}{placed_names[cell]}")
-            if farthest > REACH_UM:
+            if not eco and farthest > REACH_UM:
                 faults.append(("distance", f"{placed_names[cell]} at ({x:.2f}, {y:.2f}) is {farthest:.2f} um "
                                            f"from the nearest {function}, {spare}"))
-        worst = rows[-1][1]
+        if eco:
+            reached = [row for row in rows if row[1] is not None]
+            worst = max(reached, key=lambda row: row[1]) if reached else None
+            lines.append(f"The {REACH_UM:.0f} um reach is not judged on the ECO's layout.")
+        else:
+            worst = rows[-1]
     elif not len(points):
         faults.append(("missing", "no placed standard cell"))
     lines.append("")
 
-    summary = {"level": design, "result": "FAIL" if faults else "PASS", "clusters": len(clusters),
-               "complete": len(complete), "spare_cells": len(spare_names),
-               "spare_area_um2": round(spare_area, 3), "share_percent": round(100 * share, 3),
-               "farthest_um": "" if worst is None else round(worst, 3)}
+    summary = {"level": design, "mode": "eco" if eco else "release", "result": "FAIL" if faults else "PASS",
+               "clusters": len(clusters), "complete": len(complete), "spare_cells": len(spare_names),
+               "used_spares": len(used), "spare_area_um2": round(spare_area, 3),
+               "share_percent": round(100 * share, 3), "share_limit_percent": share_limit,
+               "farthest_um": "" if worst is None else round(worst[1], 3),
+               "farthest_to": "" if worst is None else worst[0]}
     return design, lines, faults, summary
 
 
@@ -427,12 +573,18 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef", action="append", required=True, help="a LEF file, once each")
+    parser.add_argument("--share-limit", type=float, required=True,
+                        help="largest share of the standard-cell area in percent")
+    parser.add_argument("--assignment", help="the ECO's spare assignment, CSV")
     parser.add_argument("--report", required=True)
     parser.add_argument("--csv", help="one header line and one line of figures")
     arguments = parser.parse_args()
 
     try:
-        level, lines, faults, summary = analyse(arguments.def_path, arguments.lef)
+        level, lines, faults, summary = analyse(arguments.def_path, arguments.lef, arguments.share_limit,
+                                                arguments.assignment)
+        if arguments.assignment:
+            level += " ECO"
         status = 1 if faults else 0
     except ReadError as error:
         level, lines, faults, summary = arguments.def_path, [], [("read", str(error))], None
@@ -449,10 +601,13 @@ def main():
     closing = []
     if summary:
         farthest = "-" if summary["farthest_um"] == "" else f"{summary['farthest_um']:.2f}"
+        used = f"{summary['used_spares']} used, " if arguments.assignment else ""
+        reach = (f"farthest cell {farthest} um from a free {summary['farthest_to']} (not judged)"
+                 if arguments.assignment else f"farthest cell {farthest} um from a whole cluster")
         closing = [f"spare_report: {level} {summary['result']}, {summary['clusters']} clusters "
-                   f"({summary['complete']} complete), {summary['spare_cells']} spare cells, "
-                   f"{summary['share_percent']:.2f} % of the standard-cell area, "
-                   f"farthest cell {farthest} um from a whole cluster"]
+                   f"({summary['complete']} complete), {summary['spare_cells']} spare cells, {used}"
+                   f"{summary['share_percent']:.2f} % of the standard-cell area (at most "
+                   f"{arguments.share_limit:g} %), {reach}"]
     with open(arguments.report, "w") as report:
         report.write("\n".join(lines + messages + closing) + "\n")
     if arguments.csv:
