@@ -15,6 +15,7 @@ include scripts/flat_timing.mk
 include scripts/handoff.mk
 include scripts/sdc_export.mk
 include scripts/spare.mk
+include scripts/mask.mk
 
 .PHONY: all synth floorplan place early ci-lane
 all: place

@@ -785,7 +785,11 @@ chains and joins the list of section 11. A spare clock gate's ``CLK`` joins
 the net that drives the nearest leaf buffers of its domain, its ``SE`` joins
 ``scan_en`` so that test mode opens it, and its ``GCLK`` drives the new
 flip-flops. A used spare keeps its place, and only the metal and via layers
-of the level change.
+of the level change. At the top the change is held to M1 to M5 and V1 to V4.
+The mask comparison (``make mask-compare``) XORs every GDS layer of the ECO's
+top with that of release 1.3's top and fails when any other layer changed.
+It lists each changed layer with its changed area, and compares the labels
+too, because a moved label marks a moved pin.
 
 An ECO writes down its assignment, one line for every pin of each used
 spare with its net after the change, the pins that stay on the tie net
