@@ -48,9 +48,11 @@ ADDRESS_RADIUS_MAX = 0x10
 ADDRESS_FILL_COLOR = 0x14
 ADDRESS_STATUS = 0x18
 ADDRESS_FRAME_ERRORS = 0x1C
+ADDRESS_ERROR_MASK = 0x20
 
 ID_BASE = 0x42524200
 COUNT_MAX = 0xFF
+LANE_BITS = 0xF
 
 SETTING_MASKS = {
     ADDRESS_FOCUS:       0x0000FFFF,
@@ -80,7 +82,7 @@ class Config:
 
 
 class RegisterFile:
-    """Register map as seen at the register port; STATUS is not modelled."""
+    """Register map as seen at the register port; the busy bits of STATUS read 0."""
 
     def __init__(self, levels=DEFAULT_LEVELS):
         check_levels(levels)
@@ -88,21 +90,31 @@ class RegisterFile:
         self.reset()
 
     def reset(self):
-        """Core reset: every setting and framing error count back to its reset value."""
+        """Core reset: every register back to its reset value."""
         self.values = dict(SETTING_RESETS)
         self.counts = [0] * LANES
+        self.status = 0
+        self.mask = 0
 
-    def cycle(self, errors=0, clears=0):
-        """One clk cycle of the framing error counts, lane k in bit k of each mask."""
+    def cycle(self, errors=0, clears=0, status_clears=0, mask=None):
+        """One clk cycle of the framing error records, lane k in bit k of each argument.
+
+        The mask of the cycle decides before a write of ERROR_MASK (mask) in
+        the same cycle takes effect.
+        """
+        recorded = errors & ~self.mask & LANE_BITS
+        self.status = (self.status & ~status_clears & LANE_BITS) | recorded
         for lane in range(LANES):
-            error = (errors >> lane) & 1
+            error = (recorded >> lane) & 1
             if (clears >> lane) & 1:
                 self.counts[lane] = error
             elif error:
                 self.counts[lane] = min(COUNT_MAX, self.counts[lane] + 1)
+        if mask is not None:
+            self.mask = mask & LANE_BITS
 
     def frame_error(self, lane):
-        """A framing error of one lane, the event that sets its STATUS bit."""
+        """A framing error of one lane, recorded in STATUS and its count unless masked."""
         self.cycle(errors=1 << lane)
 
     def write(self, address, data):
@@ -110,18 +122,24 @@ class RegisterFile:
         address &= 0xFC
         if address in SETTING_MASKS:
             self.values[address] = data & SETTING_MASKS[address]
+        elif address == ADDRESS_STATUS:
+            self.cycle(status_clears=data & LANE_BITS)
         elif address == ADDRESS_FRAME_ERRORS:
-            self.cycle(clears=data & ((1 << LANES) - 1))
+            self.cycle(clears=data & LANE_BITS)
+        elif address == ADDRESS_ERROR_MASK:
+            self.cycle(mask=data)
 
     def read(self, address):
-        """Register read; STATUS depends on timing and is refused."""
+        """Register read. The busy bits of STATUS depend on timing and read 0 here."""
         address &= 0xFC
         if address == ADDRESS_ID:
             return ID_BASE | self.levels
         if address == ADDRESS_STATUS:
-            raise ValueError("STATUS depends on timing and has no model value")
+            return self.status
         if address == ADDRESS_FRAME_ERRORS:
             return sum(count << (8 * lane) for lane, count in enumerate(self.counts))
+        if address == ADDRESS_ERROR_MASK:
+            return self.mask
         return self.values.get(address, 0)
 
     def config(self):
@@ -416,8 +434,9 @@ EVENT_KINDS = (EVENT_WRITE, EVENT_READ, EVENT_CORE_RESET, EVENT_REGISTER_RESET,
 # stream is only known to within some tens of cycles. Each access is taken to
 # end at most ACCESS_BEATS beats after the one queued ahead of it, and the
 # model refuses an access within ACCESS_GUARD beats of a processed tile's first
-# beat or of a later reset, and a read or clear of FRAME_ERRORS within as many
-# beats of a framing error, where the outcome would depend on the bench timing.
+# beat or of a later reset, and a read or clear of STATUS or FRAME_ERRORS or a
+# write of ERROR_MASK within as many beats of a framing error, where the outcome
+# would depend on the bench timing.
 ACCESS_GUARD = 256
 ACCESS_BEATS = 64
 
@@ -465,6 +484,14 @@ class LaneFraming:
         self.cfg = None
 
 
+def error_access(kind, address, data):
+    """A read or clear of STATUS or FRAME_ERRORS, or a write of ERROR_MASK."""
+    address &= 0xFC
+    if address in (ADDRESS_STATUS, ADDRESS_FRAME_ERRORS):
+        return kind == EVENT_READ or data & LANE_BITS != 0
+    return address == ADDRESS_ERROR_MASK and kind == EVENT_WRITE
+
+
 def run_stream(beats, events, levels=DEFAULT_LEVELS):
     """Expected lane outputs of (tdata, tdest, tlast) beats and (index, kind, address, data) events."""
     check_levels(levels)
@@ -476,7 +503,7 @@ def run_stream(beats, events, levels=DEFAULT_LEVELS):
     event_data = []
     event_positions = []
     accesses = []
-    count_accesses = []
+    error_accesses = []
     frame_errors = []
     resets = []
     access_end = 0
@@ -507,8 +534,8 @@ def run_stream(beats, events, levels=DEFAULT_LEVELS):
             if kind in (EVENT_WRITE, EVENT_READ) and index:
                 access_end = max(index, access_end) + ACCESS_BEATS
                 accesses.append((next_event, index, access_end))
-                if address & 0xFC == ADDRESS_FRAME_ERRORS and (kind == EVENT_READ or data & ((1 << LANES) - 1)):
-                    count_accesses.append((index, access_end))
+                if error_access(kind, address, data):
+                    error_accesses.append((index, access_end))
             if kind == EVENT_WRITE:
                 registers.write(address, data)
                 event_data.append(data)
@@ -577,11 +604,11 @@ def run_stream(beats, events, levels=DEFAULT_LEVELS):
             if access_order < reset_order and reset <= end + ACCESS_GUARD:
                 raise ValueError(f"register access at beat {access} may still be open at the "
                                  f"reset at beat {reset}")
-    for access, end in count_accesses:
+    for access, end in error_accesses:
         for error in frame_errors:
             if access - ACCESS_GUARD < error <= end + ACCESS_GUARD:
-                raise ValueError(f"FRAME_ERRORS access at beat {access} too close to the framing "
-                                 f"error at beat {error}")
+                raise ValueError(f"framing error record access at beat {access} too close to the "
+                                 f"framing error at beat {error}")
 
     return StreamResult(lanes, tiles, event_data, event_positions)
 
@@ -900,6 +927,51 @@ def selftest(levels=DEFAULT_LEVELS, seed=1):
         raise AssertionError(f"a FRAME_ERRORS access at beat {first + place} was not refused")
     run_stream(stream, [(first + 300, EVENT_WRITE, ADDRESS_FRAME_ERRORS, 0x30),
                         (first + 300, EVENT_READ, ADDRESS_ID, 0)], levels)
+
+    # Error mask: bits 3:0 alone, the mask before a write in the same cycle
+    # decides, and a masked error records nothing even at a clear
+    registers = RegisterFile(levels)
+    registers.write(ADDRESS_ERROR_MASK | 2, 0xFFFFFFF5)
+    assert registers.read(ADDRESS_ERROR_MASK) == 0x5 and registers.read(ADDRESS_ERROR_MASK + 4) == 0
+    for lane in range(LANES):
+        registers.frame_error(lane)
+    assert registers.read(ADDRESS_STATUS) == 0xA and registers.read(ADDRESS_FRAME_ERRORS) == 0x01000100
+    registers.cycle(errors=0b0011, mask=0b0010)
+    assert registers.read(ADDRESS_FRAME_ERRORS) == 0x01000200 and registers.read(ADDRESS_ERROR_MASK) == 0x2
+    registers.cycle(errors=0b0011, mask=0b0000)
+    assert registers.read(ADDRESS_FRAME_ERRORS) == 0x01000201 and registers.read(ADDRESS_STATUS) == 0xB
+    registers.write(ADDRESS_ERROR_MASK, 0x9)
+    registers.cycle(errors=0b1001, clears=0b1001, status_clears=0b1001)
+    assert registers.read(ADDRESS_FRAME_ERRORS) == 0x00000200 and registers.read(ADDRESS_STATUS) == 0x2
+    registers.cycle(errors=0b0010, clears=0b0010, status_clears=0b0010)
+    assert registers.read(ADDRESS_FRAME_ERRORS) == 0x00000100 and registers.read(ADDRESS_STATUS) == 0x2
+    registers.reset()
+    assert registers.read(ADDRESS_ERROR_MASK) == 0 and registers.read(ADDRESS_STATUS) == 0
+
+    # Error mask in a stream: a register-port reset keeps it, a core reset
+    # clears it, and a write of it near a framing error is refused
+    stream = filler(0, 400) + single(1, 1) + single(2, 1) + filler(0, 400)
+    kept = len(stream)
+    stream += filler(3, 500) + single(1, 1) + filler(3, 400)
+    cleared = len(stream)
+    stream += filler(0, 500) + single(1, 1) + filler(0, 300)
+    events = [(0, EVENT_WRITE, ADDRESS_ERROR_MASK, 0x2),
+              (kept, EVENT_REGISTER_RESET, 0, 0),
+              (kept, EVENT_READ, ADDRESS_ERROR_MASK, 0),
+              (kept, EVENT_READ, ADDRESS_FRAME_ERRORS, 0),
+              (kept, EVENT_READ, ADDRESS_STATUS, 0),
+              (cleared, EVENT_CORE_RESET, 0, 0),
+              (cleared, EVENT_READ, ADDRESS_ERROR_MASK, 0),
+              (len(stream), EVENT_READ, ADDRESS_FRAME_ERRORS, 0),
+              (len(stream), EVENT_READ, ADDRESS_STATUS, 0)]
+    result = run_stream(stream, events, levels)
+    assert result.event_data == [0x2, 0, 0x2, 0x00010000, 0x4, 0, 0, 0x00000100, 0x2]
+    try:
+        run_stream(stream, [(kept + 300, EVENT_WRITE, ADDRESS_ERROR_MASK, 0x1)], levels)
+    except ValueError:
+        pass
+    else:
+        raise AssertionError("an ERROR_MASK write near a framing error was not refused")
 
     # Fill schedule against the cycle table
     totals = {3: 1280, 4: 1376, 5: 1400}

@@ -705,6 +705,64 @@ def case_lane_phases(levels):
     return beats, events
 
 
+# Every lane sends partial tiles in turn, each cancelled by TLAST on beat
+# MASK_PARTIAL, so that a round ends in one framing error a lane. The round's
+# accesses fall at beat MASK_ACCESS of the partial tiles, clear of the errors
+# before and after them.
+MASK_PARTIAL = 600
+MASK_ACCESS = 350
+MASK_ROUNDS = (0x1, 0x2, 0x4, 0x8, 0xF, 0xB)
+
+
+def case_error_mask(levels):
+    rng = random.Random(1010)
+    focus = 12000
+    values = settings(levels, focus, weight_gain=220)
+    beats, events = case_framing(levels)
+    events = [(0, model.EVENT_WRITE, model.ADDRESS_FRAME_ERRORS, 0xF),
+              (0, model.EVENT_WRITE, model.ADDRESS_STATUS, 0xF),
+              (0, model.EVENT_WRITE, model.ADDRESS_ERROR_MASK, 0x0)] + events
+    records = [model.ADDRESS_FRAME_ERRORS, model.ADDRESS_STATUS, model.ADDRESS_ERROR_MASK]
+
+    def partial_round():
+        middle = len(beats) + model.LANES * MASK_ACCESS
+        lanes = [early(workload_scene(rng, focus), MASK_PARTIAL) for _ in range(model.LANES)]
+        beats.extend(with_junk(rng, round_robin(lanes)))
+        return middle
+
+    # Each lane masked alone, then all four with a whole tile a lane, then
+    # lane 2 unmasked. Bits 31:4 of each write are random.
+    for mask in MASK_ROUNDS:
+        middle = partial_round()
+        events.extend(reads(middle, records[:2]))
+        events.append((middle, model.EVENT_WRITE, model.ADDRESS_STATUS, 0xF))
+        events.append((middle, model.EVENT_WRITE, model.ADDRESS_ERROR_MASK, mask | rng.randrange(1 << 28) << 4))
+        events.extend(reads(middle, [model.ADDRESS_ERROR_MASK]))
+        if mask == 0xF:
+            beats.extend(with_junk(rng, round_robin([clean(workload_scene(rng, focus))
+                                                     for _ in range(model.LANES)])))
+
+    # Register-port reset, which keeps the mask
+    middle = partial_round()
+    events.append((middle, model.EVENT_OUTPUT_BOUNDARY, 0, 0))
+    events.append((middle, model.EVENT_REGISTER_RESET, 0, 0))
+    events.extend(reads(middle, records[::-1]))
+    events.append((middle, model.EVENT_WRITE, model.ADDRESS_STATUS, 0xF))
+
+    # Core reset, which clears it, with the settings written again. The reads
+    # ahead of it show the errors under the kept mask.
+    start = len(beats)
+    middle = partial_round()
+    events.extend(reads(start + model.LANES * 100, records[:2]))
+    events.append((middle, model.EVENT_OUTPUT_BOUNDARY, 0, 0))
+    events.append((middle, model.EVENT_CORE_RESET, 0, 0))
+    events.extend(reads(middle, records[::-1]))
+    events.extend(writes(middle, values))
+    beats.extend(with_junk(rng, round_robin([clean(workload_scene(rng, focus)) for _ in range(model.LANES)])))
+    events.extend(reads(len(beats), records + [model.ADDRESS_ERROR_MASK + 4]))
+    return beats, events
+
+
 CASE_LIST = [
     ("workload",   case_workload,   "three clean tiles a lane in round-robin order, for throughput and power"),
     ("order",      case_order,      "a whole lane 2 tile, then lanes 0, 1 and 3 shuffled, with junk in bits 191:184"),
@@ -715,6 +773,8 @@ CASE_LIST = [
     ("reg_reset",  case_reg_reset,  "register-port reset in mid-tile, settings kept, accesses right after it"),
     ("rounding",   case_rounding,   "pull sums just below a rounding step, coarsest weights summing to 1,024, odd weight sums"),
     ("lane_phases", case_lane_phases, "core reset in every lane phase, each followed at once by a tile, back-to-back tiles"),
+    ("error_mask", case_error_mask, "the framing case, then rounds of partial tiles with each lane masked alone, all four, "
+                                    "lane 2 unmasked, and each reset alone"),
 ]
 
 
