@@ -197,9 +197,12 @@ Address  Name               Access   Reset       Fields
 0x1C     ``FRAME_ERRORS``   RO, W1C  0x00000000  From release 1.2. [8k+7:8k] framing errors of lane k (k = 0
                                                  to 3) since the count was cleared, stopping at 255; a write
                                                  of 1 to bit k clears lane k's count
+0x20     ``ERROR_MASK``     RW       0x00000000  From release 1.4. [3:0] bit k at 1 keeps the framing errors
+                                                 of lane k out of ``STATUS`` and ``FRAME_ERRORS``
 =======  =================  =======  ==========  ============================================================
 
-In releases 1.0 and 1.1, 0x1C is not listed and reads 0.
+In releases 1.0 and 1.1, 0x1C is not listed and reads 0. In releases 1.0 to
+1.3, 0x20 is not listed and reads 0.
 
 3.2 When Settings Take Effect
 -----------------------------
@@ -222,7 +225,8 @@ tile of that lane waiting, therefore applies from the next tile of that lane.
 ---------------
 
 A framing error sets the bit of its lane within four cycles after the
-offending beat is accepted. A write of 1 clears a bit. If a clear and a new error fall in the
+offending beat is accepted, unless ``ERROR_MASK`` holds it back (section 3.5).
+A write of 1 clears a bit. If a clear and a new error fall in the
 same cycle, the bit stays set. A read returns the value before any update in
 the cycle of the read. The busy bits show the lane's phase as it is, and are
 not sticky.
@@ -238,7 +242,41 @@ stops at 255 and stays there until it is cleared. A write with bit k of
 are ignored. If a clear and a new error of that lane fall in the same cycle,
 the count is 1. A read returns the value before any update in the cycle of the
 read. ``STATUS`` and ``FRAME_ERRORS`` are cleared apart: a write to one leaves
-the other as it is.
+the other as it is. From release 1.4, an error that ``ERROR_MASK`` holds back
+is not counted.
+
+3.5 Error Mask
+--------------
+
+From release 1.4, ``ERROR_MASK`` lets the host keep chosen lanes out of the
+framing error records, for example a lane whose read agent is under test. While
+bit k is 1, a framing error of lane k neither sets bit k of ``STATUS`` nor adds
+to lane k's count in ``FRAME_ERRORS``. The lane and both streams handle the
+tile as they do without the mask. Only what is recorded changes, so an error
+held back by the mask is not recorded later when the bit is cleared.
+
+The mask that decides is the value of ``ERROR_MASK`` in the cycle in which the
+error would set the status bit, before any write in that cycle. A write takes
+effect from the next cycle. A read returns the value before any update in the
+cycle of the read. Bits 31 to 4 read 0 and ignore writes.
+
+The register port performs one access at a time, so a write of ``ERROR_MASK``
+and a clear of ``STATUS`` or ``FRAME_ERRORS`` never fall in the same cycle.
+Where one of them meets a framing error of lane k in the same cycle, the
+outcome is as given below.
+
+===========================================  ==============  ==================================================
+Same cycle as a framing error of lane k      Mask bit k      Outcome
+===========================================  ==============  ==================================================
+Write of ``ERROR_MASK`` (bit k set or        0 before the    The error is recorded: bit k of ``STATUS`` is
+cleared)                                     write           set and lane k's count adds 1
+Write of ``ERROR_MASK`` (bit k set or        1 before the    Nothing is recorded
+cleared)                                     write
+Write of 1 to bit k of ``STATUS``            0               Bit k stays set
+Write of 1 to bit k of ``STATUS``            1               Bit k is 0
+Write of 1 to bit k of ``FRAME_ERRORS``      0               Lane k's count is 1
+Write of 1 to bit k of ``FRAME_ERRORS``      1               Lane k's count is 0
+===========================================  ==============  ==================================================
 
 4 Resets
 ========
@@ -257,7 +295,7 @@ A core reset alone:
 - holds ``s_axis_tready`` and ``m_axis_tvalid`` at 0 while it lasts, and
   discards a beat that was offered on the output stream but not taken,
 - sets every register of section 3 to its reset value, the framing error
-  counts of ``FRAME_ERRORS`` too,
+  counts of ``FRAME_ERRORS`` and, from release 1.4, ``ERROR_MASK`` too,
 - holds ``reg_ack`` at 0 while it lasts, as seen in the ``reg_clk`` domain.
 
 A register access that was pending when the core reset came is handled by
@@ -269,8 +307,8 @@ the rules of section 4.3.
 ``reg_rst_n`` is asserted asynchronously and released synchronously to
 ``reg_clk``. A register-port reset alone clears the handshake: ``reg_ack`` and
 ``reg_rdata`` go to 0 and stay there while it lasts. It keeps the
-configuration and status registers and, from release 1.2, the framing error
-counts, and does not disturb the streams. An access
+configuration and status registers, from release 1.2 the framing error
+counts and from release 1.4 ``ERROR_MASK``, and does not disturb the streams. An access
 that had been requested but not acknowledged when the reset came may or may
 not have been performed, so the host must repeat it. After the reset ends, the
 host raises ``reg_req`` only when ``reg_ack`` is 0.
