@@ -242,14 +242,20 @@ early: $(addprefix early-,$(LEVELS))
 FUNCTION_CHECKS     := lock,design,bench,coverage
 FUNCTION_CHECKS_TOP := lock,design,bench,coverage,mutants
 
-.PHONY: function $(addprefix function-,$(LEVELS) brb_top)
-function: $(addprefix function-,brb_top $(LEVELS))
+# The ECO's top is checked on its patched copy. Gate simulation is left to
+# the whole sign-off, because it also needs the ECO's final netlist.
+.PHONY: function $(addprefix function-,$(LEVELS) brb_top brb_top_eco)
+function: $(addprefix function-,brb_top brb_top_eco $(LEVELS))
 
 function-brb_top: top-sources
-	signoff run signoff/brb_top.toml --only $(FUNCTION_CHECKS_TOP) --out $(BUILD)/signoff/brb_top.function
+	signoff run signoff/brb_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS_TOP) --out $(BUILD)/signoff/brb_top.function
+
+function-brb_top_eco: eco-sources
+	signoff run signoff/brb_top_eco.toml -j $(THREADS) --only $(FUNCTION_CHECKS_TOP) \
+	  --out $(BUILD)/signoff/brb_top_eco.function
 
 $(addprefix function-,$(LEVELS)): function-%:
-	signoff run signoff/$*.toml --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function
+	signoff run signoff/$*.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function
 
 # The placed top of CI has the stand-in views
 early-brb_top: $(TOP_RESULTS)/3_place.def
