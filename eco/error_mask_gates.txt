@@ -3,7 +3,8 @@
 # -----------------------------------------------------------------------------
 #
 # One gate a line: name, the spare's role in its cluster, pin=signal, and
-# near=signal, the cut or tapped net that the gate is placed beside. Lines
+# near=signal, the cut or tapped net that the gate is placed beside (near=-
+# for none, where only its wires decide). Lines
 # with [k] stand for each lane. A signal that starts with ~ and names a
 # register is its flip-flop's QN net, the register's value inverted. @NAME is
 # any net that carries the function NAME of a function line, found in the
@@ -84,13 +85,13 @@ error_mask[0]   flop      QN=~error_mask[0]  D=mask_next[0]  CLK=mask_clock_low 
 gate_high       clock_gate  GCLK=mask_clock_high  CLK=clock_root  ENA=mask_enable_high  SE=scan_en  near=frame_error[2]
 gate_low        clock_gate  GCLK=mask_clock_low  CLK=clock_root  ENA=mask_enable_low  SE=scan_en  near=frame_error[1]
 
-# Lanes 0 to 2 read the mask's inverse through a buffer, lane 3 the mask
-# through a NOR2 with its inputs joined, since its cluster's inverters are
-# taken
+# Each lane's mask runs to the read multiplexer through a buffer beside the
+# flip-flop. Lanes 0 to 2 send the mask's inverse, lane 3 the mask, through a
+# NOR2 with its inputs joined, since its cluster's inverters are taken.
 read_drive[0]   buffer    Y=mask_to_read[0]  A=~error_mask[0]  near=frame_error[0]
 read_drive[1]   buffer    Y=mask_to_read[1]  A=~error_mask[1]  near=frame_error[1]
-read_drive[2]   buffer    Y=mask_to_read[2]  A=~error_mask[2]  near=frame_error[2]
-read_drive[3]   nor       Y=mask_to_read[3]  A=~error_mask[3]  B=~error_mask[3]  near=frame_error[3]
+read_drive[2]   buffer    Y=mask_to_repeat[2]  A=~error_mask[2]  near=frame_error[2]
+read_drive[3]   nor       Y=mask_to_repeat[3]  A=~error_mask[3]  B=~error_mask[3]  near=frame_error[3]
 
 # =============================================================================
 # Enable of the clock gates
@@ -101,3 +102,13 @@ mask_write      nand      Y=mask_write_n  A=index_8_west  B=@write_valid  near=@
 write_drive     buffer    Y=mask_write_nb  A=mask_write_n  near=@write_valid
 enable_high     nand      Y=mask_enable_high  A=mask_write_nb  B=@core_released  near=frame_error[2]
 enable_low      nand      Y=mask_enable_low  A=mask_write_nb  B=@core_released  near=frame_error[1]
+
+# =============================================================================
+# Repeaters
+# =============================================================================
+
+# Lanes 2 and 3 send their mask farthest, across the channel, and each gets
+# a repeater where its wires are shortest (near=-), placed last so that it
+# takes no spare that the gates above need
+read_repeat[2]  buffer    Y=mask_to_read[2]  A=mask_to_repeat[2]  near=-
+read_repeat[3]  buffer    Y=mask_to_read[3]  A=mask_to_repeat[3]  near=-

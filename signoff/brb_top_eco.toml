@@ -12,3 +12,33 @@ design  = "build/brb_top_eco/src/design.json"
 synth = "build/brb_top_eco/results/asap7/brb_top/base/1_2_yosys.v"
 def   = "build/brb_top_eco/results/asap7/brb_top/base/6_final.def"
 gds   = "build/brb_top_eco/results/asap7/brb_top/base/6_final.gds"
+
+[frozen]
+start  = "build/brb_top/results/asap7/brb_top/base/6_final.def"
+keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+
+# Goals of a metal-only change. The gate file (eco/error_mask_gates.txt) has
+# 43 gates, whose outputs are 43 new nets. Its 8 cuts keep their drivers, its
+# 34 inputs from the design join at most 34 existing nets, and the tie net of
+# each used spare's cluster is rerouted, at most one for each gate, so the
+# change reroutes at most 43 + 8 + 34 + 43 = 128 nets. Every other net is held.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 128

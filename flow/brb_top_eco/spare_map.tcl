@@ -449,7 +449,11 @@ proc gate_wire {gate x y {weighted 1}} {
 # A first pass in the file's order, then rounds in which each gate moves to
 # the best free spare with all the others in place, until none moves
 proc place_best {gate} {
-    lassign [anchor_of [dict get $gate near]] anchor_x anchor_y
+    if {[dict get $gate near] eq "-"} {
+        set anchor_x ""
+    } else {
+        lassign [anchor_of [dict get $gate near]] anchor_x anchor_y
+    }
     set name [dict get $gate name]
     set best ""
     set best_cost 1e18
@@ -458,7 +462,10 @@ proc place_best {gate} {
         if {[dict exists $::taken [$inst getName]] && [dict get $::taken [$inst getName]] ne $name} {
             continue
         }
-        set cost [expr {abs($x - $anchor_x) + abs($y - $anchor_y) + [gate_wire $gate $x $y]}]
+        set cost [gate_wire $gate $x $y]
+        if {$anchor_x ne ""} {
+            set cost [expr {$cost + abs($x - $anchor_x) + abs($y - $anchor_y)}]
+        }
         if {$cost < $best_cost} {
             set best_cost $cost
             set best $candidate
