@@ -266,29 +266,36 @@ early-brb_top: $(TOP_RESULTS)/3_place.def
 # Sign-off
 # =============================================================================
 
-# Every level from its sources to GDS, the partitions' views, a whole
-# sign-off run of each level (partitions first, then the top) and the
-# project's own checks. Each run and check goes on when another fails, and
-# the target fails at the end if any did. RECORD=--record renews
-# runs/signoff.csv.
-SIGNOFF_LEVELS := brb_lane brb_frontend brb_top
-SIGNOFF_CHECKS := xcheck sram-model scan-shift flat-timing metrics pin-map spare-report spare-report-selftest \
+# Every level from its sources to GDS, release 1.3's top and the ECO of
+# release 1.4 on it, the partitions' views, a whole sign-off run of the
+# partitions and of the ECO's top, and the project's own checks. Each run
+# and check goes on when another fails, and the target fails at the end if
+# any did. RECORD=--record renews runs/signoff.csv.
+SIGNOFF_LEVELS := brb_lane brb_frontend brb_top_eco
+SIGNOFF_CHECKS := xcheck sram-model scan-shift flat-timing metrics pin-map spare-report spare-report-eco \
+                  spare-report-selftest spare-report-eco-selftest mask-compare mask-compare-selftest \
                   handoff view-check
 SIGNOFF_VIEWS  := $(CURDIR)/$(BUILD)/%/views
 RECORD         ?=
 
+# The checks read the ECO's top where they read a top
+SIGNOFF_TOP := SCAN_LAYOUT_brb_top=$(ECO_RESULTS)/6_final.odb \
+               FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO_RESULTS)/6_final.spef \
+               METRICS_TOP_BUILD=brb_top_eco
+
 .PHONY: signoff signoff-layouts
 signoff-layouts: gds-brb_lane gds-brb_frontend views-brb_lane views-brb_frontend
 	$(MAKE) --no-print-directory gds-brb_top route-timing-brb_top PARTITION_VIEWS=$(SIGNOFF_VIEWS)
+	$(MAKE) --no-print-directory eco-sources synth-eco gds-eco route-timing-eco PARTITION_VIEWS=$(SIGNOFF_VIEWS)
 
 signoff: signoff-layouts
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
-	  signoff run signoff/$$level.toml $(RECORD) || status=1; \
+	  signoff run signoff/$$level.toml -j $(THREADS) $(RECORD) || status=1; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check PARTITION_VIEWS=$(SIGNOFF_VIEWS) METRICS_VIEWS=$(SIGNOFF_VIEWS) || \
-	    { echo "signoff: $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check PARTITION_VIEWS=$(SIGNOFF_VIEWS) METRICS_VIEWS=$(SIGNOFF_VIEWS) \
+	    $(SIGNOFF_TOP) || { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 

@@ -62,7 +62,7 @@ spare-report:
 
 # The ECO's top against its spare assignment; a missing file fails
 SPARE_ECO_DEF        := $(ECO_RESULTS)/6_final.def
-SPARE_ECO_ASSIGNMENT := $(ECO_BUILD)/spares.csv
+SPARE_ECO_ASSIGNMENT := $(ECO_RESULTS)/spares.csv
 
 spare-report-eco:
 	@mkdir -p $(SPARE_DIR)

@@ -17,6 +17,9 @@ gds   = "build/brb_top_eco/results/asap7/brb_top/base/6_final.gds"
 start  = "build/brb_top/results/asap7/brb_top/base/6_final.def"
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
 layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = ["spare_61_flop", "spare_62_flop", "spare_73_flop", "spare_74_flop",
+          "spare_62_clock_gate", "spare_73_clock_gate"]
+reason = "the four spare flip-flops of the error mask join the clock tree behind two spare clock gates, whose clocks join nets that drive leaf buffers of the core clock (specification, section 12.3); every cell keeps its place and master"
 
 # Goals of a metal-only change. The gate file (eco/error_mask_gates.txt) has
 # 43 gates, whose outputs are 43 new nets. Its 8 cuts keep their drivers, its

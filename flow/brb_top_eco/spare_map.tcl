@@ -536,6 +536,10 @@ proc signal_net {signal gate_inst} {
     }
 }
 
+# The functions of the roles, as the spare-cell report names them
+set functions {flop {scan flip-flop} clock_gate {clock gate} buffer buffer inverter inverter
+               nand nand2 nor nor2 aoi aoi22 oai oai22 xor xor2}
+
 set rerouted {}
 set tapped {}
 set assignment {}
@@ -565,7 +569,7 @@ foreach gate $gates {
                 dict set rerouted [$net getName] 1
             }
         }
-        lappend assignment [list [$inst getName] $cluster [dict get $gate role] \
+        lappend assignment [list [$inst getName] $cluster [dict get $functions [dict get $gate role]] \
                               [[$inst getMaster] getName] $pin [[$iterm getNet] getName] [dict get $gate name]]
     }
     $inst setDoNotTouch 1
