@@ -307,7 +307,9 @@ signoff: signoff-layouts
 # and its pins, the partitions, the macros with their LEF outlines, the
 # level's own logic cells and its signal routes on the layers that --routes
 # names (M6 and M7 at the top, M6 in a partition). The level's spare-cell
-# clusters are marked in green.
+# clusters are marked in green. The ECO's picture shows the north channel
+# over the used spares, marked in red, with the pins left out since they are
+# drawn in red too.
 IMAGE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_OPTIONS := --macro-lef $(IMAGE_LEF_DIR)/fakeram_256x128.lef \
                  --macro-lef $(IMAGE_LEF_DIR)/fakeregfile_128x64.lef \
@@ -318,7 +320,8 @@ IMAGE_OPTIONS := --macro-lef $(IMAGE_LEF_DIR)/fakeram_256x128.lef \
 .PHONY: images
 images:
 	@for layout in $(foreach level,$(brb_lane_results) $(brb_frontend_results) $(TOP_RESULTS), \
-	    $(level)/6_final.gds $(level)/6_final.def); do \
+	    $(level)/6_final.gds $(level)/6_final.def) $(ECO_RESULTS)/spares.csv \
+	    $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def; do \
 	  test -s $$layout || { echo "images: no $$layout"; exit 1; }; done
 	$(PYTHON_EXE) scripts/layout_image.py --gds $(TOP_RESULTS)/6_final.gds $(IMAGE_OPTIONS) \
 	  --spare-cells $(TOP_RESULTS)/6_final.def --routes 60,70 --png doc/images/brb_top.png --width 1200
@@ -326,6 +329,9 @@ images:
 	  --spare-cells $(brb_lane_results)/6_final.def --routes 60 --png doc/images/brb_lane.png --width 500
 	$(PYTHON_EXE) scripts/layout_image.py --gds $(brb_frontend_results)/6_final.gds $(IMAGE_OPTIONS) \
 	  --spare-cells $(brb_frontend_results)/6_final.def --routes 60 --png doc/images/brb_frontend.png --width 110
+	$(PYTHON_EXE) scripts/layout_image.py --gds $(ECO_RESULTS)/6_final.gds $(IMAGE_OPTIONS) --pins "" \
+	  --spare-cells $(ECO_RESULTS)/6_final.def --used-spares $(ECO_RESULTS)/spares.csv \
+	  --window 0,284,260,307 --png doc/images/brb_top_eco.png --width 1200
 
 # =============================================================================
 # Continuous integration

@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 import argparse
+import csv
 import re
 
 import klayout.db as db
@@ -20,6 +21,8 @@ parser.add_argument("--pins", default="", help="GDS layers of the top cell's pin
 parser.add_argument("--boundary", type=int, default=235)
 parser.add_argument("--spare-cells", metavar="DEF",
                     help="mark the spare-cell clusters that the level's DEF places")
+parser.add_argument("--used-spares", metavar="CSV",
+                    help="mark the spare cells that an ECO's assignment file uses")
 parser.add_argument("--window", help="part of the die to draw, x0,y0,x1,y1 in um")
 args = parser.parse_args()
 
@@ -86,6 +89,7 @@ for instance in top.each_inst():
 # cluster is marked by a square of 4 um around its cells, so that it shows at
 # the scale of the whole level.
 spare_cells = db.Region()
+spare_places = {}
 if args.spare_cells:
     units = 1000.0
     clusters = {}
@@ -93,9 +97,10 @@ if args.spare_cells:
         match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
         if match:
             units = float(match.group(1))
-        match = re.match(r"\s*- spare_(\d+)_\S+ \S+ .*(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
+        match = re.match(r"\s*- (spare_(\d+)_\S+) (\S+) .*(?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)", line)
         if match:
-            number, x, y = match.groups()
+            name, number, master, x, y = match.groups()
+            spare_places[name] = (master, float(x) / units, float(y) / units)
             clusters.setdefault(number, []).append((float(x) / units, float(y) / units))
     if not clusters:
         parser.error(f"no spare cell in {args.spare_cells}")
@@ -103,6 +108,32 @@ if args.spare_cells:
         x = sum(point[0] for point in points) / len(points)
         y = sum(point[1] for point in points) / len(points)
         spare_cells.insert(db.DBox(x - 2.0, y - 2.0, x + 2.0, y + 2.0).to_itype(dbu))
+
+# Used spare cells, each drawn at its place in the DEF with the extent of its
+# master in the GDS
+used_spares = db.Region()
+used_names = set()
+if args.used_spares:
+    if not spare_places:
+        parser.error("--used-spares needs --spare-cells")
+    with open(args.used_spares, newline="") as table:
+        reader = csv.DictReader(table)
+        columns = ["instance", "cluster", "function", "master", "pin", "net"]
+        if reader.fieldnames != columns:
+            parser.error(f"{args.used_spares} has columns {reader.fieldnames}, not {columns}")
+        for row in reader:
+            used_names.add(row["instance"])
+    if not used_names:
+        parser.error(f"no used spare in {args.used_spares}")
+    for name in sorted(used_names):
+        if name not in spare_places:
+            parser.error(f"used spare {name} is not a spare cell of {args.spare_cells}")
+        master, x, y = spare_places[name]
+        cell = layout.cell(master)
+        if cell is None:
+            parser.error(f"no cell {master} of {name} in {args.gds}")
+        size = cell.dbbox()
+        used_spares.insert(db.DBox(x, y, x + size.width(), y + size.height()).to_itype(dbu))
 
 # Signal routes of the top cell
 # A layer that the GDS lacks is skipped, as for the pins below.
@@ -160,8 +191,10 @@ def add_layer(region, name, fill, frame, pattern, line_width):
 
 
 # Layers from the bottom of the picture up
-# The partitions' frames are drawn last, so that they stay visible where a
-# macro column meets the partition's edge.
+# The partitions' frames are drawn above the macros, so that they stay visible
+# where a macro column meets the partition's edge. The used spares come last
+# with a frame 8 pixels wide, since a cell row is only about a pixel high in a
+# picture of a whole channel.
 SOLID = 0
 HOLLOW = 1
 route_colors = [0xb8a3dc, 0x8cc98c, 0x86c5c5, 0xb0b4d0]
@@ -173,7 +206,8 @@ nodes += [add_layer(logic, "logic", 0xe07b1f, 0xe07b1f, SOLID, 0),
           add_layer(spare_cells, "spare_cells", 0x1a9e3c, 0x0d5c22, SOLID, 1),
           add_layer(macros, "macros", 0x8c949c, 0x4a525a, SOLID, 1),
           add_layer(pins, "pins", 0xc0282d, 0xc0282d, SOLID, 0),
-          add_layer(partitions, "partition_frames", 0x1f3f7a, 0x1f3f7a, HOLLOW, 3)]
+          add_layer(partitions, "partition_frames", 0x1f3f7a, 0x1f3f7a, HOLLOW, 3),
+          add_layer(used_spares, "used_spares", 0xe8101a, 0xe8101a, SOLID, 8)]
 
 view.show_layout(picture, False)
 view.max_hier()
@@ -194,3 +228,5 @@ view.save_image_with_options(args.png, args.width, height, 0, 2, 0, box, False)
 print(f"image {args.png}: {args.width} x {height} pixels of {die_box.width():.1f} x {die_box.height():.1f} um, "
       f"{logic.count()} logic cells, {spare_cells.count()} spare-cell clusters, {macros.count()} macros, "
       f"{partitions.count()} partitions")
+if args.used_spares:
+    print(f"{len(used_names)} used spares of {args.used_spares} marked")
