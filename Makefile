@@ -281,7 +281,7 @@ RECORD         ?=
 # The checks read the ECO's top where they read a top
 SIGNOFF_TOP := SCAN_LAYOUT_brb_top=$(ECO_RESULTS)/6_final.odb \
                FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO_RESULTS)/6_final.spef \
-               METRICS_TOP_BUILD=brb_top_eco
+               METRICS_TOP_BUILD=brb_top_eco SPARE_ECO_SELFTEST=eco
 
 .PHONY: signoff signoff-layouts
 signoff-layouts: gds-brb_lane gds-brb_frontend views-brb_lane views-brb_frontend
