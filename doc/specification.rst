@@ -470,6 +470,11 @@ error leave 1), and the core reset clears it. The read multiplexer gives the
 four counts at index 7. Release 1.2 added the counts to the released top as
 an ECO, and from release 1.3 the top is synthesized with them (section 13).
 
+Release 1.4 adds ``ERROR_MASK`` (interface description, section 3.5), whose
+bit for a lane keeps that lane's framing errors out of ``STATUS`` and the
+count. It is built on the top's spare cells, and the register file's copy
+in ``build/brb_top_eco/src`` holds it as RTL (section 13).
+
 7 Clocks, Resets and Modes
 ==========================
 
@@ -683,10 +688,17 @@ bridge's two synchronizers                   sampling behaviour
 Reset synchronizers and the     top          They clear asynchronously with ``rst_n`` or
 two stream enables (u_reset)                 ``reg_rst_n``, and no scan flip-flop has a clear
 Spare flip-flops                every level  Unused until an ECO, inputs tied low (section 12)
+The four flip-flops of          top          A metal-only change cannot rewire a chain, so
+``ERROR_MASK`` (release 1.4)                 they keep ``SE`` and ``SI`` tied low (section 13)
 ==============================  ===========  ==============================================
 
 Scan tracing fails on any other flip-flop off the chains, and on a spare
-flip-flop on one.
+flip-flop on one. Scan does not load or observe the four mask flip-flops of
+release 1.4 (``spare_61_flop``, ``spare_62_flop``, ``spare_73_flop`` and
+``spare_74_flop``). Their next-state gates, the enables of their two clock
+gates and the mask inputs of the four framing error gates are therefore
+tested by the bench and the gate-level simulation alone, not by scan
+patterns.
 
 12 Spare Cells
 ==============
@@ -828,3 +840,28 @@ Against release 1.2 it changes the following.
 * The outline, the partition placements, the macro places, the power grid,
   the budgets, the pin maps and the ports, pins and pin order of every level
   are those of release 1.2.
+
+Release 1.4 adds ``ERROR_MASK`` (Interface Description, section 3.5) to
+release 1.3's routed top as a metal-only change on its spare cells. The
+partitions, their views and their GDS are release 1.3's, and every cell of
+the top keeps its master and its place, fill included.
+
+* ``eco/error_mask_rtl.patch`` adds the register to the copy of the register
+  file after release 1.2's patch, and ``eco/error_mask_tb.patch`` with
+  ``eco/error_mask_runs.txt`` tests it in the bench. The top's function
+  checks run on that copy, and the patched top is synthesized for the ECO's
+  sign-off, which proves the layout equal to it.
+* ``eco/error_mask_gates.txt`` gives the change as 45 spare gates. The index
+  decode sits beside the register bridge's command, each lane's gate on the
+  framing error beside the point where its net is cut, and each lane's mask
+  flip-flop beside that gate, clocked through one of two spare clock gates
+  that a write at index 8 or the core reset opens, as section 12.3 gives.
+  The read data of bits 3 to 0 is cut where it enters the cell that drives
+  ``read_hold``, so the mask needs no valid term.
+* ``flow/brb_top_eco/`` maps the gates onto free spares by query, finds the
+  nets of the design that carry the write and access strobes and the core
+  reset by evaluating the netlist, and writes the assignment. It routes the
+  changed nets on M1 to M5 with every other net held, and splices the new
+  wiring into the patched database (``runs/error_mask_eco.rst``).
+* The change is on M1 to M5 and V1 to V4 alone. The layers from V5 up are
+  unchanged by sign-off's frozen check and by the mask comparison.

@@ -18,7 +18,7 @@ extracted parasitics. Hold is the worst hold slack over the corners in ps,
 overflow the global router's and DRC the sign-off markers. Area is in um2 as
 the stage reported it: S2 and P1 include the lane's macros (15,449 um2), R1
 and later runs give the standard cells alone. ``runs/signoff.csv`` holds the
-main figures of the release, R11, F10 and T21, written by ``make signoff RECORD=--record``
+main figures of the release, R12, F11 and X11, written by ``make signoff RECORD=--record``
 (sign-off's ``--record``), against which later whole runs are compared.
 
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
@@ -116,6 +116,19 @@ T21  top         release, whole sign-off      3       +28.7     \-        +8.3  
 L14  all         flat timing of T21           3       +24.7     \-        +10.5  \-        \-   \-
 M11  all         metrics, pin map, scan,      3       \-        \-        \-     \-        \-   \-
                  spare cells
+X4   top         ECO, nearest spares          3       -2,007    \-        +13.0  0         \-   \-
+X5   top         ECO, annealed mapping        3       -974      \-        +13.0  0         \-   \-
+X6   top         ECO, gates by their nets     3       -196      \-        +13.0  0         \-   \-
+X7   top         ECO, read data cut earlier   3       -200      \-        +13.0  0         \-   \-
+X8   top         ECO, bit 3 by an AOI22       3       -77       \-        +13.0  0         \-   \-
+X9   top         ECO, two clock gates         3       +33.3     \-        +12.9  0         \-   \-
+X10  top         ECO, repeaters, sign-off     3       +30.5     \-        +8.3   0         0    2,459
+T22  top         release 1.3's top, rebuilt   3       \-        \-        \-     0         \-   2,459
+R12  lane        release, whole sign-off      3       +31.4     \-        +13.4  0         0    6,219
+F11  front end   release, whole sign-off      3       +23.1     \-        +13.5  0         0    3,972
+X11  top         release ECO, sign-off        3       +30.5     \-        +8.3   0         0    2,459
+L15  all         flat timing of X11           3       +24.7     \-        +10.0  \-        \-   \-
+M12  all         metrics, scan, spares, masks 3       \-        \-        \-     \-        \-   \-
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
 
 2 Records
@@ -151,4 +164,6 @@ Record                      Runs
 ``clock_balance.rst``       T17 to T20, K2, L11 to L13: lane 0's clock branch
 ``release.rst``             C1, C2: spare-cell trials; R11, F10, T21, L14, M11:
                             release 1.3
+``error_mask_eco.rst``      X4 to X10: the error mask on the top's spare cells
+``release.rst``             R12, F11, T22, X11, L15, M12: release 1.4
 ==========================  =====================================================

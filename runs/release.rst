@@ -510,3 +510,105 @@ rebuilt nothing.
 * The self-tests of the view check and of the constraint export, which were
   seen to fail on damaged inputs on release 1.0's build (runs V1 and C1), were
   not run in this build.
+
+5 Release 1.4
+=============
+
+5.1 Build
+---------
+
+Release 1.4 is the build of commit 1cf6041, run as
+``make signoff RECORD=--record THREADS=8`` in a fresh clone with an empty
+build folder. It took 4,930 s and exited with status 0. It built release
+1.3's three levels, whose GDS equal release 1.3's byte for byte, and then
+the ECO of ``ERROR_MASK`` on release 1.3's routed top, signed off the lane,
+the front end and the ECO's top, and ran every project check and the
+hand-off. The runs are R12 (lane), F11 (front end), T22 (release 1.3's top,
+rebuilt as the start), X11 (the ECO's top), L15 (flat timing of X11) and M12
+(metrics, pin map, scan shift, spare cells and the mask comparison).
+
+The GDS hashes (first 32 bits) are listed below.
+
+==========================  ===========  ===========
+GDS                         Release 1.3  Release 1.4
+==========================  ===========  ===========
+Top, start of the ECO       efa7f1ed     efa7f1ed
+Lane                        efd93356     efd93356
+Front end                   93853829     93853829
+Top, handed off             efa7f1ed     bd6d283a
+==========================  ===========  ===========
+
+The partitions' LEF abstracts, Liberty views at three corners and netlists
+in the hand-off equal release 1.3's (lane LEF 8b4732d4, front end LEF
+78bb85e4, lane netlist 89063926, front end netlist 4d6beaf1).
+
+5.2 Sign-off
+------------
+
+The verdict lines are listed below.
+
+::
+
+    SIGNOFF OPEN brb_lane (not signed off): 27 passed; open: mutants
+    SIGNOFF PASS brb_frontend: 28 passed
+    SIGNOFF OPEN brb_top_eco (not signed off): 29 passed; open: levels
+
+The figures against release 1.3 are listed below.
+
+==========================  ==============  ==============
+Figure                      Release 1.3     Release 1.4
+==========================  ==============  ==============
+Top setup at SS             +28.7 ps (T21)  +30.5 ps (X11)
+Top hold at FF              +8.3 ps         +8.3 ps
+Top IR drop, power          1.29%, 260.8    1.29%, 260.8
+                            mW              mW
+Flat setup at SS, hold FF   +24.7, +10.5    +24.7, +10.0
+                            ps (L14)        ps (L15)
+Lane, front end             R11, F10        unchanged
+Cells added, removed,       \-              0, 0, 0, 0
+resized, moved
+Nets rerouted               \-              81 (at most
+                                            128)
+DRC, LVS, router            0, pass, 0      0, pass, 0
+==========================  ==============  ==============
+
+The frozen check held the top's base layers, placement, ports, pins, pin
+order, outline and clock tree, and the layers from V5 up. The six used spare
+flip-flops and clock gates that join the clock tree are its only
+exceptions. Equivalence with the synthesized patched top and with its RTL
+passed, as did the bench, gate-level simulation (24 of 24), coverage (99.0%
+of lines, 97.6% of branches) and mutants (27 of 30, control 17 of 20).
+
+5.3 Own Checks
+--------------
+
+The project's checks are listed below.
+
+================  ==========================================================
+Check             Outcome
+================  ==========================================================
+Mask comparison   pass, 9 of 47 layers changed, all of them M1 to M5 and V1
+                  to V4 (M2 15.19 um2, M4 25.23 um2, M3 5.05 um2, M5 0.99
+                  um2, the vias under 0.2 um2); the self-test failed as it
+                  should on a moved gate and a moved M6 shape
+Spare report      pass on release 1.3's layouts (top 4.79% against 5%);
+                  ECO pass, 45 spares used in 9 clusters; self-tests pass
+Scan shift        24 of 24 chains at the top, chain lengths of release 1.3
+Flat timing       met, setup +24.7 ps at SS, hold +10.0 ps at FF
+Metrics           SLVT 13.3% of 212,147 cells
+Hand-off          53 files, manifest names 1cf6041; view check pass on 457
+                  ports at both corners; nine SDC files matched
+================  ==========================================================
+
+5.4 Open
+--------
+
+The lane's mutant check stays open (25 of 30 against 26), and the top's
+levels check with it. Lane 0's clock lands 16.5 ps after the top's mean at
+FF, against one buffer of 12.8 ps, in release 1.3's layout, which a
+metal-only change keeps. The mask flip-flops are off the scan chains. The
+bench's reset trials use single-beat error tiles for the access after each
+reset, and a mask write meeting a clear in one cycle cannot occur at the
+port, so it is stated and not tested. CI runs the top's function checks
+without gate-level simulation, which needs the ECO's layout and runs in
+``make signoff``.

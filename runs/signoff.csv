@@ -42,3 +42,18 @@ brb_top,setup_slack_ns,0.028731
 brb_top,synth_cells,9479
 brb_top,timed_endpoints,21438
 brb_top,wire_length_um,265730
+brb_top_eco,bench_cycles,7751
+brb_top_eco,bench_pixels_per_cycle,1.189
+brb_top_eco,cell_area_um2,2459.22
+brb_top_eco,core_area_um2,188154
+brb_top_eco,die_area_um2,188154
+brb_top_eco,excepted_endpoints,2160
+brb_top_eco,exceptions,14
+brb_top_eco,hold_slack_ns,0.008264
+brb_top_eco,max_delays_ns,1
+brb_top_eco,period_ns,1
+brb_top_eco,power_mw,260.812
+brb_top_eco,setup_slack_ns,0.030498
+brb_top_eco,synth_cells,9512
+brb_top_eco,timed_endpoints,21456
+brb_top_eco,wire_length_um,267471
