@@ -8,14 +8,12 @@ LEVELS  := brb_lane brb_frontend
 
 include tools/tools.mk
 include flow/brb_top/top.mk
-include flow/brb_top_eco/eco.mk
 include scripts/checks.mk
 include scripts/metrics.mk
 include scripts/flat_timing.mk
 include scripts/handoff.mk
 include scripts/sdc_export.mk
 include scripts/spare.mk
-include scripts/mask.mk
 
 .PHONY: all synth floorplan place early ci-lane
 all: place
@@ -242,17 +240,11 @@ early: $(addprefix early-,$(LEVELS))
 FUNCTION_CHECKS     := lock,design,bench,coverage
 FUNCTION_CHECKS_TOP := lock,design,bench,coverage,mutants
 
-# The ECO's top is checked on its patched copy. Gate simulation is left to
-# the whole sign-off, because it also needs the ECO's final netlist.
-.PHONY: function $(addprefix function-,$(LEVELS) brb_top brb_top_eco)
-function: $(addprefix function-,brb_top brb_top_eco $(LEVELS))
+.PHONY: function $(addprefix function-,$(LEVELS) brb_top)
+function: $(addprefix function-,brb_top $(LEVELS))
 
-function-brb_top: top-sources
+function-brb_top:
 	signoff run signoff/brb_top.toml -j $(THREADS) --only $(FUNCTION_CHECKS_TOP) --out $(BUILD)/signoff/brb_top.function
-
-function-brb_top_eco: eco-sources
-	signoff run signoff/brb_top_eco.toml -j $(THREADS) --only $(FUNCTION_CHECKS_TOP) \
-	  --out $(BUILD)/signoff/brb_top_eco.function
 
 $(addprefix function-,$(LEVELS)): function-%:
 	signoff run signoff/$*.toml -j $(THREADS) --only $(FUNCTION_CHECKS) --out $(BUILD)/signoff/$*.function
@@ -266,27 +258,20 @@ early-brb_top: $(TOP_RESULTS)/3_place.def
 # Sign-off
 # =============================================================================
 
-# Every level from its sources to GDS, release 1.3's top and the ECO of
-# release 1.4 on it, the partitions' views, a whole sign-off run of the
-# partitions and of the ECO's top, and the project's own checks. Each run
-# and check goes on when another fails, and the target fails at the end if
-# any did. RECORD=--record renews runs/signoff.csv.
-SIGNOFF_LEVELS := brb_lane brb_frontend brb_top_eco
-SIGNOFF_CHECKS := xcheck sram-model scan-shift flat-timing metrics pin-map spare-report spare-report-eco \
-                  spare-report-selftest spare-report-eco-selftest mask-compare mask-compare-selftest \
-                  handoff view-check
+# Every level from its sources to GDS, the partitions' views, a whole
+# sign-off run of each level (partitions first, then the top) and the
+# project's own checks. Each run and check goes on when another fails, and
+# the target fails at the end if any did. RECORD=--record renews
+# runs/signoff.csv.
+SIGNOFF_LEVELS := brb_lane brb_frontend brb_top
+SIGNOFF_CHECKS := xcheck sram-model scan-shift flat-timing metrics pin-map spare-report spare-report-selftest \
+                  spare-report-eco-selftest handoff view-check
 SIGNOFF_VIEWS  := $(CURDIR)/$(BUILD)/%/views
 RECORD         ?=
-
-# The checks read the ECO's top where they read a top
-SIGNOFF_TOP := SCAN_LAYOUT_brb_top=$(ECO_RESULTS)/6_final.odb \
-               FLAT_TOP_NETLIST=$(ECO_RESULTS)/6_final.v FLAT_TOP_SPEF=$(ECO_RESULTS)/6_final.spef \
-               METRICS_TOP_BUILD=brb_top_eco SPARE_ECO_SELFTEST=eco
 
 .PHONY: signoff signoff-layouts
 signoff-layouts: gds-brb_lane gds-brb_frontend views-brb_lane views-brb_frontend
 	$(MAKE) --no-print-directory gds-brb_top route-timing-brb_top PARTITION_VIEWS=$(SIGNOFF_VIEWS)
-	$(MAKE) --no-print-directory eco-sources synth-eco gds-eco route-timing-eco PARTITION_VIEWS=$(SIGNOFF_VIEWS)
 
 signoff: signoff-layouts
 	@status=0; \
@@ -294,8 +279,8 @@ signoff: signoff-layouts
 	  signoff run signoff/$$level.toml -j $(THREADS) $(RECORD) || status=1; \
 	done; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check PARTITION_VIEWS=$(SIGNOFF_VIEWS) METRICS_VIEWS=$(SIGNOFF_VIEWS) \
-	    $(SIGNOFF_TOP) || { echo "signoff: $$check failed"; status=1; }; \
+	  $(MAKE) --no-print-directory $$check PARTITION_VIEWS=$(SIGNOFF_VIEWS) METRICS_VIEWS=$(SIGNOFF_VIEWS) || \
+	    { echo "signoff: $$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
@@ -307,9 +292,7 @@ signoff: signoff-layouts
 # and its pins, the partitions, the macros with their LEF outlines, the
 # level's own logic cells and its signal routes on the layers that --routes
 # names (M6 and M7 at the top, M6 in a partition). The level's spare-cell
-# clusters are marked in green. The ECO's picture shows the north channel
-# over the used spares, marked in red, with the pins left out since they are
-# drawn in red too.
+# clusters are marked in green.
 IMAGE_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
 IMAGE_OPTIONS := --macro-lef $(IMAGE_LEF_DIR)/fakeram_256x128.lef \
                  --macro-lef $(IMAGE_LEF_DIR)/fakeregfile_128x64.lef \
@@ -320,8 +303,7 @@ IMAGE_OPTIONS := --macro-lef $(IMAGE_LEF_DIR)/fakeram_256x128.lef \
 .PHONY: images
 images:
 	@for layout in $(foreach level,$(brb_lane_results) $(brb_frontend_results) $(TOP_RESULTS), \
-	    $(level)/6_final.gds $(level)/6_final.def) $(ECO_RESULTS)/spares.csv \
-	    $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.def; do \
+	    $(level)/6_final.gds $(level)/6_final.def); do \
 	  test -s $$layout || { echo "images: no $$layout"; exit 1; }; done
 	$(PYTHON_EXE) scripts/layout_image.py --gds $(TOP_RESULTS)/6_final.gds $(IMAGE_OPTIONS) \
 	  --spare-cells $(TOP_RESULTS)/6_final.def --routes 60,70 --png doc/images/brb_top.png --width 1200
@@ -329,9 +311,6 @@ images:
 	  --spare-cells $(brb_lane_results)/6_final.def --routes 60 --png doc/images/brb_lane.png --width 500
 	$(PYTHON_EXE) scripts/layout_image.py --gds $(brb_frontend_results)/6_final.gds $(IMAGE_OPTIONS) \
 	  --spare-cells $(brb_frontend_results)/6_final.def --routes 60 --png doc/images/brb_frontend.png --width 110
-	$(PYTHON_EXE) scripts/layout_image.py --gds $(ECO_RESULTS)/6_final.gds $(IMAGE_OPTIONS) --pins "" \
-	  --spare-cells $(ECO_RESULTS)/6_final.def --used-spares $(ECO_RESULTS)/spares.csv \
-	  --window 0,284,260,307 --png doc/images/brb_top_eco.png --width 1200
 
 # =============================================================================
 # Continuous integration

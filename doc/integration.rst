@@ -368,10 +368,10 @@ Bits        Level                              Clock        Length (flip-flops) 
 ==========  =================================  ===========  ==========================  ==================
 
 Every flip-flop is on a chain except those listed below, 73 in each lane, 28
-in the front end and 98 at the top level, 418 in the block. Scan tracing
+in the front end and 94 at the top level, 414 in the block. Scan tracing
 counts them by name, and it fails on any other flip-flop off the chains and
-on a spare flip-flop on one. The 32 flip-flops of the framing error counts,
-which release 1.2 left off the chains, are on the top's chains.
+on a spare flip-flop on one. The 32 flip-flops of the framing error counts
+and the four of ``ERROR_MASK`` are on the top's chains.
 
 =========================================  ===========  =====  ==========================================
 Flip-flops off the chains                  Level        Count  Reason
@@ -379,10 +379,6 @@ Flip-flops off the chains                  Level        Count  Reason
 Spare flip-flops, one in each spare        Lane         73     Unused, with their inputs tied low
 cluster (section 12)                       Front end    28
                                            Top level    82
-The four flip-flops of ``ERROR_MASK``,     Top level    4      A metal-only change cannot rewire a
-spares used by release 1.4                                     chain. Scan neither loads nor observes
-                                                               them, and the bench and gate-level
-                                                               simulation test them.
 Both stages of the register bridge's two   Top level    4      A synchronizer's stages keep their
 synchronizers                                                  sampling behaviour
 The three reset synchronizers, two stages  Top level    8      They clear asynchronously with ``rst_n``

@@ -461,19 +461,18 @@ The registers of the interface description, section 3, are in the ``clk``
 domain at the top level. Their outputs drive the partitions' ``cfg_*`` ports
 from registers.
 
-From release 1.2 the register file also holds the four framing error counts
-of ``FRAME_ERRORS`` (interface description, section 3.4). Each count is an
+The register file also holds the four framing error counts of
+``FRAME_ERRORS`` (interface description, section 3.4). Each count is an
 8-bit register of the lane's status source. In a cycle with the lane's
 framing error it adds 1 unless it holds 255, a write of 1 to the lane's bit
 at index 7 loads the lane's framing error of that cycle (so a clear and an
 error leave 1), and the core reset clears it. The read multiplexer gives the
-four counts at index 7. Release 1.2 added the counts to the released top as
-an ECO, and from release 1.3 the top is synthesized with them (section 13).
+four counts at index 7.
 
-Release 1.4 adds ``ERROR_MASK`` (interface description, section 3.5), whose
-bit for a lane keeps that lane's framing errors out of ``STATUS`` and the
-count. It is built on the top's spare cells, and the register file's copy
-in ``build/brb_top_eco/src`` holds it as RTL (section 13).
+``ERROR_MASK`` (interface description, section 3.5) at index 8 holds one bit
+for each lane, which keeps that lane's framing errors out of ``STATUS`` and
+out of the lane's count. Releases 1.2 and 1.4 added the counts and the mask
+to routed tops as ECOs. From release 1.5 both are in the RTL (section 13).
 
 7 Clocks, Resets and Modes
 ==========================
@@ -688,17 +687,11 @@ bridge's two synchronizers                   sampling behaviour
 Reset synchronizers and the     top          They clear asynchronously with ``rst_n`` or
 two stream enables (u_reset)                 ``reg_rst_n``, and no scan flip-flop has a clear
 Spare flip-flops                every level  Unused until an ECO, inputs tied low (section 12)
-The four flip-flops of          top          A metal-only change cannot rewire a chain, so
-``ERROR_MASK`` (release 1.4)                 they keep ``SE`` and ``SI`` tied low (section 13)
 ==============================  ===========  ==============================================
 
 Scan tracing fails on any other flip-flop off the chains, and on a spare
-flip-flop on one. Scan does not load or observe the four mask flip-flops of
-release 1.4 (``spare_61_flop``, ``spare_62_flop``, ``spare_73_flop`` and
-``spare_74_flop``). Their next-state gates, the enables of their two clock
-gates and the mask inputs of the four framing error gates are therefore
-tested by the bench and the gate-level simulation alone, not by scan
-patterns.
+flip-flop on one. The framing error counts and the four flip-flops of
+``ERROR_MASK`` are on the top's chains.
 
 12 Spare Cells
 ==============
@@ -797,24 +790,18 @@ chains and joins the list of section 11. A spare clock gate's ``CLK`` joins
 the net that drives the nearest leaf buffers of its domain, its ``SE`` joins
 ``scan_en`` so that test mode opens it, and its ``GCLK`` drives the new
 flip-flops. A used spare keeps its place, and only the metal and via layers
-of the level change. At the top the change is held to M1 to M5 and V1 to V4.
-The mask comparison (``make mask-compare``) XORs every GDS layer of the ECO's
-top with that of release 1.3's top and fails when any other layer changed.
-It lists each changed layer with its changed area, and compares the labels
-too, because a moved label marks a moved pin.
+of the level change.
 
 An ECO writes down its assignment, one line for every pin of each used
 spare with its net after the change, the pins that stay on the tie net
-included. On the ECO's layout the spare-cell report (``make
-spare-report-eco``) reads that list and lists the used spares by cluster and
-function. It fails where the layout and the list differ: a listed spare with
-a pin off its listed net, a listed spare whose inputs are all tied and whose
-output is open, or an unlisted spare that is not fully tied with its output
-open. The content of the clusters, their ties and the area share are checked
-as in section 12.2. The report gives the farthest distance from a placed cell
-to a free spare of each function and does not judge it, because a used
-spare leaves a gap that a metal-only change cannot fill. The 20 um reach is
-judged on release 1.3's layouts.
+included. The spare-cell report (``scripts/spare_report.py --assignment``)
+reads that list with the ECO's layout and lists the used spares by cluster
+and function. It fails where the layout and the list differ: a listed spare
+with a pin off its listed net, a listed spare whose inputs are all tied and
+whose output is open, or an unlisted spare that is not fully tied with its
+output open. ``make spare-report-eco-selftest`` shows it failing on such
+faults in a copy of the top with two spare inputs moved onto a functional
+net.
 
 13 Releases
 ===========
@@ -828,10 +815,9 @@ in that commit.
 Release 1.3 implements release 1.2's function from synthesis at every level.
 Against release 1.2 it changes the following.
 
-* The top is synthesized from the frozen RTL with ``eco/frame_errors_rtl.patch``
-  applied by make to a copy in ``build/brb_top/src``, and its bench with
-  ``eco/frame_errors_tb.patch``. The read register's old multiplexer of the
-  ECO is gone.
+* The top is synthesized with the framing error counts, which make patched
+  into a copy of the register file. The read register's old multiplexer of
+  the ECO is gone.
 * Every level holds spare-cell clusters (section 12).
 * The 32 flip-flops of the framing error counts are on the top's scan chains.
 * Lane 0's clock branch and that of lane 2 cross their lanes on M7 at a
@@ -846,22 +832,17 @@ release 1.3's routed top as a metal-only change on its spare cells. The
 partitions, their views and their GDS are release 1.3's, and every cell of
 the top keeps its master and its place, fill included.
 
-* ``eco/error_mask_rtl.patch`` adds the register to the copy of the register
-  file after release 1.2's patch, and ``eco/error_mask_tb.patch`` with
-  ``eco/error_mask_runs.txt`` tests it in the bench. The top's function
-  checks run on that copy, and the patched top is synthesized for the ECO's
-  sign-off, which proves the layout equal to it.
-* ``eco/error_mask_gates.txt`` gives the change as 45 spare gates. The index
-  decode sits beside the register bridge's command, each lane's gate on the
-  framing error beside the point where its net is cut, and each lane's mask
-  flip-flop beside that gate, clocked through one of two spare clock gates
-  that a write at index 8 or the core reset opens, as section 12.3 gives.
-  The read data of bits 3 to 0 is cut where it enters the cell that drives
-  ``read_hold``, so the mask needs no valid term.
-* ``flow/brb_top_eco/`` maps the gates onto free spares by query, finds the
-  nets of the design that carry the write and access strobes and the core
-  reset by evaluating the netlist, and writes the assignment. It routes the
-  changed nets on M1 to M5 with every other net held, and splices the new
-  wiring into the patched database (``runs/error_mask_eco.rst``).
+* The register and its bench test were patches that make applied to a copy
+  of the sources. 45 spare gates implement it, and the ECO's flow in that
+  commit maps them onto free spares, routes the changed nets on M1 to M5
+  with every other net held, and splices the new wiring into the database.
+  The four mask flip-flops stayed off the scan chains.
 * The change is on M1 to M5 and V1 to V4 alone. The layers from V5 up are
   unchanged by sign-off's frozen check and by the mask comparison.
+
+Release 1.5 is built from synthesis at every level. The register file holds
+the framing error counts and ``ERROR_MASK`` in its RTL, and the bench tests
+both in its error mask run, which takes the place of the framing run at
+every level. The four mask flip-flops are on the top's scan chains.
+Releases 1.2 to 1.4 are rebuilt from their own commits, which hold their
+patches, ECO flows and sign-off configurations.

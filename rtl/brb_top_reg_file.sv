@@ -39,6 +39,8 @@ module brb_top_reg_file
   localparam logic [5:0] INDEX_RADIUS_MAX  = 6'd4;
   localparam logic [5:0] INDEX_FILL_COLOR  = 6'd5;
   localparam logic [5:0] INDEX_STATUS      = 6'd6;
+  localparam logic [5:0] INDEX_FRAME_ERRORS = 6'd7;
+  localparam logic [5:0] INDEX_ERROR_MASK   = 6'd8;
 
   localparam logic [31:0] ID_VALUE = {24'h425242, 8'(PYRAMID_LEVELS)};
 
@@ -49,6 +51,10 @@ module brb_top_reg_file
   logic [3:0] status_error;
   logic [3:0] status_busy;
   logic [3:0] error_clear;
+  logic [3:0] count_clear;
+  logic [3:0][7:0] frame_count;
+  logic [3:0] error_mask;
+  logic [3:0] recorded_error;
 
   assign write_valid = access_valid && access_write;
 
@@ -115,6 +121,21 @@ module brb_top_reg_file
   end
 
   // ---------------------------------------------------------------------------
+  // Error mask
+  // ---------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      error_mask <= 4'b0000;
+    end else if (write_valid && access_index == INDEX_ERROR_MASK) begin
+      error_mask <= access_wdata[3:0];
+    end
+  end
+
+  // A masked lane's errors reach neither STATUS nor its count
+  assign recorded_error = frame_error & ~error_mask;
+
+  // ---------------------------------------------------------------------------
   // Status
   // ---------------------------------------------------------------------------
 
@@ -125,12 +146,32 @@ module brb_top_reg_file
     if (!rst_n) begin
       status_error <= 4'b0000;
     end else begin
-      status_error <= (status_error & ~error_clear) | frame_error;
+      status_error <= (status_error & ~error_clear) | recorded_error;
     end
   end
 
   always_ff @(posedge clk) begin
     status_busy <= lane_busy;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Framing error counts
+  // ---------------------------------------------------------------------------
+
+  assign count_clear = (write_valid && access_index == INDEX_FRAME_ERRORS) ? access_wdata[3:0] : 4'b0000;
+
+  // Each lane counts the errors that set its status bit and stops at 255. A
+  // clear and a new error in the same cycle leave a count of 1.
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (!rst_n) begin
+        frame_count[lane] <= 8'h00;
+      end else if (count_clear[lane]) begin
+        frame_count[lane] <= {7'b0000000, recorded_error[lane]};
+      end else if (recorded_error[lane] && frame_count[lane] != 8'hFF) begin
+        frame_count[lane] <= frame_count[lane] + 8'h01;
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -146,6 +187,8 @@ module brb_top_reg_file
       INDEX_RADIUS_MAX:  access_rdata = {16'h0000, cfg_radius_max};
       INDEX_FILL_COLOR:  access_rdata = {2'b00, cfg_fill_color};
       INDEX_STATUS:      access_rdata = {24'h000000, status_busy, status_error};
+      INDEX_FRAME_ERRORS: access_rdata = frame_count;
+      INDEX_ERROR_MASK:   access_rdata = {28'h0000000, error_mask};
       default:           access_rdata = '0;
     endcase
   end

@@ -10,10 +10,9 @@ HANDOFF_LEVELS     := brb_top brb_lane brb_frontend
 HANDOFF_PARTITIONS := brb_lane brb_frontend
 HANDOFF_CORNERS    := slow fast typical
 
-# The top's build folder and sign-off run: release 1.4 hands off the ECO's
-# top
-HANDOFF_TOP_BUILD   ?= brb_top_eco
-HANDOFF_TOP_SIGNOFF ?= brb_top_eco
+# The top's build folder and sign-off run
+HANDOFF_TOP_BUILD   ?= brb_top
+HANDOFF_TOP_SIGNOFF ?= brb_top
 
 handoff_out     = $(abspath $(HANDOFF_DIR))
 handoff_work    = $(handoff_out)/work
@@ -149,7 +148,7 @@ pin-tables: $(pin_table_files)
 handoff_copies = $(handoff_copies_release)
 
 handoff_copies_release = \
-  brb_top.gds gds-eco $(call handoff_results,brb_top)/6_final.gds \
+  brb_top.gds gds-brb_top $(call handoff_results,brb_top)/6_final.gds \
   lef/brb_top.lef views-brb_top $(top_view_dir)/brb_top.lef \
   $(foreach corner,$(HANDOFF_CORNERS),lib/brb_top_$(corner).lib views-brb_top $(top_view_dir)/brb_top_$(corner).lib) \
   sdc/brb_top_views.sdc views-brb_top $(top_view_dir)/brb_top_views.sdc \
@@ -160,7 +159,7 @@ handoff_copies_release = \
     sdc/$(partition)_views.sdc views-$(partition) $(call handoff_views,$(partition))/$(partition)_views.sdc \
     pins/$(partition).csv pin-tables $(handoff_work)/pins/$(partition).csv \
     budgets/$(partition)_delays.txt flat-timing $(handoff_flat)/slow/budgets_$(partition).txt) \
-  netlist/brb_top.v route-eco $(call handoff_results,brb_top)/6_final.v \
+  netlist/brb_top.v route-brb_top $(call handoff_results,brb_top)/6_final.v \
   $(foreach partition,$(HANDOFF_PARTITIONS), \
     netlist/$(partition).v gds-$(partition) $(call handoff_results,$(partition))/6_final.v) \
   $(foreach level,$(HANDOFF_LEVELS), \

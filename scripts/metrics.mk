@@ -10,9 +10,7 @@ METRICS_CORNERS := slow fast
 # timing, and a DEF of the top is read with their outlines and pins.
 METRICS_VIEWS ?= $(BUILD)/brb_top/standin
 
-# The top's build folder: release 1.3's or the ECO's (METRICS_TOP_BUILD)
-METRICS_TOP_BUILD ?= brb_top
-metrics_results = $(abspath $(BUILD))/$(if $(filter brb_top,$1),$(METRICS_TOP_BUILD),$1)/results/asap7/$1/base
+metrics_results = $(abspath $(BUILD))/$1/results/asap7/$1/base
 
 .PHONY: $(addprefix metrics-,$(METRICS_LEVELS)) metrics metrics-selftest pin-map pin-map-selftest
 

@@ -33,7 +33,7 @@ spare_run = python3 scripts/spare_report.py --def $1 --report $3 --share-limit $
               $(addprefix --lef ,$(SPARE_KIT_LEFS) $(spare_macro_lefs_$2))
 
 .PHONY: spare-report spare-report-selftest $(addprefix spare-report-,$(SPARE_LEVELS)) \
-        spare-report-eco spare-report-eco-selftest
+        spare-report-eco-selftest
 
 # =============================================================================
 # Reports
@@ -55,22 +55,6 @@ spare-report:
 	@status=0; \
 	$(foreach level,$(SPARE_LEVELS),{ $(call spare_level,$(level)); } || status=1;) \
 	exit $$status
-
-# =============================================================================
-# Report of the ECO's top
-# =============================================================================
-
-# The ECO's top against its spare assignment; a missing file fails
-SPARE_ECO_DEF        := $(ECO_RESULTS)/6_final.def
-SPARE_ECO_ASSIGNMENT := $(ECO_RESULTS)/spares.csv
-
-spare-report-eco:
-	@mkdir -p $(SPARE_DIR)
-	@rm -f $(SPARE_DIR)/brb_top_eco.txt $(SPARE_DIR)/brb_top_eco.csv
-	@for file in $(SPARE_ECO_DEF) $(SPARE_ECO_ASSIGNMENT); do \
-	  test -s $$file || { echo "spare_report: brb_top ECO FAIL read: no $$file"; exit 1; }; done
-	@$(call spare_run,$(SPARE_ECO_DEF),brb_top,$(SPARE_DIR)/brb_top_eco.txt) \
-	  --assignment $(SPARE_ECO_ASSIGNMENT) --csv $(SPARE_DIR)/brb_top_eco.csv
 
 # =============================================================================
 # Self-test on damaged copies
@@ -114,13 +98,11 @@ spare-report-selftest:
 	  echo "spare-report-selftest: FAIL share passes at a limit of 0.5 %"; exit 1; fi; \
 	echo "spare-report-selftest: share fails: $$(grep -m1 "FAIL share:" $$report)"
 
-# The ECO's report on a DEF and its assignment: by default release 1.3's top
-# with two spare inputs of one cluster moved onto a functional net, or the
-# ECO's pair where SPARE_ECO_SELFTEST=eco. The pair must pass. It must fail
-# with one row left out, with every row of a used spare left out, with an
-# unused spare added, and against release 1.3's top, where every listed input
-# is still tied.
-SPARE_ECO_SELFTEST     ?= release
+# The report of a metal-only change on a DEF and its spare assignment, tried
+# on the top with two spare inputs of one cluster moved onto a functional
+# net. The pair must pass. It must fail with one row left out, with every row
+# of a used spare left out, with an unused spare added, and against the
+# unchanged top, where every listed input is still tied.
 SPARE_ECO_SELFTEST_DIR := $(SPARE_DIR)/eco-selftest
 spare_eco_lefs          = $(addprefix --lef ,$(SPARE_KIT_LEFS) $(spare_macro_lefs_brb_top))
 
@@ -128,15 +110,10 @@ spare-report-eco-selftest:
 	@mkdir -p $(SPARE_ECO_SELFTEST_DIR)
 	@start=$(call spare_def,brb_top); copies=$(SPARE_ECO_SELFTEST_DIR); \
 	rm -f $$copies/*; \
-	for file in $$start $(if $(filter eco,$(SPARE_ECO_SELFTEST)),$(SPARE_ECO_DEF) $(SPARE_ECO_ASSIGNMENT)); do \
-	  test -s $$file || { echo "spare-report-eco-selftest: FAIL no $$file"; exit 1; }; done; \
-	if [ $(SPARE_ECO_SELFTEST) = eco ]; then \
-	  layout=$(SPARE_ECO_DEF); assignment=$(SPARE_ECO_ASSIGNMENT); \
-	else \
-	  layout=$$copies/rewired.def; assignment=$$copies/rewired.csv; \
-	  python3 tests/spare_assignment.py rewire --def $$start $(spare_eco_lefs) \
-	    --out-def $$layout --out $$assignment || exit 1; \
-	fi; \
+	test -s $$start || { echo "spare-report-eco-selftest: FAIL no $$start"; exit 1; }; \
+	layout=$$copies/rewired.def; assignment=$$copies/rewired.csv; \
+	python3 tests/spare_assignment.py rewire --def $$start $(spare_eco_lefs) \
+	  --out-def $$layout --out $$assignment || exit 1; \
 	python3 tests/spare_assignment.py drop-row --assignment $$assignment --out $$copies/dropped_row.csv && \
 	python3 tests/spare_assignment.py drop-spare --assignment $$assignment --out $$copies/dropped_spare.csv && \
 	python3 tests/spare_assignment.py add-unused --def $$layout $(spare_eco_lefs) --assignment $$assignment \

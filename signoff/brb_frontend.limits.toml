@@ -28,3 +28,7 @@ macro_mw = { fakeregfile_128x64 = 0.5 }
 [[goal]]
 figure = "die_area_um2"            # outline set at RTL freeze: 52% starting utilization with macros at their outlines
 max = 8176
+
+[[goal]]
+figure = "power_mw"                # the front end on the sustained workload at TT: its share of the unit's 234.7 mW
+max = 30.0

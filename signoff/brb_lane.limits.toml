@@ -28,3 +28,7 @@ macro_mw = { fakeram_256x128 = 1.2 }
 [[goal]]
 figure = "die_area_um2"            # outline set at RTL freeze: 52% starting utilization with macros at their outlines
 max = 39800
+
+[[goal]]
+figure = "power_mw"                # one lane on the sustained workload at TT: its share of the unit's 234.7 mW
+max = 49.8

@@ -64,3 +64,7 @@ min = 1.15
 [[goal]]
 figure = "die_area_um2"            # 2:1 die set at RTL freeze around the partitions at 52%, channels of at most 12 um
 max = 188155
+
+[[goal]]
+figure = "power_mw"                # the unit on the sustained workload at TT: 90% of release 1.4's 260.8 mW
+max = 234.7

@@ -28,14 +28,6 @@ export VERILOG_FILES = $(addprefix $(PROJECT_DIR)/rtl/, brb_pkg.sv) \
                        $(addprefix $(PROJECT_DIR)/rtl/, \
                          brb_sync.sv brb_reset_sync.sv brb_clock_gate.sv)
 
-# The framing error counts of release 1.2 are patched into a copy of the
-# register file (eco/frame_errors_rtl.patch), which takes the place of the
-# frozen file
-TOP_SOURCES   ?= $(PROJECT_DIR)/build/brb_top/src
-top_patched   := $(notdir $(wildcard $(TOP_SOURCES)/rtl/*.sv))
-export VERILOG_FILES := $(foreach file,$(VERILOG_FILES),\
-                          $(if $(filter $(notdir $(file)),$(top_patched)),$(TOP_SOURCES)/rtl/$(notdir $(file)),$(file)))
-
 export SDC_FILE      = $(PROJECT_DIR)/constraints/brb_top.sdc
 
 export SYNTH_NETLIST_FILES = $(WORK_HOME)/synth/netlist.v

@@ -146,39 +146,6 @@ abstracts-brb_top: $(foreach partition,$(PARTITIONS),$(addprefix $(TOP_ABSTRACTS
                      .lef _slow.lib _fast.lib _typical.lib))
 
 # =============================================================================
-# Patched sources
-# =============================================================================
-
-# Each file that release 1.2's patches name is copied from the checkout and
-# patched in the top's build folder. The copy also holds the design
-# description of the patched design, whose bench replaces the runs that
-# eco/bench_runs.txt names. Later patches in eco/ are the ECOs' own.
-TOP_SOURCES     := $(TOP_BUILD)/src
-TOP_PATCHES     := eco/frame_errors_rtl.patch eco/frame_errors_tb.patch
-TOP_BENCH_RUNS  := eco/bench_runs.txt
-top_patched_files = $(shell sed -n 's|^+++ b/\([^[:space:]]*\).*|\1|p' $(TOP_PATCHES) | sort -u)
-
-$(TOP_BUILD)/hashes/sources.sha: FORCE
-	@$(call hash_inputs,$(TOP_PATCHES) $(TOP_BENCH_RUNS) design.json scripts/patched_design.py \
-	  $(top_patched_files))
-
-$(TOP_SOURCES)/design.json: $(TOP_BUILD)/hashes/sources.sha
-	@rm -rf $(TOP_SOURCES) && mkdir -p $(TOP_SOURCES)
-	@for file in $(top_patched_files); do \
-	  mkdir -p $(TOP_SOURCES)/$$(dirname $$file) && cp $$file $(TOP_SOURCES)/$$file || exit 1; done
-	@for patch in $(TOP_PATCHES); do \
-	  patch -p1 -s -d $(TOP_SOURCES) < $$patch || { echo "top-sources: $$patch does not apply"; exit 1; }; \
-	done
-	python3 scripts/patched_design.py --design design.json --sources $(TOP_SOURCES) \
-	  --runs $(TOP_BENCH_RUNS) --out $@
-
-.PHONY: top-sources
-top-sources: $(TOP_SOURCES)/design.json
-
-$(addprefix $(TOP_SOURCES)/,$(top_patched_files)): $(TOP_SOURCES)/design.json
-	@test -s $@
-
-# =============================================================================
 # Stage inputs
 # =============================================================================
 
@@ -186,7 +153,7 @@ $(addprefix $(TOP_SOURCES)/,$(top_patched_files)): $(TOP_SOURCES)/design.json
 # the top at the first stage that reads them. Only stand-ins have a rule; a
 # routed partition's view that is missing stops make.
 top_config           = flow/brb_top/config.mk flow/common/kit.mk tools/estimates.tcl
-top_synth_inputs     = $(wildcard rtl/brb_top*.sv) $(addprefix $(TOP_SOURCES)/,$(filter rtl/%,$(top_patched_files))) \
+top_synth_inputs     = $(wildcard rtl/brb_top*.sv) \
                        rtl/brb_pkg.sv rtl/brb_sync.sv \
                        rtl/brb_reset_sync.sv rtl/brb_clock_gate.sv constraints/brb_top.sdc \
                        $(top_config) tools/tools.mk tools/synth.tcl \
@@ -211,8 +178,6 @@ $(TOP_BUILD)/hashes/$1.sha: FORCE $$(top_$1_inputs)
 	@$$(call hash_inputs,$$(top_$1_inputs))
 endef
 $(foreach stage,synth floorplan place cts route gds,$(eval $(call top_hash_rule,$(stage))))
-
-$(TOP_BUILD)/hashes/synth.sha: $(TOP_SOURCES)/design.json
 
 # =============================================================================
 # Stages to placement

@@ -106,6 +106,13 @@ build folder, by `git checkout COMMIT` and `make signoff`, and its views by
 | 1.1 | bb28074 | Read stream's margin recovered, top's own views, per-mode SDC | `runs/release.rst`, section 2 |
 | 1.2 | ea2c507 | `FRAME_ERRORS` as a functional ECO of release 1.1's routed top, handed off in `build/handoff/eco` | `runs/release.rst`, section 3, and `runs/eco.rst` |
 | 1.3 | a9bd198 | Release 1.2's function from synthesis, spare cells at every level | `runs/release.rst`, section 4 |
+| 1.4 | 1cf6041 | `ERROR_MASK` as a metal-only change on release 1.3's spare cells | `runs/release.rst`, section 5, and `runs/error_mask_eco.rst` |
+
+Releases 1.2 and 1.4 were changes on routed databases. Their RTL and bench
+changes were patches that make applied to a copy of the sources, and their
+ECO flows and sign-off configurations were their own. The main line now holds
+both changes in its RTL and bench, so those patches, flows and configurations
+stay in the releases' own commits, from which releases 1.2 to 1.4 are rebuilt.
 
 ## Using the Repository
 
@@ -114,8 +121,7 @@ The test command, which CI runs, is
     make ci
 
 It runs the sign-off command's function checks on every level (limits, design
-description, bench and coverage, with the mutants at the top, whose sources
-carry the patch in `eco/`), the four-state reset check and the macro model
+description, bench and coverage, with the mutants at the top), the four-state reset check and the macro model
 check, the lane's flow through placement with
 its flow and floorplan checks and the equivalence proof of its placed netlist
 against the RTL, and the early sign-off of every level. Other targets:
@@ -126,14 +132,11 @@ against the RTL, and the early sign-off of every level. Other targets:
 | `make timing-LEVEL` | Timing report of the placed level |
 | `make function` | Sign-off function checks of every level |
 | `make early` | Early sign-off of the partitions |
-| `make signoff` | Every level to GDS, release 1.3's top and the ECO on it, the partitions' views, the whole sign-off of the partitions and the ECO's top, the project's own checks (spare-cell reports and mask comparison among them) and the hand-off; `RECORD=--record` renews `runs/signoff.csv` |
-| `make eco`, `make route-timing-eco` | The ECO of release 1.4 on release 1.3's top, to GDS, and its timing at SS and FF (with `PARTITION_VIEWS=$PWD/build/%/views`) |
-| `make mask-compare`, `make spare-report-eco` | The ECO's top GDS against release 1.3's, layer by layer; the ECO's spare assignment against its layout (each with a `-selftest` target) |
+| `make signoff` | Every level to GDS, the partitions' views, the whole sign-off of every level, the project's own checks and the hand-off; `RECORD=--record` renews `runs/signoff.csv` |
 | `make gds-LEVEL`, `make views-LEVEL` | One level to GDS; a partition's LEF and its Liberty view at each corner |
-| `make top-sources` | The top's patched copy of the register file and the design description with its bench |
 | `make flat-timing` | Flat timing of the whole unit at SS and FF, with the partition port budgets |
 | `make metrics`, `make pin-map` | Utilization, clock arrival and SLVT share of each level; the lane pin map |
-| `make spare-report` | The spare-cell clusters in each level's final DEF, their area share and the farthest standard cell from each spare function (`make spare-report-selftest` on damaged copies of the lane's DEF) |
+| `make spare-report` | The spare-cell clusters in each level's final DEF, their area share and the farthest standard cell from each spare function (`make spare-report-selftest` on damaged copies of the lane's DEF, `make spare-report-eco-selftest` on the report of a metal-only change, with spare inputs moved in a copy of the top) |
 | `make scan-shift` | Shift simulation through every scan chain of the final netlists |
 | `make xcheck`, `make sram-model` | The project's own simulation checks |
 | `make handoff` | The views, netlists, parasitics, constraints per mode as plain SDC, budgets, pin tables and flat timing summary for chip integration, with a manifest |
