@@ -14,6 +14,7 @@ include scripts/flat_timing.mk
 include scripts/handoff.mk
 include scripts/sdc_export.mk
 include scripts/spare.mk
+include scripts/activity.mk
 
 .PHONY: all synth floorplan place early ci-lane
 all: place
