@@ -15,6 +15,7 @@ include scripts/handoff.mk
 include scripts/sdc_export.mk
 include scripts/spare.mk
 include scripts/activity.mk
+include scripts/register_compare.mk
 
 .PHONY: all synth floorplan place early ci-lane
 all: place

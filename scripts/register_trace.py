@@ -27,9 +27,13 @@ class RunError(Exception):
 # Sources
 # =============================================================================
 
-def sources(design_path, rtl_root=None, bench_root=None):
+def sources(design_path, rtl_root=None, bench_root=None, files_from=None):
+    """The design's files come from files_from, another tree's description,
+    where it is given; the bench, its runs and the clocks always come from
+    design_path."""
     design_path = os.path.abspath(design_path)
     design = json.load(open(design_path))
+    listing = json.load(open(files_from)) if files_from else design
     rtl_root = os.path.abspath(rtl_root or os.path.dirname(design_path))
     bench_root = os.path.abspath(bench_root or os.path.dirname(design_path))
 
@@ -49,9 +53,9 @@ def sources(design_path, rtl_root=None, bench_root=None):
         "top": design["top"],
         "bench_top": bench["top"],
         "scope": f"{bench['top']}.dut",
-        "rtl": [located(rtl_root, path) for path in design["files"]],
-        "include": [os.path.join(rtl_root, path) for path in design.get("inc") or []],
-        "defines": list(design.get("defines") or []),
+        "rtl": [located(rtl_root, path) for path in listing["files"]],
+        "include": [os.path.join(rtl_root, path) for path in listing.get("inc") or []],
+        "defines": list(listing.get("defines") or []),
         "bench": [located(bench_root, path) for path in bench["files"]],
         "models": models,
         "runs": list(bench["plusargs"]),
@@ -96,12 +100,13 @@ def elaborate(source, out_dir):
 # Traced run
 # =============================================================================
 
-def write_dump(source, design, out_dir, vcd_path):
-    """The trace module: clocks and resets, the gates' pins and every register."""
+def write_dump(source, design, out_dir, vcd_path, registers=None, gates=True, name=DUMP_MODULE):
+    """The trace module: clocks and resets, the gates' pins and the registers
+    (every one, unless a list is given)."""
     signals = source["clocks"] + [reset["port"] for reset in source["resets"]]
-    path = os.path.join(out_dir, f"{DUMP_MODULE}.sv")
+    path = os.path.join(out_dir, f"{name}.sv")
     with open(path, "w") as out:
-        out.write(dump_module(design, DUMP_MODULE, source["scope"], vcd_path, signals))
+        out.write(dump_module(design, DUMP_MODULE, source["scope"], vcd_path, signals, registers, gates))
     return path
 
 

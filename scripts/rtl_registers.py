@@ -200,17 +200,17 @@ def unit_of(name, depth=1):
 # Dump module
 # =============================================================================
 
-def dump_module(design, module_name, scope, vcd_path, signals=()):
+def dump_module(design, module_name, scope, vcd_path, signals=(), registers=None, gates=True):
     """A module that traces the registers, the clock gates' pins and the named
     top signals, to be simulated beside the testbench as a second top."""
     lines = [f"module {module_name};", "", "  initial begin",
              f"    $dumpfile(\"{vcd_path}\");"]
     for signal in signals:
         lines.append(f"    $dumpvars(0, {scope}.{signal});")
-    for cell in sorted(design.gates):
+    for cell in sorted(design.gates) if gates else []:
         for pin in ("CLK", "ENA", "SE", "GCLK"):
             lines.append(f"    $dumpvars(0, {scope}.{cell}.{pin});")
-    for name in sorted(design.registers):
+    for name in sorted(design.registers if registers is None else registers):
         lines.append(f"    $dumpvars(0, {scope}.{name});")
     lines += ["  end", "", "endmodule", ""]
     return "\n".join(lines)
