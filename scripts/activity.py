@@ -48,6 +48,10 @@ def measure(design, trace, scope, clocks, reset, from_ns=None, to_ns=None):
     gate_codes = {}
     for cell, gate in design.gates.items():
         gate_codes[gate.name] = {pin: single(f"{cell}.{pin}") for pin in ("ENA", "SE", "GCLK")}
+    control_codes = {}
+    for cell, (_, controls) in design.macros.items():
+        for pin in controls:
+            control_codes[(cell, pin)] = single(f"{cell}.{pin}")
     if problems:
         raise TraceError("signals missing from the trace:\n  " + "\n  ".join(problems))
 
@@ -58,6 +62,8 @@ def measure(design, trace, scope, clocks, reset, from_ns=None, to_ns=None):
     for clock, code in clock_codes.items():
         owners[code].append(("clock", clock))
     owners[reset_code].append(("reset",))
+    for key, code in control_codes.items():
+        owners[code].append(("control",) + key)
     for gate, pins in gate_codes.items():
         for pin, code in pins.items():
             owners[code].append(("gate", gate, pin))
@@ -81,6 +87,8 @@ def measure(design, trace, scope, clocks, reset, from_ns=None, to_ns=None):
     last_counted = {}
     open_edges = defaultdict(int)
     enable_high = defaultdict(int)
+    control_high = defaultdict(int)
+    first_clock = clock_codes[clocks[0]]
     active_low = reset.get("active", "low") == "low"
     released_at = None
     start_ps = None if from_ns is None else from_ns * 1000
@@ -116,6 +124,10 @@ def measure(design, trace, scope, clocks, reset, from_ns=None, to_ns=None):
                     open_edges[gate] += 1
                 if clock_codes.get(gate_root[gate]) in rising and values.get(pins["ENA"]) == "1":
                     enable_high[gate] += 1
+            if first_clock in rising:
+                for key, code in control_codes.items():
+                    if values.get(code) == "1":
+                        control_high[key] += 1
 
         for code, value in step_values.items():
             if values.get(code) == value:
@@ -139,8 +151,10 @@ def measure(design, trace, scope, clocks, reset, from_ns=None, to_ns=None):
         "changed": changed_cycles,
         "open": open_edges,
         "enable": enable_high,
+        "control": control_high,
         "register_root": register_root,
         "gate_root": gate_root,
+        "first_cycles": cycles.get(clocks[0], 0),
         "window_ns": (window_start / 1000, min(last_time, end_ps or last_time) / 1000),
     }
 
@@ -183,6 +197,16 @@ def write_tables(design, result, out_dir):
             out.write("\t".join([*map(str, row[:4]), f"{row[4]:.4f}", f"{row[5]:.4f}", str(row[6]),
                                  str(row[7])]) + "\n")
 
+    macro_rows = []
+    for cell, (kind, controls) in sorted(design.macros.items()):
+        for pin in controls:
+            high = result["control"].get((cell, pin), 0)
+            macro_rows.append((cell, unit_of(cell, 1), kind, pin, high, share(high, result["first_cycles"])))
+    with open(os.path.join(out_dir, "macros.tsv"), "w") as out:
+        out.write("macro\tunit\tcell\tpin\thigh_cycles\thigh_share\n")
+        for row in macro_rows:
+            out.write("\t".join([*map(str, row[:5]), f"{row[5]:.4f}"]) + "\n")
+
     # Units at the first and second level of the hierarchy
     with open(os.path.join(out_dir, "units.tsv"), "w") as out:
         out.write("depth\tunit\tregisters\tflops\tflops_ungated\tflops_gated\tgates\tchange_share\t"
@@ -203,7 +227,7 @@ def write_tables(design, result, out_dir):
             for unit, entry in sorted(totals.items()):
                 out.write("\t".join([str(depth), unit, *map(str, entry[:5]),
                                      f"{share(entry[5], entry[1]):.4f}", f"{entry[5]:.1f}"]) + "\n")
-    return rows, gate_rows
+    return rows, gate_rows, macro_rows
 
 
 # =============================================================================
@@ -224,7 +248,7 @@ def main():
 
     out_dir = os.path.abspath(arguments.out)
     os.makedirs(out_dir, exist_ok=True)
-    for stale in ("registers.tsv", "gates.tsv", "units.tsv", "trace.vcd"):
+    for stale in ("registers.tsv", "gates.tsv", "macros.tsv", "units.tsv", "trace.vcd"):
         if os.path.exists(os.path.join(out_dir, stale)):
             os.remove(os.path.join(out_dir, stale))
 
@@ -250,7 +274,7 @@ def main():
         result = measure(design, trace, source["scope"], source["clocks"], source["resets"][0],
                          arguments.from_ns, arguments.to_ns)
         trace.close()
-        rows, gate_rows = write_tables(design, result, out_dir)
+        rows, gate_rows, macro_rows = write_tables(design, result, out_dir)
         analysed = time.time()
     except (RunError, NetlistError, TraceError, OSError) as error:
         print(f"activity: {error}")
@@ -261,7 +285,8 @@ def main():
     print(f"activity: run '{plusargs}' on {source['rtl_root']}")
     print(f"activity: window {result['window_ns'][0]:.1f} to {result['window_ns'][1]:.1f} ns, "
           + ", ".join(f"{count} {name} cycles" for name, count in sorted(result["cycles"].items())))
-    print(f"activity: {len(rows)} registers, {bits} flip-flops, {len(gate_rows)} clock gates")
+    print(f"activity: {len(rows)} registers, {bits} flip-flops, {len(gate_rows)} clock gates, "
+          f"{len(design.macros)} macros")
     if design.checker_bits:
         print(f"activity: {sum(design.checker_bits.values())} flip-flops of plain always blocks left out "
               f"({', '.join(sorted({name.split('.')[-1] for name in design.checker_bits}))})")
@@ -277,6 +302,10 @@ def main():
     print(f"{'gate':60s} {'open':>7s} {'flops':>6s}")
     for row in gate_rows:
         print(f"{row[0]:60s} {row[4]:7.4f} {row[7]:6d}")
+    print()
+    print(f"{'macro':60s} {'pin':>8s} {'high':>7s}")
+    for row in macro_rows:
+        print(f"{row[0]:60s} {row[3]:>8s} {row[5]:7.4f}")
     print(f"activity: tables in {out_dir} ({clock} is the first clock)")
     return 0
 

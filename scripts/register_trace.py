@@ -93,7 +93,7 @@ def elaborate(source, out_dir):
                             stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL, timeout=900).returncode
     if status != 0 or not os.path.exists(netlist):
         raise RunError(f"elaboration of {source['rtl_root']} failed, log in {log}")
-    return Design(netlist, root=source["rtl_root"])
+    return Design(netlist, root=source["rtl_root"], clock_ports=source["clocks"])
 
 
 # =============================================================================
@@ -110,12 +110,12 @@ def write_dump(source, design, out_dir, vcd_path, registers=None, gates=True, na
     return path
 
 
-def simulate(source, dump_path, plusargs, out_dir, name="run", timeout=1200):
+def simulate(source, dump_path, plusargs, out_dir, name="run", timeout=1200, simulator_variable="SIMULATE_TRACE"):
     """One bench run with the trace module; returns the log's path and whether
     the bench passed."""
-    simulator = os.environ.get("SIMULATE_TRACE")
+    simulator = os.environ.get(simulator_variable)
     if not simulator or not os.access(simulator, os.X_OK):
-        raise RunError("SIMULATE_TRACE does not name the simulator wrapper")
+        raise RunError(f"{simulator_variable} does not name the simulator wrapper")
     file_list = os.path.join(out_dir, f"{name}.f")
     with open(file_list, "w") as out:
         for path in source["include"]:

@@ -28,7 +28,7 @@ class NetlistError(Exception):
 
 
 class Design:
-    def __init__(self, path, root=None):
+    def __init__(self, path, root=None, clock_ports=("clk",)):
         data = json.load(open(path))
         tops = [name for name, module in data["modules"].items()
                 if module.get("attributes", {}).get("top")]
@@ -76,6 +76,23 @@ class Design:
             if cell_name in self.gate_cells:
                 clock_bit = cell["connections"]["CLK"][0]
                 self.gates[cell_name] = Gate(gate_name(cell_name), cell_name, self.clock_of(clock_bit))
+
+        # Macros and their one-bit control inputs, such as a chip enable
+        self.macros = {}
+        gate_names = {gate_name(name) for name in self.gate_cells}
+        for cell_name, cell in module["cells"].items():
+            if cell["type"].startswith("$") or cell_name in self.gate_cells:
+                continue
+            controls = []
+            for pin, direction in sorted(cell.get("port_directions", {}).items()):
+                bits = cell["connections"][pin]
+                if direction != "input" or len(bits) != 1:
+                    continue
+                driver = self.clock_of(bits[0])
+                if driver in clock_ports or driver in gate_names:
+                    continue
+                controls.append(pin)
+            self.macros[cell_name] = (cell["type"], controls)
 
         # Flip-flops by register. Flip-flops of plain always blocks are the
         # checks' own state and never reach the netlist.
@@ -209,6 +226,9 @@ def dump_module(design, module_name, scope, vcd_path, signals=(), registers=None
         lines.append(f"    $dumpvars(0, {scope}.{signal});")
     for cell in sorted(design.gates) if gates else []:
         for pin in ("CLK", "ENA", "SE", "GCLK"):
+            lines.append(f"    $dumpvars(0, {scope}.{cell}.{pin});")
+    for cell, (_, controls) in sorted(design.macros.items()) if gates else []:
+        for pin in controls:
             lines.append(f"    $dumpvars(0, {scope}.{cell}.{pin});")
     for name in sorted(design.registers if registers is None else registers):
         lines.append(f"    $dumpvars(0, {scope}.{name});")
