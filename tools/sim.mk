@@ -11,3 +11,6 @@ SIMULATE_GATES := $(CURDIR)/tools/poppy_gates.sh
 # A bench run with a trace module as second top, called as
 # $(SIMULATE_TRACE) FILE_LIST TOP TRACE_TOP PLUSARGS...
 SIMULATE_TRACE := $(CURDIR)/tools/poppy_trace.sh
+
+# The same for a gate netlist, with the cells' timing off
+SIMULATE_GATES_TRACE := $(CURDIR)/tools/poppy_gates_trace.sh
