@@ -16,6 +16,7 @@ include scripts/sdc_export.mk
 include scripts/spare.mk
 include scripts/activity.mk
 include scripts/register_compare.mk
+include scripts/power_estimate.mk
 include scripts/power_units.mk
 
 .PHONY: all synth floorplan place early ci-lane

@@ -407,6 +407,7 @@ def main():
     parser.add_argument("--add-to-totals", action="store_true",
                         help="the report's totals lack the added macro power, so it is added to them too")
     parser.add_argument("--tolerance", type=float, default=0.001, help="share of the total a group may be off")
+    parser.add_argument("--compare", help="another run's report.json, whose groups are printed beside these")
     parser.add_argument("--label", default="", help="run that made the powers, for the table's caption")
     parser.add_argument("--out", required=True, help="stem of the TSV and RST outputs")
     arguments = parser.parse_args()
@@ -549,6 +550,22 @@ def main():
         print(f"power-units: {key:14s} summed {measured:10.4f} mW, reported {reported:10.4f} mW  {verdict}")
     if missing or unknown:
         failed = True
+    if arguments.compare:
+        try:
+            other = read_totals(arguments.compare)
+        except (OSError, KeyError, ValueError, json.JSONDecodeError) as error:
+            print(f"power-units: {error}")
+            return 2
+        print(f"power-units: against {arguments.compare}")
+        for key in GROUPS + ("internal", "switching", "leakage", "total"):
+            if key not in other:
+                continue
+            here = group_sums[key]["total"] if key in GROUPS else \
+                sum(group_sums[group][key] for group in GROUPS)
+            difference = here - other[key]
+            relative = f"{100 * difference / other[key]:+7.1f}%" if other[key] else "      -"
+            print(f"power-units: {key:14s} {here:10.4f} mW here, {other[key]:10.4f} mW there, "
+                  f"{difference:+9.4f} mW {relative}")
     print("POWER UNITS " + ("FAIL: the sums do not match the report" if failed else "PASS: the sums match the report"))
     return 1 if failed else 0
 
