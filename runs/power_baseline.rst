@@ -1,0 +1,254 @@
+..
+   ----------------------------------------------------------------------------
+   power_baseline.rst  Activity and power of release 1.4
+   ----------------------------------------------------------------------------
+
+=================================================
+Runs W1 to W3: Activity and Power of Release 1.4
+=================================================
+
+Release 1.4's RTL is the frozen RTL with the framing error counts and the
+error mask patched into the top's register file. It was measured in three
+runs, on the workload run of the bench (``+case=workload +figures``, 24,019
+clock cycles after the reset is released):
+
+- W1, ``make activity`` on a copy of the sources with both patches applied
+  (commit cae7695): the change share of every register, the open share of
+  every clock gate and the enable share of every macro,
+- W2, ``make register-compare`` against the same patched copy, and its
+  self-test,
+- W3, ``make power-units-LEVEL`` on sign-off's power check of release 1.4's
+  layouts rebuilt from commit 8b8bff8 (``signoff run signoff/LEVEL.toml
+  --only power``), and ``make power-estimate-brb_lane`` on the same lane
+  layout at three stages.
+
+1 Clock Gates
+=============
+
+The design holds 79 clock gates, made from 16 gate instances of the RTL. Their
+open share is the number of rising edges of the gated clock over the clock
+cycles, and every copy of a gate gave the same share. The flip-flops are those
+clocked directly by one copy.
+
+=====================================================  ======  ==========  ==========
+Gate                                                   Copies  Flip-flops  Open share
+=====================================================  ======  ==========  ==========
+``u_laneN.u_land_gate``                                4       2,098       54.7%
+``u_laneN.u_fill_gate``                                4       113         16.3%
+``u_laneN.u_blend_gate``                               4       603         29.0%
+``u_frontend.u_receive.u_entry0_gate``                 1       187         44.0%
+``u_frontend.u_receive.u_entry1_gate``                 1       187         25.6%
+``g_stream[i].u_stream.u_beat_buffer.u_entry0_gate``   4       185         6.4%
+``g_stream[i].u_stream.u_beat_buffer.u_entry1_gate``   4       185         6.4%
+``g_stream[i].u_stream.u_sequence.u_slot_gate``        4       59          52.0%
+``g_stream[i].u_stream.u_sequence.u_tile_gate``        4       64          0.03%
+``g_stream[i].u_stream.u_dilate.u_window_gate``        4       145         52.0%
+``g_stream[i].u_stream.u_dilate.u_dilated_gate``       4       65          51.2%
+``g_stream[i].u_stream.u_weight.u_product_gate``       4       193         51.2%
+``g_stream[i].u_stream.u_dispatch.g_entry[j].u_gate``  24      60          8.5%
+``g_stream[i].u_stream.u_dispatch.u_dispatch_gate``    4       60          51.2%
+``u_gather.g_lane[i].u_gather_lane.u_gate``            4       611         28.8%
+``u_reg_file.g_config_gate[i].u_gate``                 5       16 to 30    0.02%
+=====================================================  ======  ==========  ==========
+
+A lane holds 6,608 flip-flop bits in its RTL, of which 3,794 are on the
+ungated clock. Synthesis keeps 6,473 of them. The lane's units are listed
+below with their flip-flops, those on the ungated clock and the mean change
+share weighted by bits.
+
+=======================  ==========  =======  ============
+Unit                     Flip-flops  Ungated  Change share
+=======================  ==========  =======  ============
+``u_land.u_pull_sum``    344         344      13.5%
+``u_land.u_divider``     1,108       1,108    24.8%
+``u_land``               665         23       28.3%
+``u_pull_upper.u_mean``  289         289      7.6%
+``u_pull_upper``         1,470       14       3.8%
+``u_fill_ctrl``          599         486      11.4%
+``u_blend_ctrl``         797         503      24.6%
+``u_input``              491         491      50.6%
+``u_memory``             395         395      17.9%
+``u_output``             332         23       26.5%
+``u_phase``              25          25       24.6%
+``brb_lane``             93          93       33.0%
+=======================  ==========  =======  ============
+
+2 Register Groups
+=================
+
+The register groups with the largest product of bits and change share are
+listed below, with the copies of the lanes, lane streams and gather lanes
+taken together. A change share counts the cycles in which any bit of the
+group changes.
+
+=================================================================  ======  =====  ======  ============  ============================
+Register group                                                     Copies  Bits   Share   Bits x share  Clock
+=================================================================  ======  =====  ======  ============  ============================
+``u_laneN.u_input.entry``                                          4       480    51.2%   982.3         ``clk``
+``u_laneN.u_output.entry``                                         4       279    27.6%   307.7         blend gate
+``u_gather.g_lane[i].u_gather_lane.buffer_data``                   4       240    27.5%   263.6         gather gate
+``u_laneN.u_land.level0_wdata``                                    4       128    51.1%   261.9         land gate
+``u_laneN.u_blend_ctrl.u_blend.level_color_q``                     4       144    39.6%   228.3         ``clk``
+``u_laneN.u_land.u_divider.g_channel[3].work_q``                   4       248    21.5%   213.6         ``clk``
+``u_laneN.u_land.u_divider.g_channel[0].work_q``                   4       162    28.2%   182.5         ``clk``
+``u_laneN.u_land.u_divider.g_channel[1].work_q``                   4       162    28.2%   182.5         ``clk``
+``u_laneN.u_land.u_divider.g_channel[2].work_q``                   4       162    28.2%   182.5         ``clk``
+``u_laneN.u_land.pull_group``                                      4       256    15.9%   163.2         land gate
+``g_stream[i].u_stream.u_weight.radius_product``                   4       80     49.8%   159.4         product gate
+``u_laneN.u_land.u_divider.tag_q``                                 4       117    31.2%   145.9         ``clk``
+``u_laneN.u_memory.level0_capture``                                4       128    27.2%   139.2         ``clk``
+``u_gather.g_lane[i].u_gather_lane.assembly_data``                 4       120    26.8%   128.7         gather gate
+``u_laneN.u_pull_upper.queue_entry``                               4       1,024  3.1%    128.1         land gate
+``u_laneN.in_data_q``                                              4       60     51.1%   122.7         ``clk``
+``g_stream[i].u_stream.u_dispatch.dispatch_data``                  4       60     51.1%   122.7         dispatch gate
+``u_laneN.u_land.stage_data``                                      4       58     51.1%   118.7         land gate
+``u_laneN.u_blend_ctrl.u_blend.u_fill.filled_channel``             4       64     43.8%   112.1         ``clk``
+``g_stream[i].u_stream.u_weight.weight_product``                   4       80     34.4%   110.1         product gate
+``u_laneN.u_blend_ctrl.stage_color``                               4       108    20.2%   87.3          blend gate
+``u_laneN.u_land.group_tag``                                       4       39     51.2%   79.8          land gate
+``u_laneN.u_memory.level1_capture``                                4       128    15.6%   79.6          ``clk``
+``u_laneN.u_land.u_pull_sum.sum_q``                                4       120    14.6%   70.2          ``clk``
+``u_gather.g_lane[i].u_gather_lane.queue_data``                    4       240    6.9%    66.0          gather gate
+``u_laneN.u_pull_upper.u_mean.product_q``                          4       112    14.6%   65.5          ``clk``
+``u_laneN.u_land.current_pair``                                    4       128    12.8%   65.5          land gate
+``u_laneN.u_land.u_divider.divisor_q``                             4       112    14.3%   64.1          ``clk``
+``g_stream[i].u_stream.u_sequence.slot_color``                     4       30     51.9%   62.3          slot gate
+``g_stream[i].u_stream.u_weight.product_color``                    4       30     51.1%   61.4          product gate
+=================================================================  ======  =====  ======  ============  ============================
+
+3 Macros
+========
+
+The share of clock cycles in which each macro's enable is high is listed
+below. Both macros' Liberty views give 1.345 pJ to every edge of each clock
+pin, whether the macro is enabled or not, which is 2.69 mW a clock pin at
+1.0 GHz. The lane's macros draw 2.83 mW each in the workload and the front
+end's 5.52 mW, and sign-off adds 1.2 and 0.5 mW to them.
+
+=======================================  ===========  ============  ===========
+Macro                                    Enable       Enable share  Write share
+=======================================  ===========  ============  ===========
+``u_memory.u_level0_bank0``, 2, 4, 6     ``ce_in``    8.2%          3.2%
+``u_memory.u_level0_bank1``, 3, 5, 7     ``ce_in``    5.0%          3.2%
+``u_memory.u_level1_bank0``              ``ce_in``    16.4%         6.4%
+``u_memory.u_level1_bank1``              ``ce_in``    13.2%         6.4%
+``u_memory.u_upper_levels``              ``ce_in``    11.6%         3.2%
+``g_stream[i].u_stream.u_row_store``     ``ren_in``   51.2%         51.2%
+=======================================  ===========  ============  ===========
+
+4 Power by Unit
+===============
+
+Sign-off's power check of the rebuilt lane gave 56.32 mW. Its instance powers
+add up by unit as below, and their sums by group equal the check's totals to
+0.1 uW (``make power-units-brb_lane``). The macros' power includes the 1.2 mW
+that sign-off adds to each.
+
+=======================  ======  ==========  =============  =====  =====  =====  ======
+Unit                     Cells   Sequential  Combinational  Macro  Clock  Total  Share
+=======================  ======  ==========  =============  =====  =====  =====  ======
+``u_land.u_pull_sum``     6,360        0.43           0.30   0.00   0.00   0.73    1.3%
+``u_land.u_divider``      6,053        1.36           0.20   0.00   0.00   1.56    2.8%
+``u_land``                3,703        0.54           0.47   0.00   0.00   1.01    1.8%
+``u_pull_upper.u_mean``   3,282        0.34           0.09   0.00   0.00   0.43    0.8%
+``u_pull_upper``          5,473        0.93           0.14   0.00   0.00   1.08    1.9%
+``u_fill_ctrl``           4,627        0.56           0.19   0.00   0.00   0.76    1.3%
+``u_blend_ctrl``          4,802        0.74           0.37   0.00   0.00   1.11    2.0%
+``u_input``               1,861        0.57           0.08   0.00   0.00   0.66    1.2%
+``u_memory``              4,097        0.48           0.49  44.28   0.00  45.25   80.3%
+``u_output``              1,097        0.14           0.05   0.00   0.00   0.19    0.3%
+``u_phase``                 138        0.03           0.00   0.00   0.00   0.03    0.1%
+``brb_lane``                400        0.12           0.01   0.00   0.00   0.14    0.2%
+Spare cells                 949        0.00           0.00   0.00   0.00   0.00    0.0%
+Clock gates                   3        0.00           0.00   0.00   0.00   0.00    0.0%
+Clock tree buffers          216        0.00           0.00   0.00   3.38   3.38    6.0%
+=======================  ======  ==========  =============  =====  =====  =====  ======
+Total                    43,061        6.26           2.39  44.28   3.39  56.32  100.0%
+=======================  ======  ==========  =============  =====  =====  =====  ======
+
+The front end's check gave 30.94 mW: 24.06 mW of macros, 2.25 mW of clock
+tree and gates, 2.94 mW of flip-flops and 1.68 mW of other cells. Its lane
+streams draw 6.90 to 7.16 mW each, 6.02 mW of which is the stream's macro.
+
+5 Estimate Before Routing
+=========================
+
+``make power-estimate-brb_lane`` writes the netlist of a stage's database,
+runs the workload with the lane as that netlist, traces ``dut.u_lane0`` and
+reads the trace into a power run at TT with wires estimated from placement.
+On the rebuilt lane it gave the figures below against sign-off's 56.32 mW,
+with the added macro power counted as sign-off counts it.
+
+=========  ========  =====  ==========  =============  =====  ==========
+Stage      Total     Clock  Sequential  Combinational  Macro  Difference
+=========  ========  =====  ==========  =============  =====  ==========
+3_place    53.25     0.32   6.39        2.27           44.28  -3.06 mW
+4_cts      56.39     3.45   6.28        2.38           44.28  +0.07 mW
+6_final    56.42     3.47   6.26        2.42           44.28  +0.10 mW
+Sign-off   56.32     3.39   6.26        2.39           44.28
+=========  ========  =====  ==========  =============  =====  ==========
+
+On the final layout the estimate is 0.10 mW (0.2%) above sign-off, with 2.8%
+more switching power from the estimated wires. Before the clock tree it is
+3.06 mW low, almost all of it the tree that is not yet built, so a gating
+measure is judged from placement by its sequential and combinational power,
+and from 4_cts on as a whole.
+
+6 Register Comparison
+=====================
+
+``make register-compare`` runs the twelve bench runs on a base tree and on
+the checkout and compares every register that both hold at every rising edge
+of ``clk``. With the frozen sources and both patches as the base against the
+checkout (``COMPARE_BASE=HEAD``), all 1,187 common registers were equal in all
+twelve runs, and the two registers that only the base holds
+(``u_reg_file.error_mask``, ``u_reg_file.frame_count``) were listed. The
+twelve runs took 2 min 55 s with three jobs.
+
+The self-test (``make register-compare-selftest``) compares the checkout with
+an unchanged copy of its RTL, which passes, and with a copy whose dispatch
+register in each lane stream loads every cycle, which fails on it:
+
+::
+
+  u_frontend.g_stream[0].u_stream.u_dispatch.dispatch_data: first at 4462.500 ns (edge 4463), ...
+  u_lane0.in_data_q: first at 4463.500 ns (edge 4464), ...
+  REGISTER COMPARE FAIL: 8 registers differ in value and 0 in width over 1 runs
+
+The bench passes on that copy, since the lane reads the dispatch data only
+with its valid.
+
+7 Limits of the Grouping
+========================
+
+The tables above can be wrong in the following cases:
+
+- A register is one RTL signal. An array or a packed structure is one group
+  however synthesis splits it, and a signal whose bits sit on several clocks
+  is listed under one of them, with a note.
+- Bits are RTL bits, so a group counts bits that synthesis drops as constant
+  or unread, such as 26 of the divider's and 73 of ``u_fill_ctrl``'s.
+- A change share counts a cycle once whatever the number of bits that
+  change, so it is no toggle rate. A flip-flop on an ungated clock draws its
+  clock power in every cycle whatever its share.
+- A gate's flip-flops are those that it clocks directly; a gate behind
+  another gate is not added to the first.
+- Flip-flops of plain ``always`` blocks, the checks' ``reset_seen``, are left
+  out (40 bits).
+- Shares count ``clk`` edges after ``rst_n`` is released at the top; the
+  partitions leave reset a few cycles later, and ``reg_clk`` registers count
+  ``reg_clk`` edges.
+- In the power tables, cells that synthesis or the layout named without a
+  hierarchy go to the unit of the nearest flip-flop, macro, gate or output
+  that they feed, so logic shared by two units goes whole to the nearer one.
+- The front end has no unit table, so its units are its first-level
+  instances.
+
+8 Not Run
+=========
+
+The top's power was not split by unit, since its power check was not run
+here. The estimate was run on the lane only, and on release 1.4's layouts
+only. The gate-level run of the estimate is four-state from unknown, while
+sign-off's runs in two states, so a net that stays unknown is counted
+differently.
