@@ -24,6 +24,12 @@ if [ -z "${SIMULATE_TRACE:-}" ] || [ ! -x "$SIMULATE_TRACE" ]; then
 fi
 export SIMULATE_TRACE
 
+if [ $selftest -eq 0 ] && { [ -n "$base_revision" ] && [ -n "$base_folder" ] || \
+                            [ -z "$base_revision$base_folder" ]; }; then
+  echo "REGISTER COMPARE ERROR: give COMPARE_BASE=REVISION or COMPARE_BASE_DIR=FOLDER"
+  exit 2
+fi
+
 rm -rf "$work_dir"
 mkdir -p "$work_dir"
 work_dir=$(cd "$work_dir" && pwd)
@@ -78,15 +84,12 @@ fi
 # holds one of that path, else from the checkout.
 base=$work_dir/base-tree
 mkdir -p "$base"
-if [ -n "$base_revision" ] && [ -z "$base_folder" ]; then
+if [ -n "$base_revision" ]; then
   git -C "$root" archive "$base_revision" | tar -x -C "$base" || {
     echo "REGISTER COMPARE ERROR: cannot extract revision $base_revision"; exit 2; }
-elif [ -n "$base_folder" ] && [ -z "$base_revision" ]; then
+else
   [ -d "$base_folder/rtl" ] || { echo "REGISTER COMPARE ERROR: $base_folder holds no rtl folder"; exit 2; }
   cp -r "$base_folder/." "$base/"
-else
-  echo "REGISTER COMPARE ERROR: give COMPARE_BASE=REVISION or COMPARE_BASE_DIR=FOLDER"
-  exit 2
 fi
 
 for patch_file in $patches; do
