@@ -189,7 +189,9 @@ Sign-off   56.32     3.39   6.26        2.39           44.28
 =========  ========  =====  ==========  =============  =====  ==========
 
 On the final layout the estimate is 0.10 mW (0.2%) above sign-off, with 2.8%
-more switching power from the estimated wires. Before the clock tree it is
+more switching power from the estimated wires. On the front end's final
+layout it gave 31.00 mW against sign-off's 30.94 mW (+0.2%), again with 2.9%
+more switching power. Before the clock tree the lane's estimate is
 3.06 mW low, almost all of it the tree that is not yet built, so a gating
 measure is judged from placement by its sequential and combinational power,
 and from 4_cts on as a whole.
@@ -248,7 +250,7 @@ The tables above can be wrong in the following cases:
 =========
 
 The top's power was not split by unit, since its power check was not run
-here. The estimate was run on the lane only, and on release 1.4's layouts
-only. The gate-level run of the estimate is four-state from unknown, while
+here. The estimate was run on release 1.4's layouts only, at three stages of
+the lane and the final stage of the front end. The gate-level run of the estimate is four-state from unknown, while
 sign-off's runs in two states, so a net that stays unknown is counted
 differently.
