@@ -8,19 +8,23 @@ Runs W1 to W3: Activity and Power of Release 1.4
 =================================================
 
 Release 1.4's RTL is the frozen RTL with the framing error counts and the
-error mask patched into the top's register file. It was measured in three
-runs, on the workload run of the bench (``+case=workload +figures``, 24,019
-clock cycles after the reset is released):
+error mask patched into the top's register file, as commit 8b8bff8 builds it.
+It was measured in three runs:
 
-- W1, ``make activity`` on a copy of the sources with both patches applied
-  (commit cae7695): the change share of every register, the open share of
-  every clock gate and the enable share of every macro,
-- W2, ``make register-compare`` against the same patched copy, and its
+- W1, ``make activity`` on that patched copy with release 1.4's bench, whose
+  workload run (``+case=workload +figures``) has 24,019 clock cycles after
+  the reset is released: the change share of every register, the open share
+  of every clock gate and the enable share of every macro,
+- W2, ``make register-compare`` of that patched copy against the sources
+  into which both patches are folded, with the bench of release 1.5, and its
   self-test,
 - W3, ``make power-units-LEVEL`` on sign-off's power check of release 1.4's
   layouts rebuilt from commit 8b8bff8 (``signoff run signoff/LEVEL.toml
-  --only power``), and ``make power-estimate-brb_lane`` on the same lane
-  layout at three stages.
+  --only power``), and ``make power-estimate-LEVEL`` on the same layouts.
+
+The workload run of release 1.5's bench has 24,059 cycles and one more
+register access. On the folded sources it moves every share below by at most
+0.1 of a percentage point.
 
 1 Clock Gates
 =============
@@ -201,11 +205,10 @@ and from 4_cts on as a whole.
 
 ``make register-compare`` runs the twelve bench runs on a base tree and on
 the checkout and compares every register that both hold at every rising edge
-of ``clk``. With the frozen sources and both patches as the base against the
-checkout (``COMPARE_BASE=HEAD``), all 1,187 common registers were equal in all
-twelve runs, and the two registers that only the base holds
-(``u_reg_file.error_mask``, ``u_reg_file.frame_count``) were listed. The
-twelve runs took 2 min 55 s with three jobs.
+of ``clk``. With release 1.4 as the base (``COMPARE_BASE=8b8bff8`` with its
+two RTL patches) against the sources into which they are folded, all 1,189
+registers were equal in all twelve runs of release 1.5's bench, and no
+register was in one tree alone. The twelve runs took 3 min with three jobs.
 
 The self-test (``make register-compare-selftest``) compares the checkout with
 an unchanged copy of its RTL, which passes, and with a copy whose dispatch
