@@ -667,6 +667,55 @@ The static IR-drop limit of 2.5% of each rail is shared out as 1.5% for the
 top level and 1.0% for each partition, because the drops of the levels add.
 Each ``fakeram_256x128`` counts 1.2 mW and each ``fakeregfile_128x64`` 0.5 mW.
 
+10.1 Power Budget
+-----------------
+
+The unit must draw at most 234.7 mW at TT on the sustained workload, a tenth
+less than release 1.4's 260.8 mW. The target is shared out between the
+levels as below. The top's share holds the buffers ahead of its clock tree.
+Release 1.4's figures are those of sign-off's power check on its layouts
+(run W3), each partition with its macros.
+
+==================  ===========  =====  ======  =====  ======  ======
+Level               Release 1.4  Macro  Clock   Flip-  Other   Budget
+                    (mW)                        flops  logic
+==================  ===========  =====  ======  =====  ======  ======
+Lane, each          56.3         44.3   3.4     6.3    2.4     49.8
+Front end           30.9         24.1   2.3     2.9    1.7     30.0
+Top-level logic     4.6          0.0    2.1     1.6    0.9     5.5
+Unit                260.8        201.2  17.9    29.6   12.2    234.7
+==================  ===========  =====  ======  =====  ======  ======
+
+The macros draw most of the power. Their Liberty views give 1.345 pJ to every
+edge of each clock pin, selected or not, which is 2.69 mW a clock pin at
+1 GHz, and sign-off adds the figures of section 10 to it. The workload
+selects a lane's level-0 banks in 5.0 to 8.2% of cycles, its level-1 banks
+in 13.2 to 16.4% and its shared macro in 11.6%, and it reads and writes each
+register file of the front end in 51.2% of cycles. The power of each unit is
+given in the run record.
+
+The measures below are taken in the order of their estimated saving.
+
+==================================================  =========  ===========  ==============================
+Measure                                             Level      Estimate     Cost
+                                                               (mW)
+==================================================  =========  ===========  ==============================
+A clock gate on each macro clock pin, opened by     lane       27.1 each    11 gates; the macro clock
+the macro's access enable                                                   arrives one gate later
+                                                    front end  10.5         8 gates
+A clock gate for each lane register group loaded    lane       about 5.3    about 30 gates, hold
+in few cycles                                                  each         multiplexers removed
+Operand isolation of the tile mean                  lane       about 0.2    AND gates on the operands
+The gather's buffers and output payload gated by    top        about 1.6    57 gates, hold multiplexers
+their writes                                                                removed
+Clock trees built from the gates, the top's tree    every      -0.2 at      buffers ahead of the top's
+buffered ahead of its branches                      level      the top      tree
+==================================================  =========  ===========  ==============================
+
+The estimates bring each lane to about 23.7 mW, the front end to 20.4 mW,
+the top-level logic to 3.2 mW and the unit to about 118 mW. The macro clock
+gates alone bring the unit to about 142 mW.
+
 11 Test
 =======
 

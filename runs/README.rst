@@ -129,6 +129,9 @@ F11  front end   release, whole sign-off      3       +23.1     \-        +13.5 
 X11  top         release ECO, sign-off        3       +30.5     \-        +8.3   0         0    2,459
 L15  all         flat timing of X11           3       +24.7     \-        +10.0  \-        \-   \-
 M12  all         metrics, scan, spares, masks 3       \-        \-        \-     \-        \-   \-
+W1   all         activity of release 1.4      3       \-        \-        \-     \-        \-   \-
+W2   all         register comparison          3       \-        \-        \-     \-        \-   \-
+W3   all         power of release 1.4         3       \-        \-        \-     \-        \-   \-
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
 
 2 Records
@@ -166,4 +169,6 @@ Record                      Runs
                             release 1.3
 ``error_mask_eco.rst``      X4 to X10: the error mask on the top's spare cells
 ``release.rst``             R12, F11, T22, X11, L15, M12: release 1.4
+``power.rst``               W1 to W3: power of release 1.4 and the measures of
+                            release 1.5
 ==========================  =====================================================

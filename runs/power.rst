@@ -1,15 +1,18 @@
 ..
    ----------------------------------------------------------------------------
-   power_baseline.rst  Activity and power of release 1.4
+   power.rst  Power of release 1.4 and the measures of release 1.5
    ----------------------------------------------------------------------------
 
-=================================================
-Runs W1 to W3: Activity and Power of Release 1.4
-=================================================
+==========================================================
+Runs W1 to W3: Power of Release 1.4 and Release 1.5's Plan
+==========================================================
 
-Release 1.4's RTL is the frozen RTL with the framing error counts and the
-error mask patched into the top's register file, as commit 8b8bff8 builds it.
-It was measured in three runs:
+Release 1.4 draws 260.8 mW at TT on the sustained workload. Release 1.5 must
+bring the unit to 234.7 mW or less, with budgets of 49.8 mW for each lane,
+30.0 mW for the front end and 5.5 mW for the top-level logic. Release 1.4's
+RTL is the frozen RTL with the framing error counts and the error mask
+patched into the top's register file, as commit 8b8bff8 builds it. It was
+measured in three runs:
 
 - W1, ``make activity`` on that patched copy with release 1.4's bench, whose
   workload run (``+case=workload +figures``) has 24,019 clock cycles after
@@ -18,15 +21,41 @@ It was measured in three runs:
 - W2, ``make register-compare`` of that patched copy against the sources
   into which both patches are folded, with the bench of release 1.5, and its
   self-test,
-- W3, ``make power-units-LEVEL`` on sign-off's power check of release 1.4's
-  layouts rebuilt from commit 8b8bff8 (``signoff run signoff/LEVEL.toml
-  --only power``), and ``make power-estimate-LEVEL`` on the same layouts.
+- W3, sign-off's power check of release 1.4's layouts rebuilt from commit
+  8b8bff8 (``signoff run signoff/LEVEL.toml --only power``, the ECO's top
+  with ``signoff/brb_top_eco.toml`` of that commit), summed by unit and group
+  with ``make power-units-LEVEL``, and ``make power-estimate-LEVEL`` on the
+  same layouts,
 
 The workload run of release 1.5's bench has 24,059 cycles and one more
 register access. On the folded sources it moves every share below by at most
 0.1 of a percentage point.
 
-1 Clock Gates
+1 Power by Level
+================
+
+The power of each level in run W3 is given below in mW, split as sign-off
+splits it. A partition's figures hold its macros. The top's figures are its
+own logic, without the partitions, which its full sign-off adds from their
+own runs.
+
+==================  ======  ========  =========  =======  ==========  =============  ======  =====
+Level               Total   Internal  Switching  Leakage  Sequential  Combinational  Macro   Clock
+==================  ======  ========  =========  =======  ==========  =============  ======  =====
+Lane, each          56.32   37.69     3.93       1.50     6.26        2.40           44.28   3.39
+Front end           30.94   26.02     2.34       0.58     2.94        1.68           24.06   2.25
+Top-level logic     4.61    2.92      1.66       0.02     1.61        0.91           0.00    2.08
+Unit                260.81  179.68    19.73      6.60     29.58       12.17          201.18  17.88
+==================  ======  ========  =========  =======  ==========  =============  ======  =====
+
+The internal, switching and leakage figures add up to the total, as do the
+sequential, combinational, macro and clock figures. The macros draw 201.2 of
+the unit's 260.8 mW, and the logic about 60 mW. The architecture's figure of
+about 206 mW of logic counted the macros at the 54.8 mW that sign-off adds
+for them, but their Liberty views charge every clock edge as well (section
+4), which is 146.4 mW more.
+
+2 Clock Gates
 =============
 
 The design holds 79 clock gates, made from 16 gate instances of the RTL. Their
@@ -77,7 +106,7 @@ Unit                     Flip-flops  Ungated  Change share
 ``brb_lane``             93          93       33.0%
 =======================  ==========  =======  ============
 
-2 Register Groups
+3 Register Groups
 =================
 
 The register groups with the largest product of bits and change share are
@@ -120,7 +149,7 @@ Register group                                                     Copies  Bits 
 ``g_stream[i].u_stream.u_weight.product_color``                    4       30     51.1%   61.4          product gate
 =================================================================  ======  =====  ======  ============  ============================
 
-3 Macros
+4 Macros
 ========
 
 The share of clock cycles in which each macro's enable is high is listed
@@ -140,7 +169,7 @@ Macro                                    Enable       Enable share  Write share
 ``g_stream[i].u_stream.u_row_store``     ``ren_in``   51.2%         51.2%
 =======================================  ===========  ============  ===========
 
-4 Power by Unit
+5 Power by Unit
 ===============
 
 Sign-off's power check of the rebuilt lane gave 56.32 mW. Its instance powers
@@ -170,11 +199,48 @@ Clock tree buffers          216        0.00           0.00   0.00   3.38   3.38 
 Total                    43,061        6.26           2.39  44.28   3.39  56.32  100.0%
 =======================  ======  ==========  =============  =====  =====  =====  ======
 
-The front end's check gave 30.94 mW: 24.06 mW of macros, 2.25 mW of clock
-tree and gates, 2.94 mW of flip-flops and 1.68 mW of other cells. Its lane
-streams draw 6.90 to 7.16 mW each, 6.02 mW of which is the stream's macro.
+The front end's check gave 30.94 mW, by its first-level instances as below.
+Its lane streams draw 6.90 to 7.16 mW each, 6.02 mW of which is the stream's
+register file.
 
-5 Estimate Before Routing
+==================  ======  ==========  =============  =====  =====  =====  ======
+Unit                Cells   Sequential  Combinational  Macro  Clock  Total  Share
+==================  ======  ==========  =============  =====  =====  =====  ======
+``g_stream[0]``      5,545        0.63           0.52   6.02   0.00   7.16   23.2%
+``g_stream[1]``      5,239        0.62           0.28   6.01   0.00   6.92   22.4%
+``g_stream[2]``      5,049        0.63           0.26   6.02   0.00   6.90   22.3%
+``g_stream[3]``      4,973        0.68           0.28   6.02   0.00   6.98   22.5%
+``u_receive``        1,428        0.30           0.28   0.00   0.00   0.58    1.9%
+``brb_frontend``       670        0.08           0.06   0.00   0.00   0.14    0.4%
+Spare cells            364        0.00           0.00   0.00   0.00   0.00    0.0%
+Clock gates             58        0.00           0.00   0.00   0.05   0.05    0.2%
+Clock tree buffers     370        0.00           0.00   0.00   2.21   2.21    7.1%
+==================  ======  ==========  =============  =====  =====  =====  ======
+Total               23,696        2.94           1.68  24.06   2.25  30.94  100.0%
+==================  ======  ==========  =============  =====  =====  =====  ======
+
+The top's own logic drew 4.61 mW, by its first-level instances as below.
+The sum moves 0.01 mW from the clock group to the combinational one against
+sign-off's split, since the sum counts the buffers on the partitions' clock
+pins with the logic.
+
+==================  ======  ==========  =============  =====  =====  =====  ======
+Unit                Cells   Sequential  Combinational  Macro  Clock  Total  Share
+==================  ======  ==========  =============  =====  =====  =====  ======
+``u_gather``        11,135        1.49           0.53   0.00   0.00   2.02   43.9%
+``u_reg_bridge``       577        0.06           0.01   0.00   0.00   0.07    1.5%
+``u_reg_file``         567        0.05           0.00   0.00   0.00   0.05    1.1%
+``u_reset``             75        0.01           0.00   0.00   0.00   0.02    0.3%
+``brb_top``          2,572        0.00           0.38   0.00   0.00   0.38    8.1%
+Unassigned              18        0.00           0.00   0.00   0.00   0.00    0.0%
+Spare cells          1,118        0.00           0.00   0.00   0.00   0.00    0.0%
+Clock gates              9        0.00           0.00   0.00   0.01   0.01    0.1%
+Clock tree buffers     189        0.00           0.00   0.00   2.07   2.07   44.9%
+==================  ======  ==========  =============  =====  =====  =====  ======
+Total               16,260        1.61           0.92   0.00   2.07   4.61  100.0%
+==================  ======  ==========  =============  =====  =====  =====  ======
+
+6 Estimate Before Routing
 =========================
 
 ``make power-estimate-brb_lane`` writes the netlist of a stage's database,
@@ -200,7 +266,7 @@ more switching power. Before the clock tree the lane's estimate is
 measure is judged from placement by its sequential and combinational power,
 and from 4_cts on as a whole.
 
-6 Register Comparison
+7 Register Comparison
 =====================
 
 ``make register-compare`` runs the twelve bench runs on a base tree and on
@@ -223,7 +289,61 @@ register in each lane stream loads every cycle, which fails on it:
 The bench passes on that copy, since the lane reads the dispatch data only
 with its valid.
 
-7 Limits of the Grouping
+8 Measures of Release 1.5
+=========================
+
+The measures are listed below in the order of their estimated saving, with
+the level that they change and their cost. A saving is estimated from the
+figures of sections 2 to 5: a macro clock pin saves 2.69 mW times the share
+of cycles in which its enable is low, and a flip-flop moved behind a gate
+saves about 1.4 uW times the share of cycles that the gate closes (its
+clock pin at TT, measured on the routed lane at 1.10 uW, and its share of
+the leaf wires). Isolation saves the switching of the operands that it
+holds.
+
+====  ==================================================  =========  ==========  =========================================
+Step  Measure                                             Level      Saving      Cost
+                                                                     (mW)
+====  ==================================================  =========  ==========  =========================================
+1     A clock gate on each macro clock pin, opened by     lane       27.1 each   11 gates a lane, one gate on each macro
+      the macro's enable (``ce``, or ``ren`` and ``wen``)                        clock, whose arrival moves later by the
+                                                                                 gate's delay; the enable comes from a
+                                                                                 register through one OR gate
+                                                          front end  10.5        8 gates
+2     A clock gate for each lane register group loaded    lane       about 5.3   about 30 gates; the hold multiplexers
+      in few cycles (input buffer entries, capture                   each        of the gated groups go; the new gated
+      registers, divider stages, pull sum stages, pull                           branches need their own subtrees
+      queue and rows above, return buffer, tile mean)
+3     Operand isolation of the tile mean                  lane       about 0.2   AND gates on the held operands
+4     Front end's idle groups                             front end  none        every data group of the front end is
+                                                                                 already behind a gate opened by its
+                                                                                 load; its port registers load every cycle
+4a    The gather's pixel buffers, assembly registers and  top        about 1.6   57 gates; the hold multiplexers go
+      beat queue, and the output slice's payload, gated
+      by their writes
+5     Clock trees built from the gates, and the top's     every      -0.2 at     a few buffers ahead of the top's tree
+      tree buffered ahead of its branches                 level      the top
+6     SLVT cells only where timing needs them             every      not         slack near the setup limit
+                                                          level      estimated
+====  ==================================================  =========  ==========  =========================================
+
+The plan's steps 2 to 6 reach about 5.5 mW in each lane against the 6.5 mW
+that the lane's budget needs, so they fall short. Step 1, which the record
+found, reaches every budget alone. The pull sum's and the divider's operands
+change only in cycles that use their result (3,803 and 3,528 changes against
+3,840 pulls), so isolating them would hold nothing and is left out. The
+budgets against the estimates are given below in mW.
+
+==================  ===========  ======  ==============  ===============  ======
+Level               Release 1.4  Budget  After step 1    After steps 1-6  Margin
+==================  ===========  ======  ==============  ===============  ======
+Lane, each          56.3         49.8    29.2            23.7             26.1
+Front end           30.9         30.0    20.4            20.4             9.6
+Top-level logic     4.6          5.5     4.6             3.2              2.3
+Unit                260.8        234.7   141.8           118.4            116.3
+==================  ===========  ======  ==============  ===============  ======
+
+9 Limits of the Grouping
 ========================
 
 The tables above can be wrong in the following cases:
@@ -249,11 +369,10 @@ The tables above can be wrong in the following cases:
 - The front end has no unit table, so its units are its first-level
   instances.
 
-8 Not Run
-=========
+10 Not Run
+==========
 
-The top's power was not split by unit, since its power check was not run
-here. The estimate was run on release 1.4's layouts only, at three stages of
+The estimate was run on release 1.4's layouts only, at three stages of
 the lane and the final stage of the front end. The gate-level run of the estimate is four-state from unknown, while
 sign-off's runs in two states, so a net that stays unknown is counted
 differently.
