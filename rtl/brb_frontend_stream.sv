@@ -140,13 +140,15 @@ module brb_frontend_stream
   logic [63:0]           read_data;
 
   brb_regfile_128x64 u_row_store (
-    .clk   (clk),
-    .ren   (read_enable),
-    .raddr ({1'b0, read_address}),
-    .rdata (read_data),
-    .wen   (write_enable),
-    .waddr ({1'b0, write_address}),
-    .wdata (write_data)
+    .clk         (clk),
+    .reset       (!reset_n),
+    .test_enable (test_enable),
+    .ren         (read_enable),
+    .raddr       ({1'b0, read_address}),
+    .rdata       (read_data),
+    .wen         (write_enable),
+    .waddr       ({1'b0, write_address}),
+    .wdata       (write_data)
   );
 
   // ---------------------------------------------------------------------------

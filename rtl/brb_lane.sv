@@ -308,6 +308,7 @@ module brb_lane
   brb_lane_memory u_memory (
     .clk                  (clk),
     .rst_n                (rst_n_q),
+    .scan_en              (scan_en),
     .fill_active          (fill_active),
     .blend_active         (blend_active),
     .land_level0_ce       (land_level0_ce),

@@ -8,6 +8,7 @@ module brb_lane_memory
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 fill_active,
   input  logic                 blend_active,
 
@@ -107,102 +108,124 @@ module brb_lane_memory
   logic [WORD_BITS-1:0] shared_rdata;
 
   brb_sram_256x128 u_level0_bank0 (
-    .clk   (clk),
-    .ce    (level0_ce[0]),
-    .we    (level0_we[0]),
-    .addr  (level0_address),
-    .wdata (land_level0_wdata),
-    .rdata (level0_rdata[0])
+    .clk         (clk),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .ce          (level0_ce[0]),
+    .we          (level0_we[0]),
+    .addr        (level0_address),
+    .wdata       (land_level0_wdata),
+    .rdata       (level0_rdata[0])
   );
 
   brb_sram_256x128 u_level0_bank1 (
-    .clk   (clk),
-    .ce    (level0_ce[1]),
-    .we    (level0_we[1]),
-    .addr  (level0_address),
-    .wdata (land_level0_wdata),
-    .rdata (level0_rdata[1])
+    .clk         (clk),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .ce          (level0_ce[1]),
+    .we          (level0_we[1]),
+    .addr        (level0_address),
+    .wdata       (land_level0_wdata),
+    .rdata       (level0_rdata[1])
   );
 
   brb_sram_256x128 u_level0_bank2 (
-    .clk   (clk),
-    .ce    (level0_ce[2]),
-    .we    (level0_we[2]),
-    .addr  (level0_address),
-    .wdata (land_level0_wdata),
-    .rdata (level0_rdata[2])
+    .clk         (clk),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .ce          (level0_ce[2]),
+    .we          (level0_we[2]),
+    .addr        (level0_address),
+    .wdata       (land_level0_wdata),
+    .rdata       (level0_rdata[2])
   );
 
   brb_sram_256x128 u_level0_bank3 (
-    .clk   (clk),
-    .ce    (level0_ce[3]),
-    .we    (level0_we[3]),
-    .addr  (level0_address),
-    .wdata (land_level0_wdata),
-    .rdata (level0_rdata[3])
+    .clk         (clk),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .ce          (level0_ce[3]),
+    .we          (level0_we[3]),
+    .addr        (level0_address),
+    .wdata       (land_level0_wdata),
+    .rdata       (level0_rdata[3])
   );
 
   brb_sram_256x128 u_level0_bank4 (
-    .clk   (clk),
-    .ce    (level0_ce[4]),
-    .we    (level0_we[4]),
-    .addr  (level0_address),
-    .wdata (land_level0_wdata),
-    .rdata (level0_rdata[4])
+    .clk         (clk),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .ce          (level0_ce[4]),
+    .we          (level0_we[4]),
+    .addr        (level0_address),
+    .wdata       (land_level0_wdata),
+    .rdata       (level0_rdata[4])
   );
 
   brb_sram_256x128 u_level0_bank5 (
-    .clk   (clk),
-    .ce    (level0_ce[5]),
-    .we    (level0_we[5]),
-    .addr  (level0_address),
-    .wdata (land_level0_wdata),
-    .rdata (level0_rdata[5])
+    .clk         (clk),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .ce          (level0_ce[5]),
+    .we          (level0_we[5]),
+    .addr        (level0_address),
+    .wdata       (land_level0_wdata),
+    .rdata       (level0_rdata[5])
   );
 
   brb_sram_256x128 u_level0_bank6 (
-    .clk   (clk),
-    .ce    (level0_ce[6]),
-    .we    (level0_we[6]),
-    .addr  (level0_address),
-    .wdata (land_level0_wdata),
-    .rdata (level0_rdata[6])
+    .clk         (clk),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .ce          (level0_ce[6]),
+    .we          (level0_we[6]),
+    .addr        (level0_address),
+    .wdata       (land_level0_wdata),
+    .rdata       (level0_rdata[6])
   );
 
   brb_sram_256x128 u_level0_bank7 (
-    .clk   (clk),
-    .ce    (level0_ce[7]),
-    .we    (level0_we[7]),
-    .addr  (level0_address),
-    .wdata (land_level0_wdata),
-    .rdata (level0_rdata[7])
+    .clk         (clk),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .ce          (level0_ce[7]),
+    .we          (level0_we[7]),
+    .addr        (level0_address),
+    .wdata       (land_level0_wdata),
+    .rdata       (level0_rdata[7])
   );
 
   brb_sram_256x128 u_level1_bank0 (
-    .clk   (clk),
-    .ce    (level1_ce[0]),
-    .we    (level1_we[0]),
-    .addr  (level1_address),
-    .wdata (level1_wdata),
-    .rdata (level1_rdata[0])
+    .clk         (clk),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .ce          (level1_ce[0]),
+    .we          (level1_we[0]),
+    .addr        (level1_address),
+    .wdata       (level1_wdata),
+    .rdata       (level1_rdata[0])
   );
 
   brb_sram_256x128 u_level1_bank1 (
-    .clk   (clk),
-    .ce    (level1_ce[1]),
-    .we    (level1_we[1]),
-    .addr  (level1_address),
-    .wdata (level1_wdata),
-    .rdata (level1_rdata[1])
+    .clk         (clk),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .ce          (level1_ce[1]),
+    .we          (level1_we[1]),
+    .addr        (level1_address),
+    .wdata       (level1_wdata),
+    .rdata       (level1_rdata[1])
   );
 
   brb_sram_256x128 u_upper_levels (
-    .clk   (clk),
-    .ce    (shared_ce),
-    .we    (shared_we),
-    .addr  (shared_address),
-    .wdata (shared_wdata),
-    .rdata (shared_rdata)
+    .clk         (clk),
+    .reset       (!rst_n),
+    .test_enable (scan_en),
+    .ce          (shared_ce),
+    .we          (shared_we),
+    .addr        (shared_address),
+    .wdata       (shared_wdata),
+    .rdata       (shared_rdata)
   );
 
   // ---------------------------------------------------------------------------
