@@ -131,7 +131,7 @@ estimate_parasitics -global_routing
 # delay falls to about 0.65 of its SS delay at FF and a wire's hardly at all,
 # so the branches of lanes 0 and 2, which cross their lane on M7 without a
 # buffer, come out up to 12 ps later against the others at FF than at SS.
-# Buffers can only delay a partition, so the arrivals cannot agree exactly at
+# Pads can only delay a partition, so the arrivals cannot agree exactly at
 # both corners. Hold at FF is met by the hop minimum below, measured at FF on
 # these estimates.
 proc partition_offset {name corner} {
@@ -139,19 +139,71 @@ proc partition_offset {name corner} {
     expr {$arrival + $inside - [mean_clock_arrival clk $corner]}
 }
 
-proc remove_pad {pad_name partition} {
-    set block  [ord::get_db_block]
-    set pad    [$block findInst $pad_name]
-    set input  [[$pad findITerm A] getNet]
-    set output [[$pad findITerm Y] getNet]
-    set pin    [[$block findInst $partition] findITerm clk]
-    $pin disconnect
-    $pin connect $input
-    odb::dbInst_destroy $pad
+# Takes a buffer out and hangs its loads on its input net again
+proc remove_buffer {name} {
+    set buffer [[ord::get_db_block] findInst $name]
+    set input  [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] ne $buffer} {
+            $iterm disconnect
+            $iterm connect $input
+        }
+    }
+    odb::dbInst_destroy $buffer
     odb::dbNet_destroy $output
 }
 
+proc latest_offset {corner} {
+    tcl::mathfunc::max {*}[lmap name $::partition_clock_pins {partition_offset $name $corner}]
+}
+
 set pad_cell BUFx12_ASAP7_75t_SL
+
+# Top tree delay
+# A partition whose unpadded branch reaches its flip-flops after the top's
+# mean cannot be balanced by pads. In release 1.3 lane 0's did, by 9 ps at SS
+# and 17 ps at FF, because the top's own tree came out shorter than the
+# partitions' branches and trees. Buffers therefore go ahead of the top's tree
+# until no partition is after the mean at SS, nor more than one buffer after
+# it at FF. A buffer that was not needed for that comes out again.
+set root_buffers {}
+while {1} {
+    set late_slow [latest_offset slow]
+    set late_fast [latest_offset fast]
+    if {$late_slow <= 0.0 && $late_fast <= 0.0} {
+        break
+    }
+    if {[llength $root_buffers] == 4} {
+        error "clock_tree: four buffers ahead of the top's tree leave a partition late"
+    }
+    set roots {}
+    foreach iterm [$port_net getITerms] {
+        if {[[$iterm getInst] getName] ne "clkbuf_partitions"} {
+            lappend roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+        }
+    }
+    set stage [llength $root_buffers]
+    set buffer [insert_buffer -buffer_cell $pad_cell -load_pins $roots \
+                    -buffer_name clkbuf_top_$stage -net_name clkbuf_top_${stage}_net \
+                    -location [list $port_x $north_channel]]
+    estimate_routed
+    set step_slow [expr {$late_slow - [latest_offset slow]}]
+    set step_fast [expr {$late_fast - [latest_offset fast]}]
+    if {$step_slow <= 0.0 || $step_fast <= 0.0} {
+        error "clock_tree: a buffer ahead of the top's tree adds no delay"
+    }
+    if {$late_slow <= 0.0 && $late_fast <= $step_fast} {
+        remove_buffer [get_full_name $buffer]
+        estimate_routed
+        break
+    }
+    lappend root_buffers [get_full_name $buffer]
+    puts [format "clock_tree: a buffer ahead of the top's tree, %.1f ps at SS and %.1f ps at FF" \
+              $step_slow $step_fast]
+}
+
+# Pads beside the partitions
 set pads 0
 foreach name $::partition_clock_pins {
     set box   [[[$block findInst $name] findITerm clk] getBBox]
@@ -174,7 +226,7 @@ foreach name $::partition_clock_pins {
             error "clock_tree: a buffer before $name/clk adds no delay"
         }
         if {$later < 0.0} {
-            remove_pad [get_full_name $pad] $name
+            remove_buffer [get_full_name $pad]
             estimate_routed
             break
         }
@@ -196,7 +248,11 @@ foreach name $::partition_clock_pins {
         set net [[$driver findITerm A] getNet]
     }
 }
+foreach name $root_buffers {
+    [$block findInst $name] setPlacementStatus FIRM
+}
 estimate_routed
+puts "clock_tree: [llength $root_buffers] buffers ahead of the top's tree"
 puts "clock_tree: $pads buffers hold the partitions back"
 
 report_clock_balance
