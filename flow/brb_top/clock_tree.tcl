@@ -3,6 +3,7 @@
 # -----------------------------------------------------------------------------
 
 source [file dirname [info script]]/../common/util.tcl
+source [file dirname [info script]]/../common/clock_gates.tcl
 source [file dirname [info script]]/clock_balance.tcl
 source [file dirname [info script]]/port_hold.tcl
 
@@ -13,6 +14,17 @@ set block [ord::get_db_block]
 foreach inst [$block getInsts] {
     if {[string match spare_* [$inst getName]]} {
         $inst setDoNotTouch 1
+    }
+}
+
+# Small clock gates
+set count [buffer_clock_gates inf clkbuf_bare 0]
+if {$count} {
+    puts "clock_tree: WARNING $count clock gates left without a tree, buffered after it"
+}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_gate_* [$inst getName]]} {
+        $inst setDoNotTouch 0
     }
 }
 

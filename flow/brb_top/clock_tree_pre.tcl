@@ -25,3 +25,11 @@ foreach inst [$block getInsts] {
 }
 
 puts "clock_tree_pre: [llength $::partition_clock_pins] partition clock pins taken off the clock net"
+
+# Small clock gates
+# A gate of ten flip-flops or fewer gets a buffer at its flip-flops, kept
+# through the tree, as in the partitions
+source [file dirname [info script]]/../common/clock_gates.tcl
+
+set count [buffer_clock_gates 10 clkbuf_gate 1]
+puts "clock_tree_pre: $count clock gates of ten flip-flops or fewer buffered"

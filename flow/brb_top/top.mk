@@ -167,7 +167,7 @@ top_place_inputs     = $(top_config) flow/brb_top/wire_rc.tcl flow/brb_top/port_
                        flow/common/detail_place_post.tcl
 top_cts_inputs       = $(top_config) constraints/brb_top.sdc \
                        $(addprefix flow/brb_top/, wire_rc.tcl layer_rc.tcl clock_tree_pre.tcl clock_tree.tcl \
-                         clock_balance.tcl port_hold.tcl) flow/common/util.tcl $(top_view_libs) \
+                         clock_balance.tcl port_hold.tcl) flow/common/util.tcl flow/common/clock_gates.tcl $(top_view_libs) \
                        $(top_latency)
 top_route_inputs     = $(top_config) $(addprefix flow/brb_top/, wire_rc.tcl layer_rc.tcl port_hold.tcl clock_balance.tcl \
                          global_route_pre.tcl global_route_post.tcl)

@@ -11,6 +11,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# =============================================================================
+# Small clock gates
+# =============================================================================
+
+# A gate that the tree still left bare gets its buffer now, later than the
+# rest. The buffers put in before the tree may be sized from here on.
+source [file dirname [info script]]/clock_gates.tcl
+
+set count [buffer_clock_gates inf clkbuf_bare 0]
+if {$count} {
+    puts "clock_tree_post: WARNING $count clock gates left without a tree, buffered after it"
+}
+foreach inst [$block getInsts] {
+    if {[string match clkbuf_gate_* [$inst getName]]} {
+        $inst setDoNotTouch 0
+    }
+}
+
 # The driver of a net, or NULL where a port drives it
 proc net_driver {net} {
     foreach iterm [$net getITerms] {

@@ -32,3 +32,17 @@ foreach inst [$block getInsts] {
 }
 
 puts "clock_tree_pre: [llength $::macro_clock_pins] macro clock pins taken off the clock nets"
+
+# =============================================================================
+# Small clock gates
+# =============================================================================
+
+# The tree builder leaves a clock gate of a few flip-flops driving them
+# directly, and sign-off does not take that as a built tree. Such a gate gets
+# a buffer at its flip-flops here, kept through the tree so that the builder
+# balances its delay. A buffer added after the tree put its flip-flops about
+# 20 ps after the others.
+source [file dirname [info script]]/clock_gates.tcl
+
+set count [buffer_clock_gates 10 clkbuf_gate 1]
+puts "clock_tree_pre: $count clock gates of ten flip-flops or fewer buffered"
