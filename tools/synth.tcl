@@ -23,6 +23,11 @@ read_liberty -dont_use $::env(DONT_USE_CELLS) {*}$::env(LIB_FILES)
 # Scan flip-flops come only from the swap after the floorplan
 set_dont_use {SDF*}
 
+# Cells that the flow keeps for the layout's repairs
+if {[info exists ::env(SYNTH_DONT_USE_CELLS)] && $::env(SYNTH_DONT_USE_CELLS) ne ""} {
+    set_dont_use $::env(SYNTH_DONT_USE_CELLS)
+}
+
 foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
     read_lef $lef
 }
