@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# checks.mk  Simulation checks of reset, macro models and scan
+# checks.mk  Simulation checks of reset, models, scan and clock gating
 # -----------------------------------------------------------------------------
 
 include tools/sim.mk
@@ -84,3 +84,30 @@ scan-shift: $(addprefix scan-shift-,$(SCAN_LEVELS))
 
 scan-shift-selftest: scan-chains-brb_lane
 	@$(SCAN_RUN) scripts/scan_shift.sh --selftest brb_lane $(SCAN_DIR)
+
+# =============================================================================
+# Clock gate and held operand bounds
+# =============================================================================
+
+GATING_DIR    := $(BUILD)/gating
+GATING_LEVELS := brb_lane brb_frontend
+GATING_STAGES := 1_2_yosys 6_final
+
+.PHONY: gating-check gating-check-selftest gating-check-netlists
+
+gating-check:
+	@$(CHECK_RUN) scripts/gating_check.sh $(GATING_DIR)/rtl
+
+gating-check-selftest:
+	@$(CHECK_RUN) scripts/gating_check.sh --selftest $(GATING_DIR)/selftest
+
+# Each partition's synthesized and final netlist in place of its RTL
+gating-check-netlists:
+	@status=0; \
+	for level in $(GATING_LEVELS); do \
+	  for stage in $(GATING_STAGES); do \
+	    SIMULATE_GATES=$(SIMULATE_GATES) scripts/gating_check.sh $(GATING_DIR)/$$level-$$stage \
+	      $(BUILD)/$$level/results/asap7/$$level/base/$$stage.v || status=1; \
+	  done; \
+	done; \
+	exit $$status
