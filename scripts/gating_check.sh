@@ -122,6 +122,28 @@ status=$?
 grep -E '^(GATING|BENCH|FIGURE)' "$log" | grep -v '^GATING \(gate\|operand\) '
 echo "gating_check: log in $log"
 
+# Proposed bounds, for the bounds of a changed design: the largest share over
+# the copies of each gate or operand, plus the margin, rounded up to 0.1%
+margin=1.0
+for kind in gate operand; do
+  awk -v kind="$kind" -v margin="$margin" '
+    $1 == "GATING" && $2 == kind && $5 == "of" {
+      key = $3
+      gsub(/u_lane[0-9]+/, "u_lane*", key)
+      gsub(/\[[0-9]+\]/, "[*]", key)
+      share = 100.0 * $4 / $6
+      if (!(key in largest)) { order[++count] = key; largest[key] = share }
+      else if (share > largest[key]) largest[key] = share
+    }
+    END {
+      for (index_ = 1; index_ <= count; index_++) {
+        key = order[index_]
+        bound = int((largest[key] + margin) * 10.0 + 0.999999) / 10.0
+        printf "    '"'"'{%-66s %5.1f},\n", "\"" key "\",", bound
+      }
+    }' "$log" > "$work_dir/$kind.bounds"
+done
+
 bench_passed=0
 grep -q '^BENCH PASS' "$log" && bench_passed=1
 passed=0

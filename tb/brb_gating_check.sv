@@ -8,8 +8,9 @@ package brb_gating_check_pkg;
   // Bounds
   // ===========================================================================
 
-  // Share of clk cycles from the release of the core reset to the end of the
-  // workload run, in percent. A key is an instance path below the design
+  // Share of the unit's clk cycles from the release of the core reset to the
+  // end of the workload run, in percent, also for a gate or an operand behind
+  // another gate. A key is an instance path below the design
   // under test, in which * stands for any text but a dot. A gate's key leaves
   // out the wrapper's cell instance (u_icg), so that it reads the same in the
   // RTL and in a flattened netlist.
@@ -56,6 +57,7 @@ package brb_gating_check_pkg;
 
   count_t gates    [$];
   count_t operands [$];
+  longint clk_cycles;
 
   // Partition instances whose clock gates sit in their RTL wrapper
   bit rtl_scope [string];
@@ -144,7 +146,7 @@ package brb_gating_check_pkg;
   endfunction
 
   function automatic real share(count_t count);
-    return count.cycles == 0 ? 0.0 : 100.0 * real'(count.events) / real'(count.cycles);
+    return clk_cycles == 0 ? 0.0 : 100.0 * real'(count.events) / real'(clk_cycles);
   endfunction
 
 endpackage
@@ -153,7 +155,7 @@ endpackage
 // Monitors
 // =============================================================================
 
-// Counts the cycles of the cell's clock and of its gated clock
+// Counts the edges of the cell's clock and of its gated clock
 module brb_gate_monitor (
   input logic clk,
   input logic gated_clk
@@ -215,6 +217,7 @@ endmodule
 // =============================================================================
 
 module brb_gating_summary (
+  input logic clk,
   input logic rst_n
 );
 
@@ -240,6 +243,10 @@ module brb_gating_summary (
   always @(posedge rst_n)
     if (workload)
       counting = 1;
+
+  always @(posedge clk)
+    if (counting)
+      clk_cycles++;
 
   function automatic void fail(string text);
     failures++;
@@ -276,7 +283,7 @@ module brb_gating_summary (
       row = find_bound(bounds, counts[index].key);
       if (report)
         $display("GATING %s %s %8d of %8d cycles %6.2f%% bound %s", padded(kind, 7),
-                 padded(counts[index].key, 62), counts[index].events, counts[index].cycles,
+                 padded(counts[index].key, 62), counts[index].events, clk_cycles,
                  share(counts[index]),
                  row < 0 ? "none" : $sformatf("%0.1f%%", bounds[row].bound));
       if (row < 0) begin
@@ -289,7 +296,7 @@ module brb_gating_summary (
       else if (share(counts[index]) > bounds[row].bound)
         fail($sformatf("%s %s %s in %0d of %0d cycles (%0.2f%%), bound %0.1f%%", kind,
                        counts[index].key, kind == "gate" ? "open" : "changed", counts[index].events,
-                       counts[index].cycles, share(counts[index]), bounds[row].bound));
+                       clk_cycles, share(counts[index]), bounds[row].bound));
     end
     foreach (bounds[entry])
       if (matched[entry] == 0 && (!rtl_only || scope_is_rtl(bounds[entry].key)))
@@ -304,6 +311,8 @@ module brb_gating_summary (
     end else begin
       if (gates.size() == 0)
         fail("no clock gate was found in the design");
+      if (clk_cycles == 0)
+        fail("the core reset was never released");
       check_counts("gate", gates, gate_bounds, 0);
       check_counts("operand", operands, operand_bounds, 1);
       if (failures != 0)
@@ -328,5 +337,6 @@ bind ICGx1_ASAP7_75t_R brb_gate_monitor u_monitor (
 bind brb_clock_gate brb_gate_marker u_marker ();
 
 bind brb_top brb_gating_summary u_gating_summary (
+  .clk   (clk),
   .rst_n (rst_n)
 );
