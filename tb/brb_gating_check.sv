@@ -20,22 +20,22 @@ package brb_gating_check_pkg;
   } bound_t;
 
   bound_t gate_bounds [$] = '{
-    '{"u_lane*.u_land_gate",                                          55.8},
-    '{"u_lane*.u_fill_gate",                                          17.4},
-    '{"u_lane*.u_blend_gate",                                         30.0},
-    '{"u_frontend.u_receive.u_entry0_gate",                           45.1},
-    '{"u_frontend.u_receive.u_entry1_gate",                           26.6},
-    '{"u_frontend.g_stream[*].u_stream.u_beat_buffer.u_entry0_gate",   7.5},
-    '{"u_frontend.g_stream[*].u_stream.u_beat_buffer.u_entry1_gate",   7.5},
-    '{"u_frontend.g_stream[*].u_stream.u_dilate.u_window_gate",       53.0},
-    '{"u_frontend.g_stream[*].u_stream.u_dilate.u_dilated_gate",      52.2},
-    '{"u_frontend.g_stream[*].u_stream.u_dispatch.g_entry[*].u_gate",  9.6},
-    '{"u_frontend.g_stream[*].u_stream.u_dispatch.u_dispatch_gate",   52.2},
-    '{"u_frontend.g_stream[*].u_stream.u_sequence.u_slot_gate",       53.0},
-    '{"u_frontend.g_stream[*].u_stream.u_sequence.u_tile_gate",        1.1},
-    '{"u_frontend.g_stream[*].u_stream.u_weight.u_product_gate",      52.2},
-    '{"u_reg_file.g_config_gate[*].u_gate",                            1.1},
-    '{"u_gather.g_lane[*].u_gather_lane.u_gate",                      29.9}
+    '{"u_lane*.u_land_gate",                                            55.9},
+    '{"u_lane*.u_fill_gate",                                            17.4},
+    '{"u_lane*.u_blend_gate",                                           30.0},
+    '{"u_frontend.u_receive.u_entry0_gate",                             45.1},
+    '{"u_frontend.u_receive.u_entry1_gate",                             26.6},
+    '{"u_frontend.g_stream[*].u_stream.u_beat_buffer.u_entry0_gate",     7.5},
+    '{"u_frontend.g_stream[*].u_stream.u_beat_buffer.u_entry1_gate",     7.5},
+    '{"u_frontend.g_stream[*].u_stream.u_sequence.u_slot_gate",         53.0},
+    '{"u_frontend.g_stream[*].u_stream.u_sequence.u_tile_gate",          1.1},
+    '{"u_frontend.g_stream[*].u_stream.u_dilate.u_window_gate",         53.0},
+    '{"u_frontend.g_stream[*].u_stream.u_dilate.u_dilated_gate",        52.1},
+    '{"u_frontend.g_stream[*].u_stream.u_weight.u_product_gate",        52.1},
+    '{"u_frontend.g_stream[*].u_stream.u_dispatch.u_dispatch_gate",     52.1},
+    '{"u_frontend.g_stream[*].u_stream.u_dispatch.g_entry[*].u_gate",    9.6},
+    '{"u_reg_file.g_config_gate[*].u_gate",                              1.1},
+    '{"u_gather.g_lane[*].u_gather_lane.u_gate",                        29.8}
   };
 
   // Share of clk cycles in which the held operand differs from its value at
