@@ -23,6 +23,10 @@ package brb_gating_check_pkg;
     '{"u_lane*.u_land_gate",                                            55.9},
     '{"u_lane*.u_fill_gate",                                            17.4},
     '{"u_lane*.u_blend_gate",                                           30.0},
+    '{"u_lane*.u_memory.u_level0_bank*.u_clock_gate",                    9.2},
+    '{"u_lane*.u_memory.u_level1_bank0.u_clock_gate",                   17.4},
+    '{"u_lane*.u_memory.u_level1_bank1.u_clock_gate",                   14.2},
+    '{"u_lane*.u_memory.u_upper_levels.u_clock_gate",                   12.6},
     '{"u_frontend.u_receive.u_entry0_gate",                             45.1},
     '{"u_frontend.u_receive.u_entry1_gate",                             26.6},
     '{"u_frontend.g_stream[*].u_stream.u_beat_buffer.u_entry0_gate",     7.5},
@@ -34,6 +38,8 @@ package brb_gating_check_pkg;
     '{"u_frontend.g_stream[*].u_stream.u_weight.u_product_gate",        52.1},
     '{"u_frontend.g_stream[*].u_stream.u_dispatch.u_dispatch_gate",     52.1},
     '{"u_frontend.g_stream[*].u_stream.u_dispatch.g_entry[*].u_gate",    9.6},
+    '{"u_frontend.g_stream[*].u_stream.u_row_store.u_read_gate",        52.1},
+    '{"u_frontend.g_stream[*].u_stream.u_row_store.u_write_gate",       52.1},
     '{"u_reg_file.g_config_gate[*].u_gate",                              1.1},
     '{"u_gather.g_lane[*].u_gather_lane.u_gate",                        29.8}
   };
