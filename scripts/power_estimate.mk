@@ -16,11 +16,11 @@ POWER_CELLS   := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 POWER_PROPAGATED = $(if $(filter 3_% 2_% 1_%,$(STAGE)),0,1)
 
 define power_rules
-power_results_$1 = $$(if $$(POWER_RESULTS),$$(POWER_RESULTS),$$($1_results))
+power_results_$1 = $$(if $$(POWER_RESULTS),$$(POWER_RESULTS),$(BUILD)/$1/results/asap7/$1/base)
 power_dir_$1     = $$(if $$(POWER_DIR),$$(POWER_DIR),$(BUILD)/power-estimate/$1/$$(STAGE))
 
 .PHONY: power-estimate-$1
-power-estimate-$1: $$(if $$(POWER_RESULTS),,$$($1_results)/$$(STAGE).odb)
+power-estimate-$1: $$(if $$(POWER_RESULTS),,$(BUILD)/$1/results/asap7/$1/base/$$(STAGE).odb)
 	@rm -rf $$(power_dir_$1) && mkdir -p $$(power_dir_$1)
 	@test -s $$(power_results_$1)/$$(STAGE).odb || { echo "power-estimate-$1: no $$(power_results_$1)/$$(STAGE).odb"; exit 1; }
 	@test -s $$(power_results_$1)/$$(STAGE).sdc || { echo "power-estimate-$1: no $$(power_results_$1)/$$(STAGE).sdc"; exit 1; }
