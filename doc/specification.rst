@@ -716,6 +716,61 @@ The estimates bring each lane to about 23.7 mW, the front end to 20.4 mW,
 the top-level logic to 3.2 mW and the unit to about 118 mW. The macro clock
 gates alone bring the unit to about 142 mW.
 
+10.2 Clock Gates
+----------------
+
+Every clock gate is a ``brb_clock_gate`` on the kit's ICG. Its test enable is
+``scan_en``, so test mode opens it, and its enable is forced on while its
+domain's reset is asserted. A gate closes only the registers or macro pins
+that load under its enable, so every register and every macro word holds the
+same value cycle by cycle as without the gate. The gates of the design are
+listed below with their enable and the share of the sustained workload's
+``clk`` cycles in which they are open. The share is counted from the release
+of ``rst_n`` over the workload run of the bench (24,059 cycles), and the bound
+is the largest share over the copies plus one point.
+
+=================================================  ======  ======================  ==============================  ======  =====
+Gate                                               Copies  Closes                  Enable                          Share   Bound
+=================================================  ======  ======================  ==============================  ======  =====
+``u_laneN.u_land_gate``                            4       land registers          ``land_active``                 54.8%   55.9%
+``u_laneN.u_fill_gate``                            4       mean and fill registers ``mean_active || fill_active``  16.3%   17.4%
+``u_laneN.u_blend_gate``                           4       blend registers         ``blend_active``                28.9%   30.0%
+``u_laneN.u_memory.u_level0_bankB.u_clock_gate``   32      macro clock             the bank's ``ce``               5.0 to  9.2%
+                                                                                                                   8.2%
+``u_laneN.u_memory.u_level1_bankB.u_clock_gate``   8       macro clock             the bank's ``ce``               13.2,   17.4%
+                                                                                                                   16.4%
+``u_laneN.u_memory.u_upper_levels.u_clock_gate``   4       macro clock             ``shared_ce``                   11.6%   12.6%
+``u_receive.u_entryE_gate``                        2       receive entry E         ``entry_load[E]``               44.1,   45.1%,
+                                                                                                                   25.6%   26.6%
+``u_stream.u_beat_buffer.u_entryE_gate``           8       beat buffer entry E     ``entry_load[E]``               6.4%    7.5%
+``u_stream.u_sequence.u_slot_gate``                4       slot registers          ``issue``                       51.9%   53.0%
+``u_stream.u_sequence.u_tile_gate``                4       tile registers          ``issue & tile_start``          0.03%   1.1%
+``u_stream.u_dilate.u_window_gate``                4       dilation window         ``slot_valid``                  51.9%   53.0%
+``u_stream.u_dilate.u_dilated_gate``               4       dilated pixel           ``window_valid & window_emit``  51.1%   52.1%
+``u_stream.u_weight.u_product_gate``               4       weight products         ``dilated_valid``               51.1%   52.1%
+``u_stream.u_dispatch.g_entry[j].u_gate``          24      dispatch entry j        a product written to entry j    8.5%    9.6%
+``u_stream.u_dispatch.u_dispatch_gate``            4       dispatch register       ``take``                        51.1%   52.1%
+``u_stream.u_row_store.u_read_gate``               4       register file read      ``ren``                         51.1%   52.1%
+                                                           clock
+``u_stream.u_row_store.u_write_gate``              4       register file write     ``wen``                         51.1%   52.1%
+                                                           clock
+``u_gather.g_lane[i].u_gather_lane.u_gate``        4       gather buffers          the lane's gather enable        28.8%   29.8%
+``u_reg_file.g_config_gate[k].u_gate``             5       configuration register  a write at its index            0.02%   1.1%
+=================================================  ======  ======================  ==============================  ======  =====
+
+The front end's gates are listed without ``u_frontend.g_stream[i]``. Release
+1.5 adds the 52 macro clock gates, 11 in each lane and 8 in the front end.
+The design holds no operand isolation: the pull sum's and the divider's
+operands change only in cycles that use their result, and the other
+measures of section 10.1 beyond the macro gates were left out for the
+reasons in the run record. ``make gating-check`` runs the workload with a
+monitor on every ICG, at the RTL and on each partition's synthesized and
+final netlists, and fails when a gate exceeds its bound, when a gate has no
+bound or when a bound matches no gate. The monitor reaches inside the
+design, which sign-off's bench does not allow, so the check runs beside the
+bench and not in sign-off's bench, gate simulation or mutants.
+
+
 11 Test
 =======
 
