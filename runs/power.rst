@@ -343,8 +343,70 @@ Top-level logic     4.6          5.5     4.6             3.2              2.3
 Unit                260.8        234.7   141.8           118.4            116.3
 ==================  ===========  ======  ==============  ===============  ======
 
-9 Limits of the Grouping
-========================
+9 Run W4: Macro Clock Gates
+==========================
+
+W4 built the lane and the front end from synthesis to GDS with the macro
+clock gates alone (commit 6278976), judged each at placement and after the
+clock tree with ``make power-estimate-LEVEL`` and ran the whole sign-off of
+both. The figures are in mW.
+
+===========  ===========  ========  ========  ========  ========
+Level        Release 1.4  Placed    Tree      Sign-off  Saving
+             (W3)         estimate  estimate  (W4)
+===========  ===========  ========  ========  ========  ========
+Lane         56.32        26.31     29.76     29.63     26.69
+Front end    30.94        18.30     20.39     20.36     10.58
+===========  ===========  ========  ========  ========  ========
+
+The savings are within 0.4 mW of the estimates of section 8 (27.1 and
+10.5 mW), and the estimate after the tree is within 0.13 mW of sign-off. The
+placed estimate lacks the clock tree, as in section 6. Sign-off splits the
+lane's 29.63 mW into 17.27 mW of macros, 3.69 mW of clock, 6.25 mW of
+flip-flops and 2.41 mW of other logic, and the front end's 20.36 mW into
+13.56, 2.15, 2.97 and 1.67 mW. The macros' own power fell from 44.28 to
+17.27 mW in the lane and from 24.06 to 13.56 mW in the front end, and the
+clock tree grew by 0.30 mW in the lane, where each gate drives one buffer.
+
+Every other check of both levels passed, except the record of the changed
+figures (power, wire length). The lane's mutants stayed at release 1.4's
+25 of 30 and 15 of 20, with the same five survivors. One drawn mutant, a
+macro's ``ce`` stuck at 1 at the macro pin, was set aside by rule as a
+change of a macro's idle pins, and no mutant fell on a gate enable. The front end's mutants came to 26 of 30 (release 1.4: 27) and 19 of
+20. Two of its four survivors are in the register file's read gate (``ren``
+stuck at 1 and ``reset`` stuck at 1 in its enable): each only clocks the
+register file in cycles without a read, which no port shows. The gating
+check fails on such a copy (section 10.2 of the specification), but it runs
+beside sign-off's mutants, not in them. Setup at SS and hold at FF were met
+in both, the lane's hold at +6.9 ps (release 1.4: +13.4 ps) on a write data
+input of a level-0 macro, whose clock now arrives behind its gate.
+
+10 Run W5: Register-Group Gates of the Lane
+===========================================
+
+W5 ran sign-off's function checks and the project's gating check on a lane
+RTL with the plan's steps 2 and 3: 63 gates on the input buffer entries, the
+capture registers, the divider and pull sum stages, the pull queue and the
+rows above, the write data, the return buffer and the tile mean, with their
+hold multiplexers removed, and an isolation of the tile mean's operands.
+The estimate of section 8, from the register shares of W1, is 5.3 mW a
+lane. The bench passed with 7,751 cycles a tile, and the gating check passed
+with every new gate and held operand within its bound. Sign-off's mutants on
+that RTL caught 22 of 30 (release 1.4: 25) and
+13 of 20 (release 1.4: 15). Six of the survivors are gate or isolation
+enables stuck open, which change no output and were not proved equivalent,
+since sign-off's prover did not run on the lane. The gating check catches
+each of them, but outside sign-off.
+
+The register-group gates would lower the lane's mutant results below
+release 1.4's, which release 1.5 must keep, and the lane's budget is met
+without them by 20.2 mW. They were therefore left out of the main line, with
+the tile mean's isolation, and their RTL was not laid out. For the same reason the gather's gates of step 4a were not
+built into the release: the top-level logic draws 4.6 mW against its
+5.5 mW budget without them.
+
+11 Limits of the Grouping
+=========================
 
 The tables above can be wrong in the following cases:
 
@@ -369,7 +431,7 @@ The tables above can be wrong in the following cases:
 - The front end has no unit table, so its units are its first-level
   instances.
 
-10 Not Run
+12 Not Run
 ==========
 
 The estimate was run on release 1.4's layouts only, at three stages of
