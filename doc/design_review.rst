@@ -136,6 +136,55 @@ The findings on the plan are listed below.
        every M8 strap.
      - Sign-off grid and IR checks at the top; via stacks per partition
        supply pin in the floorplan check (not yet written)
+   * - R11
+     - With each lane at a first budget of 50.68 mW, the lanes draw
+       202.7 mW, and with the front end at 30.9 and the top at 4.7 mW the
+       unit draws 238.3 mW, 3.6 mW over its 234.7 mW target, while the top's
+       tree only gains buffers.
+     - high
+     - Budgets that add up to the unit's target: 49.8 mW a lane, 30.0 mW
+       for the front end and 5.5 mW for the top-level logic, each a power
+       goal of its level (specification, section 10.1).
+     - Sign-off's power goal at every level (runs R13, F12, T23); the
+       budget table of ``runs/power.rst``, section 8
+   * - R12
+     - The plan gave four pyramid levels, whose phases take 7,776 cycles a
+       tile, while release 1.5 holds the design to 7,751 cycles, which only
+       three levels give.
+     - medium
+     - The depth is three levels as built (``PYRAMID_LEVELS``), the cycle
+       count is taken from the bench, and the gates keep every register's
+       value, so the count cannot change.
+     - ``FIGURE cycles`` 7,751 and 1.189 pixels a clock in the bench at
+       every level (runs R13, F12, T23); ``make register-compare`` against
+       release 1.4 (run W2)
+   * - R13
+     - An AND gate holds the pull sum's operands outside pull cycles. A
+       mutant ties its enable high, the adder switches in cycles whose
+       result is unused, no output changes and the mutant survives.
+     - medium
+     - The specification states each gate's enable and open share with a
+       bound (section 10.2), and ``make gating-check`` counts every gate's
+       open cycles on the workload against it. Sign-off's bench may not
+       reach inside the design, so the check runs beside it and cannot
+       catch mutants inside sign-off. Release 1.5 holds no operand
+       isolation, because the pull sum's and the divider's operands change
+       only in cycles that use their result.
+     - ``make gating-check`` and its self-test on a copy with the blend
+       gate's enable tied high (run M13); the mutants of every level (runs
+       R13, F12, T23)
+   * - R14
+     - With the framing error counts and the error mask in the RTL, make
+       applies release 1.2's patch to a copy that already holds it and
+       fails, and the ECO's frozen check names a database that the respin
+       no longer builds.
+     - medium
+     - The patches, the ECO flow and its sign-off configuration leave the
+       main line in the change that folds them into the RTL. Releases 1.2
+       to 1.4 are rebuilt from their own commits, as the README's table of
+       releases says.
+     - ``make signoff`` from a fresh clone with an empty build folder
+       (release 1.5's build)
 
 3 Review of the Specification
 =============================
