@@ -532,63 +532,70 @@ edge at the pin.
 
 A buffer's delay at FF is about 0.65 of its SS delay and a wire's 0.92 to
 0.96, so a branch with a long wire is relatively later at FF, and the
-arrivals agree exactly at SS only. Lanes 0 and 2 come out 7 to 11 ps later
-against the mean at FF than at SS. Every partition input that another
+arrivals agree exactly at SS only. Every partition input that another
 partition drives is held at least 65 ps after the receiver's mean arrival at
 FF, 15 ps over its budget, and every scan input 15 ps after it.
 
-The arrivals against the top's mean in release 1.3 are listed below, as the
+Pads can only delay a partition. A partition whose branch without any pad
+reaches its flip-flops after the top's mean therefore cannot be balanced by
+pads, as lane 0 was in release 1.3 (16.5 ps late at FF), because the top's
+own tree came out shorter than that partition's branch and tree. Before the
+pads are placed, SLVT ``BUFx12`` stages are therefore put between the
+``clk`` port and the root of the top's own tree, one at a time, until no
+partition is after the mean at SS nor more than one buffer after it at FF.
+A stage that was not needed comes out again. A clock gate that drives ten
+flip-flops or fewer gets a buffer at its flip-flops before the tree is
+built, so that the tree builder balances that branch with the others.
+
+The arrivals against the top's mean in release 1.5 are listed below, as the
 balance estimated them after the tree and as the routed layout gives them
-with the flow's extraction (run T21). Every partition lies within one buffer
-of the mean at SS. At FF lane 0 is 16.5 ps late, 3.7 ps over one buffer:
-the top's own tree came out 37 ps shorter at SS than in run T20, where every
-partition was within one buffer at both corners, while the lane's tree came
-out 12.7 ps shorter, so lane 0's branch without any pad again reaches its
-flip-flops after the top's mean, and pads can only delay a partition.
+with the flow's extraction (run T23). No partition was late after the tree,
+so no stage went ahead of the top's tree, and the pads held the early ones
+back. Every partition lies within one buffer of the mean at both corners,
+lane 0 at +4.6 ps at SS and +6.9 ps at FF.
 
 ==============  =========  ========  =========  ========
 Partition       SS         SS        FF         FF
                 estimate   routed    estimate   routed
 ==============  =========  ========  =========  ========
-``u_frontend``  -1.2       +2.8      +2.9       +6.4
-``u_lane0``     +6.6       +9.2      +13.7      +16.5
-``u_lane1``     -13.2      -7.1      -7.5       -2.4
-``u_lane2``     -16.5      -12.8     -7.2       -4.0
-``u_lane3``     -3.0       +3.5      +1.0       +6.4
+``u_frontend``  -15.3      -11.4     -7.6       -4.2
+``u_lane0``     -2.1       +4.6      +1.5       +6.9
+``u_lane1``     -4.7       +5.0      -8.6       -0.9
+``u_lane2``     -9.0       -2.1      -9.5       -3.7
+``u_lane3``     -13.6      -5.1      -12.5      -5.8
 ==============  =========  ========  =========  ========
 
 A partition early at SS gives the paths into it that much less setup time and
 the paths out of it that much more, and a late one the reverse. At FF a late
 partition needs its hop inputs held that much longer, since the hop minimum
-counts from the receiver's mean. Flat timing of release 1.3 meets setup at
-SS by 24.7 ps and hold at FF by 10.5 ps with every partition port path
-within its budget (run L14).
+counts from the receiver's mean.
 
-A macro's clock pin is taken off the tree while the tree is built and then
-hung on a copy of the leaf buffer nearest to it, beside the flip-flops' leaf
-nets. The flow stops if a macro pin lands more than 100 ps from the
-flip-flops' mean.
+Each macro's clock pin is driven by its own clock gate (section 10.2)
+through one buffer, which the tree builder places within about 2 um of the
+gate, and the gate's clock input is a sink of the registers' tree. A macro's
+clock therefore arrives later than that of the flip-flops beside it, and the
+hold repair holds their data for the macro's 50 ps hold time.
 
 The arrivals after routing, with the flow's extraction, are listed below
-(run T21). The top part runs from the ``clk`` port to the partition's pin,
+(run T23). The top part runs from the ``clk`` port to the partition's pin,
 and the partition part from its pin to the mean of its flip-flops.
 
 ===================  ======  =========  =======  ========  ======  =========  =======  ========
 Arrival (ps)         SS top  SS inside  SS mean  SS diff.  FF top  FF inside  FF mean  FF diff.
 ===================  ======  =========  =======  ========  ======  =========  =======  ========
-Top's flip-flops     395.1   \-         395.1    \-        266.1   \-         266.1    \-
-``u_frontend``       141.8   256.1      397.8    +2.8      101.1   171.5      272.6    +6.4
-``u_lane0``          167.8   236.5      404.3    +9.2      120.1   162.6      282.7    +16.5
-``u_lane1``          151.4   236.5      387.9    -7.1      101.1   162.6      263.7    -2.4
-``u_lane2``          145.8   236.5      382.3    -12.8     99.5    162.6      262.2    -4.0
-``u_lane3``          162.0   236.5      398.5    +3.5      110.0   162.6      272.6    +6.4
+Top's flip-flops     482.1   \-         482.1    \-        326.2   \-         326.2    \-
+``u_frontend``       185.5   285.1      470.7    -11.4     129.2   192.9      322.1    -4.2
+``u_lane0``          232.9   253.8      486.6    +4.6      162.2   170.9      333.1    +6.9
+``u_lane1``          233.3   253.8      487.1    +5.0      154.4   170.9      325.4    -0.9
+``u_lane2``          226.2   253.8      480.0    -2.1      151.6   170.9      322.5    -3.7
+``u_lane3``          223.2   253.8      477.0    -5.1      149.5   170.9      320.4    -5.8
 ===================  ======  =========  =======  ========  ======  =========  =======  ========
 
-The clock arrival that sign-off reports for the top, 412.4 ps at SS and
-281.2 ps at FF with its own extraction (run T21), is the arrival at the top's
-own flip-flops through the top's tree alone. A partition's flip-flops reach
-about the same arrival through their branch, 36 to 42% of it at SS, and
-their own tree, the rest.
+The top's own tree came out longer than in release 1.3 (482.1 ps at SS
+against 395.1 ps), and the partitions' trees too (lane 253.8 ps against
+236.5 ps, front end 285.1 ps against 256.1 ps). A partition's flip-flops
+reach the top's mean through their branch, 39 to 48% of it at SS, and their
+own tree, the rest.
 
 8 Memories
 ==========
