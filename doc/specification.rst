@@ -37,7 +37,9 @@ that the requirements estimate. No instance overrides it.
 
 The RTL is frozen. The outline of section 9 was set from the synthesis of the
 frozen RTL, and an RTL change after the freeze needs a reason from a report,
-a review or a failing test, which its commit names.
+a review or a failing test, which its commit names. Release 1.5 holds the
+register changes of releases 1.2 and 1.4 and the macro clock gates of
+section 10.2, made for the power record of release 1.4 (run W3).
 
 The ports, registers and the behaviour at the ports are given in the interface
 description. This document gives the function and the architecture.
@@ -63,16 +65,17 @@ in the front end and 1,118 at the top level).
 =============  ========  ===========  =======  =======
 Level          Estimate  Synthesized  Placed   Routed
 =============  ========  ===========  =======  =======
-Lane (each)    24,000    34,509       40,563   43,050
-Front end      20,000    17,080       20,225   23,692
-Top logic      10,000    9,479        13,700   16,255
-Unit           126,000   164,595      196,177  212,147
+Lane (each)    24,000    35,868       41,309   43,198
+Front end      20,000    17,138       20,132   23,316
+Top logic      10,000    9,483        13,693   16,724
+Unit           126,000   170,093      199,061  212,832
 =============  ========  ===========  =======  =======
 
-The counts are those of release 1.3 (runs R11, F10 and T21), from the
-synthesis of the frozen RTL, with the framing error counts patched into the
-top's register file, and from the same runs' databases after detailed
-placement and in the final database. The top's synthesis reads the
+The counts are those of release 1.5 (runs R13, F12 and T23), from the
+synthesis of its RTL and from the same runs' databases after detailed
+placement and in the final database. Synthesis offers no SLVT cells since
+release 1.5, which the layout's repairs alone use, so the lane synthesizes
+to 1,359 cells more than in release 1.4. The top's synthesis reads the
 partitions' timing views, so its count moves a little with each new pair of
 views. Placement adds the buffers and resized cells of its timing repair and
 the spare cells. The routed count adds the clock trees and the hold buffers
@@ -723,6 +726,14 @@ The estimates bring each lane to about 23.7 mW, the front end to 20.4 mW,
 the top-level logic to 3.2 mW and the unit to about 118 mW. The macro clock
 gates alone bring the unit to about 142 mW.
 
+Release 1.5 holds the macro clock gates alone. They brought each lane to
+29.15 mW, the front end to 20.36 mW and the unit to 142.03 mW, with the
+top-level logic at 5.06 mW (runs R13, F12 and T23). The lane's register-group
+gates and the tile mean's isolation were built and left out, because their
+gate enables lowered the lane's mutant results below those of release 1.4,
+and the gather's gates were left out for the same risk, since every budget
+is met without them (run record of power, section 10).
+
 10.2 Clock Gates
 ----------------
 
@@ -736,34 +747,34 @@ listed below with their enable and the share of the sustained workload's
 of ``rst_n`` over the workload run of the bench (24,059 cycles), and the bound
 is the largest share over the copies plus one point.
 
-=================================================  ======  ======================  ==============================  ======  =====
-Gate                                               Copies  Closes                  Enable                          Share   Bound
-=================================================  ======  ======================  ==============================  ======  =====
-``u_laneN.u_land_gate``                            4       land registers          ``land_active``                 54.8%   55.9%
-``u_laneN.u_fill_gate``                            4       mean and fill registers ``mean_active || fill_active``  16.3%   17.4%
-``u_laneN.u_blend_gate``                           4       blend registers         ``blend_active``                28.9%   30.0%
-``u_laneN.u_memory.u_level0_bankB.u_clock_gate``   32      macro clock             the bank's ``ce``               5.0 to  9.2%
-                                                                                                                   8.2%
-``u_laneN.u_memory.u_level1_bankB.u_clock_gate``   8       macro clock             the bank's ``ce``               13.2,   17.4%
-                                                                                                                   16.4%
-``u_laneN.u_memory.u_upper_levels.u_clock_gate``   4       macro clock             ``shared_ce``                   11.6%   12.6%
-``u_receive.u_entryE_gate``                        2       receive entry E         ``entry_load[E]``               44.1,   45.1%,
-                                                                                                                   25.6%   26.6%
-``u_stream.u_beat_buffer.u_entryE_gate``           8       beat buffer entry E     ``entry_load[E]``               6.4%    7.5%
-``u_stream.u_sequence.u_slot_gate``                4       slot registers          ``issue``                       51.9%   53.0%
-``u_stream.u_sequence.u_tile_gate``                4       tile registers          ``issue & tile_start``          0.03%   1.1%
-``u_stream.u_dilate.u_window_gate``                4       dilation window         ``slot_valid``                  51.9%   53.0%
-``u_stream.u_dilate.u_dilated_gate``               4       dilated pixel           ``window_valid & window_emit``  51.1%   52.1%
-``u_stream.u_weight.u_product_gate``               4       weight products         ``dilated_valid``               51.1%   52.1%
-``u_stream.u_dispatch.g_entry[j].u_gate``          24      dispatch entry j        a product written to entry j    8.5%    9.6%
-``u_stream.u_dispatch.u_dispatch_gate``            4       dispatch register       ``take``                        51.1%   52.1%
-``u_stream.u_row_store.u_read_gate``               4       register file read      ``ren``                         51.1%   52.1%
+=================================================  ======  =======================  ==============================  ======  =====
+Gate                                               Copies  Closes                   Enable                          Share   Bound
+=================================================  ======  =======================  ==============================  ======  =====
+``u_laneN.u_land_gate``                            4       land registers           ``land_active``                 54.8%   55.9%
+``u_laneN.u_fill_gate``                            4       mean and fill registers  ``mean_active || fill_active``  16.3%   17.4%
+``u_laneN.u_blend_gate``                           4       blend registers          ``blend_active``                28.9%   30.0%
+``u_laneN.u_memory.u_level0_bankB.u_clock_gate``   32      macro clock              the bank's ``ce``               5.0 to  9.2%
+                                                                                                                    8.2%
+``u_laneN.u_memory.u_level1_bankB.u_clock_gate``   8       macro clock              the bank's ``ce``               13.2,   17.4%
+                                                                                                                    16.4%
+``u_laneN.u_memory.u_upper_levels.u_clock_gate``   4       macro clock              ``shared_ce``                   11.6%   12.6%
+``u_receive.u_entryE_gate``                        2       receive entry E          ``entry_load[E]``               44.1,   45.1%,
+                                                                                                                    25.6%   26.6%
+``u_stream.u_beat_buffer.u_entryE_gate``           8       beat buffer entry E      ``entry_load[E]``               6.4%    7.5%
+``u_stream.u_sequence.u_slot_gate``                4       slot registers           ``issue``                       51.9%   53.0%
+``u_stream.u_sequence.u_tile_gate``                4       tile registers           ``issue & tile_start``          0.03%   1.1%
+``u_stream.u_dilate.u_window_gate``                4       dilation window          ``slot_valid``                  51.9%   53.0%
+``u_stream.u_dilate.u_dilated_gate``               4       dilated pixel            ``window_valid & window_emit``  51.1%   52.1%
+``u_stream.u_weight.u_product_gate``               4       weight products          ``dilated_valid``               51.1%   52.1%
+``u_stream.u_dispatch.g_entry[j].u_gate``          24      dispatch entry j         a product written to entry j    8.5%    9.6%
+``u_stream.u_dispatch.u_dispatch_gate``            4       dispatch register        ``take``                        51.1%   52.1%
+``u_stream.u_row_store.u_read_gate``               4       register file read       ``ren``                         51.1%   52.1%
                                                            clock
-``u_stream.u_row_store.u_write_gate``              4       register file write     ``wen``                         51.1%   52.1%
+``u_stream.u_row_store.u_write_gate``              4       register file write      ``wen``                         51.1%   52.1%
                                                            clock
-``u_gather.g_lane[i].u_gather_lane.u_gate``        4       gather buffers          the lane's gather enable        28.8%   29.8%
-``u_reg_file.g_config_gate[k].u_gate``             5       configuration register  a write at its index            0.02%   1.1%
-=================================================  ======  ======================  ==============================  ======  =====
+``u_gather.g_lane[i].u_gather_lane.u_gate``        4       gather buffers           the lane's gather enable        28.8%   29.8%
+``u_reg_file.g_config_gate[k].u_gate``             5       configuration register   a write at its index            0.02%   1.1%
+=================================================  ======  =======================  ==============================  ======  =====
 
 The front end's gates are listed without ``u_frontend.g_stream[i]``. Release
 1.5 adds the 52 macro clock gates, 11 in each lane and 8 in the front end.

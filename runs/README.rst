@@ -18,7 +18,7 @@ extracted parasitics. Hold is the worst hold slack over the corners in ps,
 overflow the global router's and DRC the sign-off markers. Area is in um2 as
 the stage reported it: S2 and P1 include the lane's macros (15,449 um2), R1
 and later runs give the standard cells alone. ``runs/signoff.csv`` holds the
-main figures of the release, R12, F11 and X11, written by ``make signoff RECORD=--record``
+main figures of the release, R13, F12 and T23, written by ``make signoff RECORD=--record``
 (sign-off's ``--record``), against which later whole runs are compared.
 
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
@@ -128,10 +128,17 @@ R12  lane        release, whole sign-off      3       +31.4     \-        +13.4 
 F11  front end   release, whole sign-off      3       +23.1     \-        +13.5  0         0    3,972
 X11  top         release ECO, sign-off        3       +30.5     \-        +8.3   0         0    2,459
 L15  all         flat timing of X11           3       +24.7     \-        +10.0  \-        \-   \-
-M12  all         metrics, scan, spares, masks 3       \-        \-        \-     \-        \-   \-
+M12  all         metrics, scan, spares, mask  3       \-        \-        \-     \-        \-   \-
 W1   all         activity of release 1.4      3       \-        \-        \-     \-        \-   \-
 W2   all         register comparison          3       \-        \-        \-     \-        \-   \-
 W3   all         power of release 1.4         3       \-        \-        \-     \-        \-   \-
+W4   partitions  power, macro clock gates     3       +21.9     \-        +6.9   0         0    6,191
+W5   lane        mutants, lane group gates    3       \-        \-        \-     \-        \-   \-
+R13  lane        release, whole sign-off      3       +28.1     \-        +13.7  0         0    6,251
+F12  front end   release, whole sign-off      3       +28.9     \-        +13.3  0         0    3,956
+T23  top         release, whole sign-off      3       +13.1     \-        +14.8  0         0    2,504
+L16  all         flat timing of T23           3       +21.6     \-        +13.5  \-        \-   \-
+M13  all         metrics, scan, spares, gate  3       \-        \-        \-     \-        \-   \-
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
 
 2 Records
@@ -169,6 +176,7 @@ Record                      Runs
                             release 1.3
 ``error_mask_eco.rst``      X4 to X10: the error mask on the top's spare cells
 ``release.rst``             R12, F11, T22, X11, L15, M12: release 1.4
-``power.rst``               W1 to W3: power of release 1.4 and the measures of
-                            release 1.5
+``power.rst``               W1 to W5: power of release 1.4, the measures of
+                            release 1.5 and their trials
+``release.rst``             R13, F12, T23, L16, M13: release 1.5
 ==========================  =====================================================

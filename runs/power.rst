@@ -195,7 +195,6 @@ Unit                     Cells   Sequential  Combinational  Macro  Clock  Total 
 Spare cells                 949        0.00           0.00   0.00   0.00   0.00    0.0%
 Clock gates                   3        0.00           0.00   0.00   0.00   0.00    0.0%
 Clock tree buffers          216        0.00           0.00   0.00   3.38   3.38    6.0%
-=======================  ======  ==========  =============  =====  =====  =====  ======
 Total                    43,061        6.26           2.39  44.28   3.39  56.32  100.0%
 =======================  ======  ==========  =============  =====  =====  =====  ======
 
@@ -215,7 +214,6 @@ Unit                Cells   Sequential  Combinational  Macro  Clock  Total  Shar
 Spare cells            364        0.00           0.00   0.00   0.00   0.00    0.0%
 Clock gates             58        0.00           0.00   0.00   0.05   0.05    0.2%
 Clock tree buffers     370        0.00           0.00   0.00   2.21   2.21    7.1%
-==================  ======  ==========  =============  =====  =====  =====  ======
 Total               23,696        2.94           1.68  24.06   2.25  30.94  100.0%
 ==================  ======  ==========  =============  =====  =====  =====  ======
 
@@ -236,7 +234,6 @@ Unassigned              18        0.00           0.00   0.00   0.00   0.00    0.
 Spare cells          1,118        0.00           0.00   0.00   0.00   0.00    0.0%
 Clock gates              9        0.00           0.00   0.00   0.01   0.01    0.1%
 Clock tree buffers     189        0.00           0.00   0.00   2.07   2.07   44.9%
-==================  ======  ==========  =============  =====  =====  =====  ======
 Total               16,260        1.61           0.92   0.00   2.07   4.61  100.0%
 ==================  ======  ==========  =============  =====  =====  =====  ======
 
@@ -306,7 +303,7 @@ Step  Measure                                             Level      Saving     
                                                                      (mW)
 ====  ==================================================  =========  ==========  =========================================
 1     A clock gate on each macro clock pin, opened by     lane       27.1 each   11 gates a lane, one gate on each macro
-      the macro's enable (``ce``, or ``ren`` and ``wen``)                        clock, whose arrival moves later by the
+      the macro's access enable                                                  clock, whose arrival moves later by the
                                                                                  gate's delay; the enable comes from a
                                                                                  register through one OR gate
                                                           front end  10.5        8 gates
@@ -317,7 +314,8 @@ Step  Measure                                             Level      Saving     
 3     Operand isolation of the tile mean                  lane       about 0.2   AND gates on the held operands
 4     Front end's idle groups                             front end  none        every data group of the front end is
                                                                                  already behind a gate opened by its
-                                                                                 load; its port registers load every cycle
+                                                                                 load; its port registers load in every
+                                                                                 cycle
 4a    The gather's pixel buffers, assembly registers and  top        about 1.6   57 gates; the hold multiplexers go
       beat queue, and the output slice's payload, gated
       by their writes
@@ -344,7 +342,7 @@ Unit                260.8        234.7   141.8           118.4            116.3
 ==================  ===========  ======  ==============  ===============  ======
 
 9 Run W4: Macro Clock Gates
-==========================
+===========================
 
 W4 built the lane and the front end from synthesis to GDS with the macro
 clock gates alone (commit 6278976), judged each at placement and after the

@@ -612,3 +612,134 @@ reset, and a mask write meeting a clear in one cycle cannot occur at the
 port, so it is stated and not tested. CI runs the top's function checks
 without gate-level simulation, which needs the ECO's layout and runs in
 ``make signoff``.
+
+6 Release 1.5
+=============
+
+6.1 Build
+---------
+
+Release 1.5 is the build of commit 1010077, run as
+``make signoff RECORD=--record THREADS=8`` in a fresh clone with an empty
+build folder. It took 5,585 s and exited with status 0. It built every level
+from synthesis to GDS with the framing error counts and ``ERROR_MASK`` in
+the RTL and a clock gate on every macro clock pin, signed off the lane, the
+front end and the top, and ran every project check and the hand-off. The
+runs are R13 (lane), F12 (front end), T23 (top), L16 (flat timing of T23)
+and M13 (metrics, pin map, scan shift, spare cells and the gating check).
+
+6.2 Sign-off
+------------
+
+The verdict lines are listed below.
+
+::
+
+    SIGNOFF OPEN brb_lane (not signed off): 27 passed; open: mutants
+    SIGNOFF PASS brb_frontend: 28 passed
+    SIGNOFF OPEN brb_top (not signed off): 28 passed; open: levels
+
+The figures against release 1.4 are listed below. Power is at TT on the
+sustained workload, and coverage gives lines and then branches.
+
+==============================  ======================  ======================
+Figure                          Release 1.4             Release 1.5
+==============================  ======================  ======================
+Lane power                      56.32 mW (R12)          29.15 mW (R13)
+Front end power                 30.94 mW (F11)          20.36 mW (F12)
+Top-level logic power           4.61 mW                 5.06 mW
+Unit power                      260.81 mW (X11)         142.03 mW (T23)
+Lane setup SS, hold FF          +31.4, +13.4 ps         +28.1, +13.7 ps
+Front end setup, hold           +23.1, +13.5 ps         +28.9, +13.3 ps
+Top setup SS, hold FF           +30.5, +8.3 ps          +13.1, +14.8 ps
+Flat setup SS, hold FF          +24.7, +10.0 ps (L15)   +21.6, +13.5 ps (L16)
+IR drop: top, lane, front end   1.29%, 0.69%, 0.44%     0.71%, 0.66%, 0.25%
+Coverage, top (%)               99.0, 97.6              99.0, 97.6
+Coverage, lane (%)              98.4, 96.5              98.4, 96.5
+Coverage, front end (%)         100, 100                100, 100
+Mutants, top                    27 of 30, 17 of 20      27 of 30, 17 of 20
+Mutants, lane                   25 of 30, 15 of 20      25 of 30, 15 of 20
+Mutants, front end              27 of 30, 19 of 20      26 of 30, 19 of 20
+Cells synthesized, lane         34,509                  35,868
+Cells synthesized, front end    17,080                  17,138
+Cells synthesized, top          9,479                   9,483
+Cells routed, unit              212,147                 212,832
+SLVT share                      13.3%                   7.1%
+DRC, LVS, router                0, pass, 0              0, pass, 0
+==============================  ======================  ======================
+
+The unit draws 45.5% less than release 1.4, almost all of it in the
+macros, whose power fell from 201.2 to 82.6 mW (``runs/power.rst``, section
+9, gives the partitions' split). The top-level logic rose by 0.45 mW, within its 5.5 mW
+budget, with a longer tree of its own (section 6.4). The top's setup slack
+fell to +13.1 ps at SS, on the read stream from ``s_axis_tdata`` into the
+front end, whose clock lands 11.4 ps before the top's mean at SS (section
+6.4), and stays positive in every mode. Synthesis no
+longer offers SLVT cells, which only the layout's repairs now use, so the
+SLVT share fell from 13.3 to 7.1% and the lane's synthesis grew by 1,359
+cells.
+
+The power by level and group is listed below in mW, against the budgets.
+
+==================  ======  =====  =====  ==========  =============  ======  ======
+Level               Total   Macro  Clock  Sequential  Combinational  Budget  Margin
+==================  ======  =====  =====  ==========  =============  ======  ======
+Lane, each          29.15   17.26  3.55   6.19        2.15           49.8    20.65
+Front end           20.36   13.56  2.28   2.87        1.65           30.0    9.64
+Top-level logic     5.06    0.00   2.51   1.62        0.92           5.5     0.44
+Unit                142.03  82.61  18.98  29.26       11.18          234.7   92.67
+==================  ======  =====  =====  ==========  =============  ======  ======
+
+6.3 Own Checks
+--------------
+
+The project's checks are listed below.
+
+================  ==========================================================
+Check             Outcome
+================  ==========================================================
+Gating check      pass, 131 gates within their bounds at the RTL, 423 and
+                  159 (spare gates included) in the lane's and the front
+                  end's final netlists; the self-test failed as it should
+                  on the copy with the blend gate open
+Spare report      pass, lane 1.60%, front end 0.97%, top 4.71%, farthest
+                  cell 19.04, 19.04 and 19.63 um from a whole cluster;
+                  self-tests pass
+Scan shift        24 of 24 chains at the top, 4 of 4 in each partition;
+                  the top's ``clk`` chains of 1,025, 1,025 and 1,026 flip-
+                  flops hold the four mask flip-flops
+Pin map           548 lane pins traced, 0 faults, 0 feedthroughs
+Flat timing       met, setup +21.6 ps at SS, hold +13.5 ps at FF, no port
+                  path outside its budget
+Metrics           SLVT 7.1% of 212,832 cells
+Hand-off          53 files, manifest names 1010077; view check pass on 457
+                  ports at both corners; nine SDC files matched
+================  ==========================================================
+
+6.4 Clock Balance
+-----------------
+
+No partition's branch was late after the top's tree was built, so the flow
+put no stage ahead of the top's tree and held the early partitions back
+with 24 pads. Every partition lies within one buffer of the top's mean at
+both corners in the routed top (specification, section 7.1): lane 0 at
++4.6 ps at SS and +6.9 ps at FF, against one buffer of 19.4 and 12.8 ps.
+The top's own tree reaches its flip-flops at 482.1 ps at SS, 87 ps later
+than in release 1.3 (395.1 ps), and the lane's tree at 253.8 ps (236.5 ps).
+The cause of the longer top tree was not analysed.
+
+6.5 Open
+--------
+
+The lane's mutant check stays open (25 of 30 against 26), and the top's
+levels check with it. The front end's mutants came to 26 of 30 against
+release 1.4's 27: two survivors hold a register file's read clock gate
+open (``ren`` or ``reset`` stuck at 1 in its enable), which changes only
+the macro's clock in idle cycles and no port. The gating check catches
+such a copy, but runs beside sign-off's mutants. The plan's register-group
+gates of the lane and the gather's gates were left out (``runs/power.rst``,
+section 10). A trial build of the top before this release left a register
+file flip-flop 108.8 um from its leaf buffer, whose clock pin then read
+62.8 ps of slew at TT against 60 ps. The release's top has its farthest
+flip-flop 77.6 um from its leaf and passed, but the top's tree sets no
+bound on a leaf cluster's diameter.

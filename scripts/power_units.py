@@ -527,7 +527,6 @@ def main():
     for line in table[:-1]:
         lines.append("  ".join(line[0].ljust(widths[0]) if i == 0 else line[i].rjust(widths[i])
                                for i in range(len(header))))
-    lines.append(rule)
     lines.append("  ".join(table[-1][0].ljust(widths[0]) if i == 0 else table[-1][i].rjust(widths[i])
                            for i in range(len(header))))
     lines.append(rule)
