@@ -716,6 +716,13 @@ Hand-off          53 files, manifest names 1010077; view check pass on 457
                   ports at both corners; nine SDC files matched
 ================  ==========================================================
 
+Beside the build, ``make register-compare`` ran the twelve bench runs on
+release 1.5's RTL and on release 1.4's (commit 8b8bff8 with its two register
+file patches) and found all 1,189 registers equal at every edge of ``clk``.
+It compares registers, not macro contents. A copy of the RTL with the
+register files' read gates always open passes the bench and fails the
+gating check in all four lane streams (100% against the bound of 52.1%).
+
 6.4 Clock Balance
 -----------------
 
