@@ -968,3 +968,17 @@ both in its error mask run, which takes the place of the framing run at
 every level. The four mask flip-flops are on the top's scan chains.
 Releases 1.2 to 1.4 are rebuilt from their own commits, which hold their
 patches, ECO flows and sign-off configurations.
+
+Release 1.5 (commit 1010077) also changes the following against release 1.4.
+
+* Each macro's clock pin is driven by a clock gate opened by the macro's
+  access enable (section 10.2), which brings the unit from 260.8 to
+  142.0 mW on the sustained workload (section 10.1).
+* Synthesis offers no SLVT cells, and the layout's repairs alone use them.
+* The top's flow puts buffers ahead of its own tree while a partition's
+  branch reaches its flip-flops after the top's mean, and a clock gate of ten
+  flip-flops or fewer gets a buffer at its flip-flops before the tree is
+  built (section 7.1).
+* The outline, the partition placements, the macro places, the power grid,
+  the budgets, the pin maps and the ports, pins and pin order of every level
+  are those of release 1.4.
