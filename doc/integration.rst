@@ -16,38 +16,41 @@ for a 1.0 GHz core clock. Setup is closed at the kit's slow corner (SS,
 30 ps of setup and 8 ps of hold uncertainty. Power and static IR drop are
 analysed at the typical corner (TT, 0.70 V, 25 C). The block holds two
 hardened partitions, the front end and four copies of the lane, with 48 SRAM
-macros between them, and top-level logic in the channels. It has 164,595
-standard cells after synthesis and 212,147 after routing, 5,278 of them
-spare cells (runs R11, F10 and T21). The chip sees only the ports of
+macros between them, and top-level logic in the channels. It has 170,093
+standard cells after synthesis and 212,832 after routing, 5,278 of them
+spare cells (runs R13, F12, T23 and M13). The chip sees only the ports of
 ``brb_top``.
 
-These notes describe release 1.4 (commit 1cf6041). It adds the
-``ERROR_MASK`` register (Interface Description, section 3.5) to release
-1.3, whose function it otherwise keeps, with the ``FRAME_ERRORS`` register
-of release 1.2. Release 1.4 is a metal-only change of release 1.3's routed
-top on the spare cells of that level (section 12), and the partitions are
-release 1.3's. Against release 1.3, chip integration takes the following
-anew from release 1.4:
+These notes describe release 1.5 (commit 1010077). It keeps the function of
+release 1.4, with the ``FRAME_ERRORS`` and ``ERROR_MASK`` registers
+(Interface Description, sections 3.4 and 3.5), which are now part of the
+register file's RTL. Release 1.5 is built again from synthesis at every
+level to reduce the power. The clock of each of the 48 SRAM macros is gated
+by the macro's access enable (Specification, section 10.2), and SLVT cells
+are used only where the layout's timing repairs need them, 7.1% of the
+routed cells (run M13). The outlines, the partitions' placements and pins,
+the lane's pin map, and the top's floorplan, ports, pins, pin order and
+outline are those of release 1.4. Against release 1.4, chip integration
+takes the following anew from release 1.5:
 
-- the top level's layers M1 to M5 and its vias V1 to V4 in the GDS, and the
-  top's netlist and parasitics,
-- the top level's Liberty views, whose figures are renewed where the change
-  touched a path,
-- the top's LEF abstract, written anew from the changed layout, whose pins
-  and outline are unchanged.
-
-The partitions' GDS, LEF abstracts, Liberty views and netlists, the top's
-base layers (every layer below M1), its layers from V5 up, its ports, pins,
-pin order and outline, and the scan chain lengths are release 1.3's.
+- every layer of every level in the GDS, and every level's netlist and
+  parasitics,
+- the LEF abstracts, written from the new layouts with the same pins and
+  outlines and with new obstructions,
+- the Liberty views of every level, whose timing and power figures are
+  renewed,
+- the clock insertion delays (section 3), the scan chain lengths (section
+  8.2), and the power and IR-drop figures (section 9).
 
 One hand-off folder holds the files of every level (section 11).
 
 Ports, registers and the behaviour at the ports are defined in the Interface
 Description. These notes give what the chip needs to place, clock, reset,
-test and power the block. In the release build the front end passed sign-off
-(run F11), and the lane (R12) and the ECO's top (X11) were open on one item,
-the lane's mutant check, which the top's levels check takes over. Flat
-timing met every check (section 5.2), and every project check passed.
+test and power the block. In the release build the front end passed
+sign-off (run F12), and the lane (R13) and the top (T23) were open on one
+item, the lane's mutant check, which the top's levels check takes over. That
+check caught 25 of 30 mutants against the 26 required. Flat timing met every
+check (section 5.2), and every project check passed.
 
 2 Outline, Pins and Layers
 ==========================
@@ -64,7 +67,7 @@ of 10.8 um, and the gather fills an east channel of 10.314 um.
 --------
 
 The signal pins are listed below by edge, with their layer and their span
-along the edge in the routed top (run T11). Each pin is a rectangle of 0.024 x
+along the edge in the routed top (run T23). Each pin is a rectangle of 0.024 x
 0.288 um on the die edge, with its long side across the edge, on a track of
 its layer with a free track on either side.
 
@@ -133,18 +136,27 @@ The arrivals after each pin are listed below. The reference is the arrival
 that the block's constraints take as the clock of every port delay, that of
 the register nearest the mean as the timer computes it. The level metrics,
 which count each flip-flop midway between its early and its late arrival with
-the flow's extraction, put the mean of the ``clk`` flip-flops some 15 to 17 ps
+the flow's extraction, put the mean of the ``clk`` flip-flops some 16 to 18 ps
 earlier at both corners.
 
 ================================================  ===================  ===================  ===
 Arrival after the pin (ps)                        SS                   FF                   Run
 ================================================  ===================  ===================  ===
-``clk``, reference of the port budgets            412.4                281.2                T21
-``clk``, mean of the top level's flip-flops       395.1                266.1                M11
-``clk``, mean of each partition's flip-flops      382.3 to 404.3       262.2 to 282.7       T21
-``reg_clk``, reference of the port budgets        53.5                 30.8                 T21
-``reg_clk``, mean of the flip-flops               51.6                 29.9                 M11
+``clk``, reference of the port budgets            500.1                342.4                T23
+``clk``, mean of the top level's flip-flops       482.1                326.2                M13
+``clk``, mean of each partition's flip-flops      470.7 to 487.1       320.4 to 333.1       T23
+``reg_clk``, reference of the port budgets        64.7                 41.2                 T23
+``reg_clk``, mean of the flip-flops               63.5                 40.4                 M13
 ================================================  ===================  ===================  ===
+
+The ``clk`` reference arrives 87.7 ps later at SS and 61.2 ps later at FF
+than the figures given for release 1.4, and the ``reg_clk`` reference 11.2 ps
+and 10.4 ps later, so the chip must delay its clocks at the facing registers
+by as much. Every
+partition's flip-flops lie within one clock buffer (19.4 ps at SS, 12.8 ps at
+FF) of the mean of the top level's flip-flops at both corners, and no buffer
+was needed ahead of the top's own tree (run T23, Specification, section
+7.1).
 
 3.3 Skew
 --------
@@ -152,9 +164,10 @@ Arrival after the pin (ps)                        SS                   FF       
 The port budgets assume that the block's port registers are clocked within 30
 ps of the reference (Budgets and Outline, section 4.2), and sign-off bounds
 them to 5% of the period, 50 ps on ``clk`` and 250 ps on ``reg_clk``. In run
-T21 they lie within 10.8 ps of the reference, the worst over the clocks and
-corners. The spread of all the top level's ``clk`` flip-flops is 28.2 ps at
-SS and 31.8 ps at FF (run M11).
+T23 they lie within 28.6 ps of the reference, the worst over the clocks and
+corners, at the register that drives ``s_axis_tready``
+(``u_reset.read_stream_enable``). The spread of all the top level's ``clk``
+flip-flops is 34.3 ps at SS and 35.9 ps at FF (run M13).
 
 The budgets assume no skew between the reference and the chip's clock at the
 agent's and the compositor's registers. Any such skew comes out of the chip's
@@ -263,27 +276,31 @@ has a buffer inside the block.
 
 The worst slack of each group of ports in the ``func`` mode is listed below,
 setup at SS and hold at FF. It is the view check's timing of the routed top
-with sign-off's parasitics, every port timed (run T21, section 11.5), which
-times the partitions by their Liberty views as sign-off does.
+of run T23 with sign-off's parasitics, every port timed (run M13, section
+11.5), which times the partitions by their Liberty views as sign-off does.
 
 =========================================  ===============  ===============
 Ports                                      Setup, SS (ps)   Hold, FF (ps)
 =========================================  ===============  ===============
-``s_axis_*`` inputs                        +28.1            +8.4
-``s_axis_tready``                          +42.2            +46.7
-``m_axis_tready``                          +99.7            +21.1
-``m_axis_*`` outputs                       +257.5           +46.4
-``reg_*`` inputs                           +2,607.6         +12.0
-``reg_ack``, ``reg_rdata``                 +2,450.0         +75.8
-``scan_in[22:0]``                          +52.4            +18.6
-``scan_out[22:0]``                         +59.0            +72.0
+``s_axis_*`` inputs                        +16.3            +22.6
+``s_axis_tready``                          +49.4            +39.0
+``m_axis_tready``                          +54.6            +35.8
+``m_axis_*`` outputs                       +247.2           +22.3
+``reg_*`` inputs                           +2,550.4         +12.2
+``reg_ack``, ``reg_rdata``                 +2,489.3         +76.9
+``scan_in[22:0]``                          +32.3            +40.3
+``scan_out[22:0]``                         +115.7           +74.6
 =========================================  ===============  ===============
 
-Flat timing of the whole unit (run L14), with every netlist and one SPEF of
+Sign-off's own timing of the top (run T23) puts the worst read-stream input,
+``s_axis_tdata[28]``, at +13.1 ps at SS, 3.2 ps below the view check's
+figure for the same port.
+
+Flat timing of the whole unit (run L16), with every netlist and one SPEF of
 the flat design joined from the levels' extractions, met setup at SS by
-+24.7 ps and hold at FF by +10.5 ps. Every partition port path met the
++21.6 ps and hold at FF by +13.5 ps. Every partition port path met the
 budget that its partition closed to, at both corners. The read stream reaches
-the front end 21.4 ps or more before its 700 ps budget at SS. The chain
+the front end 12.8 ps or more before its 700 ps budget at SS. The chain
 ports' budgets are split between the tester, the top level and the
 partitions as the Budgets and Outline document gives in its section 4.5.
 
@@ -318,7 +335,7 @@ before, and the read stream has one ``s_axis_tready`` for all four lanes, so a
 beat for a lane that is not ready stalls the whole stream. With the lanes
 served in turn, one beat each (``s_axis_tdest`` 0, 1, 2, 3, 0, ...), the unit
 delivers 1.189 output pixels a clock and takes 7,751 cycles a tile (runs B2
-and T21). Any other order is processed correctly, at a lower rate.
+and T23). Any other order is processed correctly, at a lower rate.
 
 A tile cut by a core reset is lost, and the agent sends it again from its
 first beat (Interface Description, section 2.3). On the output stream, beats
@@ -350,7 +367,7 @@ capture    1              0            both 10 ns, flip-flops take their
 
 The block has 24 scan chains, each with its own ``scan_in`` and ``scan_out``
 bit. The chains are listed below with the lengths that scan tracing found in
-the routed layouts (run M11), and the scan shift simulation shifted through
+the routed layouts (run M13), and the scan shift simulation shifted through
 every chain with these lengths. A chain marked inverted delivers the
 complement of its input at ``scan_out``, because the kit's scan flip-flop has
 only an inverted output.
@@ -363,12 +380,12 @@ Bits        Level                              Clock        Length (flip-flops) 
 11 to 8     Lane 1                             ``clk``      1,619, 1,618 x 3            11
 15 to 12    Lane 2                             ``clk``      1,619, 1,618 x 3            15
 19 to 16    Lane 3                             ``clk``      1,619, 1,618 x 3            19
-22 to 20    Top level                          ``clk``      1,024 x 3                   none
+22 to 20    Top level                          ``clk``      1,026, 1,025 x 2            21 and 20
 23          Top level, ``reg_clk`` flip-flops  ``reg_clk``  72                          none
 ==========  =================================  ===========  ==========================  ==================
 
 Every flip-flop is on a chain except those listed below, 73 in each lane, 28
-in the front end and 94 at the top level, 414 in the block. Scan tracing
+in the front end and 98 at the top level, 418 in the block. Scan tracing
 counts them by name, and it fails on any other flip-flop off the chains and
 on a spare flip-flop on one. The 32 flip-flops of the framing error counts
 and the four of ``ERROR_MASK`` are on the top's chains.
@@ -378,7 +395,7 @@ Flip-flops off the chains                  Level        Count  Reason
 =========================================  ===========  =====  ==========================================
 Spare flip-flops, one in each spare        Lane         73     Unused, with their inputs tied low
 cluster (section 12)                       Front end    28
-                                           Top level    82
+                                           Top level    86
 Both stages of the register bridge's two   Top level    4      A synchronizer's stages keep their
 synchronizers                                                  sampling behaviour
 The three reset synchronizers, two stages  Top level    8      They clear asynchronously with ``rst_n``
@@ -427,30 +444,45 @@ measured at TT in the sustained workload are listed below.
 =========  =====  ====================  ====================  ===
 Level      Share  VDD                   VSS                   Run
 =========  =====  ====================  ====================  ===
-Top        1.5%   1.21%, 8.48 mV        1.29%, 9.04 mV        T21
-Lane       1.0%   0.69%, 4.84 mV        0.68%, 4.75 mV        R11
-Front end  1.0%   0.44%, 3.09 mV        0.41%, 2.84 mV        F10
+Top        1.5%   0.63%, 4.40 mV        0.71%, 5.00 mV        T23
+Lane       1.0%   0.66%, 4.63 mV        0.64%, 4.51 mV        R13
+Front end  1.0%   0.25%, 1.74 mV        0.23%, 1.60 mV        F12
 =========  =====  ====================  ====================  ===
 
-The drop from a bump to a lane's cells is therefore at most 1.21% + 0.69% =
-1.90% of the supply on VDD and 1.29% + 0.68% = 1.97% on VSS.
+The drop from a bump to a lane's cells is therefore at most 0.63% + 0.66% =
+1.29% of the supply on VDD and 0.71% + 0.64% = 1.35% on VSS.
 
 9.3 Power
 ---------
 
-The block draws 260.8 mW at TT in the sustained workload (run T21), of
-which 225.3 mW are the four lanes (56.3 mW each, run R11), 30.9 mW
-the front end (run F10) and 4.6 mW the top level's own logic. The macros'
-share is listed below. Sign-off counts each macro with the power that its
-Liberty view gives in the workload, plus the power that the specification adds
-for it.
+The block draws 142.0 mW at TT in the sustained workload (run T23), against
+260.8 mW in release 1.4 and a budget of 234.7 mW (Specification, section
+10.1). Sign-off counts each lane with the 29.15 mW of its own run (R13) and
+the front end with its 20.36 mW (F12), and the top level's own logic draws
+the other 5.06 mW. The power of each level is listed below by
+group in mW, each group with its leakage.
+
+===============  ======  ======  =====  ==========  =============  ======  ===
+Level            Copies  Macros  Clock  Sequential  Combinational  Total   Run
+===============  ======  ======  =====  ==========  =============  ======  ===
+Lane             4       17.26   3.55   6.19        2.15           29.15   R13
+Front end        1       13.56   2.28   2.87        1.65           20.36   F12
+Top-level logic  1       \-      2.51   1.62        0.92           5.06    T23
+Block                    82.61   18.98  29.26       11.18          142.03  T23
+===============  ======  ======  =====  ==========  =============  ======  ===
+
+The macros' share is listed below. Sign-off counts each macro with the power
+that its Liberty view gives in the workload, plus the power that the
+specification adds for it. The clock gate on each macro's clock pin keeps the
+Liberty share small, since the views charge every clock edge whether the
+macro is selected or not.
 
 ======================  =====  ================  ==========  ================
 Macro                   Count  Workload, each    Added each  Total (mW)
                                (mW)              (mW)
 ======================  =====  ================  ==========  ================
-``fakeram_256x128``     44     2.83              1.2         177.1
-``fakeregfile_128x64``  4      5.52              0.5         24.1
+``fakeram_256x128``     44     0.27 to 0.58      1.2         69.05
+``fakeregfile_128x64``  4      2.89              0.5         13.56
 ======================  =====  ================  ==========  ================
 
 10 Estimates
@@ -463,7 +495,7 @@ them and are estimates:
 - the timing of every path that starts or ends at a macro, such as the lane's
   level-0 read, whose clock-to-output is 218 ps in the typical view, and with
   it the partitions' worst setup and hold slacks where such a path sets them,
-- the macros' power in the workload, 201.2 mW of the block's 260.8 mW
+- the macros' power in the workload, 82.6 mW of the block's 142.0 mW
   (section 9.3), and so the block's power,
 - the static IR drop of every level (section 9.2), which rests on that power.
 
@@ -488,9 +520,10 @@ after the build was signed off. Sign-off lists the GDS, the partitions' views
 and the constraints. The netlists, the parasitics and the flat timing results
 are tied to the run by their dates alone.
 
-The hand-off of release 1.2, which kept the top level of its functional ECO
-in a folder of its own, is not built from release 1.3. It can be rebuilt by
-``make signoff`` in a clean checkout of release 1.2's commit, ea2c507.
+The hand-offs of releases 1.2 to 1.4 rest on patches and ECO flows that
+release 1.5 no longer holds, so they are not built from it. Each is rebuilt
+by ``make signoff`` in a clean checkout of its own commit (ea2c507, a9bd198
+and 1cf6041).
 
 11.1 Contents
 -------------
@@ -554,9 +587,14 @@ that content, or ``uncommitted``. A build run with ``RECORD=--record`` renews
 the record in the checkout before the hand-off, so the record of a release is
 committed after it, and ``make handoff-record`` then writes that line again
 with the commit. Nothing else names a run, so the commit and the dates
-together identify it. The build records no commit of its own. A file's date tells whether it
-was written in the build or by the hand-off, and the check against
-sign-off's report ties the build's files to the signed-off run.
+together identify it. The build records no commit of its own. A file's date
+tells whether it was written in the build or by the hand-off, and the check
+against sign-off's report ties the build's files to the signed-off run.
+
+The hand-off of the release build (run M13) holds 53 files and the manifest,
+12 of the files as sign-off read them. The manifest names commit 1010077 for
+every file, and its record line names commit 21a0cc5, which holds the
+renewed record of figures.
 
 11.3 Views
 ----------
@@ -674,14 +712,15 @@ Test modes                  ``set_case_analysis 0`` on ``u_brb/scan_en`` and
                             ``u_brb/test_mode`` in the functional mode
 ==========================  ===========================================================
 
-The reference arrivals after the clock pins, as timed on the routed top
-with sign-off's parasitics in the release build (run T21), are listed below.
+The reference arrivals after the clock pins, as the view check timed them on
+the routed top of run T23 with sign-off's parasitics (run M13), are listed
+below.
 
 ===========  ==============  ==============  ==============  ==============
 Clock        SS early (ps)   SS late (ps)    FF early (ps)   FF late (ps)
 ===========  ==============  ==============  ==============  ==============
-``clk``      382.8           441.9           261.5           300.9
-``reg_clk``  48.4            58.6            28.1            33.5
+``clk``      469.2           531.1           321.7           363.1
+``reg_clk``  59.9            69.5            38.1            43.9
 ===========  ==============  ==============  ==============  ==============
 
 11.5 View Check
@@ -708,37 +747,40 @@ target reads the build in ``BUILD`` and remakes nothing.
 ``make view-check-selftest`` runs it on a copy of the slow view with one arc
 scaled (``tests/damage_view.tcl``) and fails unless the check fails.
 
-The check on the build of release 1.3 (commit a9bd198, run T21) passed at
-457 ports at both corners. Its figures are listed below, each the worst of
-its group.
+The check on the build of release 1.5 (commit 1010077, run M13, on the top
+of run T23) passed at 457 ports at both corners. Its figures are listed
+below, each the worst of its group.
 
 =====================  ============  ============  ============  ============
 Ports                  Setup SS,     Setup SS,     Hold FF,      Hold FF,
                        top (ps)      wrapper (ps)  top (ps)      wrapper (ps)
 =====================  ============  ============  ============  ============
-``s_axis_*`` inputs    +28.1         +28.2         +8.4          +8.1
-``s_axis_tready``      +42.2         +41.5         +46.7         +43.5
-``m_axis_tready``      +99.7         +99.9         +21.1         +20.8
-``m_axis_*`` outputs   +257.5        +230.9        +46.4         +25.9
-``reg_*`` inputs       +2,607.6      +2,608.1      +12.0         +12.0
-``reg_ack``,           +2,450.0      +2,439.5      +75.8         +76.4
+``s_axis_*`` inputs    +16.3         +16.4         +22.6         +22.4
+``s_axis_tready``      +49.4         +35.3         +39.0         +39.0
+``m_axis_tready``      +54.6         +54.7         +35.8         +35.6
+``m_axis_*`` outputs   +247.2        +233.2        +22.3         +13.8
+``reg_*`` inputs       +2,550.4      +2,550.4      +12.2         +13.1
+``reg_ack``,           +2,489.3      +2,479.8      +76.9         +74.7
 ``reg_rdata``
-``scan_in[22:0]``      +52.4         +50.0         +18.6         +18.6
-``scan_out[22:0]``     +59.0         +58.7         +72.0         +71.9
-``scan_in[23]``        +2,106.7      +2,106.4      +354.3        +354.0
-``scan_out[23]``       +2,172.5      +2,171.3      +365.4        +365.9
-``rst_n``,             +249.3        +500.2        none          none
+``scan_in[22:0]``      +32.3         +28.7         +40.3         +40.5
+``scan_out[22:0]``     +115.7        +105.2        +74.6         +74.6
+``scan_in[23]``        +2,293.9      +2,286.7      +301.9        +305.9
+``scan_out[23]``       +2,149.0      +2,144.7      +397.0        +394.8
+``rst_n``,             +328.1        +428.1        none          none
 ``reg_rst_n``
 =====================  ============  ============  ============  ============
 
-The ``m_axis`` outputs lose up to 35.0 ps at SS and 24.7 ps at FF in the
-wrapper, and ``scan_out[22:0]`` up to 35.0 ps and 33.8 ps, which is the top's
-credit for the clock path that the output registers share with the reference
-register. The views of release 1.0 failed the same check on release 1.0's
-build at 728 port checks (run V1).
-Besides the reset arcs, they were written from the layout flow's extraction
-and in its mode, and the read stream's inputs came out 11 ps too pessimistic
-for setup at SS and 11 ps too optimistic for hold at FF against sign-off.
+In the wrapper the outputs lose the top's credit for the clock path that
+their registers share with the reference register, at most 13.24 ps at SS on
+``s_axis_tready``, 13.05 ps at SS and 8.35 ps at FF on the ``m_axis`` outputs
+and ``scan_out[22:0]``, and 9.01 ps and 5.15 ps on ``reg_ack`` and
+``reg_rdata``.
+
+The views of release 1.0 failed the same check on release 1.0's build at 728
+port checks (run V1). Besides the reset arcs, they were written from the
+layout flow's extraction and in its mode, and the read stream's inputs came
+out 11 ps too pessimistic for setup at SS and 11 ps too optimistic for hold
+at FF against sign-off.
 
 11.6 Budgets and Pin Maps
 -------------------------
@@ -788,6 +830,18 @@ design's worst path. Every partition port is also timed against the budget
 of the constraints that its partition closed to, at SS against the maximum
 and at FF against the minimum delay.
 
+The worst slack of each class in the release build (run L16) is listed
+below.
+
+==========  ===============  =============
+Class       Setup, SS (ps)   Hold, FF (ps)
+==========  ===============  =============
+``inside``  +24.2            +13.5
+``hop``     +79.1            +85.9
+``port``    +21.6            +14.8
+``top``     +55.5            +15.6
+==========  ===============  =============
+
 12 Spare Cells
 ==============
 
@@ -803,7 +857,7 @@ of each function. The cells, their spacing and the way a spare is connected
 in a change are given in the Specification, section 12.
 
 The clusters of each level are listed below, from the spare-cell report of
-the level's final layout in the release build (run M11). The area share is
+the level's final layout in the release build (run M13). The area share is
 that of the level's standard-cell area, and the last column is the largest
 distance from a standard cell to the farthest cell of its nearest whole
 cluster.
@@ -812,9 +866,9 @@ cluster.
 Level      Copies  Clusters  Spare cells  Area share  Farthest
                                                       (um)
 =========  ======  ========  ===========  ==========  ============
-Lane       4       73        949          1.61%       18.90
-Front end  1       28        364          0.97%       19.20
-Top        1       86        1,118        4.79%       19.14
+Lane       4       73        949          1.60%       19.04
+Front end  1       28        364          0.97%       19.04
+Top        1       86        1,118        4.71%       19.63
 =========  ======  ========  ===========  ==========  ============
 
 The block holds 406 clusters and 5,278 spare cells. The report allows spare
@@ -822,11 +876,9 @@ cells at most 3% of a partition's standard-cell area and 5% of the top's,
 since the top's channels need clusters along their whole length while they
 hold little logic (Specification, section 12.2).
 
-Release 1.4 uses 45 of the top's spare cells in 9 clusters for the
-``ERROR_MASK`` register: four scan flip-flops, two clock gates, eight
-buffers and 31 gates (Specification, section 13). The cells keep their
-places, and their wiring is on M1 to M5. The four flip-flops stay off the
-scan chains (section 8.2).
+Release 1.4 built its ``ERROR_MASK`` register from 45 of the top's spare
+cells. Release 1.5 holds that register in its RTL, so every spare cell of the
+block is unused.
 
 A metal-only change at chip level may use these cells. It takes the spares
 nearest to the logic that it changes and leaves every cell in its place. A
