@@ -731,8 +731,9 @@ Release 1.5 holds the macro clock gates alone. They brought each lane to
 top-level logic at 5.06 mW (runs R13, F12 and T23). The lane's register-group
 gates and the tile mean's isolation were built and left out, because their
 gate enables lowered the lane's mutant results below those of release 1.4,
-and the gather's gates were left out for the same risk, since every budget
-is met without them (run record of power, section 10).
+and the gather's gates were left out, since every budget is met without
+them and, forced open in reset as section 5 requires, they change six
+registers' values after a core reset (run record of power, section 10).
 
 10.2 Clock Gates
 ----------------

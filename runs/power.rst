@@ -399,9 +399,26 @@ each of them, but outside sign-off.
 The register-group gates would lower the lane's mutant results below
 release 1.4's, which release 1.5 must keep, and the lane's budget is met
 without them by 20.2 mW. They were therefore left out of the main line, with
-the tile mean's isolation, and their RTL was not laid out. For the same reason the gather's gates of step 4a were not
-built into the release: the top-level logic draws 4.6 mW against its
-5.5 mW budget without them.
+the tile mean's isolation, and their RTL was not laid out.
+
+The gather's gates of step 4a (56 gates on its buffer entries, assembly
+slots and queue entries, and one on the output slice's payload) were also
+tried on the RTL alone, after the release build had started. The bench
+passed at 7,751 cycles a tile, the top's mutants stayed at 27 of 30 and 17
+of 20, and the gather's own power, from its synthesized netlist on the
+workload without wires or clock tree, fell from 1.83 to 0.89 mW. With every
+gate forced open during the core reset, as section 5 of the specification
+requires, six gather registers (each lane's ``assembly_last``,
+``spare_payload`` and ``out_payload``) load their inputs in reset where
+release 1.4 held them, so ``make register-compare`` fails in the five runs
+with a core reset. No valid output differs, and ``m_axis_tdata`` differs
+only while ``m_axis_tvalid`` is low. A variant that leaves the gather's data
+gates closed in reset keeps every register equal, against the rule of
+section 5. The gates are not in release 1.5, whose top-level logic draws
+5.06 mW against its 5.5 mW budget without them, and that choice is left to
+a later release. The trial's front end, with one gate on both clocks of
+each register file, also passed the bench, the register comparison and 28
+of 30 and 19 of 20 mutants.
 
 11 Limits of the Grouping
 =========================

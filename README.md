@@ -89,7 +89,7 @@ Open, with their figures and causes:
 |---|---|---|
 | Lane mutants (and the top's levels check through it) | 25 of 30 caught, against 26 | Five survivors that change no output at three pyramid levels by the analysis of the mutants record, after three attempts (runs M2b, M3, M5); not proved; in `signoff/pending` |
 | Front end mutants against release 1.4 | 26 of 30 (release 1.4: 27) | Two survivors hold a register file's read clock gate open, which changes no port; the gating check catches such a copy beside sign-off, not in its mutants |
-| The plan's register-group gates and the gather's gates | left out | They lowered the lane's mutants to 22 of 30 and 13 of 20 in trial W5; every budget is met without them |
+| The plan's register-group gates and the gather's gates | left out | The lane's lowered its mutants to 22 of 30 and 13 of 20 in trial W5; the gather's, forced open in reset, change six registers after a core reset; every budget is met without them |
 | Gating check inside sign-off | not possible | Sign-off's bench may not reach inside the design, so `make gating-check` runs beside it |
 
 Chip integration takes every level's GDS, netlist, LEF abstract, Liberty
