@@ -12,6 +12,15 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
 
+# The core clock's period in ps: the one setting of this level that every
+# period-dependent figure below derives from. Release 1.6 is the 1.1 GHz speed
+# grade, 909 ps. The project's flat timing of the 1.0 GHz grade sets
+# CORE_PERIOD_PS to 1000 for its own session only.
+set core_period 909.0
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+
 # =============================================================================
 # Clock
 # =============================================================================
@@ -19,7 +28,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {$mode in {shift capture}} {
     set period 10000.0
 } else {
-    set period 1000.0
+    set period $core_period
 }
 set setup_uncertainty 30.0
 set hold_uncertainty  8.0
@@ -87,10 +96,16 @@ set outside     [at_mean_arrival clk]
 set hop_min     50.0
 set hop_min_out 30.0
 
-# Read stream. The agent's 650 ps at the chip pins, the top's port buffer and
-# the 6 um west channel (50 ps) and the setup uncertainty leave the front end
-# 270 ps inside.
-set stream_max [expr {$period - 270.0 - $setup_uncertainty}]
+# Read stream. The agent's 650 ps at the chip pins and the top's port buffer
+# and 6 um west channel (50 ps) count in ps and do not follow the period, so
+# the front end sees 700 ps outside and keeps period - 700 ps less the setup
+# uncertainty inside: 179 ps at 909 ps. In the test modes the stream keeps
+# the same 300 ps as a share of the 10 ns test period.
+if {$mode in {shift capture}} {
+    set stream_max [expr {$period - 270.0 - $setup_uncertainty}]
+} else {
+    set stream_max 700.0
+}
 set stream_in  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast}]
 set stream_out [get_ports s_axis_tready]
 set_input_delay  {*}$outside -max $stream_max  $stream_in

@@ -12,6 +12,15 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
     set mode $::env(SIGNOFF_MODE)
 }
 
+# The core clock's period in ps: the one setting of this level that every
+# period-dependent figure below derives from. Release 1.6 is the 1.1 GHz speed
+# grade, 909 ps. The project's flat timing of the 1.0 GHz grade sets
+# CORE_PERIOD_PS to 1000 for its own session only.
+set core_period 909.0
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+
 # =============================================================================
 # Clock
 # =============================================================================
@@ -19,7 +28,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 if {$mode in {shift capture}} {
     set period 10000.0
 } else {
-    set period 1000.0
+    set period $core_period
 }
 set setup_uncertainty 30.0
 set hold_uncertainty  8.0

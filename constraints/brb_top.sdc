@@ -13,6 +13,15 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 set test_clocks [expr {$mode in {shift capture}}]
 
+# The core clock's period in ps: the one setting of this level that every
+# period-dependent figure below derives from. Release 1.6 is the 1.1 GHz speed
+# grade, 909 ps. The project's flat timing of the 1.0 GHz grade sets
+# CORE_PERIOD_PS to 1000 for its own session only.
+set core_period 909.0
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+
 # =============================================================================
 # Clocks
 # =============================================================================
@@ -21,7 +30,7 @@ if {$test_clocks} {
     set clk_period     10000.0
     set reg_clk_period 10000.0
 } else {
-    set clk_period     1000.0
+    set clk_period     $core_period
     set reg_clk_period 5000.0
 }
 set setup_uncertainty 30.0
@@ -170,7 +179,7 @@ set_output_delay {*}$register_clock -max $register_test_delay $register_chain_ou
 set_output_delay {*}$register_clock -min 0.0                  $register_chain_output
 
 # scan_en switches only between shift and capture, at the 10 ns test clock.
-# In the layout flow, with the 1 ns core clock, it keeps the whole cycle for
+# In the layout flow, with the core clock, it keeps the whole cycle for
 # its buffer tree to some 3,100 scan flip-flops and the five partitions.
 if {$mode eq "flow"} {
     set_input_delay {*}$core_clock -max 0.0 [get_ports scan_en]
@@ -184,11 +193,11 @@ set reset_inputs [list [get_ports rst_n] [get_ports reg_rst_n]]
 
 # rst_n and reg_rst_n are asynchronous. Each clears its synchronizers, and
 # rst_n the two stream enables, at once, and their release is resynchronized,
-# so their paths are only bounded. In the test modes the synchronizers are
+# so their paths are only bounded, to one core period. In the test modes the synchronizers are
 # bypassed and the resets reach the flip-flops' synchronous resets, and the
 # tester holds them steady around each capture edge, so the same bound holds
 # there too.
-set_max_delay 1000.0 -ignore_clock_latency -from $reset_inputs
+set_max_delay $core_period -ignore_clock_latency -from $reset_inputs
 # Asynchronous inputs, no hold relation to any clock
 set_false_path -hold -from $reset_inputs
 
@@ -214,8 +223,8 @@ set_false_path -setup -from [get_ports reg_rst_n] -to [list \
 # are held for at least two cycles of the receiving clock before they are
 # sampled, and each flag passes a two-flop synchronizer, so each path is only
 # bounded to one clk period.
-set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
-set_max_delay 1000.0 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 # The same crossings have no hold relation between the two clocks
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]

@@ -82,5 +82,5 @@ output_ns = [0.0, 0.70]
 [[timing.port]]
 name      = ["dispatch_*", "cfg_*", "status_*", "rst_n"]
 modes     = ["func"]
-input_ns  = [0.05, 0.82]
-output_ns = [0.03, 0.82]
+input_ns  = [0.05, 0.729]
+output_ns = [0.03, 0.729]

@@ -75,5 +75,5 @@ output_pct = [3.0, 70.0]
 [[timing.port]]
 name      = ["in_*", "out_*", "cfg_*", "status_*", "rst_n"]
 modes     = ["func"]
-input_ns  = [0.05, 0.82]
-output_ns = [0.03, 0.82]
+input_ns  = [0.05, 0.729]
+output_ns = [0.03, 0.729]

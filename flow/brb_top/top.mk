@@ -100,7 +100,7 @@ frontend_sources = rtl/brb_pkg.sv $(wildcard rtl/brb_frontend*.sv) \
                    sim/fakeregfile_128x64.v sim/ICGx1_ASAP7_75t_R.v
 
 $(TOP_BUILD)/hashes/standin.sha: FORCE
-	@$(call hash_inputs,$(lane_sources) $(frontend_sources) tools/tools.mk flow/brb_top/standin.tcl)
+	@$(call hash_inputs,$(lane_sources) $(frontend_sources) tools/tools.mk flow/brb_top/standin.tcl constraints/brb_top.sdc)
 
 $(TOP_STANDIN)/ports/brb_lane.json: $(TOP_BUILD)/hashes/standin.sha
 	@mkdir -p $(dir $@)
