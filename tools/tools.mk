@@ -14,8 +14,9 @@ TOOLS_DIR := $(CURDIR)/tools
 # =============================================================================
 
 # The flow's make for level $1. Every stage of OpenROAD-flow-scripts runs in
-# laypnr.
-flow_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# laypnr, whose database can land after the next stage has started, so each
+# call goes through the stage retry.
+flow_make = $(CURDIR)/scripts/stage_retry.sh $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
             DESIGN_CONFIG=$(CURDIR)/flow/$1/config.mk \
             WORK_HOME=$(CURDIR)/$(BUILD)/$1 \
             NUM_CORES=$(THREADS) \
