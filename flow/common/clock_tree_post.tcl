@@ -40,7 +40,7 @@ proc net_driver {net} {
 }
 
 # =============================================================================
-# Macro clock pins
+# Ungated macro clock pins
 # =============================================================================
 
 # Leaf buffers of the free-running tree: buffers that drive flip-flop clock
@@ -84,9 +84,10 @@ if {[llength $::macro_clock_pins] && ![llength $leaves]} {
     error "clock_tree_post: the tree has no free-running leaf buffer for the macros"
 }
 
-# Each macro gets a buffer of its own, a copy of the nearest leaf buffer on
-# the same input net. On the leaf net itself, a macro pin's 25 fF pushed the
-# flip-flops' clock slew there to 82 ps at TT.
+# Each macro pin taken off the clock nets before the tree gets a buffer of
+# its own, a copy of the nearest leaf buffer on the same input net. On the
+# leaf net itself, a macro pin's 25 fF pushed the flip-flops' clock slew there
+# to 82 ps at TT. A pin behind its own clock gate stays on the gate's net.
 set count 0
 foreach pin $::macro_clock_pins {
     lassign $pin inst term
@@ -127,25 +128,91 @@ read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Every macro clock pin within 100 ps of the flip-flops' mean. A macro
-# hangs one buffer below a leaf's input, so it lands up to about 40 ps after
-# the flip-flops; one hung on the upper tree lands 150 ps before them.
+# =============================================================================
+# Macro clock arrivals
+# =============================================================================
+
+# Every macro clock pin within 100 ps of the flip-flops' mean. Each macro pin
+# hangs below its own clock gate, whose branch the tree builder balances with
+# the flip-flops, so it lands within about 20 ps of their mean; one hung on
+# the upper tree landed 150 ps before them. The pins are found on the macros
+# by the clock attribute of their timing views, whatever drives them. A macro
+# without one, or a level whose libraries hold a macro and whose design has
+# none, stops the stage, since its clocks would go unchecked.
+set macro_pins {}
+set macros {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set cell [get_cells [$inst getName]]
+    lappend macros [get_full_name $cell]
+    set clocks 0
+    foreach pin [get_pins -of_objects $cell] {
+        if {[get_property $pin is_clock]} {
+            lappend macro_pins $pin
+            incr clocks
+        }
+    }
+    if {!$clocks} {
+        error "clock_tree_post: macro [get_full_name $cell] has no clock pin"
+    }
+}
+
+set macro_masters {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[$master isBlock]} {
+            lappend macro_masters [$master getName]
+        }
+    }
+}
+if {![llength $macros]} {
+    if {[llength $macro_masters]} {
+        error "clock_tree_post: no macro found, though the libraries hold [join $macro_masters {, }]"
+    }
+    puts "clock_tree_post: no macros, no macro clock arrivals to check"
+}
+
+# The mean takes flip-flops alone. The timer lists each macro as a register
+# on one of its clock pins while its is_macro property reads 0, so the macros
+# found above are left out by name. Clock gates are not listed, and the
+# pattern only guards against a timer that lists them.
 set flop_arrivals {}
 foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]} {
+    if {[get_full_name $cell] in $macros || [string match ICG* [get_property $cell ref_name]]} {
         continue
     }
     lappend flop_arrivals [get_property $pin arrival_max_rise]
 }
+if {![llength $flop_arrivals]} {
+    error "clock_tree_post: no flip-flop on clk to take the mean of"
+}
 set flop_mean [expr {[tcl::mathop::+ {*}$flop_arrivals] / [llength $flop_arrivals]}]
-foreach pin $::macro_clock_pins {
-    lassign $pin inst term
-    set arrival [get_property [get_pins [$inst getName]/$term] arrival_max_rise]
-    if {abs($arrival - $flop_mean) > 100.0} {
-        error [format "clock_tree_post: %s/%s at %.1f ps, the flip-flops' mean %.1f ps" \
-                   [$inst getName] $term $arrival $flop_mean]
+
+set late {}
+set arrivals {}
+foreach pin $macro_pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || [string match -nocase *inf* $arrival]} {
+        error "clock_tree_post: [get_full_name $pin] has no clock arrival"
     }
+    lappend arrivals $arrival
+    puts [format "clock_tree_post: %-44s %6.1f ps, %+6.1f ps from the mean" \
+              [get_full_name $pin] $arrival [expr {$arrival - $flop_mean}]]
+    if {abs($arrival - $flop_mean) > 100.0} {
+        lappend late [format "%s at %.1f ps" [get_full_name $pin] $arrival]
+    }
+}
+if {[llength $arrivals]} {
+    puts [format "clock_tree_post: %d clock pins of %d macros at %.1f to %.1f ps, the %d flip-flops' mean %.1f ps" \
+              [llength $macro_pins] [llength $macros] [tcl::mathfunc::min {*}$arrivals] \
+              [tcl::mathfunc::max {*}$arrivals] [llength $flop_arrivals] $flop_mean]
+}
+if {[llength $late]} {
+    error [format "clock_tree_post: %s, more than 100 ps from the flip-flops' mean %.1f ps" \
+               [join $late ", "] $flop_mean]
 }
 
 # =============================================================================

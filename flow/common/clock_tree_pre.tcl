@@ -3,8 +3,9 @@
 # -----------------------------------------------------------------------------
 
 # The tree builder gives macros a tree of their own, which it balances coarsely
-# against the registers' tree, so the macros' clock pins leave the clock nets
-# here and join a leaf net of the registers' tree after it is built.
+# against the registers' tree, so a macro clock pin on the port's net leaves
+# it here and joins a leaf net of the registers' tree after it is built. A
+# pin behind its own clock gate is left on the gate's net.
 
 set block [ord::get_db_block]
 
