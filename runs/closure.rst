@@ -185,6 +185,9 @@ nearest such a buffer high in the tree. Clock gates are now left out of that
 test, and the hook stops if a macro pin lands more than 100 ps from the
 flip-flops' mean. Bank 6 then arrives at 247.3 ps, with the other ten
 between 247 and 272 ps. A bound of 40 ps was seen to stop the hook.
+Since the macro clock gates of release 1.5 the hook takes the clock pins from
+the macros themselves and stops on a macro without one, and it was seen to
+stop the lane's tree stage on bank 6's clock pin delayed by two buffers.
 
 2.8 Port Lists, Sizes and Pictures
 ----------------------------------
