@@ -139,6 +139,10 @@ F12  front end   release, whole sign-off      3       +28.9     \-        +13.3 
 T23  top         release, whole sign-off      3       +13.1     \-        +14.8  0         0    2,504
 L16  all         flat timing of T23           3       +21.6     \-        +13.5  \-        \-   \-
 M13  all         metrics, scan, spares, gate  3       \-        \-        \-     \-        \-   \-
+G1   lane        routed at 909 ps, timing     3       +39.2     \-        +9.4   \-        \-   \-
+G1   front end   routed at 909 ps, timing     3       +18.0     \-        -9.9   \-        \-   \-
+G1   top         routed at 909 ps, timing     3       -45.7     -5,074    +1.7   \-        \-   \-
+G1   all         flat timing at 909 ps        3       -33.2     -4,763    +25.2  \-        \-   \-
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
 
 2 Records
@@ -179,4 +183,5 @@ Record                      Runs
 ``power.rst``               W1 to W5: power of release 1.4, the measures of
                             release 1.5 and their trials
 ``release.rst``             R13, F12, T23, L16, M13: release 1.5
+``speed_grade.rst``         G1: release 1.5's RTL at 909 ps
 ==========================  =====================================================

@@ -1,0 +1,130 @@
+..
+   ----------------------------------------------------------------------------
+   speed_grade.rst  The 1.1 GHz speed grade, first measurement
+   ----------------------------------------------------------------------------
+
+==============================
+Speed Grade at 909 ps (Run G1)
+==============================
+
+1 Run
+=====
+
+Run G1 built release 1.5's RTL unchanged with ``clk`` at 909 ps at every
+level, on release 1.5's floorplans, from synthesis to GDS (``make -j2
+signoff-layouts THREADS=7``), then timed each level by sign-off (``--only
+corners,parasitics,slack,clocks,electrical,power``) and the top flat
+(``make flat-timing``). The constraints were those of commit 2c97016: the
+core period as one setting per level, the read stream with 700 ps outside
+the front end in ps, the hops with the period less 180 ps and the crossings
+bounded to one core period. The flow's stage retry of commit a78ab99 was in
+the build.
+
+The plan's estimate for 909 ps with nothing else changed was a miss of about
+63, 62 and 78 ps in the lane, the front end and the top. Synthesis and the
+repairs at the shorter period closed the lane and most of the front end on
+their own, so the miss is confined to the read stream.
+
+2 Results
+=========
+
+The figures of each level are listed below, with release 1.5 at 1.0 GHz
+(runs R13, F12, T23 and L16) beside them.
+
+================  ==============  ==============  ====================================
+Level             Setup SS (ps)   Hold FF (ps)    Failing
+================  ==============  ==============  ====================================
+Lane              +39.2 (+28.1)   +9.4 (+13.7)    none, clocks check passes
+Front end         +18.0 (+28.9)   -9.9 (+13.3)    151 read-stream inputs, hold at FF
+Top               -45.7 (+13.1)   +1.7 (+14.8)    192 read-stream inputs, setup at SS
+Flat              -33.2 (+21.6)   +25.2 (+13.5)   233 read-stream endpoints at SS
+================  ==============  ==============  ====================================
+
+Flat timing at SS by class, from the same build, is listed below.
+
+=======  ==========  =======  ======================================================
+Class    Worst (ps)  Failing  Worst path
+=======  ==========  =======  ======================================================
+Inside   +28.2       0        front end, tile radius gain to radius product
+Hop      +97.6       0        front end dispatch to lane 3 input
+Port     -33.2       233      ``s_axis_tdata[110]`` to the front end's receive entry
+Top      +16.4       0        gather read pointer to assembly data
+=======  ==========  =======  ======================================================
+
+The partition port budgets in flat timing miss on two groups: the front
+end's read stream by 28.3 ps at SS (108 pins) and lane 3's ``scan_in[3]`` in
+``func`` by 40.9 ps at SS (3 pins). ``s_axis_tready`` keeps 93.5 ps of the
+front end's budget, and neither ``s_axis_tready`` nor ``m_axis_tready`` is
+among the failing endpoints of the top's sign-off, against the plan's
+estimate of about -42 and -36 ps. Their own slacks were not listed in this
+run.
+
+The partitions' mean clock arrivals at SS in flat timing were 440.6 ps
+(lane 0), 476.9, 469.3 and 486.8 ps (lanes 1 to 3) and 473.9 ps (front end),
+a spread of 46.2 ps, against one buffer of 19.4 ps. The top's clocks check
+at 909 ps still passed.
+
+3 Read Stream
+=============
+
+The worst flat path at SS is split below. The reference of the port delay
+is a lane 2 flip-flop at 502.8 ps, and the capturing receive flip-flop in
+the front end sits behind its entry clock gate at 437.4 ps.
+
+====================================================  =========
+Part                                                  Delay (ps)
+====================================================  =========
+Capture clock before the reference                    65.4
+Top's input buffer (``BUFx2`` LVT)                    22.9
+Top's two port hold buffers (``BUFx2`` RVT)           56.3
+Front end's three hold buffers (SLVT, RVT, RVT)       85.6
+Front end's input buffer and wire                     19.7
+Uncertainty and setup time                            42.5
+====================================================  =========
+
+Hold buffers take 141.9 ps of the path at SS. At the front end's own FF
+corner the same inputs miss hold by 9.9 ps: the reference is 162.1 ps after
+the clock pin and the receive flip-flop of entry 1 33.9 ps later, behind
+its clock gate and four more levels of tree, so the three hold buffers
+(36.7 ps at FF) fall short. The read stream is therefore limited by the
+receive flip-flops' clock skew against the reference, which the hold
+buffers at two levels pay for at their SS/FF delay ratio. The fix follows
+from this split (plan section 12, step 6): the receive flip-flops' clock
+at the reference at both corners and the least hold delay in one place.
+It was not built in this run.
+
+4 Bench at 909 ps
+=================
+
+The first sign-off runs of G1 failed the workload on every final netlist
+and two bench runs on the RTL. The bench's 1 ps time step draws a 909 ps
+period as two half periods of 455 ps, so the simulated clock ran at 910 ps
+while the rate check divided by 909 ps. It read 3,840.2 cycles for beats 64
+to 1,023 of a tile against 3,836 allowed, which is 3,836.0 cycles of the
+simulated clock. The error-mask run also needs ``reg_clk`` at a whole
+number of ``clk`` periods, which 5 ns is not at 909 ps. Commit c1da06f
+simulates ``clk`` at 908 ps, the nearest period under 909 ps that the step
+can draw, and runs the error-mask case with ``reg_clk`` at 4.54 ns (five
+periods). The bench then passed on the RTL at the top (16 of 16 runs) and
+through the lane (15 of 15), at 1.189 pixels a clock and 7,751 cycles a
+tile. Power was not measured in G1, because its workload ran before the
+fix.
+
+5 Constraints
+=============
+
+Sign-off's SDC check of the partitions failed at 909 ps on the default
+port entry, whose 5% minimum is 45.5 ps against the hops' 50 ps. Commit
+963f2ba sets that entry to 5.5% and 3.3% (50 and 30 ps at 909 ps), after
+which the lane's and the front end's ``sdc`` checks passed.
+
+6 Not Done
+==========
+
+The following was not built or run: the clock tree changes of plan step 2
+(the reference at SS was not read in G1), the read-stream fix, the test
+ports' new split, the budgets document for 909 ps, power at 1.1 GHz, and
+release 1.6's build. The partition flow's macro clock check now finds the
+gated macro clock pins (11 in the lane at -15.7 to +10.4 ps from the
+flip-flops' mean at CTS, 8 in the front end at -5.5 to +2.9 ps) and was seen
+to stop the stage on a pin delayed by two buffers.

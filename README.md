@@ -18,6 +18,14 @@ alone (25 of 30 caught against 26), and the top on its levels check alone,
 which takes the lane's verdict. That item stands in `signoff/pending`.
 `make signoff` exited with status 0, every project check passing.
 
+The checkout now carries the constraints of the 1.1 GHz speed grade, `clk`
+at 909 ps at every level, for release 1.6, which is not yet built. Its
+first measurement (run G1 in `runs/speed_grade.rst`, release 1.5's RTL at
+909 ps) met setup and hold in the lane, and missed on the read stream alone:
+hold at FF in the front end by 9.9 ps and setup at SS at the top by
+45.7 ps. A `make signoff` of this checkout therefore does not close the top.
+The 1.0 GHz grade is release 1.5, rebuilt from its own commit.
+
 <img src="doc/images/brb_top.png" width="600" alt="Top level of release 1.5">
 
 The picture shows release 1.5's top level from its final GDS: the front end
