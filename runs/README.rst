@@ -183,5 +183,6 @@ Record                      Runs
 ``power.rst``               W1 to W5: power of release 1.4, the measures of
                             release 1.5 and their trials
 ``release.rst``             R13, F12, T23, L16, M13: release 1.5
-``speed_grade.rst``         G1: release 1.5's RTL at 909 ps
+``speed_grade.rst``         G1: release 1.5's RTL at 909 ps; K3: clock tree
+                            readings
 ==========================  =====================================================

@@ -128,3 +128,41 @@ release 1.6's build. The partition flow's macro clock check now finds the
 gated macro clock pins (11 in the lane at -15.7 to +10.4 ps from the
 flip-flops' mean at CTS, 8 in the front end at -5.5 to +2.9 ps) and was seen
 to stop the stage on a pin delayed by two buffers.
+
+7 Clock Tree Readings (Run K3)
+==============================
+
+Run K3 walked the routed clock trees of release 1.3 (in release 1.4's
+build), release 1.5 and a build of this checkout at 909 ps from the ``clk``
+port, with the flow's extraction at SS and FF. No sign-off run was made on
+it, so the reference itself was not read.
+
+The top's tree of release 1.5 is 87 ps longer than release 1.3's because of
+its first split. In release 1.3 the root buffer at the port drives two
+branches, for 12 levels, 189 buffers and a flip-flop mean of 395.1 ps at SS.
+In release 1.5 it drives one net 179 um east to a split at x = 460.8 um, and
+the west half returns through five single repeaters of 25 to 31 ps each,
+for 15 levels, 245 buffers and a mean of 482.1 ps. Settings and gate count
+(95 gates) were the same in both builds, so the tree builder chose the
+split. Beneath both trees, each of the gather's four clock gates drives 500
+to 560 flip-flops along about 300 um of the east channel, with 130 to 200
+ps of tree below the gate, and every other branch is held back to that.
+
+The partition trees take 249 to 254 ps (lane) and 254 to 285 ps (front end)
+in 7 to 9 stages of 25 to 35 ps, each driving 100 to 200 um of minimum-width
+wire. The ``clk`` pin lies 108 to 120 um from the middle of the flip-flops,
+which costs about 40 to 45 ps, and 43% of the lane's and 95% of the front
+end's flip-flops sit behind a clock gate, which adds 25 to 33 ps. Most of
+the top's branches of 185 to 233 ps are balance buffers. Lane 0's branch
+without them is 168 ps, and at 909 ps it arrived late, so the flow put
+three buffers ahead of the top's tree (59.5 ps at SS).
+
+A bound on the top's leaf clusters moved its flip-flop mean at CTS from
+434.0 ps (no bound) to 478.7, 446.6 and 411.2 ps at 30, 45 and 60 um on the
+same placed top, and a full-flow trial at 45 um built 18 levels at 501.6 to
+524.6 ps. Neither that bound nor wide-wire partition branches (tried at the
+tree stage only) are in the flow, since neither shortened the reference.
+The structure that the readings point to, copies of the gather's clock
+gates per cluster of their flip-flops or a wide trunk to regional roots,
+was not built. The stage retry does not catch a database read while it is
+still being written (ORD-0054), which happened once in K3.
