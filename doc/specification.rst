@@ -759,8 +759,6 @@ Gate                                               Copies  Closes               
 ``u_laneN.u_memory.u_level1_bankB.u_clock_gate``   8       macro clock              the bank's ``ce``               13.2,   17.4%
                                                                                                                     16.4%
 ``u_laneN.u_memory.u_upper_levels.u_clock_gate``   4       macro clock              ``shared_ce``                   11.6%   12.6%
-``u_receive.u_entryE_gate``                        2       receive entry E          ``entry_load[E]``               44.1,   45.1%,
-                                                                                                                    25.6%   26.6%
 ``u_stream.u_beat_buffer.u_entryE_gate``           8       beat buffer entry E      ``entry_load[E]``               6.4%    7.5%
 ``u_stream.u_sequence.u_slot_gate``                4       slot registers           ``issue``                       51.9%   53.0%
 ``u_stream.u_sequence.u_tile_gate``                4       tile registers           ``issue & tile_start``          0.03%   1.1%
@@ -779,15 +777,17 @@ Gate                                               Copies  Closes               
 
 The front end's gates are listed without ``u_frontend.g_stream[i]``. Release
 1.5 adds the 52 macro clock gates, 11 in each lane and 8 in the front end.
-The design holds no operand isolation: the pull sum's and the divider's
-operands change only in cycles that use their result, and the other
-measures of section 10.1 beyond the macro gates were left out for the
-reasons in the run record. ``make gating-check`` runs the workload with a
-monitor on every ICG, at the RTL and on each partition's synthesized and
-final netlists, and fails when a gate exceeds its bound, when a gate has no
-bound or when a bound matches no gate. The monitor reaches inside the
-design, which sign-off's bench does not allow, so the check runs beside the
-bench and not in sign-off's bench, gate simulation or mutants.
+Release 1.6 loads the receive slice's two entries under an enable on the
+ungated clock, so that its flip-flops are clocked with the rest of the front
+end and not on a gate's own branch. The design holds no operand isolation: the
+pull sum's and the divider's operands change only in cycles that use their
+result, and the other measures of section 10.1 beyond the macro gates were
+left out for the reasons in the run record. ``make gating-check`` runs the
+workload with a monitor on every ICG, at the RTL and on each partition's
+synthesized and final netlists, and fails when a gate exceeds its bound, when
+a gate has no bound or when a bound matches no gate. The monitor reaches
+inside the design, which sign-off's bench does not allow, so the check runs
+beside the bench and not in sign-off's bench, gate simulation or mutants.
 
 
 11 Test

@@ -70,7 +70,6 @@ module brb_frontend
   brb_frontend_receive u_receive (
     .clk           (clk),
     .reset_n       (reset_n),
-    .test_enable   (scan_en),
     .s_axis_tvalid (s_axis_tvalid),
     .s_axis_tready (s_axis_tready),
     .s_axis_tdata  (s_axis_tdata),

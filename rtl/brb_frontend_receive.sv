@@ -9,7 +9,6 @@ module brb_frontend_receive
 ) (
   input  logic                 clk,
   input  logic                 reset_n,
-  input  logic                 test_enable,
 
   input  logic                 s_axis_tvalid,
   output logic                 s_axis_tready,
@@ -43,8 +42,6 @@ module brb_frontend_receive
   assign entry_load[0] = s_axis_tready & ~write_slot;
   assign entry_load[1] = s_axis_tready & write_slot;
 
-  logic                 entry0_clk;
-  logic                 entry1_clk;
   logic [BEAT_BITS-1:0] entry0_data;
   logic [BEAT_BITS-1:0] entry1_data;
   logic [1:0]           entry0_dest;
@@ -52,30 +49,23 @@ module brb_frontend_receive
   logic                 entry0_last;
   logic                 entry1_last;
 
-  brb_clock_gate u_entry0_gate (
-    .clk         (clk),
-    .enable      (entry_load[0] | ~reset_n),
-    .test_enable (test_enable),
-    .gated_clk   (entry0_clk)
-  );
-
-  brb_clock_gate u_entry1_gate (
-    .clk         (clk),
-    .enable      (entry_load[1] | ~reset_n),
-    .test_enable (test_enable),
-    .gated_clk   (entry1_clk)
-  );
-
-  always_ff @(posedge entry0_clk) begin
-    entry0_data <= s_axis_tdata;
-    entry0_dest <= s_axis_tdest;
-    entry0_last <= s_axis_tlast;
+  // The entries load under an enable on the ungated clock. Behind a clock gate
+  // their flip-flops were clocked up to 34 ps after the partition's mean at FF,
+  // which the port inputs paid for with hold buffers at SS.
+  always_ff @(posedge clk) begin
+    if (entry_load[0] || !reset_n) begin
+      entry0_data <= s_axis_tdata;
+      entry0_dest <= s_axis_tdest;
+      entry0_last <= s_axis_tlast;
+    end
   end
 
-  always_ff @(posedge entry1_clk) begin
-    entry1_data <= s_axis_tdata;
-    entry1_dest <= s_axis_tdest;
-    entry1_last <= s_axis_tlast;
+  always_ff @(posedge clk) begin
+    if (entry_load[1] || !reset_n) begin
+      entry1_data <= s_axis_tdata;
+      entry1_dest <= s_axis_tdest;
+      entry1_last <= s_axis_tlast;
+    end
   end
 
   // ---------------------------------------------------------------------------

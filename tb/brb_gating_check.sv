@@ -27,8 +27,6 @@ package brb_gating_check_pkg;
     '{"u_lane*.u_memory.u_level1_bank0.u_clock_gate",                   17.4},
     '{"u_lane*.u_memory.u_level1_bank1.u_clock_gate",                   14.2},
     '{"u_lane*.u_memory.u_upper_levels.u_clock_gate",                   12.6},
-    '{"u_frontend.u_receive.u_entry0_gate",                             45.1},
-    '{"u_frontend.u_receive.u_entry1_gate",                             26.6},
     '{"u_frontend.g_stream[*].u_stream.u_beat_buffer.u_entry0_gate",     7.5},
     '{"u_frontend.g_stream[*].u_stream.u_beat_buffer.u_entry1_gate",     7.5},
     '{"u_frontend.g_stream[*].u_stream.u_sequence.u_slot_gate",         53.0},
