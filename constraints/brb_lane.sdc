@@ -121,10 +121,10 @@ set_output_delay {*}$outside -max $outside_max $control_out
 set_output_delay {*}$outside -min $hop_min_out $control_out
 
 # The chain ports carry data only in the shift mode. The tester takes 40% of
-# the period at the chip's pins and the top's wires to the farthest lane 30%,
-# so each partition keeps the last 30%. The same shares hold in every mode.
+# the period at the chip's pins and the top's wires to the farthest lane 35%,
+# so each partition keeps the last 25%. The same shares hold in every mode.
 # scan_en is constant in every mode and keeps the tester's 40%.
-set chain_max  [expr {0.7 * $period}]
+set chain_max  [expr {0.75 * $period}]
 set enable_max [expr {0.4 * $period}]
 set chain_in   [get_ports {scan_in[*]}]
 set chain_out  [get_ports {scan_out[*]}]

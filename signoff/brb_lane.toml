@@ -62,13 +62,13 @@ output_pct = [3.3, 40.0]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 
-# Chain ports: the tester takes 40% at the chip's pins and the top's wires 30%,
-# so the chains' first and last flip-flops keep 30% (budgets, section 4.5)
+# Chain ports: the tester takes 40% at the chip's pins and the top's wires 35%,
+# so the chains' first and last flip-flops keep 25% (budgets, section 4.5)
 [[timing.port]]
 name       = ["scan_in*", "scan_out*"]
 modes      = ["func", "shift", "capture"]
-input_pct  = [5.0, 70.0]
-output_pct = [3.0, 70.0]
+input_pct  = [5.0, 75.0]
+output_pct = [3.0, 75.0]
 
 # Partition ports: 150 ps kept inside on each side of a hop, less the setup
 # uncertainty, inputs that change from 50 ps and outputs that may change 30 ps
