@@ -2,7 +2,7 @@
 # flat_timing.mk  Flat timing of the whole chip at SS and FF
 # -----------------------------------------------------------------------------
 
-.PHONY: flat-timing flat-timing-slow flat-timing-fast
+.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-timing-1000
 
 # =============================================================================
 # Inputs
@@ -99,3 +99,8 @@ flat-timing:
 	FLAT_COMBINE=1 FLAT_OUT=$(abspath $(FLAT_DIR)) tclsh scripts/flat_timing.tcl; status=$$?; \
 	if [ $$status -gt $$worst ]; then worst=$$status; fi; \
 	exit $$worst
+
+# The 1.0 GHz grade from the same build: every level's constraints take the
+# core period from CORE_PERIOD_PS, in a folder of its own
+flat-timing-1000:
+	@$(MAKE) --no-print-directory flat-timing CORE_PERIOD_PS=1000 FLAT_DIR=$(FLAT_DIR)-1000
