@@ -43,7 +43,7 @@ place_inputs     = $(call config_of,$1) flow/common/scan_stitch.tcl flow/common/
                    flow/common/detail_place_post.tcl
 cts_inputs       = $(call config_of,$1) constraints/$1.sdc $(back_end_settings) \
                    $(addprefix flow/common/, clock_tree_pre.tcl clock_tree_post.tcl clock_gates.tcl util.tcl)
-route_inputs     = $(call config_of,$1) $(back_end_settings)
+route_inputs     = $(call config_of,$1) $(back_end_settings) flow/common/global_route_post.tcl
 views_inputs     = constraints/$1.sdc flow/common/views.tcl
 
 back_end_settings = flow/common/back_end.mk flow/common/wire_rc.tcl

@@ -62,6 +62,7 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_DIR)/flow/common/scan_stitch.tc
 export POST_GLOBAL_PLACE_TCL         = $(PROJECT_DIR)/flow/common/global_place_post.tcl
 export PORT_PLACEMENT_TCL            = $(PROJECT_DIR)/flow/common/port_registers.tcl
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/common/detail_place_post.tcl
+export KEEP_PORT_NETS                = 1
 
 # Spare-cell clusters within 18.5 um of every part of the rows
 export SPARE_RADIUS = 18.5
