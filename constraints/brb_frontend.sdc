@@ -97,14 +97,15 @@ set hop_min     50.0
 set hop_min_out 30.0
 
 # Read stream. The agent's 650 ps at the chip pins and the top's port buffer
-# and 6 um west channel (50 ps) count in ps and do not follow the period, so
-# the front end sees 700 ps outside and keeps period - 700 ps less the setup
-# uncertainty inside: 179 ps at 909 ps. In the test modes the stream keeps
-# the same 300 ps as a share of the 10 ns test period.
+# and 6 um west channel (35 ps, of which the buffer took 22.9 ps at SS in
+# flat timing) count in ps and do not follow the period, so the front end
+# sees 685 ps outside and keeps period - 685 ps less the setup uncertainty
+# inside: 194 ps at 909 ps. In the test modes the stream keeps the same
+# 300 ps as a share of the 10 ns test period.
 if {$mode in {shift capture}} {
     set stream_max [expr {$period - 270.0 - $setup_uncertainty}]
 } else {
-    set stream_max 700.0
+    set stream_max 685.0
 }
 set stream_in  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast}]
 set stream_out [get_ports s_axis_tready]

@@ -296,9 +296,9 @@ Lane        return credit      ``out_credit``                                   
 Lane        configuration      ``cfg_fill_color``                                   in   729
 Lane        status             ``status_busy``                                      out  729
 Lane        reset              ``rst_n``                                            in   729
-Front end   read stream        ``s_axis_tvalid``, ``s_axis_tdata``,                 in   700
+Front end   read stream        ``s_axis_tvalid``, ``s_axis_tdata``,                 in   685
                                ``s_axis_tdest``, ``s_axis_tlast``
-Front end   read stream ready  ``s_axis_tready``                                    out  700
+Front end   read stream ready  ``s_axis_tready``                                    out  685
 Front end   dispatch           ``dispatch_valid``, ``dispatch_data``                out  729
 Front end   dispatch credit    ``dispatch_credit``                                  in   729
 Front end   configuration      ``cfg_focus``, ``cfg_weight_gain``,                  in   729
@@ -307,13 +307,16 @@ Front end   status             ``status_frame_error``                           
 Front end   reset              ``rst_n``                                            in   729
 ==========  =================  ===================================================  ===  ==========
 
-The read-stream ports carry the top's 650 ps plus 50 ps for the top's port
+The read-stream ports carry the top's 650 ps plus 35 ps for the top's port
 buffer and the 6 um west channel, which do not follow the period, so the front
-end keeps 909 - 700 - 30 = 179 ps inside (270 ps at 1,000 ps). The
-configuration and reset ports are ordinary one-cycle paths with the same
-budget as the buses, and need no timing exception. The test ports are split
-between the levels as section 4.5 gives. ``test_mode`` is held by case
-analysis in every mode.
+end keeps 909 - 685 - 30 = 194 ps inside. Release 1.5 gave the top 50 ps, and
+the front end 270 ps at 1,000 ps. The top's input buffer took 22.9 ps at SS in
+the flat timing of run G1, and the front end needs the difference for the hold
+delay of its receive flip-flops at FF, which costs about 1.8 times as much at
+SS in SLVT buffers. The configuration and reset ports are ordinary one-cycle
+paths with the same budget as the buses, and need no timing exception. The
+test ports are split between the levels as section 4.5 gives. ``test_mode`` is
+held by case analysis in every mode.
 
 4.4 Hold
 --------

@@ -70,12 +70,12 @@ modes      = ["func", "shift", "capture"]
 input_pct  = [5.0, 75.0]
 output_pct = [3.0, 75.0]
 
-# Read stream: the top's 650 ps plus 50 ps for its port buffers and wire
+# Read stream: the top's 650 ps plus 35 ps for its port buffers and wire
 [[timing.port]]
 name      = ["s_axis_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.70]
-output_ns = [0.0, 0.70]
+input_ns  = [0.0, 0.685]
+output_ns = [0.0, 0.685]
 
 # Partition ports: 150 ps kept inside on each side of a hop, less the setup
 # uncertainty, inputs that change from 50 ps and outputs that may change 30 ps

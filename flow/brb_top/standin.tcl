@@ -81,9 +81,9 @@ set groups(brb_frontend) [list \
 # =============================================================================
 
 # Every port keeps 150 ps inside its partition, counted from the clock pin.
-# The read stream keeps the period less 700 ps and the 30 ps setup
-# uncertainty (179 ps at 909 ps), because the top's port delay of 650 ps
-# leaves only 50 ps for the top's port buffer and the west channel. scan_en
+# The read stream keeps the period less 685 ps and the 30 ps setup
+# uncertainty (194 ps at 909 ps), because the top's port delay of 650 ps
+# leaves only 35 ps for the top's port buffer and the west channel. scan_en
 # has half the period, as in the partitions' constraints. The period is the
 # top's one setting, core_period in its constraints. The launch side is timed into
 # 5.76 fF and grows like a BUFx4 at the slow corner. Its delays are written 5%
@@ -99,7 +99,7 @@ if {$core_period eq {}} {
     puts stderr "standin: ERROR no core_period setting in constraints/brb_top.sdc"
     exit 2
 }
-set read_stream_ps [expr {$core_period - 700.0 - 30.0}]
+set read_stream_ps [expr {$core_period - 685.0 - 30.0}]
 set scan_en_ps     [expr {$core_period / 2.0}]
 set late_derate    1.05
 set load_index     {2.88 5.76 11.52 23.04 46.08 92.16}
