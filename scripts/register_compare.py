@@ -46,7 +46,7 @@ def shape(trace, scope, name):
                   for variable in trace_variables(trace, scope, name))
 
 
-def compare_traces(paths, scope, clock, registers, exact):
+def compare_traces(paths, scope, clock, registers, exact, start_edge=0):
     traces = {tree: Trace(paths[tree]) for tree in TREES}
     problems = []
     layout = {}
@@ -114,6 +114,10 @@ def compare_traces(paths, scope, clock, registers, exact):
         # Values before the edge are those that the last edge left
         if rising["base"]:
             edges += 1
+            if start_edge and edges == start_edge + 1:
+                dirty = set(layout)
+            if edges <= start_edge:
+                dirty = set()
             for name in dirty:
                 if name in first:
                     continue
@@ -170,7 +174,7 @@ def compare_run(job):
                 raise RunError(f"no trace from the {tree} tree, log in {log}")
             paths[tree] = vcd_path
         first, edges, _ = compare_traces(paths, setup["base"][0]["scope"], setup["clock"],
-                                         setup["common"], arguments["exact"])
+                                         setup["common"], arguments["exact"], arguments["start_edge"])
         result["first"] = first
         result["edges"] = edges
         if not arguments["keep"]:
@@ -207,6 +211,8 @@ def main():
     parser.add_argument("--runs", help="runs to compare, counted from 1, such as 1,3 (default: all)")
     parser.add_argument("--jobs", type=int, default=1)
     parser.add_argument("--exact", action="store_true", help="unknown bits must match too")
+    parser.add_argument("--start-edge", type=int, default=0,
+                        help="compare from the clock edge after this one on, such as past a first reset")
     parser.add_argument("--keep", action="store_true", help="keep the traces")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
@@ -255,7 +261,8 @@ def main():
 
     SETUP.update({"base": (base_source, base), "work": (work_source, work), "common": common,
                   "clock": work_source["clocks"][0],
-                  "options": {"out": out_dir, "exact": arguments.exact, "keep": arguments.keep}})
+                  "options": {"out": out_dir, "exact": arguments.exact, "keep": arguments.keep,
+                              "start_edge": arguments.start_edge}})
     setup = SETUP
     with multiprocessing.get_context("fork").Pool(max(1, arguments.jobs)) as pool:
         results = pool.map(compare_run, runs, chunksize=1)

@@ -59,10 +59,12 @@ open(path, "w").write(text.replace(line + "\n", "    .enable      (1'b1),\n"))
 EOF
 
   python3 "$root/scripts/register_compare.py" --design "$root/design.json" --base-root "$root" \
-    --work-root "$work_dir/same" --runs 1 --out "$work_dir/same" > "$work_dir/same.log" 2>&1
+    --work-root "$work_dir/same" --runs 1 --start-edge "${COMPARE_START_EDGE:-0}" \
+    --out "$work_dir/same" > "$work_dir/same.log" 2>&1
   same_status=$?
   python3 "$root/scripts/register_compare.py" --design "$root/design.json" --base-root "$root" \
-    --work-root "$work_dir/broken" --runs 1 --out "$work_dir/broken" > "$work_dir/broken.log" 2>&1
+    --work-root "$work_dir/broken" --runs 1 --start-edge "${COMPARE_START_EDGE:-0}" \
+    --out "$work_dir/broken" > "$work_dir/broken.log" 2>&1
   broken_status=$?
   grep -E "^REGISTER COMPARE|dispatch_data: first" "$work_dir/same.log" "$work_dir/broken.log"
 
@@ -108,4 +110,4 @@ done
 # =============================================================================
 
 python3 "$root/scripts/register_compare.py" --design "$root/design.json" --base-root "$base" \
-  ${runs:+--runs "$runs"} --jobs "$jobs" --out "$work_dir"
+  ${runs:+--runs "$runs"} --start-edge "${COMPARE_START_EDGE:-0}" --jobs "$jobs" --out "$work_dir"
