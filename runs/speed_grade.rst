@@ -166,3 +166,54 @@ The structure that the readings point to, copies of the gather's clock
 gates per cluster of their flip-flops or a wide trunk to regional roots,
 was not built. The stage retry does not catch a database read while it is
 still being written (ORD-0054), which happened once in K3.
+
+8 Read Stream Fix (Runs Q1 to Q4)
+=================================
+
+Runs Q1 to Q4 rebuilt the lane and the front end at 909 ps with the fixes
+below, one after another, and judged the front end by sign-off's slack and
+electrical checks. The receive entries now load under an enable on the
+ungated clock (commit 8aae5a8), so that their flip-flops lie with the rest
+of the front end. At Q1 they were clocked 175.5 to 186.3 ps after the pin at
+FF (mean 180.4 ps, the front end's 177.2 ps) and 255.1 to 266.2 ps at SS
+(mean 260.5 ps, the front end's 263.7 ps), without derates.
+
+The hold check at FF still counts from the reference with the early derate
+and the receive flip-flop with the late one, and the setup check at SS the
+other way round, which costs about 10% of the insertion delay at each
+corner. Each receive input therefore has a window between setup at SS and
+hold at FF. At Q2, counting a ps of hold at FF as 1.8 ps at SS (SLVT
+buffers with the derates), the window was 13.1 to 45 ps over the 376 entry
+inputs. The flow's repair after global routing keeps 15 ps of setup margin
+there and took back every hold buffer it had placed on them.
+
+=====  ===========================================  =========  =========  =======================================
+Run    Change                                       Setup SS   Hold FF    Failing
+=====  ===========================================  =========  =========  =======================================
+Q1     Receive entries on the ungated clock         +15.3      -13.4      279 hold endpoints; 4 ports lost their
+                                                                          input buffer to repair
+Q2     Port nets kept after placement; the top      +21.9      -11.6      184 hold endpoints
+       keeps 35 ps of the read stream, the front
+       end 194 ps
+Q3     Hold pass after global routing, SLVT         +3.9       -4.0       2 hold endpoints (``s_axis_tvalid`` to
+       buffers, setup margin 0, hold margin 3 ps                          ``entry_valid``)
+Q4     The same pass with a hold margin of 6 ps     +2.7       +0.06      none
+=====  ===========================================  =========  =========  =======================================
+
+The flow's estimate after global routing read the same inputs within about
+5 ps of sign-off, in both directions, so the pass's margin of 6 ps leaves
+the front end's read stream at a few ps in either check. The kit's SLVT
+buffers take 1.6 to 1.7 times their FF delay at SS in its tables (10 ps
+input slew, 0.7 to 5.8 fF), against 1.8 to 1.9 for RVT, so the pass uses
+SLVT alone. The top's share of the read stream, its port buffer and the west
+channel, took 22.9 ps at SS in G1's flat timing, and the top now keeps
+35 ps of it (Budgets and Outline, section 4.3).
+
+Against release 1.5 (1010077), ``make register-compare`` found 25
+registers that differ from the second clock edge on: the receive entries,
+which now hold unknown values until the first reset where the base's clock
+gate model loaded zeros, and the beat buffer, sequence and framing
+registers of the lane streams behind them. From edge 50, after the bench's
+first core reset, all 1,189 registers were equal at every edge of the 12
+runs (``COMPARE_START_EDGE=50``). Only the receive slice changed among the
+units compared.
