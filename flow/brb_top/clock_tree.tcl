@@ -34,14 +34,14 @@ foreach inst [$block getInsts] {
 
 # The partitions' branches start at a buffer of their own beside the clock
 # port. Each runs as a chain of SLVT buffers through the north channel to above
-# its clk pin, at most 120 um a stage. The lanes with their pins on the south
+# its clk pin, at most 240 um a stage. The lanes with their pins on the south
 # edge take one M7 crossing over themselves to a buffer in the south channel,
 # because no rows lie over a partition.
 set port_net     [[$block findBTerm clk] getNet]
 set port_box     [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x       [to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set branch_cell  BUFx16f_ASAP7_75t_SL
-set stage_length 120.0
+set stage_length 240.0
 
 set partition_bottom {}
 set partition_top    {}
@@ -69,6 +69,7 @@ proc add_clock_buffer {master name input x y} {
 set root_net [add_clock_buffer $branch_cell clkbuf_partitions $port_net $port_x $north_channel]
 
 set crossings {}
+set branch_nets [list [$root_net getName]]
 foreach name $::partition_clock_pins {
     set pin [[$block findInst $name] findITerm clk]
     set box [$pin getBBox]
@@ -92,6 +93,7 @@ foreach name $::partition_clock_pins {
             lappend crossings [$net getName]
         }
         set net [add_clock_buffer $branch_cell "clkbuf_${name}_$stage" $net $x $y]
+        lappend branch_nets [$net getName]
         incr stage
     }
     $pin connect $net
@@ -99,15 +101,19 @@ foreach name $::partition_clock_pins {
 }
 global_connect
 
-# Wide M7 crossings
+# Wide branches
 # A crossing of about 296 um at the least M7 width took 52 ps at SS and FF
 # alike, which left lane 0 late at both corners. The next width that the
-# layer allows, 0.16 um, has a fifth of the resistance.
-create_ndr -name clock_crossing -width {M7 0.16} -spacing {M7 0.072}
-foreach net $crossings {
-    assign_ndr -ndr clock_crossing -net $net
+# layer allows, 0.16 um, has a fifth of the resistance. The runs through the
+# north channel took 35 to 44 ps for each 110 um stage at the least width on
+# M4 and M5, and lane 0's branch 168 ps in all, so every branch net is kept to
+# M6 and M7 at that width too.
+create_ndr -name clock_branch -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
+foreach net $branch_nets {
+    assign_ndr -ndr clock_branch -net $net
 }
-puts "clock_tree: [llength $crossings] crossings at 0.16 um on M7"
+set_net_routing -layers M6-M7 [get_nets $branch_nets]
+puts "clock_tree: [llength $branch_nets] branch nets at 0.16 um on M6 and M7, [llength $crossings] of them crossings"
 
 # =============================================================================
 # Constraints
