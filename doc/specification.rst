@@ -771,7 +771,8 @@ Gate                                               Copies  Closes               
                                                            clock
 ``u_stream.u_row_store.u_write_gate``              4       register file write      ``wen``                         51.1%   52.1%
                                                            clock
-``u_gather.g_lane[i].u_gather_lane.u_gate``        4       gather buffers           the lane's gather enable        28.8%   29.8%
+``u_gather.g_lane[i].u_gather_lane.u_pixel_gate``  4       gather pixel buffer      the lane's gather enable        28.8%   29.8%
+``u_gather.g_lane[i].u_gather_lane.u_slot_gateP``  16      gather slot P            the lane's gather enable        28.8%   29.8%
 ``u_reg_file.g_config_gate[k].u_gate``             5       configuration register   a write at its index            0.02%   1.1%
 =================================================  ======  =======================  ==============================  ======  =====
 

@@ -36,13 +36,11 @@ module brb_top_gather_lane
   logic [POINTER_BITS:0]   buffer_count;
   logic                    buffer_empty;
 
-  logic [COLOR_BITS-1:0]   assembly_data [4];
   logic                    assembly_last;
   logic [2:0]              assembly_count;
   logic                    assembly_full;
   logic [1:0]              slot;
 
-  logic [4*COLOR_BITS-1:0] queue_data [2];
   logic [1:0]              queue_last;
   logic                    queue_write_pointer;
   logic                    queue_read_pointer;
@@ -53,7 +51,8 @@ module brb_top_gather_lane
   logic                    take;
   logic                    move;
   logic                    gate_enable;
-  logic                    data_clk;
+  logic                    buffer_clk;
+  logic [3:0]              slot_clk;
 
   // ---------------------------------------------------------------------------
   // Port register
@@ -87,21 +86,52 @@ module brb_top_gather_lane
   // Slot 0 after a move, since a full count of 4 has zero low bits
   assign slot = assembly_count[1:0];
 
-  // Datapath clock, open while anything is stored or arriving
+  // Datapath clocks, open while anything is stored or arriving. The buffer
+  // and each pixel slot get a gate on this enable, because the buffer is
+  // placed in the channel beside its lane and each slot beside its output
+  // pins. One gate for all of them spread its tree along 300 um.
   assign gate_enable = !rst_n || input_valid || !buffer_empty || assembly_full;
 
-  brb_clock_gate u_gate (
+  brb_clock_gate u_pixel_gate (
     .clk         (clk),
     .enable      (gate_enable),
     .test_enable (scan_en),
-    .gated_clk   (data_clk)
+    .gated_clk   (buffer_clk)
+  );
+
+  brb_clock_gate u_slot_gate0 (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk[0])
+  );
+
+  brb_clock_gate u_slot_gate1 (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk[1])
+  );
+
+  brb_clock_gate u_slot_gate2 (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk[2])
+  );
+
+  brb_clock_gate u_slot_gate3 (
+    .clk         (clk),
+    .enable      (gate_enable),
+    .test_enable (scan_en),
+    .gated_clk   (slot_clk[3])
   );
 
   // ---------------------------------------------------------------------------
   // Pixel buffer
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge data_clk) begin
+  always_ff @(posedge buffer_clk) begin
     if (input_valid) begin
       buffer_data[write_pointer] <= input_data;
       buffer_last[write_pointer] <= input_last;
@@ -137,14 +167,8 @@ module brb_top_gather_lane
   // Assembly register
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge data_clk) begin
-    if (take) begin
-      assembly_data[slot] <= buffer_data[read_pointer];
-    end
-  end
-
   // The lane marks its last pixel, which is always the fourth of a beat
-  always_ff @(posedge data_clk) begin
+  always_ff @(posedge slot_clk[3]) begin
     if (take && slot == 2'd3) begin
       assembly_last <= buffer_last[read_pointer];
     end
@@ -164,14 +188,8 @@ module brb_top_gather_lane
   // Beat queue
   // ---------------------------------------------------------------------------
 
-  always_ff @(posedge data_clk) begin
-    if (move) begin
-      queue_data[queue_write_pointer] <= {assembly_data[3], assembly_data[2], assembly_data[1], assembly_data[0]};
-    end
-  end
-
   // The last flag reaches m_axis_tlast while tvalid is low, so it is reset
-  always_ff @(posedge data_clk) begin
+  always_ff @(posedge slot_clk[3]) begin
     if (!rst_n) begin
       queue_last <= 2'b00;
     end else if (move) begin
@@ -198,7 +216,29 @@ module brb_top_gather_lane
   assign queue_count_next = queue_count + 2'(move) - 2'(beat_taken);
 
   assign beat_valid_next = queue_count_next != 2'd0;
-  assign beat_data  = queue_data[queue_read_pointer];
-  assign beat_last  = queue_last[queue_read_pointer];
+  assign beat_last = queue_last[queue_read_pointer];
+
+  // ---------------------------------------------------------------------------
+  // Pixel slots of the assembly register and the beat queue
+  // ---------------------------------------------------------------------------
+
+  for (genvar pixel = 0; pixel < 4; pixel++) begin : g_slot
+    logic [COLOR_BITS-1:0] assembly_data;
+    logic [COLOR_BITS-1:0] queue_data [2];
+
+    always_ff @(posedge slot_clk[pixel]) begin
+      if (take && slot == 2'(pixel)) begin
+        assembly_data <= buffer_data[read_pointer];
+      end
+    end
+
+    always_ff @(posedge slot_clk[pixel]) begin
+      if (move) begin
+        queue_data[queue_write_pointer] <= assembly_data;
+      end
+    end
+
+    assign beat_data[pixel*COLOR_BITS +: COLOR_BITS] = queue_data[queue_read_pointer];
+  end
 
 endmodule

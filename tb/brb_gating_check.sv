@@ -39,7 +39,8 @@ package brb_gating_check_pkg;
     '{"u_frontend.g_stream[*].u_stream.u_row_store.u_read_gate",        52.1},
     '{"u_frontend.g_stream[*].u_stream.u_row_store.u_write_gate",       52.1},
     '{"u_reg_file.g_config_gate[*].u_gate",                              1.1},
-    '{"u_gather.g_lane[*].u_gather_lane.u_gate",                        29.8}
+    '{"u_gather.g_lane[*].u_gather_lane.u_pixel_gate",                  29.8},
+    '{"u_gather.g_lane[*].u_gather_lane.u_slot_gate*",                  29.8}
   };
 
   // Share of clk cycles in which the held operand differs from its value at
