@@ -32,16 +32,19 @@ foreach inst [$block getInsts] {
 # Partition branches
 # =============================================================================
 
-# The partitions' branches start at a buffer of their own beside the clock
-# port. Each runs as a chain of SLVT buffers through the north channel to above
-# its clk pin, at most 240 um a stage. The lanes with their pins on the south
-# edge take one M7 crossing over themselves to a buffer in the south channel,
-# because no rows lie over a partition.
+# Each partition's branch starts at a buffer of its own beside the clock port
+# and runs as a chain of SLVT buffers along a channel to its clk pin, at most
+# 120 um a stage. The lanes with their pins on the south edge cross the die on
+# M7 beside the port first, to a buffer in the south channel, because no rows
+# lie over a partition. The last stage drives the pin. A single root buffer
+# for all five branches drove about 720 um of wire, and every branch ended in
+# a buffer beside its pin, which put lane 0's flip-flops about 400 ps after
+# the port at SS before any pad.
 set port_net     [[$block findBTerm clk] getNet]
 set port_box     [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
 set port_x       [to_microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
 set branch_cell  BUFx16f_ASAP7_75t_SL
-set stage_length 240.0
+set stage_length 120.0
 
 set partition_bottom {}
 set partition_top    {}
@@ -66,54 +69,64 @@ proc add_clock_buffer {master name input x y} {
     return $net
 }
 
-set root_net [add_clock_buffer $branch_cell clkbuf_partitions $port_net $port_x $north_channel]
+# The trunk of the top's own tree is released from the builder
+unset_dont_touch [get_nets $::clock_trunk_nets]
+foreach name [concat $::clock_root [dict values $::clock_trunk_roots] {*}[dict values $::clock_hubs]] {
+    unset_dont_touch [get_cells $name]
+}
 
-set crossings {}
-set branch_nets [list [$root_net getName]]
+set root_net     [[[$block findInst $::clock_root] findITerm Y] getNet]
+set crossings    {}
+set branch_nets  {}
+set branch_roots {}
 foreach name $::partition_clock_pins {
     set pin [[$block findInst $name] findITerm clk]
     set box [$pin getBBox]
     set pin_x [to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
     set pin_y [to_microns [expr {([$box yMin] + [$box yMax]) / 2}]]
 
-    set stops {}
-    set count [expr {max(1, int(ceil(abs($pin_x - $port_x) / $stage_length)))}]
-    for {set stop 1} {$stop <= $count} {incr stop} {
-        lappend stops [list [expr {$port_x + ($pin_x - $port_x) * $stop / $count}] $north_channel]
-    }
+    set stops [list [list $port_x $north_channel]]
+    set channel $north_channel
     if {$pin_y < $die_height / 2.0} {
-        lappend stops [list $pin_x $south_channel]
+        set channel $south_channel
+        lappend stops [list $port_x $channel]
+    }
+    set count [expr {max(1, int(ceil(abs($pin_x - $port_x) / $stage_length)))}]
+    for {set stop 1} {$stop < $count} {incr stop} {
+        lappend stops [list [expr {$port_x + ($pin_x - $port_x) * $stop / $count}] $channel]
     }
 
     set net $root_net
     set stage 0
     foreach stop $stops {
         lassign $stop x y
-        if {$y == $south_channel} {
+        if {$y == $south_channel && $stage == 1} {
             lappend crossings [$net getName]
         }
         set net [add_clock_buffer $branch_cell "clkbuf_${name}_$stage" $net $x $y]
         lappend branch_nets [$net getName]
         incr stage
     }
+    lappend branch_roots clkbuf_${name}_0
     $pin connect $net
     puts [format "clock_tree: %-10s branch of %d stages from the port" $name $stage]
 }
 global_connect
 
-# Wide branches
+# Wide crossings
 # A crossing of about 296 um at the least M7 width took 52 ps at SS and FF
 # alike, which left lane 0 late at both corners. The next width that the
-# layer allows, 0.16 um, has a fifth of the resistance. The runs through the
-# north channel took 35 to 44 ps for each 110 um stage at the least width on
-# M4 and M5, and lane 0's branch 168 ps in all, so every branch net is kept to
-# M6 and M7 at that width too.
-create_ndr -name clock_branch -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
-foreach net $branch_nets {
-    assign_ndr -ndr clock_branch -net $net
+# layer allows, 0.16 um, has a fifth of the resistance. The other branch nets
+# keep the least width on M6 and M7: sign-off's extraction reads a wider rule
+# at the least width, and branches of 0.16 um through the channels put the
+# front end 40 ps later at FF in sign-off than in the flow, where its read
+# stream then missed hold by 17 ps.
+create_ndr -name clock_crossing -width {M7 0.16} -spacing {M7 0.072}
+foreach net $crossings {
+    assign_ndr -ndr clock_crossing -net $net
 }
 set_net_routing -layers M6-M7 [get_nets $branch_nets]
-puts "clock_tree: [llength $branch_nets] branch nets at 0.16 um on M6 and M7, [llength $crossings] of them crossings"
+puts "clock_tree: [llength $branch_nets] branch nets on M6 and M7, [llength $crossings] crossings at 0.16 um on M7"
 
 # =============================================================================
 # Constraints
@@ -176,7 +189,136 @@ proc latest_offset {corner} {
     tcl::mathfunc::max {*}[lmap name $::partition_clock_pins {partition_offset $name $corner}]
 }
 
-set pad_cell BUFx12_ASAP7_75t_SL
+set pad_cell  BUFx12_ASAP7_75t_SL
+set trim_cell BUFx2_ASAP7_75t_SL
+
+# =============================================================================
+# Hub balance
+# =============================================================================
+
+# The builder balances the tree below each hub alone. Hubs of gated
+# flip-flops came out up to 190 ps later than those of ungated ones, and the
+# latest hub 28 ps before the latest partition's flip-flops. Pads ahead of each
+# channel's trunk and then ahead of each hub bring every hub nearest to the
+# latest partition at SS, or to the latest hub if that is later. Pads on the
+# earliest hubs then put the mean of the top's flip-flops 2 ps after the
+# latest partition, since no partition may be after it.
+
+# Registers below a clock net, through buffers and gates
+proc clock_registers {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst   [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock]} {
+            continue
+        }
+        if {[string match ICG* [$master getName]]} {
+            lappend found {*}[clock_registers [[$inst findITerm GCLK] getNet]]
+        } elseif {[$master isSequential]} {
+            lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+        } elseif {[$inst findITerm Y] ne "NULL" && [[$inst findITerm Y] getNet] ne "NULL"} {
+            lappend found {*}[clock_registers [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+
+# Mean arrival at SS of up to 64 registers spread over a hub's list
+proc hub_arrival {registers} {
+    set step [expr {max(1, [llength $registers] / 64)}]
+    set arrivals {}
+    for {set index 0} {$index < [llength $registers]} {incr index $step} {
+        lappend arrivals [pin_arrival [lindex $registers $index] slow]
+    }
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+set hub_registers [dict create]
+foreach name [concat {*}[dict values $::clock_hubs]] {
+    dict set hub_registers $name [clock_registers [[[$block findInst $name] findITerm Y] getNet]]
+}
+
+set latest_partition [tcl::mathfunc::max {*}[lmap name $::partition_clock_pins {
+    lassign [partition_arrival $name slow] arrival inside
+    expr {$arrival + $inside}
+}]]
+set latest_hub [tcl::mathfunc::max {*}[lmap name [dict keys $hub_registers] {
+    hub_arrival [dict get $hub_registers $name]
+}]]
+set hub_target [expr {max($latest_partition, $latest_hub)}]
+puts [format "clock_tree: hubs aim at %.1f ps at SS, the latest partition at %.1f ps, the latest hub at %.1f ps" \
+          $hub_target $latest_partition $latest_hub]
+
+# Pads ahead of $driver until the latest of the hubs comes nearest the target
+proc pad_hubs {driver hubs registers target prefix} {
+    set cell  BUFx12_ASAP7_75t_SL
+    set block [ord::get_db_block]
+    lassign [[$block findInst $driver] getLocation] x y
+    set location [list [to_microns $x] [to_microns $y]]
+    set latest [tcl::mathfunc::max {*}[lmap hub $hubs {hub_arrival [dict get $registers $hub]}]]
+    set count 0
+    while {$latest < $target} {
+        set pad [insert_buffer -buffer_cell $cell -load_pins [get_pins $driver/A] -location $location \
+                     -buffer_name ${prefix}_$count -net_name ${prefix}_${count}_net]
+        estimate_routed
+        set later [tcl::mathfunc::max {*}[lmap hub $hubs {hub_arrival [dict get $registers $hub]}]]
+        if {$later <= $latest} {
+            error "clock_tree: a buffer before $driver adds no delay"
+        }
+        if {$later - $target > $target - $latest} {
+            remove_buffer [get_full_name $pad]
+            estimate_routed
+            break
+        }
+        set latest $later
+        incr count
+    }
+    return $count
+}
+
+set hub_pads 0
+dict for {channel root} $::clock_trunk_roots {
+    incr hub_pads [pad_hubs $root [dict get $::clock_hubs $channel] $hub_registers $hub_target clkpad_trunk_$channel]
+}
+foreach name [dict keys $hub_registers] {
+    incr hub_pads [pad_hubs $name [list $name] $hub_registers $hub_target clkpad_[string map {clkhub_ hub_} $name]]
+}
+
+# Mean of the hubs' registers
+proc hubs_mean {registers} {
+    set sum   0.0
+    set count 0
+    dict for {name list} $registers {
+        set sum [expr {$sum + [hub_arrival $list] * [llength $list]}]
+        incr count [llength $list]
+    }
+    expr {$sum / $count}
+}
+
+while {[hubs_mean $hub_registers] < $latest_partition + 2.0} {
+    if {$hub_pads > 200} {
+        error "clock_tree: 200 pads leave the top's mean before the latest partition"
+    }
+    set earliest [lindex [lsort -real -index 1 [lmap name [dict keys $hub_registers] {
+        list $name [hub_arrival [dict get $hub_registers $name]]
+    }]] 0 0]
+    set inst [$block findInst $earliest]
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $earliest/A] \
+        -location [list [to_microns $x] [to_microns $y]] \
+        -buffer_name clkpad_mean_$hub_pads -net_name clkpad_mean_${hub_pads}_net
+    estimate_routed
+    incr hub_pads
+}
+foreach name [dict keys $hub_registers] {
+    puts [format "clock_tree: %-18s %4d registers, %6.1f ps at SS" $name \
+              [llength [dict get $hub_registers $name]] [hub_arrival [dict get $hub_registers $name]]]
+}
+puts "clock_tree: $hub_pads buffers balance the hubs"
 
 # Top tree delay
 # A partition whose unpadded branch reaches its flip-flops after the top's
@@ -196,8 +338,8 @@ while {1} {
         error "clock_tree: four buffers ahead of the top's tree leave a partition late"
     }
     set roots {}
-    foreach iterm [$port_net getITerms] {
-        if {[[$iterm getInst] getName] ne "clkbuf_partitions"} {
+    foreach iterm [$root_net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $branch_roots} {
             lappend roots [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
         }
     }
@@ -251,6 +393,23 @@ foreach name $::partition_clock_pins {
         set early $later
         incr pads
     }
+
+    # A partition left more than half a buffer early gets one smaller pad if
+    # that keeps it before the mean at SS and within half a buffer after it at
+    # FF. Lane 2 ended 21 ps early at SS, where the next pad of 19.4 ps would
+    # have put it after the mean.
+    if {$early > 9.7} {
+        set pad [insert_buffer -buffer_cell $trim_cell -load_pins [get_pins $name/clk] \
+                     -buffer_name clkpad_${name}_$pads -net_name clkpad_${name}_${pads}_net \
+                     -location [list $pad_x $pad_y]]
+        estimate_routed
+        if {[partition_offset $name slow] > 0.0 || [partition_offset $name fast] > 6.4} {
+            remove_buffer [get_full_name $pad]
+            estimate_routed
+        } else {
+            incr pads
+        }
+    }
 }
 detailed_placement
 
@@ -268,6 +427,11 @@ foreach name $::partition_clock_pins {
 }
 foreach name $root_buffers {
     [$block findInst $name] setPlacementStatus FIRM
+}
+foreach inst [$block getInsts] {
+    if {[regexp {^(clkbuf_root|clktrunk_|clkhub_|clkpad_trunk_|clkpad_hub_|clkpad_mean_)} [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
 }
 estimate_routed
 puts "clock_tree: [llength $root_buffers] buffers ahead of the top's tree"

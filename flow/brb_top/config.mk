@@ -134,8 +134,13 @@ export LEVEL_SDC_FILE         = $(SDC_FILE)
 export PRE_CTS_TCL            = $(TOP_FLOW)/clock_tree_pre.tcl
 export POST_CTS_TCL           = $(TOP_FLOW)/clock_tree.tcl
 
+# Release 1.5's top had a flip-flop 108.8 um from its leaf buffer, with 62.8 ps
+# of clock slew at TT against sign-off's 60 ps, so leaf clusters are bounded
+# to 30 um as in the partitions. The tree's nets keep the least width, since
+# sign-off's extraction reads a wider rule at the least width.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 40
+                  -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 40 \
+                  -sink_clustering_max_diameter 30 -apply_ndr none
 
 # Routing left 0.7 ps of hold at FF and -3.9 ps of setup at SS with margins
 # of 10 and 5 ps, and a scan output's long wire 321.6 ps of slew against 320
