@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# clock_tree_pre.tcl  Take the macros' clock pins off the tree
+# clock_tree_pre.tcl  Macro clock pins and clock gates before the tree
 # -----------------------------------------------------------------------------
 
 # The tree builder gives macros a tree of their own, which it balances coarsely
@@ -47,3 +47,23 @@ source [file dirname [info script]]/clock_gates.tcl
 
 set count [buffer_clock_gates 10 clkbuf_gate 1]
 puts "clock_tree_pre: $count clock gates of ten flip-flops or fewer buffered"
+
+# =============================================================================
+# Clock gate cells
+# =============================================================================
+
+# The RTL's gates are the kit's RVT ICGx1, which took 29 to 31 ps at SS into
+# the one buffer that the tree builder puts beside each gate, and every free
+# branch was padded to that. The SLVT ICGx2 has the same function and pins
+# and the same clock input capacitance, and takes 17 ps there. Spare gates
+# keep their cell.
+set gate_cell [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
+set count 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && ![string match spare_* [$inst getName]]} {
+        $inst swapMaster $gate_cell
+        incr count
+    }
+}
+puts "clock_tree_pre: $count clock gates set to ICGx2_ASAP7_75t_SL"
+
