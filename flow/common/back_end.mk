@@ -39,9 +39,11 @@ export POST_CTS_TCL           = $(BACK_END_DIR)/clock_tree_post.tcl
 # registers lose to hold at FF. A lane's leaf cluster once took in a
 # flip-flop 47 um from its buffer, whose clock pin then read 61.5 ps of slew
 # at TT against sign-off's 60 ps while the tree's own estimate was 37 ps, so
-# no leaf cluster spans more than 30 um.
+# no leaf cluster spans more than 30 um. The tree is built of BUFx12f and
+# BUFx16f: BUFx12, which made 217 of the lane's 243 tree buffers, takes 31 ps
+# at SS into 23 fF where BUFx12f takes 25 ps, for 1.1 fF more at its input.
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
-                  -buf_list {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 20 \
+                  -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} -max_skew 20 \
                   -sink_clustering_max_diameter 30
 
 # Hold inside a partition reads up to 6 ps worse in flat timing than alone.
