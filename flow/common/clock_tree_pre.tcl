@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# clock_tree_pre.tcl  Clock trunk, gates and macro pins before the tree
+# clock_tree_pre.tcl  Macro clock pins and clock gates before the tree
 # -----------------------------------------------------------------------------
 
 # The tree builder gives macros a tree of their own, which it balances coarsely
@@ -67,45 +67,3 @@ foreach inst [$block getInsts] {
 }
 puts "clock_tree_pre: $count clock gates set to ICGx2_ASAP7_75t_SL"
 
-# =============================================================================
-# Trunk
-# =============================================================================
-
-# The clk pin lies on an edge 110 to 160 um from the middle of the
-# flip-flops, which the tree builder crossed in two stages of least-width
-# wire (about 80 ps at SS). A root buffer at the pin drives one wide wire to a
-# hub buffer at the flip-flops' centroid, and the builder grows the tree from
-# the hub. The trunk net is kept from the builder, which would otherwise
-# repeat it as if it were of least width. Both buffers are BUFx24, which at
-# the trunk's 35 to 50 fF is as fast as BUFx16f (33 ps into 46 fF at SS) and
-# gives a sharper edge (36 against 40 ps).
-set sum_x 0
-set sum_y 0
-set flops 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-        lassign [$inst getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-        incr flops
-    }
-}
-set hub_x [to_microns [expr {$sum_x / $flops}]]
-set hub_y [to_microns [expr {$sum_y / $flops}]]
-
-set pin_box [[$block findBTerm clk] getBBox]
-set pin_x [to_microns [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]]
-set pin_y [to_microns [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]]
-
-set hub  [insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net [get_nets clk] \
-              -location [list $hub_x $hub_y] -buffer_name clk_hub -net_name clk_hub]
-set root [insert_buffer -buffer_cell BUFx24_ASAP7_75t_SL -net [get_nets clk] \
-              -location [list $pin_x $pin_y] -buffer_name clk_root -net_name clk_trunk]
-set_dont_touch [list $hub $root]
-set trunk [get_full_name [get_nets -of_objects [get_pins -of_objects $root -filter "direction == output"]]]
-
-create_ndr -name clock_wide -width {M4:M5 0.12 M6 0.16} -spacing {M4:M6 0.072}
-assign_ndr -ndr clock_wide -net $trunk
-set_cts_config -skip_nets $trunk
-puts [format "clock_tree_pre: trunk %s from (%.1f, %.1f) to the hub at (%.1f, %.1f)" $trunk $pin_x $pin_y $hub_x $hub_y]
