@@ -55,8 +55,8 @@ puts "clock_tree_pre: $count clock gates of ten flip-flops or fewer buffered"
 # The RTL's gates are the kit's RVT ICGx1, which took 29 to 31 ps at SS into
 # the one buffer that the tree builder puts beside each gate, and every free
 # branch was padded to that. The SLVT ICGx2 has the same function and pins
-# and the same clock input capacitance, and takes 17 ps there. Spare gates
-# keep their cell.
+# and nearly the same clock input capacitance (2.2 against 2.1 fF), and takes
+# 17 ps there. Spare gates keep their cell.
 set gate_cell [[ord::get_db] findMaster ICGx2_ASAP7_75t_SL]
 set count 0
 foreach inst [$block getInsts] {
