@@ -30,7 +30,7 @@ the name ends in ``_n``.
 =====================  =====  =====  =========  ==========================================
 Port                   Dir    Width  Clock      Description
 =====================  =====  =====  =========  ==========================================
-``clk``                in     1      (clock)    Core clock, 1.0 GHz
+``clk``                in     1      (clock)    Core clock, 1.1 GHz
 ``rst_n``              in     1      async      Core reset, asynchronous assertion
 ``s_axis_tvalid``      in     1      clk        Read stream valid
 ``s_axis_tready``      out    1      clk        Read stream ready

@@ -19,8 +19,9 @@ pixels of low weight from the background with a pull-push pyramid, blends two
 pyramid levels by the blur radius and returns the 48 x 48 core of each tile to
 the compositor.
 
-The unit is built on ASAP7 for 1.0 GHz and is signed off at three levels of
-hierarchy.
+The unit is built on ASAP7 for a core clock of 1.1 GHz (909 ps) from release
+1.6 on, and is signed off at three levels of hierarchy. Release 1.5 is the
+1.0 GHz grade.
 
 =================  ==============================  =========  ===================
 Level              Module                          Copies     Macros
@@ -480,8 +481,8 @@ to routed tops as ECOs. From release 1.5 both are in the RTL (section 13).
 7 Clocks, Resets and Modes
 ==========================
 
-The clocks are ``clk`` (1.0 GHz) and ``reg_clk`` (200 MHz, asynchronous to
-``clk``). Only the register bridge at the top level uses ``reg_clk``.
+The clocks are ``clk`` (1.1 GHz, 909 ps, in release 1.6; 1.0 GHz in the
+grade of release 1.5) and ``reg_clk`` (200 MHz, asynchronous to ``clk``). Only the register bridge at the top level uses ``reg_clk``.
 
 Each domain has a reset synchronizer at the top level, with asynchronous
 assertion and synchronous release. The synchronized core reset reaches each
