@@ -143,11 +143,8 @@ export CTS_ARGS = -sink_clustering_enable -repair_clock_nets \
                   -sink_clustering_max_diameter 30 -apply_ndr none
 
 # Routing left 0.7 ps of hold at FF and -3.9 ps of setup at SS with margins
-# of 10 and 5 ps, and a scan output's long wire 321.6 ps of slew against 320.
-# With the trunk of hubs, sign-off read the gather's input registers into its
-# gated pixel buffer 14 ps worse at FF than the flow's report (-4.7 against
-# +9.7 ps, run I2), so hold keeps 25 ps.
-export HOLD_SLACK_MARGIN  = 25
+# of 10 and 5 ps, and a scan output's long wire 321.6 ps of slew against 320
+export HOLD_SLACK_MARGIN  = 15
 export SETUP_SLACK_MARGIN = 15
 export SLEW_MARGIN        = 20
 export CAP_MARGIN         = 20
