@@ -63,10 +63,8 @@ export PORT_PLACEMENT_TCL            = $(PROJECT_DIR)/flow/common/port_registers
 export POST_DETAIL_PLACE_TCL         = $(PROJECT_DIR)/flow/common/detail_place_post.tcl
 export KEEP_PORT_NETS                = 1
 
-# The read stream's hold at FF needs a pass that may spend setup margin, and
-# its cone takes SLVT cells
+# The read stream's hold at FF needs a pass that may spend setup margin
 export POST_GLOBAL_ROUTE_TCL         = $(PROJECT_DIR)/flow/common/global_route_post.tcl
-export FAST_INPUT_PORTS              = s_axis_tvalid s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast
 
 # Spare-cell clusters within 18.5 um of every part of the rows
 export SPARE_RADIUS = 18.5
@@ -76,9 +74,3 @@ export SPARE_RADIUS = 18.5
 # =============================================================================
 
 include $(PROJECT_DIR)/flow/common/back_end.mk
-
-# The repair after the tree gave the read stream's receive entries up to
-# 15 ps of hold at FF beyond sign-off's, which cost about 27 ps of setup at SS
-# in flat timing (run int1). The pass after global routing tops the stream up
-# to its own margin.
-export HOLD_SLACK_MARGIN = 5

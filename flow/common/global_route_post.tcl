@@ -10,34 +10,6 @@
 global_route -start_incremental
 estimate_parasitics -global_routing
 
-# Read-stream cone in SLVT
-# The cells from the read-stream ports to the receive entries, the entry
-# flip-flops included, take the SLVT cell of the same size. Each ps that they
-# save at SS counts against the derates of both clock paths, and the hold
-# pass below puts back what they lose at FF in SLVT buffers.
-if {[info exists ::env(FAST_INPUT_PORTS)]} {
-    set swapped 0
-    set ports [get_ports $::env(FAST_INPUT_PORTS)]
-    foreach cell [get_fanout -from $ports -only_cells -flat] {
-        set inst [sta::sta_to_db_inst $cell]
-        if {$inst eq "NULL"} {
-            continue
-        }
-        set master [[$inst getMaster] getName]
-        if {![regsub {_ASAP7_75t_(R|L)$} $master {_ASAP7_75t_SL} fast_name]} {
-            continue
-        }
-        set fast [[ord::get_db] findMaster $fast_name]
-        if {$fast eq "NULL"} {
-            continue
-        }
-        $inst swapMaster $fast
-        incr swapped
-    }
-    puts "global_route_post: $swapped cells of the read-stream cone set to SLVT"
-    estimate_parasitics -global_routing
-}
-
 set slower_buffers [get_lib_cells {BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L}]
 set_dont_use $slower_buffers
 repair_timing -hold -setup_margin 0 -hold_margin 6 -verbose
