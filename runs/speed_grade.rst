@@ -217,3 +217,75 @@ registers of the lane streams behind them. From edge 50, after the bench's
 first core reset, all 1,189 registers were equal at every edge of the 12
 runs (``COMPARE_START_EDGE=50``). Only the receive slice changed among the
 units compared.
+
+9 Integration Builds (Runs I1 and I2)
+=====================================
+
+Run I1 built every level with the receive fix, the top's trunk of hubs of
+run K4 (``runs/clock_trunk.rst``) and the partitions' BUFx12f trees with SLVT
+clock gates (``make signoff-layouts THREADS=8``), and timed them by sign-off
+(``--only corners,parasitics,slack,clocks,electrical``) and the project's
+flat timing. Run I2 changed only the front end: its read-stream cone went to
+SLVT before the hold pass, and its hold margin after the tree fell from 15
+to 5 ps. Run I3 rebuilt I2's top with a hold margin of 25 ps in place of 15.
+The results are listed below.
+
+===============================  ===============  =================  ==================
+Figure (ps)                      I1               I2                 I3
+===============================  ===============  =================  ==================
+Lane setup SS, hold FF           +28.6, +7.8      not timed          not timed
+Front end setup SS, hold FF      +1.7, +3.8       +14.2, +8.3        as I2
+Top setup SS                     -38.5 (188)      -40.7 (132)        -48.2 (152)
+Top hold FF                      passes           -4.7 (11, gather)  -15.8 (102, gather)
+Flat setup SS                    -16.2 (116)      -25.2 (29)         not run
+Flat hold FF                     +3.0             +8.7               not run
+Reference SS, FF                 422.8, 294.2     not read           not read
+===============================  ===============  =================  ==================
+
+Every setup miss at the top and in flat timing is on the read stream into
+the receive entries. The split of I1's worst flat path (``s_axis_tdata[68]``)
+is listed below. The reference is a gather flip-flop at 418.0 ps (late
+derate), and the receive flip-flop's clock arrives at 350.2 ps (early
+derate), 68 ps before it.
+
+====================================================  =========
+Part                                                  Delay (ps)
+====================================================  =========
+Capture clock before the reference, derates included  67.8
+Top's input buffer (``BUFx2`` LVT)                    24.1
+Front end's input buffer (``BUFx3`` SLVT)             18.6
+Entry mux (``AO32x1`` LVT)                            35.9
+Hold buffers (two RVT, one SLVT)                      77.4
+Uncertainty and setup time                            49.5
+====================================================  =========
+
+With the derates of 5% on each end's clock path of about 400 ps, the
+window between setup at SS and hold at FF of an entry input is small, and
+below zero for the worst of them. At the top in I1 the window was -10.2 ps
+for ``s_axis_tdata[56]`` (setup -38.0 ps, hold +15.4 ps), counting a ps at
+FF as 1.8 ps at SS, and 39.6 ps at best. Moving hold delay between the top
+and the front end, or the front end's clock against the reference, cannot
+meet both checks there. I2's SLVT cone and smaller margin gave the front end
+12.5 ps more setup and 4.5 ps more hold, but the top's port hold step then
+put a buffer of 31.8 ps on some of the inputs, and the worst flat path grew.
+I2's top also missed hold at FF on paths from the gather's input registers
+into its gated pixel buffer, whose clock arrives about 110 ps after theirs
+at FF. The flow's report read them at +9.7 ps (I2) and +14.9 ps (I3, the
+larger margin), sign-off at -4.7 and -15.8 ps, and the cause of that gap was
+not found. The release build therefore takes I1's configuration, whose top
+met hold.
+The read stream's setup at the top and in flat timing is therefore open
+(``signoff/pending``), after the three attempts of G1, Q1 to Q4 and I1.
+
+10 Sign-off and View Check on the Read Stream
+=============================================
+
+Release 1.5 read the read stream 3.2 ps apart: sign-off's top run gave
++13.1 ps and the view check +16.3 ps on ``s_axis_tdata[28]``. The data
+arrival was the same in both (input buffer 24.1 ps). Each session took the
+register nearest the mean as its reference: sign-off's effective SDC named
+``u_gather.g_lane[2].u_gather_lane.assembly_data[0][5]``, whose late
+arrival at SS is 534.3 ps, and the view check's session
+``u_reg_file.frame_count[20]``, at 531.1 ps. The 3.2 ps is the difference of
+the two references. Both read the same parasitics, sign-off's extraction at
+SS.
