@@ -54,7 +54,9 @@ fi
 # A netlist stands in for the RTL of the module that it defines. The kit's
 # models then serve its cells and the RTL's clock gates. They cover the R
 # cells only, and the L and SL cells of the same name have the same function,
-# so the copies name the R cell instead.
+# so the copies name the R cell instead. The flow sizes the partitions' clock
+# gates to ICGx2, which has the pins and function of ICGx1, so the copies name
+# ICGx1 and its monitor binds to every gate.
 replaced=""
 cell_models=""
 for netlist in "${netlists[@]}"; do
@@ -65,7 +67,8 @@ for netlist in "${netlists[@]}"; do
     *) fail "$netlist defines no partition that this check can replace" ;;
   esac
   replaced="$replaced $module"
-  sed -E 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g' "$netlist" > "$work_dir/$module.v"
+  sed -E -e 's/\b([A-Za-z0-9]+_ASAP7_75t)_(L|SL)\b/\1_R/g' \
+    -e 's/\bICGx[0-9]+_ASAP7_75t_R\b/ICGx1_ASAP7_75t_R/g' "$netlist" > "$work_dir/$module.v"
 done
 if [ -n "$replaced" ]; then
   cell_dir=${FLOW_HOME:-}/platforms/asap7/verilog/stdcell
