@@ -185,6 +185,57 @@ The findings on the plan are listed below.
        releases says.
      - ``make signoff`` from a fresh clone with an empty build folder
        (release 1.5's build)
+   * - R15
+     - The plan priced hold delay on the read stream at SS at 1.5 times its
+       FF delay, the ratio of the SLVT clock buffers. The RVT ``BUFx2``
+       cells that held the receive flip-flops take 2.6 to 2.8 times their
+       FF delay at SS, so the 33 ps at FF of release 1.0 cost about 85 ps
+       of the front end's 179 ps at 909 ps.
+     - medium
+     - The receive flip-flops load under an enable on the ungated clock, so
+       they sit with the rest of the front end instead of on a gate's
+       branch up to 34 ps late at FF. The front end alone holds the read
+       stream, with SLVT buffers (1.6 to 1.7 times their FF delay at SS in
+       the kit's tables) in a pass after global routing, and the top keeps
+       35 ps for its port buffer (Budgets and Outline, section 4.3).
+     - The speed-grade record's split of the read stream at SS (runs G1
+       and I1); sign-off's slack of the front end (run F13). The read
+       stream's setup at the top and in flat timing stays open (runs T24
+       and L17, ``signoff/pending``)
+   * - R16
+     - With the port delays kept in ps, ``s_axis_tready``,
+       ``m_axis_tready`` and ``scan_in`` in the ``func`` mode lose 91 ps
+       of period, and the plan's table and steps left them out.
+     - medium
+     - The speed-grade record lists every class. The chain ports are split
+       40%, 35% and 25% between the tester, the top's wires and the
+       partition, since the top's wires to lane 3 took 34.5% of 909 ps
+       (Budgets and Outline, section 4.5).
+     - Flat timing's partition port budgets at SS and FF (run L17);
+       sign-off of the top at 909 ps (run T24)
+   * - R17
+     - The port delays count from the reference arrival. A shorter tree
+       with the chip clocked as for release 1.5 puts the read stream over
+       its budget at SS and the output stream's hold at the compositor
+       under zero at FF.
+     - medium
+     - The integration notes give the reference at SS and FF of the
+       release as a change that chip integration must make, for both
+       grades (Integration Notes, section 3.2).
+     - The integration notes' insertion table from the release's routed
+       top (run T24); ``make view-check`` against the hand-off's SDC (run
+       M14)
+   * - R18
+     - The plan set its 400 ps on the mean of the top's flip-flops, which
+       lies 16 to 18 ps before the reference of the port budgets, and
+       credited the shorter tree with more than the derates give back.
+     - low
+     - The target is set on the reference pin that sign-off's constraints
+       name, and the record credits the read stream with 5% of the
+       insertion delay saved on each of its two clock paths.
+     - The reference at SS and FF in the release record, read from
+       sign-off's constraints of the top (run T24). The 400 ps is missed
+       and open (``signoff/pending``)
 
 3 Review of the Specification
 =============================

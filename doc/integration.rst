@@ -11,27 +11,21 @@ Incarnadine-BRB Integration Notes
 ========
 
 Incarnadine-BRB is delivered as one hard block, ``brb_top``, built on ASAP7
-for a 1.0 GHz core clock. Setup is closed at the kit's slow corner (SS,
-0.63 V, 100 C) and hold at its fast corner (FF, 0.77 V, 0 C), with 5% derates,
-30 ps of setup and 8 ps of hold uncertainty. Power and static IR drop are
-analysed at the typical corner (TT, 0.70 V, 25 C). The block holds two
-hardened partitions, the front end and four copies of the lane, with 48 SRAM
-macros between them, and top-level logic in the channels. It has 170,093
-standard cells after synthesis and 212,832 after routing, 5,278 of them
-spare cells (runs R13, F12, T23 and M13). The chip sees only the ports of
-``brb_top``.
+for a 1.1 GHz core clock (909 ps). Setup is closed at the kit's slow corner
+(SS, 0.63 V, 100 C) and hold at its fast corner (FF, 0.77 V, 0 C), with 5%
+derates, 30 ps of setup and 8 ps of hold uncertainty. Power and static IR
+drop are analysed at the typical corner (TT, 0.70 V, 25 C). The block holds
+two hardened partitions, the front end and four copies of the lane, with 48
+SRAM macros between them, and top-level logic in the channels. The chip sees
+only the ports of ``brb_top``.
 
-These notes describe release 1.5 (commit 1010077). It keeps the function of
-release 1.4, with the ``FRAME_ERRORS`` and ``ERROR_MASK`` registers
-(Interface Description, sections 3.4 and 3.5), which are now part of the
-register file's RTL. Release 1.5 is built again from synthesis at every
-level to reduce the power. The clock of each of the 48 SRAM macros is gated
-by the macro's access enable (Specification, section 10.2), and SLVT cells
-are used only where the layout's timing repairs need them, 7.1% of the
-routed cells (run M13). The outlines, the partitions' placements and pins,
-the lane's pin map, and the top's floorplan, ports, pins, pin order and
-outline are those of release 1.4. Against release 1.4, chip integration
-takes the following anew from release 1.5:
+These notes describe release 1.6, the 1.1 GHz speed grade, built from
+synthesis at every level with ``clk`` at 909 ps. Release 1.5 (commit
+1010077) stays the 1.0 GHz grade and is rebuilt from its own commit. Release
+1.6 keeps the function, the ports, the port delays in ps, the outlines, the
+partitions' placements and pins, the lane's pin map, and the top's floorplan,
+pins, pin order and outline. Against release 1.5, chip integration takes the
+following anew from release 1.6:
 
 - every layer of every level in the GDS, and every level's netlist and
   parasitics,
@@ -39,18 +33,24 @@ takes the following anew from release 1.5:
   outlines and with new obstructions,
 - the Liberty views of every level, whose timing and power figures are
   renewed,
-- the clock insertion delays (section 3), the scan chain lengths (section
-  8.2), and the power and IR-drop figures (section 9).
+- the clock insertion delays, which set the clocks of the chip's registers
+  that face the block (section 3.2), the scan chain lengths (section 8.2),
+  and the power and IR-drop figures (section 9).
 
-One hand-off folder holds the files of every level (section 11).
+One hand-off folder holds the files of every level (section 11). In release
+1.6's build the view check found the top's slow Liberty view about 91 ps
+optimistic on the ``clk`` ports at SS against the routed top, so that view
+must not be used to close the chip's ``clk`` paths at SS until it is fixed.
 
 Ports, registers and the behaviour at the ports are defined in the Interface
 Description. These notes give what the chip needs to place, clock, reset,
-test and power the block. In the release build the front end passed
-sign-off (run F12), and the lane (R13) and the top (T23) were open on one
-item, the lane's mutant check, which the top's levels check takes over. That
-check caught 25 of 30 mutants against the 26 required. Flat timing met every
-check (section 5.2), and every project check passed.
+test and power the block. In release 1.6's build the front end passed
+sign-off (run F13). The lane (R14) is open on its mutant check, 25 of 30
+against 26, as in release 1.5, and the top (T24) on that check through its
+levels check and on the read stream's setup at SS, -38.5 ps into the front
+end's receive entries. Flat timing misses on the same inputs by 16.2 ps at
+SS (run L17) and meets every check at 1,000 ps (run L18). Sections from 3.3
+on give release 1.5's figures where no release 1.6 figure is named.
 
 2 Outline, Pins and Layers
 ==========================
@@ -115,7 +115,8 @@ section 8.
 ===========  ===========================  ==========  ==================================
 Clock        ``func`` mode                Test modes  Registers
 ===========  ===========================  ==========  ==================================
-``clk``      1.0 GHz                      100 MHz     Everything but the register bridge
+``clk``      1.1 GHz (909 ps); 1.0 GHz    100 MHz     Everything but the register bridge
+             in release 1.5
 ``reg_clk``  200 MHz, asynchronous to     100 MHz     Register bridge
              ``clk``
 ===========  ===========================  ==========  ==================================
@@ -132,42 +133,39 @@ one insertion delay after the block's
 ``clk`` pin, and the register-port host one insertion delay after the
 ``reg_clk`` pin.
 
-The arrivals after each pin are listed below. The reference is the arrival
-that the block's constraints take as the clock of every port delay, that of
-the register nearest the mean as the timer computes it. The level metrics,
-which count each flip-flop midway between its early and its late arrival with
-the flow's extraction, put the mean of the ``clk`` flip-flops some 16 to 18 ps
-earlier at both corners.
+The arrivals after each pin are listed below for both grades. The reference
+is the arrival that the block's constraints take as the clock of every port
+delay, that of the register nearest the mean as the timer computes it, at
+the midpoint of its early and late arrival.
 
-================================================  ===================  ===================  ===
-Arrival after the pin (ps)                        SS                   FF                   Run
-================================================  ===================  ===================  ===
-``clk``, reference of the port budgets            500.1                342.4                T23
-``clk``, mean of the top level's flip-flops       482.1                326.2                M13
-``clk``, mean of each partition's flip-flops      470.7 to 487.1       320.4 to 333.1       T23
-``reg_clk``, reference of the port budgets        64.7                 41.2                 T23
-``reg_clk``, mean of the flip-flops               63.5                 40.4                 M13
-================================================  ===================  ===================  ===
+================================================  =============  =============  ===
+Arrival after the pin (ps)                        SS             FF             Run
+================================================  =============  =============  ===
+``clk`` reference, release 1.6 (1.1 GHz)          422.8          294.2          T24
+``clk`` reference, release 1.5 (1.0 GHz)          500.1          342.4          T23
+``clk``, mean of release 1.6's top flip-flops     400.3          273.2          T24
+``clk``, mean of release 1.6's partitions         381.2 to       259.7 to       L17
+                                                  402.8          276.9
+``reg_clk`` reference, release 1.5                64.7           41.2           T23
+================================================  =============  =============  ===
 
-The ``clk`` reference arrives 87.7 ps later at SS and 61.2 ps later at FF
-than the figures given for release 1.4, and the ``reg_clk`` reference 11.2 ps
-and 10.4 ps later, so the chip must delay its clocks at the facing registers
-by as much. Every
-partition's flip-flops lie within one clock buffer (19.4 ps at SS, 12.8 ps at
-FF) of the mean of the top level's flip-flops at both corners, and no buffer
-was needed ahead of the top's own tree (run T23, Specification, section
-7.1).
+Release 1.6's ``clk`` reference arrives 77.3 ps earlier at SS and 48.2 ps
+earlier at FF than release 1.5's. Chip integration must move the clock of
+the read agent's, the compositor's and the register host's facing registers
+to the arrival of the grade that it builds: a chip that keeps release 1.5's
+clocking with release 1.6's block puts the read stream over its budget at
+SS and the output stream's hold at the compositor short at FF. The
+``reg_clk`` reference of release 1.6 was not read for these notes; it is in
+the hand-off's constraints.
 
 3.3 Skew
 --------
 
 The port budgets assume that the block's port registers are clocked within 30
 ps of the reference (Budgets and Outline, section 4.2), and sign-off bounds
-them to 5% of the period, 50 ps on ``clk`` and 250 ps on ``reg_clk``. In run
-T23 they lie within 28.6 ps of the reference, the worst over the clocks and
-corners, at the register that drives ``s_axis_tready``
-(``u_reset.read_stream_enable``). The spread of all the top level's ``clk``
-flip-flops is 34.3 ps at SS and 35.9 ps at FF (run M13).
+them to 5% of the period, 45.5 ps on ``clk`` at 909 ps and 250 ps on
+``reg_clk``. In run T24 they lie within 28.7 ps of the reference, the worst
+over the clocks and corners (release 1.5: 28.6 ps, run T23).
 
 The budgets assume no skew between the reference and the chip's clock at the
 agent's and the compositor's registers. Any such skew comes out of the chip's
@@ -250,15 +248,16 @@ may take from that edge to the pin, and a maximum output delay the time that
 the chip needs from the pin to its capturing edge. The minimum delays are 0,
 so inputs may change from the reference edge on, and the block's outputs
 change no earlier. The last column is what the block keeps inside after the
-setup uncertainty.
+setup uncertainty at 909 ps. The port delays in ps are those of release 1.5,
+and the test ports keep 40% of the period.
 
 =============  =====================================  ===========  ======  ======  =======
 Interface      Ports                                  Clock        Input   Output  Block
 =============  =====================================  ===========  ======  ======  =======
-Read stream    ``s_axis_*``                           ``clk``      650 ps  650 ps  320 ps
-Output stream  ``m_axis_*``                           ``clk``      450 ps  450 ps  520 ps
+Read stream    ``s_axis_*``                           ``clk``      650 ps  650 ps  229 ps
+Output stream  ``m_axis_*``                           ``clk``      450 ps  450 ps  429 ps
 Register port  ``reg_*``                              ``reg_clk``  2.0 ns  2.0 ns  2.97 ns
-Test           ``test_mode``, ``scan_en``,            ``clk``      400 ps  400 ps  570 ps
+Test           ``test_mode``, ``scan_en``,            ``clk``      364 ps  364 ps  515 ps
                ``scan_in[22:0]``, ``scan_out[22:0]``
 Chain 23       ``scan_in[23]``, ``scan_out[23]``      ``reg_clk``  2.0 ns  2.0 ns  2.97 ns
 =============  =====================================  ===========  ======  ======  =======

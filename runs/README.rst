@@ -185,4 +185,8 @@ Record                      Runs
 ``release.rst``             R13, F12, T23, L16, M13: release 1.5
 ``speed_grade.rst``         G1: release 1.5's RTL at 909 ps; K3: clock tree
                             readings
+``speed_grade.rst``         Q1 to Q4: the read stream's fix in the front end;
+                            I1 to I3: integration builds at 909 ps
+``clock_trunk.rst``         K4: the top's clock trunk of hubs
+``release.rst``             R14, F13, T24, L17, L18, M14: release 1.6
 ==========================  =====================================================

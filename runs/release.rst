@@ -750,3 +750,156 @@ file flip-flop 108.8 um from its leaf buffer, whose clock pin then read
 62.8 ps of slew at TT against 60 ps. The release's top has its farthest
 flip-flop 77.6 um from its leaf and passed, but the top's tree sets no
 bound on a leaf cluster's diameter.
+
+7 Release 1.6
+=============
+
+7.1 Build
+---------
+
+Release 1.6, the 1.1 GHz speed grade, is the build of commit 8ed77af, run
+as ``make signoff RECORD=--record THREADS=8`` in a fresh clone with an empty
+build folder. It built every level from synthesis to GDS with ``clk`` at
+909 ps, signed off the lane, the front end and the top, and ran every
+project check and the hand-off. The runs are R14 (lane), F13 (front end),
+T24 (top), L17 (flat timing of T24 at 909 ps), L18 (the same at 1,000 ps)
+and M14 (the project's other checks). The layouts and the flow's reports
+equal those of run I1 (``runs/speed_grade.rst``, section 9), which the same
+flow built at the same commit of the flow's inputs.
+
+7.2 Sign-off
+------------
+
+The verdict lines are listed below.
+
+::
+
+    SIGNOFF OPEN brb_lane (not signed off): 27 passed; open: mutants
+    SIGNOFF PASS brb_frontend: 28 passed
+    SIGNOFF OPEN brb_top (not signed off): 27 passed; open: slack, levels
+
+The top's open slack item is the read stream's setup at SS, and its levels
+check takes the lane's verdict. The figures against release 1.5 are listed
+below. Release 1.5 ran at 1,000 ps and release 1.6 at 909 ps. Power is at TT
+on the sustained workload at each release's clock.
+
+==============================  ======================  ======================
+Figure                          Release 1.5             Release 1.6
+==============================  ======================  ======================
+Lane power                      29.15 mW (R13)          31.23 mW (R14)
+Front end power                 20.36 mW (F12)          22.70 mW (F13)
+Top-level logic power           5.06 mW                 5.86 mW
+Unit power                      142.03 mW (T23)         153.47 mW (T24)
+Lane setup SS, hold FF          +28.1, +13.7 ps         +28.6, +7.8 ps
+Front end setup, hold           +28.9, +13.3 ps         +1.7, +3.8 ps
+Top setup SS, hold FF           +13.1, +14.8 ps         -38.5 (open), +4.8 ps
+Flat setup SS, hold FF          +21.6, +13.5 ps (L16)   -16.2, +3.0 ps (L17)
+Flat at 1,000 ps                \-                      +74.8, +3.0 ps (L18)
+Reference SS, FF                500.1, 342.4 ps         422.8, 294.2 ps
+Port registers to reference     28.6 ps                 28.7 ps
+IR drop: top, lane, front end   0.71%, 0.66%, 0.25%     1.08%, 0.62%, 0.27%
+Coverage, top (%)               99.0, 97.6              99.0, 97.7
+Coverage, lane (%)              98.4, 96.5              98.4, 96.5
+Coverage, front end (%)         100, 100                100, 100
+Mutants, top                    27 of 30, 17 of 20      27 of 30, 18 of 20
+Mutants, lane                   25 of 30, 15 of 20      25 of 30, 15 of 20
+Mutants, front end              26 of 30, 19 of 20      26 of 30, 20 of 20
+Cells synthesized, lane         35,868                  37,812
+Cells synthesized, front end    17,138                  18,645
+Cells synthesized, top          9,483                   9,453
+DRC, LVS, router                0, pass, 0              0, pass, 0
+==============================  ======================  ======================
+
+The power by group is listed below in mW, each group with its leakage.
+
+===============  ======  =====  ==========  =============  ======  =====
+Level            Macros  Clock  Sequential  Combinational  Total   Goal
+===============  ======  =====  ==========  =============  ======  =====
+Lane, each       17.54   3.96   7.07        2.66           31.23   49.4
+Front end        14.67   2.39   3.50        2.14           22.70   30.0
+Top-level logic  \-      3.05   1.77        1.03           5.86    7.0
+Unit                                                       153.47  234.7
+===============  ======  =====  ==========  =============  ======  =====
+
+7.3 Paths by Class
+------------------
+
+The worst flat path of each class at SS is listed below, before (run G1,
+release 1.5's RTL at 909 ps) and after (run L17).
+
+=======  ==========  ==========  ==============================================
+Class    G1 (ps)     L17 (ps)    Worst path in L17
+=======  ==========  ==========  ==============================================
+Inside   +28.2       +29.1       front end, tile weight gain to weight product
+Hop      +97.6       +129.4      front end dispatch to lane 3 input
+Port     -33.2       -16.2       ``s_axis_tdata[68]`` to the receive entry
+Top      +16.4       +46.0       ``m_axis_tready`` to the output slice
+=======  ==========  ==========  ==============================================
+
+At FF the worst flat hold is +3.0 ps, on ``s_axis_tdata[179]`` into its
+receive entry, and every class but the read stream holds 12.5 ps or more.
+The read stream's worst path is split in ``runs/speed_grade.rst``, section
+9: the receive flip-flop's clock arrives 67.8 ps before the reference with
+the derates, its data passes the top's input buffer (24.1 ps), the front
+end's input buffer (18.6 ps), the entry mux (35.9 ps) and three hold buffers
+(77.4 ps). The ``top`` class's worst path at SS starts at ``m_axis_tready``
+(+46.0 ps), ``s_axis_tready`` keeps 80.6 ps of the front end's budget, and
+lane 3's ``scan_in`` keeps 33.3 ps of its new budget, against -40.9 ps in
+G1.
+
+7.4 Clock Arrivals
+------------------
+
+The reference is the pin that sign-off's constraints name, at the midpoint
+of its early and late arrival. The partitions' means come from flat timing
+and the top flip-flops' mean from the flow's report after routing.
+
+==================================  ==========  ==========
+Arrival after the pin (ps)          SS          FF
+==================================  ==========  ==========
+Reference of the port budgets       422.8       294.2
+Top flip-flops' mean                400.3       273.2
+Front end's mean                    381.2       265.0
+Lane 0 to 3 means                   391.4,     274.7,
+                                    382.3,     259.7,
+                                    381.8,     263.4,
+                                    402.8      276.9
+==================================  ==========  ==========
+
+Against the top flip-flops' mean, the front end lies 19.1 ps early at SS
+and lane 1 13.5 ps early at FF, at or just over one buffer (19.4 and
+12.8 ps); sign-off's clocks check of the top passed.
+
+7.5 Open
+--------
+
+The read stream's setup at SS at the top (-38.5 ps on 188 endpoints) and in
+flat timing (-16.2 ps on 116), the reference's 400 ps, and the lane's
+mutants stand in ``signoff/pending``. The project's flat timing does not
+read that list, so it fails, and ``make signoff`` exits with status 2.
+
+Three of the project's checks failed in the build: the flat timing at 909 ps
+(above), the view check (below), and the gating check on the partitions' final netlists, in which
+every bound matched no gate, since the flow had sized the clock gates to
+``ICGx2`` and the check's monitor binds to ``ICGx1``. A later commit names
+them ``ICGx1`` in the check's copies of the netlists, and the check then
+passed on the release's final netlists of the lane and the front end. The
+flat timing at 1,000 ps met setup (+74.8 ps) and hold (+3.0 ps), and its
+partition budgets missed only on the read stream (-3.0 ps against the front
+end's 685 ps, which do not follow the period). The other project checks
+passed: scan shift through 24 of 24 chains, the lane pin map (548 pins, 0
+faults), the spare report (lane 1.55%, front end 0.95%, top 4.75%), the
+gating check at the RTL (145 gates) and the hand-off of 53 files naming
+8ed77af. The SLVT share of the routed cells was 13.3% in the
+front end, 21.8% in the lane and 7.5% at the top, at most 35%.
+
+The view check also failed. The top's slow Liberty view gave every ``clk``
+port about 91 ps more setup slack at SS than the routed top (read stream
++53.9 against -37.3 ps, output stream +247.4 against +187.9 ps), and the
+test ports about 55 ps more, while the ``reg_clk`` ports and every hold
+figure agreed within their allowances (357 faults over 188 read-stream, 124
+output-stream and 45 other ports). The view therefore promises chip
+integration setup time on ``clk`` ports that the block does not have, and
+must not be used for timing closure of release 1.6 until the cause, most
+likely the new clock trunk's latency as the view writes it, is found. The
+cause was not investigated.
