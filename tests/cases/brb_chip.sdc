@@ -9,11 +9,19 @@ if {[llength [array names block_arrival]] != 4} {
     error "brb_chip.sdc: set block_arrival of clk and reg_clk, early and late, first"
 }
 
+# The core clock's period in ps, that of the speed grade whose views are
+# timed: 909 ps for the 1.1 GHz grade of release 1.6, 1,000 ps for the 1.0 GHz
+# grade. CORE_PERIOD_PS sets it, as in the block's own constraints.
+set core_period 909.0
+if {[info exists ::env(CORE_PERIOD_PS)]} {
+    set core_period $::env(CORE_PERIOD_PS)
+}
+
 # =============================================================================
 # Clocks
 # =============================================================================
 
-create_clock -name clk     -period 1000.0 [get_ports clk]
+create_clock -name clk     -period $core_period [get_ports clk]
 create_clock -name reg_clk -period 5000.0 [get_ports reg_clk]
 set_propagated_clock [all_clocks]
 
@@ -75,16 +83,17 @@ block_output clk 450.0 [get_ports {m_axis_tvalid m_axis_tdata[*] m_axis_tid[*] m
 block_input  reg_clk 2000.0 [get_ports {reg_req reg_write reg_addr[*] reg_wdata[*]}]
 block_output reg_clk 2000.0 [get_ports {reg_ack reg_rdata[*]}]
 
-# Test port, 40% of the 1 ns clock. Chains 0 to 22 are on clk and chain 23 on
-# reg_clk.
+# Test port, 40% of the core clock's period. Chains 0 to 22 are on clk and
+# chain 23 on reg_clk.
 set test_inputs  [get_ports {test_mode scan_en}]
 set test_outputs {}
 for {set chain 0} {$chain < 23} {incr chain} {
     lappend test_inputs  [get_ports "scan_in\[$chain\]"]
     lappend test_outputs [get_ports "scan_out\[$chain\]"]
 }
-block_input  clk     400.0  $test_inputs
-block_output clk     400.0  $test_outputs
+set test_budget [expr {0.4 * $core_period}]
+block_input  clk     $test_budget $test_inputs
+block_output clk     $test_budget $test_outputs
 block_input  reg_clk 2000.0 [get_ports {scan_in[23]}]
 block_output reg_clk 2000.0 [get_ports {scan_out[23]}]
 
@@ -92,6 +101,7 @@ block_output reg_clk 2000.0 [get_ports {scan_out[23]}]
 # Resets
 # =============================================================================
 
-# Asynchronous, each bounded to 1.0 ns from the pin, with no hold relation
-set_max_delay 1000.0 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+# Asynchronous, each bounded to one core period from the pin, with no hold
+# relation
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
