@@ -2,7 +2,7 @@
 # flat_timing.mk  Flat timing of the whole chip at SS and FF
 # -----------------------------------------------------------------------------
 
-.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-timing-1000
+.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-timing-1000 flat-verdict-selftest
 
 # =============================================================================
 # Inputs
@@ -91,12 +91,18 @@ flat-timing-slow:
 flat-timing-fast:
 	@$(call flat_run,fast); exit $$status
 
-# Both corners, the second also after misses at the first, then one summary
+# Both corners, the second also after misses at the first, then one summary.
+# A corner that can't be trusted (exit 2) fails the target; misses are judged
+# by the summary, which reads the open items of FLAT_PENDING: a run whose
+# every miss is in a listed item is open and passes, any other miss fails.
+FLAT_PENDING ?= signoff/pending
+
 flat-timing:
 	@rm -f $(FLAT_DIR)/summary.txt; worst=0; \
-	$(call flat_run,slow); if [ $$status -gt $$worst ]; then worst=$$status; fi; \
-	$(call flat_run,fast); if [ $$status -gt $$worst ]; then worst=$$status; fi; \
-	FLAT_COMBINE=1 FLAT_OUT=$(abspath $(FLAT_DIR)) tclsh scripts/flat_timing.tcl; status=$$?; \
+	$(call flat_run,slow); if [ $$status -gt 1 ]; then worst=$$status; fi; \
+	$(call flat_run,fast); if [ $$status -gt 1 ]; then worst=$$status; fi; \
+	FLAT_COMBINE=1 FLAT_OUT=$(abspath $(FLAT_DIR)) FLAT_PENDING=$(abspath $(FLAT_PENDING)) \
+	  tclsh scripts/flat_timing.tcl; status=$$?; \
 	if [ $$status -gt $$worst ]; then worst=$$status; fi; \
 	exit $$worst
 
@@ -104,3 +110,8 @@ flat-timing:
 # core period from CORE_PERIOD_PS, in a folder of its own
 flat-timing-1000:
 	@$(MAKE) --no-print-directory flat-timing CORE_PERIOD_PS=1000 FLAT_DIR=$(FLAT_DIR)-1000
+
+# The joined verdict on filled-in corner figures: met, open on a listed item,
+# and failing on every other miss and on a malformed pending row
+flat-verdict-selftest:
+	@bash scripts/flat_verdict_selftest.sh $(abspath $(BUILD))/flat-verdict-selftest

@@ -104,16 +104,82 @@ if {[info exists ::env(FLAT_COMBINE)]} {
             [expr {$slow_misses + $fast_misses}] $slow_pin $fast_pin]
     }
 
-    set status 0
-    foreach figures [list $slow $fast] {
-        switch [dict get $figures status] {
-            met     {}
-            misses  { set status [expr {max($status, 1)}] }
-            default { set status 2 }
+    # The open items of signoff/pending whose key is flat:NAME. A corner whose
+    # every miss belongs to such items is open; any other miss fails.
+    if {![info exists ::env(FLAT_PENDING)] || ![file readable $::env(FLAT_PENDING)]} {
+        puts stderr "flat_timing: no pending list to read (FLAT_PENDING)"
+        exit 2
+    }
+    set channel [open $::env(FLAT_PENDING)]
+    set listed {}
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^flat:(\S+)\s+\S} $line -> name]} {
+            lappend listed $name
+        } elseif {[string match flat:* $line]} {
+            close $channel
+            puts stderr "flat_timing: unparsed pending row: $line"
+            exit 2
         }
     }
+    close $channel
+
     lappend lines ""
-    lappend lines "verdict: [lindex {met misses incomplete} $status]"
+    lappend lines "Misses of each item at each corner (setup endpoints, hold endpoints, port"
+    lappend lines "misses) and whether signoff/pending lists it as open (flat:NAME)"
+    lappend lines [format "%-14s %-6s %8s %8s %12s  %s" Item Corner Setup Hold "Port misses" Listed]
+    set status 0
+    set open_items {}
+    foreach figures [list $slow $fast] {
+        set corner_status [dict get $figures status]
+        set total [expr {[dict get $figures setup_failing] + [dict get $figures hold_failing] + \
+                             [dict get $figures port_misses]}]
+        set in_listed 0
+        foreach key [dict keys $figures item,*] {
+            set item [string range $key 5 end]
+            set counts [dict get $figures $key]
+            if {[llength $counts] != 3} {
+                puts stderr "flat_timing: unparsed item line $key: $counts"
+                exit 2
+            }
+            lassign $counts setup hold port
+            set is_listed [expr {$item in $listed}]
+            lappend lines [format "%-14s %-6s %8d %8d %12d  %s" $item [dict get $figures corner] \
+                $setup $hold $port [expr {$is_listed ? "yes" : "no"}]]
+            if {$is_listed} {
+                incr in_listed [expr {$setup + $hold + $port}]
+                if {$setup + $hold + $port} {
+                    lappend open_items $item
+                }
+            }
+        }
+        if {$in_listed > $total} {
+            puts stderr "flat_timing: the [dict get $figures corner] items count $in_listed misses of $total"
+            exit 2
+        }
+        switch $corner_status {
+            met {}
+            misses {
+                if {$total > 0 && $in_listed == $total} {
+                    set status [expr {max($status, 0)}]
+                } else {
+                    set status [expr {max($status, 1)}]
+                }
+            }
+            default { set status 2 }
+        }
+        if {$corner_status eq "met" && $total != 0} {
+            puts stderr "flat_timing: the [dict get $figures corner] figures are met with $total misses"
+            exit 2
+        }
+    }
+    set open_items [lsort -unique $open_items]
+    lappend lines ""
+    if {$status == 0 && [llength $open_items]} {
+        lappend lines "verdict: open, every miss is in an item that signoff/pending lists:\
+            [join [lmap item $open_items { string cat flat: $item }] {, }]"
+    } else {
+        lappend lines "verdict: [lindex {met misses incomplete} $status]"
+    }
 
     set channel [open $out/summary.txt w]
     puts $channel [join $lines \n]
@@ -674,7 +740,39 @@ if {[catch {
             dict lappend start_groups [scope [get_full_name $cell]] $cell
         }
     }
-    dict set start_groups port [all_inputs -no_clocks]
+    # The chip's read-stream inputs form a group of their own, so that a
+    # failing endpoint can be told apart by the inputs that fail it: the
+    # summary counts the misses of each item of the table below apart, and
+    # the joined verdict reads them against the open items of signoff/pending
+    # (flat:NAME). A port-budget group of a partition belongs to the item that
+    # names it.
+    set items {
+        read_stream {
+            starts      {s_axis_tvalid s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast}
+            port_groups {{brb_frontend read_stream in}}
+        }
+    }
+    set item_ports {}
+    dict for {item entry} $items {
+        set ports [get_ports -quiet [dict get $entry starts]]
+        if {![llength $ports]} {
+            abort "no input port matches the starts of the item $item"
+        }
+        dict set start_groups item:$item $ports
+        foreach port $ports {
+            lappend item_ports [get_full_name $port]
+        }
+    }
+    set other_inputs {}
+    foreach port [all_inputs -no_clocks] {
+        if {[get_full_name $port] ni $item_ports} {
+            lappend other_inputs $port
+        }
+    }
+    dict set start_groups port $other_inputs
+
+    # Endpoint -> the groups of startpoints whose worst path to it fails
+    set failing_groups {setup {} hold {}}
 
     set class_names {inside hop port top}
     set classes {}
@@ -695,6 +793,9 @@ if {[catch {
                 dict incr row paths
                 if {$slack < 0} {
                     dict incr row failing
+                    dict update failing_groups $check ends {
+                        dict lappend ends $endpoint $group
+                    }
                 }
                 if {[dict get $row worst] eq "" || $slack < [dict get $row worst]} {
                     dict set row worst $slack
@@ -718,6 +819,23 @@ if {[catch {
         }
         if {$worst eq "" || abs($worst - [dict get $timing $check wns]) > 0.1} {
             abort "the path classes find a worst $check slack of $worst ps, the design [dict get $timing $check wns] ps"
+        }
+    }
+
+    # A failing endpoint belongs to an item when every group of startpoints
+    # that fails it is that item's. Every other failing endpoint, including one
+    # that no group found, counts as the item's complement, 'other'.
+    set item_ends {}
+    foreach check {setup hold} {
+        dict for {item entry} $items {
+            dict set item_ends $check $item 0
+        }
+        dict for {endpoint found} [dict get $failing_groups $check] {
+            set found [lsort -unique $found]
+            if {[llength $found] == 1 && [string match item:* $found]} {
+                dict set item_ends $check [string range $found 5 end] \
+                    [expr {[dict get $item_ends $check [string range $found 5 end]] + 1}]
+            }
         }
     }
 
@@ -799,6 +917,10 @@ if {[catch {
     set untimed {}
     set unused {}
     set port_misses 0
+    set item_port_misses {}
+    dict for {item entry} $items {
+        dict set item_port_misses $item 0
+    }
 
     foreach {instance module} $partitions {
         if {![dict exists $groups $module]} {
@@ -895,6 +1017,11 @@ if {[catch {
                 abort "no port of $instance matches the group $group ($patterns)"
             }
             incr port_misses $misses
+            dict for {item entry} $items {
+                if {[list $module $group $direction] in [dict get $entry port_groups]} {
+                    dict incr item_port_misses $item $misses
+                }
+            }
             lappend group_rows [list $instance $group $direction $pins \
                 [expr {$worst eq "" ? "n/a" : [format %.1f $worst]}] $misses $worst_pin]
         }
@@ -1020,6 +1147,15 @@ if {[catch {
     }
 
     lappend lines ""
+    lappend lines "Misses of each item: failing endpoints whose every failing group of"
+    lappend lines "startpoints is the item's, and its port-budget misses"
+    lappend lines [format "  %-14s %8s %8s %12s" Item Setup Hold "Port misses"]
+    dict for {item entry} $items {
+        lappend lines [format "  %-14s %8d %8d %12d" $item [dict get $item_ends setup $item] \
+            [dict get $item_ends hold $item] [dict get $item_port_misses $item]]
+    }
+
+    lappend lines ""
     if {[llength $annotation_bad]} {
         lappend lines "Parasitics incomplete: [join $annotation_bad {, }]"
     }
@@ -1053,6 +1189,9 @@ if {[catch {
         }
     }
     puts $channel "port_misses\t$port_misses"
+    dict for {item entry} $items {
+        puts $channel "item,$item\t[dict get $item_ends setup $item]\t[dict get $item_ends hold $item]\t[dict get $item_port_misses $item]"
+    }
     foreach row $group_rows {
         lassign $row instance group direction pins worst misses pin
         puts $channel "port,$instance,$group,$direction\t$pins\t$worst\t$misses\t$pin"
