@@ -17,8 +17,9 @@ and a single cycle of repeated wire between them. Each bus runs inside a
 credit loop whose depth sets the size of the buffer at its far end. The loops,
 the delay of the longest hops, the port budgets of the partitions and the
 outline of the die all follow from these buses and are derived below for the
-core clock of release 1.6, 909 ps (1.1 GHz). Where the 1.0 GHz grade of
-release 1.5 differs, its figure is given beside.
+core clock of release 1.6, 909 ps (1.1 GHz), whose release build is that of
+commit 38e6949. Where the 1.0 GHz grade of release 1.5 differs, its figure is
+given beside.
 
 Figures marked as measured come from ``scripts/fo4.tcl``, which runs in
 OpenSTA on the kit's slow-corner Liberty (SS, 0.63 V, 100 C):

@@ -223,8 +223,9 @@ The findings on the plan are listed below.
        release as a change that chip integration must make, for both
        grades (Integration Notes, section 3.2).
      - The integration notes' insertion table from the release's routed
-       top (run T24); ``make view-check`` against the hand-off's SDC (run
-       M14)
+       top (run T24); ``make view-check`` against the hand-off's SDC,
+       which passed once its chip wrapper took the 909 ps clock (runs M15
+       and M16; it failed in run M14 with the wrapper at 1,000 ps)
    * - R18
      - The plan set its 400 ps on the mean of the top's flip-flops, which
        lies 16 to 18 ps before the reference of the port budgets, and

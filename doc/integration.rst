@@ -37,20 +37,26 @@ following anew from release 1.6:
   that face the block (section 3.2), the scan chain lengths (section 8.2),
   and the power and IR-drop figures (section 9).
 
-One hand-off folder holds the files of every level (section 11). In release
-1.6's build the view check found the top's slow Liberty view about 91 ps
-optimistic on the ``clk`` ports at SS against the routed top, so that view
-must not be used to close the chip's ``clk`` paths at SS until it is fixed.
+One hand-off folder holds the files of every level (section 11). The view
+check of release 1.6's first build failed by about 91 ps on the ``clk``
+ports at SS because its chip wrapper's constraints still clocked ``clk`` at
+1,000 ps. With the wrapper at the grade's 909 ps the same views passed at
+457 ports at both corners (run M15, section 11.5), and again in the release
+build (run M16); the views themselves did not change.
 
 Ports, registers and the behaviour at the ports are defined in the Interface
 Description. These notes give what the chip needs to place, clock, reset,
-test and power the block. In release 1.6's build the front end passed
-sign-off (run F13). The lane (R14) is open on its mutant check, 25 of 30
-against 26, as in release 1.5, and the top (T24) on that check through its
+test and power the block. Release 1.6 is the build of commit 38e6949 (runs
+R15, F14, T25, L19, L20 and M16), whose GDS and netlists equal byte for byte
+those of the first build of commit 8ed77af (runs R14, F13, T24, L17, L18 and
+M14); these notes cite either. In release 1.6's build the front end passed
+sign-off (run F14). The lane (R15) is open on its mutant check, 25 of 30
+against 26, as in release 1.5, and the top (T25) on that check through its
 levels check and on the read stream's setup at SS, -38.5 ps into the front
 end's receive entries. Flat timing misses on the same inputs by 16.2 ps at
-SS (run L17) and meets every check at 1,000 ps (run L18). Sections from 3.3
-on give release 1.5's figures where no release 1.6 figure is named.
+SS (run L19) and meets setup and hold at 1,000 ps (run L20), where only the
+read stream's partition budget is missed, by 3.0 ps. Sections from 3.3 on
+give release 1.5's figures where no release 1.6 figure is named.
 
 2 Outline, Pins and Layers
 ==========================
@@ -146,6 +152,7 @@ Arrival after the pin (ps)                        SS             FF             
 ``clk``, mean of release 1.6's top flip-flops     400.3          273.2          T24
 ``clk``, mean of release 1.6's partitions         381.2 to       259.7 to       L17
                                                   402.8          276.9
+``reg_clk`` reference, release 1.6                55.3           30.3           M15
 ``reg_clk`` reference, release 1.5                64.7           41.2           T23
 ================================================  =============  =============  ===
 
@@ -154,9 +161,10 @@ earlier at FF than release 1.5's. Chip integration must move the clock of
 the read agent's, the compositor's and the register host's facing registers
 to the arrival of the grade that it builds: a chip that keeps release 1.5's
 clocking with release 1.6's block puts the read stream over its budget at
-SS and the output stream's hold at the compositor short at FF. The
-``reg_clk`` reference of release 1.6 was not read for these notes; it is in
-the hand-off's constraints.
+SS and the output stream's hold at the compositor short at FF. Release
+1.6's ``reg_clk`` reference is the view check's timing of the routed top
+(run M15), 9.4 ps earlier at SS and 10.9 ps earlier at FF than release
+1.5's.
 
 3.3 Skew
 --------
@@ -189,7 +197,8 @@ Core           ``rst_n``        asynchronous  synchronous to ``clk``, two stages
 Register port  ``reg_rst_n``    asynchronous  synchronous to ``reg_clk``, two stages
 =============  ===============  ============  =========================================
 
-The reset inputs are bounded to 1.0 ns from the pin and have no hold relation
+The reset inputs are bounded to one core period from the pin (909 ps in the
+1.1 GHz grade, 1.0 ns in the 1.0 GHz grade) and have no hold relation
 to either clock, so the chip may drive them from any clock or none. The core
 reset also reaches the register bridge in the ``reg_clk`` domain through a
 synchronizer of its own.
@@ -274,32 +283,46 @@ has a buffer inside the block.
 -----------
 
 The worst slack of each group of ports in the ``func`` mode is listed below,
-setup at SS and hold at FF. It is the view check's timing of the routed top
-of run T23 with sign-off's parasitics, every port timed (run M13, section
-11.5), which times the partitions by their Liberty views as sign-off does.
+setup at SS and hold at FF, for release 1.6 at 909 ps and release 1.5 at
+1,000 ps. Each is the view check's timing of the routed top with sign-off's
+parasitics, every port timed (release 1.6: run M15 on the top of run T24;
+release 1.5: run M13 on the top of run T23; section 11.5), which times the
+partitions by their Liberty views as sign-off does.
 
-=========================================  ===============  ===============
-Ports                                      Setup, SS (ps)   Hold, FF (ps)
-=========================================  ===============  ===============
-``s_axis_*`` inputs                        +16.3            +22.6
-``s_axis_tready``                          +49.4            +39.0
-``m_axis_tready``                          +54.6            +35.8
-``m_axis_*`` outputs                       +247.2           +22.3
-``reg_*`` inputs                           +2,550.4         +12.2
-``reg_ack``, ``reg_rdata``                 +2,489.3         +76.9
-``scan_in[22:0]``                          +32.3            +40.3
-``scan_out[22:0]``                         +115.7           +74.6
-=========================================  ===============  ===============
+==============================  ==========  ==========  ==========  ==========
+Ports                           1.6 setup,  1.6 hold,   1.5 setup,  1.5 hold,
+                                SS (ps)     FF (ps)     SS (ps)     FF (ps)
+==============================  ==========  ==========  ==========  ==========
+``s_axis_*`` inputs             -37.3       +13.4       +16.3       +22.6
+``s_axis_tready``               +32.1       +19.5       +49.4       +39.0
+``m_axis_tready``               +39.2       +23.4       +54.6       +35.8
+``m_axis_*`` outputs            +187.9      +30.1       +247.2      +22.3
+``reg_*`` inputs                +2,676.9    +15.0       +2,550.4    +12.2
+``reg_ack``, ``reg_rdata``      +2,497.7    +73.7       +2,489.3    +76.9
+``scan_in[22:0]``               +26.6       +17.8       +32.3       +40.3
+``scan_out[22:0]``              +64.9       +60.8       +115.7      +74.6
+==============================  ==========  ==========  ==========  ==========
 
-Sign-off's own timing of the top (run T23) puts the worst read-stream input,
-``s_axis_tdata[28]``, at +13.1 ps at SS, 3.2 ps below the view check's
-figure for the same port.
+The read stream's inputs miss setup at SS at 909 ps and stand open in
+``signoff/pending``. Sign-off's own timing of the top (run T24) puts the
+worst of them, ``s_axis_tdata[68]``, at -38.5 ps at SS, 1.2 ps below the
+view check's figure. In release 1.5 the two were 3.2 ps apart
+(``s_axis_tdata[28]``, +13.1 ps in run T23). In both releases the two
+sessions took different registers near the mean as the reference of the
+port budgets: in release 1.6 sign-off named
+``u_gather.g_lane[3].u_gather_lane.g_slot[0].queue_data[0][25]`` and the
+view check ``u_gather.u_output_slice.spare_payload[31]``.
 
-Flat timing of the whole unit (run L16), with every netlist and one SPEF of
-the flat design joined from the levels' extractions, met setup at SS by
-+21.6 ps and hold at FF by +13.5 ps. Every partition port path met the
-budget that its partition closed to, at both corners. The read stream reaches
-the front end 12.8 ps or more before its 700 ps budget at SS. The chain
+Flat timing of the whole unit, with every netlist and one SPEF of the flat
+design joined from the levels' extractions, missed setup at SS in release
+1.6 at 909 ps by 16.2 ps on 116 read-stream endpoints and held at FF by
++3.0 ps (run L17). The same build at 1,000 ps met setup by +74.8 ps and hold
+by +3.0 ps (run L18). Every partition port path met the budget that its
+partition closed to, at both corners and both periods, but the read stream,
+which reaches the front end up to 3.0 ps after its 685 ps budget at SS. In
+release 1.5 (run L16) flat timing met setup by +21.6 ps and hold by
++13.5 ps, and the read stream reached the front end 12.8 ps or more before
+its 700 ps budget. The chain
 ports' budgets are split between the tester, the top level and the
 partitions as the Budgets and Outline document gives in its section 4.5.
 
@@ -355,7 +378,8 @@ capture edge.
 =========  =============  ===========  ========================================
 Mode       ``test_mode``  ``scan_en``  Clocks
 =========  =============  ===========  ========================================
-func       0              0            ``clk`` 1.0 ns, ``reg_clk`` 5.0 ns
+func       0              0            ``clk`` 909 ps (1.0 ns in the 1.0 GHz
+                                       grade), ``reg_clk`` 5.0 ns
 shift      1              1            both 10 ns, every chain shifting
 capture    1              0            both 10 ns, flip-flops take their
                                        functional inputs
@@ -628,7 +652,7 @@ constraints and what the views make of them are listed below.
 Exception of the block                                  In the views
 ======================================================  ======================================
 ``set_false_path -hold -from`` both resets              Kept, so the resets have no hold arcs
-``set_max_delay 1000 -ignore_clock_latency -from``      Written as setup arcs of ``rst_n`` to
+``set_max_delay 909 -ignore_clock_latency -from``       Written as setup arcs of ``rst_n`` to
 both resets                                             ``clk`` and ``reg_clk`` and of
                                                         ``reg_rst_n`` to ``reg_clk``, counted
                                                         from the clock pin
@@ -638,7 +662,7 @@ both resets                                             ``clk`` and ``reg_clk`` 
                                                         No arc to the stream ports exists
 ``set_false_path -setup -from reg_rst_n -to``           Lost by the model. The arcs are
 ``reg_ack``, ``reg_rdata``                              removed after it
-``set_max_delay 1000 -ignore_clock_latency`` and        Lost by the model. No port path
+``set_max_delay 909 -ignore_clock_latency`` and         Lost by the model. No port path
 ``set_false_path -hold`` between ``clk`` and            crosses between the clocks in the
 ``reg_clk``                                             ``func`` mode, so no arc is affected
 ======================================================  ======================================
@@ -702,7 +726,8 @@ Port budgets                Each maximum input delay of section 5.1 plus the lat
                             one, each maximum output delay less the early arrival and
                             each minimum output delay less the late one
 Resets                      The block's bound restated at the reset sources,
-                            ``set_max_delay 1000 -ignore_clock_latency -from`` and
+                            ``set_max_delay`` of one core period (909 ps, or 1,000 ps
+                            in the 1.0 GHz grade) ``-ignore_clock_latency -from`` and
                             ``set_false_path -hold -from`` them. Through the views it
                             counts from the clock pin and is looser than the block's
                             own bound by the insertion delay of the capturing register,
@@ -712,15 +737,20 @@ Test modes                  ``set_case_analysis 0`` on ``u_brb/scan_en`` and
 ==========================  ===========================================================
 
 The reference arrivals after the clock pins, as the view check timed them on
-the routed top of run T23 with sign-off's parasitics (run M13), are listed
-below.
+the routed top with sign-off's parasitics, are listed below for release 1.6
+(the top of run T24, run M15) and release 1.5 (the top of run T23, run M13).
+The chip's ``create_clock`` of ``clk`` takes the grade's period, 909 ps or
+1,000 ps, and so does the reset bound above (``tests/cases/brb_chip.sdc``
+takes it from ``CORE_PERIOD_PS``, 909 by default).
 
-===========  ==============  ==============  ==============  ==============
-Clock        SS early (ps)   SS late (ps)    FF early (ps)   FF late (ps)
-===========  ==============  ==============  ==============  ==============
-``clk``      469.2           531.1           321.7           363.1
-``reg_clk``  59.9            69.5            38.1            43.9
-===========  ==============  ==============  ==============  ==============
+==================  ==============  ==============  ==============  ==============
+Clock, release      SS early (ps)   SS late (ps)    FF early (ps)   FF late (ps)
+==================  ==============  ==============  ==============  ==============
+``clk``, 1.6        393.3           452.5           273.3           315.1
+``reg_clk``, 1.6    50.6            60.0            27.9            32.8
+``clk``, 1.5        469.2           531.1           321.7           363.1
+``reg_clk``, 1.5    59.9            69.5            38.1            43.9
+==================  ==============  ==============  ==============  ==============
 
 11.5 View Check
 ---------------
@@ -745,6 +775,33 @@ because the view holds their bound as setup arcs from the clock pin. The
 target reads the build in ``BUILD`` and remakes nothing.
 ``make view-check-selftest`` runs it on a copy of the slow view with one arc
 scaled (``tests/damage_view.tcl``) and fails unless the check fails.
+
+On release 1.6's layouts (the top of run T24) the check passed at 457 ports
+at both corners (run M15), once its wrapper took the 909 ps clock: in the
+first build of release 1.6 (commit 8ed77af, run M14) the wrapper still
+clocked ``clk`` at 1,000 ps, so the views were timed with 91 ps more cycle
+than the top, and the check failed by about 91 ps on every ``clk`` port at
+SS (357 faults). Its figures
+in run M15 are listed below, each the worst of its group.
+
+=====================  ============  ============  ============  ============
+Ports                  Setup SS,     Setup SS,     Hold FF,      Hold FF,
+                       top (ps)      wrapper (ps)  top (ps)      wrapper (ps)
+=====================  ============  ============  ============  ============
+``s_axis_*`` inputs    -37.3         -37.1         +13.4         +13.2
+``s_axis_tready``      +32.1         +25.9         +19.5         +16.3
+``m_axis_tready``      +39.2         +39.4         +23.4         +23.2
+``m_axis_*`` outputs   +187.9        +156.4        +30.1         +10.2
+``reg_*`` inputs       +2,676.9      +2,677.4      +15.0         +14.8
+``reg_ack``,           +2,497.7      +2,496.5      +73.7         +74.6
+``reg_rdata``
+``scan_in[22:0]``      +26.6         +8.5          +17.8         +17.9
+``scan_out[22:0]``     +64.9         +42.5         +60.8         +57.6
+``scan_in[23]``        +2,211.9      +2,211.0      +333.6        +333.8
+``scan_out[23]``       +2,240.4      +2,239.6      +330.6        +331.2
+``rst_n``,             +233.4        +498.6        none          none
+``reg_rst_n``
+=====================  ============  ============  ============  ============
 
 The check on the build of release 1.5 (commit 1010077, run M13, on the top
 of run T23) passed at 457 ports at both corners. Its figures are listed

@@ -985,3 +985,20 @@ Release 1.5 (commit 1010077) also changes the following against release 1.4.
 * The outline, the partition placements, the macro places, the power grid,
   the budgets, the pin maps and the ports, pins and pin order of every level
   are those of release 1.4.
+
+Release 1.6 (commit 38e6949, runs R15, F14, T25, L19, L20 and M16 of the
+release record) is the 1.1 GHz grade and changes the following against
+release 1.5.
+
+* ``clk`` runs at 909 ps in the ``func`` mode, and each level's constraints
+  take that period from one setting; the port delays in ps are unchanged.
+* The read stream's receive entries load under an enable on the ungated
+  clock (section 10.2), and the front end holds the stream at FF by itself.
+* The top's clock runs on a trunk of hubs, the gather has a clock gate for
+  each pixel slot, and the partitions' trees are built of faster buffers
+  and SLVT gates (section 7.1).
+* The chain ports' budgets are split 40%, 35% and 25% between the tester,
+  the top's wires and the partition (Budgets and Outline, section 4.5).
+* The outline, the partition placements, the macro places, the power grid,
+  the pin maps and the ports, pins and pin order of every level are those of
+  release 1.5.

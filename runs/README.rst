@@ -18,7 +18,7 @@ extracted parasitics. Hold is the worst hold slack over the corners in ps,
 overflow the global router's and DRC the sign-off markers. Area is in um2 as
 the stage reported it: S2 and P1 include the lane's macros (15,449 um2), R1
 and later runs give the standard cells alone. ``runs/signoff.csv`` holds the
-main figures of the release, R13, F12 and T23, written by ``make signoff RECORD=--record``
+main figures of the release, R15, F14 and T25, written by ``make signoff RECORD=--record``
 (sign-off's ``--record``), against which later whole runs are compared.
 
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
@@ -143,6 +143,21 @@ G1   lane        routed at 909 ps, timing     3       +39.2     \-        +9.4  
 G1   front end   routed at 909 ps, timing     3       +18.0     \-        -9.9   \-        \-   \-
 G1   top         routed at 909 ps, timing     3       -45.7     -5,074    +1.7   \-        \-   \-
 G1   all         flat timing at 909 ps        3       -33.2     -4,763    +25.2  \-        \-   \-
+R14  lane        release 1.6 first build      3       +28.6     \-        +7.8   0         0    6,461
+F13  front end   release 1.6 first build      3       +1.7      \-        +3.8   0         0    4,054
+T24  top         release 1.6 first build      3       -38.5     -3,810    +4.8   0         0    2,479
+L17  all         flat timing of T24, 909 ps   3       -16.2     -374.9    +3.0   \-        \-   \-
+L18  all         flat of T24 at 1,000 ps      3       +74.8     \-        +3.0   \-        \-   \-
+M14  all         own checks of the first      3       \-        \-        \-     \-        \-   \-
+                 build
+M15  all         view and flat checks on the  3       \-        \-        \-     \-        \-   \-
+                 first build, fixed
+R15  lane        release 1.6, whole sign-off  3       +28.6     \-        +7.8   0         0    6,461
+F14  front end   release 1.6, whole sign-off  3       +1.7      \-        +3.8   0         0    4,054
+T25  top         release 1.6, whole sign-off  3       -38.5     -3,810    +4.8   0         0    2,479
+L19  all         flat timing of T25, 909 ps   3       -16.2     -374.9    +3.0   \-        \-   \-
+L20  all         flat of T25 at 1,000 ps      3       +74.8     \-        +3.0   \-        \-   \-
+M16  all         own checks of release 1.6    3       \-        \-        \-     \-        \-   \-
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
 
 2 Records
@@ -188,5 +203,7 @@ Record                      Runs
 ``speed_grade.rst``         Q1 to Q4: the read stream's fix in the front end;
                             I1 to I3: integration builds at 909 ps
 ``clock_trunk.rst``         K4: the top's clock trunk of hubs
-``release.rst``             R14, F13, T24, L17, L18, M14: release 1.6
+``release.rst``             R14, F13, T24, L17, L18, M14: first build of
+                            release 1.6; M15: its view and flat checks
+                            fixed; R15, F14, T25, L19, L20, M16: release 1.6
 ==========================  =====================================================

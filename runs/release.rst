@@ -757,9 +757,11 @@ bound on a leaf cluster's diameter.
 7.1 Build
 ---------
 
-Release 1.6, the 1.1 GHz speed grade, is the build of commit 8ed77af, run
-as ``make signoff RECORD=--record THREADS=8`` in a fresh clone with an empty
-build folder. It built every level from synthesis to GDS with ``clk`` at
+The first build of release 1.6, the 1.1 GHz speed grade, was the build of
+commit 8ed77af, run as ``make signoff RECORD=--record THREADS=8`` in a fresh
+clone with an empty build folder. Three project checks failed in it
+(section 7.5); release 1.6 itself is the build of commit 38e6949, whose
+layouts equal these byte for byte (section 7.6). It built every level from synthesis to GDS with ``clk`` at
 909 ps, signed off the lane, the front end and the top, and ran every
 project check and the hand-off. The runs are R14 (lane), F13 (front end),
 T24 (top), L17 (flat timing of T24 at 909 ps), L18 (the same at 1,000 ps)
@@ -860,10 +862,10 @@ Arrival after the pin (ps)          SS          FF
 Reference of the port budgets       422.8       294.2
 Top flip-flops' mean                400.3       273.2
 Front end's mean                    381.2       265.0
-Lane 0 to 3 means                   391.4,     274.7,
-                                    382.3,     259.7,
-                                    381.8,     263.4,
-                                    402.8      276.9
+Lane 0 to 3 means                   391.4,      274.7,
+                                    382.3,      259.7,
+                                    381.8,      263.4,
+                                    402.8       276.9
 ==================================  ==========  ==========
 
 Against the top flip-flops' mean, the front end lies 19.1 ps early at SS
@@ -875,8 +877,9 @@ and lane 1 13.5 ps early at FF, at or just over one buffer (19.4 and
 
 The read stream's setup at SS at the top (-38.5 ps on 188 endpoints) and in
 flat timing (-16.2 ps on 116), the reference's 400 ps, and the lane's
-mutants stand in ``signoff/pending``. The project's flat timing does not
-read that list, so it fails, and ``make signoff`` exits with status 2.
+mutants stand in ``signoff/pending``. In this first build the project's
+flat timing did not read that list, so it failed, and ``make signoff``
+exited with status 2.
 
 Three of the project's checks failed in the build: the flat timing at 909 ps
 (above), the view check (below), and the gating check on the partitions' final netlists, in which
@@ -898,8 +901,89 @@ port about 91 ps more setup slack at SS than the routed top (read stream
 +53.9 against -37.3 ps, output stream +247.4 against +187.9 ps), and the
 test ports about 55 ps more, while the ``reg_clk`` ports and every hold
 figure agreed within their allowances (357 faults over 188 read-stream, 124
-output-stream and 45 other ports). The view therefore promises chip
-integration setup time on ``clk`` ports that the block does not have, and
-must not be used for timing closure of release 1.6 until the cause, most
-likely the new clock trunk's latency as the view writes it, is found. The
-cause was not investigated.
+output-stream and 45 other ports). The cause was not investigated in this
+build. It was found afterwards (section 7.6): the check's chip wrapper
+(``tests/cases/brb_chip.sdc``) still clocked ``clk`` at 1,000 ps, with the
+1.0 GHz grade's 400 ps test budget and reset bound, so the wrapper gave the
+views 91 ps more cycle than the top had (55 ps on the test ports, 60% of
+91 ps). The views were right.
+
+7.6 Release Build of 38e6949
+----------------------------
+
+The first build's three failed project checks were mended by three changes
+that alter no layout:
+
+* The view check's chip wrapper takes the grade's core period from
+  ``CORE_PERIOD_PS`` (909 ps by default): ``create_clock`` of ``clk``, the
+  test ports' 40% and the reset bound. On the first build's own files the
+  check then passed at 457 ports at both corners (run M15). The read
+  stream's inputs read -37.3 ps at the top and -37.1 ps through the views,
+  0.15 ps apart.
+* Flat timing reads ``signoff/pending``. Each corner counts apart the
+  failing endpoints that only the chip's read-stream inputs fail and the
+  front end's read-stream budget misses, as the item ``read_stream``. The
+  joined verdict is open, and the target passes, when every miss lies in
+  an item that the list names as ``flat:NAME``; any other miss fails as
+  before. On the first build's files at 909 ps, all 116 failing setup
+  endpoints at SS and all 75 budget misses were the read stream's, and at
+  1,000 ps the 75 budget misses (run M15). ``make flat-verdict-selftest``
+  fills in nine cases of corner figures and shows the verdict failing on an
+  unlisted setup, hold or budget miss, on a pending row without a reason
+  and on counts that do not add up; it runs in CI and in ``make signoff``.
+* The gating check names the partitions' ``ICGx2`` gates ``ICGx1`` in its
+  copies of the final netlists (commit c1d7252).
+
+Release 1.6 is the build of commit 38e6949, run as ``make signoff
+RECORD=--record THREADS=8`` in a fresh clone with an empty build folder. The
+runs are R15 (lane), F14 (front end), T25 (top), L19 (flat timing at
+909 ps), L20 (the same at 1,000 ps) and M16 (the project's other checks).
+The GDS and the final netlists of all three levels equal those of the first
+build byte for byte, and every figure of sections 7.2 to 7.4 stands for this
+build too.
+
+The build took 96 minutes and ``make signoff`` exited with status 0. Its
+verdict lines are listed below.
+
+::
+
+    SIGNOFF OPEN brb_lane (not signed off): 27 passed; open: mutants
+    SIGNOFF PASS brb_frontend: 28 passed
+    SIGNOFF OPEN brb_top (not signed off): 27 passed; open: slack, levels
+
+The project's checks in the build (run M16) are listed below.
+
+=====================  ========================================================
+Check                  Result
+=====================  ========================================================
+flat-verdict-selftest  pass, 9 cases
+flat-timing            open at 909 ps: setup -16.2 ps at SS on 116 endpoints
+                       and 75 budget misses, all the read stream's, listed as
+                       ``flat:read_stream``; hold +3.0 ps at FF
+flat-timing-1000       open: setup +74.8 ps, hold +3.0 ps, and the same 75
+                       read-stream budget misses
+view-check             pass, 457 ports at both corners, as in run M15
+gating-check           pass at the RTL (145 gates), self-test pass, and pass
+                       on the lane's and the front end's synthesized and final
+                       netlists (145, 437, 145 and 173 gates)
+scan-shift             24 of 24 chains shift
+pin-map                548 lane pins, 0 faults
+spare-report           pass: lane 1.55%, front end 0.95%, top 4.75%, with
+                       both self-tests
+xcheck, sram-model     pass
+handoff                53 files, the manifest naming 38e6949 with no local
+                       change; the record of figures is unchanged and names
+                       commit 4cb827f, which holds the same content
+=====================  ========================================================
+
+The SLVT share of the routed cells is 13.3% in the front end, 21.8% in the
+lane and 7.5% at the top. Sign-off's figures in ``runs/signoff.csv`` came
+out equal to the first build's, so the record did not change.
+
+The items that stay open are those of ``signoff/pending``: the read
+stream's setup at SS at the top (-38.5 ps) and in flat timing (-16.2 ps,
+and its 3.0 ps budget miss at both periods), the reference's 400 ps
+(422.8 ps at SS), the partitions' balance (lane 1 0.7 ps over one buffer at
+FF in flat timing, the front end 2.6 ps over at SS in the flow's report) and
+the lane's mutants (25 of 30 against 26), with the top's levels check
+through it.

@@ -289,3 +289,16 @@ arrival at SS is 534.3 ps, and the view check's session
 ``u_reg_file.frame_count[20]``, at 531.1 ps. The 3.2 ps is the difference of
 the two references. Both read the same parasitics, sign-off's extraction at
 SS.
+
+In release 1.6 the two read it 1.2 ps apart, for the same reason. Sign-off's
+top run (T24) gave -38.5 ps on ``s_axis_tdata[68]``, and the view check of
+the same top (run M15) -37.3 ps on the worst read-stream input, with the
+wrapper through the views 0.15 ps from the top. Sign-off's effective SDC
+named ``u_gather.g_lane[3].u_gather_lane.g_slot[0].queue_data[0][25]`` as
+the reference and the view check's session
+``u_gather.u_output_slice.spare_payload[31]``, whose arrival at SS was
+393.3 ps early and 452.5 ps late. In the release build of 8ed77af (run M14)
+the view check had instead failed by about 91 ps on every ``clk`` port,
+because its chip wrapper still clocked ``clk`` at 1,000 ps; with the
+wrapper at 909 ps the same views passed (run M15, ``runs/release.rst``,
+section 7.6).
