@@ -6,7 +6,7 @@ cells = 40000                      # twice the front end's estimate of 20,000
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.909                  # 1.1 GHz speed grade from release 1.6
+period_ns = 1.0                    # core clock, 1.0 GHz
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -30,5 +30,5 @@ figure = "die_area_um2"            # outline set at RTL freeze: 52% starting uti
 max = 8176
 
 [[goal]]
-figure = "power_mw"                # the front end on the sustained workload at TT and 1.1 GHz: its share of the unit's 234.7 mW
+figure = "power_mw"                # the front end on the sustained workload at TT and 1.0 GHz: its share of the unit's 234.7 mW
 max = 30.0

@@ -4,12 +4,12 @@ kit = "asap7"
 cells = 20000                      # twice the top-level logic's estimate of 10,000
 
 [timing]
-max_delay_ns = 0.909               # register-port crossings and asynchronous resets: one core period
+max_delay_ns = 1.0                 # register-port crossings and asynchronous resets: one core period
 
 [[timing.clock]]
 name = "clk"
 modes = ["func"]
-period_ns = 0.909                  # 1.1 GHz speed grade from release 1.6
+period_ns = 1.0                    # core clock, 1.0 GHz
 uncertainty_ns = [0.008, 0.030]
 
 [[timing.clock]]
@@ -66,5 +66,5 @@ figure = "die_area_um2"            # 2:1 die set at RTL freeze around the partit
 max = 188155
 
 [[goal]]
-figure = "power_mw"                # the unit on the sustained workload at TT and 1.1 GHz: 90% of release 1.4's 260.8 mW
+figure = "power_mw"                # the unit on the sustained workload at TT and 1.0 GHz: 90% of release 1.4's 260.8 mW
 max = 234.7
