@@ -7,6 +7,7 @@ BUILD   := build
 LEVELS  := brb_lane brb_frontend
 
 include tools/tools.mk
+include flow/common/period.mk
 include flow/brb_top/top.mk
 include scripts/checks.mk
 include scripts/metrics.mk
@@ -30,7 +31,11 @@ WRAPPERS := $(addprefix rtl/, brb_sram_256x128.sv brb_regfile_128x64.sv \
               brb_clock_gate.sv brb_sync.sv brb_reset_sync.sv)
 
 rtl_of     = rtl/brb_pkg.sv $(wildcard rtl/$1*.sv) $(WRAPPERS)
-config_of  = flow/$1/config.mk flow/common/kit.mk
+config_of  = flow/$1/config.mk flow/common/kit.mk flow/common/period.mk
+
+# The layout stages run at the implementation period, every other session at
+# the constraints' own
+layout_make = $(call flow_make,$1) CORE_PERIOD_PS=$(IMPLEMENTATION_PERIOD_PS)
 
 synth_inputs     = $(call rtl_of,$1) constraints/$1.sdc $(call config_of,$1) \
                    tools/tools.mk tools/synth.tcl
@@ -83,21 +88,21 @@ $(BUILD)/$1/hashes/views.sha: FORCE
 
 $(BUILD)/$1/synth/netlist.v: $(BUILD)/$1/hashes/synth.sha
 	@mkdir -p $(BUILD)/$1/synth
-	$$(call synthesize,$1) > $(BUILD)/$1/synth/synth.log 2>&1 || \
+	$$(call synthesize,$1) CORE_PERIOD_PS=$(IMPLEMENTATION_PERIOD_PS) > $(BUILD)/$1/synth/synth.log 2>&1 || \
 	  { tail -30 $(BUILD)/$1/synth/synth.log; exit 1; }
 	@grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(BUILD)/$1/synth/synth.log
 
 $$($1_results)/1_synth.odb: $(BUILD)/$1/synth/netlist.v
-	$$(call flow_make,$1) do-yosys do-1_synth
+	$$(call layout_make,$1) do-yosys do-1_synth
 
 $$($1_results)/2_floorplan.odb: $$($1_results)/1_synth.odb $(BUILD)/$1/hashes/floorplan.sha
-	$$(call flow_make,$1) do-floorplan
+	$$(call layout_make,$1) do-floorplan
 
 $$($1_results)/3_3_place_gp.odb: $$($1_results)/2_floorplan.odb $(BUILD)/$1/hashes/place.sha
-	$$(call flow_make,$1) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$$(call layout_make,$1) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $$($1_results)/3_place.odb: $$($1_results)/3_3_place_gp.odb
-	$$(call flow_make,$1) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$$(call layout_make,$1) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 $$($1_results)/3_3_place_gp.def: $$($1_results)/3_3_place_gp.odb
 	$$(call flow_run,$1,flow/common/export.tcl,EXPORT_DB=$$< EXPORT_DEF=$$@)
@@ -106,18 +111,18 @@ $$($1_results)/3_place.def: $$($1_results)/3_place.odb
 	$$(call flow_run,$1,flow/common/export.tcl,EXPORT_DB=$$< EXPORT_DEF=$$@)
 
 $$($1_results)/4_cts.odb: $$($1_results)/3_place.odb $(BUILD)/$1/hashes/cts.sha
-	$$(call flow_make,$1) do-4_1_cts do-4_cts
+	$$(call layout_make,$1) do-4_1_cts do-4_cts
 
 $$($1_results)/5_1_grt.odb: $$($1_results)/4_cts.odb $(BUILD)/$1/hashes/route.sha
-	$$(call flow_make,$1) do-5_1_grt
+	$$(call layout_make,$1) do-5_1_grt
 
 $$($1_results)/5_route.odb: $$($1_results)/5_1_grt.odb
-	$$(call flow_make,$1) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$$(call layout_make,$1) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final stage writes the database, the DEF, the netlist and the
 # extracted parasitics
 $$($1_results)/6_final.odb: $$($1_results)/5_route.odb
-	$$(call flow_make,$1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$$(call layout_make,$1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	@test -s $$($1_results)/6_final.def && test -s $$($1_results)/6_final.spef
 
 # GDS files carry no write time, so that two builds of one commit give equal
@@ -126,7 +131,7 @@ $(BUILD)/$1/hashes/gds.sha: FORCE
 	@$$(call hash_inputs,scripts/gds_time.py)
 
 $$($1_results)/6_final.gds: $$($1_results)/6_final.odb $(BUILD)/$1/hashes/gds.sha
-	$$(call flow_make,$1) do-gds
+	$$(call layout_make,$1) do-gds
 	python3 scripts/gds_time.py $$@
 
 # The views are made together, and the top's stages wait on each of them
@@ -268,7 +273,7 @@ early-brb_top: $(TOP_RESULTS)/3_place.def
 # the target fails at the end if any did. RECORD=--record renews
 # runs/signoff.csv.
 SIGNOFF_LEVELS := brb_lane brb_frontend brb_top
-SIGNOFF_CHECKS := xcheck sram-model scan-shift flat-verdict-selftest flat-timing flat-timing-1000 metrics pin-map spare-report spare-report-selftest \
+SIGNOFF_CHECKS := xcheck sram-model scan-shift flat-verdict-selftest flat-timing flat-timing-909 metrics pin-map spare-report spare-report-selftest \
                   spare-report-eco-selftest handoff view-check gating-check gating-check-selftest \
                   gating-check-netlists
 SIGNOFF_VIEWS  := $(CURDIR)/$(BUILD)/%/views

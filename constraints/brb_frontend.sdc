@@ -13,10 +13,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 }
 
 # The core clock's period in ps: the one setting of this level that every
-# period-dependent figure below derives from. Release 1.6 is the 1.1 GHz speed
-# grade, 909 ps. The project's flat timing of the 1.0 GHz grade sets
-# CORE_PERIOD_PS to 1000 for its own session only.
-set core_period 909.0
+# period-dependent figure below derives from. Sign-off, the views and the
+# hand-off constraints take the grade's 1,000 ps. The layout flow builds at
+# 909 ps as an implementation margin, and the record of the 1.1 GHz grade is
+# timed there too, each by setting CORE_PERIOD_PS for its own session.
+set core_period 1000.0
 if {[info exists ::env(CORE_PERIOD_PS)]} {
     set core_period $::env(CORE_PERIOD_PS)
 }
@@ -96,16 +97,19 @@ set outside     [at_mean_arrival clk]
 set hop_min     50.0
 set hop_min_out 30.0
 
-# Read stream. The agent's 650 ps at the chip pins and the top's port buffer
-# and 6 um west channel (35 ps, of which the buffer took 22.9 ps at SS in
-# flat timing) count in ps and do not follow the period, so the front end
-# sees 685 ps outside and keeps period - 685 ps less the setup uncertainty
-# inside: 194 ps at 909 ps. In the test modes the stream keeps the same
-# 300 ps as a share of the 10 ns test period.
+# Read stream. The agent's 650 ps at the chip's pins count in ps and do not
+# follow the period. The window that remains, less the setup uncertainty, is
+# split between the top's port buffer and west channel and the front end in
+# the ratio that the layouts are built to, 35 to 194 ps at 909 ps. At the
+# grade's 1,000 ps the top keeps 48.9 ps, against the 38 ps that its part
+# takes in flat timing, and the front end sees 698.9 ps outside. In the test
+# modes the stream keeps the same 300 ps as a share of the 10 ns test period.
+set agent_delay   650.0
+set stream_window [expr {$period - $agent_delay - $setup_uncertainty}]
 if {$mode in {shift capture}} {
     set stream_max [expr {$period - 270.0 - $setup_uncertainty}]
 } else {
-    set stream_max 685.0
+    set stream_max [expr {$agent_delay + $stream_window * 35.0 / 229.0}]
 }
 set stream_in  [get_ports {s_axis_tvalid s_axis_tdata[*] s_axis_tdest[*] s_axis_tlast}]
 set stream_out [get_ports s_axis_tready]

@@ -14,10 +14,11 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 set test_clocks [expr {$mode in {shift capture}}]
 
 # The core clock's period in ps: the one setting of this level that every
-# period-dependent figure below derives from. Release 1.6 is the 1.1 GHz speed
-# grade, 909 ps. The project's flat timing of the 1.0 GHz grade sets
-# CORE_PERIOD_PS to 1000 for its own session only.
-set core_period 909.0
+# period-dependent figure below derives from. Sign-off, the views and the
+# hand-off constraints take the grade's 1,000 ps. The layout flow builds at
+# 909 ps as an implementation margin, and the record of the 1.1 GHz grade is
+# timed there too, each by setting CORE_PERIOD_PS for its own session.
+set core_period 1000.0
 if {[info exists ::env(CORE_PERIOD_PS)]} {
     set core_period $::env(CORE_PERIOD_PS)
 }

@@ -26,8 +26,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.908,
-      "target_ns": 0.909
+      "period_ns": 1.0,
+      "target_ns": 1.0
     }
   ],
   "reset": {

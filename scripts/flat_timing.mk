@@ -2,18 +2,17 @@
 # flat_timing.mk  Flat timing of the whole chip at SS and FF
 # -----------------------------------------------------------------------------
 
-.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-timing-1000 flat-verdict-selftest
+.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-timing-909 flat-verdict-selftest
 
 # =============================================================================
 # Inputs
 # =============================================================================
 
-# flow takes each level's final netlist and extracted SPEF from the layout
-# flow, signoff takes those that a sign-off run of the level left. The flow
-# extracts one set of parasitics, which both corners read. Each corner merges
-# its SPEF files into one of the flat design (flat.spef in the corner's
+# signoff takes each level's final netlist and the parasitics that a sign-off
+# run of the level extracted, flow those of the layout flow. Each corner
+# merges its SPEF files into one of the flat design (flat.spef in the corner's
 # folder), so that a net crossing a partition's edge is one network.
-FLAT_INPUTS ?= flow
+FLAT_INPUTS ?= signoff
 FLAT_DIR    ?= $(BUILD)/flat
 FLAT_STA    ?= sta
 FLAT_PYTHON ?= python3
@@ -95,7 +94,8 @@ flat-timing-fast:
 # A corner that can't be trusted (exit 2) fails the target; misses are judged
 # by the summary, which reads the open items of FLAT_PENDING: a run whose
 # every miss is in a listed item is open and passes, any other miss fails.
-FLAT_PENDING ?= signoff/pending
+# The grade's own run lists no open item.
+FLAT_PENDING ?= /dev/null
 
 flat-timing:
 	@rm -f $(FLAT_DIR)/summary.txt; worst=0; \
@@ -106,10 +106,12 @@ flat-timing:
 	if [ $$status -gt $$worst ]; then worst=$$status; fi; \
 	exit $$worst
 
-# The 1.0 GHz grade from the same build: every level's constraints take the
-# core period from CORE_PERIOD_PS, in a folder of its own
-flat-timing-1000:
-	@$(MAKE) --no-print-directory flat-timing CORE_PERIOD_PS=1000 FLAT_DIR=$(FLAT_DIR)-1000
+# The 1.1 GHz grade's record from the same build, at the implementation
+# period, in a folder of its own. Its misses are open while signoff/pending
+# lists them as flat:NAME.
+flat-timing-909:
+	@$(MAKE) --no-print-directory flat-timing CORE_PERIOD_PS=$(IMPLEMENTATION_PERIOD_PS) \
+	  FLAT_DIR=$(FLAT_DIR)-909 FLAT_PENDING=signoff/pending
 
 # The joined verdict on filled-in corner figures: met, open on a listed item,
 # and failing on every other miss and on a malformed pending row

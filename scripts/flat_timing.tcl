@@ -125,7 +125,8 @@ if {[info exists ::env(FLAT_COMBINE)]} {
 
     lappend lines ""
     lappend lines "Misses of each item at each corner (setup endpoints, hold endpoints, port"
-    lappend lines "misses) and whether signoff/pending lists it as open (flat:NAME)"
+    lappend lines "misses) and whether the pending list, $::env(FLAT_PENDING), names it as open"
+    lappend lines "(flat:NAME)"
     lappend lines [format "%-14s %-6s %8s %8s %12s  %s" Item Corner Setup Hold "Port misses" Listed]
     set status 0
     set open_items {}
@@ -175,7 +176,7 @@ if {[info exists ::env(FLAT_COMBINE)]} {
     set open_items [lsort -unique $open_items]
     lappend lines ""
     if {$status == 0 && [llength $open_items]} {
-        lappend lines "verdict: open, every miss is in an item that signoff/pending lists:\
+        lappend lines "verdict: open, every miss is in an item that the pending list names:\
             [join [lmap item $open_items { string cat flat: $item }] {, }]"
     } else {
         lappend lines "verdict: [lindex {met misses incomplete} $status]"

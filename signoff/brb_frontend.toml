@@ -52,13 +52,13 @@ sdc  = ["constraints/brb_frontend.sdc"]
 # =============================================================================
 
 # Test ports and anything not named below: 40% of the period in every mode,
-# inputs changing from 5.5% of it and outputs holding for 3.3% less (the hops'
-# 50 ps and 30 ps at 909 ps)
+# inputs changing from 5% of it and outputs holding for 3% less (the hops'
+# 50 ps and 30 ps at 1,000 ps)
 [[timing.port]]
 name       = ["*"]
 modes      = ["func", "shift", "capture"]
-input_pct  = [5.5, 40.0]
-output_pct = [3.3, 40.0]
+input_pct  = [5.0, 40.0]
+output_pct = [3.0, 40.0]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 
@@ -70,12 +70,13 @@ modes      = ["func", "shift", "capture"]
 input_pct  = [5.0, 75.0]
 output_pct = [3.0, 75.0]
 
-# Read stream: the top's 650 ps plus 35 ps for its port buffers and wire
+# Read stream: the agent's 650 ps plus the top's share of the window, 48.9 ps
+# at 1,000 ps for its port buffers and wire (budgets, section 4)
 [[timing.port]]
 name      = ["s_axis_*"]
 modes     = ["func"]
-input_ns  = [0.0, 0.685]
-output_ns = [0.0, 0.685]
+input_ns  = [0.0, 0.698]
+output_ns = [0.0, 0.698]
 
 # Partition ports: 150 ps kept inside on each side of a hop, less the setup
 # uncertainty, inputs that change from 50 ps and outputs that may change 30 ps
@@ -83,5 +84,5 @@ output_ns = [0.0, 0.685]
 [[timing.port]]
 name      = ["dispatch_*", "cfg_*", "status_*", "rst_n"]
 modes     = ["func"]
-input_ns  = [0.05, 0.729]
-output_ns = [0.03, 0.729]
+input_ns  = [0.05, 0.820]
+output_ns = [0.03, 0.820]

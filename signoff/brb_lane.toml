@@ -52,13 +52,13 @@ sdc  = ["constraints/brb_lane.sdc"]
 # =============================================================================
 
 # Test ports and anything not named below: 40% of the period in every mode,
-# inputs changing from 5.5% of it and outputs holding for 3.3% less (the hops'
-# 50 ps and 30 ps at 909 ps)
+# inputs changing from 5% of it and outputs holding for 3% less (the hops'
+# 50 ps and 30 ps at 1,000 ps)
 [[timing.port]]
 name       = ["*"]
 modes      = ["func", "shift", "capture"]
-input_pct  = [5.5, 40.0]
-output_pct = [3.3, 40.0]
+input_pct  = [5.0, 40.0]
+output_pct = [3.0, 40.0]
 driver     = "BUFx4_ASAP7_75t_R"
 load_ff    = 5
 
@@ -76,5 +76,5 @@ output_pct = [3.0, 75.0]
 [[timing.port]]
 name      = ["in_*", "out_*", "cfg_*", "status_*", "rst_n"]
 modes     = ["func"]
-input_ns  = [0.05, 0.729]
-output_ns = [0.03, 0.729]
+input_ns  = [0.05, 0.820]
+output_ns = [0.03, 0.820]

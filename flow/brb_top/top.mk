@@ -71,7 +71,7 @@ latency_run = $(call flow_run,$1,flow/brb_top/partition_latency.tcl, \
                 LATENCY_DB=$(subst %,$1,$(PARTITION_RESULTS))/6_final.odb \
                 LATENCY_SPEF=$(subst %,$1,$(PARTITION_RESULTS))/6_final.spef \
                 LATENCY_SDC=$(subst %,$1,$(PARTITION_VIEWS))/$1_views.sdc \
-                LATENCY_FILE=$@.new)
+                LATENCY_FILE=$@.new CORE_PERIOD_PS=$(IMPLEMENTATION_PERIOD_PS))
 
 $(TOP_BUILD)/hashes/latency.sha: FORCE
 	@$(call hash_inputs,flow/brb_top/partition_latency.tcl)
@@ -152,7 +152,7 @@ abstracts-brb_top: $(foreach partition,$(PARTITIONS),$(addprefix $(TOP_ABSTRACTS
 # The partitions' views are inputs like any other file, so new views restart
 # the top at the first stage that reads them. Only stand-ins have a rule; a
 # routed partition's view that is missing stops make.
-top_config           = flow/brb_top/config.mk flow/common/kit.mk tools/estimates.tcl
+top_config           = flow/brb_top/config.mk flow/common/kit.mk flow/common/period.mk tools/estimates.tcl
 top_synth_inputs     = $(wildcard rtl/brb_top*.sv) \
                        rtl/brb_pkg.sv rtl/brb_sync.sv \
                        rtl/brb_reset_sync.sv rtl/brb_clock_gate.sv constraints/brb_top.sdc \
@@ -185,25 +185,25 @@ $(foreach stage,synth floorplan place cts route gds,$(eval $(call top_hash_rule,
 
 $(TOP_BUILD)/synth/netlist.v: $(TOP_BUILD)/hashes/synth.sha
 	@mkdir -p $(TOP_BUILD)/synth
-	$(call synthesize,brb_top) > $(TOP_BUILD)/synth/synth.log 2>&1 || \
+	$(call synthesize,brb_top) CORE_PERIOD_PS=$(IMPLEMENTATION_PERIOD_PS) > $(TOP_BUILD)/synth/synth.log 2>&1 || \
 	  { tail -30 $(TOP_BUILD)/synth/synth.log; exit 1; }
 	@grep -E "FLOW-040|^cells|^registers|^area|worst slack" $(TOP_BUILD)/synth/synth.log
 
 $(TOP_RESULTS)/1_synth.odb: $(TOP_BUILD)/synth/netlist.v
-	$(call flow_make,brb_top) do-yosys do-1_synth
+	$(call layout_make,brb_top) do-yosys do-1_synth
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_RESULTS)/1_synth.odb $(TOP_BUILD)/hashes/floorplan.sha
-	$(call flow_make,brb_top) do-floorplan
+	$(call layout_make,brb_top) do-floorplan
 
 $(TOP_RESULTS)/3_3_place_gp.odb: $(TOP_RESULTS)/2_floorplan.odb $(TOP_BUILD)/hashes/place.sha
-	$(call flow_make,brb_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+	$(call layout_make,brb_top) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_RESULTS)/3_3_place_gp.odb
-	$(call flow_make,brb_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(call layout_make,brb_top) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
 # Setup repair on the placed design, ahead of the clock tree
 $(TOP_RESULTS)/3_6_place_repair_timing.odb: $(TOP_RESULTS)/3_place.odb
-	$(call flow_make,brb_top) do-3_6_place_repair_timing
+	$(call layout_make,brb_top) do-3_6_place_repair_timing
 
 $(TOP_BUILD)/hashes/timing.sha: FORCE
 	@$(call hash_inputs,flow/brb_top/timing.tcl flow/brb_top/wire_rc.tcl)
@@ -224,24 +224,24 @@ $(TOP_RESULTS)/3_place.def: $(TOP_RESULTS)/3_6_place_repair_timing.odb
 # =============================================================================
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/hashes/cts.sha
-	$(call flow_make,brb_top) do-4_1_cts do-4_cts
+	$(call layout_make,brb_top) do-4_1_cts do-4_cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/hashes/route.sha
-	$(call flow_make,brb_top) do-5_1_grt
+	$(call layout_make,brb_top) do-5_1_grt
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(call flow_make,brb_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call layout_make,brb_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # The final stage writes the database, the DEF, the netlist and the
 # extracted parasitics
 $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
-	$(call flow_make,brb_top) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
+	$(call layout_make,brb_top) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	@test -s $(TOP_RESULTS)/6_final.def && test -s $(TOP_RESULTS)/6_final.v && \
 	  test -s $(TOP_RESULTS)/6_final.spef
 
 # The partitions' GDS are merged with the top's own layout, each cell once
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/hashes/gds.sha
-	$(call flow_make,brb_top) do-gds
+	$(call layout_make,brb_top) do-gds
 	@grep -E "ERROR|All LEF cells|orphan" $(TOP_LOGS)/6_1_merge.log || true
 	$(PYTHON_EXE) flow/brb_top/merge_gds.py --top $(TOP_RESULTS)/6_1_merged.gds \
 	  $(addprefix --partition ,$(top_view_gds)) --out $@

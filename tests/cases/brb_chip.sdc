@@ -9,10 +9,10 @@ if {[llength [array names block_arrival]] != 4} {
     error "brb_chip.sdc: set block_arrival of clk and reg_clk, early and late, first"
 }
 
-# The core clock's period in ps, that of the speed grade whose views are
-# timed: 909 ps for the 1.1 GHz grade of release 1.6, 1,000 ps for the 1.0 GHz
-# grade. CORE_PERIOD_PS sets it, as in the block's own constraints.
-set core_period 909.0
+# The core clock's period in ps, that of the grade whose views are timed:
+# 1,000 ps by default, as in the block's own constraints, which CORE_PERIOD_PS
+# overrides.
+set core_period 1000.0
 if {[info exists ::env(CORE_PERIOD_PS)]} {
     set core_period $::env(CORE_PERIOD_PS)
 }
