@@ -70,7 +70,7 @@
       "+case=workload +ready=random +gaps=random +poll_status +seed=3",
       "+case=order +ready=random +seed=5",
       "+case=content +gaps=random +seed=11",
-      "+case=error_mask +poll_status +regmap +frame_errors +error_mask +seed=2 +reg_period_ns=4.54",
+      "+case=error_mask +poll_status +regmap +frame_errors +error_mask +seed=2",
       "+case=config +ready=random +seed=7",
       "+case=core_reset +first_access=1 +seed=4",
       "+case=workload +core_resets=6 +seed=6",
