@@ -37,6 +37,14 @@ config_of  = flow/$1/config.mk flow/common/kit.mk flow/common/period.mk
 # the constraints' own
 layout_make = $(call flow_make,$1) CORE_PERIOD_PS=$(IMPLEMENTATION_PERIOD_PS)
 
+# Parasitics of level $1's routed DEF in results folder $2, extracted by
+# sign-off's OpenROAD as sign-off extracts them, for the balance after
+# routing and the reports
+EXTRACT_EXE ?= openroad
+extract_run = $(call flow_run,$1,flow/common/extract.tcl,OPENROAD_EXE=$(EXTRACT_EXE) NUM_CORES=1 \
+                EXTRACT_DEF=$(CURDIR)/$2/6_final.def EXTRACT_SPEF=$(CURDIR)/$2/6_final_rcx.spef) > /dev/null && \
+              test -s $2/6_final_rcx.spef
+
 synth_inputs     = $(call rtl_of,$1) constraints/$1.sdc $(call config_of,$1) \
                    tools/tools.mk tools/synth.tcl
 floorplan_inputs = $(call config_of,$1) constraints/$1.sdc \
@@ -50,6 +58,7 @@ cts_inputs       = $(call config_of,$1) constraints/$1.sdc $(back_end_settings) 
                    $(addprefix flow/common/, clock_tree_pre.tcl clock_tree_post.tcl clock_gates.tcl util.tcl)
 route_inputs     = $(call config_of,$1) $(back_end_settings) flow/common/global_route_post.tcl
 views_inputs     = constraints/$1.sdc flow/common/views.tcl
+extract_inputs   = flow/common/extract.tcl
 
 back_end_settings = flow/common/back_end.mk flow/common/wire_rc.tcl
 
@@ -85,6 +94,8 @@ $(BUILD)/$1/hashes/route.sha: FORCE
 	@$$(call hash_inputs,$(call route_inputs,$1))
 $(BUILD)/$1/hashes/views.sha: FORCE
 	@$$(call hash_inputs,$(call views_inputs,$1))
+$(BUILD)/$1/hashes/extract.sha: FORCE
+	@$$(call hash_inputs,$(call extract_inputs,$1))
 
 $(BUILD)/$1/synth/netlist.v: $(BUILD)/$1/hashes/synth.sha
 	@mkdir -p $(BUILD)/$1/synth
@@ -125,6 +136,9 @@ $$($1_results)/6_final.odb: $$($1_results)/5_route.odb
 	$$(call layout_make,$1) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	@test -s $$($1_results)/6_final.def && test -s $$($1_results)/6_final.spef
 
+$$($1_results)/6_final_rcx.spef: $$($1_results)/6_final.odb $(BUILD)/$1/hashes/extract.sha
+	$$(call extract_run,$1,$$($1_results))
+
 # GDS files carry no write time, so that two builds of one commit give equal
 # bytes
 $(BUILD)/$1/hashes/gds.sha: FORCE
@@ -161,9 +175,10 @@ gds-$1: $$($1_results)/6_final.gds
 views-$1: $(BUILD)/$1/views/$1.lef
 
 # Setup and hold of the routed partition at SS and FF, a session each
-route-timing-$1: $$($1_results)/6_final.odb
+route-timing-$1: $$($1_results)/6_final.odb $$($1_results)/6_final_rcx.spef
 	@for corner in slow fast; do \
 	  $(call flow_run,$1,flow/common/report_corner.tcl,REPORT_CORNER=$$$$corner \
+	    REPORT_SPEF=$(CURDIR)/$$($1_results)/6_final_rcx.spef \
 	    RUN_LOG_NAME_STEM=report_$$$$corner) > /dev/null; \
 	  grep -A1 -E "^report_corner|^worst slack|^tns" $$($1_logs)/report_$$$$corner.log; \
 	done

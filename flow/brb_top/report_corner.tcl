@@ -4,7 +4,7 @@
 
 source [file dirname [info script]]/clock_balance.tcl
 
-# One corner a session, with the extracted parasitics of the final stage and
+# One corner a session, with the parasitics as sign-off extracts them and
 # the committed constraints, so that the partitions' views of this corner
 # alone are loaded
 set corner $::env(REPORT_CORNER)
@@ -15,10 +15,12 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
+# The parasitics go in ahead of the constraints, which choose the reference
+# register of the port delays from the routed clock arrivals
+read_spef $::env(REPORT_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
 
 puts "report_corner: corner $corner"
 report_worst_slack -max

@@ -170,7 +170,7 @@ top_cts_inputs       = $(top_config) constraints/brb_top.sdc \
                          clock_balance.tcl port_hold.tcl) flow/common/util.tcl flow/common/clock_gates.tcl $(top_view_libs) \
                        $(top_latency)
 top_route_inputs     = $(top_config) $(addprefix flow/brb_top/, wire_rc.tcl layer_rc.tcl port_hold.tcl clock_balance.tcl \
-                         global_route_pre.tcl global_route_post.tcl)
+                         global_route_pre.tcl global_route_post.tcl route_balance.tcl) flow/common/extract.tcl
 top_gds_inputs       = $(top_config) $(top_view_gds) flow/brb_top/merge_gds.py scripts/gds_time.py
 
 define top_hash_rule
@@ -229,8 +229,16 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/hashes/cts.sha
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/hashes/route.sha
 	$(call layout_make,brb_top) do-5_1_grt
 
+# The partitions' branches are balanced again on sign-off's extraction of the
+# routed top, which writes 5_route.odb in place of the flow's copy of
+# 5_3_fillcell.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
-	$(call layout_make,brb_top) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(call layout_make,brb_top) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	@rm -f $@
+	$(call layout_make,brb_top) RUN_SCRIPT=$(CURDIR)/flow/brb_top/route_balance.tcl RUN_LOG_NAME_STEM=route_balance \
+	  BALANCE_INPUT=$(CURDIR)/$(TOP_RESULTS)/5_3_fillcell.odb BALANCE_OUTPUT=$(CURDIR)/$@ \
+	  EXTRACT_EXE=$(EXTRACT_EXE) EXTRACT_SCRIPT=$(CURDIR)/flow/common/extract.tcl run
+	@test -s $@
 
 # The final stage writes the database, the DEF, the netlist and the
 # extracted parasitics
@@ -238,6 +246,12 @@ $(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
 	$(call layout_make,brb_top) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report
 	@test -s $(TOP_RESULTS)/6_final.def && test -s $(TOP_RESULTS)/6_final.v && \
 	  test -s $(TOP_RESULTS)/6_final.spef
+
+$(TOP_BUILD)/hashes/extract.sha: FORCE
+	@$(call hash_inputs,flow/common/extract.tcl)
+
+$(TOP_RESULTS)/6_final_rcx.spef: $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/hashes/extract.sha
+	$(call extract_run,brb_top,$(TOP_RESULTS))
 
 # The partitions' GDS are merged with the top's own layout, each cell once
 $(TOP_RESULTS)/6_final.gds: $(TOP_RESULTS)/6_final.odb $(TOP_BUILD)/hashes/gds.sha
@@ -260,9 +274,10 @@ gds-brb_top:          $(TOP_RESULTS)/6_final.gds
 
 # Setup and hold of the routed top at SS and FF, a session each, with the
 # clock arrivals at the top's flip-flops and the partitions' clock pins
-route-timing-brb_top: $(TOP_RESULTS)/6_final.odb
+route-timing-brb_top: $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final_rcx.spef
 	@for corner in slow fast; do \
 	  $(call flow_run,brb_top,flow/brb_top/report_corner.tcl,REPORT_CORNER=$$corner \
+	    REPORT_SPEF=$(CURDIR)/$(TOP_RESULTS)/6_final_rcx.spef \
 	    RUN_LOG_NAME_STEM=report_$$corner) > /dev/null || \
 	    { tail -20 $(TOP_LOGS)/report_$$corner.log; exit 1; }; \
 	  grep -A1 -E "^report_corner|^worst slack|^tns|^clock_balance" $(TOP_LOGS)/report_$$corner.log; \

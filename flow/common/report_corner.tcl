@@ -2,7 +2,7 @@
 # report_corner.tcl  Routed timing of a partition at one corner
 # -----------------------------------------------------------------------------
 
-# One corner a session, with the extracted parasitics of the final stage, in
+# One corner a session, with the parasitics as sign-off extracts them, in
 # the flow's mode (test ports free) and with the port delays after the tree
 set corner $::env(REPORT_CORNER)
 
@@ -11,10 +11,12 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 }
 read_db $::env(RESULTS_DIR)/6_final.odb
 
+# The parasitics go in ahead of the constraints, which choose the reference
+# register of the port delays from the routed clock arrivals
+read_spef $::env(REPORT_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC_FILE)
 set_propagated_clock [all_clocks]
-read_spef $::env(RESULTS_DIR)/6_final.spef
 
 puts "report_corner: corner $corner"
 report_worst_slack -max
