@@ -12,6 +12,7 @@ include flow/brb_top/top.mk
 include scripts/checks.mk
 include scripts/metrics.mk
 include scripts/flat_timing.mk
+include scripts/correlation.mk
 include scripts/handoff.mk
 include scripts/sdc_export.mk
 include scripts/spare.mk
