@@ -17,9 +17,9 @@ and a single cycle of repeated wire between them. Each bus runs inside a
 credit loop whose depth sets the size of the buffer at its far end. The loops,
 the delay of the longest hops, the port budgets of the partitions and the
 outline of the die all follow from these buses and are derived below for the
-core clock of release 1.6, 909 ps (1.1 GHz), whose release build is that of
-commit 38e6949. Where the 1.0 GHz grade of release 1.5 differs, its figure is
-given beside.
+core clock of release 1.7, 1,000 ps (1.0 GHz). The layouts are built at 909 ps
+(1.1 GHz), as the specification gives, and where that period's figure differs
+it is given beside.
 
 Figures marked as measured come from ``scripts/fo4.tcl``, which runs in
 OpenSTA on the kit's slow-corner Liberty (SS, 0.63 V, 100 C):
@@ -215,15 +215,15 @@ share (5% early and 5% late on an assumed 250 ps).
 Hop                 Length  Layer and          Delay  Derated  Clock  Budget  Margin
                     (um)    repeater           (ps)   (ps)     (ps)   (ps)    (ps)
 ==================  ======  =================  =====  =======  =====  ======  ======
-Dispatch to lane 3  450     M4, INVx13         286    300      25     579     254
-Return from lane 0  480     M4, INVx13         305    321      25     579     233
-Return from lane 0  480     M4, BUFx12f        359    377      25     579     177
-Return from lane 0  480     M6, INVx13         229    240      25     579     314
+Dispatch to lane 3  450     M4, INVx13         286    300      25     670     345
+Return from lane 0  480     M4, INVx13         305    321      25     670     324
+Return from lane 0  480     M4, BUFx12f        359    377      25     670     268
+Return from lane 0  480     M6, INVx13         229    240      25     670     405
 ==================  ======  =================  =====  =======  =====  ======  ======
 
 The longest hop takes about a third of the cycle, close to the architecture
-plan's estimate of 300 ps, and leaves more than 170 ps in every case at 909
-ps (more than 260 ps at 1,000 ps). No hop needs a pipeline station, so
+plan's estimate of 300 ps, and leaves more than 260 ps in every case at 1,000
+ps (more than 170 ps at 909 ps). No hop needs a pipeline station, so
 neither credit loop grows.
 
 4 Partition Port Budgets
@@ -243,16 +243,16 @@ uncertainty, as listed below.
 =====================================  ==========
 Part of the cycle                      Time (ps)
 =====================================  ==========
-Clock period                           909
+Clock period                           1,000
 Setup uncertainty                      30
 Launch side, in the sending partition  150
 Capture side, in the receiving one     150
-Hop at the top level                   579
+Hop at the top level                   670
 =====================================  ==========
 
-A partition's constraints give its side as an external delay of 909 - 150 - 30
-= 729 ps on each input and output, counted from the mean clock arrival (820 ps
-at 1,000 ps, where the hop gets 670 ps). Its own sign-off run applies the same
+A partition's constraints give its side as an external delay of 1,000 - 150 -
+30 = 820 ps on each input and output, counted from the mean clock arrival (729
+ps at 909 ps, where the hop gets 579 ps). Its own sign-off run applies the same
 30 ps uncertainty, so the side is left exactly 150 ps. Flat timing then checks
 every port path against the same split.
 
@@ -290,31 +290,36 @@ listed below. They are maximum delays from the mean clock arrival.
 ==========  =================  ===================================================  ===  ==========
 Partition   Group              Ports                                                Dir  Delay (ps)
 ==========  =================  ===================================================  ===  ==========
-Lane        dispatch           ``in_valid``, ``in_data``                            in   729
-Lane        dispatch credit    ``in_credit``                                        out  729
-Lane        return             ``out_valid``, ``out_data``, ``out_last``            out  729
-Lane        return credit      ``out_credit``                                       in   729
-Lane        configuration      ``cfg_fill_color``                                   in   729
-Lane        status             ``status_busy``                                      out  729
-Lane        reset              ``rst_n``                                            in   729
-Front end   read stream        ``s_axis_tvalid``, ``s_axis_tdata``,                 in   685
+Lane        dispatch           ``in_valid``, ``in_data``                            in   820
+Lane        dispatch credit    ``in_credit``                                        out  820
+Lane        return             ``out_valid``, ``out_data``, ``out_last``            out  820
+Lane        return credit      ``out_credit``                                       in   820
+Lane        configuration      ``cfg_fill_color``                                   in   820
+Lane        status             ``status_busy``                                      out  820
+Lane        reset              ``rst_n``                                            in   820
+Front end   read stream        ``s_axis_tvalid``, ``s_axis_tdata``,                 in   698.9
                                ``s_axis_tdest``, ``s_axis_tlast``
-Front end   read stream ready  ``s_axis_tready``                                    out  685
-Front end   dispatch           ``dispatch_valid``, ``dispatch_data``                out  729
-Front end   dispatch credit    ``dispatch_credit``                                  in   729
-Front end   configuration      ``cfg_focus``, ``cfg_weight_gain``,                  in   729
+Front end   read stream ready  ``s_axis_tready``                                    out  698.9
+Front end   dispatch           ``dispatch_valid``, ``dispatch_data``                out  820
+Front end   dispatch credit    ``dispatch_credit``                                  in   820
+Front end   configuration      ``cfg_focus``, ``cfg_weight_gain``,                  in   820
                                ``cfg_radius_gain``, ``cfg_radius_max``
-Front end   status             ``status_frame_error``                               out  729
-Front end   reset              ``rst_n``                                            in   729
+Front end   status             ``status_frame_error``                               out  820
+Front end   reset              ``rst_n``                                            in   820
 ==========  =================  ===================================================  ===  ==========
 
-The read-stream ports carry the top's 650 ps plus 35 ps for the top's port
-buffer and the 6 um west channel, which do not follow the period, so the front
-end keeps 909 - 685 - 30 = 194 ps inside. Release 1.5 gave the top 50 ps, and
-the front end 270 ps at 1,000 ps. The top's input buffer took 22.9 ps at SS in
-the flat timing of run G1, and the front end needs the difference for the hold
-delay of its receive flip-flops at FF, which costs about 1.8 times as much at
-SS in SLVT buffers. The configuration and reset ports are ordinary one-cycle
+The agent's 650 ps at the chip's pins count in ps and do not follow the
+period. The window that remains after them and the setup uncertainty is split
+between the top's port buffer and 6 um west channel and the front end in the
+ratio that the layouts are built to, 35 to 194 ps of the 229 ps at 909 ps. At
+1,000 ps the window is 320 ps, the top keeps 48.9 ps and the front end sees
+698.9 ps outside and keeps 271.1 ps inside. The top's part took 38.0 ps at SS
+in the flat timing of release 1.6's layouts (3.0 ps over the 35 ps of that
+release), so it has 10.9 ps to spare at 1,000 ps, while the front end gives
+up nothing that its layout, closed at 194 ps, needs. The top's input buffer
+took 22.9 ps at SS in the flat timing of run G1, and the front end needs its
+part for the hold delay of its receive flip-flops at FF, which costs about 1.8
+times as much at SS in SLVT buffers. The configuration and reset ports are ordinary one-cycle
 paths with the same budget as the buses, and need no timing exception. The
 test ports are split between the levels as section 4.5 gives. ``test_mode`` is
 held by case analysis in every mode.
@@ -343,7 +348,7 @@ whole hop.
 The chains carry data only in the ``shift`` mode, at the 10 ns test clock with
 ``scan_en`` high, so that every scan flip-flop takes its scan input and every
 clock gate is open. In the ``capture`` mode (10 ns, ``scan_en`` low) and the
-``func`` mode (909 ps, ``scan_en`` low) every flip-flop takes its functional
+``func`` mode (1,000 ps, ``scan_en`` low) every flip-flop takes its functional
 input, so ``scan_in`` is read by no flip-flop and ``scan_out`` shows the last
 flip-flop of its chain to nobody. The paths still exist in those modes, and
 they keep the same budgets, so that no port path is untimed in any mode.
@@ -352,9 +357,10 @@ A chain port is shared between three parts in every mode, as the table below
 gives in percent of the mode's period. The tester's 40% is the input and
 output delay at the chip's pins. The top's 35% covers its wires from the test
 pins on the south edge over a mirrored lane to its scan pins on the north
-edge, about 300 um, which took 313.6 ps, 34.5% of 909 ps, at SS in the
-``func`` mode to lane 3 (run G1). It also covers the hold delay on these
-inputs, which the top holds to the hops' minimum of section 4.4, because flat
+edge, about 300 um, which took 313.6 ps at SS in the ``func`` mode to lane 3
+(run G1), 31.4% of 1,000 ps and 34.5% of 909 ps. It also covers the hold
+delay on these inputs, which the top holds to the hops' minimum of section
+4.4, because flat
 timing at FF found a scan input 0.1 ps short of hold inside lane 2 with the
 partition's own 0 ps. The partition keeps the last 25% for its input buffer
 and hold buffers before the chain's first flip-flop, or for the path from the
@@ -368,11 +374,10 @@ Port               Tester     Top wires   Partition     Partition's budget
 ``scan_out``       40%        35%         25%           output, 75%
 =================  =========  ==========  ============  ====================
 
-Release 1.5 split the same ports 40%, 30% and 30% at 1,000 ps. At 909 ps the
-top's wires no longer fit in 30% (272.7 ps), and the partition's 25% is 227.3
-ps. The lane of run G1 had 52.4 to 72.1 ps of setup slack at SS on its scan
-inputs with the 30% share, so about 7 ps remain at 25% before its flow
-repairs against the new budget. Inputs change no earlier than the mean clock
+Release 1.5 split the same ports 40%, 30% and 30%. At 1,000 ps the top's
+wires would fit in 30% (300 ps) only without their hold delay, and at the
+layouts' 909 ps not at all (272.7 ps), so the split stays at 35% for the top
+and 25% (250 ps) for the partition. Inputs change no earlier than the mean clock
 arrival (0 ps), because the tester holds its pins only to its own clock.
 
 5 Outline
