@@ -289,7 +289,7 @@ early-brb_top: $(TOP_RESULTS)/3_place.def
 # the target fails at the end if any did. RECORD=--record renews
 # runs/signoff.csv.
 SIGNOFF_LEVELS := brb_lane brb_frontend brb_top
-SIGNOFF_CHECKS := xcheck sram-model scan-shift flat-verdict-selftest flat-timing flat-timing-909 metrics pin-map spare-report spare-report-selftest \
+SIGNOFF_CHECKS := xcheck sram-model scan-shift flat-verdict-selftest flat-timing flat-timing-909 flat-timing-router metrics pin-map spare-report spare-report-selftest \
                   spare-report-eco-selftest handoff view-check gating-check gating-check-selftest \
                   gating-check-netlists
 SIGNOFF_VIEWS  := $(CURDIR)/$(BUILD)/%/views

@@ -2,7 +2,7 @@
 # flat_timing.mk  Flat timing of the whole chip at SS and FF
 # -----------------------------------------------------------------------------
 
-.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-timing-909 flat-verdict-selftest
+.PHONY: flat-timing flat-timing-slow flat-timing-fast flat-timing-909 flat-timing-router flat-verdict-selftest
 
 # =============================================================================
 # Inputs
@@ -112,6 +112,12 @@ flat-timing:
 flat-timing-909:
 	@$(MAKE) --no-print-directory flat-timing CORE_PERIOD_PS=$(IMPLEMENTATION_PERIOD_PS) \
 	  FLAT_DIR=$(FLAT_DIR)-909 FLAT_PENDING=signoff/pending
+
+# The grade again on the router's extraction, which reads the two wide lane
+# crossings at their drawn width where sign-off's reads them at the least
+# width, so that the timing is seen to hold under either reading
+flat-timing-router:
+	@$(MAKE) --no-print-directory flat-timing FLAT_INPUTS=flow FLAT_DIR=$(FLAT_DIR)-router
 
 # The joined verdict on filled-in corner figures: met, open on a listed item,
 # and failing on every other miss and on a malformed pending row
