@@ -7,9 +7,9 @@ brb_frontend,die_area_um2,8175.53
 brb_frontend,excepted_endpoints,0
 brb_frontend,exceptions,3
 brb_frontend,hold_slack_ns,0.003762
-brb_frontend,period_ns,0.909
-brb_frontend,power_mw,22.7014
-brb_frontend,setup_slack_ns,0.001672
+brb_frontend,period_ns,1
+brb_frontend,power_mw,20.8688
+brb_frontend,setup_slack_ns,0.032149
 brb_frontend,synth_cells,18645
 brb_frontend,timed_endpoints,37113
 brb_frontend,wire_length_um,191192
@@ -21,24 +21,24 @@ brb_lane,die_area_um2,39799.9
 brb_lane,excepted_endpoints,0
 brb_lane,exceptions,3
 brb_lane,hold_slack_ns,0.007842
-brb_lane,period_ns,0.909
-brb_lane,power_mw,31.2268
-brb_lane,setup_slack_ns,0.028639
+brb_lane,period_ns,1
+brb_lane,power_mw,29.7104
+brb_lane,setup_slack_ns,0.048284
 brb_lane,synth_cells,37812
 brb_lane,timed_endpoints,43488
 brb_lane,wire_length_um,509576
 brb_top,bench_cycles,7751
 brb_top,bench_pixels_per_cycle,1.189
-brb_top,cell_area_um2,2479.26
+brb_top,cell_area_um2,2479.61
 brb_top,core_area_um2,188154
 brb_top,die_area_um2,188154
 brb_top,excepted_endpoints,2148
 brb_top,exceptions,14
-brb_top,hold_slack_ns,0.004769
-brb_top,max_delays_ns,0.909
-brb_top,period_ns,0.909
-brb_top,power_mw,153.469
-brb_top,setup_slack_ns,-0.038496
+brb_top,hold_slack_ns,0.004767
+brb_top,max_delays_ns,1
+brb_top,period_ns,1
+brb_top,power_mw,145.046
+brb_top,setup_slack_ns,0.065156
 brb_top,synth_cells,9453
 brb_top,timed_endpoints,21510
-brb_top,wire_length_um,262052
+brb_top,wire_length_um,262054
