@@ -18,7 +18,7 @@ extracted parasitics. Hold is the worst hold slack over the corners in ps,
 overflow the global router's and DRC the sign-off markers. Area is in um2 as
 the stage reported it: S2 and P1 include the lane's macros (15,449 um2), R1
 and later runs give the standard cells alone. ``runs/signoff.csv`` holds the
-main figures of the release, R15, F14 and T25, written by ``make signoff RECORD=--record``
+main figures of the release, R17, F16 and T28, written by ``make signoff RECORD=--record``
 (sign-off's ``--record``), against which later whole runs are compared.
 
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
@@ -158,6 +158,30 @@ T25  top         release 1.6, whole sign-off  3       -38.5     -3,810    +4.8  
 L19  all         flat timing of T25, 909 ps   3       -16.2     -374.9    +3.0   \-        \-   \-
 L20  all         flat of T25 at 1,000 ps      3       +74.8     \-        +3.0   \-        \-   \-
 M16  all         own checks of release 1.6    3       \-        \-        \-     \-        \-   \-
+R16  lane        1.6 layouts at 1,000 ps      3       +48.3     \-        +7.8   0         0    6,461
+F15  front end   1.6 layouts at 1,000 ps      3       +32.1     \-        +3.8   0         0    4,054
+T26  top         1.6 layouts at 1,000 ps      3       +52.5     \-        +4.8   0         0    2,479
+L21  all         flat timing of T26           3       +70.6     \-        +4.8   \-        \-   \-
+L22  all         flat of T26 at 909 ps        3       -20.4     -1,124    +4.8   \-        \-   \-
+M17  all         own checks of T26            3       \-        \-        \-     \-        \-   \-
+N1   all         flow against sign-off        3       \-        \-        \-     \-        \-   \-
+N2   top         wide crossings, gather hold  3       \-        \-        \-     \-        \-   \-
+N3   all         flow against sign-off, 1.7   3       \-        \-        \-     \-        \-   \-
+W6   top         crossings at least width     3       -56.2     -168.5    -2.7   0         \-   \-
+W7   top         views on sign-off's RC       3       -0.4      -0.4      -12.3  0         \-   \-
+W8   all         layouts built at 1,000 ps    3       +13.5     \-        -1.4   0         \-   31,194
+W9   top         lane 0's last pad taken out  3       \-        \-        \-     \-        \-   \-
+T27  top         balanced after routing       3       +65.2     \-        +4.8   0         0    2,480
+L23  all         flat timing of T27           3       +74.2     \-        +2.7   \-        \-   \-
+L24  all         flat of T27 at 909 ps        3       -16.8     -490.0    +2.7   \-        \-   \-
+L25  all         flat of T27, router's RC     3       +75.9     \-        +2.7   \-        \-   \-
+R17  lane        release 1.7, whole sign-off  3       +48.3     \-        +7.8   0         0    6,461
+F16  front end   release 1.7, whole sign-off  3       +32.1     \-        +3.8   0         0    4,054
+T28  top         release 1.7, whole sign-off  3       +65.2     \-        +4.8   0         0    2,480
+L26  all         flat timing of T28           3       +74.2     \-        +2.7   \-        \-   \-
+L27  all         flat of T28 at 909 ps        3       -16.8     -490.0    +2.7   \-        \-   \-
+L28  all         flat of T28, router's RC     3       +75.9     \-        +2.7   \-        \-   \-
+M18  all         own checks of release 1.7    3       \-        \-        \-     \-        \-   \-
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
 
 2 Records
@@ -206,4 +230,11 @@ Record                      Runs
 ``release.rst``             R14, F13, T24, L17, L18, M14: first build of
                             release 1.6; M15: its view and flat checks
                             fixed; R15, F14, T25, L19, L20, M16: release 1.6
+``release.rst``             R16, F15, T26, L21, L22, M17: release 1.6's
+                            layouts at 1,000 ps; W8: the cost of building at
+                            909 ps
+``correlation.rst``         N1 to N3: the flow against sign-off; W6, W7:
+                            trials
+``release.rst``             T27, L23 to L25, W9: the balance after routing;
+                            R17, F16, T28, L26 to L28, M18: release 1.7
 ==========================  =====================================================
