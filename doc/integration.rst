@@ -11,7 +11,7 @@ Incarnadine-BRB Integration Notes
 ========
 
 Incarnadine-BRB is delivered as one hard block, ``brb_top``, built on ASAP7
-for a 1.1 GHz core clock (909 ps). Setup is closed at the kit's slow corner
+for a 1.0 GHz core clock (1,000 ps). Setup is closed at the kit's slow corner
 (SS, 0.63 V, 100 C) and hold at its fast corner (FF, 0.77 V, 0 C), with 5%
 derates, 30 ps of setup and 8 ps of hold uncertainty. Power and static IR
 drop are analysed at the typical corner (TT, 0.70 V, 25 C). The block holds
@@ -19,44 +19,39 @@ two hardened partitions, the front end and four copies of the lane, with 48
 SRAM macros between them, and top-level logic in the channels. The chip sees
 only the ports of ``brb_top``.
 
-These notes describe release 1.6, the 1.1 GHz speed grade, built from
-synthesis at every level with ``clk`` at 909 ps. Release 1.5 (commit
-1010077) stays the 1.0 GHz grade and is rebuilt from its own commit. Release
-1.6 keeps the function, the ports, the port delays in ps, the outlines, the
-partitions' placements and pins, the lane's pin map, and the top's floorplan,
-pins, pin order and outline. Against release 1.5, chip integration takes the
-following anew from release 1.6:
+These notes describe release 1.7, the 1.0 GHz grade built from release 1.6's
+implementation. Sign-off, the views, the hand-off constraints, the power
+figures and the testbench take ``clk`` at 1,000 ps, while every level is laid
+out at 909 ps as an implementation margin (Specification, section 14). The
+partitions' layouts are those of release 1.6. The top's layout is release
+1.6's with its partition clock branches balanced again after routing
+(section 3.2). The function, the ports, the outlines, the pins and pin order
+of every level, the lane's pin map, the floorplan, the scan chains and the
+spare cells are those of release 1.6. Chip integration takes the following
+anew from release 1.7:
 
-- every layer of every level in the GDS, and every level's netlist and
-  parasitics,
-- the LEF abstracts, written from the new layouts with the same pins and
-  outlines and with new obstructions,
-- the Liberty views of every level, whose timing and power figures are
-  renewed,
-- the clock insertion delays, which set the clocks of the chip's registers
-  that face the block (section 3.2), the scan chain lengths (section 8.2),
-  and the power and IR-drop figures (section 9).
+- the GDS, the netlist and the parasitics of every level,
+- the LEF abstracts and the Liberty views of every level at each corner,
+  written from the final layouts with the constraints at 1,000 ps,
+- the constraints of every level at 1,000 ps in each sign-off mode
+  (section 11.1),
+- the reference arrivals of ``clk`` and ``reg_clk`` at SS and FF (sections
+  3.2 and 11.4), which set the clocks of the chip's registers that face the
+  block.
 
-One hand-off folder holds the files of every level (section 11). The view
-check of release 1.6's first build failed by about 91 ps on the ``clk``
-ports at SS because its chip wrapper's constraints still clocked ``clk`` at
-1,000 ps. With the wrapper at the grade's 909 ps the same views passed at
-457 ports at both corners (run M15, section 11.5), and again in the release
-build (run M16); the views themselves did not change.
+The pins, the outlines and the port delays in ps are unchanged, so the chip's
+floorplan and its budgets at the block's ports stay as they were.
 
-Ports, registers and the behaviour at the ports are defined in the Interface
-Description. These notes give what the chip needs to place, clock, reset,
-test and power the block. Release 1.6 is the build of commit 38e6949 (runs
-R15, F14, T25, L19, L20 and M16), whose GDS and netlists equal byte for byte
-those of the first build of commit 8ed77af (runs R14, F13, T24, L17, L18 and
-M14); these notes cite either. In release 1.6's build the front end passed
-sign-off (run F14). The lane (R15) is open on its mutant check, 25 of 30
-against 26, as in release 1.5, and the top (T25) on that check through its
-levels check and on the read stream's setup at SS, -38.5 ps into the front
-end's receive entries. Flat timing misses on the same inputs by 16.2 ps at
-SS (run L19) and meets setup and hold at 1,000 ps (run L20), where only the
-read stream's partition budget is missed, by 3.0 ps. Sections from 3.3 on
-give release 1.5's figures where no release 1.6 figure is named.
+Release 1.7 is the build of commit 3b0b90a (runs R17, F16, T28, L26 to L28
+and M18). Releases 1.5 (commit 1010077) and 1.6 (commit 38e6949) are rebuilt
+from their own commits. At 1,000 ps sign-off gives setup at SS and hold at
+FF of +48.3 and +7.8 ps in the lane (run R17), +32.1 and +3.8 ps in the front
+end (run F16) and +65.2 and +4.8 ps at the top (run T28). Flat timing of the
+whole unit gives +74.2 and +2.7 ps (run L26). The verdicts of sign-off are
+SIGNOFF OPEN (mutants) for the lane, SIGNOFF PASS for the front end and SIGNOFF OPEN (levels)
+for the top. The lane's mutant check stays open with 25 of 30 mutants caught
+against 26, as in releases 1.5 and 1.6 (run R15). The 1.1 GHz grade, which
+release 1.6 sought, is not reached (section 3.1).
 
 2 Outline, Pins and Layers
 ==========================
@@ -121,59 +116,110 @@ section 8.
 ===========  ===========================  ==========  ==================================
 Clock        ``func`` mode                Test modes  Registers
 ===========  ===========================  ==========  ==================================
-``clk``      1.1 GHz (909 ps); 1.0 GHz    100 MHz     Everything but the register bridge
-             in release 1.5
+``clk``      1.0 GHz (1,000 ps)           100 MHz     Everything but the register bridge
 ``reg_clk``  200 MHz, asynchronous to     100 MHz     Register bridge
              ``clk``
 ===========  ===========================  ==========  ==================================
+
+Every level is laid out with ``clk`` at 909 ps, and every view and constraint
+that is handed off is timed at 1,000 ps. The shorter period of the layouts is
+a margin of the implementation and not a grade, so the chip must not clock
+the block faster than 1,000 ps.
+
+The 1.1 GHz grade (909 ps) is not reached. Every miss at 909 ps is on the
+read stream's inputs into the front end's receive flip-flops, and hold at FF
+is met in each run. The best figures at 909 ps are listed below, setup at
+SS.
+
+=============================================  =========  =========  ===
+Timing at 909 ps                               Setup, SS  Failing    Run
+                                               (ps)       endpoints
+=============================================  =========  =========  ===
+Release 1.6, sign-off of the top               -38.5      188        T25
+Release 1.6, flat                              -16.2      116        L19
+Release 1.7's layouts, flat                    -16.8      132        L27
+=============================================  =========  =========  ===
+
+In run L27 the read stream also reaches the front end up to 1.4 ps after its
+685 ps budget at SS (7 of 188 pins), and hold at FF is met by 2.7 ps.
+
+The limit lies in the interface. The agent takes 650 ps of the cycle, the
+minimum input delay is 0 ps, and the 5% derates apply to about 400 ps of
+clock path at each end that the reference register and the receive
+flip-flops do not share. For the worst receive inputs the window between
+setup at SS and hold at FF is then below zero (-10.2 ps for
+``s_axis_tdata[56]`` in run I1), so no placement of the hold delay meets
+both checks. The 1.1 GHz grade therefore needs a change outside the block:
+a shorter read-stream delay at the chip's pins, or a minimum delay on the
+read stream that chip integration guarantees, so that less hold delay is
+needed at the receive flip-flops. Either change needs the read stream to be
+closed again at 909 ps.
 
 3.2 Insertion Delay
 -------------------
 
 The clock trees start at the ``clk`` and ``reg_clk`` pins. The core tree
 balances the registers of the top level and of the partitions to a common
-mean arrival, within the spread listed below, and the port budgets of section
-5 count from that arrival, not from the pin. The chip must therefore clock
-the registers of the read agent and of the compositor that face the block
-one insertion delay after the block's
-``clk`` pin, and the register-port host one insertion delay after the
-``reg_clk`` pin.
+mean arrival, within the spread of section 3.3, and the port budgets of
+section 5 count from that arrival, not from the pin. The chip must therefore
+clock the registers of the read agent and of the compositor that face the
+block one insertion delay after the block's ``clk`` pin, and the
+register-port host one insertion delay after the ``reg_clk`` pin.
 
-The arrivals after each pin are listed below for both grades. The reference
-is the arrival that the block's constraints take as the clock of every port
-delay, that of the register nearest the mean as the timer computes it, at
-the midpoint of its early and late arrival.
+The top holds each partition's branch back with buffers beside the
+partition's pin. In release 1.7 a stage on the routed top balances these
+branches again on sign-off's extraction. On release 1.6's layout it swapped
+one of the front end's buffers to RVT, resized one of lane 0's to
+``BUFx4f`` and added two before lane 1. Every partition then lies within one
+buffer (19.2 ps at SS, 12.6 ps at FF) of the top's mean in the top's timing
+with the partitions' views, from 16.9 ps before it to 3.1 ps before it at SS
+and from 11.8 ps before it to 11.7 ps after it at FF (run T28). Flat timing
+on sign-off's parasitics puts lane 0 14.1 ps after the mean at FF, 1.5 ps
+over one buffer, and the other partitions within one buffer (run L26); the
+item stays open. The top's own tree and flip-flops are unchanged.
+
+The arrivals after each pin are listed below. The reference is the arrival
+that the block's constraints take as the clock of every port delay, that of
+the register nearest the mean as sign-off's timer computes it with sign-off's
+extraction, at the midpoint of its early and late arrival. Release 1.5's
+figures are given for comparison.
 
 ================================================  =============  =============  ===
 Arrival after the pin (ps)                        SS             FF             Run
 ================================================  =============  =============  ===
-``clk`` reference, release 1.6 (1.1 GHz)          422.8          294.2          T24
-``clk`` reference, release 1.5 (1.0 GHz)          500.1          342.4          T23
-``clk``, mean of release 1.6's top flip-flops     400.3          273.2          T24
-``clk``, mean of release 1.6's partitions         381.2 to       259.7 to       L17
-                                                  402.8          276.9
-``reg_clk`` reference, release 1.6                55.3           30.3           M15
+``clk`` reference                                 422.8          294.2          T28
+``clk``, mean of the top's flip-flops             422.8          294.2          T28
+``clk``, means of the partitions' flip-flops      409.9 to       285.7 to       L26
+                                                  422.4          308.3
+``reg_clk`` reference                             55.3           30.4           T28
+``clk`` reference, release 1.5                    500.1          342.4          T23
 ``reg_clk`` reference, release 1.5                64.7           41.2           T23
 ================================================  =============  =============  ===
 
-Release 1.6's ``clk`` reference arrives 77.3 ps earlier at SS and 48.2 ps
-earlier at FF than release 1.5's. Chip integration must move the clock of
-the read agent's, the compositor's and the register host's facing registers
-to the arrival of the grade that it builds: a chip that keeps release 1.5's
-clocking with release 1.6's block puts the read stream over its budget at
-SS and the output stream's hold at the compositor short at FF. Release
-1.6's ``reg_clk`` reference is the view check's timing of the routed top
-(run M15), 9.4 ps earlier at SS and 10.9 ps earlier at FF than release
-1.5's.
+The ``clk`` reference is that of release 1.6 (run T24), and the ``reg_clk``
+reference lies within 0.1 ps of release 1.6's, so a chip built for release
+1.6 keeps its clocking. Against release 1.5 the ``clk`` reference arrives
+77.3 ps earlier at SS and 48.2 ps earlier at FF, and the ``reg_clk``
+reference 9.4 and 10.8 ps earlier. A chip that keeps release 1.5's clocking
+with release 1.7's block puts the read stream over its budget at SS and the
+output stream's hold at the compositor short at FF.
 
 3.3 Skew
 --------
 
 The port budgets assume that the block's port registers are clocked within 30
 ps of the reference (Budgets and Outline, section 4.2), and sign-off bounds
-them to 5% of the period, 45.5 ps on ``clk`` at 909 ps and 250 ps on
-``reg_clk``. In run T24 they lie within 28.7 ps of the reference, the worst
-over the clocks and corners (release 1.5: 28.6 ps, run T23).
+them to 5% of the period, 50 ps on ``clk`` at 1,000 ps and 250 ps on
+``reg_clk``. In run T28 they lie within 28.6 ps of the mean arrival of the
+top's flip-flops, which the reference matches, the worst over the clocks and
+corners being ``u_reset.read_stream_enable`` at FF (release 1.5: 28.6 ps,
+run T23).
+
+In flat timing the partitions' flip-flops lie on average from 12.9 ps before
+to 0.4 ps before the top's mean at SS, and from 8.5 ps before to 14.1 ps
+after it at FF, lane 0 being the latest at FF (run L26, against the top's
+mean in run T28). Flat timing puts a partition's flip-flops 2 to 4 ps later
+than the top's timing with the partition's views does (runs L26 and T28).
 
 The budgets assume no skew between the reference and the chip's clock at the
 agent's and the compositor's registers. Any such skew comes out of the chip's
@@ -197,11 +243,10 @@ Core           ``rst_n``        asynchronous  synchronous to ``clk``, two stages
 Register port  ``reg_rst_n``    asynchronous  synchronous to ``reg_clk``, two stages
 =============  ===============  ============  =========================================
 
-The reset inputs are bounded to one core period from the pin (909 ps in the
-1.1 GHz grade, 1.0 ns in the 1.0 GHz grade) and have no hold relation
-to either clock, so the chip may drive them from any clock or none. The core
-reset also reaches the register bridge in the ``reg_clk`` domain through a
-synchronizer of its own.
+The reset inputs are bounded to one core period, 1.0 ns, from the pin and
+have no hold relation to either clock, so the chip may drive them from any
+clock or none. The core reset also reaches the register bridge in the
+``reg_clk`` domain through a synchronizer of its own.
 
 4.2 Each Reset Alone
 --------------------
@@ -257,16 +302,16 @@ may take from that edge to the pin, and a maximum output delay the time that
 the chip needs from the pin to its capturing edge. The minimum delays are 0,
 so inputs may change from the reference edge on, and the block's outputs
 change no earlier. The last column is what the block keeps inside after the
-setup uncertainty at 909 ps. The port delays in ps are those of release 1.5,
-and the test ports keep 40% of the period.
+setup uncertainty at 1,000 ps. The port delays in ps are those of releases
+1.5 and 1.6, and the test ports keep 40% of the period.
 
 =============  =====================================  ===========  ======  ======  =======
 Interface      Ports                                  Clock        Input   Output  Block
 =============  =====================================  ===========  ======  ======  =======
-Read stream    ``s_axis_*``                           ``clk``      650 ps  650 ps  229 ps
-Output stream  ``m_axis_*``                           ``clk``      450 ps  450 ps  429 ps
+Read stream    ``s_axis_*``                           ``clk``      650 ps  650 ps  320 ps
+Output stream  ``m_axis_*``                           ``clk``      450 ps  450 ps  520 ps
 Register port  ``reg_*``                              ``reg_clk``  2.0 ns  2.0 ns  2.97 ns
-Test           ``test_mode``, ``scan_en``,            ``clk``      364 ps  364 ps  515 ps
+Test           ``test_mode``, ``scan_en``,            ``clk``      400 ps  400 ps  570 ps
                ``scan_in[22:0]``, ``scan_out[22:0]``
 Chain 23       ``scan_in[23]``, ``scan_out[23]``      ``reg_clk``  2.0 ns  2.0 ns  2.97 ns
 =============  =====================================  ===========  ======  ======  =======
@@ -282,49 +327,50 @@ has a buffer inside the block.
 5.2 Margins
 -----------
 
-The worst slack of each group of ports in the ``func`` mode is listed below,
-setup at SS and hold at FF, for release 1.6 at 909 ps and release 1.5 at
-1,000 ps. Each is the view check's timing of the routed top with sign-off's
-parasitics, every port timed (release 1.6: run M15 on the top of run T24;
-release 1.5: run M13 on the top of run T23; section 11.5), which times the
-partitions by their Liberty views as sign-off does.
+The worst slack of each group of ports in the ``func`` mode at 1,000 ps is
+listed below, setup at SS and hold at FF. The figures are the top's side of
+the view check (section 11.5, run M18), which times the routed top with
+sign-off's extracted parasitics and the partitions' Liberty views, and takes
+at each port the worst path over every path group.
 
-==============================  ==========  ==========  ==========  ==========
-Ports                           1.6 setup,  1.6 hold,   1.5 setup,  1.5 hold,
-                                SS (ps)     FF (ps)     SS (ps)     FF (ps)
-==============================  ==========  ==========  ==========  ==========
-``s_axis_*`` inputs             -37.3       +13.4       +16.3       +22.6
-``s_axis_tready``               +32.1       +19.5       +49.4       +39.0
-``m_axis_tready``               +39.2       +23.4       +54.6       +35.8
-``m_axis_*`` outputs            +187.9      +30.1       +247.2      +22.3
-``reg_*`` inputs                +2,676.9    +15.0       +2,550.4    +12.2
-``reg_ack``, ``reg_rdata``      +2,497.7    +73.7       +2,489.3    +76.9
-``scan_in[22:0]``               +26.6       +17.8       +32.3       +40.3
-``scan_out[22:0]``              +64.9       +60.8       +115.7      +74.6
-==============================  ==========  ==========  ==========  ==========
+==============================  ==========  ==========
+Ports                           Setup, SS   Hold, FF
+                                (ps)        (ps)
+==============================  ==========  ==========
+``s_axis_*`` inputs             +66.4       +6.8
+``s_axis_tready``               +108.8      +25.2
+``m_axis_tready``               +130.2      +23.4
+``m_axis_*`` outputs            +278.9      +30.1
+``reg_*`` inputs                +2,676.9    +15.0
+``reg_ack``, ``reg_rdata``      +2,497.7    +73.7
+``scan_in[22:0]``               +81.2       +17.8
+``scan_out[22:0]``              +119.5      +66.5
+``scan_in[23]``                 +2,212.0    +333.6
+``scan_out[23]``                +2,240.4    +330.6
+==============================  ==========  ==========
 
-The read stream's inputs miss setup at SS at 909 ps and stand open in
-``signoff/pending``. Sign-off's own timing of the top (run T24) puts the
-worst of them, ``s_axis_tdata[68]``, at -38.5 ps at SS, 1.2 ps below the
-view check's figure. In release 1.5 the two were 3.2 ps apart
-(``s_axis_tdata[28]``, +13.1 ps in run T23). In both releases the two
-sessions took different registers near the mean as the reference of the
-port budgets: in release 1.6 sign-off named
-``u_gather.g_lane[3].u_gather_lane.g_slot[0].queue_data[0][25]`` and the
-view check ``u_gather.u_output_slice.spare_payload[31]``.
+Sign-off's rows for the same layout (run T28) give the output groups 5 to 55
+ps more than the view check, the most on ``s_axis_tready`` (+163.6 ps at SS
+and +64.0 ps at FF). The cause was not traced, so the view check's lower
+figures are given.
 
-Flat timing of the whole unit, with every netlist and one SPEF of the flat
-design joined from the levels' extractions, missed setup at SS in release
-1.6 at 909 ps by 16.2 ps on 116 read-stream endpoints and held at FF by
-+3.0 ps (run L17). The same build at 1,000 ps met setup by +74.8 ps and hold
-by +3.0 ps (run L18). Every partition port path met the budget that its
-partition closed to, at both corners and both periods, but the read stream,
-which reaches the front end up to 3.0 ps after its 685 ps budget at SS. In
-release 1.5 (run L16) flat timing met setup by +21.6 ps and hold by
-+13.5 ps, and the read stream reached the front end 12.8 ps or more before
-its 700 ps budget. The chain
-ports' budgets are split between the tester, the top level and the
-partitions as the Budgets and Outline document gives in its section 4.5.
+The read stream's inputs have the least margin. The worst are
+``s_axis_tdata[68]`` at SS and ``s_axis_tdata[179]`` at FF, in the view check
+as in sign-off, which gives them +65.2 and +6.8 ps (run T28). Flat timing of
+the whole unit, with every level's netlist and sign-off's parasitics, gives
++74.2 ps at SS and +2.7 ps at FF on the same two inputs (run L26). In
+release 1.5 the read stream had +13.1 ps at SS in sign-off of the top (run
+T23).
+
+Of the 320 ps that the read stream keeps inside the block, the top's port
+buffers and west channel are given 48.9 ps and the front end the rest, so the
+front end is signed off with 698.9 ps outside (Budgets and Outline, section
+4.3). In flat timing the read stream reaches the front end 12.5 ps or more
+before that budget at SS and holds 16.8 ps or more past its minimum at FF.
+Every other partition port path meets the budget that its partition closed
+to, by at least 28.5 ps at SS and 32.1 ps at FF (run L26). The chain ports'
+budgets are split between the tester, the top level and the partitions as
+the Budgets and Outline document gives in its section 4.5.
 
 6 Register Port
 ===============
@@ -356,8 +402,8 @@ Each lane accepts a new tile only after it has filled and blended the one
 before, and the read stream has one ``s_axis_tready`` for all four lanes, so a
 beat for a lane that is not ready stalls the whole stream. With the lanes
 served in turn, one beat each (``s_axis_tdest`` 0, 1, 2, 3, 0, ...), the unit
-delivers 1.189 output pixels a clock and takes 7,751 cycles a tile (runs B2
-and T23). Any other order is processed correctly, at a lower rate.
+delivers 1.189 output pixels a clock and takes 7,751 cycles a tile (runs R17
+and T28). Any other order is processed correctly, at a lower rate.
 
 A tile cut by a core reset is lost, and the agent sends it again from its
 first beat (Interface Description, section 2.3). On the output stream, beats
@@ -378,8 +424,7 @@ capture edge.
 =========  =============  ===========  ========================================
 Mode       ``test_mode``  ``scan_en``  Clocks
 =========  =============  ===========  ========================================
-func       0              0            ``clk`` 909 ps (1.0 ns in the 1.0 GHz
-                                       grade), ``reg_clk`` 5.0 ns
+func       0              0            ``clk`` 1.0 ns, ``reg_clk`` 5.0 ns
 shift      1              1            both 10 ns, every chain shifting
 capture    1              0            both 10 ns, flip-flops take their
                                        functional inputs
@@ -390,7 +435,7 @@ capture    1              0            both 10 ns, flip-flops take their
 
 The block has 24 scan chains, each with its own ``scan_in`` and ``scan_out``
 bit. The chains are listed below with the lengths that scan tracing found in
-the routed layouts (run M13), and the scan shift simulation shifted through
+the routed layouts (run M18), and the scan shift simulation shifted through
 every chain with these lengths. A chain marked inverted delivers the
 complement of its input at ``scan_out``, because the kit's scan flip-flop has
 only an inverted output.
@@ -467,31 +512,32 @@ measured at TT in the sustained workload are listed below.
 =========  =====  ====================  ====================  ===
 Level      Share  VDD                   VSS                   Run
 =========  =====  ====================  ====================  ===
-Top        1.5%   0.63%, 4.40 mV        0.71%, 5.00 mV        T23
-Lane       1.0%   0.66%, 4.63 mV        0.64%, 4.51 mV        R13
-Front end  1.0%   0.25%, 1.74 mV        0.23%, 1.60 mV        F12
+Top        1.5%   0.98%, 6.86 mV        0.91%, 6.39 mV        T28
+Lane       1.0%   0.57%, 3.96 mV        0.56%, 3.94 mV        R17
+Front end  1.0%   0.25%, 1.74 mV        0.23%, 1.60 mV        F16
 =========  =====  ====================  ====================  ===
 
-The drop from a bump to a lane's cells is therefore at most 0.63% + 0.66% =
-1.29% of the supply on VDD and 0.71% + 0.64% = 1.35% on VSS.
+The drop from a bump to a lane's cells is therefore at most 0.98% + 0.57% =
+1.55% of the supply on VDD and 0.91% + 0.56% = 1.47% on VSS. The top's worst
+drop lies at the buffers of its clock trunk next to the ``clk`` pin.
 
 9.3 Power
 ---------
 
-The block draws 142.0 mW at TT in the sustained workload (run T23), against
-260.8 mW in release 1.4 and a budget of 234.7 mW (Specification, section
-10.1). Sign-off counts each lane with the 29.15 mW of its own run (R13) and
-the front end with its 20.36 mW (F12), and the top level's own logic draws
-the other 5.06 mW. The power of each level is listed below by
-group in mW, each group with its leakage.
+The block draws 145.05 mW at TT in the sustained workload at 1.0 GHz (run
+T28), against 142.0 mW in release 1.5 and a budget of 234.7 mW
+(Specification, section 10.1). Sign-off counts each lane with the 29.71 mW of
+its own run (R17) and the front end with its 20.87 mW (F16), and the top
+level's own logic draws the other 5.34 mW. The power of each level is listed
+below by group in mW, each group with its leakage.
 
 ===============  ======  ======  =====  ==========  =============  ======  ===
 Level            Copies  Macros  Clock  Sequential  Combinational  Total   Run
 ===============  ======  ======  =====  ==========  =============  ======  ===
-Lane             4       17.26   3.55   6.19        2.15           29.15   R13
-Front end        1       13.56   2.28   2.87        1.65           20.36   F12
-Top-level logic  1       \-      2.51   1.62        0.92           5.06    T23
-Block                    82.61   18.98  29.26       11.18          142.03  T23
+Lane             4       17.27   3.59   6.42        2.43           29.71   R17
+Front end        1       13.56   2.17   3.18        1.95           20.87   F16
+Top-level logic  1       \-      2.78   1.61        0.94           5.34    T28
+Block                    82.63   19.33  30.48       12.61          145.05  T28
 ===============  ======  ======  =====  ==========  =============  ======  ===
 
 The macros' share is listed below. Sign-off counts each macro with the power
@@ -504,7 +550,7 @@ macro is selected or not.
 Macro                   Count  Workload, each    Added each  Total (mW)
                                (mW)              (mW)
 ======================  =====  ================  ==========  ================
-``fakeram_256x128``     44     0.27 to 0.58      1.2         69.05
+``fakeram_256x128``     44     0.27 to 0.58      1.2         69.07
 ``fakeregfile_128x64``  4      2.89              0.5         13.56
 ======================  =====  ================  ==========  ================
 
@@ -518,7 +564,7 @@ them and are estimates:
 - the timing of every path that starts or ends at a macro, such as the lane's
   level-0 read, whose clock-to-output is 218 ps in the typical view, and with
   it the partitions' worst setup and hold slacks where such a path sets them,
-- the macros' power in the workload, 82.6 mW of the block's 142.0 mW
+- the macros' power in the workload, 82.6 mW of the block's 145.1 mW
   (section 9.3), and so the block's power,
 - the static IR drop of every level (section 9.2), which rests on that power.
 
@@ -533,7 +579,9 @@ and margins of section 5 do not rest on these views.
 the build (``BUILD``) and the flat timing results (``FLAT_DIR``) and makes
 nothing in either. Another folder can be given with ``HANDOFF_DIR``, and the
 run's logs and intermediate files stay in its ``work`` folder. One set of
-files serves every level, with no separate folder for any of them.
+files serves every level, with no separate folder for any of them. Every view
+and constraint file is written with ``clk`` at 1,000 ps, and the flat timing
+results are those of ``make flat-timing`` at that period (section 11.7).
 
 The hand-off stops before any step when an input is missing or empty, and
 it names every missing file. It also stops, before any file is copied, when a
@@ -544,7 +592,7 @@ and the constraints. The netlists, the parasitics and the flat timing results
 are tied to the run by their dates alone.
 
 The hand-offs of releases 1.2 to 1.4 rest on patches and ECO flows that
-release 1.5 no longer holds, so they are not built from it. Each is rebuilt
+later releases no longer hold, so they are not built from them. Each is rebuilt
 by ``make signoff`` in a clean checkout of its own commit (ea2c507, a9bd198
 and 1cf6041).
 
@@ -614,18 +662,22 @@ together identify it. The build records no commit of its own. A file's date
 tells whether it was written in the build or by the hand-off, and the check
 against sign-off's report ties the build's files to the signed-off run.
 
-The hand-off of the release build (run M13) holds 53 files and the manifest,
-12 of the files as sign-off read them. The manifest names commit 1010077 for
-every file, and its record line names commit 21a0cc5, which holds the
-renewed record of figures.
+The hand-off of the release build (run M18) holds 53 files and the manifest,
+12 of the files as sign-off read them. The manifest names commit 3b0b90a,
+with no local change, for every file. Its record line, written as
+``uncommitted`` by the hand-off and again by ``make handoff-record`` once the
+renewed record of figures was committed, names commit c9b3421, which
+holds that record.
 
 11.3 Views
 ----------
 
 The partition views are written by the partition flow, one corner a session,
-from the routed partition's database, its extracted parasitics and its
-constraints without the ``set_driving_cell`` lines. The model would
-otherwise count the driving cell of the clock port into every arc.
+from the routed partition's database, the router's extraction of it and its
+constraints at 1,000 ps without the ``set_driving_cell`` lines. The model
+would otherwise count the driving cell of the clock port into every arc.
+Views written from sign-off's extraction instead came within 3.0 ps of these
+on every delay and constraint arc (Correlation with Sign-off, section 4).
 
 The block's own views are written by ``flow/brb_top/views.tcl``, each corner
 in a session of its own. It reads the top's final database, the partitions'
@@ -652,7 +704,7 @@ constraints and what the views make of them are listed below.
 Exception of the block                                  In the views
 ======================================================  ======================================
 ``set_false_path -hold -from`` both resets              Kept, so the resets have no hold arcs
-``set_max_delay 909 -ignore_clock_latency -from``       Written as setup arcs of ``rst_n`` to
+``set_max_delay 1000 -ignore_clock_latency -from``      Written as setup arcs of ``rst_n`` to
 both resets                                             ``clk`` and ``reg_clk`` and of
                                                         ``reg_rst_n`` to ``reg_clk``, counted
                                                         from the clock pin
@@ -662,7 +714,7 @@ both resets                                             ``clk`` and ``reg_clk`` 
                                                         No arc to the stream ports exists
 ``set_false_path -setup -from reg_rst_n -to``           Lost by the model. The arcs are
 ``reg_ack``, ``reg_rdata``                              removed after it
-``set_max_delay 909 -ignore_clock_latency`` and         Lost by the model. No port path
+``set_max_delay 1000 -ignore_clock_latency`` and        Lost by the model. No port path
 ``set_false_path -hold`` between ``clk`` and            crosses between the clocks in the
 ``reg_clk``                                             ``func`` mode, so no arc is affected
 ======================================================  ======================================
@@ -670,8 +722,8 @@ both resets                                             ``clk`` and ``reg_clk`` 
 Every path of an arc from a reset to ``reg_ack`` or ``reg_rdata`` is false,
 for setup by the exceptions above and for hold by the first. The view
 script therefore deletes these combinational arcs, late and early, from the
-written model (132 of them at each corner in the release build) and prints
-their count. Without that step the views of release 1.0 gave the chip a
+written model and prints their count, 132 at each corner in the release
+build (run M18). Without that step the views of release 1.0 gave the chip a
 path from ``rst_n`` to ``reg_rdata`` that fails by 1,378 ps at SS against the
 2.0 ns output budget under the reset bound of section 11.4.
 
@@ -704,8 +756,34 @@ holds its result, and ``make sdc-export-selftest`` shows it failing on five
 damaged copies of the lane's ``func`` file.
 
 Sign-off extracts one set of parasitics for both corners, so the SS and FF
-files of a level are the same extraction, as their hashes show. The flow's
-own extraction, which flat timing reads, is not handed over.
+files of a level are the same extraction, as their hashes show. The router's
+own extraction is not handed over.
+
+Sign-off's extraction, which every handed-off SPEF and the block's own views
+carry, reads the top's layout differently from the router's extraction in two
+ways. Both are the extraction tool's behaviour, and both are listed as open
+tool items in ``signoff/pending``.
+
+- Wide wires. Every wire is read at the least width of its layer. The two M7
+  wires that carry the clock over lanes 0 and 2 to their pins on the south
+  edge are drawn 0.16 um wide, and sign-off reads them at 3,961 and 3,922
+  ohm, where the router's extraction reads 986 and 953 ohm. Sign-off
+  therefore clocks lanes 0 and 2 about 35 ps later at SS than the layout
+  draws them.
+- Coupling. Each routed segment is kept as one resistor with all of its
+  coupling capacitance on its far node. On the top's clock trunk this puts
+  the top's flip-flops 21 to 23 ps later than the router's extraction of the
+  same layout does.
+
+The block is balanced and closed on sign-off's reading, and every arrival and
+margin of these notes is taken from it. On the router's extraction the top's
+flip-flops, whose mean the ``clk`` reference follows, arrive at 400.2 ps at
+SS and 273.1 ps at FF on average (run N1), about 22 ps earlier. A chip that
+extracts the block's layout with a tool of its own can therefore find other
+arrivals than section 3.2 gives, and should clock its facing registers from
+the handed-off figures. The timing was checked under both readings, and flat
+timing meets setup at SS and hold at FF on each (runs L26 and L28, section
+11.7).
 
 11.4 Views at Chip Level
 ------------------------
@@ -726,8 +804,8 @@ Port budgets                Each maximum input delay of section 5.1 plus the lat
                             one, each maximum output delay less the early arrival and
                             each minimum output delay less the late one
 Resets                      The block's bound restated at the reset sources,
-                            ``set_max_delay`` of one core period (909 ps, or 1,000 ps
-                            in the 1.0 GHz grade) ``-ignore_clock_latency -from`` and
+                            ``set_max_delay`` of one core period (1,000 ps)
+                            ``-ignore_clock_latency -from`` and
                             ``set_false_path -hold -from`` them. Through the views it
                             counts from the clock pin and is looser than the block's
                             own bound by the insertion delay of the capturing register,
@@ -736,21 +814,21 @@ Test modes                  ``set_case_analysis 0`` on ``u_brb/scan_en`` and
                             ``u_brb/test_mode`` in the functional mode
 ==========================  ===========================================================
 
-The reference arrivals after the clock pins, as the view check timed them on
-the routed top with sign-off's parasitics, are listed below for release 1.6
-(the top of run T24, run M15) and release 1.5 (the top of run T23, run M13).
-The chip's ``create_clock`` of ``clk`` takes the grade's period, 909 ps or
-1,000 ps, and so does the reset bound above (``tests/cases/brb_chip.sdc``
-takes it from ``CORE_PERIOD_PS``, 909 by default).
+The reference arrivals after the clock pins, early and late, as the view
+check timed them on the routed top with sign-off's parasitics (run M18), are
+listed below. Their midpoints lie within 0.1 ps of the references of section
+3.2 (run T28). At SS the view check takes ``clk`` from another register than
+sign-off does, one of nearly the same arrival. The chip's ``create_clock`` of
+``clk`` takes 1,000 ps, and so does the reset bound above
+(``tests/cases/brb_chip.sdc`` takes it from ``CORE_PERIOD_PS``, 1,000 by
+default).
 
-==================  ==============  ==============  ==============  ==============
-Clock, release      SS early (ps)   SS late (ps)    FF early (ps)   FF late (ps)
-==================  ==============  ==============  ==============  ==============
-``clk``, 1.6        393.3           452.5           273.3           315.1
-``reg_clk``, 1.6    50.6            60.0            27.9            32.8
-``clk``, 1.5        469.2           531.1           321.7           363.1
-``reg_clk``, 1.5    59.9            69.5            38.1            43.9
-==================  ==============  ==============  ==============  ==============
+=============  =============  =============  =============  =============
+Clock          SS early (ps)  SS late (ps)   FF early (ps)  FF late (ps)
+=============  =============  =============  =============  =============
+``clk``        393.3          452.5          273.3          315.1
+``reg_clk``    50.6           60.0           27.9           32.8
+=============  =============  =============  =============  =============
 
 11.5 View Check
 ---------------
@@ -776,61 +854,36 @@ target reads the build in ``BUILD`` and remakes nothing.
 ``make view-check-selftest`` runs it on a copy of the slow view with one arc
 scaled (``tests/damage_view.tcl``) and fails unless the check fails.
 
-On release 1.6's layouts (the top of run T24) the check passed at 457 ports
-at both corners (run M15), once its wrapper took the 909 ps clock: in the
-first build of release 1.6 (commit 8ed77af, run M14) the wrapper still
-clocked ``clk`` at 1,000 ps, so the views were timed with 91 ps more cycle
-than the top, and the check failed by about 91 ps on every ``clk`` port at
-SS (357 faults). Its figures
-in run M15 are listed below, each the worst of its group.
+On release 1.7's layouts (the top of run T28) the check passes on all 457
+ports at both corners (run M18). Both sides leave the same 22 ports untimed
+at SS (eight bits of each stream, four inputs of the register port,
+``test_mode`` and ``scan_en``), and the two resets as well at FF. Its figures
+are listed below, each the worst of its group.
 
-=====================  ============  ============  ============  ============
-Ports                  Setup SS,     Setup SS,     Hold FF,      Hold FF,
-                       top (ps)      wrapper (ps)  top (ps)      wrapper (ps)
-=====================  ============  ============  ============  ============
-``s_axis_*`` inputs    -37.3         -37.1         +13.4         +13.2
-``s_axis_tready``      +32.1         +25.9         +19.5         +16.3
-``m_axis_tready``      +39.2         +39.4         +23.4         +23.2
-``m_axis_*`` outputs   +187.9        +156.4        +30.1         +10.2
-``reg_*`` inputs       +2,676.9      +2,677.4      +15.0         +14.8
-``reg_ack``,           +2,497.7      +2,496.5      +73.7         +74.6
+=====================  ==========  ==========  ==========  ==========
+Ports                  Setup SS,   Setup SS,   Hold FF,    Hold FF,
+                       top (ps)    wrapper     top (ps)    wrapper
+                                   (ps)                    (ps)
+=====================  ==========  ==========  ==========  ==========
+``s_axis_*`` inputs    +66.39      +66.52      +6.84       +6.69
+``s_axis_tready``      +108.78     +102.52     +25.20      +22.05
+``m_axis_tready``      +130.23     +130.39     +23.37      +23.21
+``m_axis_*`` outputs   +278.94     +247.36     +30.14      +10.16
+``reg_*`` inputs       +2,676.91   +2,677.43   +14.97      +14.78
+``reg_ack``,           +2,497.66   +2,496.46   +73.73      +74.55
 ``reg_rdata``
-``scan_in[22:0]``      +26.6         +8.5          +17.8         +17.9
-``scan_out[22:0]``     +64.9         +42.5         +60.8         +57.6
-``scan_in[23]``        +2,211.9      +2,211.0      +333.6        +333.8
-``scan_out[23]``       +2,240.4      +2,239.6      +330.6        +331.2
-``rst_n``,             +233.4        +498.6        none          none
+``scan_in[22:0]``      +81.18      +63.12      +17.84      +17.89
+``scan_out[22:0]``     +119.51     +97.10      +66.52      +63.36
+``scan_in[23]``        +2,212.01   +2,211.06   +333.58     +333.80
+``scan_out[23]``       +2,240.35   +2,239.56   +330.60     +331.16
+``rst_n``,             +324.37     +589.65     none        none
 ``reg_rst_n``
-=====================  ============  ============  ============  ============
-
-The check on the build of release 1.5 (commit 1010077, run M13, on the top
-of run T23) passed at 457 ports at both corners. Its figures are listed
-below, each the worst of its group.
-
-=====================  ============  ============  ============  ============
-Ports                  Setup SS,     Setup SS,     Hold FF,      Hold FF,
-                       top (ps)      wrapper (ps)  top (ps)      wrapper (ps)
-=====================  ============  ============  ============  ============
-``s_axis_*`` inputs    +16.3         +16.4         +22.6         +22.4
-``s_axis_tready``      +49.4         +35.3         +39.0         +39.0
-``m_axis_tready``      +54.6         +54.7         +35.8         +35.6
-``m_axis_*`` outputs   +247.2        +233.2        +22.3         +13.8
-``reg_*`` inputs       +2,550.4      +2,550.4      +12.2         +13.1
-``reg_ack``,           +2,489.3      +2,479.8      +76.9         +74.7
-``reg_rdata``
-``scan_in[22:0]``      +32.3         +28.7         +40.3         +40.5
-``scan_out[22:0]``     +115.7        +105.2        +74.6         +74.6
-``scan_in[23]``        +2,293.9      +2,286.7      +301.9        +305.9
-``scan_out[23]``       +2,149.0      +2,144.7      +397.0        +394.8
-``rst_n``,             +328.1        +428.1        none          none
-``reg_rst_n``
-=====================  ============  ============  ============  ============
+=====================  ==========  ==========  ==========  ==========
 
 In the wrapper the outputs lose the top's credit for the clock path that
-their registers share with the reference register, at most 13.24 ps at SS on
-``s_axis_tready``, 13.05 ps at SS and 8.35 ps at FF on the ``m_axis`` outputs
-and ``scan_out[22:0]``, and 9.01 ps and 5.15 ps on ``reg_ack`` and
-``reg_rdata``.
+their registers share with the reference register, so the wrapper's figure at
+an output can be lower than the top's by up to that credit, which the check
+reports for each group.
 
 The views of release 1.0 failed the same check on release 1.0's build at 728
 port checks (run V1). Besides the reset arcs, they were written from the
@@ -866,8 +919,13 @@ Flat timing reads every level's final netlist, and one SPEF of the flat
 design that ``scripts/spef_merge.py`` joins from the levels' extracted
 parasitics, so that each net that crosses a partition's edge is one network.
 It runs in the ``func`` mode with the top's constraints, each corner in a
-session of its own. Every path is put in one class by where its startpoint
-and endpoint lie, as listed below.
+session of its own. ``make flat-timing`` times the grade at 1,000 ps on
+sign-off's netlists and parasitics of every level, and allows no open item.
+``make flat-timing-router`` times it again on the router's extraction of
+every level (section 11.3), and ``make flat-timing-909`` times the same
+layouts at 909 ps as the record of the 1.1 GHz grade, whose misses are open
+items of ``signoff/pending``. Every path is put in one class by where its
+startpoint and endpoint lie, as listed below.
 
 ==========  ==========================================================
 Class       Paths
@@ -886,17 +944,26 @@ design's worst path. Every partition port is also timed against the budget
 of the constraints that its partition closed to, at SS against the maximum
 and at FF against the minimum delay.
 
-The worst slack of each class in the release build (run L16) is listed
-below.
+The worst slack of each class in the release build is listed below, setup at
+SS and hold at FF: at 1,000 ps on sign-off's parasitics (run L26) and on the
+router's extraction (run L28), and at 909 ps on sign-off's parasitics (run
+L27).
 
-==========  ===============  =============
-Class       Setup, SS (ps)   Hold, FF (ps)
-==========  ===============  =============
-``inside``  +24.2            +13.5
-``hop``     +79.1            +85.9
-``port``    +21.6            +14.8
-``top``     +55.5            +15.6
-==========  ===============  =============
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+Class       L26 setup   L26 hold    L28 setup   L28 hold    L27 setup   L27 hold
+            (ps)        (ps)        (ps)        (ps)        (ps)        (ps)
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+``inside``  +125.0      +12.3       +120.1      +12.5       +34.0       +12.3
+``hop``     +179.6      +55.7       +207.8      +75.0       +88.6       +55.7
+``port``    +74.2       +2.7        +75.9       +2.7        -16.8       +2.7
+``top``     +135.5      +4.8        +127.0      +13.6       +44.5       +4.8
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+At 1,000 ps both readings meet every check with no failing endpoint, and
+every partition port path meets its budget at both corners. At 909 ps the
+132 failing endpoints and the 7 budget misses all lie on the read stream
+(section 3.1), and the run is open on the listed item ``flat:read_stream``.
+Release 1.5's build met setup by +21.6 ps and hold by +13.5 ps (run L16).
 
 12 Spare Cells
 ==============
@@ -913,19 +980,18 @@ of each function. The cells, their spacing and the way a spare is connected
 in a change are given in the Specification, section 12.
 
 The clusters of each level are listed below, from the spare-cell report of
-the level's final layout in the release build (run M13). The area share is
+the level's final layout in the release build (run M18). The area share is
 that of the level's standard-cell area, and the last column is the largest
 distance from a standard cell to the farthest cell of its nearest whole
 cluster.
 
-=========  ======  ========  ===========  ==========  ============
-Level      Copies  Clusters  Spare cells  Area share  Farthest
-                                                      (um)
-=========  ======  ========  ===========  ==========  ============
-Lane       4       73        949          1.60%       19.04
-Front end  1       28        364          0.97%       19.04
-Top        1       86        1,118        4.71%       19.63
-=========  ======  ========  ===========  ==========  ============
+=========  ======  ========  ===========  ==========  =============
+Level      Copies  Clusters  Spare cells  Area share  Farthest (um)
+=========  ======  ========  ===========  ==========  =============
+Lane       4       73        949          1.55%       18.87
+Front end  1       28        364          0.95%       18.90
+Top        1       86        1,118        4.75%       19.44
+=========  ======  ========  ===========  ==========  =============
 
 The block holds 406 clusters and 5,278 spare cells. The report allows spare
 cells at most 3% of a partition's standard-cell area and 5% of the top's,

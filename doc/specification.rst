@@ -19,9 +19,10 @@ pixels of low weight from the background with a pull-push pyramid, blends two
 pyramid levels by the blur radius and returns the 48 x 48 core of each tile to
 the compositor.
 
-The unit is built on ASAP7 for a core clock of 1.1 GHz (909 ps) from release
-1.6 on, and is signed off at three levels of hierarchy. Release 1.5 is the
-1.0 GHz grade.
+The unit is built on ASAP7 for a core clock of 1.0 GHz (1,000 ps) and is
+signed off at three levels of hierarchy. From release 1.7 the layouts are
+built at 909 ps as an implementation margin (section 14), and the 1.1 GHz
+grade, which release 1.6 sought, is not reached.
 
 =================  ==============================  =========  ===================
 Level              Module                          Copies     Macros
@@ -481,8 +482,8 @@ to routed tops as ECOs. From release 1.5 both are in the RTL (section 13).
 7 Clocks, Resets and Modes
 ==========================
 
-The clocks are ``clk`` (1.1 GHz, 909 ps, in release 1.6; 1.0 GHz in the
-grade of release 1.5) and ``reg_clk`` (200 MHz, asynchronous to ``clk``). Only the register bridge at the top level uses ``reg_clk``.
+The clocks are ``clk`` (1.0 GHz, 1,000 ps; the layouts are built at 909 ps)
+and ``reg_clk`` (200 MHz, asynchronous to ``clk``). Only the register bridge at the top level uses ``reg_clk``.
 
 Each domain has a reset synchronizer at the top level, with asynchronous
 assertion and synchronous release. The synchronized core reset reaches each
@@ -1002,3 +1003,58 @@ release 1.5.
 * The outline, the partition placements, the macro places, the power grid,
   the pin maps and the ports, pins and pin order of every level are those of
   release 1.5.
+
+Release 1.7 (commit 3b0b90a, runs R17, F16, T28, L26 to L28 and M18 of the release record) is the
+1.0 GHz grade built from release 1.6's implementation, and changes the
+following against release 1.6.
+
+* ``clk`` is signed off at 1,000 ps in the ``func`` mode, which the
+  constraints of every level take by default, and the top's crossing bound
+  is one core period again. Sign-off, the views, the hand-off constraints,
+  power and the bench run at that period.
+* The layouts are built at 909 ps (section 14).
+* The front end's read-stream budget splits the window after the agent's
+  650 ps as the layouts were built, 48.9 ps to the top at 1,000 ps (Budgets
+  and Outline, section 4.3).
+* The flow's reports after routing read an extraction made as sign-off
+  makes it, and the top's partition branches are balanced on it after
+  routing, by a Vt swap of the front end's pad, a smaller last pad of lane 0
+  and two more pads before lane 1 (section 7.1).
+* The RTL, the outline, the partition placements, the macro places, the
+  power grid, the trees, the spare cells, the scan chains, the pin maps and
+  the ports, pins and pin order of every level are those of release 1.6.
+
+14 Implementation Period
+========================
+
+Every level is synthesized and laid out with ``clk`` at 909 ps
+(``flow/common/period.mk``), while sign-off and everything handed off take
+the constraints' 1,000 ps. The 909 ps layouts are release 1.6's, which were
+closed at that period, and keep 32 ps or more of setup at SS at 1,000 ps at
+every level. The same build is timed flat at 909 ps as the record of the
+1.1 GHz grade. The constraints' one setting of the period gives every
+period-dependent figure in both cases.
+
+The margin was measured against a build of the same commit with every
+layout stage at 1,000 ps (run W8), from the final databases and sign-off's
+power at TT on the sustained workload at 1.0 GHz. The table below gives the
+unit's figures, all four lanes counted.
+
+======================================  ==========  ============  ==========
+Figure                                  909 ps      1,000 ps      Cost
+======================================  ==========  ============  ==========
+Logic cells                             220,353     210,454       +4.7%
+Standard-cell area (um2)                32,378      31,194        +3.8%
+SLVT share of cells                     19.8%       8.7%          +11.1 pts
+SLVT share of area                      19.1%       7.4%          +11.7 pts
+Power (mW)                              145.04      142.46        +2.6 mW
+Lane setup at SS, sign-off (ps)         +48.3       +23.9         \-
+Lane hold at SS, sign-off (ps)          +15.0       -1.4          \-
+Top setup at SS, sign-off (ps)          +52.5       +13.5         \-
+======================================  ==========  ============  ==========
+
+The lane built at 1,000 ps missed hold at SS by 1.4 ps on six input-port
+registers, so a 1,000 ps build would also need a hold repair in the lane.
+The 1,000 ps figure of power is the sum of the levels' own sign-off runs,
+since that top's run took the partitions from their views alone.
+

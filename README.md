@@ -6,24 +6,21 @@ validity weight and a blur radius from its depth, fills the background behind
 an in-focus subject with a pull-push pyramid, blurs it by blending two pyramid
 levels and returns the 48 x 48 core of each tile on a 128-bit AXI4-Stream. It
 is implemented on ASAP7 as a top level, one front-end partition and four
-copies of a lane partition, with 48 SRAM macros. Release 1.6 is the 1.1 GHz
-speed grade (`clk` at 909 ps), a respin of every level from synthesis inside
-release 1.5's outlines and pins, built from commit 38e6949 by one
-`make signoff` from a clean checkout, which exits with status 0. The front
-end is signed off (SIGNOFF PASS). The lane is open on its mutant check alone,
-as in release 1.5. The top is open on the read stream's setup at SS
-(-38.5 ps into the front end's receive entries) and on its levels check,
-which takes the lane's verdict. Flat timing misses on the same read-stream
-inputs by 16.2 ps at SS and is open on them. The reference of the port
-budgets arrives 422.8 ps after the `clk` pin at SS, against 400 ps, and two
-partitions lie up to 2.6 ps over one buffer from the top's mean. These items
-stand in `signoff/pending`, each after three attempts. The 1.0 GHz grade is release
-1.5 (commit 1010077), which is signed off at that clock and is rebuilt from its
-own commit.
+copies of a lane partition, with 48 SRAM macros.
 
-<img src="doc/images/brb_top.png" width="600" alt="Top level of release 1.6">
+Release 1.7 is the 1.0 GHz grade (`clk` at 1,000 ps), built from release
+1.6's implementation with its layouts made at 909 ps as a margin. It is the
+build of commit 3b0b90a by one `make signoff` from a clean checkout, which
+exits with status 0. The front end is signed off (SIGNOFF PASS). The lane is
+open on its mutant check alone, 25 of 30 against 26, and the top on its
+levels check alone, which takes the lane's verdict, so neither is signed
+off. Flat timing of the whole unit meets setup at SS and hold at FF at
+1,000 ps with every partition budget met. The 1.1 GHz grade is not achieved
+(see below).
 
-The picture shows release 1.6's top level from its final GDS: the front end
+<img src="doc/images/brb_top.png" width="600" alt="Top level of release 1.7">
+
+The picture shows release 1.7's top level from its final GDS: the front end
 and the four lanes (blue) with their macros (grey), the top's cells in the
 channels (orange), its M6 and M7 routes, the spare-cell clusters (green) and
 the pins. `make images` redraws it with the lane and the front end.
@@ -34,74 +31,110 @@ height that start at 52% utilization.
 
 ## Targets and Results
 
-The targets of the specification at 909 ps are listed below against what
-the release build measured (commit 38e6949; runs R15, F14, T25, L19, L20 and
-M16 of `runs/`). Its layouts equal those of the first build of commit
-8ed77af (runs R14, F13, T24, L17, L18, M14) byte for byte. Slack is the worst over the `func`, `shift` and `capture`
-modes.
+The targets of the specification at 1,000 ps are listed below against what
+the release build measured (commit 3b0b90a; runs R17, F16, T28, L26 to L28
+and M18 of `runs/`). Slack is the worst over the `func`, `shift` and
+`capture` modes.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at 909 ps, setup at SS | 0 ps or better | lane +28.6 ps, front end +1.7 ps, top -38.5 ps on the read stream (open) | R15, F14, T25 |
-| Hold at FF | 0 ps or better | lane +7.8 ps, front end +3.8 ps, top +4.8 ps | R15, F14, T25 |
-| Flat timing at 909 ps | setup at SS and hold at FF met | setup -16.2 ps at SS on 116 read-stream endpoints (open), hold +3.0 ps at FF | L19 |
-| Flat timing at 1,000 ps, same build | setup at SS and hold at FF met | setup +74.8 ps at SS, hold +3.0 ps at FF; the read stream's 75 budget misses as at 909 ps (open) | L20 |
-| Partition port paths, flat | within the partitions' budgets | every group but the read stream (-3.0 ps at SS against 685 ps, 75 pins) | L19 |
-| Reference of the port budgets | at most 400 ps after the `clk` pin at SS | 422.8 ps at SS, 294.2 ps at FF (open) | T25 |
-| Power at TT, sustained workload at 1.1 GHz | unit 234.7 mW, lane 49.4 mW, front end 30.0 mW, top-level logic 7.0 mW | unit 153.5 mW, lane 31.2 mW, front end 22.7 mW, top-level logic 5.9 mW | T25, R15, F14 |
-| Outline | 2:1, release 1.5's outlines and pins | 613.44 x 306.72 um, unchanged | T25 |
-| Static IR drop | top 1.5%, each partition 1.0% | top 1.08%, lane 0.62%, front end 0.27% | T25, R15, F14 |
-| Port registers against the reference | within 30 ps | 28.7 ps | T25 |
-| Output rate, sustained workload | at least 1.15 pixels a clock | 1.189 (7,751 cycles a tile) at every level | R15, F14, T25 |
-| Bench on RTL and netlists | every run passes | every bench item at every level; gate-level 24 of 24 at every level | R15, F14, T25 |
-| Coverage of the RTL | 90% of lines and branches | top 99.0% and 97.7%, lane 98.4% and 96.5%, front end 100% and 100% | T25, R15, F14 |
-| Mutants, all and control | release 1.5's: top 27 and 17, front end 26 and 19, lane 25 and 15 of 30 and 20 | top 27 and 18, front end 26 and 20, lane 25 and 15 | T25, F14, R15 |
-| Router violations, DRC, LVS | none | 0, 0 and pass at every level | R15, F14, T25 |
-| Cells, synthesized | planned from the frozen RTL | lane 37,812, front end 18,645, top 9,453 | R15, F14, T25 |
+| Core clock at 1,000 ps, setup at SS | 0 ps or better | lane +48.3 ps, front end +32.1 ps, top +65.2 ps | R17, F16, T28 |
+| Hold at FF | 0 ps or better | lane +7.8 ps, front end +3.8 ps, top +4.8 ps | R17, F16, T28 |
+| Flat timing, sign-off's parasitics | setup at SS and hold at FF met | setup +74.2 ps, hold +2.7 ps | L26 |
+| Flat timing, the router's parasitics | setup at SS and hold at FF met | setup +75.9 ps, hold +2.7 ps | L28 |
+| Partition port paths, flat | within the budgets the partitions are signed off to | every group met at SS and FF; the read stream with 12.5 ps to spare | L26 |
+| Partitions against the top's mean | within one buffer (19.2 ps at SS, 12.6 ps at FF) | balance after routing: -16.9 to -3.1 ps at SS, -11.8 to +11.7 ps at FF; flat timing: lane 0 +14.1 ps at FF, 1.5 ps over (open), the others within | T28, L26 |
+| Reference of the port budgets | at most 400 ps after the `clk` pin at SS | 422.8 ps at SS, 294.2 ps at FF (open) | T28 |
+| Power at TT, sustained workload at 1.0 GHz | unit 234.7 mW, lane 49.8 mW, front end 30.0 mW | unit 145.05 mW, lane 29.71 mW, front end 20.87 mW, top-level logic 5.34 mW | T28, R17, F16 |
+| Outline | 2:1, release 1.6's outlines and pins | 613.44 x 306.72 um, unchanged | T28 |
+| Static IR drop | top 1.5%, each partition 1.0% | top 0.98%, lane 0.57%, front end 0.25% | T28, R17, F16 |
+| SLVT share | at most 35% | lane 21.8%, front end 13.3%, top 7.5% of cells | M18 |
+| Port registers against the reference | within 30 ps | 28.6 ps | T28 |
+| Output rate, sustained workload | at least 1.15 pixels a clock | 1.189 (7,751 cycles a tile) at every level | R17, F16, T28 |
+| Bench on RTL and netlists | every run passes | every bench item at every level; gate-level 24 of 24 at every level | R17, F16, T28 |
+| Coverage of the RTL | 90% of lines and branches | top 99.0% and 97.7%, lane 98.4% and 96.5%, front end 100% and 100% | T28, R17, F16 |
+| Mutants, all and control | release 1.6's: top 27 and 18, front end 26 and 20, lane 25 and 15 | top 27 and 18, front end 26 and 20, lane 25 and 15 | T28, F16, R17 |
+| Router violations, DRC, LVS | none | 0, 0 and pass at every level | R17, F16, T28 |
 
-## Release 1.6
+## Release 1.7
 
-Release 1.6 is the build of commit 38e6949, run by
+Release 1.7 is the build of commit 3b0b90a, run by
 `make signoff RECORD=--record THREADS=8` from a fresh clone with an empty
-build folder in 96 minutes, which exited with status 0 (`runs/release.rst`,
-sections 7 and 7.6). Its layouts equal byte for byte those of the first build
-of commit 8ed77af, in which the view check's chip wrapper still ran at
-1,000 ps and flat timing failed on the listed read stream; both checks were
-mended without touching a layout. At 909 ps the read agent's
-650 ps leave the block 229 ps of the cycle. The receive entries now load
-under an enable on the ungated clock, the front end holds the read stream at
-FF by itself with SLVT buffers, the top keeps 35 ps of it, the top's clock
-runs on a trunk of hubs and the gather has a clock gate for each pixel slot,
-and the partitions' trees are built of faster buffers and SLVT gates. The
-reference fell from 500.1 to 422.8 ps at SS.
+build folder in 102 minutes (`runs/release.rst`, section 8). Every
+level is signed off at 1,000 ps, the grade's period and the constraints'
+default, while every layout stage runs at 909 ps (`flow/common/period.mk`).
+The partitions' layouts are release 1.6's byte for byte. The top's are too
+up to routing, after which a scripted stage balances the partitions' clock
+branches on sign-off's extraction of the routed top: a Vt swap of the front
+end's pad, a smaller last pad of lane 0 and two more pads before lane 1, put
+every partition within one buffer of the top's mean at SS and FF. The front
+end's read-stream budget splits the window after the agent's 650 ps as the
+layouts were built (Budgets and Outline, section 4.3). Building at 909 ps
+costs 4.7% more cells, 11 points more SLVT and 2.6 mW against a build at
+1,000 ps, whose lane missed hold at SS (Specification, section 14).
 
-| Level | Release 1.5 (mW, 1.0 GHz) | Release 1.6 (mW, 1.1 GHz) | Goal (mW) | Macros | Clock | Flip-flops | Other logic |
-|---|---|---|---|---|---|---|---|
-| Lane, each | 29.15 | 31.23 | 49.4 | 17.54 | 3.96 | 7.07 | 2.66 |
-| Front end | 20.36 | 22.70 | 30.0 | 14.67 | 2.39 | 3.50 | 2.14 |
-| Top-level logic | 5.06 | 5.86 | 7.0 | 0.00 | 3.05 | 1.77 | 1.03 |
-| Unit | 142.03 | 153.47 | 234.7 | | | | |
+The flow's reports after routing now read parasitics extracted as sign-off
+extracts them, and flat timing reads sign-off's own. Before that, the
+router's extraction put the top's flip-flops 22.6 ps earlier at SS and the
+gather's pixel buffers up to 19 ps better on hold at FF than sign-off did;
+every difference over 5 ps between the flow and sign-off was traced to the
+two extractors (`runs/correlation.rst`). Sign-off's extraction reads two
+things differently from the layout, which stand in `signoff/pending` as
+`tool:` rows. It reads every wire at the least width, so the two wide M7
+lane crossings read at four times their drawn resistance and lanes 0 and 2
+about 35 ps later, and it puts a segment's coupling on its far node, which
+puts the top's clock 21 to 23 ps later than the router's reading. The design
+does not depend on either: flat timing meets setup and hold on sign-off's
+parasitics and on the router's alike (runs L26 and L28).
+
+The power by level is listed below in mW, at TT on the sustained workload.
+
+| Level | Release 1.5 (1.0 GHz) | Release 1.6 (1.1 GHz) | Release 1.7 (1.0 GHz) | Goal | Macros | Clock | Flip-flops | Other logic |
+|---|---|---|---|---|---|---|---|---|
+| Lane, each | 29.15 | 31.23 | 29.71 | 49.8 | 17.27 | 3.59 | 6.42 | 2.43 |
+| Front end | 20.36 | 22.70 | 20.87 | 30.0 | 13.56 | 2.17 | 3.18 | 1.95 |
+| Top-level logic | 5.06 | 5.86 | 5.34 | | | 2.78 | 1.61 | 0.94 |
+| Unit | 142.03 | 153.47 | 145.05 | 234.7 | | | | |
 
 Open, with their figures and causes:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Read stream's setup at the top and in flat timing | -38.5 ps (top), -16.2 ps (flat) at SS | With 5% derates on about 400 ps of unshared clock path at each end, the window between setup at SS and hold at FF of the worst receive inputs is below zero; three attempts (runs G1, Q1 to Q4, I1), `runs/speed_grade.rst` |
-| Reference of the port budgets | 422.8 ps at SS against 400 ps | The partitions' branches of 150 to 160 ps and their trees of 230 to 237 ps; three attempts (runs K3, K4, I1), `runs/clock_trunk.rst` |
-| Lane mutants (and the top's levels check through it) | 25 of 30 caught, against 26 | As in release 1.5 (`runs/mutants.rst`) |
-| Partitions against the top's mean | flow's report after routing: front end -22.0 ps, lanes 1 and 2 -20.8 and -21.3 ps at SS, against one buffer of 19.4 ps; flat timing: lane 1 -13.5 ps at FF against 12.8 ps | The top's balance holds each partition back in whole buffers placed on estimates from global routes; sign-off's clocks check passed; three attempts with the reference's |
+| Lane mutants (and the top's levels check through it) | 25 of 30 caught, against 26 | Five survivors that change no output (`runs/mutants.rst`), as in releases 1.5 and 1.6 |
+| Reference of the port budgets | 422.8 ps at SS against 400 ps | The partitions' branches and trees; three attempts in release 1.6 (runs K3, K4, I1) |
+| Lane 0 against the top's mean at FF, flat | +14.1 ps against one buffer of 12.6 ps | The balance after routing reads lane 0 2.4 ps earlier than flat timing and chose a smaller pad (+11.7 ps); taking the pad out put it 24.6 ps early at SS (run W9); the fourth attempt after release 1.6's three |
+| Sign-off's extraction of wide wires | lane crossings at 3,961 ohm against 986 ohm drawn | `tool:` row; timing checked under both readings |
+| Sign-off's placing of coupling | top's clock 21 to 23 ps later than the router's reading | `tool:` row; timing checked under both readings |
+
+## The 1.1 GHz Grade
+
+The 1.1 GHz grade (909 ps), which release 1.6 sought, is not achieved. Its
+best figures are those of release 1.6, -38.5 ps of setup at SS in the top's
+sign-off and -16.2 ps in flat timing (runs T25 and L19), and release 1.7's
+layouts, timed flat at 909 ps in every `make signoff`, miss by 16.8 ps on
+132 read-stream endpoints (run L27). The read agent takes 650 ps of the
+cycle outside the block with a 0 ps minimum. With 5% derates on about 400 ps
+of clock path that the two ends do not share, the window between setup at SS
+and hold at FF of the worst receive inputs is below zero (-10.2 ps for
+`s_axis_tdata[56]`), so no placement of the hold delay meets both. The grade
+needs a change outside the block: a shorter read-stream delay at the chip's
+pins, or a minimum delay on the stream that chip integration guarantees.
 
 Chip integration takes every level's GDS, netlist, LEF abstract, Liberty
-views and parasitics anew from release 1.6, and clocks its facing registers
-at the new reference arrivals (`doc/integration.rst`, section 3.2). The
-partitions' pins and outlines and the top's pins, outline and port delays in
-ps are those of release 1.5.
+views and parasitics anew from release 1.7, the reference arrivals at both
+corners and the constraints at 1,000 ps. The pins, outlines and port delays
+are those of release 1.6 (`doc/integration.rst`).
 
 ## Earlier Releases
 
 Each release is rebuilt from its own commit, in a fresh clone with an empty
 build folder, by `git checkout COMMIT` and `make signoff`, and its views by
-`make handoff`. The flows of the earlier releases stay in their commits.
+`make handoff`. The flows of the earlier releases stay in their commits. In
+every release from 1.0 to 1.7 the front end alone was signed off (SIGNOFF
+PASS). The lane was open on its mutant check in each, and the top on its
+levels check, which takes the lane's verdict; release 1.6's top was also
+open on the read stream's setup. Release 1.5 was the 1.0 GHz grade in that
+sense, with its lane and top OPEN.
 
 | Release | Commit | Content | Record |
 |---|---|---|---|
@@ -111,6 +144,7 @@ build folder, by `git checkout COMMIT` and `make signoff`, and its views by
 | 1.3 | a9bd198 | Release 1.2's function from synthesis, spare cells at every level | `runs/release.rst`, section 4 |
 | 1.4 | 1cf6041 | `ERROR_MASK` as a metal-only change on release 1.3's spare cells | `runs/release.rst`, section 5, and `runs/error_mask_eco.rst` |
 | 1.5 | 1010077 | The 1.0 GHz grade: macro clock gates, the framing error counts and `ERROR_MASK` in the RTL | `runs/release.rst`, section 6 |
+| 1.6 | 38e6949 | The 1.1 GHz attempt: receive entries on the ungated clock, the top's trunk of hubs, faster partition trees; open on the read stream's setup at 909 ps | `runs/release.rst`, section 7 |
 
 Releases 1.2 and 1.4 were changes on routed databases. Their RTL and bench
 changes were patches that make applied to a copy of the sources, and their
@@ -139,7 +173,9 @@ against the RTL, and the early sign-off of every level. Other targets:
 | `make early` | Early sign-off of the partitions |
 | `make signoff` | Every level to GDS, the partitions' views, the whole sign-off of every level, the project's own checks and the hand-off; `RECORD=--record` renews `runs/signoff.csv` |
 | `make gds-LEVEL`, `make views-LEVEL` | One level to GDS; a partition's LEF and its Liberty view at each corner |
-| `make flat-timing` | Flat timing of the whole unit at SS and FF, with the partition port budgets, open on misses that `signoff/pending` lists as `flat:NAME`; `flat-timing-1000` the same build at 1,000 ps, the 1.0 GHz grade; `flat-verdict-selftest` the verdict on nine filled-in cases |
+| `make flat-timing` | Flat timing of the whole unit at SS and FF at 1,000 ps, on sign-off's netlists and parasitics, with the partition port budgets; any miss fails it. `flat-timing-router` the same on the router's extraction; `flat-timing-909` the 1.1 GHz grade's record, open on misses that `signoff/pending` lists as `flat:NAME`; `flat-verdict-selftest` the verdict on nine filled-in cases |
+| `make route-timing-LEVEL` | Setup and hold of a routed level at SS and FF on parasitics extracted as sign-off extracts them |
+| `make correlation` | Each level timed on the flow's and on sign-off's parasitics, with sign-off's report beside and differences over 5 ps marked |
 | `make metrics`, `make pin-map` | Utilization, clock arrival and SLVT share of each level; the lane pin map |
 | `make spare-report` | The spare-cell clusters in each level's final DEF, their area share and the farthest standard cell from each spare function (`make spare-report-selftest` on damaged copies of the lane's DEF, `make spare-report-eco-selftest` on the report of a metal-only change, with spare inputs moved in a copy of the top) |
 | `make gating-check` | The workload with a monitor on every clock gate, each gate's open share against its bound in the specification (section 10.2); `-netlists` on each partition's synthesized and final netlists, `-selftest` on a copy with the blend gate always open |
@@ -156,11 +192,11 @@ against the RTL, and the early sign-off of every level. Other targets:
 only when every level's sign-off ends in SIGNOFF PASS or SIGNOFF OPEN and
 every project check passes. When a level's sign-off fails or a project check
 fails, make reports `Error 1` for the target and exits with status 2. Flat
-timing alone reads `signoff/pending`: its verdict is open, and it passes,
-when every miss lies in an item that a `flat:NAME` row lists (the read
-stream, `flat:read_stream`), and any other miss fails it
-(`make flat-verdict-selftest` shows both). Every other project check fails on
-any miss. The output names each failed step
+timing at 909 ps alone reads `signoff/pending`: its verdict is open, and it
+passes, when every miss lies in an item that a `flat:NAME` row lists (the
+read stream, `flat:read_stream`), and any other miss fails it
+(`make flat-verdict-selftest` shows both). Every other project check, flat
+timing at 1,000 ps included, fails on any miss. The output names each failed step
 (`signoff: NAME failed`).
 
 Python's `model/gen_cases.py` writes the bench's vectors into `tests/cases`
@@ -169,7 +205,9 @@ from the reference model, `model/brb_model.py`.
 The project needs the installed sign-off command `signoff`, which judges every
 level against the limits in `signoff/` (`signoff help` describes it), and the
 tools named in `tools/README.rst`, which also says which tool runs each step.
-The flow is OpenROAD-flow-scripts with the project's own hooks.
+The flow is OpenROAD-flow-scripts with the project's own hooks. The
+extraction of routed levels runs in the OpenROAD that sign-off itself uses
+(`openroad` on the path).
 
 ## Documents
 
