@@ -198,6 +198,9 @@ The cause inside the router's timer was not traced. Its hold figures agree
 with sign-off's.
 
 With the flow's SPEF replaced by the extraction of section 4, ``make
-correlation`` on the release build (run N3) found @N3@ differences over 5 ps
-at every level and corner, since the two SPEFs are the same file but for the
-date line.
+correlation`` on the release build (run N3) found no difference over 5 ps
+at any level or corner, and the wide crossings read 3,960.6 ohm on both
+sides, since the two SPEFs are the same file but for the date line. The
+command was ``make correlation CORRELATION_FLOW_SPEF=...6_final_rcx.spef``
+in the release's checkout after ``make route-timing-brb_lane
+route-timing-brb_frontend``.
