@@ -276,10 +276,11 @@ Both                   Nothing of a pending access survives, and the first acces
 -------------------------
 
 Both clocks must run while either reset is asserted, because every flip-flop
-but those of the synchronizers resets synchronously. At power-up both resets
-are asserted, and they may be released in either order. ``s_axis_tready``
-rises within 16 ``clk`` cycles after ``rst_n`` rises. Each reset may also be
-asserted alone in operation.
+but those of the synchronizers resets synchronously. At other times
+``reg_clk`` may stop while ``reg_req`` and ``reg_ack`` are both 0. At
+power-up both resets are asserted, and they may be released in either order.
+``s_axis_tready`` rises within 16 ``clk`` cycles after ``rst_n`` rises. Each
+reset may also be asserted alone in operation.
 
 The chip must hold ``rst_n`` low for at least 20 ``clk`` cycles and at least
 4 ``reg_clk`` cycles, and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles.
@@ -401,9 +402,12 @@ also across a core reset.
 Each lane accepts a new tile only after it has filled and blended the one
 before, and the read stream has one ``s_axis_tready`` for all four lanes, so a
 beat for a lane that is not ready stalls the whole stream. With the lanes
-served in turn, one beat each (``s_axis_tdest`` 0, 1, 2, 3, 0, ...), the unit
-delivers 1.189 output pixels a clock and takes 7,751 cycles a tile (runs R17
-and T28). Any other order is processed correctly, at a lower rate.
+served in turn, one beat each (``s_axis_tdest`` 0, 1, 2, 3, 0, ...), and the
+tiles of the four lanes starting in the same turn, the unit delivers 1.189
+output pixels a clock and takes 7,751 cycles a tile (runs R17 and T28). After
+a cancelled tile, the agent starts that lane's next tile in the same turn as
+the next tiles of the other lanes. Any other order is processed correctly, at
+a lower rate.
 
 A tile cut by a core reset is lost, and the agent sends it again from its
 first beat (Interface Description, section 2.3). On the output stream, beats

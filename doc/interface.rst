@@ -30,7 +30,7 @@ the name ends in ``_n``.
 =====================  =====  =====  =========  ==========================================
 Port                   Dir    Width  Clock      Description
 =====================  =====  =====  =========  ==========================================
-``clk``                in     1      (clock)    Core clock, 1.1 GHz
+``clk``                in     1      (clock)    Core clock, 1.0 GHz
 ``rst_n``              in     1      async      Core reset, asynchronous assertion
 ``s_axis_tvalid``      in     1      clk        Read stream valid
 ``s_axis_tready``      out    1      clk        Read stream ready
@@ -86,16 +86,20 @@ Bits 191 to 184 are ignored.
 Beats of different lanes may be interleaved in any order. Each lane accepts a
 new tile only after its previous tile has been filled and blended, and the
 stream has one ``s_axis_tready`` for all lanes, so a beat for a lane that is
-not ready stalls the whole stream. Full throughput needs the lanes to be
-served in turn, one beat each (``s_axis_tdest`` 0, 1, 2, 3, 0, ...). Any other
-order is processed correctly, at a lower rate.
+not ready stalls the whole stream and a beat accepted behind it waits with
+it. Full throughput needs the lanes to be served in turn, one beat each
+(``s_axis_tdest`` 0, 1, 2, 3, 0, ...), with the tiles of the four lanes
+starting in the same turn. After a cancelled tile, the agent starts that
+lane's next tile in the same turn as the next tiles of the other lanes. Any
+other order is processed correctly, at a lower rate.
 
 2.3 Tile Framing
 ----------------
 
 The front end counts the beats of each lane separately. The first beat
 accepted for a lane after a core reset is beat 1 of a tile, and so is the
-first beat after each tile ends or is cancelled.
+first beat after a complete tile, after an early ``s_axis_tlast`` and after
+the ``s_axis_tlast`` that ends a discard.
 
 ============================================  ===============================================
 Beat received for a lane                      Result
@@ -109,11 +113,13 @@ Beat 1,024 without ``s_axis_tlast``           The tile is cancelled, the framing
 ============================================  ===============================================
 
 A cancelled tile produces no output pixels, and the lane discards what it had
-landed of it. Discarded beats are still accepted on the stream. The tile that
-follows a cancelled tile is processed normally. A tile cut by a core reset is
-lost, and the agent must send that tile again from its first beat. If the
-agent instead resumes in the middle of the tile, the remainder is taken as a
-new tile, and it is normally cancelled by its early ``s_axis_tlast``.
+landed of it. Discarded beats are still accepted on the stream, are not
+counted and raise no further framing error. The tile that follows a cancelled
+tile is processed normally. A tile cut by a core reset is lost, and the agent
+must send that tile again from its first beat. If the agent instead resumes
+in the middle of the tile, the remainder is taken as a new tile, and it is
+normally cancelled by its early ``s_axis_tlast``. While a core reset holds
+``s_axis_tready`` at 0, the agent may withdraw a beat that it offers.
 
 2.4 Output Stream
 -----------------
@@ -216,10 +222,11 @@ that completes in the same ``clk`` cycle as the copy applies from the next
 tile. A write during a tile applies from the next tile of each lane.
 
 A tile's first pixel is taken by its lane stream about 80 cycles after the
-previous tile of that lane has been received in full, or later where the lane
-holds back its credits. A write that is
-acknowledged while beats 256 to 768 of a tile are being sent, with no other
-tile of that lane waiting, therefore applies from the next tile of that lane.
+lane stream has taken the previous tile's last beat, or later where the lane
+holds back the credits that the previous tile's last row needs. A write that
+is acknowledged while beats 256 to 768 (counted from 0, as in section 2.2) of
+a tile are being sent, with no other tile of that lane waiting, therefore
+applies from the next tile of that lane.
 
 3.3 Status Bits
 ---------------
@@ -296,7 +303,8 @@ A core reset alone:
   discards a beat that was offered on the output stream but not taken,
 - sets every register of section 3 to its reset value, the framing error
   counts of ``FRAME_ERRORS`` and, from release 1.4, ``ERROR_MASK`` too,
-- holds ``reg_ack`` at 0 while it lasts, as seen in the ``reg_clk`` domain.
+- drops ``reg_ack`` to 0 at once, without a clock, and holds it there while
+  it lasts.
 
 A register access that was pending when the core reset came is handled by
 the rules of section 4.3.
@@ -310,8 +318,9 @@ the rules of section 4.3.
 configuration and status registers, from release 1.2 the framing error
 counts and from release 1.4 ``ERROR_MASK``, and does not disturb the streams. An access
 that had been requested but not acknowledged when the reset came may or may
-not have been performed, so the host must repeat it. After the reset ends, the
-host raises ``reg_req`` only when ``reg_ack`` is 0.
+not have been performed, so the host must repeat it. The host lowers
+``reg_req`` while the reset lasts. After the reset ends, the host raises
+``reg_req`` only when ``reg_ack`` is 0.
 
 4.3 Register Accesses and Core Reset
 ------------------------------------
