@@ -763,6 +763,13 @@ def case_error_mask(levels):
     return beats, events
 
 
+def case_frame_behind(levels):
+    rng = random.Random(1111)
+    focus = 8000
+    beats = [(data, 0, last) for data, last in clean(scene(rng, focus, post=True))]
+    return beats, opening(settings(levels, focus))
+
+
 CASE_LIST = [
     ("workload",   case_workload,   "three clean tiles a lane in round-robin order, for throughput and power"),
     ("order",      case_order,      "a whole lane 2 tile, then lanes 0, 1 and 3 shuffled, with junk in bits 191:184"),
@@ -775,6 +782,7 @@ CASE_LIST = [
     ("lane_phases", case_lane_phases, "core reset in every lane phase, each followed at once by a tile, back-to-back tiles"),
     ("error_mask", case_error_mask, "the framing case, then rounds of partial tiles with each lane masked alone, all four, "
                                     "lane 2 unmasked, and each reset alone"),
+    ("frame_behind", case_frame_behind, "one lane 0 tile, behind whose blend the bench sends framing errors of lane 1"),
 ]
 
 

@@ -66,6 +66,8 @@ module brb_frontend
   logic [LANES-1:0]     beat_accept;
   logic [READ_BEAT_BITS-1:0] beat_data;
   logic                 beat_last;
+  logic [LANES-1:0]     arrival;
+  logic                 arrival_last;
 
   brb_frontend_receive u_receive (
     .clk           (clk),
@@ -78,8 +80,31 @@ module brb_frontend
     .stream_ready  (stream_ready),
     .beat_accept   (beat_accept),
     .beat_data     (beat_data),
-    .beat_last     (beat_last)
+    .beat_last     (beat_last),
+    .arrival       (arrival),
+    .arrival_last  (arrival_last)
   );
+
+  // ---------------------------------------------------------------------------
+  // Framing errors
+  // ---------------------------------------------------------------------------
+
+  // A second count of each lane's beats, taken as they are accepted at the
+  // port, so that an error is recorded within four cycles even while the beat
+  // waits behind a lane that is not ready. The lane streams keep their own
+  // count for the data.
+  for (genvar lane = 0; lane < LANES; lane++) begin : g_port_framing
+    brb_frontend_framing u_framing (
+      .clk         (clk),
+      .reset_n     (reset_n),
+      .beat_accept (arrival[lane]),
+      .beat_last   (arrival_last),
+      .beat_keep   (),
+      .beat_cancel (),
+      .discarding  (),
+      .frame_error (status_frame_error[lane])
+    );
+  end
 
   // ---------------------------------------------------------------------------
   // Lane streams
@@ -100,8 +125,7 @@ module brb_frontend
       .cfg_radius_max  (radius_max),
       .credit          (credit[lane]),
       .dispatch_valid  (dispatch_valid[lane]),
-      .dispatch_data   (dispatch_data[lane*PIXEL_BITS +: PIXEL_BITS]),
-      .frame_error     (status_frame_error[lane])
+      .dispatch_data   (dispatch_data[lane*PIXEL_BITS +: PIXEL_BITS])
     );
   end
 

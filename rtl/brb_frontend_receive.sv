@@ -19,7 +19,10 @@ module brb_frontend_receive
   input  logic [LANES-1:0]     stream_ready,
   output logic [LANES-1:0]     beat_accept,
   output logic [BEAT_BITS-1:0] beat_data,
-  output logic                 beat_last
+  output logic                 beat_last,
+
+  output logic [LANES-1:0]     arrival,
+  output logic                 arrival_last
 );
 
   logic [1:0]           entry_valid;
@@ -31,6 +34,9 @@ module brb_frontend_receive
   logic                 head_take;
   logic [1:0]           occupancy;
   logic [1:0]           expected;
+  logic                 arrival_valid;
+  logic                 arrival_slot;
+  logic [1:0]           arrival_dest;
 
   // ---------------------------------------------------------------------------
   // Entries
@@ -84,6 +90,20 @@ module brb_frontend_receive
   end
 
   // ---------------------------------------------------------------------------
+  // Beat accepted at the port, in the cycle after the handshake
+  // ---------------------------------------------------------------------------
+
+  // Framing errors are judged here rather than at the head, because a beat
+  // can wait in the slice behind a beat for a lane that is not ready.
+  assign arrival_dest = arrival_slot ? entry1_dest : entry0_dest;
+  assign arrival_last = arrival_slot ? entry1_last : entry0_last;
+
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++)
+      arrival[lane] = arrival_valid & (arrival_dest == lane[1:0]);
+  end
+
+  // ---------------------------------------------------------------------------
   // Valid flags and ready
   // ---------------------------------------------------------------------------
 
@@ -97,7 +117,9 @@ module brb_frontend_receive
       entry_valid   <= '0;
       read_pointer  <= 1'b0;
       s_axis_tready <= 1'b0;
+      arrival_valid <= 1'b0;
     end else begin
+      arrival_valid <= s_axis_tready & s_axis_tvalid;
       for (int entry = 0; entry < 2; entry++) begin
         if (entry_load[entry])
           entry_valid[entry] <= s_axis_tvalid;
@@ -108,6 +130,10 @@ module brb_frontend_receive
         read_pointer <= ~read_pointer;
       s_axis_tready <= (expected < 2'd2);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    arrival_slot <= write_slot;
   end
 
 endmodule

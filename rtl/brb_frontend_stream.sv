@@ -23,8 +23,7 @@ module brb_frontend_stream
 
   input  logic                   credit,
   output logic                   dispatch_valid,
-  output logic [PIXEL_BITS-1:0]  dispatch_data,
-  output logic                   frame_error
+  output logic [PIXEL_BITS-1:0]  dispatch_data
 );
 
   localparam int INDEX_BITS = 6;
@@ -46,7 +45,7 @@ module brb_frontend_stream
     .beat_keep   (beat_keep),
     .beat_cancel (beat_cancel),
     .discarding  (discarding),
-    .frame_error (frame_error)
+    .frame_error ()
   );
 
   // Discarded beats are taken even when the buffer is full

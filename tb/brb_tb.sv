@@ -155,6 +155,7 @@ module brb_tb;
   bit    opt_both;
   bit    opt_ready_stalls;
   bit    opt_offer_in_reset;
+  string opt_frame_behind;
   int    opt_core_resets;
   int    opt_reg_resets;
 
@@ -657,6 +658,9 @@ module brb_tb;
     opt_both         = $test$plusargs("both");
     opt_ready_stalls   = $test$plusargs("ready=stalls");
     opt_offer_in_reset = $test$plusargs("offer_in_reset");
+    if (!$value$plusargs("frame_behind=%s", opt_frame_behind))
+      opt_frame_behind = "";
+    hold_output = opt_frame_behind != "";
     ready_random = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
     gap_random   = 32'h8765_4321 ^ (32'(seed) * 32'h85EB_CA6B);
     host_random  = 32'h0F1E_2D3C ^ (32'(seed) * 32'hC2B2_AE35);
@@ -790,8 +794,13 @@ module brb_tb;
   bit stall_open = 0;
   int stall_left = 0;
 
+  // Set by the framing check behind a stalled lane
+  bit hold_output = 0;
+
   always @(negedge clk) begin
-    if (opt_ready_stalls) begin
+    if (hold_output) begin
+      m_axis_tready = 1'b0;
+    end else if (opt_ready_stalls) begin
       if (stall_left == 0) begin
         ready_random = xorshift(ready_random);
         stall_open   = !stall_open;
@@ -2151,6 +2160,99 @@ module brb_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Framing error behind a stalled lane
+  // ---------------------------------------------------------------------------
+
+  // With the output held, lane 0 blends its tile and backs up, and its next
+  // tile's beats fill the lane stream. FRAME_BEHIND_BEATS of them leave the
+  // last one waiting at the head of the receive slice, so the lane 1 beat
+  // after it is taken into the slice and stays there. One beat more or less
+  // misses that state, which the checks below report.
+  localparam int FRAME_BEHIND_BEATS  = 22;
+  localparam int FRAME_BEHIND_SETTLE = 2000;
+  localparam int FRAME_BEHIND_LIMIT  = 200;
+
+  bit behind_watch = 0;
+  bit behind_moved = 0;
+  bit behind_taken = 0;
+
+  always @(posedge clk)
+    if (behind_watch && s_axis_tready !== 1'b0)
+      behind_moved = 1;
+
+  function automatic longint cycle_of(longint time_ps);
+    return time_ps / longint'(1000.0 * clk_period_ns);
+  endfunction
+
+  task automatic run_frame_behind();
+    longint      accepted;
+    logic [31:0] status;
+    logic [31:0] counts;
+    bit          late;
+    string       what;
+    late = opt_frame_behind == "late";
+    what = late ? "lane 1 beat 1024 without TLAST accepted" : "lane 1 beat 1 with TLAST accepted";
+    $display("INFO %0.3f ns: framing error behind a stalled lane 0, +frame_behind=%s", $realtime, opt_frame_behind);
+    if (!late && opt_frame_behind != "early") begin
+      report_error($sformatf("+frame_behind=%s: the value must be early or late", opt_frame_behind));
+      hold_output = 0;
+      return;
+    end
+    if (tile_cursor[0] == 0 || frame_beats[0] != 0 || frame_beats[1] != 0 || frame_skip[0] || frame_skip[1]) begin
+      report_error("+frame_behind needs a case that ends on a whole lane 0 tile and sends nothing to lane 1");
+      hold_output = 0;
+      return;
+    end
+
+    // Lane 1 up to beat 1023, then lane 0 backed up
+    if (late)
+      send_tile_beats(1, TILE_BEATS - 1, 0);
+    repeat (FRAME_BEHIND_SETTLE) @(negedge clk);
+    send_tile_beats(0, FRAME_BEHIND_BEATS, 0);
+
+    // Error beat into the slice
+    fork
+      begin
+        repeat (FRAME_BEHIND_LIMIT) @(negedge clk);
+        if (!behind_taken) begin
+          report_error($sformatf("+frame_behind=%s: lane 1 beat not accepted within %0d cycles, %s",
+                                 opt_frame_behind, FRAME_BEHIND_LIMIT, "so the stream stalled on lane 0 first"));
+          finish_run();
+        end
+      end
+    join_none
+    drive_beat(192'h0, 2'd1, !late, accepted);
+    behind_taken = 1;
+    behind_watch = 1;
+    track_beat(-1, 2'd1, !late, accepted, 1);
+
+    // Records read once the four cycles have passed
+    repeat (4) @(negedge clk);
+    host_wait(host_push(access_item(1'b0, ADDR_STATUS, 32'h0), "STATUS behind lane 0"));
+    status = last_read_data;
+    if (status[3:0] !== 4'b0010)
+      report_error($sformatf("%s at cycle %0d: STATUS read %08h in cycles %0d to %0d, bits 3:0 0010 expected",
+                             what, cycle_of(accepted), status, cycle_of(last_request), cycle_of(last_acknowledge)));
+    host_wait(host_push(access_item(1'b0, ADDR_FRAME_ERRORS, 32'h0), "FRAME_ERRORS behind lane 0"));
+    counts = last_read_data;
+    if (counts !== 32'h0000_0100)
+      report_error($sformatf("%s at cycle %0d: FRAME_ERRORS read %08h in cycles %0d to %0d, 00000100 expected",
+                             what, cycle_of(accepted), counts, cycle_of(last_request), cycle_of(last_acknowledge)));
+    behind_watch = 0;
+    if (behind_moved)
+      report_error($sformatf("+frame_behind=%s: s_axis_tready rose before the reads ended, %s", opt_frame_behind,
+                             "so the lane 1 beat did not wait behind lane 0"));
+    $display("INFO %s at cycle %0d, STATUS %08h and FRAME_ERRORS %08h read by cycle %0d", what,
+             cycle_of(accepted), status, counts, cycle_of(last_acknowledge));
+
+    // Output released, lane 0's partial tile cancelled and lane 1's discard ended
+    hold_output = 0;
+    send_single_beat(2'd0, 1'b1);
+    if (late)
+      send_single_beat(2'd1, 1'b1);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Status polling
   // ---------------------------------------------------------------------------
 
@@ -2235,6 +2337,8 @@ module brb_tb;
 
     stream_active = 1;
     run_stream();
+    if (opt_frame_behind != "")
+      run_frame_behind();
     host_wait(host_pushed);
     for (int lane = 0; lane < 4; lane++)
       wait (out_pointer[lane] >= expect_count[lane]);
