@@ -25,7 +25,13 @@ module brb_top_reg_bridge (
 );
 
   logic        bridge_active;
+  logic        port_running;
+  logic        core_running;
+  logic        bridge_running;
   logic        ack_flag;
+  logic        ack_shown;
+  logic        ack_seen;
+  logic        request_held;
   logic [31:0] ack_data;
   logic        request;
   logic        acknowledged;
@@ -49,10 +55,27 @@ module brb_top_reg_bridge (
   // Byte address bits and the top data bits select or hold nothing
   assign port_unused = ^{reg_addr[1:0], reg_wdata[31:30]};
 
+  // The registers below take each reset's assertion two edges late, through
+  // a synchronizer, so that they all see it at the same edge. Only reg_ack
+  // and reg_rdata follow the asynchronous assertion.
+  brb_sync u_port_sync (
+    .clk (reg_clk),
+    .d   (bridge_port_rst_n),
+    .q   (port_running)
+  );
+
+  brb_sync u_core_sync (
+    .clk (reg_clk),
+    .d   (bridge_core_rst_n),
+    .q   (core_running)
+  );
+
+  assign bridge_running = port_running && core_running;
+
   // A new access waits for done to fall, which the clk side holds high from
   // its own reset until it has seen the request low.
-  assign start   = bridge_active && reg_req && !acknowledged && !request && !done_sync;
-  assign respond = bridge_active && reg_req && request && done_sync && !ack_flag && !acknowledged;
+  assign start   = bridge_running && reg_req && !acknowledged && !request && !done_sync;
+  assign respond = bridge_running && reg_req && request && done_sync && !ack_flag && !acknowledged;
 
   // Command, held while the request is up
   always_ff @(posedge reg_clk) begin
@@ -65,7 +88,7 @@ module brb_top_reg_bridge (
 
   // Request and acknowledge
   always_ff @(posedge reg_clk) begin
-    if (!bridge_active || !reg_req) begin
+    if (!bridge_running || !reg_req) begin
       request  <= 1'b0;
       ack_flag <= 1'b0;
       ack_data <= '0;
@@ -82,14 +105,22 @@ module brb_top_reg_bridge (
   assign reg_ack   = ack_flag && bridge_active;
   assign reg_rdata = bridge_active ? ack_data : '0;
 
-  // Set only once the host can have sampled reg_ack high, because a reset
-  // can clear the port within the cycle after the response. The core reset
-  // keeps it, so an acknowledged access is never made again while the host
-  // still holds its request.
+  // Whether the host sampled reg_ack high at an edge is known two edges
+  // later, when the synchronized resets show the state of that edge. The
+  // request must have stayed up since, or a new request raised after the
+  // acknowledge fell would be taken as acknowledged.
   always_ff @(posedge reg_clk) begin
-    if (!bridge_port_rst_n || !reg_req) begin
+    ack_shown    <= ack_flag;
+    ack_seen     <= ack_shown;
+    request_held <= reg_req;
+  end
+
+  // The core reset keeps it, so an acknowledged access is never made again
+  // while the host still holds its request
+  always_ff @(posedge reg_clk) begin
+    if (!port_running || !reg_req) begin
       acknowledged <= 1'b0;
-    end else if (reg_ack) begin
+    end else if (ack_seen && bridge_running && request_held) begin
       acknowledged <= 1'b1;
     end
   end

@@ -44,6 +44,7 @@ SCAN_RUN    := SIMULATE_GATES=$(SIMULATE_GATES)
 SCAN_OFF_CHAIN_brb_lane     := spare_*_flop
 SCAN_OFF_CHAIN_brb_frontend := spare_*_flop
 SCAN_OFF_CHAIN_brb_top      := spare_*_flop u_reg_bridge.u_done_sync.* u_reg_bridge.u_request_sync.* \
+                               u_reg_bridge.u_port_sync.* u_reg_bridge.u_core_sync.* \
                                u_reset.u_*_sync.* u_reset.*_stream_enable*
 
 # The newest stitched layout of level $1, routed or placed, unless

@@ -109,11 +109,11 @@ to     = ["u_reset.read_stream_enable", "u_reset.output_stream_enable"]
 reason = "the stream enables clear at once with rst_n, which drops s_axis_tready and m_axis_tvalid without a clock, and are set again only from the synchronized reset"
 
 [[crossing]]
-scheme = "other"
+scheme = "synchroniser"
 modes  = ["func"]
 from   = ["rst_n", "reg_rst_n"]
-to     = ["u_reg_bridge.*"]
-reason = "a reset's assertion reaches the bridge's reg_clk registers through its synchronizer's asynchronous clear and lasts at least four reg_clk cycles (integration notes, section 4), so a register that samples it late takes the reset on the next edge; the release is synchronized"
+to     = ["u_reg_bridge.u_port_sync.meta", "u_reg_bridge.u_core_sync.meta"]
+reason = "a reset's assertion reaches the register bridge through its reset synchronizer's asynchronous clear and passes a two-flop synchronizer into reg_clk, whose output alone clears and holds the bridge's registers, so they all take the assertion at the same edge; the release is synchronized"
 
 [[crossing]]
 scheme = "other"

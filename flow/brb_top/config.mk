@@ -94,7 +94,8 @@ export MACRO_ROWS_HALO_Y = 1.08
 export MACRO_PLACE_HALO  = 0 0
 
 # Both stages of each synchronizer stay plain flip-flops
-export SCAN_EXCLUDE = u_reg_bridge.u_done_sync.* u_reg_bridge.u_request_sync.*
+export SCAN_EXCLUDE = u_reg_bridge.u_done_sync.* u_reg_bridge.u_request_sync.* \
+                     u_reg_bridge.u_port_sync.* u_reg_bridge.u_core_sync.*
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
