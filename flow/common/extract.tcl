@@ -5,9 +5,10 @@
 # The router's extractor cuts each routed segment into pieces of about 50 ohm
 # and places coupling along them, while sign-off's keeps a segment whole with
 # its coupling at one end. On release 1.6's top the two differed by 5 to 19 ps
-# of hold on the gather's pixel buffers at FF, so the views, the partitions'
-# latencies, the balance after routing and the reports read this extraction,
-# made by sign-off's OpenROAD from the routed DEF with the kit's rules. Like
+# of hold on the gather's pixel buffers at FF, so the top's balance after
+# routing and the route-timing reports read this extraction, made by
+# sign-off's OpenROAD from the routed DEF with the kit's rules. The
+# partitions' views and latencies still read the router's 6_final.spef. Like
 # sign-off, it extracts once for every corner.
 
 # Layout
