@@ -10,6 +10,7 @@ set -eu
 
 file_list=$1
 top=$2
+shift 2
 
 exec /usr/local/bin/poppy sim -f "$file_list" --top "$top" \
-  --seed 1 --threads 1 --build-threads 2
+  --seed 1 --threads 1 --build-threads 2 "$@"

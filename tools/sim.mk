@@ -2,7 +2,8 @@
 # sim.mk  Simulator behind the check targets
 # -----------------------------------------------------------------------------
 
-# Called as $(SIMULATE) FILE_LIST TOP, with the log on standard output
+# Called as $(SIMULATE) FILE_LIST TOP PLUSARGS..., with the log on standard
+# output
 SIMULATE := $(CURDIR)/tools/poppy_run.sh
 
 # The same for gate netlists, with the cells' timing off
