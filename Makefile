@@ -289,7 +289,7 @@ early-brb_top: $(TOP_RESULTS)/3_place.def
 # the target fails at the end if any did. RECORD=--record renews
 # runs/signoff.csv.
 SIGNOFF_LEVELS := brb_lane brb_frontend brb_top
-SIGNOFF_CHECKS := xcheck sram-model scan-shift flat-verdict-selftest flat-timing flat-timing-909 flat-timing-router metrics pin-map spare-report spare-report-selftest \
+SIGNOFF_CHECKS := xcheck sram-model frame-behind frame-behind-selftest scan-shift flat-verdict-selftest flat-timing flat-timing-909 flat-timing-router metrics pin-map spare-report spare-report-selftest \
                   spare-report-eco-selftest handoff view-check gating-check gating-check-selftest \
                   gating-check-netlists
 SIGNOFF_VIEWS  := $(CURDIR)/$(BUILD)/%/views
@@ -346,7 +346,8 @@ images:
 .PHONY: ci
 ci:
 	$(MAKE) --no-print-directory function
-	$(MAKE) --no-print-directory xcheck sram-model gating-check gating-check-selftest flat-verdict-selftest
+	$(MAKE) --no-print-directory xcheck sram-model frame-behind frame-behind-selftest gating-check \
+	  gating-check-selftest flat-verdict-selftest
 	$(MAKE) --no-print-directory ci-lane
 	$(MAKE) --no-print-directory scan-shift-brb_lane scan-shift-selftest
 	$(MAKE) --no-print-directory early early-brb_top

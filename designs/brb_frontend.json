@@ -77,9 +77,7 @@
       "+case=reg_reset +reg_resets=4 +ready=random +seed=8",
       "+case=workload +core_resets=6 +both +seed=9 +reg_period_ns=4.97",
       "+case=rounding +ready=random +seed=12",
-      "+case=lane_phases +ready=stalls +offer_in_reset +first_access=3 +seed=13",
-      "+case=frame_behind +frame_behind=early",
-      "+case=frame_behind +frame_behind=late"
+      "+case=lane_phases +ready=stalls +offer_in_reset +first_access=3 +seed=13"
     ],
     "timescale": "1ns/1ps"
   },

@@ -8,7 +8,7 @@ BUILD      ?= build
 CHECKS_DIR := $(BUILD)/checks
 CHECK_RUN  := SIMULATE=$(SIMULATE)
 
-.PHONY: xcheck xcheck-selftest sram-model sram-model-selftest
+.PHONY: xcheck xcheck-selftest sram-model sram-model-selftest frame-behind frame-behind-selftest
 
 # =============================================================================
 # Four-state reset simulation
@@ -19,6 +19,19 @@ xcheck:
 
 xcheck-selftest:
 	@$(CHECK_RUN) scripts/xcheck.sh --selftest $(CHECKS_DIR)/xcheck-selftest
+
+# =============================================================================
+# Framing errors behind a stalled lane
+# =============================================================================
+
+# The bench's two directed runs of an error beat accepted behind a lane that
+# cannot take its beat. Sign-off's bench takes twelve runs at most, all in
+# use, so these run here and as sign-off's extra bench.
+frame-behind:
+	@$(CHECK_RUN) scripts/frame_behind.sh $(CHECKS_DIR)/frame-behind
+
+frame-behind-selftest:
+	@$(CHECK_RUN) scripts/frame_behind.sh --selftest $(CHECKS_DIR)/frame-behind-selftest
 
 # =============================================================================
 # Macro models

@@ -32,6 +32,28 @@ stage  = "layout"
 reason = "the flip-flops are swapped to scan flip-flops after the floorplan and stitched into four chains after a first global placement"
 
 # =============================================================================
+# Extra bench
+# =============================================================================
+
+# The bench's two runs of a framing error accepted behind a lane that cannot
+# take its beat. The bench already has the twelve runs that sign-off allows,
+# so these count for coverage and the mutants here, and make frame-behind
+# runs them on their own.
+[[extra_bench]]
+top       = "brb_tb"
+files     = ["rtl/brb_sync.sv", "rtl/brb_reset_sync.sv", "rtl/brb_sram_256x128.sv",
+             "rtl/brb_lane.sv", "rtl/brb_lane_blend.sv", "rtl/brb_lane_blend_ctrl.sv",
+             "rtl/brb_lane_div_step.sv", "rtl/brb_lane_divider.sv", "rtl/brb_lane_fill.sv",
+             "rtl/brb_lane_fill_ctrl.sv", "rtl/brb_lane_input.sv", "rtl/brb_lane_land.sv",
+             "rtl/brb_lane_mean.sv", "rtl/brb_lane_memory.sv", "rtl/brb_lane_output.sv",
+             "rtl/brb_lane_phase.sv", "rtl/brb_lane_pull_sum.sv", "rtl/brb_lane_pull_upper.sv",
+             "rtl/brb_top.sv", "rtl/brb_top_gather.sv", "rtl/brb_top_gather_lane.sv",
+             "rtl/brb_top_output_slice.sv", "rtl/brb_top_reg_bridge.sv", "rtl/brb_top_reg_file.sv",
+             "rtl/brb_top_reset.sv", "tb/brb_tb.sv"]
+plusargs  = ["+case=frame_behind +frame_behind=early", "+case=frame_behind +frame_behind=late"]
+timescale = "1ns/1ps"
+
+# =============================================================================
 # Modes
 # =============================================================================
 

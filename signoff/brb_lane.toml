@@ -32,6 +32,28 @@ stage  = "layout"
 reason = "the flip-flops are swapped to scan flip-flops after the floorplan and stitched into four chains after a first global placement"
 
 # =============================================================================
+# Extra bench
+# =============================================================================
+
+# The bench's two runs of a framing error accepted behind a lane that cannot
+# take its beat. The bench already has the twelve runs that sign-off allows,
+# so these count for coverage and the mutants here, and make frame-behind
+# runs them on their own.
+[[extra_bench]]
+top       = "brb_tb"
+files     = ["rtl/brb_sync.sv", "rtl/brb_reset_sync.sv", "rtl/brb_regfile_128x64.sv",
+             "rtl/brb_frontend.sv", "rtl/brb_frontend_beat_buffer.sv",
+             "rtl/brb_frontend_dilate.sv", "rtl/brb_frontend_dispatch.sv",
+             "rtl/brb_frontend_framing.sv", "rtl/brb_frontend_receive.sv",
+             "rtl/brb_frontend_sequence.sv", "rtl/brb_frontend_stream.sv",
+             "rtl/brb_frontend_weight.sv", "rtl/brb_top.sv", "rtl/brb_top_gather.sv",
+             "rtl/brb_top_gather_lane.sv", "rtl/brb_top_output_slice.sv",
+             "rtl/brb_top_reg_bridge.sv", "rtl/brb_top_reg_file.sv", "rtl/brb_top_reset.sv",
+             "tb/brb_tb.sv"]
+plusargs  = ["+case=frame_behind +frame_behind=early", "+case=frame_behind +frame_behind=late"]
+timescale = "1ns/1ps"
+
+# =============================================================================
 # Modes
 # =============================================================================
 

@@ -122,6 +122,20 @@ from   = ["rst_n", "reg_rst_n"]
 reason = "in the test modes the reset synchronizers are bypassed, and the tester holds both resets steady around each capture edge, as the constraints bound them to 1 ns"
 
 # =============================================================================
+# Extra bench
+# =============================================================================
+
+# The bench's two runs of a framing error accepted behind a lane that cannot
+# take its beat. The bench already has the twelve runs that sign-off allows,
+# so these count for coverage and the mutants here, and make frame-behind
+# runs them on their own.
+[[extra_bench]]
+top       = "brb_tb"
+files     = ["tb/brb_tb.sv"]
+plusargs  = ["+case=frame_behind +frame_behind=early", "+case=frame_behind +frame_behind=late"]
+timescale = "1ns/1ps"
+
+# =============================================================================
 # Modes
 # =============================================================================
 
