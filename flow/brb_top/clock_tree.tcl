@@ -320,6 +320,16 @@ foreach name [dict keys $hub_registers] {
 }
 puts "clock_tree: $hub_pads buffers balance the hubs"
 
+# Crossings as sign-off reads them
+# Sign-off's extraction reads the wide crossings at the least width, which
+# puts lanes 0 and 2 about 35 ps later at SS than the drawn width. The
+# partitions are therefore balanced, and their hop minimum set, on the
+# crossings at the least width, and the wide rule comes back before routing.
+foreach net $crossings {
+    [$block findNet $net] setNonDefaultRule NULL
+}
+estimate_routed
+
 # Top tree delay
 # A partition whose unpadded branch reaches its flip-flops after the top's
 # mean cannot be balanced by pads. In release 1.3 lane 0's did, by 9 ps at SS
@@ -480,6 +490,9 @@ puts [format "clock_tree: %d partition inputs raised to their minimum, by up to 
 
 # The repair below keeps to the placement estimate, as the flow's own does
 global_route -end_incremental
+foreach net $crossings {
+    assign_ndr -ndr clock_crossing -net $net
+}
 estimate_parasitics -placement
 
 # =============================================================================

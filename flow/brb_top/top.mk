@@ -170,7 +170,8 @@ top_cts_inputs       = $(top_config) constraints/brb_top.sdc \
                          clock_balance.tcl port_hold.tcl) flow/common/util.tcl flow/common/clock_gates.tcl $(top_view_libs) \
                        $(top_latency)
 top_route_inputs     = $(top_config) $(addprefix flow/brb_top/, wire_rc.tcl layer_rc.tcl port_hold.tcl clock_balance.tcl \
-                         global_route_pre.tcl global_route_post.tcl route_balance.tcl) flow/common/extract.tcl
+                         global_route_pre.tcl global_route_post.tcl route_balance.tcl route_hold.tcl) \
+                         flow/common/extract.tcl
 top_gds_inputs       = $(top_config) $(top_view_gds) flow/brb_top/merge_gds.py scripts/gds_time.py
 
 define top_hash_rule
@@ -229,14 +230,17 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_RESULTS)/3_place.odb $(TOP_BUILD)/hashes/cts.sha
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_RESULTS)/4_cts.odb $(TOP_BUILD)/hashes/route.sha
 	$(call layout_make,brb_top) do-5_1_grt
 
-# The partitions' branches are balanced again on sign-off's extraction of the
-# routed top, which writes 5_route.odb in place of the flow's copy of
-# 5_3_fillcell.odb
+# The partitions' branches are balanced again, and hold is mended, on
+# sign-off's extraction of the routed top, which writes 5_route.odb in place
+# of the flow's copy of 5_3_fillcell.odb
 $(TOP_RESULTS)/5_route.odb: $(TOP_RESULTS)/5_1_grt.odb
 	$(call layout_make,brb_top) do-5_2_route do-5_3_fillcell do-5_route.sdc
-	@rm -f $@
+	@rm -f $@ $(TOP_RESULTS)/5_4_balance.odb
 	$(call layout_make,brb_top) RUN_SCRIPT=$(CURDIR)/flow/brb_top/route_balance.tcl RUN_LOG_NAME_STEM=route_balance \
-	  BALANCE_INPUT=$(CURDIR)/$(TOP_RESULTS)/5_3_fillcell.odb BALANCE_OUTPUT=$(CURDIR)/$@ \
+	  BALANCE_INPUT=$(CURDIR)/$(TOP_RESULTS)/5_3_fillcell.odb BALANCE_OUTPUT=$(CURDIR)/$(TOP_RESULTS)/5_4_balance.odb \
+	  EXTRACT_EXE=$(EXTRACT_EXE) EXTRACT_SCRIPT=$(CURDIR)/flow/common/extract.tcl run
+	$(call layout_make,brb_top) RUN_SCRIPT=$(CURDIR)/flow/brb_top/route_hold.tcl RUN_LOG_NAME_STEM=route_hold \
+	  HOLD_INPUT=$(CURDIR)/$(TOP_RESULTS)/5_4_balance.odb HOLD_OUTPUT=$(CURDIR)/$@ \
 	  EXTRACT_EXE=$(EXTRACT_EXE) EXTRACT_SCRIPT=$(CURDIR)/flow/common/extract.tcl run
 	@test -s $@
 
