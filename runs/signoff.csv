@@ -1,18 +1,18 @@
 name,figure,value
 brb_frontend,bench_cycles,7751
 brb_frontend,bench_pixels_per_cycle,1.189
-brb_frontend,cell_area_um2,4054.04
+brb_frontend,cell_area_um2,4080.27
 brb_frontend,core_area_um2,7837.8
 brb_frontend,die_area_um2,8175.53
 brb_frontend,excepted_endpoints,0
 brb_frontend,exceptions,3
-brb_frontend,hold_slack_ns,0.003762
+brb_frontend,hold_slack_ns,0.005157
 brb_frontend,period_ns,1
-brb_frontend,power_mw,20.8688
-brb_frontend,setup_slack_ns,0.032149
-brb_frontend,synth_cells,18645
-brb_frontend,timed_endpoints,37113
-brb_frontend,wire_length_um,191192
+brb_frontend,power_mw,21.1781
+brb_frontend,setup_slack_ns,0.036378
+brb_frontend,synth_cells,18926
+brb_frontend,timed_endpoints,37389
+brb_frontend,wire_length_um,190427
 brb_lane,bench_cycles,7751
 brb_lane,bench_pixels_per_cycle,1.189
 brb_lane,cell_area_um2,6461.17
@@ -22,23 +22,23 @@ brb_lane,excepted_endpoints,0
 brb_lane,exceptions,3
 brb_lane,hold_slack_ns,0.007842
 brb_lane,period_ns,1
-brb_lane,power_mw,29.7104
+brb_lane,power_mw,29.7086
 brb_lane,setup_slack_ns,0.048284
 brb_lane,synth_cells,37812
 brb_lane,timed_endpoints,43488
 brb_lane,wire_length_um,509576
 brb_top,bench_cycles,7751
 brb_top,bench_pixels_per_cycle,1.189
-brb_top,cell_area_um2,2479.61
+brb_top,cell_area_um2,2462.28
 brb_top,core_area_um2,188154
 brb_top,die_area_um2,188154
-brb_top,excepted_endpoints,2148
+brb_top,excepted_endpoints,1728
 brb_top,exceptions,14
-brb_top,hold_slack_ns,0.004767
+brb_top,hold_slack_ns,0.003478
 brb_top,max_delays_ns,1
 brb_top,period_ns,1
-brb_top,power_mw,145.046
-brb_top,setup_slack_ns,0.065156
-brb_top,synth_cells,9453
-brb_top,timed_endpoints,21510
-brb_top,wire_length_um,262054
+brb_top,power_mw,145.392
+brb_top,setup_slack_ns,0.055641
+brb_top,synth_cells,9460
+brb_top,timed_endpoints,21540
+brb_top,wire_length_um,262786
