@@ -18,7 +18,7 @@ extracted parasitics. Hold is the worst hold slack over the corners in ps,
 overflow the global router's and DRC the sign-off markers. Area is in um2 as
 the stage reported it: S2 and P1 include the lane's macros (15,449 um2), R1
 and later runs give the standard cells alone. ``runs/signoff.csv`` holds the
-main figures of the release, R17, F16 and T28, written by ``make signoff RECORD=--record``
+main figures of the release, R18, F17 and T29, written by ``make signoff RECORD=--record``
 (sign-off's ``--record``), against which later whole runs are compared.
 
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
@@ -182,6 +182,26 @@ L26  all         flat timing of T28           3       +74.2     \-        +2.7  
 L27  all         flat of T28 at 909 ps        3       -16.8     -490.0    +2.7   \-        \-   \-
 L28  all         flat of T28, router's RC     3       +75.9     \-        +2.7   \-        \-   \-
 M18  all         own checks of release 1.7    3       \-        \-        \-     \-        \-   \-
+Y1   all         framing behind a stall, 1.7  3       \-        \-        \-     \-        \-   \-
+Y2   all         framing behind a stall, 1.8  3       \-        \-        \-     \-        \-   \-
+Y3   top         crossings, 1.7 bridge        3       \-        \-        \-     \-        \-   \-
+Y4   top         crossings, four registers    3       \-        \-        \-     \-        \-   \-
+Y5   top         crossings, 1.8 bridge        3       \-        \-        \-     \-        \-   \-
+W10  top         new RTL, release 1.7's flow  3       +63.7     \-        -4.4   0         \-   \-
+W11  top         crossings read thin          3       \-        \-        \-     0         \-   \-
+W12  top         hold after routing, 5 ps     3       +15.3     \-        +5.1   0         \-   \-
+W13  top         hold, 3 ps, SLVT             3       +38.3     \-        +3.2   0         \-   \-
+W14  top         parasitics ahead of SDC      3       +72.2     \-        +3.5   0         \-   \-
+W15  top         partition inputs 9 ps        3       +63.2     \-        +3.5   0         \-   \-
+W16  top         partition inputs 16 ps       3       +55.6     \-        +3.5   0         \-   \-
+W17  top         one buffer from a port       3       +55.6     \-        +3.5   0         \-   \-
+R18  lane        release 1.8, whole sign-off  3       +48.3     \-        +7.8   0         0    6,461
+F17  front end   release 1.8, whole sign-off  3       +36.4     \-        +5.2   0         0    4,080
+T29  top         release 1.8, whole sign-off  3       +55.6     \-        +3.5   0         0    2,462
+L29  all         flat timing of T29           3       +65.5     \-        +3.5   \-        \-   \-
+L30  all         flat of T29 at 909 ps        3       -25.5     -2,847    +3.5   \-        \-   \-
+L31  all         flat of T29, router's RC     3       +71.8     \-        +3.6   \-        \-   \-
+M19  all         own checks of release 1.8    3       \-        \-        \-     \-        \-   \-
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
 
 2 Records
@@ -237,4 +257,7 @@ Record                      Runs
                             trials
 ``release.rst``             T27, L23 to L25, W9: the balance after routing;
                             R17, F16, T28, L26 to L28, M18: release 1.7
+``release.rst``             Y1 to Y5: the faults at the ports; W10 to W17:
+                            the top of the new RTL; R18, F17, T29, L29 to
+                            L31, M19: release 1.8
 ==========================  =====================================================
