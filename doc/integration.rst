@@ -19,16 +19,16 @@ two hardened partitions, the front end and four copies of the lane, with 48
 SRAM macros between them, and top-level logic in the channels. The chip sees
 only the ports of ``brb_top``.
 
-These notes describe release 1.7, the 1.0 GHz grade built from release 1.6's
-implementation. Sign-off, the views, the hand-off constraints, the power
-figures and the testbench take ``clk`` at 1,000 ps, while every level is laid
-out at 909 ps as an implementation margin (Specification, section 14). The
-partitions' layouts are those of release 1.6. The top's layout is release
-1.6's with its partition clock branches balanced again after routing
-(section 3.2). The function, the ports, the outlines, the pins and pin order
-of every level, the lane's pin map, the floorplan, the scan chains and the
-spare cells are those of release 1.6. Chip integration takes the following
-anew from release 1.7:
+These notes describe release 1.8, the 1.0 GHz grade with two faults at the
+ports mended (Specification, section 13). Sign-off, the views, the hand-off
+constraints, the power figures and the testbench take ``clk`` at 1,000 ps,
+while every level is laid out at 909 ps as an implementation margin
+(Specification, section 14). The lane's layout is that of release 1.7. The
+front end and the top are laid out anew from their new RTL, and the top's
+clock reaches its flip-flops later than in release 1.7 (section 3.2). The
+ports, the outlines, the pins and pin order of every level, the lane's pin
+map and the floorplan are those of release 1.6. Chip integration takes the
+following anew from release 1.8:
 
 - the GDS, the netlist and the parasitics of every level,
 - the LEF abstracts and the Liberty views of every level at each corner,
@@ -37,21 +37,23 @@ anew from release 1.7:
   (section 11.1),
 - the reference arrivals of ``clk`` and ``reg_clk`` at SS and FF (sections
   3.2 and 11.4), which set the clocks of the chip's registers that face the
-  block.
+  block,
+- the scan chains' lengths and inversions (section 8.2).
 
 The pins, the outlines and the port delays in ps are unchanged, so the chip's
 floorplan and its budgets at the block's ports stay as they were.
 
-Release 1.7 is the build of commit 3b0b90a (runs R17, F16, T28, L26 to L28
-and M18). Releases 1.5 (commit 1010077) and 1.6 (commit 38e6949) are rebuilt
-from their own commits. At 1,000 ps sign-off gives setup at SS and hold at
-FF of +48.3 and +7.8 ps in the lane (run R17), +32.1 and +3.8 ps in the front
-end (run F16) and +65.2 and +4.8 ps at the top (run T28). Flat timing of the
-whole unit gives +74.2 and +2.7 ps (run L26). The verdicts of sign-off are
-SIGNOFF OPEN (mutants) for the lane, SIGNOFF PASS for the front end and SIGNOFF OPEN (levels)
-for the top. The lane's mutant check stays open with 25 of 30 mutants caught
-against 26, as in releases 1.5 and 1.6 (run R15). The 1.1 GHz grade, which
-release 1.6 sought, is not reached (section 3.1).
+Release 1.8 is the build of commit f6be87c (runs R18, F17, T29, L29 to L31
+and M19). Releases 1.5 (commit 1010077), 1.6 (commit 38e6949) and 1.7
+(commit 3b0b90a) are rebuilt from their own commits. At 1,000 ps sign-off
+gives setup at SS and hold at FF of +48.3 and +7.8 ps in the lane (run R18),
++36.4 and +5.2 ps in the front end (run F17) and +55.6 and +3.5 ps
+at the top (run T29). Flat timing of the whole unit gives +65.5 and +3.5 ps
+(run L29). The verdicts of sign-off are SIGNOFF OPEN (mutants) for the lane,
+SIGNOFF PASS for the front end and SIGNOFF OPEN (levels) for the top. The lane's
+mutant check stays open with 25 of 30 mutants caught against 26, as in
+releases 1.5 to 1.7. The 1.1 GHz grade, which release 1.6 sought, is not
+reached (section 3.1).
 
 2 Outline, Pins and Layers
 ==========================
@@ -126,10 +128,10 @@ that is handed off is timed at 1,000 ps. The shorter period of the layouts is
 a margin of the implementation and not a grade, so the chip must not clock
 the block faster than 1,000 ps.
 
-The 1.1 GHz grade (909 ps) is not reached. Every miss at 909 ps is on the
-read stream's inputs into the front end's receive flip-flops, and hold at FF
-is met in each run. The best figures at 909 ps are listed below, setup at
-SS.
+The 1.1 GHz grade (909 ps) is not reached. The misses at 909 ps are on the
+read stream's inputs into the front end's receive flip-flops, with one scan
+input of lane 3 in release 1.8, and hold at FF is met in each run. The
+figures at 909 ps are listed below, setup at SS.
 
 =============================================  =========  =========  ===
 Timing at 909 ps                               Setup, SS  Failing    Run
@@ -138,10 +140,14 @@ Timing at 909 ps                               Setup, SS  Failing    Run
 Release 1.6, sign-off of the top               -38.5      188        T25
 Release 1.6, flat                              -16.2      116        L19
 Release 1.7's layouts, flat                    -16.8      132        L27
+Release 1.8's layouts, flat                    -25.5      319        L30
 =============================================  =========  =========  ===
 
-In run L27 the read stream also reaches the front end up to 1.4 ps after its
-685 ps budget at SS (7 of 188 pins), and hold at FF is met by 2.7 ps.
+In run L30 the read stream also reaches the front end up to 12.8 ps after its
+685 ps budget at SS (166 of 188 pins), and ``u_lane3/scan_in[3]`` 0.7 ps
+after its 681.8 ps budget. Hold at FF is met by 3.5 ps. Release 1.8's read
+stream takes one hold buffer an input more than release 1.7's, which costs
+setup at 909 ps, because flat timing at FF on both extractions asks for it.
 
 The limit lies in the interface. The agent takes 650 ps of the cycle, the
 minimum input delay is 0 ps, and the 5% derates apply to about 400 ps of
@@ -167,42 +173,39 @@ block one insertion delay after the block's ``clk`` pin, and the
 register-port host one insertion delay after the ``reg_clk`` pin.
 
 The top holds each partition's branch back with buffers beside the
-partition's pin. In release 1.7 a stage on the routed top balances these
-branches again on sign-off's extraction. On release 1.6's layout it swapped
-one of the front end's buffers to RVT, resized one of lane 0's to
-``BUFx4f`` and added two before lane 1. Every partition then lies within one
-buffer (19.2 ps at SS, 12.6 ps at FF) of the top's mean in the top's timing
-with the partitions' views, from 16.9 ps before it to 3.1 ps before it at SS
-and from 11.8 ps before it to 11.7 ps after it at FF (run T28). Flat timing
-on sign-off's parasitics puts lane 0 14.1 ps after the mean at FF, 1.5 ps
-over one buffer, and the other partitions within one buffer (run L26); the
-item stays open. The top's own tree and flip-flops are unchanged.
+partition's pin. In release 1.8 the balance reads the two wide lane crossings
+at the least width, as sign-off's extraction does, which puts two buffers
+between the ``clk`` port and the top's own tree, and a stage on the routed
+top balances the branches again on sign-off's extraction. Flat timing on
+sign-off's parasitics puts every partition within one buffer (19.2 ps at SS,
+12.6 ps at FF) of the top's mean, from 13.2 ps before it to 4.1 ps before it
+at SS and from 8.9 ps before it to 6.6 ps after it at FF (run L29, against
+the top's mean in run T29).
 
 The arrivals after each pin are listed below. The reference is the arrival
 that the block's constraints take as the clock of every port delay, that of
 the register nearest the mean as sign-off's timer computes it with sign-off's
-extraction, at the midpoint of its early and late arrival. Release 1.5's
+extraction, at the midpoint of its early and late arrival. Release 1.7's
 figures are given for comparison.
 
 ================================================  =============  =============  ===
 Arrival after the pin (ps)                        SS             FF             Run
 ================================================  =============  =============  ===
-``clk`` reference                                 422.8          294.2          T28
-``clk``, mean of the top's flip-flops             422.8          294.2          T28
-``clk``, means of the partitions' flip-flops      409.9 to       285.7 to       L26
-                                                  422.4          308.3
-``reg_clk`` reference                             55.3           30.4           T28
-``clk`` reference, release 1.5                    500.1          342.4          T23
-``reg_clk`` reference, release 1.5                64.7           41.2           T23
+``clk`` reference                                 448.8          312.1          T29
+``clk``, mean of the top's flip-flops             448.8          312.1          T29
+``clk``, means of the partitions' flip-flops      435.6 to       303.2 to       L29
+                                                  444.7          318.7
+``reg_clk`` reference                             55.8           36.7           T29
+``clk`` reference, release 1.7                    422.8          294.2          T28
+``reg_clk`` reference, release 1.7                55.3           30.4           T28
 ================================================  =============  =============  ===
 
-The ``clk`` reference is that of release 1.6 (run T24), and the ``reg_clk``
-reference lies within 0.1 ps of release 1.6's, so a chip built for release
-1.6 keeps its clocking. Against release 1.5 the ``clk`` reference arrives
-77.3 ps earlier at SS and 48.2 ps earlier at FF, and the ``reg_clk``
-reference 9.4 and 10.8 ps earlier. A chip that keeps release 1.5's clocking
-with release 1.7's block puts the read stream over its budget at SS and the
-output stream's hold at the compositor short at FF.
+Against release 1.7 the ``clk`` reference arrives 26.0 ps later at SS and
+17.9 ps later at FF, and the ``reg_clk`` reference 0.5 and 6.3 ps later. The
+chip must move the clocks of its registers that face the block by as much. A
+chip that keeps release 1.7's clocking with release 1.8's block leaves the
+block's outputs 26.0 ps over their budget at SS at the chip's registers, and
+the block's inputs 17.9 ps short of hold at FF.
 
 3.3 Skew
 --------
@@ -210,16 +213,15 @@ output stream's hold at the compositor short at FF.
 The port budgets assume that the block's port registers are clocked within 30
 ps of the reference (Budgets and Outline, section 4.2), and sign-off bounds
 them to 5% of the period, 50 ps on ``clk`` at 1,000 ps and 250 ps on
-``reg_clk``. In run T28 they lie within 28.6 ps of the mean arrival of the
+``reg_clk``. In run T29 they lie within 25.0 ps of the mean arrival of the
 top's flip-flops, which the reference matches, the worst over the clocks and
-corners being ``u_reset.read_stream_enable`` at FF (release 1.5: 28.6 ps,
-run T23).
+corners being a pixel buffer of lane 1's gather at FF (release 1.7: 28.6 ps,
+run T28).
 
-In flat timing the partitions' flip-flops lie on average from 12.9 ps before
-to 0.4 ps before the top's mean at SS, and from 8.5 ps before to 14.1 ps
-after it at FF, lane 0 being the latest at FF (run L26, against the top's
-mean in run T28). Flat timing puts a partition's flip-flops 2 to 4 ps later
-than the top's timing with the partition's views does (runs L26 and T28).
+In flat timing the partitions' flip-flops lie on average from 13.2 ps before
+to 4.1 ps before the top's mean at SS, and from 8.9 ps before to 6.6 ps
+after it at FF, lane 0 being the latest at FF (run L29, against the top's
+mean in run T29).
 
 The budgets assume no skew between the reference and the chip's clock at the
 agent's and the compositor's registers. Any such skew comes out of the chip's
@@ -285,9 +287,10 @@ reset may also be asserted alone in operation.
 The chip must hold ``rst_n`` low for at least 20 ``clk`` cycles and at least
 4 ``reg_clk`` cycles, and ``reg_rst_n`` for at least 4 ``reg_clk`` cycles.
 These are the widths that the testbench applies, and no shorter pulse has been
-verified. The crossing of the core reset into the register bridge relies on
-the four ``reg_clk`` cycles. With ``test_mode`` at 1 the synchronizers are
-bypassed, and the reset ports reach the flip-flops' synchronous resets
+verified. The register bridge's flip-flops take either reset's assertion
+two ``reg_clk`` edges late, through a two-flop synchronizer, which the four
+``reg_clk`` cycles cover. With ``test_mode`` at 1 the reset synchronizers
+are bypassed, and the reset ports reach the flip-flops' synchronous resets
 directly.
 
 5 Port Budgets
@@ -330,7 +333,7 @@ has a buffer inside the block.
 
 The worst slack of each group of ports in the ``func`` mode at 1,000 ps is
 listed below, setup at SS and hold at FF. The figures are the top's side of
-the view check (section 11.5, run M18), which times the routed top with
+the view check (section 11.5, run M19), which times the routed top with
 sign-off's extracted parasitics and the partitions' Liberty views, and takes
 at each port the worst path over every path group.
 
@@ -338,38 +341,32 @@ at each port the worst path over every path group.
 Ports                           Setup, SS   Hold, FF
                                 (ps)        (ps)
 ==============================  ==========  ==========
-``s_axis_*`` inputs             +66.4       +6.8
-``s_axis_tready``               +108.8      +25.2
-``m_axis_tready``               +130.2      +23.4
-``m_axis_*`` outputs            +278.9      +30.1
-``reg_*`` inputs                +2,676.9    +15.0
-``reg_ack``, ``reg_rdata``      +2,497.7    +73.7
-``scan_in[22:0]``               +81.2       +17.8
-``scan_out[22:0]``              +119.5      +66.5
-``scan_in[23]``                 +2,212.0    +333.6
-``scan_out[23]``                +2,240.4    +330.6
+``s_axis_*`` inputs             +55.6       +16.0
+``s_axis_tready``               +101.2      +29.5
+``m_axis_tready``               +148.1      +17.3
+``m_axis_*`` outputs            +303.6      +39.0
+``reg_*`` inputs                +2,241.1    +15.5
+``reg_ack``, ``reg_rdata``      +2,569.5    +77.2
+``scan_in[22:0]``               +80.8       +16.1
+``scan_out[22:0]``              +93.7       +69.6
+``scan_in[23]``                 +2,320.8    +280.6
+``scan_out[23]``                +2,354.6    +326.1
 ==============================  ==========  ==========
 
-Sign-off's rows for the same layout (run T28) give the output groups 5 to 55
-ps more than the view check, the most on ``s_axis_tready`` (+163.6 ps at SS
-and +64.0 ps at FF). The cause was not traced, so the view check's lower
-figures are given.
-
-The read stream's inputs have the least margin. The worst are
-``s_axis_tdata[68]`` at SS and ``s_axis_tdata[179]`` at FF, in the view check
-as in sign-off, which gives them +65.2 and +6.8 ps (run T28). Flat timing of
-the whole unit, with every level's netlist and sign-off's parasitics, gives
-+74.2 ps at SS and +2.7 ps at FF on the same two inputs (run L26). In
-release 1.5 the read stream had +13.1 ps at SS in sign-off of the top (run
-T23).
+The read stream's inputs have the least margin at SS. Flat timing of the
+whole unit, with every level's netlist and sign-off's parasitics, gives them
++65.5 ps at SS (``s_axis_tdata[26]``) and +6.5 ps at FF
+(``s_axis_tdata[62]``), where the top's own flip-flops have +3.5 ps (run
+L29). In release 1.7 flat timing gave the read stream +74.2 and +2.7 ps (run
+L26).
 
 Of the 320 ps that the read stream keeps inside the block, the top's port
 buffers and west channel are given 48.9 ps and the front end the rest, so the
 front end is signed off with 698.9 ps outside (Budgets and Outline, section
-4.3). In flat timing the read stream reaches the front end 12.5 ps or more
-before that budget at SS and holds 16.8 ps or more past its minimum at FF.
+4.3). In flat timing the read stream reaches the front end 1.1 ps or more
+before that budget at SS and holds 12.5 ps or more past its minimum at FF.
 Every other partition port path meets the budget that its partition closed
-to, by at least 28.5 ps at SS and 32.1 ps at FF (run L26). The chain ports'
+to, by at least 27.2 ps at SS and 22.3 ps at FF (run L29). The chain ports'
 budgets are split between the tester, the top level and the partitions as
 the Budgets and Outline document gives in its section 4.5.
 
@@ -404,7 +401,7 @@ before, and the read stream has one ``s_axis_tready`` for all four lanes, so a
 beat for a lane that is not ready stalls the whole stream. With the lanes
 served in turn, one beat each (``s_axis_tdest`` 0, 1, 2, 3, 0, ...), and the
 tiles of the four lanes starting in the same turn, the unit delivers 1.189
-output pixels a clock and takes 7,751 cycles a tile (runs R17 and T28). After
+output pixels a clock and takes 7,751 cycles a tile (runs R18 and T29). After
 a cancelled tile, the agent starts that lane's next tile in the same turn as
 the next tiles of the other lanes. Any other order is processed correctly, at
 a lower rate.
@@ -439,7 +436,7 @@ capture    1              0            both 10 ns, flip-flops take their
 
 The block has 24 scan chains, each with its own ``scan_in`` and ``scan_out``
 bit. The chains are listed below with the lengths that scan tracing found in
-the routed layouts (run M18), and the scan shift simulation shifted through
+the routed layouts (run M19), and the scan shift simulation shifted through
 every chain with these lengths. A chain marked inverted delivers the
 complement of its input at ``scan_out``, because the kit's scan flip-flop has
 only an inverted output.
@@ -447,17 +444,17 @@ only an inverted output.
 ==========  =================================  ===========  ==========================  ==================
 Bits        Level                              Clock        Length (flip-flops)         Inverted chains
 ==========  =================================  ===========  ==========================  ==================
-3 to 0      Front end                          ``clk``      1,469 x 3, 1,468            3, 2 and 1
+3 to 0      Front end                          ``clk``      1,481, 1,480 x 3            3
 7 to 4      Lane 0                             ``clk``      1,619, 1,618 x 3            7
 11 to 8     Lane 1                             ``clk``      1,619, 1,618 x 3            11
 15 to 12    Lane 2                             ``clk``      1,619, 1,618 x 3            15
 19 to 16    Lane 3                             ``clk``      1,619, 1,618 x 3            19
 22 to 20    Top level                          ``clk``      1,026, 1,025 x 2            21 and 20
-23          Top level, ``reg_clk`` flip-flops  ``reg_clk``  72                          none
+23          Top level, ``reg_clk`` flip-flops  ``reg_clk``  75                          23
 ==========  =================================  ===========  ==========================  ==================
 
 Every flip-flop is on a chain except those listed below, 73 in each lane, 28
-in the front end and 98 at the top level, 418 in the block. Scan tracing
+in the front end and 102 at the top level, 422 in the block. Scan tracing
 counts them by name, and it fails on any other flip-flop off the chains and
 on a spare flip-flop on one. The 32 flip-flops of the framing error counts
 and the four of ``ERROR_MASK`` are on the top's chains.
@@ -468,7 +465,7 @@ Flip-flops off the chains                  Level        Count  Reason
 Spare flip-flops, one in each spare        Lane         73     Unused, with their inputs tied low
 cluster (section 12)                       Front end    28
                                            Top level    86
-Both stages of the register bridge's two   Top level    4      A synchronizer's stages keep their
+Both stages of the register bridge's four  Top level    8      A synchronizer's stages keep their
 synchronizers                                                  sampling behaviour
 The three reset synchronizers, two stages  Top level    8      They clear asynchronously with ``rst_n``
 each, and the two stream enables                               or ``reg_rst_n``, and the kit's scan
@@ -516,32 +513,32 @@ measured at TT in the sustained workload are listed below.
 =========  =====  ====================  ====================  ===
 Level      Share  VDD                   VSS                   Run
 =========  =====  ====================  ====================  ===
-Top        1.5%   0.98%, 6.86 mV        0.91%, 6.39 mV        T28
-Lane       1.0%   0.57%, 3.96 mV        0.56%, 3.94 mV        R17
-Front end  1.0%   0.25%, 1.74 mV        0.23%, 1.60 mV        F16
+Top        1.5%   0.81%, 5.69 mV        0.84%, 5.90 mV        T29
+Lane       1.0%   0.57%, 3.96 mV        0.56%, 3.94 mV        R18
+Front end  1.0%   0.28%, 1.97 mV        0.23%, 1.60 mV        F17
 =========  =====  ====================  ====================  ===
 
-The drop from a bump to a lane's cells is therefore at most 0.98% + 0.57% =
-1.55% of the supply on VDD and 0.91% + 0.56% = 1.47% on VSS. The top's worst
-drop lies at the buffers of its clock trunk next to the ``clk`` pin.
+The drop from a bump to a lane's cells is therefore at most 0.81% + 0.57% =
+1.38% of the supply on VDD and 0.84% + 0.56% = 1.40% on VSS. The top's worst
+drop lies at the root buffers of its clock next to the ``clk`` pin.
 
 9.3 Power
 ---------
 
-The block draws 145.05 mW at TT in the sustained workload at 1.0 GHz (run
-T28), against 142.0 mW in release 1.5 and a budget of 234.7 mW
+The block draws 145.39 mW at TT in the sustained workload at 1.0 GHz (run
+T29), against 145.05 mW in release 1.7 and a budget of 234.7 mW
 (Specification, section 10.1). Sign-off counts each lane with the 29.71 mW of
-its own run (R17) and the front end with its 20.87 mW (F16), and the top
-level's own logic draws the other 5.34 mW. The power of each level is listed
+its own run (R18) and the front end with its 21.18 mW (F17), and the top
+level's own logic draws the other 5.38 mW. The power of each level is listed
 below by group in mW, each group with its leakage.
 
 ===============  ======  ======  =====  ==========  =============  ======  ===
 Level            Copies  Macros  Clock  Sequential  Combinational  Total   Run
 ===============  ======  ======  =====  ==========  =============  ======  ===
-Lane             4       17.27   3.59   6.42        2.43           29.71   R17
-Front end        1       13.56   2.17   3.18        1.95           20.87   F16
-Top-level logic  1       \-      2.78   1.61        0.94           5.34    T28
-Block                    82.63   19.33  30.48       12.61          145.05  T28
+Lane             4       17.27   3.59   6.42        2.43           29.71   R18
+Front end        1       13.56   2.41   3.19        2.01           21.18   F17
+Top-level logic  1       \-      2.80   1.62        0.96           5.38    T29
+Block                    82.62   19.59  30.50       12.68          145.39  T29
 ===============  ======  ======  =====  ==========  =============  ======  ===
 
 The macros' share is listed below. Sign-off counts each macro with the power
@@ -666,11 +663,11 @@ together identify it. The build records no commit of its own. A file's date
 tells whether it was written in the build or by the hand-off, and the check
 against sign-off's report ties the build's files to the signed-off run.
 
-The hand-off of the release build (run M18) holds 53 files and the manifest,
-12 of the files as sign-off read them. The manifest names commit 3b0b90a,
+The hand-off of the release build (run M19) holds 53 files and the manifest,
+12 of the files as sign-off read them. The manifest names commit f6be87c,
 with no local change, for every file. Its record line, written as
 ``uncommitted`` by the hand-off and again by ``make handoff-record`` once the
-renewed record of figures was committed, names commit c9b3421, which
+renewed record of figures was committed, names commit 098a327, which
 holds that record.
 
 11.3 Views
@@ -727,7 +724,7 @@ Every path of an arc from a reset to ``reg_ack`` or ``reg_rdata`` is false,
 for setup by the exceptions above and for hold by the first. The view
 script therefore deletes these combinational arcs, late and early, from the
 written model and prints their count, 132 at each corner in the release
-build (run M18). Without that step the views of release 1.0 gave the chip a
+build (run M19). Without that step the views of release 1.0 gave the chip a
 path from ``rst_n`` to ``reg_rdata`` that fails by 1,378 ps at SS against the
 2.0 ns output budget under the reset bound of section 11.4.
 
@@ -786,7 +783,7 @@ SS and 273.1 ps at FF on average (run N1), about 22 ps earlier. A chip that
 extracts the block's layout with a tool of its own can therefore find other
 arrivals than section 3.2 gives, and should clock its facing registers from
 the handed-off figures. The timing was checked under both readings, and flat
-timing meets setup at SS and hold at FF on each (runs L26 and L28, section
+timing meets setup at SS and hold at FF on each (runs L29 and L31, section
 11.7).
 
 11.4 Views at Chip Level
@@ -819,10 +816,10 @@ Test modes                  ``set_case_analysis 0`` on ``u_brb/scan_en`` and
 ==========================  ===========================================================
 
 The reference arrivals after the clock pins, early and late, as the view
-check timed them on the routed top with sign-off's parasitics (run M18), are
-listed below. Their midpoints lie within 0.1 ps of the references of section
-3.2 (run T28). At SS the view check takes ``clk`` from another register than
-sign-off does, one of nearly the same arrival. The chip's ``create_clock`` of
+check timed them on the routed top with sign-off's parasitics (run M19), are
+listed below. Their midpoints lie within 0.3 ps of the references of section
+3.2 (run T29). The view check takes its reference from a register of the
+output slice, one of nearly the same arrival as sign-off's. The chip's ``create_clock`` of
 ``clk`` takes 1,000 ps, and so does the reset bound above
 (``tests/cases/brb_chip.sdc`` takes it from ``CORE_PERIOD_PS``, 1,000 by
 default).
@@ -830,8 +827,8 @@ default).
 =============  =============  =============  =============  =============
 Clock          SS early (ps)  SS late (ps)   FF early (ps)  FF late (ps)
 =============  =============  =============  =============  =============
-``clk``        393.3          452.5          273.3          315.1
-``reg_clk``    50.6           60.0           27.9           32.8
+``clk``        419.4          478.8          292.0          332.2
+``reg_clk``    50.9           60.6           33.7           39.7
 =============  =============  =============  =============  =============
 
 11.5 View Check
@@ -858,8 +855,8 @@ target reads the build in ``BUILD`` and remakes nothing.
 ``make view-check-selftest`` runs it on a copy of the slow view with one arc
 scaled (``tests/damage_view.tcl``) and fails unless the check fails.
 
-On release 1.7's layouts (the top of run T28) the check passes on all 457
-ports at both corners (run M18). Both sides leave the same 22 ports untimed
+On release 1.8's layouts (the top of run T29) the check passes on all 457
+ports at both corners (run M19). Both sides leave the same 22 ports untimed
 at SS (eight bits of each stream, four inputs of the register port,
 ``test_mode`` and ``scan_en``), and the two resets as well at FF. Its figures
 are listed below, each the worst of its group.
@@ -869,18 +866,18 @@ Ports                  Setup SS,   Setup SS,   Hold FF,    Hold FF,
                        top (ps)    wrapper     top (ps)    wrapper
                                    (ps)                    (ps)
 =====================  ==========  ==========  ==========  ==========
-``s_axis_*`` inputs    +66.39      +66.52      +6.84       +6.69
-``s_axis_tready``      +108.78     +102.52     +25.20      +22.05
-``m_axis_tready``      +130.23     +130.39     +23.37      +23.21
-``m_axis_*`` outputs   +278.94     +247.36     +30.14      +10.16
-``reg_*`` inputs       +2,676.91   +2,677.43   +14.97      +14.78
-``reg_ack``,           +2,497.66   +2,496.46   +73.73      +74.55
+``s_axis_*`` inputs    +55.59      +55.71      +15.98      +15.84
+``s_axis_tready``      +101.24     +95.40      +29.54      +25.69
+``m_axis_tready``      +148.11     +148.27     +17.27      +17.11
+``m_axis_*`` outputs   +303.62     +251.08     +39.03      +15.40
+``reg_*`` inputs       +2,241.05   +2,241.11   +15.50      +15.43
+``reg_ack``,           +2,569.54   +2,564.47   +77.15      +74.84
 ``reg_rdata``
-``scan_in[22:0]``      +81.18      +63.12      +17.84      +17.89
-``scan_out[22:0]``     +119.51     +97.10      +66.52      +63.36
-``scan_in[23]``        +2,212.01   +2,211.06   +333.58     +333.80
-``scan_out[23]``       +2,240.35   +2,239.56   +330.60     +331.16
-``rst_n``,             +324.37     +589.65     none        none
+``scan_in[22:0]``      +80.75      +79.90      +16.09      +16.15
+``scan_out[22:0]``     +93.67      +82.04      +69.56      +66.54
+``scan_in[23]``        +2,320.75   +2,316.52   +280.61     +282.97
+``scan_out[23]``       +2,354.56   +2,349.97   +326.13     +320.25
+``rst_n``,             +385.90     +694.65     none        none
 ``reg_rst_n``
 =====================  ==========  ==========  ==========  ==========
 
@@ -949,24 +946,26 @@ of the constraints that its partition closed to, at SS against the maximum
 and at FF against the minimum delay.
 
 The worst slack of each class in the release build is listed below, setup at
-SS and hold at FF: at 1,000 ps on sign-off's parasitics (run L26) and on the
-router's extraction (run L28), and at 909 ps on sign-off's parasitics (run
-L27).
+SS and hold at FF: at 1,000 ps on sign-off's parasitics (run L29) and on the
+router's extraction (run L31), and at 909 ps on sign-off's parasitics (run
+L30).
 
 ==========  ==========  ==========  ==========  ==========  ==========  ==========
-Class       L26 setup   L26 hold    L28 setup   L28 hold    L27 setup   L27 hold
+Class       L29 setup   L29 hold    L31 setup   L31 hold    L30 setup   L30 hold
             (ps)        (ps)        (ps)        (ps)        (ps)        (ps)
 ==========  ==========  ==========  ==========  ==========  ==========  ==========
-``inside``  +125.0      +12.3       +120.1      +12.5       +34.0       +12.3
-``hop``     +179.6      +55.7       +207.8      +75.0       +88.6       +55.7
-``port``    +74.2       +2.7        +75.9       +2.7        -16.8       +2.7
-``top``     +135.5      +4.8        +127.0      +13.6       +44.5       +4.8
+``inside``  +128.2      +13.3       +122.3      +13.5       +37.2       +13.3
+``hop``     +186.7      +34.2       +217.6      +66.2       +95.7       +34.2
+``port``    +65.5       +6.5        +71.8       +3.6        -25.5       +6.5
+``top``     +134.9      +3.5        +132.8      +12.6       +61.9       +3.5
 ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 At 1,000 ps both readings meet every check with no failing endpoint, and
 every partition port path meets its budget at both corners. At 909 ps the
-132 failing endpoints and the 7 budget misses all lie on the read stream
-(section 3.1), and the run is open on the listed item ``flat:read_stream``.
+319 failing endpoints and 166 of the 167 budget misses lie on the read stream
+(section 3.1), listed as ``flat:read_stream``. The other budget miss,
+``u_lane3/scan_in[3]`` 0.7 ps past its 681.8 ps at SS, is listed by no row,
+so the run fails.
 Release 1.5's build met setup by +21.6 ps and hold by +13.5 ps (run L16).
 
 12 Spare Cells
@@ -984,7 +983,7 @@ of each function. The cells, their spacing and the way a spare is connected
 in a change are given in the Specification, section 12.
 
 The clusters of each level are listed below, from the spare-cell report of
-the level's final layout in the release build (run M18). The area share is
+the level's final layout in the release build (run M19). The area share is
 that of the level's standard-cell area, and the last column is the largest
 distance from a standard cell to the farthest cell of its nearest whole
 cluster.
@@ -993,8 +992,8 @@ cluster.
 Level      Copies  Clusters  Spare cells  Area share  Farthest (um)
 =========  ======  ========  ===========  ==========  =============
 Lane       4       73        949          1.55%       18.87
-Front end  1       28        364          0.95%       18.90
-Top        1       86        1,118        4.75%       19.44
+Front end  1       28        364          0.94%       18.90
+Top        1       86        1,118        4.79%       19.63
 =========  ======  ========  ===========  ==========  =============
 
 The block holds 406 clusters and 5,278 spare cells. The report allows spare

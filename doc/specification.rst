@@ -41,7 +41,10 @@ The RTL is frozen. The outline of section 9 was set from the synthesis of the
 frozen RTL, and an RTL change after the freeze needs a reason from a report,
 a review or a failing test, which its commit names. Release 1.5 holds the
 register changes of releases 1.2 and 1.4 and the macro clock gates of
-section 10.2, made for the power record of release 1.4 (run W3).
+section 10.2, made for the power record of release 1.4 (run W3). Release 1.8
+mends two faults at the ports that failing tests showed: the front end's
+framing count behind a stalled lane (section 4.2) and the register bridge's
+reset crossing (section 6.2).
 
 The ports, registers and the behaviour at the ports are given in the interface
 description. This document gives the function and the architecture.
@@ -257,7 +260,10 @@ lane stream can take it, so one busy lane stream stalls the read stream.
 
 Each lane stream counts its beats and applies the framing rules of the
 interface description, section 2.3. It holds up to two beats and takes one
-pixel a clock from them in raster order.
+pixel a clock from them in raster order. The framing errors that reach the
+status register come from a second count of each lane's beats, taken as they
+enter the receive slice, so that an error is recorded within four cycles even
+while its beat waits behind a beat for a lane that is not ready.
 
 The 3 x 3 minimum needs the row below, so a pixel's weight is known one row and
 one pixel after the pixel arrives. The lane stream keeps the row above in its
@@ -452,12 +458,17 @@ made. The bridge keeps the access state in the ``reg_clk`` domain:
    another access.
 
 The core reset reaches the ``reg_clk`` domain through a reset synchronizer.
-While it is asserted, the bridge lowers the internal request and ``reg_ack``,
-and it remembers whether the current access had been acknowledged. After it,
-an access that had not been acknowledged is made again from step 1, and an
-acknowledged one waits for ``reg_req`` to fall. The ``clk`` side starts an
-access only on an internal request that it has seen low since its own reset
-ended, so no access is made twice.
+Its assertion, and that of the register-port reset, drops ``reg_ack`` and
+``reg_rdata`` at once. The bridge's own flip-flops take either assertion
+through a further two-flop synchronizer, so that they all see it at the same
+edge and an access is either started whole or not at all. While the core
+reset is asserted, the bridge lowers the internal request and remembers
+whether the current access had been acknowledged, which it knows two edges
+after the host sampled ``reg_ack``. After the reset, an access that had not
+been acknowledged is made again from step 1, and an acknowledged one waits
+for ``reg_req`` to fall. The ``clk`` side starts an access only on an
+internal request that it has seen low since its own reset ended, so no
+access is made twice.
 
 6.3 Register File
 -----------------
@@ -551,6 +562,23 @@ partition is after the mean at SS nor more than one buffer after it at FF.
 A stage that was not needed comes out again. A clock gate that drives ten
 flip-flops or fewer gets a buffer at its flip-flops before the tree is
 built, so that the tree builder balances that branch with the others.
+
+From release 1.8 the balance after the tree reads the two crossings at the
+least width, as sign-off's extraction reads them (``signoff/pending``,
+``extraction:wide_crossings``), and the wide rule comes back before routing.
+Lanes 0 and 2 then come out about 35 ps later at SS than at the drawn width,
+and two stages go ahead of the top's tree, where release 1.7, balanced on the
+drawn width, had none.
+
+After routing, the top is extracted as sign-off extracts it. Each partition
+outside one buffer of the top's mean is moved by the smallest edit that
+brings it within one buffer at both corners: a Vt swap or a new size of one
+branch cell, or one to three pads more or less. No edit may make a port
+path's setup at the grade's 1,000 ps miss, or miss by more. Hold is then
+mended on the same extraction. Every top-level endpoint below 3 ps at FF,
+and every partition input below 16 ps, gets SLVT buffers before it, and a
+path from a port into a partition gets one at most, since the top's share of
+the read stream's budget leaves room for no second one.
 
 The arrivals against the top's mean in release 1.5 are listed below, as the
 balance estimated them after the tree and as the routed layout gives them
@@ -809,7 +837,7 @@ integration notes, section 8.2.
 Flip-flops off the chains       Level        Reason
 ==============================  ===========  ==============================================
 Both stages of the register     top          A synchronizer's stages must keep their
-bridge's two synchronizers                   sampling behaviour
+bridge's four synchronizers                  sampling behaviour
 Reset synchronizers and the     top          They clear asynchronously with ``rst_n`` or
 two stream enables (u_reset)                 ``reg_rst_n``, and no scan flip-flop has a clear
 Spare flip-flops                every level  Unused until an ECO, inputs tied low (section 12)
@@ -1024,14 +1052,30 @@ following against release 1.6.
   power grid, the trees, the spare cells, the scan chains, the pin maps and
   the ports, pins and pin order of every level are those of release 1.6.
 
+Release 1.8 (runs R18, F17, T29, L29 to L31 and M19 of the release record)
+is the 1.0 GHz grade with two faults at the ports mended, and changes the
+following against release 1.7.
+
+* The front end records framing errors from a second count of each lane's
+  beats, taken in the cycle after the port accepts them (section 4.2).
+* The register bridge's flip-flops take both resets' assertion through a
+  two-flop synchronizer of their own (section 6.2), and four more of its
+  flip-flops stay off the scan chains (section 11).
+* The front end and the top are laid out anew from their new RTL. The
+  top's balance reads the lane crossings as sign-off's extraction reads
+  them, and hold is mended on that extraction after routing (section 7.1).
+* The lane's layout, the outline, the partition placements, the macro
+  places, the power grid, the pin maps and the ports, pins and pin order of
+  every level are those of release 1.7.
+
 14 Implementation Period
 ========================
 
 Every level is synthesized and laid out with ``clk`` at 909 ps
 (``flow/common/period.mk``), while sign-off and everything handed off take
-the constraints' 1,000 ps. The 909 ps layouts are release 1.6's, which were
-closed at that period, and keep 32 ps or more of setup at SS at 1,000 ps at
-every level. The same build is timed flat at 909 ps as the record of the
+the constraints' 1,000 ps. Release 1.7's layouts were release 1.6's, which
+were closed at that period. Release 1.8's keep 36 ps or more of setup at SS
+at 1,000 ps at every level. The same build is timed flat at 909 ps as the record of the
 1.1 GHz grade. The constraints' one setting of the period gives every
 period-dependent figure in both cases.
 
