@@ -96,7 +96,14 @@ foreach name $::partition_clock_pins {
         lappend stops [list [expr {$port_x + ($pin_x - $port_x) * $stop / $count}] $channel]
     }
 
+    # The branches that cross the die start on the port's net, ahead of the
+    # root buffer. Sign-off reads their crossings at the least width, which
+    # leaves lanes 0 and 2 the latest partitions, and the root buffer's 20 ps
+    # at SS would otherwise need a buffer ahead of the top's tree.
     set net $root_net
+    if {$channel == $south_channel} {
+        set net $port_net
+    }
     set stage 0
     foreach stop $stops {
         lassign $stop x y
@@ -332,21 +339,21 @@ estimate_routed
 
 # Top tree delay
 # A partition whose unpadded branch reaches its flip-flops after the top's
-# mean cannot be balanced by pads. In release 1.3 lane 0's did, by 9 ps at SS
-# and 17 ps at FF, because the top's own tree came out shorter than the
+# mean at SS cannot be balanced by pads. In release 1.3 lane 0's did, by 9 ps
+# at SS and 17 ps at FF, because the top's own tree came out shorter than the
 # partitions' branches and trees. Buffers therefore go ahead of the top's tree
-# until no partition is after the mean at SS, nor more than one buffer after
-# it at FF. A buffer that was not needed for that comes out again.
+# until no partition is after the mean at SS. FF is left to the balance after
+# routing on sign-off's extraction, which reads the top's own trunk later than
+# these estimates do and put lane 0 13.2 ps earlier against the mean at FF
+# (+0.7 against +13.9 ps). A buffer kept for FF alone put the reference 20 ps
+# later at SS.
 set root_buffers {}
-while {1} {
-    set late_slow [latest_offset slow]
-    set late_fast [latest_offset fast]
-    if {$late_slow <= 0.0 && $late_fast <= 0.0} {
-        break
-    }
+while {[latest_offset slow] > 0.0} {
     if {[llength $root_buffers] == 4} {
         error "clock_tree: four buffers ahead of the top's tree leave a partition late"
     }
+    set late_slow [latest_offset slow]
+    set late_fast [latest_offset fast]
     set roots {}
     foreach iterm [$root_net getITerms] {
         if {[$iterm isInputSignal] && [[$iterm getInst] getName] ni $branch_roots} {
@@ -363,15 +370,12 @@ while {1} {
     if {$step_slow <= 0.0 || $step_fast <= 0.0} {
         error "clock_tree: a buffer ahead of the top's tree adds no delay"
     }
-    if {$late_slow <= 0.0 && $late_fast <= $step_fast} {
-        remove_buffer [get_full_name $buffer]
-        estimate_routed
-        break
-    }
     lappend root_buffers [get_full_name $buffer]
     puts [format "clock_tree: a buffer ahead of the top's tree, %.1f ps at SS and %.1f ps at FF" \
               $step_slow $step_fast]
 }
+puts [format "clock_tree: the latest partition %+.1f ps after the top's mean at SS and %+.1f ps at FF" \
+          [latest_offset slow] [latest_offset fast]]
 
 # Pads beside the partitions
 set pads 0
@@ -385,8 +389,10 @@ foreach name $::partition_clock_pins {
     # A front end late at SS is also late at FF, where its read-stream inputs
     # then need hold buffers that cost more setup at SS than the late clock
     # gives (trial tops: +0.6 ps of setup at +15 ps, +3.9 ps at -12 ps).
+    # A partition already after the mean at FF takes no pad, which would
+    # leave it more than one buffer after it there.
     set early [expr {-[partition_offset $name slow]}]
-    while {$early > 0.0} {
+    while {$early > 0.0 && [partition_offset $name fast] <= 0.0} {
         set pad [insert_buffer -buffer_cell $pad_cell -load_pins [get_pins $name/clk] \
                      -buffer_name clkpad_${name}_$pads -net_name clkpad_${name}_${pads}_net \
                      -location [list $pad_x $pad_y]]

@@ -17,6 +17,9 @@ proc branch_cells {inst} {
     set cells {}
     set net [[[$block findInst $inst] findITerm clk] getNet]
     while {1} {
+        if {[$net getFirstOutput] eq "NULL"} {
+            break
+        }
         set driver [[$net getFirstOutput] getInst]
         if {![regexp "^clk(buf|pad)_${inst}_" [$driver getName]]} {
             break
@@ -384,15 +387,97 @@ proc choose_edit {inst} {
     return {}
 }
 
+# =============================================================================
+# Front end
+# =============================================================================
+
+# The read stream's window is narrow, so the front end is placed for it rather
+# than nearest the mean. It goes as late at SS as the mean allows, for the
+# stream's setup and the front end's input budget, and at least 6 ps before
+# the mean at FF for the stream's hold. With the front end 8.1 ps before the
+# mean at FF, flat timing on the router's parasitics left the stream 2.5 ps of
+# hold, and at 4.0 ps before it none. An RVT or LVT cell in the branch delays
+# the front end more at SS against FF than an SLVT one, so every Vt
+# assignment of the branch's cells is tried, and of those within one buffer
+# at both corners that keep the port paths and add no slew violation, the
+# latest at SS is taken.
+set frontend_fast_limit -6.0
+
+proc choose_frontend_edit {inst} {
+    set cells   [branch_cells $inst]
+    set masters [lmap cell $cells {[[[ord::get_db_block] findInst $cell] getMaster] getName}]
+    set slacks  [port_slacks $inst]
+    set base    [dict get $::before_slacks $inst]
+    set violators [slew_violators]
+
+    set assignments {{}}
+    foreach cell $cells master $masters {
+        set grown {}
+        foreach partial $assignments {
+            foreach vt {SL L R} {
+                set other [same_vt $master $vt]
+                if {$other eq ""} {
+                    continue
+                }
+                if {$other eq $master} {
+                    lappend grown $partial
+                } else {
+                    lappend grown [concat $partial [list $cell $other]]
+                }
+            }
+        }
+        set assignments $grown
+    }
+
+    # Port paths are timed only for an assignment later than the best so far
+    set original [dict create]
+    foreach cell $cells master $masters {
+        dict set original $cell $master
+    }
+    set best {}
+    set latest -inf
+    foreach swaps $assignments {
+        foreach {cell master} $swaps {
+            replace_cell [get_cells $cell] $master
+        }
+        set slow [offset $inst slow]
+        set fast [offset $inst fast]
+        if {$slow <= -0.5 && $fast <= $::frontend_fast_limit && [within $slow $fast 0.5] && $slow > $latest} {
+            set after    [port_slacks $inst]
+            set expected [lmap old $base now $slacks new $after {expr {$old + $new - $now}}]
+            if {[slew_violators] <= $violators && [ports_kept $base $expected]} {
+                set best [list swap $swaps $slow $fast $expected]
+                set latest $slow
+            }
+        }
+        foreach {cell master} $swaps {
+            replace_cell [get_cells $cell] [dict get $original $cell]
+        }
+    }
+    puts [format "route_balance: %-10s %d Vt assignments of %d cells tried" $inst [llength $assignments] [llength $cells]]
+    return $best
+}
+
 # Edits chosen for every partition first, on the same parasitics
 set edits {}
 foreach inst [partition_instances] {
     lassign [dict get $before $inst] slow fast
-    if {[score $slow $fast] <= 1.0} {
-        continue
+    if {$inst eq "u_frontend"} {
+        report_ports $inst before [dict get $before_slacks $inst]
+        set edit [choose_frontend_edit $inst]
+        if {![llength $edit]} {
+            set edit [choose_edit $inst]
+        } elseif {![llength [lindex $edit 1]]} {
+            puts [format "route_balance: %-10s kept, %+.1f ps at SS and %+.1f ps at FF" $inst $slow $fast]
+            continue
+        }
+    } else {
+        if {[score $slow $fast] <= 1.0} {
+            continue
+        }
+        report_ports $inst before [dict get $before_slacks $inst]
+        set edit [choose_edit $inst]
     }
-    report_ports $inst before [dict get $before_slacks $inst]
-    set edit [choose_edit $inst]
     if {![llength $edit]} {
         puts [format "route_balance: %-10s %+.1f ps at SS, %+.1f ps at FF, and no edit brings it within one buffer" \
                   $inst $slow $fast]
