@@ -101,8 +101,7 @@ set hop_min_out 30.0
 # follow the period. The window that remains, less the setup uncertainty, is
 # split between the top's port buffer and west channel and the front end in
 # the ratio that the layouts are built to, 35 to 194 ps at 909 ps. At the
-# grade's 1,000 ps the top keeps 48.9 ps, against the 47.8 ps that its part
-# takes in flat timing with a hold buffer, and the front end sees 698.9 ps
+# grade's 1,000 ps the top keeps 48.9 ps and the front end sees 698.9 ps
 # outside. In the test modes the stream keeps the same 300 ps as a share of
 # the 10 ns test period.
 set agent_delay   650.0
