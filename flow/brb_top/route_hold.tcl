@@ -4,9 +4,12 @@
 
 source [file dirname [info script]]/../common/util.tcl
 
+# Top-level endpoints keep 5 ps at FF. With 3 ps the top's hold at FF came
+# out at 3.4 ps against release 1.7's 4.8 ps, and the 25 buffers more that
+# 5 ps takes on the gather's pixel buffers cost no setup at SS.
 set hold_script [file normalize [info script]]
 set folder      $::env(OBJECTS_DIR)/route_hold
-set margin      3.0
+set margin      5.0
 set buffer_cell BUFx2_ASAP7_75t_SL
 
 # A partition's input is judged by its view, whose hold check came out up to
@@ -108,7 +111,23 @@ if {[info exists ::env(HOLD_CORNER)]} {
     read_sdc $::env(LEVEL_SDC_FILE)
     set_propagated_clock [all_clocks]
 
-    if {$corner eq "fast"} {
+    if {$corner eq "fast" && [info exists ::env(HOLD_PORT_BUFFERS)]} {
+        set handle [open $::env(HOLD_PORT_BUFFERS)]
+        foreach name [split [string trim [read $handle]] "\n"] {
+            set spare 1e6
+            foreach path [find_timing_paths -through [get_pins $name/Y] -path_delay min \
+                              -group_path_count 1000 -endpoint_path_count 1] {
+                set need $margin
+                set cell [get_cells -quiet -of_objects [get_property $path endpoint]]
+                if {[llength $cell] && [get_property $cell ref_name] in {brb_frontend brb_lane}} {
+                    set need $partition_margin
+                }
+                set spare [expr {min($spare, [get_property $path slack] - $need)}]
+            }
+            puts "port_buffer $name [format %.2f $spare]"
+        }
+        close $handle
+    } elseif {$corner eq "fast"} {
         puts "worst_hold [format %.2f [worst_slack min]]"
         foreach path [find_timing_paths -path_delay min -group_path_count 10000 \
                           -endpoint_path_count 1 -slack_max $partition_margin] {
@@ -291,6 +310,47 @@ for {set round 1} {$round <= 3} {incr round} {
         error "route_hold: $violations routing violations, nets without wires: $unrouted"
     }
 }
+
+# =============================================================================
+# Port buffers
+# =============================================================================
+
+# The port buffers are dont-touch from the tree stage on, and most came out
+# LVT. A path from a port into a partition has a small share of its budget
+# at the top, and the read stream's setup at SS is the narrowest window of
+# the block, so a port buffer whose paths keep 2 ps over their hold margin
+# at FF is made SLVT. That costs about 1 ps of the hold and gives about 3 ps
+# of setup.
+set port_buffers {}
+foreach inst [$block getInsts] {
+    set input [$inst findITerm A]
+    if {![string match input* [$inst getName]] || [string match *_SL [[$inst getMaster] getName]] ||
+        $input eq "NULL" || [$input getNet] eq "NULL" || ![llength [[$input getNet] getBTerms]]} {
+        continue
+    }
+    lappend port_buffers [$inst getName]
+}
+file mkdir $folder
+write_db $folder/ports.odb
+set spef [signoff_parasitics ports]
+set handle [open $folder/port_buffers.txt w]
+puts $handle [join $port_buffers "\n"]
+close $handle
+set ::env(HOLD_PORT_BUFFERS) $folder/port_buffers.txt
+set text [corner_report fast $folder/ports.odb $spef]
+unset ::env(HOLD_PORT_BUFFERS)
+set swapped 0
+foreach {line name spare} [regexp -all -inline -line {^port_buffer (\S+) (\S+)$} $text] {
+    if {$spare >= 2.0} {
+        set inst [$block findInst $name]
+        regsub {_ASAP7_75t_[A-Z]+$} [[$inst getMaster] getName] _ASAP7_75t_SL other
+        $inst setDoNotTouch 0
+        $inst swapMaster [[ord::get_db] findMaster $other]
+        $inst setDoNotTouch 1
+        incr swapped
+    }
+}
+puts "route_hold: $swapped of [llength $port_buffers] port buffers made SLVT"
 
 # =============================================================================
 # Result
