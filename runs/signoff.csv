@@ -29,16 +29,16 @@ brb_lane,timed_endpoints,43488
 brb_lane,wire_length_um,509576
 brb_top,bench_cycles,7751
 brb_top,bench_pixels_per_cycle,1.189
-brb_top,cell_area_um2,2462.28
+brb_top,cell_area_um2,2446.58
 brb_top,core_area_um2,188154
 brb_top,die_area_um2,188154
 brb_top,excepted_endpoints,1728
 brb_top,exceptions,14
-brb_top,hold_slack_ns,0.003478
+brb_top,hold_slack_ns,0.005562
 brb_top,max_delays_ns,1
 brb_top,period_ns,1
-brb_top,power_mw,145.392
-brb_top,setup_slack_ns,0.055641
+brb_top,power_mw,145.253
+brb_top,setup_slack_ns,0.067529
 brb_top,synth_cells,9460
 brb_top,timed_endpoints,21540
-brb_top,wire_length_um,262786
+brb_top,wire_length_um,262911
