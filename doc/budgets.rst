@@ -316,10 +316,12 @@ ratio that the layouts are built to, 35 to 194 ps of the 229 ps at 909 ps. At
 698.9 ps outside and keeps 271.1 ps inside. The top's part took 38.0 ps at SS
 in the flat timing of release 1.6's layouts (3.0 ps over the 35 ps of that
 release), so it had 10.9 ps to spare at 1,000 ps, while the front end gives
-up nothing that its layout, closed at 194 ps, needs. In release 1.8 each
+up nothing that its layout, closed at 194 ps, needs. From release 1.8 each
 read-stream input also takes one SLVT hold buffer at the top, for hold at FF
-in flat timing on both extractions, and the top's part takes 47.8 ps, 1.1 ps
-inside its 48.9 ps (run L29). The top's input buffer
+in flat timing on both extractions. Release 1.9 gives 85 of the stream's
+188 port buffers SLVT and places the front end later at SS for the stream, and
+the stream reaches the front end 12.8 ps before its budget at SS in flat
+timing (run L32). The top's input buffer
 took 22.9 ps at SS in the flat timing of run G1, and the front end needs its
 part for the hold delay of its receive flip-flops at FF, which costs about 1.8
 times as much at SS in SLVT buffers. The configuration and reset ports are ordinary one-cycle

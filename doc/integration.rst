@@ -19,41 +19,41 @@ two hardened partitions, the front end and four copies of the lane, with 48
 SRAM macros between them, and top-level logic in the channels. The chip sees
 only the ports of ``brb_top``.
 
-These notes describe release 1.8, the 1.0 GHz grade with two faults at the
-ports mended (Specification, section 13). Sign-off, the views, the hand-off
-constraints, the power figures and the testbench take ``clk`` at 1,000 ps,
-while every level is laid out at 909 ps as an implementation margin
-(Specification, section 14). The lane's layout is that of release 1.7. The
-front end and the top are laid out anew from their new RTL, and the top's
-clock reaches its flip-flops later than in release 1.7 (section 3.2). The
-ports, the outlines, the pins and pin order of every level, the lane's pin
-map and the floorplan are those of release 1.6. Chip integration takes the
-following anew from release 1.8:
+These notes describe release 1.9, the 1.0 GHz grade on release 1.8's RTL
+with two faults at the ports mended (Specification, section 13). Sign-off,
+the views, the hand-off constraints, the power figures and the testbench take
+``clk`` at 1,000 ps, while every level is laid out at 909 ps as an
+implementation margin (Specification, section 14). The lane's and the front
+end's layouts are those of release 1.8, and the top is laid out anew, so its
+clock reaches the block's registers earlier than in releases 1.7 and 1.8
+(section 3.2). The ports, the outlines, the pins and pin order of every
+level, the lane's pin map and the floorplan are those of release 1.6. Chip
+integration takes the following anew from release 1.9:
 
-- the GDS, the netlist and the parasitics of every level,
-- the LEF abstracts and the Liberty views of every level at each corner,
-  written from the final layouts with the constraints at 1,000 ps,
-- the constraints of every level at 1,000 ps in each sign-off mode
-  (section 11.1),
+- the top's GDS, netlist and parasitics,
+- the top's LEF abstract and Liberty views at each corner, written from its
+  final layout with the constraints at 1,000 ps,
 - the reference arrivals of ``clk`` and ``reg_clk`` at SS and FF (sections
   3.2 and 11.4), which set the clocks of the chip's registers that face the
-  block,
-- the scan chains' lengths and inversions (section 8.2).
+  block.
 
-The pins, the outlines and the port delays in ps are unchanged, so the chip's
-floorplan and its budgets at the block's ports stay as they were.
+The partitions' files, the constraints of every level at 1,000 ps in each
+sign-off mode (section 11.1) and the scan chains' lengths and inversions
+(section 8.2) are those of release 1.8. The pins, the outlines and the port
+delays in ps are unchanged, so the chip's floorplan and its budgets at the
+block's ports stay as they were.
 
-Release 1.8 is the build of commit f6be87c (runs R18, F17, T29, L29 to L31
-and M19). Releases 1.5 (commit 1010077), 1.6 (commit 38e6949) and 1.7
-(commit 3b0b90a) are rebuilt from their own commits. At 1,000 ps sign-off
-gives setup at SS and hold at FF of +48.3 and +7.8 ps in the lane (run R18),
-+36.4 and +5.2 ps in the front end (run F17) and +55.6 and +3.5 ps
-at the top (run T29). Flat timing of the whole unit gives +65.5 and +3.5 ps
-(run L29). The verdicts of sign-off are SIGNOFF OPEN (mutants) for the lane,
-SIGNOFF PASS for the front end and SIGNOFF OPEN (levels) for the top. The lane's
-mutant check stays open with 25 of 30 mutants caught against 26, as in
-releases 1.5 to 1.7. The 1.1 GHz grade, which release 1.6 sought, is not
-reached (section 3.1).
+Release 1.9 is the build of commit e3314b7 (runs R19, F18, T30, L32 to L34
+and M20). Releases 1.5 (commit 1010077), 1.6 (commit 38e6949), 1.7
+(commit 3b0b90a) and 1.8 (commit f6be87c) are rebuilt from their own
+commits. At 1,000 ps sign-off gives setup at SS and hold at FF of +48.3 and +7.8 ps in
+the lane (run R19), +36.4 and +5.2 ps in the front end (run F18) and +67.5 and +5.6 ps at the top
+(run T30). Flat timing of the whole unit gives +76.7 and +5.6 ps (run L32). The
+verdicts of sign-off are SIGNOFF OPEN (mutants) for the lane, SIGNOFF PASS
+for the front end and SIGNOFF OPEN (levels) for the top. The lane's mutant
+check stays open with 25 of 30 mutants caught against 26, as in releases 1.5
+to 1.8. The 1.1 GHz grade, which release 1.6 sought, is not reached
+(section 3.1).
 
 2 Outline, Pins and Layers
 ==========================
@@ -141,13 +141,16 @@ Release 1.6, sign-off of the top               -38.5      188        T25
 Release 1.6, flat                              -16.2      116        L19
 Release 1.7's layouts, flat                    -16.8      132        L27
 Release 1.8's layouts, flat                    -25.5      319        L30
+Release 1.9's layouts, flat                    -14.3      58         L33
 =============================================  =========  =========  ===
 
-In run L30 the read stream also reaches the front end up to 12.8 ps after its
-685 ps budget at SS (166 of 188 pins), and ``u_lane3/scan_in[3]`` 0.7 ps
-after its 681.8 ps budget. Hold at FF is met by 3.5 ps. Release 1.8's read
-stream takes one hold buffer an input more than release 1.7's, which costs
+In run L33 the read stream also reaches the front end up to 1.1 ps after its
+685 ps budget at SS (20 of 188 pins), and hold at FF is met by 5.6 ps.
+From release 1.8 the read stream takes one hold buffer an input, which costs
 setup at 909 ps, because flat timing at FF on both extractions asks for it.
+Release 1.9 places the front end later at SS for the stream and gives the
+port buffers with hold to spare SLVT, which puts the figure at 909 ps above
+release 1.7's.
 
 The limit lies in the interface. The agent takes 650 ps of the cycle, the
 minimum input delay is 0 ps, and the 5% derates apply to about 400 ps of
@@ -173,39 +176,39 @@ block one insertion delay after the block's ``clk`` pin, and the
 register-port host one insertion delay after the ``reg_clk`` pin.
 
 The top holds each partition's branch back with buffers beside the
-partition's pin. In release 1.8 the balance reads the two wide lane crossings
-at the least width, as sign-off's extraction does, which puts two buffers
-between the ``clk`` port and the top's own tree, and a stage on the routed
-top balances the branches again on sign-off's extraction. Flat timing on
-sign-off's parasitics puts every partition within one buffer (19.2 ps at SS,
-12.6 ps at FF) of the top's mean, from 13.2 ps before it to 4.1 ps before it
-at SS and from 8.9 ps before it to 6.6 ps after it at FF (run L29, against
-the top's mean in run T29).
+partition's pin. The balance reads the two wide lane crossings at the least
+width, as sign-off's extraction does. The branches of lanes 0 and 2 start on
+the ``clk`` port's net, so that no buffer goes between the port and the top's
+own tree, and a stage on the routed top balances the branches again on
+sign-off's extraction. Flat timing on sign-off's parasitics puts every
+partition within one buffer (19.2 ps at SS, 12.6 ps at FF) of the top's mean,
+from 12.8 ps before it to 2.1 ps after it at SS and from 8.5 ps before it to 8.4 ps after it at FF (run L32, against the top's mean
+in run T30).
 
 The arrivals after each pin are listed below. The reference is the arrival
 that the block's constraints take as the clock of every port delay, that of
 the register nearest the mean as sign-off's timer computes it with sign-off's
-extraction, at the midpoint of its early and late arrival. Release 1.7's
-figures are given for comparison.
+extraction, at the midpoint of its early and late arrival. The figures of
+releases 1.7 and 1.8 are given for comparison.
 
 ================================================  =============  =============  ===
 Arrival after the pin (ps)                        SS             FF             Run
 ================================================  =============  =============  ===
-``clk`` reference                                 448.8          312.1          T29
-``clk``, mean of the top's flip-flops             448.8          312.1          T29
-``clk``, means of the partitions' flip-flops      435.6 to       303.2 to       L29
-                                                  444.7          318.7
-``reg_clk`` reference                             55.8           36.7           T29
+``clk`` reference                                 413.9          286.0          T30
+``clk``, mean of the top's flip-flops             413.9          286.0          T30
+``clk``, means of the partitions' flip-flops      401.1 to       277.5 to       L32
+                                                  416.0          294.4
+``reg_clk`` reference                             55.1           36.3           T30
+``clk`` reference, release 1.8                    448.8          312.1          T29
+``reg_clk`` reference, release 1.8                55.8           36.7           T29
 ``clk`` reference, release 1.7                    422.8          294.2          T28
 ``reg_clk`` reference, release 1.7                55.3           30.4           T28
 ================================================  =============  =============  ===
 
-Against release 1.7 the ``clk`` reference arrives 26.0 ps later at SS and
-17.9 ps later at FF, and the ``reg_clk`` reference 0.5 and 6.3 ps later. The
-chip must move the clocks of its registers that face the block by as much. A
-chip that keeps release 1.7's clocking with release 1.8's block leaves the
-block's outputs 26.0 ps over their budget at SS at the chip's registers, and
-the block's inputs 17.9 ps short of hold at FF.
+Against release 1.8 the ``clk`` reference arrives 34.9 ps earlier at SS
+and 26.1 ps earlier at FF, and against release 1.7 8.9 ps and
+8.2 ps earlier. The chip must move the clocks of its registers that
+face the block by as much. The ``reg_clk`` reference lies 0.7 ps earlier at SS and 0.4 ps earlier at FF than release 1.8's, and, as in release 1.8, 5.9 ps later at FF than release 1.7's, whose cause was not traced.
 
 3.3 Skew
 --------
@@ -213,15 +216,15 @@ the block's inputs 17.9 ps short of hold at FF.
 The port budgets assume that the block's port registers are clocked within 30
 ps of the reference (Budgets and Outline, section 4.2), and sign-off bounds
 them to 5% of the period, 50 ps on ``clk`` at 1,000 ps and 250 ps on
-``reg_clk``. In run T29 they lie within 25.0 ps of the mean arrival of the
+``reg_clk``. In run T30 they lie within 25.6 ps of the mean arrival of the
 top's flip-flops, which the reference matches, the worst over the clocks and
-corners being a pixel buffer of lane 1's gather at FF (release 1.7: 28.6 ps,
-run T28).
+corners being the last-beat flip-flop of lane 3's gather at SS (release 1.7:
+28.6 ps, run T28; release 1.8: 25.0 ps, run T29).
 
-In flat timing the partitions' flip-flops lie on average from 13.2 ps before
-to 4.1 ps before the top's mean at SS, and from 8.9 ps before to 6.6 ps
-after it at FF, lane 0 being the latest at FF (run L29, against the top's
-mean in run T29).
+In flat timing the partitions' flip-flops lie on average from 12.8 ps before
+to 2.1 ps after the top's mean at SS, the front end being the latest, and
+from 8.5 ps before to 8.4 ps after it at FF, lane 0 being the latest (run
+L32, against the top's mean in run T30).
 
 The budgets assume no skew between the reference and the chip's clock at the
 agent's and the compositor's registers. Any such skew comes out of the chip's
@@ -333,7 +336,7 @@ has a buffer inside the block.
 
 The worst slack of each group of ports in the ``func`` mode at 1,000 ps is
 listed below, setup at SS and hold at FF. The figures are the top's side of
-the view check (section 11.5, run M19), which times the routed top with
+the view check (section 11.5, run M20), which times the routed top with
 sign-off's extracted parasitics and the partitions' Liberty views, and takes
 at each port the worst path over every path group.
 
@@ -341,32 +344,32 @@ at each port the worst path over every path group.
 Ports                           Setup, SS   Hold, FF
                                 (ps)        (ps)
 ==============================  ==========  ==========
-``s_axis_*`` inputs             +55.6       +16.0
-``s_axis_tready``               +101.2      +29.5
-``m_axis_tready``               +148.1      +17.3
-``m_axis_*`` outputs            +303.6      +39.0
-``reg_*`` inputs                +2,241.1    +15.5
-``reg_ack``, ``reg_rdata``      +2,569.5    +77.2
-``scan_in[22:0]``               +80.8       +16.1
-``scan_out[22:0]``              +93.7       +69.6
-``scan_in[23]``                 +2,320.8    +280.6
-``scan_out[23]``                +2,354.6    +326.1
+``s_axis_*`` inputs             +67.5       +13.3
+``s_axis_tready``               +89.9       +37.1
+``m_axis_tready``               +193.0      +15.8
+``m_axis_*`` outputs            +284.9      +37.3
+``reg_*`` inputs                +2,264.9    +11.8
+``reg_ack``, ``reg_rdata``      +2,571.1    +76.8
+``scan_in[22:0]``               +74.6       +11.8
+``scan_out[22:0]``              +143.6      +74.3
+``scan_in[23]``                 +2,181.0    +337.6
+``scan_out[23]``                +2,318.3    +333.4
 ==============================  ==========  ==========
 
 The read stream's inputs have the least margin at SS. Flat timing of the
 whole unit, with every level's netlist and sign-off's parasitics, gives them
-+65.5 ps at SS (``s_axis_tdata[26]``) and +6.5 ps at FF
-(``s_axis_tdata[62]``), where the top's own flip-flops have +3.5 ps (run
-L29). In release 1.7 flat timing gave the read stream +74.2 and +2.7 ps (run
-L26).
++76.7 ps at SS (``s_axis_tdata[26]``) and +5.9 ps at FF
+(``s_axis_tdata[81]``), where the top's own flip-flops have +5.6 ps (run
+L32). In release 1.7 flat timing gave the read stream +74.2 and +2.7 ps (run
+L26), in release 1.8 +65.5 and +6.5 ps (run L29).
 
 Of the 320 ps that the read stream keeps inside the block, the top's port
 buffers and west channel are given 48.9 ps and the front end the rest, so the
 front end is signed off with 698.9 ps outside (Budgets and Outline, section
-4.3). In flat timing the read stream reaches the front end 1.1 ps or more
-before that budget at SS and holds 12.5 ps or more past its minimum at FF.
+4.3). In flat timing the read stream reaches the front end 12.8 ps or more
+before that budget at SS and holds 17.0 ps or more past its minimum at FF.
 Every other partition port path meets the budget that its partition closed
-to, by at least 27.2 ps at SS and 22.3 ps at FF (run L29). The chain ports'
+to, by at least 30.7 ps at SS and 21.5 ps at FF (run L32). The chain ports'
 budgets are split between the tester, the top level and the partitions as
 the Budgets and Outline document gives in its section 4.5.
 
@@ -401,7 +404,7 @@ before, and the read stream has one ``s_axis_tready`` for all four lanes, so a
 beat for a lane that is not ready stalls the whole stream. With the lanes
 served in turn, one beat each (``s_axis_tdest`` 0, 1, 2, 3, 0, ...), and the
 tiles of the four lanes starting in the same turn, the unit delivers 1.189
-output pixels a clock and takes 7,751 cycles a tile (runs R18 and T29). After
+output pixels a clock and takes 7,751 cycles a tile (runs R19 and T30). After
 a cancelled tile, the agent starts that lane's next tile in the same turn as
 the next tiles of the other lanes. Any other order is processed correctly, at
 a lower rate.
@@ -436,7 +439,7 @@ capture    1              0            both 10 ns, flip-flops take their
 
 The block has 24 scan chains, each with its own ``scan_in`` and ``scan_out``
 bit. The chains are listed below with the lengths that scan tracing found in
-the routed layouts (run M19), and the scan shift simulation shifted through
+the routed layouts (run M20), and the scan shift simulation shifted through
 every chain with these lengths. A chain marked inverted delivers the
 complement of its input at ``scan_out``, because the kit's scan flip-flop has
 only an inverted output.
@@ -513,32 +516,32 @@ measured at TT in the sustained workload are listed below.
 =========  =====  ====================  ====================  ===
 Level      Share  VDD                   VSS                   Run
 =========  =====  ====================  ====================  ===
-Top        1.5%   0.81%, 5.69 mV        0.84%, 5.90 mV        T29
-Lane       1.0%   0.57%, 3.96 mV        0.56%, 3.94 mV        R18
-Front end  1.0%   0.28%, 1.97 mV        0.23%, 1.60 mV        F17
+Top        1.5%   0.86%, 6.01 mV        0.72%, 5.07 mV        T30
+Lane       1.0%   0.57%, 3.96 mV        0.56%, 3.94 mV        R19
+Front end  1.0%   0.28%, 1.97 mV        0.23%, 1.60 mV        F18
 =========  =====  ====================  ====================  ===
 
-The drop from a bump to a lane's cells is therefore at most 0.81% + 0.57% =
-1.38% of the supply on VDD and 0.84% + 0.56% = 1.40% on VSS. The top's worst
-drop lies at the root buffers of its clock next to the ``clk`` pin.
+The drop from a bump to a lane's cells is therefore at most 0.86% + 0.57% =
+1.43% of the supply on VDD and 0.72% + 0.56% = 1.28% on VSS. The top's worst
+drop lies at the trunk buffers of its clock next to the ``clk`` pin.
 
 9.3 Power
 ---------
 
-The block draws 145.39 mW at TT in the sustained workload at 1.0 GHz (run
-T29), against 145.05 mW in release 1.7 and a budget of 234.7 mW
-(Specification, section 10.1). Sign-off counts each lane with the 29.71 mW of
-its own run (R18) and the front end with its 21.18 mW (F17), and the top
-level's own logic draws the other 5.38 mW. The power of each level is listed
-below by group in mW, each group with its leakage.
+The block draws 145.25 mW at TT in the sustained workload at 1.0 GHz (run
+T30), against 145.39 mW in release 1.8, 145.05 mW in release 1.7 and a budget
+of 234.7 mW (Specification, section 10.1). Sign-off counts each lane with the
+29.71 mW of its own run (R19) and the front end with its 21.18 mW (F18), and
+the top level's own logic draws the other 5.24 mW. The power of each level is
+listed below by group in mW, each group with its leakage.
 
 ===============  ======  ======  =====  ==========  =============  ======  ===
 Level            Copies  Macros  Clock  Sequential  Combinational  Total   Run
 ===============  ======  ======  =====  ==========  =============  ======  ===
-Lane             4       17.27   3.59   6.42        2.43           29.71   R18
-Front end        1       13.56   2.41   3.19        2.01           21.18   F17
-Top-level logic  1       \-      2.80   1.62        0.96           5.38    T29
-Block                    82.62   19.59  30.50       12.68          145.39  T29
+Lane             4       17.27   3.59   6.42        2.43           29.71   R19
+Front end        1       13.56   2.41   3.19        2.01           21.18   F18
+Top-level logic  1       \-      2.68   1.62        0.94           5.24    T30
+Block                    82.62   19.47  30.50       12.66          145.25  T30
 ===============  ======  ======  =====  ==========  =============  ======  ===
 
 The macros' share is listed below. Sign-off counts each macro with the power
@@ -663,11 +666,11 @@ together identify it. The build records no commit of its own. A file's date
 tells whether it was written in the build or by the hand-off, and the check
 against sign-off's report ties the build's files to the signed-off run.
 
-The hand-off of the release build (run M19) holds 53 files and the manifest,
-12 of the files as sign-off read them. The manifest names commit f6be87c,
+The hand-off of the release build (run M20) holds 53 files and the manifest,
+12 of the files as sign-off read them. The manifest names commit e3314b7,
 with no local change, for every file. Its record line, written as
 ``uncommitted`` by the hand-off and again by ``make handoff-record`` once the
-renewed record of figures was committed, names commit 098a327, which
+renewed record of figures was committed, names commit 0a8f08c, which
 holds that record.
 
 11.3 Views
@@ -724,7 +727,7 @@ Every path of an arc from a reset to ``reg_ack`` or ``reg_rdata`` is false,
 for setup by the exceptions above and for hold by the first. The view
 script therefore deletes these combinational arcs, late and early, from the
 written model and prints their count, 132 at each corner in the release
-build (run M19). Without that step the views of release 1.0 gave the chip a
+build (run M20). Without that step the views of release 1.0 gave the chip a
 path from ``rst_n`` to ``reg_rdata`` that fails by 1,378 ps at SS against the
 2.0 ns output budget under the reset bound of section 11.4.
 
@@ -778,12 +781,13 @@ tool items in ``signoff/pending``.
 
 The block is balanced and closed on sign-off's reading, and every arrival and
 margin of these notes is taken from it. On the router's extraction the top's
-flip-flops, whose mean the ``clk`` reference follows, arrive at 400.2 ps at
-SS and 273.1 ps at FF on average (run N1), about 22 ps earlier. A chip that
+flip-flops, whose mean the ``clk`` reference follows, arrive at 393.6 ps at
+SS on average (the top of run T30), 20.4 ps earlier than on sign-off's. A
+chip that
 extracts the block's layout with a tool of its own can therefore find other
 arrivals than section 3.2 gives, and should clock its facing registers from
 the handed-off figures. The timing was checked under both readings, and flat
-timing meets setup at SS and hold at FF on each (runs L29 and L31, section
+timing meets setup at SS and hold at FF on each (runs L32 and L34, section
 11.7).
 
 11.4 Views at Chip Level
@@ -816,19 +820,19 @@ Test modes                  ``set_case_analysis 0`` on ``u_brb/scan_en`` and
 ==========================  ===========================================================
 
 The reference arrivals after the clock pins, early and late, as the view
-check timed them on the routed top with sign-off's parasitics (run M19), are
-listed below. Their midpoints lie within 0.3 ps of the references of section
-3.2 (run T29). The view check takes its reference from a register of the
-output slice, one of nearly the same arrival as sign-off's. The chip's ``create_clock`` of
-``clk`` takes 1,000 ps, and so does the reset bound above
-(``tests/cases/brb_chip.sdc`` takes it from ``CORE_PERIOD_PS``, 1,000 by
-default).
+check timed them on the routed top with sign-off's parasitics (run M20), are
+listed below. Their midpoints lie within 0.1 ps of the references of section
+3.2 (run T30). The view check takes its reference from a register of the
+gather at SS and of the output slice at FF, of nearly the same arrival as
+sign-off's. The chip's ``create_clock`` of ``clk`` takes 1,000 ps, and so
+does the reset bound above (``tests/cases/brb_chip.sdc`` takes it from
+``CORE_PERIOD_PS``, 1,000 by default).
 
 =============  =============  =============  =============  =============
 Clock          SS early (ps)  SS late (ps)   FF early (ps)  FF late (ps)
 =============  =============  =============  =============  =============
-``clk``        419.4          478.8          292.0          332.2
-``reg_clk``    50.9           60.6           33.7           39.7
+``clk``        383.0          444.9          267.0          305.0
+``reg_clk``    50.1           60.0           33.3           39.1
 =============  =============  =============  =============  =============
 
 11.5 View Check
@@ -855,8 +859,8 @@ target reads the build in ``BUILD`` and remakes nothing.
 ``make view-check-selftest`` runs it on a copy of the slow view with one arc
 scaled (``tests/damage_view.tcl``) and fails unless the check fails.
 
-On release 1.8's layouts (the top of run T29) the check passes on all 457
-ports at both corners (run M19). Both sides leave the same 22 ports untimed
+On release 1.9's layouts (the top of run T30) the check passes on all 457
+ports at both corners (run M20). Both sides leave the same 22 ports untimed
 at SS (eight bits of each stream, four inputs of the register port,
 ``test_mode`` and ``scan_en``), and the two resets as well at FF. Its figures
 are listed below, each the worst of its group.
@@ -866,18 +870,18 @@ Ports                  Setup SS,   Setup SS,   Hold FF,    Hold FF,
                        top (ps)    wrapper     top (ps)    wrapper
                                    (ps)                    (ps)
 =====================  ==========  ==========  ==========  ==========
-``s_axis_*`` inputs    +55.59      +55.71      +15.98      +15.84
-``s_axis_tready``      +101.24     +95.40      +29.54      +25.69
-``m_axis_tready``      +148.11     +148.27     +17.27      +17.11
-``m_axis_*`` outputs   +303.62     +251.08     +39.03      +15.40
-``reg_*`` inputs       +2,241.05   +2,241.11   +15.50      +15.43
-``reg_ack``,           +2,569.54   +2,564.47   +77.15      +74.84
+``s_axis_*`` inputs    +67.51      +67.65      +13.33      +13.01
+``s_axis_tready``      +89.89      +79.79      +37.06      +32.66
+``m_axis_tready``      +193.00     +193.17     +15.78      +15.44
+``m_axis_*`` outputs   +284.90     +253.08     +37.31      +16.26
+``reg_*`` inputs       +2,264.94   +2,265.04   +11.81      +11.73
+``reg_ack``,           +2,571.13   +2,561.41   +76.84      +74.54
 ``reg_rdata``
-``scan_in[22:0]``      +80.75      +79.90      +16.09      +16.15
-``scan_out[22:0]``     +93.67      +82.04      +69.56      +66.54
-``scan_in[23]``        +2,320.75   +2,316.52   +280.61     +282.97
-``scan_out[23]``       +2,354.56   +2,349.97   +326.13     +320.25
-``rst_n``,             +385.90     +694.65     none        none
+``scan_in[22:0]``      +74.57      +67.92      +11.78      +11.64
+``scan_out[22:0]``     +143.61     +133.86     +74.32      +69.88
+``scan_in[23]``        +2,180.96   +2,173.68   +337.57     +341.48
+``scan_out[23]``       +2,318.32   +2,313.43   +333.36     +327.40
+``rst_n``,             +252.90     +628.73     none        none
 ``reg_rst_n``
 =====================  ==========  ==========  ==========  ==========
 
@@ -946,26 +950,24 @@ of the constraints that its partition closed to, at SS against the maximum
 and at FF against the minimum delay.
 
 The worst slack of each class in the release build is listed below, setup at
-SS and hold at FF: at 1,000 ps on sign-off's parasitics (run L29) and on the
-router's extraction (run L31), and at 909 ps on sign-off's parasitics (run
-L30).
+SS and hold at FF: at 1,000 ps on sign-off's parasitics (run L32) and on the
+router's extraction (run L34), and at 909 ps on sign-off's parasitics (run
+L33).
 
 ==========  ==========  ==========  ==========  ==========  ==========  ==========
-Class       L29 setup   L29 hold    L31 setup   L31 hold    L30 setup   L30 hold
+Class       L32 setup   L32 hold    L34 setup   L34 hold    L33 setup   L33 hold
             (ps)        (ps)        (ps)        (ps)        (ps)        (ps)
 ==========  ==========  ==========  ==========  ==========  ==========  ==========
 ``inside``  +128.2      +13.3       +122.3      +13.5       +37.2       +13.3
-``hop``     +186.7      +34.2       +217.6      +66.2       +95.7       +34.2
-``port``    +65.5       +6.5        +71.8       +3.6        -25.5       +6.5
-``top``     +134.9      +3.5        +132.8      +12.6       +61.9       +3.5
+``hop``     +197.1      +33.1       +196.8      +62.2       +106.1      +33.1
+``port``    +76.7       +5.9        +84.5       +2.2        -14.3       +5.9
+``top``     +165.7      +5.6        +162.2      +12.1       +74.7       +5.6
 ==========  ==========  ==========  ==========  ==========  ==========  ==========
 
 At 1,000 ps both readings meet every check with no failing endpoint, and
-every partition port path meets its budget at both corners. At 909 ps the
-319 failing endpoints and 166 of the 167 budget misses lie on the read stream
-(section 3.1), listed as ``flat:read_stream``. The other budget miss,
-``u_lane3/scan_in[3]`` 0.7 ps past its 681.8 ps at SS, is listed by no row,
-so the run fails.
+every partition port path meets its budget at both corners. At 909 ps the 58
+failing endpoints and the 20 budget misses all lie on the read stream
+(section 3.1), listed as ``flat:read_stream``, so the run is open.
 Release 1.5's build met setup by +21.6 ps and hold by +13.5 ps (run L16).
 
 12 Spare Cells
@@ -983,7 +985,7 @@ of each function. The cells, their spacing and the way a spare is connected
 in a change are given in the Specification, section 12.
 
 The clusters of each level are listed below, from the spare-cell report of
-the level's final layout in the release build (run M19). The area share is
+the level's final layout in the release build (run M20). The area share is
 that of the level's standard-cell area, and the last column is the largest
 distance from a standard cell to the farthest cell of its nearest whole
 cluster.
@@ -993,7 +995,7 @@ Level      Copies  Clusters  Spare cells  Area share  Farthest (um)
 =========  ======  ========  ===========  ==========  =============
 Lane       4       73        949          1.55%       18.87
 Front end  1       28        364          0.94%       18.90
-Top        1       86        1,118        4.79%       19.63
+Top        1       86        1,118        4.82%       19.63
 =========  ======  ========  ===========  ==========  =============
 
 The block holds 406 clusters and 5,278 spare cells. The report allows spare

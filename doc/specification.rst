@@ -527,7 +527,9 @@ of its own from a buffer beside the ``clk`` port: a chain of SLVT buffers at
 most 120 um apart through the north channel to above the partition's pin, and
 for lanes 0 and 2, whose pins are on the south edge, one M7 wire of about 296
 um over the lane to a buffer in the south channel, since no rows lie over a
-partition. The crossing is drawn 0.16 um wide, the next width that M7 allows
+partition. The first buffer of these two branches hangs on the ``clk`` port's
+net, ahead of the root buffer that drives the top's tree and the other
+branches, so that their branches, the latest, skip its 20 ps at SS. The crossing is drawn 0.16 um wide, the next width that M7 allows
 after its least, because at the least width its 3.9 kohm took 52 ps at SS and
 FF alike and left lane 0 after the top's mean at both corners. At 0.16 um it
 has 0.94 kohm and 56 fF, and takes about 22 ps.
@@ -558,27 +560,37 @@ pads, as lane 0 was in release 1.3 (16.5 ps late at FF), because the top's
 own tree came out shorter than that partition's branch and tree. Before the
 pads are placed, SLVT ``BUFx12`` stages are therefore put between the
 ``clk`` port and the root of the top's own tree, one at a time, until no
-partition is after the mean at SS nor more than one buffer after it at FF.
-A stage that was not needed comes out again. A clock gate that drives ten
+partition is after the mean at SS. FF is judged after routing, on sign-off's
+extraction, which reads the top's own trunk later than the estimates and put
+lane 0 13.2 ps earlier against the mean at FF in a trial top. A partition
+already after the mean at FF gets no pad. A clock gate that drives ten
 flip-flops or fewer gets a buffer at its flip-flops before the tree is
 built, so that the tree builder balances that branch with the others.
 
-From release 1.8 the balance after the tree reads the two crossings at the
-least width, as sign-off's extraction reads them (``signoff/pending``,
+The balance after the tree reads the two crossings at the least width, as
+sign-off's extraction reads them (``signoff/pending``,
 ``extraction:wide_crossings``), and the wide rule comes back before routing.
-Lanes 0 and 2 then come out about 35 ps later at SS than at the drawn width,
-and two stages go ahead of the top's tree, where release 1.7, balanced on the
-drawn width, had none.
+Lanes 0 and 2 then come out about 35 ps later at SS than at the drawn width.
+With their branches on the port's net no stage goes ahead of the top's tree,
+and the top's latest hub sets its mean.
 
-After routing, the top is extracted as sign-off extracts it. Each partition
+After routing, the top is extracted as sign-off extracts it. Each lane
 outside one buffer of the top's mean is moved by the smallest edit that
 brings it within one buffer at both corners: a Vt swap or a new size of one
-branch cell, or one to three pads more or less. No edit may make a port
-path's setup at the grade's 1,000 ps miss, or miss by more. Hold is then
-mended on the same extraction. Every top-level endpoint below 3 ps at FF,
-and every partition input below 16 ps, gets SLVT buffers before it, and a
-path from a port into a partition gets one at most, since the top's share of
-the read stream's budget leaves room for no second one.
+branch cell, or one to three pads more or less. The front end is placed for
+the read stream instead, whose setup at SS and hold at FF both follow its
+place. Of every Vt assignment of its branch's cells, the one latest at SS is
+taken that leaves it before the mean at SS, at least 6 ps before it at FF
+and within one buffer at both corners. An RVT stage moves the front end
+about 11 ps at SS and 4 ps at FF, an SLVT pad 19 and 13 ps. No edit may make
+a port path's setup at the grade's 1,000 ps miss, or miss by more.
+
+Hold is then mended on the same extraction. Every top-level endpoint below
+5 ps at FF, and every partition input below 16 ps, gets SLVT buffers before
+it, and a path from a port into a partition gets one at most, since the
+top's share of the read stream's budget leaves room for no second one.
+Last, every port buffer whose paths keep 2 ps over their hold margin at FF
+is made SLVT, which gives the read stream and the scan inputs setup at SS.
 
 The arrivals against the top's mean in release 1.5 are listed below, as the
 balance estimated them after the tree and as the routed layout gives them
@@ -1068,13 +1080,29 @@ following against release 1.7.
   places, the power grid, the pin maps and the ports, pins and pin order of
   every level are those of release 1.7.
 
+Release 1.9 (runs R19, F18, T30, L32 to L34 and M20 of the release record)
+lays out release 1.8's RTL with a new top and changes the following against
+release 1.8.
+
+* The branches of lanes 0 and 2 start on the ``clk`` port's net, the tree
+  stage adds stages ahead of the top's tree for SS alone, and none is
+  needed, so the reference arrives earlier than in releases 1.7 and 1.8
+  (section 7.1).
+* The balance after routing places the front end for the read stream by the
+  Vt of its branch's cells, and the hold stage mends the top's own endpoints
+  to 5 ps and makes SLVT the port buffers that have hold to spare
+  (section 7.1).
+* The RTL, the lane's and the front end's layouts, the top's placement, the
+  outline, the power grid, the pin maps and the ports, pins and pin order of
+  every level are those of release 1.8.
+
 14 Implementation Period
 ========================
 
 Every level is synthesized and laid out with ``clk`` at 909 ps
 (``flow/common/period.mk``), while sign-off and everything handed off take
 the constraints' 1,000 ps. Release 1.7's layouts were release 1.6's, which
-were closed at that period. Release 1.8's keep 36 ps or more of setup at SS
+were closed at that period. Release 1.9's keep 36 ps or more of setup at SS
 at 1,000 ps at every level. The same build is timed flat at 909 ps as the record of the
 1.1 GHz grade. The constraints' one setting of the period gives every
 period-dependent figure in both cases.

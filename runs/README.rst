@@ -18,7 +18,7 @@ extracted parasitics. Hold is the worst hold slack over the corners in ps,
 overflow the global router's and DRC the sign-off markers. Area is in um2 as
 the stage reported it: S2 and P1 include the lane's macros (15,449 um2), R1
 and later runs give the standard cells alone. ``runs/signoff.csv`` holds the
-main figures of the release, R18, F17 and T29, written by ``make signoff RECORD=--record``
+main figures of the release, R19, F18 and T30, written by ``make signoff RECORD=--record``
 (sign-off's ``--record``), against which later whole runs are compared.
 
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
@@ -202,6 +202,21 @@ L29  all         flat timing of T29           3       +65.5     \-        +3.5  
 L30  all         flat of T29 at 909 ps        3       -25.5     -2,847    +3.5   \-        \-   \-
 L31  all         flat of T29, router's RC     3       +71.8     \-        +3.6   \-        \-   \-
 M19  all         own checks of release 1.8    3       \-        \-        \-     \-        \-   \-
+W18  top         crossing lanes on the port   3       +56.9     \-        +6.1   0         \-   \-
+W19  top         crossing stages of BUFx24    3       \-        \-        \-     0         \-   \-
+W20  top         tree buffers for SS alone    3       +55.8     \-        +3.3   0         \-   \-
+W21  top         front end's branch in RVT    3       +70.6     \-        +4.0   0         \-   \-
+W22  top         front end by Vt, 7 ps at FF  3       +62.6     \-        +3.3   0         \-   \-
+W23  top         front end by Vt, 4 ps at FF  3       +70.5     \-        +3.3   0         \-   \-
+W24  top         front end by Vt, 6 ps at FF  3       +67.5     \-        +3.4   0         \-   \-
+W27  top         SLVT port buffers, 5 ps      3       +67.5     \-        +5.6   0         \-   \-
+R19  lane        release 1.9, whole sign-off  3       +48.3     \-        +7.8   0         0    6,461
+F18  front end   release 1.9, whole sign-off  3       +36.4     \-        +5.2   0         0    4,080
+T30  top         release 1.9, whole sign-off  3       +67.5     \-        +5.6   0         0    2,447
+L32  all         flat timing of T30           3       +76.7     \-        +5.6   \-        \-   \-
+L33  all         flat of T30 at 909 ps        3       -14.3     -317      +5.6   \-        \-   \-
+L34  all         flat of T30, router's RC     3       +84.5     \-        +2.2   \-        \-   \-
+M20  all         own checks of release 1.9    3       \-        \-        \-     \-        \-   \-
 ===  ==========  ===========================  ======  ========  ========  =====  ========  ===  ==========
 
 2 Records
@@ -260,4 +275,7 @@ Record                      Runs
 ``release.rst``             Y1 to Y5: the faults at the ports; W10 to W17:
                             the top of the new RTL; R18, F17, T29, L29 to
                             L31, M19: release 1.8
+``release.rst``             W18 to W24, W27: the top's reference and read
+                            stream; R19, F18, T30, L32 to L34, M20:
+                            release 1.9
 ==========================  =====================================================

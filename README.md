@@ -8,24 +8,22 @@ levels and returns the 48 x 48 core of each tile on a 128-bit AXI4-Stream. It
 is implemented on ASAP7 as a top level, one front-end partition and four
 copies of a lane partition, with 48 SRAM macros.
 
-Release 1.8 is the 1.0 GHz grade (`clk` at 1,000 ps) with two faults at the
-ports mended: a framing error accepted behind a beat for a lane that is not
-ready is now recorded within four cycles, and the register bridge takes both
-resets' assertion through a synchronizer. It is the build of commit f6be87c
-by one `make signoff` from a clean checkout, with its layouts made at 909 ps
-as a margin. The front end is signed off (SIGNOFF PASS). The lane is open on
-its mutant check alone, 25 of 30 against 26, and the top on its levels check
-alone, which takes the lane's verdict, so neither is signed off. Flat timing
-of the whole unit meets setup at SS and hold at FF at 1,000 ps on sign-off's
-parasitics and on the router's, with every partition budget met, and every
-partition lies within one buffer of the top's mean. `make signoff` exits with
-status 2, because flat timing at 909 ps, the 1.1 GHz grade's record, misses
-on one scan input of lane 3 besides the read stream; every other step passes.
-The 1.1 GHz grade is not achieved (see below).
+Release 1.9 is the 1.0 GHz grade (`clk` at 1,000 ps) on release 1.8's RTL,
+with the top laid out anew so that its clock reaches the block's registers
+earlier. It is the build of commit e3314b7 by one `make signoff` from a
+clean checkout, with its layouts made at 909 ps as a margin. The front end is
+signed off (SIGNOFF PASS). The lane is open on its mutant check alone, 25 of
+30 against 26, and the top on its levels check alone, which takes the lane's
+verdict, so neither is signed off. Flat timing of the whole unit meets setup
+at SS and hold at FF at 1,000 ps on sign-off's parasitics and on the
+router's, with every partition budget met, and every partition lies within
+one buffer of the top's mean. Flat timing at 909 ps, the 1.1 GHz grade's
+record, misses on the read stream alone and is open, and `make signoff`
+exits with status 0. The 1.1 GHz grade is not achieved (see below).
 
-<img src="doc/images/brb_top.png" width="600" alt="Top level of release 1.8">
+<img src="doc/images/brb_top.png" width="600" alt="Top level of release 1.9">
 
-The picture shows release 1.8's top level from its final GDS: the front end
+The picture shows release 1.9's top level from its final GDS: the front end
 and the four lanes (blue) with their macros (grey), the top's cells in the
 channels (orange), its M6 and M7 routes, the spare-cell clusters (green) and
 the pins. `make images` redraws it with the lane and the front end.
@@ -38,61 +36,54 @@ for the reasons that the specification gives in its section 1.
 ## Targets and Results
 
 The targets of the specification at 1,000 ps are listed below against what
-the release build measured (commit f6be87c; runs R18, F17, T29, L29 to L31
-and M19 of `runs/`). Slack is the worst over the `func`, `shift` and
+the release build measured (commit e3314b7; runs R19, F18, T30, L32 to L34
+and M20 of `runs/`). Slack is the worst over the `func`, `shift` and
 `capture` modes.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Core clock at 1,000 ps, setup at SS | 0 ps or better | lane +48.3 ps, front end +36.4 ps, top +55.6 ps | R18, F17, T29 |
-| Hold at FF | 0 ps or better | lane +7.8 ps, front end +5.2 ps, top +3.5 ps | R18, F17, T29 |
-| Flat timing, sign-off's parasitics | setup at SS and hold at FF met | setup +65.5 ps, hold +3.5 ps | L29 |
-| Flat timing, the router's parasitics | setup at SS and hold at FF met | setup +71.8 ps, hold +3.6 ps | L31 |
-| Partition port paths, flat | within the budgets the partitions are signed off to | every group met at SS and FF; the read stream with 1.1 ps to spare at SS | L29 |
-| Partitions against the top's mean | within one buffer (19.2 ps at SS, 12.6 ps at FF) | flat timing: -13.2 to -4.1 ps at SS, -8.9 to +6.6 ps at FF | L29, T29 |
-| Reference of the port budgets | at most 400 ps after the `clk` pin at SS | 448.8 ps at SS, 312.1 ps at FF (open; release 1.7 422.8 ps) | T29 |
-| Power at TT, sustained workload at 1.0 GHz | unit 234.7 mW, lane 49.8 mW, front end 30.0 mW | unit 145.39 mW, lane 29.71 mW, front end 21.18 mW, top-level logic 5.38 mW | T29, R18, F17 |
-| Outline | 2:1, release 1.6's outlines and pins | 613.44 x 306.72 um, unchanged | T29 |
-| Static IR drop | top 1.5%, each partition 1.0% | top 0.84%, lane 0.57%, front end 0.28% | T29, R18, F17 |
-| SLVT share | at most 35% | lane 21.8%, front end 13.7%, top 8.6% of cells | M19 |
-| Port registers against the reference | within 30 ps | 25.0 ps | T29 |
-| Output rate, sustained workload | at least 1.15 pixels a clock | 1.189 (7,751 cycles a tile) at every level | R18, F17, T29 |
-| Bench on RTL and netlists | every run passes | every bench item at every level; gate-level 24 of 24 at every level; the two framing runs behind a stalled lane on the RTL | R18, F17, T29, M19 |
-| Coverage of the RTL | 90% of lines and branches | top 99.0% and 97.7%, lane 98.4% and 96.5%, front end 100% and 100% | T29, R18, F17 |
-| Mutants, all and control | release 1.7's: top 27 and 18, front end 26 and 20, lane 25 and 15 | top 27 and 18, front end 26 and 19 (one control mutant fewer, `runs/release.rst`, section 9.3), lane 25 and 15 | T29, F17, R18 |
-| Router violations, DRC, LVS | none | 0, 0 and pass at every level | R18, F17, T29 |
+| Core clock at 1,000 ps, setup at SS | 0 ps or better | lane +48.3 ps, front end +36.4 ps, top +67.5 ps | R19, F18, T30 |
+| Hold at FF | 0 ps or better | lane +7.8 ps, front end +5.2 ps, top +5.6 ps | R19, F18, T30 |
+| Flat timing, sign-off's parasitics | setup at SS and hold at FF met | setup +76.7 ps, hold +5.6 ps | L32 |
+| Flat timing, the router's parasitics | setup at SS and hold at FF met | setup +84.5 ps, hold +2.2 ps | L34 |
+| Partition port paths, flat | within the budgets the partitions are signed off to | every group met at SS and FF; the read stream with 12.8 ps to spare at SS | L32 |
+| Partitions against the top's mean | within one buffer (19.2 ps at SS, 12.6 ps at FF) | flat timing: -12.8 to +2.1 ps at SS, -8.5 to +8.4 ps at FF | L32, T30 |
+| Reference of the port budgets | at most 400 ps after the `clk` pin at SS | 413.9 ps at SS, 286.0 ps at FF (open; release 1.7 422.8 and 294.2 ps) | T30 |
+| Power at TT, sustained workload at 1.0 GHz | unit 234.7 mW, lane 49.8 mW, front end 30.0 mW | unit 145.25 mW, lane 29.71 mW, front end 21.18 mW, top-level logic 5.24 mW | T30, R19, F18 |
+| Outline | 2:1, release 1.6's outlines and pins | 613.44 x 306.72 um, unchanged | T30 |
+| Static IR drop | top 1.5%, each partition 1.0% | top 0.86%, lane 0.57%, front end 0.28% | T30, R19, F18 |
+| SLVT share | at most 35% | lane 21.8%, front end 13.7%, top 8.8% of cells | M20 |
+| Port registers against the reference | within 30 ps | 25.6 ps | T30 |
+| Output rate, sustained workload | at least 1.15 pixels a clock | 1.189 (7,751 cycles a tile) at every level | R19, F18, T30 |
+| Bench on RTL and netlists | every run passes | every bench item at every level; gate-level 24 of 24 at every level; the two framing runs behind a stalled lane on the RTL | R19, F18, T30, M20 |
+| Coverage of the RTL | 90% of lines and branches | top 99.0% and 97.7%, lane 98.4% and 96.5%, front end 100% and 100% | T30, R19, F18 |
+| Mutants, all and control | release 1.7's: top 27 and 18, front end 26 and 20, lane 25 and 15 | top 27 and 18, front end 26 and 19 (as in release 1.8), lane 25 and 15 | T30, F18, R19 |
+| Router violations, DRC, LVS | none | 0, 0 and pass at every level | R19, F18, T30 |
 
-## Release 1.8
+## Release 1.9
 
-Release 1.8 is the build of commit f6be87c, run by
+Release 1.9 is the build of commit e3314b7, run by
 `make signoff RECORD=--record THREADS=8` from a fresh clone with an empty
-build folder in 120 minutes (`runs/release.rst`, section 9). It mends
-two rules of the interface description that release 1.7 broke.
+build folder in 109 minutes (`runs/release.rst`, section 10). Its RTL
+is release 1.8's, with both repairs at the ports. The lane's and the front
+end's layouts equal release 1.8's byte for byte, and the top is laid out
+anew.
 
-- The front end counts each lane's beats a second time as they enter the
-  receive slice and records framing errors from that count, so an error
-  beat that waits behind a beat for a lane that is not ready sets its status
-  bit and count within four cycles (Interface Description, section 3.3).
-  `make frame-behind` sends both errors of section 2.3 behind a lane that
-  blends against a held output; both runs fail on release 1.7's RTL and pass
-  on release 1.8's.
-- The register bridge's `reg_clk` flip-flops take both resets' assertion
-  through a two-flop synchronizer, so an access is started whole or not at
-  all, and only `reg_ack` and `reg_rdata` drop at once. The crossing row of
-  the bridge now names only the two new first stages, as a synchronizer that
-  sign-off verifies. With that row sign-off's crossing check fails on
-  release 1.7's bridge (144 crossings with no entry) and passes on
-  release 1.8's.
+- The branches of lanes 0 and 2, whose crossings sign-off reads at the least
+  width, start on the `clk` port's net ahead of the root buffer, and the
+  tree stage adds no buffer ahead of the top's own tree, so the reference
+  arrives 413.9 ps after the pin at SS and 286.0 ps at FF.
+- The balance after routing places the front end for the read stream: of
+  every Vt assignment of its branch's cells, the one latest at SS that stays
+  at least 6 ps before the top's mean at FF.
+- The hold stage after routing mends the top's own endpoints to 5 ps at FF,
+  and makes SLVT every port buffer whose paths keep 2 ps over their hold
+  margin (138 of 244).
 
-The lane's layout is release 1.7's byte for byte. The front end and the top
-are laid out anew. The top's balance after the tree now reads the two wide
-lane crossings at the least width, as sign-off does, which puts two buffers
-ahead of the top's tree and its reference 26.0 ps later at SS than in release
-1.7. After routing, the partitions are balanced again and hold is mended on
-sign-off's extraction of the top (`flow/brb_top/route_hold.tcl`), with 213
-SLVT buffers on the gather's pixel buffers and the read stream. No ECO was
-used, and no ECO script or patch of an earlier release is needed by this
-layout.
+No ECO was used, no ECO script or patch of an earlier release is needed by
+this layout, and none of the flow's scripts went out of use. Release 1.8's
+versions of the three stages that changed (`flow/brb_top/clock_tree.tcl`,
+`route_balance.tcl` and `route_hold.tcl`) stay in its commit, f6be87c.
 
 The flow's reports after routing read parasitics extracted as sign-off
 extracts them, and flat timing reads sign-off's own. Sign-off's extraction
@@ -101,57 +92,56 @@ reads two things differently from the layout, which stand in
 reads every wire at the least width, so the two wide M7 lane crossings read
 at four times their drawn resistance and lanes 0 and 2 about 35 ps later,
 and it puts a segment's coupling on its far node, which puts the top's clock
-21 to 23 ps later than the router's reading. The design is balanced on
+about 20 ps later than the router's reading. The design is balanced on
 sign-off's reading and timed under both: flat timing meets setup and hold on
-sign-off's parasitics and on the router's alike (runs L29 and L31).
+sign-off's parasitics and on the router's alike (runs L32 and L34).
 
 The power by level is listed below in mW, at TT on the sustained workload.
 
-| Level | Release 1.6 (1.1 GHz) | Release 1.7 (1.0 GHz) | Release 1.8 (1.0 GHz) | Goal | Macros | Clock | Flip-flops | Other logic |
+| Level | Release 1.7 (1.0 GHz) | Release 1.8 (1.0 GHz) | Release 1.9 (1.0 GHz) | Goal | Macros | Clock | Flip-flops | Other logic |
 |---|---|---|---|---|---|---|---|---|
-| Lane, each | 31.23 | 29.71 | 29.71 | 49.8 | 17.27 | 3.59 | 6.42 | 2.43 |
-| Front end | 22.70 | 20.87 | 21.18 | 30.0 | 13.56 | 2.41 | 3.19 | 2.01 |
-| Top-level logic | 5.86 | 5.34 | 5.38 | | | 2.80 | 1.62 | 0.96 |
-| Unit | 153.47 | 145.05 | 145.39 | 234.7 | | | | |
+| Lane, each | 29.71 | 29.71 | 29.71 | 49.8 | 17.27 | 3.59 | 6.42 | 2.43 |
+| Front end | 20.87 | 21.18 | 21.18 | 30.0 | 13.56 | 2.41 | 3.19 | 2.01 |
+| Top-level logic | 5.34 | 5.38 | 5.24 | | | 2.68 | 1.62 | 0.94 |
+| Unit | 145.05 | 145.39 | 145.25 | 234.7 | | | | |
 
 Open, with their figures and causes:
 
 | Item | Figure | Cause |
 |---|---|---|
-| Lane mutants (and the top's levels check through it) | 25 of 30 caught, against 26 | Five survivors that change no output (`runs/mutants.rst`), as in releases 1.5 to 1.7 |
-| Reference of the port budgets | 448.8 ps at SS against 400 ps | The partitions' branches and trees, and two buffers ahead of the top's tree that balance lanes 0 and 2 on sign-off's reading of their crossings; three attempts in release 1.6 (runs K3, K4, I1) |
-| Flat timing at 909 ps, the 1.1 GHz record | read stream -25.5 ps at SS on 319 endpoints (open), and lane 3's `scan_in[3]` 0.7 ps past its budget at SS, which `make flat-timing-909` fails on | The read stream's window (see below); the scan input's path through a dont-touch port buffer (`runs/release.rst`, section 9.2) |
-| Sign-off's extraction of wide wires | lane crossings at 3,878 ohm against 986 ohm drawn | `tool:` row; timing checked under both readings |
-| Sign-off's placing of coupling | top's clock 21 to 23 ps later than the router's reading | `tool:` row; timing checked under both readings |
+| Lane mutants (and the top's levels check through it) | 25 of 30 caught, against 26 | Five survivors that change no output (`runs/mutants.rst`), as in releases 1.5 to 1.8 |
+| Reference of the port budgets | 413.9 ps at SS against 400 ps | The top's own tree, whose latest hub sets the mean, and lane 0, which reaches the mean at FF; three attempts in release 1.6 (runs K3, K4, I1) |
+| Flat timing at 909 ps, the 1.1 GHz record | read stream -14.3 ps at SS on 58 endpoints (open) | The read stream's window (see below) |
+| Sign-off's extraction of wide wires | lane crossings at 3,935 ohm against 963 ohm drawn | `tool:` row; timing checked under both readings |
+| Sign-off's placing of coupling | top's clock 20.4 ps later at SS than the router's reading | `tool:` row; timing checked under both readings |
 
 ## The 1.1 GHz Grade
 
-The 1.1 GHz grade (909 ps), which release 1.6 sought, is not achieved. Its
-best figures are those of release 1.6, -38.5 ps of setup at SS in the top's
-sign-off and -16.2 ps in flat timing (runs T25 and L19). Release 1.8's
-layouts, timed flat at 909 ps in every `make signoff`, miss by 25.5 ps on
-319 read-stream endpoints (run L30), where release 1.7's missed by 16.8 ps,
-because the read stream now takes one hold buffer an input to hold at FF on
-both extractions. The read agent takes 650 ps of the cycle outside the block
-with a 0 ps minimum. With 5% derates on about 400 ps of clock path that the
-two ends do not share, the window between setup at SS and hold at FF of the
-worst receive inputs is below zero (-10.2 ps for `s_axis_tdata[56]`), so no
-placement of the hold delay meets both. The grade needs a change outside the
-block: a shorter read-stream delay at the chip's pins, or a minimum delay on
-the stream that chip integration guarantees.
+The 1.1 GHz grade (909 ps), which release 1.6 sought, is not achieved.
+Release 1.9's layouts, timed flat at 909 ps in every `make signoff`, miss by
+14.3 ps on 58 read-stream endpoints (run L33), against 16.8 ps for
+release 1.7's and 25.5 ps for release 1.8's. Release 1.6's best figures were
+-38.5 ps of setup at SS in the top's sign-off and -16.2 ps in flat timing
+(runs T25 and L19). The read agent takes 650 ps of the cycle outside the
+block with a 0 ps minimum. With 5% derates on about 400 ps of clock path that
+the two ends do not share, the window between setup at SS and hold at FF of
+the worst receive inputs is below zero (-10.2 ps for `s_axis_tdata[56]`), so
+no placement of the hold delay meets both. The grade needs a change outside
+the block: a shorter read-stream delay at the chip's pins, or a minimum delay
+on the stream that chip integration guarantees.
 
-Chip integration takes every level's GDS, netlist, LEF abstract, Liberty
-views and parasitics anew from release 1.8, the reference arrivals at both
-corners, which lie later than release 1.7's, and the constraints at
-1,000 ps. The pins, outlines and port delays are those of release 1.6
-(`doc/integration.rst`).
+Chip integration takes the top's GDS, netlist, LEF abstract, Liberty views and
+parasitics anew from release 1.9, and the reference arrivals at both corners,
+which lie earlier than release 1.8's and release 1.7's. The partitions' files,
+the constraints at 1,000 ps, the pins, outlines and port delays are those of
+release 1.8 (`doc/integration.rst`).
 
 ## Earlier Releases
 
 Each release is rebuilt from its own commit, in a fresh clone with an empty
 build folder, by `git checkout COMMIT` and `make signoff`, and its views by
 `make handoff`. The flows of the earlier releases stay in their commits. In
-every release from 1.0 to 1.8 the front end alone was signed off (SIGNOFF
+every release from 1.0 to 1.9 the front end alone was signed off (SIGNOFF
 PASS). The lane was open on its mutant check in each, and the top on its
 levels check, which takes the lane's verdict; release 1.6's top was also
 open on the read stream's setup. Release 1.5 was the 1.0 GHz grade in that
@@ -167,6 +157,7 @@ sense, with its lane and top OPEN.
 | 1.5 | 1010077 | The 1.0 GHz grade: macro clock gates, the framing error counts and `ERROR_MASK` in the RTL | `runs/release.rst`, section 6 |
 | 1.6 | 38e6949 | The 1.1 GHz attempt: receive entries on the ungated clock, the top's trunk of hubs, faster partition trees; open on the read stream's setup at 909 ps | `runs/release.rst`, section 7 |
 | 1.7 | 3b0b90a | The 1.0 GHz grade on release 1.6's layouts built at 909 ps, the flow's reports and the top's balance on sign-off's extraction | `runs/release.rst`, section 8 |
+| 1.8 | f6be87c | The framing count at the port and the bridge's reset synchronizer; its top's reference 26.0 ps later than release 1.7's, and `make flat-timing-909` failing on one scan input of lane 3 | `runs/release.rst`, section 9 |
 
 Releases 1.2 and 1.4 were changes on routed databases. Their RTL and bench
 changes were patches that make applied to a copy of the sources, and their
