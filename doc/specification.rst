@@ -529,10 +529,11 @@ for lanes 0 and 2, whose pins are on the south edge, one M7 wire of about 296
 um over the lane to a buffer in the south channel, since no rows lie over a
 partition. The first buffer of these two branches hangs on the ``clk`` port's
 net, ahead of the root buffer that drives the top's tree and the other
-branches, so that their branches, the latest, skip its 20 ps at SS. The crossing is drawn 0.16 um wide, the next width that M7 allows
-after its least, because at the least width its 3.9 kohm took 52 ps at SS and
-FF alike and left lane 0 after the top's mean at both corners. At 0.16 um it
-has 0.94 kohm and 56 fF, and takes about 22 ps.
+branches, so that their branches, the latest, skip its 20 ps at SS. The
+crossing is drawn 0.16 um wide, the next width that M7 allows after its least,
+because at the least width its 3.9 kohm took 52 ps at SS and FF alike and left
+lane 0 after the top's mean at both corners. At 0.16 um it has 0.94 kohm and
+56 fF, and takes about 22 ps.
 
 Buffers beside each partition's pin then hold the partition back while its
 flip-flops' mean arrival, its pin arrival plus the mean of its own tree
